@@ -52,7 +52,8 @@ Clocks, resets and control
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable.
+     - Scan shift enable. ``arr_iso`` must be 0 while scanning, because the
+       slice chains leave through the clamps.
    * - ``test_mode``
      - in
      - 1
@@ -103,7 +104,10 @@ progress. The ``clk`` side sees ``reg_req`` fall, completes the access it had
 started (a write may or may not have taken effect) and returns to idle. The host
 must then start again with ``reg_req`` low for at least one ``reg_clk`` cycle.
 An ``arr_rst_n`` pulse alone drops every request inside the slices and every
-message in the crossbar. A register access to a slice that is open when the
+message in the crossbar. The clusters and the array NoC sit on VDD_ARR and
+must be reset with the array, so no fill beat or write acknowledge of an
+earlier request arrives after the array reset ends. A port without a
+``ready`` ignores whatever arrives while the logic behind it is in reset. A register access to a slice that is open when the
 array reset starts ends with ``reg_error``.
 
 Cache ports
@@ -657,7 +661,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Two cache ports want one bank in one cycle
-     - Port 0 goes first. Port 1 retries in the next cycle.
+     - Port 0 goes first. Port 1 retries in the next cycle, ahead of any
+       newer request on port 0, so neither port starves and no younger
+       access to a word overtakes an older one.
    * - Loads and stores of one cluster to one word, on either port
      - A load returns the value of the last store of its cluster to that word
        accepted before it, with port 0 ahead of port 1 in one cycle. Data

@@ -1,0 +1,222 @@
+Leuser-CCU design review
+========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. A
+second review of the corrected plan found six further cases. Each row gives
+the failing case, its severity, the fix or the reason for none, and the
+testbench run or flow check that covers it. The runs are those of Leuser-CCU
+specification, section Verification.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The kit model of ``fakeram_256x64`` ORs each write into the old word,
+       and its array starts unknown. A store of 0x00 over 0xFF reads back
+       0xFF, a reallocated sync line keeps its old value, a cleared waiter
+       bitmap keeps its cores, March C- fails on all banks, and a restart
+       after rail-off reads unknown.
+     - high
+     - The project models all three macros itself. The models overwrite on a
+       write and read unknown when not enabled.
+     - ``cache`` (a word overwritten with fewer ones), ``regs`` (BIST passes
+       on all 13 macros), ``park`` (macros filled with unknown while the
+       array is down)
+   * - R2
+     - On restore, ``arr_iso`` falls after ``arr_rst_n`` is released. A slice
+       out of reset sends a sync request while its valid is still clamped,
+       sees a ready of 1 from the top and retires the request, and the core
+       waits forever.
+     - high
+     - VDD_ARR returns, ``arr_iso`` falls while ``arr_rst_n`` is still low,
+       and ``arr_rst_n`` is released last. While isolated, the top holds each
+       valid and ready that it drives into the slices at 0.
+     - ``park`` (a sync request in the first cycle after ``arr_rst_n`` rises
+       and in each cycle of the restore)
+   * - R3
+     - Six homes answer one cluster in one cycle. The response switch
+       delivers one per cycle, the home output registers stay full, and the
+       next response overwrites one of them. A wake sent through the OR path
+       can also reach a core before its wait response and be lost.
+     - high
+     - Each home has a response queue as deep as its pipeline and the
+       crossbar stages, and admits requests by credit. The sync port holds a
+       wake until the wait response of that core is delivered.
+     - ``sync`` (all homes answering one cluster for many cycles, a wait
+       followed by a store to its line in the next cycle), message model
+   * - R4
+     - A release that waits for an empty write-through buffer misses a store
+       still in the lookup pipeline and leaves too early. While other cores
+       keep storing, it does not leave at all.
+     - high
+     - Stores are numbered as the ports accept them, and a release waits only
+       for the stores up to the last one accepted before it. S1 refines the
+       rule.
+     - ``release`` (store and release from one core in adjacent cycles, a
+       release under continuous stores from the other seven cores), message
+       model
+   * - R5
+     - The home value and waiter macros have one port, and each operation
+       reads and writes them. Three adds on distinct lines collide in the
+       third cycle, and the sequence X, Y, X reads a stale value when only
+       the next operation is bypassed.
+     - high
+     - One access per macro per cycle, a write-back buffer of eight lines in
+       flip-flops, bypass from each stage between read and write, and a
+       has-waiters flip-flop per line. The specification states both rates,
+       one atomic per cycle on lines in flight or buffered and one per two
+       cycles on distinct lines.
+     - Pipeline model, ``sync`` (X, Y, X and X, Y, Z, X), ``rates`` and
+       ``workload`` with both figures recorded
+   * - R6
+     - Two allocations in one home set in adjacent cycles both see the free
+       way, or the second writes its tag row over the first. A held lock is
+       lost and later granted twice.
+     - high
+     - Tag word, valid bits and chosen way are forwarded by set between
+       operations in flight.
+     - Pipeline model (two lines in one set with one free way), ``sync``
+   * - R7
+     - Both ports miss in one cache set in one cycle. Each writes the whole
+       tag row from its own read and the later write wins, so a valid way
+       holds the wrong tag and returns the data of another line.
+     - high
+     - One allocator for both ports, one allocation per set in flight, both
+       tag copies written in one cycle, lookups replayed while their set has
+       a tag write pending, and no victim with an open tracker.
+     - ``cache`` (both ports missing in one set in one cycle, back-to-back
+       misses in one set)
+   * - R8
+     - A second load to a missing line joins a tracker that holds one
+       request, or joins after its beat has passed, and gets no answer. A
+       fill word due on a port in the same cycle as a hit response is lost,
+       since responses have no ready.
+     - high
+     - A miss to the line of an open tracker is replayed, not joined. Each
+       tracker serves one load, captures its word and takes a response slot
+       by holding the ready of the port low for one cycle.
+     - ``cache`` (two loads to one missing line from two cores, a fill
+       landing while the port returns a hit in each cycle)
+   * - R9
+     - The workload run keeps all NoC fill ports busy, so it has misses. At
+       three lookup slots and one response slot per miss, 2.0 hits per cycle
+       cannot be shown in that window.
+     - high
+     - The throughput and latency figures come from a hit-only window. The
+       peak window, which gives the activity for power, has h + 3m = 2.
+     - ``workload`` (both windows and their figures)
+   * - R10
+     - With one input register per crossbar source, requests to uniformly
+       spread homes saturate near 0.6 per source per cycle.
+     - medium
+     - None. The specification states the figure. One per cycle holds with a
+       permutation of homes, which the throughput window uses.
+     - ``rates`` (uniform homes, figure recorded)
+   * - R11
+     - A top tree balanced to the slice clock pins puts each slice register
+       one slice insertion delay (100 to 250 ps) after the top registers.
+       Paths from the top into the slices and the cluster inputs then miss
+       hold by 55 to 100 ps at FF and need tens of thousands of hold buffers.
+     - high
+     - The top tree reaches each slice clock pin earlier by the insertion
+       delay from the Liberty of the slice, built by script. The slice SDCs
+       use the same reference.
+     - Flat timing across the hierarchy, hold-buffer count of the top in
+       runs/
+   * - R12
+     - At about 45 mW per slice (1.5 W/mm²) and alternating bumps, a plain
+       50 um mesh drops about 2.7% in the top at peak against a share of
+       1.8%, while the slice drops about 0.2% of its 0.6%.
+     - medium
+     - The split is re-set to 0.3% for the slice and 2.1% for the top. Rails
+       get bump sites by current, the mesh over the slices is sized for twice
+       the current per bump, and SRAM power comes from measured access rates.
+     - ``signoff`` ir at both levels, the IR script at 1.25 times peak power
+       on VDD, VDD_ARR and VSS
+   * - R13
+     - The locked cell settings (50,000 for the slice, 30,000 for the top)
+       are twice the estimates, and the size check allows 1.5 times the
+       setting, so it passes a slice that no longer fits its outline.
+     - medium
+     - None. Synthesis settings alone move the count by half, so the setting
+       stays at twice the estimate. The outline is held by the 53%
+       utilization target and, from RTL freeze, by a locked die area goal.
+     - First-synthesis cell count and ``WTB_DEPTH`` choice in runs/,
+       ``scripts/check_floorplan.tcl`` (utilization)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Buffer entries hold stores 3 and 5, and a release takes number 5.
+       Store 8 then merges into the entry of store 3, which takes the number
+       8. When that entry is acknowledged the count reaches 8, and the
+       release leaves before store 5 is acknowledged.
+     - high
+     - An entry carries the number of its oldest store. A release waits while
+       an unacknowledged store at or below its number remains in the lookup
+       pipeline or in an entry.
+     - ``release`` (a store merging into an older entry after a release),
+       message model
+   * - S2
+     - A store decides miss from the valid bit while a fill of its line
+       completes in the same cycle. The fill sets the line valid, and the
+       line holds the old word while the store goes to memory.
+     - high
+     - Hit or miss is decided from the valid bits, the trackers and the
+       buffer in one cycle, port 0 before port 1. A store in the completion
+       cycle of a fill keeps the line invalid.
+     - ``cache`` (a store in each cycle around the completion of a fill, on
+       both ports), message model
+   * - S3
+     - Two waits on one line in consecutive cycles. The second reads the
+       waiter bitmap before the first writes it back, and its write drops the
+       first core, which then sleeps until the next wake of that line.
+     - high
+     - The waiter bitmap and the has-waiters bit are forwarded between
+       operations on one line.
+     - ``sync`` (back-to-back waits on one line), pipeline model
+   * - S4
+     - The array reset starts, or ``arr_iso`` rises, while a slice register
+       access is open. The slice does not reply and the register port hangs.
+     - high
+     - While ``arr_iso`` or the array reset is active, both synchronized
+       into ``clk``, any new or open slice access ends with data 0 and
+       ``reg_error``.
+     - ``regs``, ``reset`` and ``park`` (a slice access open in each cycle
+       around the start of isolation and of the array reset)
+   * - S5
+     - The home set index is not defined. The natural choice, address bits
+       [9:3], includes bit 3, which is fixed within a home because 6 is even,
+       so half of each home table is unreachable and ``no_room`` comes at
+       half the load.
+     - high
+     - The set is address bits [10:4] and the tag bits [39:11].
+     - ``sync`` (allocation in all 128 sets of a home)
+   * - S6
+     - A top buffer on a cluster or NoC net is an always-on cell whose input
+       floats while the array is parked.
+     - high
+     - No top cell on cluster or NoC nets. They are excluded from port
+       buffering and repair, their drive and hold fixing is done inside the
+       slice, and a query on the routed netlist checks it.
+     - ``scripts/check_floorplan.tcl`` on the routed top

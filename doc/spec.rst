@@ -1,0 +1,798 @@
+Leuser-CCU specification
+========================
+
+Leuser-CCU is the cluster cache and synchronization unit of a 96-core 5G
+baseband DSP. One block serves six clusters of eight DSP cores, and the chip
+carries two blocks. The block is built in ASAP7 for a 983.04 MHz clock, eight
+times the 122.88 Msps carrier sample rate, as six copies of a hardened slice
+(module ``ccu_slice``, instances ``u_slice0`` to ``u_slice5``) and a top
+(module ``ccu``).
+
+Slice k serves cluster k with a write-through data cache. It is also the home
+of one sixth of the synchronization lines, and the atomics on those lines
+execute there. Coherence is kept by self-invalidation, so the slices exchange
+no snoops. The top holds the sync crossbar between the slices, the wake-up
+fan-out, the register port, the isolation clamps and the two pipeline stages of
+the fronthaul bus, which passes through the block on its way from the fronthaul
+DMA to the channel decoder.
+
+Ports, registers, encodings, reset lengths and the outcome wherever two
+requests meet are specified in Leuser-CCU interface and are not repeated here.
+
+.. list-table:: Units of the slice
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``slice_front``
+     - Two cache ports, each with a tag copy, hit check and response path
+   * - ``slice_line_state``
+     - Valid and shared bits of the 256 lines in flip-flops, acquire clear
+   * - ``slice_bank_xbar``
+     - Routes both ports, store hits and fill writes to the eight banks, and
+       read data back
+   * - ``slice_fill``
+     - Eight fill trackers and the per-bank fill write queues
+   * - ``slice_wtb``
+     - Write-through buffer of ``WTB_DEPTH`` entries, NoC writes and
+       acknowledges
+   * - ``slice_sync_port``
+     - Sync requests to the crossbar, release drain, acquire on response, wake
+       delivery
+   * - ``slice_home``
+     - Home table of 256 sync lines and its read-modify-write pipeline
+   * - ``slice_atomic``
+     - 64-bit atomic unit
+   * - ``slice_mbist``
+     - March C- over the 13 macros of the slice
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``ccu_sync_xbar``
+     - 6x6 request and 6x6 response switches, round robin per destination,
+       registered at both ends
+   * - ``ccu_wake_fanout``
+     - OR of the six 48-bit waiter bitmaps, eight bits to each slice
+   * - ``ccu_regs``
+     - Register port, its synchronizers, the top registers and the
+       configuration bus to the slices
+   * - ``ccu_iso``
+     - Clamps on the slice outputs into the top
+   * - ``ccu_fronthaul``
+     - Two register stages for 512 data bits, valid and last
+
+Memories, clock gates and synchronizers sit behind wrappers in both levels:
+``ccu_sram_256x64``, ``ccu_sram_64x256`` and ``ccu_sram_128x64`` for the
+macros, ``ccu_clock_gate`` (an ICG with its test enable), ``ccu_sync`` and
+``ccu_reset_sync``.
+
+Cache
+-----
+
+Each slice holds a 16 KB, 4-way cache of 64-byte lines in 64 sets. A byte
+address splits into tag [39:12], set [11:6] and word [5:3]. The data is held in
+eight 256x64 banks (``fakeram_256x64``). Bank w holds word w of every line at
+row {set, way}, so the two ports meet on a bank only when they want the same
+word position, and the four words of a fill beat go to four different banks.
+The tags are held twice, in one 64x256 macro (``fakeram7_64x256``) per port,
+with the four 28-bit way tags of a set in one row. Valid and shared bits are
+flip-flops, because an acquire must clear all shared lines at once.
+
+Hits
+~~~~
+
+A load hit passes through the input register, the tag and valid read, the tag
+compare and way select, the bank read, the read crossbar and the output
+register. It returns within seven cycles of acceptance when it meets no bank
+conflict, and two hits on different banks complete in each cycle.
+
+When both ports want one bank, the older request takes it. Of two requests
+accepted in one cycle, port 0 counts as the older. The request that lost
+retries in the next cycle, ahead of anything newer on the other port, so a
+store that loses the bank cannot be overtaken by a later load of its word.
+
+A store that hits writes its word into the bank. A store with a partial byte
+mask reads the word, merges it and writes it back, and holds the bank for two
+cycles. All stores, hits and misses alike, also enter the write-through buffer.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+One allocator serves both ports. A load that misses, and whose line has no open
+tracker, takes a free tracker and a victim way and sends a NoC read for the
+line. A way with an open tracker is not a victim. In the next cycle the
+allocator writes the tag row of the set, with the new tag in the victim way,
+into both tag copies at once, and the lookups of both ports wait for that
+cycle. Only one allocation per set is in flight, and a lookup whose set has a
+tag write pending is replayed, so no tag row is written from a stale read. The
+valid bit of the line stays clear until the fill ends. Fills do not write the
+tag macros, and a store miss allocates nothing.
+
+A tracker holds the line address, the acquire epoch at which it was opened, and
+the one load that waits for the line. The line returns as two 256-bit beats
+(words 0 to 3, then words 4 to 7), which go into per-bank write queues. A
+queued write takes its bank in any cycle in which no hit uses it, and goes
+ahead of hits once it has waited 16 cycles. The tracker captures the word of
+its load from the beat. Because responses have no ready, the fill response
+takes a slot on the response path of its port by holding the ready of that port
+low for one cycle. When the last word is written, the valid bit is set unless
+the tracker is stale, and the shared bit takes the page attribute of the
+request.
+
+A later miss to the line of an open tracker does not join it. The miss is
+replayed until the tracker closes, and then hits or allocates anew. A miss
+therefore costs three lookup slots (its own lookup and the tag write on both
+copies) and one response slot. With h hits and m misses per cycle a slice
+serves at most h + 3m = 2, so the rate of two hits per cycle holds on hit
+traffic only.
+
+Write-through buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The buffer has ``WTB_DEPTH`` entries. The default is 8, and any depth from 4 to
+12 is allowed. The depth is fixed after the first synthesis to bring the slice
+nearest its cell estimate, and it is read back in ``SLICE_ID``. While an entry
+waits to be sent, later stores to its 8-byte word merge into it. Each entry
+becomes one NoC write, and the NoC acknowledges writes in order.
+
+An entry whose line has an open fill is held until that fill ends. The NoC read
+could otherwise return a store that is younger than the load waiting for the
+fill.
+
+Coherence
+---------
+
+Ordinary data is write-through, and clusters see the data of other clusters
+through memory. A core makes its stores visible with a release and drops stale
+copies with an acquire. Both are flags on a sync request (see Synchronization
+below), so you order data around locks, flags and barriers in the same request
+that takes them.
+
+Acquire
+~~~~~~~
+
+An acquire takes effect in the requesting slice in the cycle that its response
+is delivered to the core. In that one cycle it clears the valid bit of every
+line whose shared bit is set, and advances the epoch. Each open tracker of a
+shared line becomes stale. A stale fill still returns its word to the load that
+waits for it, but the line stays invalid, and this includes a fill whose last
+word lands in the cycle of the acquire. A later miss to the line of a stale
+tracker waits for a new tracker.
+
+Ordering within a cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load may not see memory that is older than a store of its own cluster. The
+slice keeps this with three rules:
+
+* A miss whose line matches a buffer entry, or a write not yet acknowledged, is
+  replayed until that write is acknowledged.
+* A store to the line of an open tracker makes that tracker stale.
+* Hit or miss is decided for both ports in one cycle, from the valid bits, the
+  trackers and the buffer as they stand in that cycle, with port 0 ahead of
+  port 1. A store in the cycle in which a fill of its line completes keeps the
+  line invalid.
+
+Release
+~~~~~~~
+
+Stores are numbered in the order in which the cache ports accept them, port 0
+ahead of port 1 within a cycle. A buffer entry carries the number of the oldest
+store merged into it, and keeps it when later stores merge in. A release takes
+the number of the last store accepted up to and including its own acceptance
+cycle. It leaves for the crossbar once no store at or below that number is
+still in the lookup pipeline or in an unacknowledged entry.
+
+Stores accepted after the release do not hold it, even when the other seven
+cores keep storing. A later store that merges into an older entry leaves the
+number of that entry unchanged, so the release cannot overtake the older store.
+
+Synchronization
+---------------
+
+Synchronization lines never leave their home. The home slice of a sync word is
+its word address (byte address bits [39:3]) modulo 6. The sync port of slice k
+sends all requests through the crossbar to the home, even when the home is
+slice k itself. Each core has at most four sync requests open.
+
+The operations are load, store, add, and, or, xor, swap, compare-and-swap,
+signed and unsigned minimum and maximum, wait and free. Each can carry an
+acquire flag, a release flag or both, and each returns the value of the line
+before it.
+
+Home table
+~~~~~~~~~~
+
+A home holds 256 sync lines as 128 sets of two ways. The tags are in a 128x64
+macro (``fakeram7_128x64``) with the two 32-bit way entries of a set in one
+row, the values in a 256x64 macro, and the 48-core waiter bitmaps in a second
+256x64 macro. Valid bits and a has-waiters bit per line are flip-flops.
+
+The set index is byte address bits [10:4] and the tag is bits [39:11]. Bit 3 is
+the lowest bit of the word address, and since 6 is even it is the same for
+every word of one home. An index of [9:3] would therefore leave half of each
+home table unreachable, while [10:4] uses all 128 sets. Tag, set and home
+number together give back the word address, since the home fixes bit 3.
+
+An operation on an absent line, other than free and the reserved codes,
+allocates a free way of its set with value 0 and no waiters, and then executes.
+When both ways of the set are taken, it completes with ``no_room`` and changes
+nothing. Free removes the line and wakes its waiters. Because a set has only
+two ways, software frees the lines that it no longer needs.
+
+Wait and wake
+~~~~~~~~~~~~~
+
+A wait carries the value that the core last read. When the line holds a
+different value, the wait completes at once. Otherwise the core's bit is set in
+the waiter bitmap and the wait completes as ``registered``. Any operation that
+changes the value, and free, sends the bitmap to the top when it is not empty,
+and clears it.
+
+The wake fan-out ORs the bitmaps of all six homes in each cycle and gives each
+slice the eight bits of its cluster. The sync port holds a core's wake until
+the wait responses of that core that were open when the wake arrived have been
+delivered, and then gives it as a one-cycle pulse on ``cluster_wake``. A core
+therefore always sees its ``registered`` response before the wake that ends it.
+
+Home pipeline
+~~~~~~~~~~~~~
+
+An operation reads the tag word and the valid flip-flops, selects the way,
+reads the value, executes in the atomic unit and writes the value back. The
+value and waiter macros have one port, so each macro is accessed at most once
+per cycle, and the pipeline is built around that limit:
+
+* A write-back buffer of eight lines (index and value) in flip-flops takes the
+  results. Its entries are written to the value macro in cycles that have no
+  value read.
+* An operation whose line is in flight or in the write-back buffer takes its
+  operand from the youngest stage that holds the line, and reads no macro.
+* The has-waiters bit keeps operations on lines without waiters away from the
+  waiter macro.
+* Tag words, valid bits and chosen ways are forwarded by set between operations
+  in flight, so two allocations in one set cannot take the same way or write
+  over the tag of the other.
+* The waiter bitmap and the has-waiters bit are forwarded between operations on
+  one line, so two waits on one line in consecutive cycles both register.
+
+Each home has a response queue as deep as its pipeline and the crossbar stages.
+It takes a new request (``xbar_req_in_ready``) only while the queue has room
+for every operation in flight. A cluster always accepts sync responses, so
+responses never wait on requests and the response network always drains.
+
+Rates
+~~~~~
+
+.. list-table:: Atomic and crossbar rates
+   :header-rows: 1
+
+   * - Traffic
+     - Rate
+   * - Operations on lines in flight or in the write-back buffer (locks,
+       counters, barriers)
+     - One atomic per cycle per home
+   * - A stream of distinct lines outside the write-back buffer
+     - One atomic per two cycles per home
+   * - Crossbar requests with uniformly spread homes
+     - Saturates near 0.6 per source per cycle
+   * - Crossbar requests whose homes form a permutation in each cycle
+     - One per source per cycle
+
+The distinct-line rate is half, because each operation then needs a value read
+and a value write on the single port. The crossbar has one input register per
+source, so a request blocked at its home holds back the requests behind it,
+which is where the figure of 0.6 comes from. The throughput window of the
+workload run uses a permutation of homes.
+
+Top
+---
+
+The crossbar switches requests and responses between the six slices, round
+robin per destination, with registers at both ends. Its data paths and the
+atomic unit are operand-isolated, and the crossbar stages, the fronthaul stages
+and the tracker and buffer entries are clock-gated by their valid bits. Both
+are power reduction techniques taken from the reference paper on low-power FIR
+design.
+
+The register port is a four-phase handshake on ``reg_clk``. The block
+synchronizes ``reg_req`` into ``clk``, performs the access, drives
+``reg_rdata`` and ``reg_error``, and raises ``reg_ack`` from ``reg_clk``
+flip-flops after the result has been synchronized back. A slice register is
+reached over the configuration bus (``cfg_req_*`` and ``cfg_rsp_*``), whose
+reply comes one cycle after the request. While ``arr_iso`` or the array reset
+is active, as seen through synchronizers in ``clk``, a new or open slice access
+ends with data 0 and ``reg_error``, so the port cannot hang on a parked slice.
+
+The clamps are described under Power intent below. The fronthaul stages take
+512 data bits with valid and last, have no back pressure, and keep working
+while the array is parked.
+
+Memory BIST
+-----------
+
+Each slice runs March C- on its 13 macros in parallel. You start it with
+``MBIST_CTRL`` and read the fail flag of each macro in ``MBIST_STATUS``. March
+C- takes ten operations per row, so the 256-row macros set the length at 2,560
+cycles. While the test runs, the cluster ports of that slice accept nothing and
+the home takes no crossbar request. Afterwards all cache lines and all home
+lines are invalid, so the sync lines of that home are lost. Run it after reset
+or restore, before software uses the home.
+
+The macros have one port and no write mask, and read unknown when not enabled,
+so the wrappers register the read data and pass only data that was requested.
+The project has simulation models of the three macros, which overwrite on a
+write and read unknown when not enabled. The model of ``fakeram_256x64`` in the
+kit ORs each write into the old word, and the ``fakeram7`` views in the kit are
+empty stubs, so neither can be used.
+
+Clocks, resets and modes
+------------------------
+
+The block has two clocks. ``clk`` runs the top and all slices at 983.04 MHz,
+and 100 MHz in scan shift. ``reg_clk`` runs the ``reg_clk`` side of the
+register port at 100 MHz and is asynchronous to ``clk``. No clock is divided or
+generated inside the block. Each slice has one clock pin and one reset pin.
+
+Resets
+~~~~~~
+
+Each of the three resets (``rst_n``, ``arr_rst_n`` and ``reg_rst_n``) is
+asserted asynchronously and released through a two-stage synchronizer in the
+domain that it resets. All other flip-flops take a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. The top drives the reset pin of
+each slice low while ``rst_n`` or ``arr_rst_n`` is low. In test mode the
+synchronizers pass the pin straight through.
+
+The minimum lengths in Leuser-CCU interface follow from the synchronous resets.
+The synchronizer output falls as soon as the pin falls, but the flip-flops
+behind it clear only on a clock edge, and the first edge may come too close to
+the fall to count. A reset is therefore held for at least three edges of each
+clock that it reaches:
+
+* ``arr_rst_n`` reaches only ``clk``. Its 40 ns cover four edges at 100 MHz,
+  the slowest rate at which ``clk`` runs, and many more at full rate.
+* ``reg_rst_n`` reaches ``reg_clk``, where three edges take 30 ns. The rest of
+  its 100 ns lets the ``clk`` side see ``reg_req`` fall through its
+  synchronizer, finish the access it had started and return to idle before the
+  ``reg_clk`` side leaves reset. A new request then cannot meet the end of the
+  old one.
+* ``rst_n`` reaches both clocks and the register port handshake, and takes the
+  same 100 ns for the same reason.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` resets everything but the SRAM contents, which become unreachable
+  because all valid bits clear.
+* ``arr_rst_n`` drops all requests inside the slices and all messages in the
+  crossbar and the wake fan-out. The register port, the top registers and the
+  fronthaul stages carry on, and an open slice register access ends with
+  ``reg_error``. The clusters and the array NoC must be reset with the array,
+  because a fill beat or write acknowledge from before the reset would
+  otherwise reach a tracker or buffer entry opened after it.
+* ``reg_rst_n`` abandons the register transfer in progress. A write may or may
+  not have taken effect. The host starts again with ``reg_req`` low for at
+  least one ``reg_clk`` cycle.
+
+No port accepts a transfer while the logic behind it is in reset. A port with a
+ready holds it at 0 during the reset and for the synchronizer delay after the
+pin is released. A port without a ready (fill beats, write acknowledges, sync
+responses into a slice and the fronthaul input) drops what arrives during the
+reset, so its sender must send nothing then.
+
+Park and restore
+~~~~~~~~~~~~~~~~
+
+The power controller parks the array by switching off VDD_ARR, which carries
+the clusters, the array NoC and all six slices. Before it raises ``arr_iso``,
+cluster traffic must have stopped, with no request open at any port. Stores
+that the NoC has not acknowledged and the values of all sync lines are lost in
+the park, so software finishes with a release and keeps nothing in sync lines
+that must survive.
+
+To park the array:
+
+#. ``arr_iso`` rises. The clamps force the slice outputs into the top to 0, and
+   the top holds each valid and ready that it drives into the slices at 0.
+#. ``arr_rst_n`` falls.
+#. The regulator removes VDD_ARR.
+
+To restore it:
+
+#. VDD_ARR returns with ``arr_rst_n`` still low and ``clk`` running.
+#. ``arr_iso`` falls once the slice outputs have reached their reset values.
+   The minimum length of ``arr_rst_n`` counts from the moment VDD_ARR is within
+   range, because flip-flops that were unpowered hold nothing until they see a
+   reset edge.
+#. ``arr_rst_n`` is released last, so no slice runs while its outputs are
+   clamped.
+
+Without this order, and without the readies held at 0, a slice released from
+reset could send a sync request while its valid is still clamped, see a ready
+from the top, and retire a request that the crossbar never received. The
+register port, the fronthaul bus and the top registers keep working throughout,
+and you can follow the sequence in ``ARRAY_STATUS``.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Levels
+     - Clocks
+     - Held
+   * - ``func``
+     - top, slice
+     - ``clk`` 983.04 MHz, ``reg_clk`` 100 MHz
+     - ``scan_en`` 0, ``test_mode`` 0, ``arr_iso`` 0
+   * - ``func_arr_off``
+     - top
+     - as ``func``
+     - ``arr_iso`` 1, ``scan_en`` 0, ``test_mode`` 0. The slices are
+       unpowered and their outputs reach the top as 0.
+   * - ``scan_shift``
+     - top, slice
+     - ``clk`` and ``reg_clk`` 100 MHz
+     - ``scan_en`` 1, ``test_mode`` 1, ``arr_iso`` 0. The slice chains
+       leave through the clamps, so isolation must be off.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAM views, which are typical-only. Clock
+uncertainty is 30 ps for setup and 10 ps for hold. LVT cells are used freely,
+and SLVT cells are at most 25% of the cells of each level, to hold leakage down
+in a chip that idles often.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Driver and load
+   * - Cluster ports (``cluster*``)
+     - 360 ps
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+   * - NoC ports (``noc*``)
+     - 460 ps
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - Fronthaul bus (``fronthaul_*``)
+     - 510 ps
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - Register port (``reg_*``)
+     - on ``reg_clk``, see Leuser-CCU interface, section Register port
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - Test and power control pins
+     - 40% of the period
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+
+Scan
+~~~~
+
+Scan chains stay inside one power domain and one clock domain. Each slice has
+eight chains, and the top has four chains on ``clk`` and one on ``reg_clk``.
+Scan flops are swapped in and stitched by location by a flow script after
+synthesis.
+
+Power intent
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Domain
+     - Contents
+   * - VDD
+     - top, always on
+     - crossbar, wake fan-out, register port, clamps, fronthaul stages, top
+       registers
+   * - VDD_ARR
+     - array, switched by the board regulator
+     - ``u_slice0`` to ``u_slice5``, and outside the block the clusters and
+       the array NoC
+   * - VSS
+     - shared
+     - ground of both domains
+
+The UPF defines the two domains, with the six slices as the elements of the
+switched one. Its isolation strategy names the clamps in ``ccu_iso`` as the
+isolation cells, so no tool inserts others. Each clamp is an ordinary gate on
+the always-on side that forces one slice output into the top to 0 while
+``arr_iso`` is 1. The idle value of each such output (valid, ready, data, wake,
+configuration reply and scan output) is 0. ``arr_iso`` drives the clamps
+directly, without a synchronizer, so isolation does not depend on the clock.
+
+Cluster and NoC nets need no clamp, because their drivers and receivers are all
+on VDD_ARR and park together. They must also carry no top cell. A top buffer on
+such a net would be an always-on cell whose input floats while the array is
+parked. The top port is therefore wired straight to the slice pin, these nets
+are excluded from port buffering and repair in the top flow, and their drive
+and hold fixing is done inside the slice. A query on the routed top netlist
+checks that each of these nets connects only its top port and one slice pin.
+
+The outputs that stay valid while the array is parked are ``reg_ack``,
+``reg_rdata``, ``reg_error``, ``fronthaul_out_*`` and the scan outputs of the
+top chains.
+
+Floorplan and clocking
+----------------------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The 13 macros of a slice take 10,495 um²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Size (um)
+     - Area (um²)
+   * - 8 data banks, ``fakeram_256x64``
+     - 16.72 x 42
+     - 5,618
+   * - 2 tag copies, ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 3,112
+   * - 1 home tag, ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361
+   * - 1 home value and 1 waiter, ``fakeram_256x64``
+     - 16.72 x 42
+     - 1,404
+
+About 25,000 cells at an average of 0.2 um² add about 5,000 um². The average is
+an estimate for ASAP7 logic rich in flip-flops (a scan flop takes 0.36 um² and
+a two-input NAND 0.06 um²), and the first synthesis replaces it. At 53%
+utilization, counting cells, taps and macros over the core, the core needs
+(10,495 + 5,000) / 0.53 = 29,200 um², which is a square of about 171 um. A die
+margin of about 2 um on each side gives a slice outline of about 175 um.
+
+The eight banks stand in two columns of four along the west and east edges of
+the core, with their pin edges toward the center. The pins of the macro are on
+its left side, so the west column is mirrored about the y axis. Four banks of
+42 um take 168 um of the core height, which leaves only a few microns for the
+gaps between them and sets the lower limit of the core side. A smaller core
+would need the banks turned, with their pins away from the center. The two tag
+copies sit in the northern half, near the ports that they serve, and the home
+tag, value and waiter macros sit in a row near the inner edge, beside the home
+pipeline and the crossbar pins. The 137 um between the columns hold the front
+end, the bank crossbar, the fill queues, the trackers, the buffer and the valid
+and shared flip-flops.
+
+This follows the data flow. Fill beats enter at the outer edge and reach all
+eight banks through the queues in the middle, and read data returns from both
+columns to the output registers in the middle, so the longest bank wire is
+about half the core width. The acquire clears 256 valid bits and marks the
+trackers stale in one cycle, so those flip-flops sit together in the middle and
+not between macros. The home macros face the crossbar pins, because each sync
+request and response crosses the inner edge.
+
+The outer edge, which is north in the view of the slice, carries the cluster
+and NoC pins in the order written in the flow. The inner edge carries the
+crossbar, wake, configuration, clock, reset and test pins. Both edges are
+horizontal, so their pins go on a vertical layer. The flow places them on M5
+(0.048 um pitch), and M3 (0.036 um pitch) is the reserve.
+
+.. list-table:: Slice pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Pitch needed over 171 um
+     - Tracks per pin on M5
+     - Tracks per pin on M3
+   * - Outer (651 cluster, 412 NoC)
+     - 1,063
+     - 0.16 um
+     - 3.4
+     - 4.5
+   * - Inner (crossbar, wake, configuration, scan, clock, reset)
+     - 655
+     - 0.26 um
+     - 5.4
+     - 7.3
+
+On M5 alone the outer edge takes a pin on every third or fourth track, which
+leaves room for the pin order to follow the logic behind it.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a rectangle of about 545 by 410 um. Slices 0 to 2 stand north of a
+central spine and slices 3 to 5 south of it, mirrored about the x axis, so that
+the outer edges face the die edge and the inner edges face the spine. Three
+slices of about 175 um and two plain channels of 10 um give the width, and two
+slices and a spine of 60 um give the height. The slices stand at the die edge,
+so each top pin of a cluster or NoC port sits over its slice pin and the net
+between them is a short straight stub.
+
+The spine holds the crossbar at its middle, the wake fan-out, the clamps, the
+fronthaul stages and the register port. The register port sits at the west end
+with the resets, power controls and test pins. The fronthaul bus enters on the
+west and leaves on the east, with stage 1 near the west edge and stage 2 near
+the east edge. Each port path is then short against its 510 ps budget, and the
+whole cycle is left for the 540 um between the stages.
+
+The spine height is set by routing, not by cells. Over the slices the top has
+only M7, which is vertical, so all horizontal top wires run in the spine on M2,
+M4 and M6. Between the first and second slice columns about 2,000 nets cross
+it: the crossbar and wake wires of the two end slices (1,124), the
+configuration and scan wires of the four other slices (356) and the fronthaul
+bus (514). A 60 um spine offers about 1,670 tracks on M2, 1,250 on M4 and 940
+on M6, so the crossing takes about half of them. M2 is usable there because the
+15,000 cells of the top fill only about a tenth of the spine. The west end of
+the spine carries 708 pins (the fronthaul input, the register port, clocks,
+resets, power controls and the 106 scan pins of the top). On every second track
+of M4 and M6, 60 um offer about 1,090 pin places, of which two thirds are used.
+The east end carries the 514 fronthaul outputs.
+
+Clock plan
+~~~~~~~~~~
+
+The clock enters on the west of the spine. The top tree reaches the clock pin
+of each slice earlier than the registers of the spine, by the insertion delay
+of the slice taken from its Liberty. The registers of the top and of the slices
+then see one arrival. A tree balanced to the slice pins would instead put each
+slice register one insertion delay behind the top registers, and the paths from
+the top into the slices and the cluster inputs would fail hold at FF by enough
+to need tens of thousands of hold buffers.
+
+The tree builder ignores pin latencies, so the offset is built by a script in
+the top flow, which reads the insertion delay from the Liberty of the slice.
+The SDC of each slice times its ports against the clock as its registers see
+it, which is the same reference that the top uses. A flat timing run across
+both levels checks the result.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Slices route signals on M1 to M6 and bring their supply and ground out as M6
+straps, which are the power pins of the slice and which the top connects to
+VDD_ARR and VSS. The top routes signals on M1 to M7. Its M7 straps over the
+slices meet the M6 pins of the slices, and M8 and M9 carry power only.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Bumps stand on a 50 um grid. VDD bumps sit only over the spine and the
+channels, VDD_ARR bumps only over the slices, and VSS bumps anywhere. Each rail
+gets sites in proportion to its current. The spine, with the crossbar, the
+clamps and the 512-bit bus, is fed on VDD from a single bump row and from the
+channels.
+
+The static drop limit is 3% per rail at 1.25 times peak power. Static drop is
+linear in current, so this equals 2.4% at peak power. The drops of the two
+levels add, so the budget is split:
+
+.. list-table:: Static IR budget at peak power
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Reason
+   * - Slice
+     - 0.3%
+     - The M6 straps are short and feed each row.
+   * - Top
+     - 2.1%
+     - Bumps, M7 to M9 mesh and the straps down to the slice pins.
+
+.. list-table:: Peak power of one slice (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Basis
+   * - SRAM
+     - about 30 mW
+     - 12 macros at 2.5 mW (256x64 and 64x256) and one at 1.2 mW (128x64),
+       each at one access per cycle
+   * - Logic and clock
+     - about 15 mW
+     - estimate for 25,000 cells at peak activity
+   * - Total
+     - about 45 mW
+     - about 1.5 W/mm² over the 171 um core
+
+The SRAM models carry no power, so these figures are estimates. For sign-off,
+SRAM power is given to ``signoff`` per macro type as 2.5 mW (1.2 mW for the
+128x64) times the highest access rate of that type in the peak window, as
+counted by the testbench.
+
+About twelve bump sites stand over a slice, and they are shared by VDD_ARR and
+VSS only. Each VDD_ARR bump therefore feeds about 5,000 um², twice the 50 um
+square that a bump of a plain 50 um grid feeds. At 1.5 W/mm² that is about 7.5
+mW per bump at peak. The M7 to M9 mesh over the slices is sized for twice the
+current per bump of a plain grid, and each bump is fed at the strap points
+under its pad.
+
+Early power estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is sized before routing from an early power estimate, as described in
+the reference paper on low-power FIR design, section on power analysis. The
+estimate takes the synthesized netlist, the Liberty power tables and the
+switching activity of the peak window of the workload run, and adds the SRAM
+power from the measured access rates. The grid is then laid out for 1.25 times
+that figure, which is the same as holding the estimate itself to the drop
+shares above.
+
+The paper found its estimate rising from RTL through the gate level to the
+routed design as wiring became known. The estimate is therefore made from a
+netlist rather than from RTL, and the grid is not final until the routed figure
+is known. After routing, ``signoff`` computes the power of the final netlist
+with its parasitics on the same workload. Both figures are recorded in runs/,
+and if the routed figure moves the drop over its share, the grid is resized
+from the routed figure.
+
+Verification
+------------
+
+The self-checking top-level testbench (``tb/ccu_tb.sv``) checks each response
+and wake against a reference model of the whole block
+(``tb/ccu_ref_model.sv``), which follows this specification. You select a run
+with ``+test=NAME``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained throughput and latency, and the activity for power
+   * - ``cache``
+     - Hits, misses, fills, bank conflicts and the write-through buffer
+   * - ``release``
+     - Store numbering and releases under continuous stores
+   * - ``sync``
+     - Operations, allocation, waits and wakes, home pipeline bypasses
+   * - ``rates``
+     - Atomics on distinct lines and uniformly spread homes
+   * - ``reset``
+     - Each reset alone and together, in mid-traffic and at its minimum
+       length
+   * - ``regs``
+     - Register port, configuration bus and memory BIST
+   * - ``park``
+     - Park and restore in four-state simulation
+   * - ``random``
+     - Random traffic from all clusters against the reference model
+
+The workload run has two windows. In the throughput window both cache ports of
+each slice offer a hit in each cycle on different banks, each home takes one
+atomic per cycle on its hot lines with a permutation of homes, and no miss is
+issued. It prints ``FIGURE hits_per_cycle`` and ``FIGURE atomics_per_cycle``,
+each the lowest of the six slices over the window, and ``FIGURE
+hit_latency_cycles``, the longest conflict-free load hit. In the peak window,
+which gives the activity for power, each port still offers a request in each
+cycle, with enough misses that fills arrive on all NoC ports (h + 3m = 2). The
+atomics continue and the fronthaul bus carries a beat in each cycle.
+
+The coherence and ordering rules and the home pipeline are model-checked in
+Murphi. The models, what they check and what they leave out are described in
+Leuser-CCU protocol models, and ``make model`` runs them. Each counterexample
+that they find becomes a case in the testbench.
+
+Sign-off is the installed command ``signoff``, configured in signoff/ for the
+slice and the top. You run the slice first, then the top:
+
+.. code-block:: sh
+
+   signoff run signoff/ccu_slice.toml
+   signoff run signoff/ccu.toml
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the
+command and the scripts of the project. Those scripts cover what the command
+does not measure: a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, the
+rail-off simulation of the ``park`` run, flat timing across the hierarchy,
+``scripts/check_floorplan.tcl`` for the floorplan and scan targets, and the
+static drop on VDD, VDD_ARR and VSS at 1.25 times peak power.
