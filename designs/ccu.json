@@ -47,7 +47,7 @@
   "model": "tb/ccu_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/ccu/config.mk", "sdc": ["flow/ccu/ccu.sdc"]},
+  "flow": {"config": "flow/ccu/config.mk", "sdc": ["flow/ccu/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,117 @@
+# ccu floorplan
+
+source $::env(PROJECT)/flow/common/open.tcl
+
+# Read the kit, the slice abstract and the netlist
+read_lefs
+read_lef $slice_lef
+read_libraries
+read_verilog $build/1_synth.v
+link_design ccu
+
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $slice_master]
+if {$master eq "NULL"} {
+  error "no master $slice_master in $slice_lef"
+}
+
+# Snap a length up to the floorplan grid
+proc snap_up {value} {
+  global grid
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Size the die from the slice outline
+# Three slices and two channels stand in a row, so the width is
+# 3 x 172.8 + 2 x 10.8 + 2 x 4.32 = 548.64 um for a 172.8 um slice. Two rows
+# and the spine give 2 x 172.8 + 60.48 + 2 x 4.32 = 414.72 um. The spine
+# height follows from the busiest cut, west of the centre column: two slices'
+# crossbar, wake and configuration wires (about 630 each), the fronthaul bus
+# (514) and the configuration of four more slices (about 290) make about
+# 2,100 wires, against 1,260 M4 and 945 M6 tracks and part of M2 in 60.48 um.
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
+set column_pitch [expr {[snap_up $slice_width] + $channel}]
+set die_width [expr {2 * $die_margin + 2 * $column_pitch + [snap_up $slice_width]}]
+set die_height [expr {2 * $die_margin + 2 * [snap_up $slice_height] + $spine_height}]
+set spine_bottom [expr {$die_margin + [snap_up $slice_height]}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+puts [format "Slice %.3f x %.3f um, die %.2f x %.2f um, spine %.2f to %.2f um" \
+  $slice_width $slice_height $die_width $die_height $spine_bottom $spine_top]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the slices
+# Slices 0 to 2 stand north of the spine as drawn, and slices 3 to 5 south
+# of it mirrored about the x axis, so that every outer edge faces the die edge.
+foreach name $slice_instances {
+  set index [string index $name end]
+  set column [expr {$index % 3}]
+  set x [expr {$die_margin + $column * $column_pitch}]
+  if {$index < 3} {
+    set y $spine_top
+    set orient R0
+  } else {
+    set y $die_margin
+    set orient MX
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f %s" $name $x $y $orient]
+}
+
+# Keep rows to the spine
+# Channels and margins carry wires only, so every row outside the spine is
+# removed and no cell or tap lands there.
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {$bottom < $spine_bottom - 1e-3 || $top > $spine_top + 1e-3} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Kept [llength [$block getRows]] spine rows, removed $removed"
+
+# Guide the fronthaul stages
+# Stage 1 sits at the west end next to its input pins, and stage 2 at the
+# east end next to the outputs, so each port path stays short. The regions
+# are inclusive, so the register port can share the west end.
+proc stage_region {name patterns x0 x1} {
+  global block spine_bottom spine_top
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $spine_bottom] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $spine_top]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "region $name: no instance matches $patterns"
+  }
+  puts "Region $name: $count instances"
+}
+
+set core_left $die_margin
+set core_right [expr {$die_width - $die_margin}]
+stage_region fronthaul_stage1 $stage1_patterns $core_left [expr {$core_left + $stage_width}]
+stage_region fronthaul_stage2 $stage2_patterns [expr {$core_right - $stage_width}] $core_right
+
+# Place the pins
+source $project/flow/ccu/pins.tcl
+
+save_stage 2_1_floorplan

@@ -1,0 +1,46 @@
+# ccu flow settings
+
+# Kit
+# LVT comes first, so that flops and clock buffers are LVT. The top holds no
+# SRAM of its own, so the kit macro list is empty.
+set vt_list {L R SL}
+set macros {}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Slice abstract
+set slice_master ccu_slice
+set slice_lef $::env(SLICE_LEF)
+set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
+
+# Constraints
+set main_sdc flow/ccu/func.sdc
+set mode_sdcs {func flow/ccu/func.sdc func_arr_off flow/ccu/func_arr_off.sdc scan_shift flow/ccu/scan_shift.sdc}
+
+# Floorplan
+# The grid step is 2.16 um, a whole number of sites (0.054), rows (0.27) and
+# M4 and M5 tracks (0.048), so the slices' pins land on the top's tracks.
+set grid 2.16
+set die_margin 4.32
+set channel 10.8
+set spine_height 60.48
+set stage_width 21.6
+set stage1_patterns {u_fronthaul.*stage1*}
+set stage2_patterns {u_fronthaul.*stage2* u_fronthaul.fronthaul_out_*}
+
+# Pins
+# North and south pins take the layer of the slice pin below them.
+set pin_layers_east_west {M4 M6}
+set pin_depth 0.48
+
+# Taps
+# No row comes near a slice, so the halo only has to satisfy the tap script.
+set tap_distance 25
+set macro_halo 2.16
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Bumps
+set bump_pitch 50.0
+set bump_size 16.0
