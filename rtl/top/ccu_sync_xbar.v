@@ -1,0 +1,351 @@
+// Sync request and response crossbar
+
+module ccu_sync_xbar (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire scan_en,
+    input  wire isolated,
+
+    // requests from the sources
+    input  wire [5:0] xbar_req_out_valid,
+    output wire [5:0] xbar_req_out_ready,
+    input  wire [17:0] xbar_req_out_dest,
+    input  wire [23:0] xbar_req_out_op,
+    input  wire [221:0] xbar_req_out_word,
+    input  wire [383:0] xbar_req_out_data,
+    input  wire [383:0] xbar_req_out_cmp,
+    input  wire [17:0] xbar_req_out_core,
+    input  wire [11:0] xbar_req_out_tag,
+
+    // requests to the homes
+    output wire [5:0] xbar_req_in_valid,
+    input  wire [5:0] xbar_req_in_ready,
+    output wire [17:0] xbar_req_in_src,
+    output wire [23:0] xbar_req_in_op,
+    output wire [221:0] xbar_req_in_word,
+    output wire [383:0] xbar_req_in_data,
+    output wire [383:0] xbar_req_in_cmp,
+    output wire [17:0] xbar_req_in_core,
+    output wire [11:0] xbar_req_in_tag,
+
+    // responses from the homes
+    input  wire [5:0] xbar_rsp_out_valid,
+    output wire [5:0] xbar_rsp_out_ready,
+    input  wire [17:0] xbar_rsp_out_dest,
+    input  wire [383:0] xbar_rsp_out_data,
+    input  wire [11:0] xbar_rsp_out_status,
+    input  wire [17:0] xbar_rsp_out_core,
+    input  wire [11:0] xbar_rsp_out_tag,
+
+    // responses to the requesting slices
+    output wire [5:0] xbar_rsp_in_valid,
+    output wire [383:0] xbar_rsp_in_data,
+    output wire [11:0] xbar_rsp_in_status,
+    output wire [17:0] xbar_rsp_in_core,
+    output wire [11:0] xbar_rsp_in_tag
+);
+
+    localparam SLICES = 6;
+    localparam REQ_WIDTH = 174;
+    localparam RSP_WIDTH = 71;
+
+    // pick the lowest request bit
+    function [5:0] lowest_set;
+        input [5:0] bits;
+        begin
+            lowest_set = bits & (~bits + 6'd1);
+        end
+    endfunction
+
+    // round robin from the bit above the last grant
+    function [5:0] round_robin;
+        input [5:0] request;
+        input [5:0] above_last;
+        reg [5:0] masked;
+        begin
+            masked = request & above_last;
+            round_robin = (masked != 6'd0) ? lowest_set(masked) : lowest_set(request);
+        end
+    endfunction
+
+    // request switch
+    wire [SLICES-1:0] req_src_valid;
+    wire [3*SLICES-1:0] req_src_dest;
+    wire [REQ_WIDTH*SLICES-1:0] req_src_payload;
+    wire [SLICES*SLICES-1:0] req_grant;
+
+    genvar src;
+    genvar dst;
+
+    generate
+        for (src = 0; src < SLICES; src = src + 1) begin : g_req_src
+            wire [REQ_WIDTH-1:0] payload;
+            wire [SLICES-1:0] grant_column;
+            wire granted;
+            wire load;
+            wire gated_clk;
+            reg  valid;
+            reg  [2:0] dest;
+            reg  [REQ_WIDTH-1:0] payload_q;
+            genvar row;
+
+            assign payload = {
+                xbar_req_out_op[4*src+3:4*src],
+                xbar_req_out_word[37*src+36:37*src],
+                xbar_req_out_data[64*src+63:64*src],
+                xbar_req_out_cmp[64*src+63:64*src],
+                xbar_req_out_core[3*src+2:3*src],
+                xbar_req_out_tag[2*src+1:2*src]
+            };
+
+            // collect this source's grants
+            for (row = 0; row < SLICES; row = row + 1) begin : g_column
+                assign grant_column[row] = req_grant[SLICES*row+src];
+            end
+            assign granted = |grant_column;
+
+            // This ready depends on the same cycle's grant, so it is the
+            // longest crossbar path: home ready, arbiter, and back across the
+            // spine to the source slice.
+            assign xbar_req_out_ready[src] = ~isolated & (~valid | granted);
+            assign load = xbar_req_out_valid[src] & xbar_req_out_ready[src];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else if (load) begin
+                    valid <= 1'b1;
+                end else if (granted) begin
+                    valid <= 1'b0;
+                end
+            end
+
+            ccu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                dest <= xbar_req_out_dest[3*src+2:3*src];
+                payload_q <= payload;
+            end
+
+            assign req_src_valid[src] = valid;
+            assign req_src_dest[3*src+2:3*src] = dest;
+            assign req_src_payload[REQ_WIDTH*src+REQ_WIDTH-1:REQ_WIDTH*src] = payload_q;
+        end
+
+        for (dst = 0; dst < SLICES; dst = dst + 1) begin : g_req_dst
+            wire [SLICES-1:0] request;
+            wire [SLICES-1:0] grant;
+            wire [(REQ_WIDTH+3)*SLICES-1:0] selected_leg;
+            wire [REQ_WIDTH+2:0] selected;
+            wire enable;
+            wire gated_clk;
+            reg  [SLICES-1:0] above_last;
+            reg  valid;
+            reg  [REQ_WIDTH+2:0] payload_q;
+            genvar leg;
+
+            // ask for this home
+            for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_request
+                assign request[leg] = req_src_valid[leg] & (req_src_dest[3*leg+2:3*leg] == dst);
+            end
+
+            // arbitrate when the output register can take a request
+            assign enable = ~isolated & (~valid | xbar_req_in_ready[dst]);
+            assign grant = enable ? round_robin(request, above_last) : {SLICES{1'b0}};
+            assign req_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    above_last <= {SLICES{1'b1}};
+                end else if (grant != {SLICES{1'b0}}) begin
+                    above_last <= ~(grant | (grant - 6'd1));
+                end
+            end
+
+            // select with AND-OR so that idle legs do not toggle the tree
+            for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_select
+                localparam [2:0] SOURCE = leg;
+                assign selected_leg[(REQ_WIDTH+3)*leg+REQ_WIDTH+2:(REQ_WIDTH+3)*leg] =
+                    {SOURCE, req_src_payload[REQ_WIDTH*leg+REQ_WIDTH-1:REQ_WIDTH*leg]} & {(REQ_WIDTH+3){grant[leg]}};
+            end
+
+            assign selected = selected_leg[(REQ_WIDTH+3)*0+REQ_WIDTH+2:(REQ_WIDTH+3)*0]
+                            | selected_leg[(REQ_WIDTH+3)*1+REQ_WIDTH+2:(REQ_WIDTH+3)*1]
+                            | selected_leg[(REQ_WIDTH+3)*2+REQ_WIDTH+2:(REQ_WIDTH+3)*2]
+                            | selected_leg[(REQ_WIDTH+3)*3+REQ_WIDTH+2:(REQ_WIDTH+3)*3]
+                            | selected_leg[(REQ_WIDTH+3)*4+REQ_WIDTH+2:(REQ_WIDTH+3)*4]
+                            | selected_leg[(REQ_WIDTH+3)*5+REQ_WIDTH+2:(REQ_WIDTH+3)*5];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else if (grant != {SLICES{1'b0}}) begin
+                    valid <= 1'b1;
+                end else if (xbar_req_in_ready[dst] && !isolated) begin
+                    valid <= 1'b0;
+                end
+            end
+
+            ccu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (|grant),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                payload_q <= selected;
+            end
+
+            // hold the home's valid low while the array is isolated
+            assign xbar_req_in_valid[dst] = valid & ~isolated;
+
+            assign {
+                xbar_req_in_src[3*dst+2:3*dst],
+                xbar_req_in_op[4*dst+3:4*dst],
+                xbar_req_in_word[37*dst+36:37*dst],
+                xbar_req_in_data[64*dst+63:64*dst],
+                xbar_req_in_cmp[64*dst+63:64*dst],
+                xbar_req_in_core[3*dst+2:3*dst],
+                xbar_req_in_tag[2*dst+1:2*dst]
+            } = payload_q;
+        end
+    endgenerate
+
+    // response switch
+    wire [SLICES-1:0] rsp_src_valid;
+    wire [3*SLICES-1:0] rsp_src_dest;
+    wire [RSP_WIDTH*SLICES-1:0] rsp_src_payload;
+    wire [SLICES*SLICES-1:0] rsp_grant;
+
+    generate
+        for (src = 0; src < SLICES; src = src + 1) begin : g_rsp_src
+            wire [RSP_WIDTH-1:0] payload;
+            wire [SLICES-1:0] grant_column;
+            wire granted;
+            wire load;
+            wire gated_clk;
+            reg  valid;
+            reg  [2:0] dest;
+            reg  [RSP_WIDTH-1:0] payload_q;
+            genvar row;
+
+            assign payload = {
+                xbar_rsp_out_data[64*src+63:64*src],
+                xbar_rsp_out_status[2*src+1:2*src],
+                xbar_rsp_out_core[3*src+2:3*src],
+                xbar_rsp_out_tag[2*src+1:2*src]
+            };
+
+            for (row = 0; row < SLICES; row = row + 1) begin : g_column
+                assign grant_column[row] = rsp_grant[SLICES*row+src];
+            end
+            assign granted = |grant_column;
+
+            assign xbar_rsp_out_ready[src] = ~isolated & (~valid | granted);
+            assign load = xbar_rsp_out_valid[src] & xbar_rsp_out_ready[src];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else if (load) begin
+                    valid <= 1'b1;
+                end else if (granted) begin
+                    valid <= 1'b0;
+                end
+            end
+
+            ccu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                dest <= xbar_rsp_out_dest[3*src+2:3*src];
+                payload_q <= payload;
+            end
+
+            assign rsp_src_valid[src] = valid;
+            assign rsp_src_dest[3*src+2:3*src] = dest;
+            assign rsp_src_payload[RSP_WIDTH*src+RSP_WIDTH-1:RSP_WIDTH*src] = payload_q;
+        end
+
+        for (dst = 0; dst < SLICES; dst = dst + 1) begin : g_rsp_dst
+            wire [SLICES-1:0] request;
+            wire [SLICES-1:0] grant;
+            wire [RSP_WIDTH*SLICES-1:0] selected_leg;
+            wire [RSP_WIDTH-1:0] selected;
+            wire gated_clk;
+            reg  [SLICES-1:0] above_last;
+            reg  valid;
+            reg  [RSP_WIDTH-1:0] payload_q;
+            genvar leg;
+
+            for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_request
+                assign request[leg] = rsp_src_valid[leg] & (rsp_src_dest[3*leg+2:3*leg] == dst);
+            end
+
+            // The requesting slice always accepts, so one response leaves
+            // every cycle unless the array is isolated.
+            assign grant = isolated ? {SLICES{1'b0}} : round_robin(request, above_last);
+            assign rsp_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    above_last <= {SLICES{1'b1}};
+                end else if (grant != {SLICES{1'b0}}) begin
+                    above_last <= ~(grant | (grant - 6'd1));
+                end
+            end
+
+            for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_select
+                assign selected_leg[RSP_WIDTH*leg+RSP_WIDTH-1:RSP_WIDTH*leg] =
+                    rsp_src_payload[RSP_WIDTH*leg+RSP_WIDTH-1:RSP_WIDTH*leg] & {RSP_WIDTH{grant[leg]}};
+            end
+
+            assign selected = selected_leg[RSP_WIDTH*0+RSP_WIDTH-1:RSP_WIDTH*0]
+                            | selected_leg[RSP_WIDTH*1+RSP_WIDTH-1:RSP_WIDTH*1]
+                            | selected_leg[RSP_WIDTH*2+RSP_WIDTH-1:RSP_WIDTH*2]
+                            | selected_leg[RSP_WIDTH*3+RSP_WIDTH-1:RSP_WIDTH*3]
+                            | selected_leg[RSP_WIDTH*4+RSP_WIDTH-1:RSP_WIDTH*4]
+                            | selected_leg[RSP_WIDTH*5+RSP_WIDTH-1:RSP_WIDTH*5];
+
+            // keep an undelivered response while isolated
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else if (!isolated) begin
+                    valid <= |grant;
+                end
+            end
+
+            ccu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (|grant),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                payload_q <= selected;
+            end
+
+            assign xbar_rsp_in_valid[dst] = valid & ~isolated;
+
+            assign {
+                xbar_rsp_in_data[64*dst+63:64*dst],
+                xbar_rsp_in_status[2*dst+1:2*dst],
+                xbar_rsp_in_core[3*dst+2:3*dst],
+                xbar_rsp_in_tag[2*dst+1:2*dst]
+            } = payload_q;
+        end
+    endgenerate
+
+endmodule
