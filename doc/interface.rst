@@ -421,7 +421,8 @@ number, so every home uses all 128 sets. An operation other than ``free`` and
 the reserved codes on an absent word allocates a free way of its set with value
 0 and no waiters, and then executes. When both ways are taken it completes with
 ``no_room`` and changes nothing. ``free`` of an absent word completes ``ok``
-with data 0 and changes nothing.
+with data 0 and changes nothing. A reserved code returns the line's value when
+the line is present and 0 otherwise.
 
 A ``wait`` whose ``data`` differs from the line's value completes ``ok`` at
 once. Otherwise the core's bit (8 times the requesting slice plus ``_core``) is
@@ -431,7 +432,8 @@ present line, sends the line's waiter bitmap to the wake fan-out when it is not
 empty, and clears it. A store of the value already held wakes nobody. The slice
 delivers a core's wake pulse only after every wait response of that core that
 was open when the wake arrived has been delivered, so a core always sees its
-``registered`` response before the wake that ends it.
+``registered`` response before the wake that ends it. Wakes of one core that
+meet while held are delivered as one pulse.
 
 Register port
 -------------

@@ -1,7 +1,7 @@
 // Cluster cache and sync slice
 
 module ccu_slice #(
-    parameter WTB_DEPTH = 8
+    parameter WTB_DEPTH = 4
 ) (
     input  wire clk,
     input  wire rst_n,
@@ -176,6 +176,7 @@ module ccu_slice #(
     wire [7:0] tracker_open;
     wire [15:0] tracker_way;
     wire [7:0] tracker_read_busy;
+    wire fill_room;
     wire alloc_valid;
     wire [2:0] alloc_id;
     wire [33:0] alloc_line;
@@ -347,6 +348,7 @@ module ccu_slice #(
         .tracker_open        (tracker_open),
         .tracker_way         (tracker_way),
         .tracker_read_busy   (tracker_read_busy),
+        .fill_room           (fill_room),
         .alloc_valid         (alloc_valid),
         .alloc_id            (alloc_id),
         .alloc_line          (alloc_line),
@@ -491,6 +493,7 @@ module ccu_slice #(
         .tracker_open        (tracker_open),
         .tracker_way         (tracker_way),
         .tracker_read_busy   (tracker_read_busy),
+        .fill_room           (fill_room),
         .fill0_rsp_valid     (fill0_rsp_valid),
         .fill0_rsp_data      (fill0_rsp_data),
         .fill0_rsp_core      (fill0_rsp_core),

@@ -38,6 +38,17 @@ module slice_bank_xbar (
 
     wire [63:0] read0_part [0:7];
     wire [63:0] read1_part [0:7];
+    wire [7:0] old0_bank;
+    wire [7:0] old1_bank;
+    wire [63:0] old0_word;
+    wire [63:0] old1_word;
+    wire [63:0] merged0;
+    wire [63:0] merged1;
+
+    // A port reads its bank for a load or for the merge of a partial store,
+    // never both in one cycle, so one read multiplexer per port serves both.
+    assign old0_bank = read0_bank | merge0_bank;
+    assign old1_bank = read1_bank | merge1_bank;
 
     genvar b;
     genvar i;
@@ -47,10 +58,6 @@ module slice_bank_xbar (
             wire use1;
             wire use_merge;
             wire use_fill;
-            wire [63:0] old_word;
-            wire [63:0] merge_data;
-            wire [7:0] merge_mask;
-            wire [63:0] merged;
 
             // pick the owner of the bank
             assign use0 = access0_bank[b];
@@ -58,14 +65,6 @@ module slice_bank_xbar (
             assign use_merge = merge0_bank[b] | merge1_bank[b];
             assign use_fill = fill_request[b] & ~use0 & ~use1 & ~use_merge;
             assign fill_grant[b] = use_fill;
-
-            // merge a partial store into the word read two cycles earlier
-            assign old_word = bank_rdata[64*b +: 64];
-            assign merge_data = merge0_bank[b] ? merge0_data : merge1_data;
-            assign merge_mask = merge0_bank[b] ? merge0_mask : merge1_mask;
-            for (i = 0; i < 8; i = i + 1) begin : g_byte
-                assign merged[8*i +: 8] = merge_mask[i] ? merge_data[8*i +: 8] : old_word[8*i +: 8];
-            end
 
             // drive the macro
             assign bank_en[b] = use0 | use1 | use_merge | fill_request[b];
@@ -77,18 +76,30 @@ module slice_bank_xbar (
                                        | ({8{use_fill}} & fill_row[8*b +: 8]);
             assign bank_wdata[64*b +: 64] = ({64{use0}} & access0_wdata)
                                           | ({64{use1}} & access1_wdata)
-                                          | ({64{use_merge}} & merged)
+                                          | ({64{merge0_bank[b]}} & merged0)
+                                          | ({64{merge1_bank[b]}} & merged1)
                                           | ({64{use_fill}} & fill_data[64*b +: 64]);
 
-            // select read data for each port
-            assign read0_part[b] = {64{read0_bank[b]}} & old_word;
-            assign read1_part[b] = {64{read1_bank[b]}} & old_word;
+            // select the old word for each port
+            assign read0_part[b] = {64{old0_bank[b]}} & bank_rdata[64*b +: 64];
+            assign read1_part[b] = {64{old1_bank[b]}} & bank_rdata[64*b +: 64];
         end
     endgenerate
 
-    assign read0_data = read0_part[0] | read0_part[1] | read0_part[2] | read0_part[3]
-                      | read0_part[4] | read0_part[5] | read0_part[6] | read0_part[7];
-    assign read1_data = read1_part[0] | read1_part[1] | read1_part[2] | read1_part[3]
-                      | read1_part[4] | read1_part[5] | read1_part[6] | read1_part[7];
+    assign old0_word = read0_part[0] | read0_part[1] | read0_part[2] | read0_part[3]
+                     | read0_part[4] | read0_part[5] | read0_part[6] | read0_part[7];
+    assign old1_word = read1_part[0] | read1_part[1] | read1_part[2] | read1_part[3]
+                     | read1_part[4] | read1_part[5] | read1_part[6] | read1_part[7];
+
+    // merge a partial store into the word read two cycles earlier
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_byte
+            assign merged0[8*i +: 8] = merge0_mask[i] ? merge0_data[8*i +: 8] : old0_word[8*i +: 8];
+            assign merged1[8*i +: 8] = merge1_mask[i] ? merge1_data[8*i +: 8] : old1_word[8*i +: 8];
+        end
+    endgenerate
+
+    assign read0_data = old0_word;
+    assign read1_data = old1_word;
 
 endmodule

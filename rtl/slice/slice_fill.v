@@ -28,6 +28,7 @@ module slice_fill (
     output wire [7:0] tracker_open,
     output wire [15:0] tracker_way,
     output wire [7:0] tracker_read_busy,
+    output wire fill_room,
 
     output wire fill0_rsp_valid,
     output wire [63:0] fill0_rsp_data,
@@ -90,6 +91,17 @@ module slice_fill (
     wire [1:0] beat_lane;
     wire [63:0] beat_capture;
 
+    // compare the allocation with the lookups once for every tracker
+    wire alloc0_set_equal;
+    wire alloc1_set_equal;
+    wire alloc0_line_equal;
+    wire alloc1_line_equal;
+
+    assign alloc0_set_equal = alloc_line[5:0] == query0_line[5:0];
+    assign alloc1_set_equal = alloc_line[5:0] == query1_line[5:0];
+    assign alloc0_line_equal = alloc0_set_equal & (alloc_line[33:6] == query0_line[33:6]);
+    assign alloc1_line_equal = alloc1_set_equal & (alloc_line[33:6] == query1_line[33:6]);
+
     // lowest set bit of a tracker vector
     function [7:0] lowest;
         input [7:0] bits;
@@ -140,6 +152,8 @@ module slice_fill (
             wire capture;
             wire [7:0] write_done;
             wire close;
+            wire set0_equal;
+            wire set1_equal;
             wire info_clk;
             wire data_clk;
 
@@ -246,10 +260,12 @@ module slice_fill (
             assign tracker_shared[j] = shared;
 
             // compare with the lookups, including this cycle's allocation
-            assign tracker0_line_match[j] = (open & (line == query0_line)) | (take & (alloc_line == query0_line));
-            assign tracker0_set_match[j] = (open & (line[5:0] == query0_line[5:0])) | (take & (alloc_line[5:0] == query0_line[5:0]));
-            assign tracker1_line_match[j] = (open & (line == query1_line)) | (take & (alloc_line == query1_line));
-            assign tracker1_set_match[j] = (open & (line[5:0] == query1_line[5:0])) | (take & (alloc_line[5:0] == query1_line[5:0]));
+            assign set0_equal = line[5:0] == query0_line[5:0];
+            assign set1_equal = line[5:0] == query1_line[5:0];
+            assign tracker0_set_match[j] = (open & set0_equal) | (take & alloc0_set_equal);
+            assign tracker1_set_match[j] = (open & set1_equal) | (take & alloc1_set_equal);
+            assign tracker0_line_match[j] = (open & set0_equal & (line[33:6] == query0_line[33:6])) | (take & alloc0_line_equal);
+            assign tracker1_line_match[j] = (open & set1_equal & (line[33:6] == query1_line[33:6])) | (take & alloc1_line_equal);
 
             // raise requests
             assign read_wanted[j] = open & ~read_sent;
@@ -306,19 +322,23 @@ module slice_fill (
     assign line_set_row = complete_row;
     assign line_set_shared = complete_shared;
 
-    // queue fill words per bank
+    // Queue fill words per bank, four deep. Each allocation holds one word of
+    // every queue until its bank write, so an arriving beat always finds room.
+    wire [7:0] bank_room;
+
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_queue
             localparam integer BEAT_NUMBER = b / 4;
             localparam [0:0] BEAT = BEAT_NUMBER[0:0];
             localparam integer LANE = b % 4;
 
-            reg [2:0] write_pointer;
-            reg [2:0] read_pointer;
-            reg [3:0] count;
+            reg [1:0] write_pointer;
+            reg [1:0] read_pointer;
+            reg [2:0] count;
+            reg [2:0] reserved;
             reg [4:0] wait_cycles;
-            wire [2:0] entry_id [0:7];
-            wire [63:0] entry_data [0:7];
+            wire [2:0] entry_id [0:3];
+            wire [63:0] entry_data [0:3];
             wire push;
             wire pop;
             wire [2:0] head_id;
@@ -326,8 +346,8 @@ module slice_fill (
             assign push = noc_rd_rsp_valid & (noc_rd_rsp_beat == BEAT);
             assign pop = fill_grant[b];
 
-            for (e = 0; e < 8; e = e + 1) begin : g_entry
-                localparam [2:0] SLOT = e;
+            for (e = 0; e < 4; e = e + 1) begin : g_entry
+                localparam [1:0] SLOT = e;
 
                 reg [2:0] id;
                 reg [63:0] data;
@@ -355,23 +375,36 @@ module slice_fill (
             // advance the pointers
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    write_pointer <= 3'd0;
-                    read_pointer <= 3'd0;
-                    count <= 4'd0;
+                    write_pointer <= 2'd0;
+                    read_pointer <= 2'd0;
+                    count <= 3'd0;
                 end else begin
                     if (push) begin
-                        write_pointer <= write_pointer + 3'd1;
+                        write_pointer <= write_pointer + 2'd1;
                     end
                     if (pop) begin
-                        read_pointer <= read_pointer + 3'd1;
+                        read_pointer <= read_pointer + 2'd1;
                     end
-                    count <= count + {3'b0, push} - {3'b0, pop};
+                    count <= count + {2'b0, push} - {2'b0, pop};
                 end
             end
 
+            // take a reservation per allocation, release it per bank write
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    reserved <= 3'd0;
+                end else begin
+                    reserved <= reserved + {2'b0, alloc_valid} - {2'b0, pop};
+                end
+            end
+
+            // Count the allocation in flight too, because the next decision
+            // comes before its reservation is registered.
+            assign bank_room[b] = ~reserved[2] & ~(alloc_valid & (&reserved[1:0]));
+
             // age the head, urgent after 16 cycles
             always @(posedge clk) begin
-                if (!rst_n || count == 4'd0 || pop) begin
+                if (!rst_n || count == 3'd0 || pop) begin
                     wait_cycles <= 5'd0;
                 end else if (!wait_cycles[4]) begin
                     wait_cycles <= wait_cycles + 5'd1;
@@ -380,12 +413,14 @@ module slice_fill (
 
             // offer the head to the crossbar
             assign head_id = entry_id[read_pointer];
-            assign fill_request[b] = count != 4'd0;
+            assign fill_request[b] = count != 3'd0;
             assign fill_row[8*b +: 8] = tracker_row[head_id];
             assign fill_data[64*b +: 64] = entry_data[read_pointer];
             assign fill_urgent[b] = wait_cycles[4];
             assign bank_done[b] = pop ? (8'd1 << head_id) : 8'd0;
         end
     endgenerate
+
+    assign fill_room = &bank_room;
 
 endmodule

@@ -1,7 +1,7 @@
 // Cache front end
 
 module slice_front #(
-    parameter WTB_DEPTH = 8
+    parameter WTB_DEPTH = 4
 ) (
     input  wire clk,
     input  wire rst_n,
@@ -73,6 +73,7 @@ module slice_front #(
     input  wire [7:0] tracker_open,
     input  wire [15:0] tracker_way,
     input  wire [7:0] tracker_read_busy,
+    input  wire fill_room,
 
     output wire alloc_valid,
     output wire [2:0] alloc_id,
@@ -245,6 +246,7 @@ module slice_front #(
     wire [1:0] c3_store;
     wire [1:0] c3_null;
     wire [1:0] c3_pair_line;
+    wire port0_older3;
     wire [5:0] c3_set [0:1];
     wire [27:0] c3_tag [0:1];
     wire [2:0] c3_bank [0:1];
@@ -491,6 +493,17 @@ module slice_front #(
         end
     end
 
+    // Read the LRU order once, for the port that can allocate. A load whose
+    // partner in stage 3 is an older load is never allocated, so the choice
+    // needs no tag compare.
+    wire lru_port;
+    wire [5:0] lru_set;
+    wire [3:0] least_recent;
+
+    assign lru_port = stage3_valid[1] & ~c3_store[1] & ~(stage3_valid[0] & ~c3_store[0] & port0_older3);
+    assign lru_set = lru_port ? c3_set[1] : c3_set[0];
+    assign least_recent = lru_victim(recency[6*lru_set +: 6]);
+
     // pick a free tracker
     assign idle_tracker = ~tracker_open & ~pending_tracker;
     assign free_tracker = idle_tracker & (~idle_tracker + 8'd1);
@@ -579,7 +592,6 @@ module slice_front #(
             wire [3:0] busy_by [0:8];
             wire [3:0] free_ways;
             wire [3:0] empty_ways;
-            wire [3:0] least_recent;
             wire wtb_line_hit;
             wire [N-1:0] recent_entry;
             wire [N-1:0] merge_candidates;
@@ -716,7 +728,7 @@ module slice_front #(
                 localparam integer OI = 4*Q + o;
 
                 assign other_line[o] = window_word[OI][36:3] == word2[36:3];
-                assign other_word[o] = window_word[OI] == word2;
+                assign other_word[o] = other_line[o] & (window_word[OI][2:0] == word2[2:0]);
                 if (p == 0) begin : g_port0
                     assign older[o] = ~age[4*entry2 + o];
                 end else begin : g_port1
@@ -775,6 +787,9 @@ module slice_front #(
             assign c3_store[p] = store3;
             assign c3_null[p] = null3;
             assign c3_pair_line[p] = pair_line3;
+            if (p == 1) begin : g_pair_older
+                assign port0_older3 = pair_older3;
+            end
             assign c3_set[p] = set3;
             assign c3_tag[p] = tag3;
             assign c3_bank[p] = bank3;
@@ -805,7 +820,6 @@ module slice_front #(
             assign busy_ways = busy_by[8];
             assign free_ways = ~busy_ways;
             assign empty_ways = free_ways & ~live_valid;
-            assign least_recent = lru_victim(recency[6*set3 +: 6]);
             assign victim[p] = |empty_ways ? lowest4(empty_ways)
                              : |(least_recent & free_ways) ? least_recent
                              : lowest4(free_ways);
@@ -827,7 +841,7 @@ module slice_front #(
 
             // decide each port alone
             assign base_alloc[p] = stage3 & ~bist_busy & ~store3 & ~hit & ~line_block & ~open_line & ~wtb_line_hit
-                                 & ~set_pending & (|free_tracker) & (|free_ways);
+                                 & ~set_pending & (|free_tracker) & fill_room & (|free_ways);
             assign base_store = null3 ? ~store_block : (can_merge | (~store_block & wtb_room));
             assign base_go[p] = stage3 & store3 & ~bist_busy & ~line_block & base_store;
             assign base_new[p] = store3 & ~null3 & ~can_merge;

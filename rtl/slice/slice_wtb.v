@@ -1,7 +1,7 @@
 // Write-through buffer
 
 module slice_wtb #(
-    parameter WTB_DEPTH = 8
+    parameter WTB_DEPTH = 4
 ) (
     input  wire clk,
     input  wire rst_n,
