@@ -526,9 +526,15 @@ also ends that way, so the port never hangs.
      - [12:0] fail flag of each macro, [16] done. Macro order: banks 0 to 7,
        tag copies 0 and 1, home tags, home values, waiters.
 
+Writes to read-only registers are ignored and end without ``reg_error``. In a
+slice, offsets above 0x08 are unmapped.
+
 While the memory test runs, every cluster port of that slice holds ``ready`` at
 0, and the slice takes no crossbar request. When it ends, every cache line and
-every home line is invalid. The test takes 2,560 cycles plus a few of latency.
+every home line is invalid. The test keeps the slice busy for 2,575 cycles: 8
+cycles for accesses already in the pipelines to reach their macros, 2,560
+March C- operations and 7 cycles of drain and compare. A start written while
+the test runs is ignored. Start the test only while the cluster is idle.
 
 Fronthaul pass-through
 ----------------------
