@@ -41,11 +41,24 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sync_rates",
+      "+test=cache_cases",
+      "+test=sync_cases",
+      "+test=release_cases",
+      "+test=restore",
+      "+test=resets +seed=3",
+      "+test=reset_lengths +seed=4 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_transfer",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ccu_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram7_128x64"],
+  "macros": ["ccu_slice", "fakeram_256x64", "fakeram7_64x256", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/ccu/config.mk", "sdc": ["flow/ccu/func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -1,0 +1,2891 @@
+// Leuser-CCU top-level testbench
+
+module ccu_tb;
+
+  import ccu_ref_model_pkg::*;
+
+  // clocks, resets and test inputs
+  real period_ns;
+  real drive_ns;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  logic arr_rst_n;
+  logic arr_iso;
+  logic scan_en;
+  logic test_mode;
+  logic [52:0] scan_in;
+  wire [52:0] scan_out;
+
+  // cache ports
+  logic cache_req_valid [6][2];
+  wire cache_req_ready [6][2];
+  logic cache_req_op [6][2];
+  logic [39:0] cache_req_addr [6][2];
+  logic [63:0] cache_req_data [6][2];
+  logic [7:0] cache_req_mask [6][2];
+  logic cache_req_shared [6][2];
+  logic [2:0] cache_req_core [6][2];
+  logic [3:0] cache_req_tag [6][2];
+  wire cache_rsp_valid [6][2];
+  wire [63:0] cache_rsp_data [6][2];
+  wire [2:0] cache_rsp_core [6][2];
+  wire [3:0] cache_rsp_tag [6][2];
+
+  // sync ports and wakes
+  logic sync_req_valid [6];
+  wire sync_req_ready [6];
+  logic [3:0] sync_req_op [6];
+  logic [39:0] sync_req_addr [6];
+  logic [63:0] sync_req_data [6];
+  logic [63:0] sync_req_cmp [6];
+  logic sync_req_acq [6];
+  logic sync_req_rel [6];
+  logic [2:0] sync_req_core [6];
+  logic [1:0] sync_req_tag [6];
+  wire sync_rsp_valid [6];
+  wire [63:0] sync_rsp_data [6];
+  wire [1:0] sync_rsp_status [6];
+  wire [2:0] sync_rsp_core [6];
+  wire [1:0] sync_rsp_tag [6];
+  wire [7:0] cluster_wake [6];
+
+  // NoC ports
+  wire noc_rd_req_valid [6];
+  logic noc_rd_req_ready [6];
+  wire [33:0] noc_rd_req_line [6];
+  wire [2:0] noc_rd_req_id [6];
+  logic noc_rd_rsp_valid [6];
+  logic [2:0] noc_rd_rsp_id [6];
+  logic noc_rd_rsp_beat [6];
+  logic [255:0] noc_rd_rsp_data [6];
+  wire noc_wr_req_valid [6];
+  logic noc_wr_req_ready [6];
+  wire [36:0] noc_wr_req_word [6];
+  wire [63:0] noc_wr_req_data [6];
+  wire [7:0] noc_wr_req_mask [6];
+  logic noc_wr_ack [6];
+
+  // register port
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire reg_error;
+  wire reg_ack;
+
+  // fronthaul bus
+  logic fronthaul_in_valid;
+  logic fronthaul_in_last;
+  logic [511:0] fronthaul_in_data;
+  wire fronthaul_out_valid;
+  wire fronthaul_out_last;
+  wire [511:0] fronthaul_out_data;
+
+  ccu dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .arr_rst_n(arr_rst_n),
+    .arr_iso(arr_iso),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cluster0_req0_valid(cache_req_valid[0][0]),
+    .cluster0_req0_ready(cache_req_ready[0][0]),
+    .cluster0_req0_op(cache_req_op[0][0]),
+    .cluster0_req0_addr(cache_req_addr[0][0]),
+    .cluster0_req0_data(cache_req_data[0][0]),
+    .cluster0_req0_mask(cache_req_mask[0][0]),
+    .cluster0_req0_shared(cache_req_shared[0][0]),
+    .cluster0_req0_core(cache_req_core[0][0]),
+    .cluster0_req0_tag(cache_req_tag[0][0]),
+    .cluster0_rsp0_valid(cache_rsp_valid[0][0]),
+    .cluster0_rsp0_data(cache_rsp_data[0][0]),
+    .cluster0_rsp0_core(cache_rsp_core[0][0]),
+    .cluster0_rsp0_tag(cache_rsp_tag[0][0]),
+    .cluster0_req1_valid(cache_req_valid[0][1]),
+    .cluster0_req1_ready(cache_req_ready[0][1]),
+    .cluster0_req1_op(cache_req_op[0][1]),
+    .cluster0_req1_addr(cache_req_addr[0][1]),
+    .cluster0_req1_data(cache_req_data[0][1]),
+    .cluster0_req1_mask(cache_req_mask[0][1]),
+    .cluster0_req1_shared(cache_req_shared[0][1]),
+    .cluster0_req1_core(cache_req_core[0][1]),
+    .cluster0_req1_tag(cache_req_tag[0][1]),
+    .cluster0_rsp1_valid(cache_rsp_valid[0][1]),
+    .cluster0_rsp1_data(cache_rsp_data[0][1]),
+    .cluster0_rsp1_core(cache_rsp_core[0][1]),
+    .cluster0_rsp1_tag(cache_rsp_tag[0][1]),
+    .cluster0_sync_req_valid(sync_req_valid[0]),
+    .cluster0_sync_req_ready(sync_req_ready[0]),
+    .cluster0_sync_req_op(sync_req_op[0]),
+    .cluster0_sync_req_addr(sync_req_addr[0]),
+    .cluster0_sync_req_data(sync_req_data[0]),
+    .cluster0_sync_req_cmp(sync_req_cmp[0]),
+    .cluster0_sync_req_acq(sync_req_acq[0]),
+    .cluster0_sync_req_rel(sync_req_rel[0]),
+    .cluster0_sync_req_core(sync_req_core[0]),
+    .cluster0_sync_req_tag(sync_req_tag[0]),
+    .cluster0_sync_rsp_valid(sync_rsp_valid[0]),
+    .cluster0_sync_rsp_data(sync_rsp_data[0]),
+    .cluster0_sync_rsp_status(sync_rsp_status[0]),
+    .cluster0_sync_rsp_core(sync_rsp_core[0]),
+    .cluster0_sync_rsp_tag(sync_rsp_tag[0]),
+    .cluster0_wake(cluster_wake[0]),
+    .noc0_rd_req_valid(noc_rd_req_valid[0]),
+    .noc0_rd_req_ready(noc_rd_req_ready[0]),
+    .noc0_rd_req_line(noc_rd_req_line[0]),
+    .noc0_rd_req_id(noc_rd_req_id[0]),
+    .noc0_rd_rsp_valid(noc_rd_rsp_valid[0]),
+    .noc0_rd_rsp_id(noc_rd_rsp_id[0]),
+    .noc0_rd_rsp_beat(noc_rd_rsp_beat[0]),
+    .noc0_rd_rsp_data(noc_rd_rsp_data[0]),
+    .noc0_wr_req_valid(noc_wr_req_valid[0]),
+    .noc0_wr_req_ready(noc_wr_req_ready[0]),
+    .noc0_wr_req_word(noc_wr_req_word[0]),
+    .noc0_wr_req_data(noc_wr_req_data[0]),
+    .noc0_wr_req_mask(noc_wr_req_mask[0]),
+    .noc0_wr_ack(noc_wr_ack[0]),
+    .cluster1_req0_valid(cache_req_valid[1][0]),
+    .cluster1_req0_ready(cache_req_ready[1][0]),
+    .cluster1_req0_op(cache_req_op[1][0]),
+    .cluster1_req0_addr(cache_req_addr[1][0]),
+    .cluster1_req0_data(cache_req_data[1][0]),
+    .cluster1_req0_mask(cache_req_mask[1][0]),
+    .cluster1_req0_shared(cache_req_shared[1][0]),
+    .cluster1_req0_core(cache_req_core[1][0]),
+    .cluster1_req0_tag(cache_req_tag[1][0]),
+    .cluster1_rsp0_valid(cache_rsp_valid[1][0]),
+    .cluster1_rsp0_data(cache_rsp_data[1][0]),
+    .cluster1_rsp0_core(cache_rsp_core[1][0]),
+    .cluster1_rsp0_tag(cache_rsp_tag[1][0]),
+    .cluster1_req1_valid(cache_req_valid[1][1]),
+    .cluster1_req1_ready(cache_req_ready[1][1]),
+    .cluster1_req1_op(cache_req_op[1][1]),
+    .cluster1_req1_addr(cache_req_addr[1][1]),
+    .cluster1_req1_data(cache_req_data[1][1]),
+    .cluster1_req1_mask(cache_req_mask[1][1]),
+    .cluster1_req1_shared(cache_req_shared[1][1]),
+    .cluster1_req1_core(cache_req_core[1][1]),
+    .cluster1_req1_tag(cache_req_tag[1][1]),
+    .cluster1_rsp1_valid(cache_rsp_valid[1][1]),
+    .cluster1_rsp1_data(cache_rsp_data[1][1]),
+    .cluster1_rsp1_core(cache_rsp_core[1][1]),
+    .cluster1_rsp1_tag(cache_rsp_tag[1][1]),
+    .cluster1_sync_req_valid(sync_req_valid[1]),
+    .cluster1_sync_req_ready(sync_req_ready[1]),
+    .cluster1_sync_req_op(sync_req_op[1]),
+    .cluster1_sync_req_addr(sync_req_addr[1]),
+    .cluster1_sync_req_data(sync_req_data[1]),
+    .cluster1_sync_req_cmp(sync_req_cmp[1]),
+    .cluster1_sync_req_acq(sync_req_acq[1]),
+    .cluster1_sync_req_rel(sync_req_rel[1]),
+    .cluster1_sync_req_core(sync_req_core[1]),
+    .cluster1_sync_req_tag(sync_req_tag[1]),
+    .cluster1_sync_rsp_valid(sync_rsp_valid[1]),
+    .cluster1_sync_rsp_data(sync_rsp_data[1]),
+    .cluster1_sync_rsp_status(sync_rsp_status[1]),
+    .cluster1_sync_rsp_core(sync_rsp_core[1]),
+    .cluster1_sync_rsp_tag(sync_rsp_tag[1]),
+    .cluster1_wake(cluster_wake[1]),
+    .noc1_rd_req_valid(noc_rd_req_valid[1]),
+    .noc1_rd_req_ready(noc_rd_req_ready[1]),
+    .noc1_rd_req_line(noc_rd_req_line[1]),
+    .noc1_rd_req_id(noc_rd_req_id[1]),
+    .noc1_rd_rsp_valid(noc_rd_rsp_valid[1]),
+    .noc1_rd_rsp_id(noc_rd_rsp_id[1]),
+    .noc1_rd_rsp_beat(noc_rd_rsp_beat[1]),
+    .noc1_rd_rsp_data(noc_rd_rsp_data[1]),
+    .noc1_wr_req_valid(noc_wr_req_valid[1]),
+    .noc1_wr_req_ready(noc_wr_req_ready[1]),
+    .noc1_wr_req_word(noc_wr_req_word[1]),
+    .noc1_wr_req_data(noc_wr_req_data[1]),
+    .noc1_wr_req_mask(noc_wr_req_mask[1]),
+    .noc1_wr_ack(noc_wr_ack[1]),
+    .cluster2_req0_valid(cache_req_valid[2][0]),
+    .cluster2_req0_ready(cache_req_ready[2][0]),
+    .cluster2_req0_op(cache_req_op[2][0]),
+    .cluster2_req0_addr(cache_req_addr[2][0]),
+    .cluster2_req0_data(cache_req_data[2][0]),
+    .cluster2_req0_mask(cache_req_mask[2][0]),
+    .cluster2_req0_shared(cache_req_shared[2][0]),
+    .cluster2_req0_core(cache_req_core[2][0]),
+    .cluster2_req0_tag(cache_req_tag[2][0]),
+    .cluster2_rsp0_valid(cache_rsp_valid[2][0]),
+    .cluster2_rsp0_data(cache_rsp_data[2][0]),
+    .cluster2_rsp0_core(cache_rsp_core[2][0]),
+    .cluster2_rsp0_tag(cache_rsp_tag[2][0]),
+    .cluster2_req1_valid(cache_req_valid[2][1]),
+    .cluster2_req1_ready(cache_req_ready[2][1]),
+    .cluster2_req1_op(cache_req_op[2][1]),
+    .cluster2_req1_addr(cache_req_addr[2][1]),
+    .cluster2_req1_data(cache_req_data[2][1]),
+    .cluster2_req1_mask(cache_req_mask[2][1]),
+    .cluster2_req1_shared(cache_req_shared[2][1]),
+    .cluster2_req1_core(cache_req_core[2][1]),
+    .cluster2_req1_tag(cache_req_tag[2][1]),
+    .cluster2_rsp1_valid(cache_rsp_valid[2][1]),
+    .cluster2_rsp1_data(cache_rsp_data[2][1]),
+    .cluster2_rsp1_core(cache_rsp_core[2][1]),
+    .cluster2_rsp1_tag(cache_rsp_tag[2][1]),
+    .cluster2_sync_req_valid(sync_req_valid[2]),
+    .cluster2_sync_req_ready(sync_req_ready[2]),
+    .cluster2_sync_req_op(sync_req_op[2]),
+    .cluster2_sync_req_addr(sync_req_addr[2]),
+    .cluster2_sync_req_data(sync_req_data[2]),
+    .cluster2_sync_req_cmp(sync_req_cmp[2]),
+    .cluster2_sync_req_acq(sync_req_acq[2]),
+    .cluster2_sync_req_rel(sync_req_rel[2]),
+    .cluster2_sync_req_core(sync_req_core[2]),
+    .cluster2_sync_req_tag(sync_req_tag[2]),
+    .cluster2_sync_rsp_valid(sync_rsp_valid[2]),
+    .cluster2_sync_rsp_data(sync_rsp_data[2]),
+    .cluster2_sync_rsp_status(sync_rsp_status[2]),
+    .cluster2_sync_rsp_core(sync_rsp_core[2]),
+    .cluster2_sync_rsp_tag(sync_rsp_tag[2]),
+    .cluster2_wake(cluster_wake[2]),
+    .noc2_rd_req_valid(noc_rd_req_valid[2]),
+    .noc2_rd_req_ready(noc_rd_req_ready[2]),
+    .noc2_rd_req_line(noc_rd_req_line[2]),
+    .noc2_rd_req_id(noc_rd_req_id[2]),
+    .noc2_rd_rsp_valid(noc_rd_rsp_valid[2]),
+    .noc2_rd_rsp_id(noc_rd_rsp_id[2]),
+    .noc2_rd_rsp_beat(noc_rd_rsp_beat[2]),
+    .noc2_rd_rsp_data(noc_rd_rsp_data[2]),
+    .noc2_wr_req_valid(noc_wr_req_valid[2]),
+    .noc2_wr_req_ready(noc_wr_req_ready[2]),
+    .noc2_wr_req_word(noc_wr_req_word[2]),
+    .noc2_wr_req_data(noc_wr_req_data[2]),
+    .noc2_wr_req_mask(noc_wr_req_mask[2]),
+    .noc2_wr_ack(noc_wr_ack[2]),
+    .cluster3_req0_valid(cache_req_valid[3][0]),
+    .cluster3_req0_ready(cache_req_ready[3][0]),
+    .cluster3_req0_op(cache_req_op[3][0]),
+    .cluster3_req0_addr(cache_req_addr[3][0]),
+    .cluster3_req0_data(cache_req_data[3][0]),
+    .cluster3_req0_mask(cache_req_mask[3][0]),
+    .cluster3_req0_shared(cache_req_shared[3][0]),
+    .cluster3_req0_core(cache_req_core[3][0]),
+    .cluster3_req0_tag(cache_req_tag[3][0]),
+    .cluster3_rsp0_valid(cache_rsp_valid[3][0]),
+    .cluster3_rsp0_data(cache_rsp_data[3][0]),
+    .cluster3_rsp0_core(cache_rsp_core[3][0]),
+    .cluster3_rsp0_tag(cache_rsp_tag[3][0]),
+    .cluster3_req1_valid(cache_req_valid[3][1]),
+    .cluster3_req1_ready(cache_req_ready[3][1]),
+    .cluster3_req1_op(cache_req_op[3][1]),
+    .cluster3_req1_addr(cache_req_addr[3][1]),
+    .cluster3_req1_data(cache_req_data[3][1]),
+    .cluster3_req1_mask(cache_req_mask[3][1]),
+    .cluster3_req1_shared(cache_req_shared[3][1]),
+    .cluster3_req1_core(cache_req_core[3][1]),
+    .cluster3_req1_tag(cache_req_tag[3][1]),
+    .cluster3_rsp1_valid(cache_rsp_valid[3][1]),
+    .cluster3_rsp1_data(cache_rsp_data[3][1]),
+    .cluster3_rsp1_core(cache_rsp_core[3][1]),
+    .cluster3_rsp1_tag(cache_rsp_tag[3][1]),
+    .cluster3_sync_req_valid(sync_req_valid[3]),
+    .cluster3_sync_req_ready(sync_req_ready[3]),
+    .cluster3_sync_req_op(sync_req_op[3]),
+    .cluster3_sync_req_addr(sync_req_addr[3]),
+    .cluster3_sync_req_data(sync_req_data[3]),
+    .cluster3_sync_req_cmp(sync_req_cmp[3]),
+    .cluster3_sync_req_acq(sync_req_acq[3]),
+    .cluster3_sync_req_rel(sync_req_rel[3]),
+    .cluster3_sync_req_core(sync_req_core[3]),
+    .cluster3_sync_req_tag(sync_req_tag[3]),
+    .cluster3_sync_rsp_valid(sync_rsp_valid[3]),
+    .cluster3_sync_rsp_data(sync_rsp_data[3]),
+    .cluster3_sync_rsp_status(sync_rsp_status[3]),
+    .cluster3_sync_rsp_core(sync_rsp_core[3]),
+    .cluster3_sync_rsp_tag(sync_rsp_tag[3]),
+    .cluster3_wake(cluster_wake[3]),
+    .noc3_rd_req_valid(noc_rd_req_valid[3]),
+    .noc3_rd_req_ready(noc_rd_req_ready[3]),
+    .noc3_rd_req_line(noc_rd_req_line[3]),
+    .noc3_rd_req_id(noc_rd_req_id[3]),
+    .noc3_rd_rsp_valid(noc_rd_rsp_valid[3]),
+    .noc3_rd_rsp_id(noc_rd_rsp_id[3]),
+    .noc3_rd_rsp_beat(noc_rd_rsp_beat[3]),
+    .noc3_rd_rsp_data(noc_rd_rsp_data[3]),
+    .noc3_wr_req_valid(noc_wr_req_valid[3]),
+    .noc3_wr_req_ready(noc_wr_req_ready[3]),
+    .noc3_wr_req_word(noc_wr_req_word[3]),
+    .noc3_wr_req_data(noc_wr_req_data[3]),
+    .noc3_wr_req_mask(noc_wr_req_mask[3]),
+    .noc3_wr_ack(noc_wr_ack[3]),
+    .cluster4_req0_valid(cache_req_valid[4][0]),
+    .cluster4_req0_ready(cache_req_ready[4][0]),
+    .cluster4_req0_op(cache_req_op[4][0]),
+    .cluster4_req0_addr(cache_req_addr[4][0]),
+    .cluster4_req0_data(cache_req_data[4][0]),
+    .cluster4_req0_mask(cache_req_mask[4][0]),
+    .cluster4_req0_shared(cache_req_shared[4][0]),
+    .cluster4_req0_core(cache_req_core[4][0]),
+    .cluster4_req0_tag(cache_req_tag[4][0]),
+    .cluster4_rsp0_valid(cache_rsp_valid[4][0]),
+    .cluster4_rsp0_data(cache_rsp_data[4][0]),
+    .cluster4_rsp0_core(cache_rsp_core[4][0]),
+    .cluster4_rsp0_tag(cache_rsp_tag[4][0]),
+    .cluster4_req1_valid(cache_req_valid[4][1]),
+    .cluster4_req1_ready(cache_req_ready[4][1]),
+    .cluster4_req1_op(cache_req_op[4][1]),
+    .cluster4_req1_addr(cache_req_addr[4][1]),
+    .cluster4_req1_data(cache_req_data[4][1]),
+    .cluster4_req1_mask(cache_req_mask[4][1]),
+    .cluster4_req1_shared(cache_req_shared[4][1]),
+    .cluster4_req1_core(cache_req_core[4][1]),
+    .cluster4_req1_tag(cache_req_tag[4][1]),
+    .cluster4_rsp1_valid(cache_rsp_valid[4][1]),
+    .cluster4_rsp1_data(cache_rsp_data[4][1]),
+    .cluster4_rsp1_core(cache_rsp_core[4][1]),
+    .cluster4_rsp1_tag(cache_rsp_tag[4][1]),
+    .cluster4_sync_req_valid(sync_req_valid[4]),
+    .cluster4_sync_req_ready(sync_req_ready[4]),
+    .cluster4_sync_req_op(sync_req_op[4]),
+    .cluster4_sync_req_addr(sync_req_addr[4]),
+    .cluster4_sync_req_data(sync_req_data[4]),
+    .cluster4_sync_req_cmp(sync_req_cmp[4]),
+    .cluster4_sync_req_acq(sync_req_acq[4]),
+    .cluster4_sync_req_rel(sync_req_rel[4]),
+    .cluster4_sync_req_core(sync_req_core[4]),
+    .cluster4_sync_req_tag(sync_req_tag[4]),
+    .cluster4_sync_rsp_valid(sync_rsp_valid[4]),
+    .cluster4_sync_rsp_data(sync_rsp_data[4]),
+    .cluster4_sync_rsp_status(sync_rsp_status[4]),
+    .cluster4_sync_rsp_core(sync_rsp_core[4]),
+    .cluster4_sync_rsp_tag(sync_rsp_tag[4]),
+    .cluster4_wake(cluster_wake[4]),
+    .noc4_rd_req_valid(noc_rd_req_valid[4]),
+    .noc4_rd_req_ready(noc_rd_req_ready[4]),
+    .noc4_rd_req_line(noc_rd_req_line[4]),
+    .noc4_rd_req_id(noc_rd_req_id[4]),
+    .noc4_rd_rsp_valid(noc_rd_rsp_valid[4]),
+    .noc4_rd_rsp_id(noc_rd_rsp_id[4]),
+    .noc4_rd_rsp_beat(noc_rd_rsp_beat[4]),
+    .noc4_rd_rsp_data(noc_rd_rsp_data[4]),
+    .noc4_wr_req_valid(noc_wr_req_valid[4]),
+    .noc4_wr_req_ready(noc_wr_req_ready[4]),
+    .noc4_wr_req_word(noc_wr_req_word[4]),
+    .noc4_wr_req_data(noc_wr_req_data[4]),
+    .noc4_wr_req_mask(noc_wr_req_mask[4]),
+    .noc4_wr_ack(noc_wr_ack[4]),
+    .cluster5_req0_valid(cache_req_valid[5][0]),
+    .cluster5_req0_ready(cache_req_ready[5][0]),
+    .cluster5_req0_op(cache_req_op[5][0]),
+    .cluster5_req0_addr(cache_req_addr[5][0]),
+    .cluster5_req0_data(cache_req_data[5][0]),
+    .cluster5_req0_mask(cache_req_mask[5][0]),
+    .cluster5_req0_shared(cache_req_shared[5][0]),
+    .cluster5_req0_core(cache_req_core[5][0]),
+    .cluster5_req0_tag(cache_req_tag[5][0]),
+    .cluster5_rsp0_valid(cache_rsp_valid[5][0]),
+    .cluster5_rsp0_data(cache_rsp_data[5][0]),
+    .cluster5_rsp0_core(cache_rsp_core[5][0]),
+    .cluster5_rsp0_tag(cache_rsp_tag[5][0]),
+    .cluster5_req1_valid(cache_req_valid[5][1]),
+    .cluster5_req1_ready(cache_req_ready[5][1]),
+    .cluster5_req1_op(cache_req_op[5][1]),
+    .cluster5_req1_addr(cache_req_addr[5][1]),
+    .cluster5_req1_data(cache_req_data[5][1]),
+    .cluster5_req1_mask(cache_req_mask[5][1]),
+    .cluster5_req1_shared(cache_req_shared[5][1]),
+    .cluster5_req1_core(cache_req_core[5][1]),
+    .cluster5_req1_tag(cache_req_tag[5][1]),
+    .cluster5_rsp1_valid(cache_rsp_valid[5][1]),
+    .cluster5_rsp1_data(cache_rsp_data[5][1]),
+    .cluster5_rsp1_core(cache_rsp_core[5][1]),
+    .cluster5_rsp1_tag(cache_rsp_tag[5][1]),
+    .cluster5_sync_req_valid(sync_req_valid[5]),
+    .cluster5_sync_req_ready(sync_req_ready[5]),
+    .cluster5_sync_req_op(sync_req_op[5]),
+    .cluster5_sync_req_addr(sync_req_addr[5]),
+    .cluster5_sync_req_data(sync_req_data[5]),
+    .cluster5_sync_req_cmp(sync_req_cmp[5]),
+    .cluster5_sync_req_acq(sync_req_acq[5]),
+    .cluster5_sync_req_rel(sync_req_rel[5]),
+    .cluster5_sync_req_core(sync_req_core[5]),
+    .cluster5_sync_req_tag(sync_req_tag[5]),
+    .cluster5_sync_rsp_valid(sync_rsp_valid[5]),
+    .cluster5_sync_rsp_data(sync_rsp_data[5]),
+    .cluster5_sync_rsp_status(sync_rsp_status[5]),
+    .cluster5_sync_rsp_core(sync_rsp_core[5]),
+    .cluster5_sync_rsp_tag(sync_rsp_tag[5]),
+    .cluster5_wake(cluster_wake[5]),
+    .noc5_rd_req_valid(noc_rd_req_valid[5]),
+    .noc5_rd_req_ready(noc_rd_req_ready[5]),
+    .noc5_rd_req_line(noc_rd_req_line[5]),
+    .noc5_rd_req_id(noc_rd_req_id[5]),
+    .noc5_rd_rsp_valid(noc_rd_rsp_valid[5]),
+    .noc5_rd_rsp_id(noc_rd_rsp_id[5]),
+    .noc5_rd_rsp_beat(noc_rd_rsp_beat[5]),
+    .noc5_rd_rsp_data(noc_rd_rsp_data[5]),
+    .noc5_wr_req_valid(noc_wr_req_valid[5]),
+    .noc5_wr_req_ready(noc_wr_req_ready[5]),
+    .noc5_wr_req_word(noc_wr_req_word[5]),
+    .noc5_wr_req_data(noc_wr_req_data[5]),
+    .noc5_wr_req_mask(noc_wr_req_mask[5]),
+    .noc5_wr_ack(noc_wr_ack[5]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error),
+    .reg_ack(reg_ack),
+    .fronthaul_in_valid(fronthaul_in_valid),
+    .fronthaul_in_last(fronthaul_in_last),
+    .fronthaul_in_data(fronthaul_in_data),
+    .fronthaul_out_valid(fronthaul_out_valid),
+    .fronthaul_out_last(fronthaul_out_last),
+    .fronthaul_out_data(fronthaul_out_data)
+  );
+
+  // bench records
+
+  typedef struct {
+    bit op;
+    bit [39:0] addr;
+    bit [63:0] data;
+    bit [7:0] mask;
+    bit shared;
+    int core;
+    int gap;
+    longint not_before;
+    int tag;
+    int label;
+    bit measure;
+  } cache_item_t;
+
+  typedef struct {
+    bit valid;
+    bit [39:0] addr;
+    int kind;
+    bit [63:0] expected;
+    int minimum;
+    longint accept_cycle;
+    bit conflict_free;
+    bit measure;
+    int label;
+  } load_record_t;
+
+  typedef struct {
+    bit [3:0] op;
+    bit [39:0] addr;
+    bit [63:0] data;
+    bit [63:0] cmp;
+    bit acq;
+    bit rel;
+    int core;
+    int gap;
+    longint not_before;
+    int tag;
+    int label;
+    bit release_flag;
+    bit wait_on_model;
+    bit check;
+    bit [63:0] expect_data;
+    bit [1:0] expect_status;
+  } sync_item_t;
+
+  typedef struct {
+    bit valid;
+    sync_item_t item;
+    longint accept_cycle;
+    int release_point;
+  } sync_open_t;
+
+  typedef struct {
+    bit done;
+    bit [63:0] data;
+    bit [1:0] status;
+    longint accept_cycle;
+    longint response_cycle;
+  } result_t;
+
+  typedef struct {
+    bit [33:0] line;
+    bit [2:0] id;
+    bit [511:0] words;
+    longint due0;
+    longint due1;
+    bit sent0;
+    bit held;
+  } noc_read_t;
+
+  typedef struct {
+    bit [36:0] word;
+    bit [63:0] data;
+    bit [7:0] mask;
+    longint due;
+  } noc_write_t;
+
+  ccu_model model;
+
+  // Loop bounds are variables, and test loops carry a pragma, because the
+  // simulator would otherwise unroll them into every inlined call.
+  int slices;
+  int ports;
+  int cores;
+  int load_tags;
+  int sync_tags;
+  int trackers;
+  string test_name;
+  int seed;
+  int random_cycles;
+  longint cycle;
+  bit judge;
+
+  // Queues are kept in associative arrays because the simulator does not
+  // grow a queue that is an element of a fixed array.
+
+  // cluster side state
+  cache_item_t cache_queue [int][$];
+  load_record_t load_open [6][2][8][16];
+  bit [15:0] load_tags_busy [6][8];
+  int loads_open;
+  sync_item_t sync_queue [int][$];
+  sync_open_t sync_open [6][8][4];
+  bit [3:0] sync_tags_busy [6][8];
+  int syncs_open;
+  result_t cache_result [int];
+  result_t sync_result [int];
+  int next_label;
+  longint last_activity;
+
+  // NoC and memory side state
+  noc_read_t noc_reads [int][$];
+  noc_write_t noc_writes [int][$];
+  bit [7:0] noc_ids_open [6];
+  longint noc_id_free_at [6][8];
+  longint noc_last_write_due [6];
+  int noc_read_latency_min;
+  int noc_read_latency_max;
+  int noc_beat_gap_max;
+  int noc_read_ready_percent;
+  int noc_write_latency_min;
+  int noc_write_latency_max;
+  int noc_write_ready_percent;
+  longint noc_write_stall_until [6];
+  bit noc_slow_ack_enable [6];
+  bit [36:0] noc_slow_ack_word [6];
+  int noc_slow_ack_delay [6];
+  bit noc_hold_enable [6];
+  bit [33:0] noc_hold_line [6];
+  longint noc_hold_release [6];
+  longint noc_last_beat1 [6];
+
+  // fronthaul model
+  int fronthaul_percent;
+  bit fronthaul_model_ok;
+  bit stage1_valid;
+  bit stage1_last;
+  bit [511:0] stage1_data;
+  bit stage1_known;
+  bit stage2_valid;
+  bit stage2_last;
+  bit [511:0] stage2_data;
+  bit stage2_known;
+  int fronthaul_beats;
+
+  // reset tracking
+  bit [3:0] array_history;
+  bit [3:0] block_history;
+  int reset_edges;
+  bit reg_abort;
+
+  // measurement windows
+  longint window_start;
+  longint window_end;
+  int window_cache_responses [6];
+  int window_sync_by_home [6];
+  int window_sync_by_source [6];
+  int window_latency_max;
+  int window_bank_accesses [6][8];
+  int window_lookups [6][2];
+  int window_fills [6];
+  int window_misses [6];
+  longint last_bank_accept [6][2][8];
+  longint last_store_accept [6];
+  longint last_accept [6];
+  longint last_fill_beat [6];
+  int latency_max_all;
+
+  // random traffic
+  bit random_traffic;
+  int random_store_percent;
+  int random_sync_percent;
+  bit [63:0] random_state;
+
+  // random numbers
+  function automatic bit [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random64() % 64'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic bit [511:0] random512();
+    bit [511:0] value;
+    for (int i = 0; i < 8; i++) value[64*i +: 64] = random64();
+    return value;
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.01725;
+    drive_ns = period_ns / 4.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts at an unrelated phase.
+  initial begin
+    reg_clk = 1'b0;
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // helpers for the cluster side
+
+  function automatic int push_load(int k, int p, int core, bit [39:0] addr, bit shared, int gap = 0, longint not_before = 0, bit measure = 0);
+    cache_item_t item;
+    item.op = 1'b0;
+    item.addr = addr;
+    item.data = 0;
+    item.mask = 0;
+    item.shared = shared;
+    item.core = core;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.tag = -1;
+    item.label = next_label++;
+    item.measure = measure;
+    cache_queue[2 * k + p].push_back(item);
+    return item.label;
+  endfunction
+
+  function automatic int push_store(int k, int p, int core, bit [39:0] addr, bit [63:0] data, bit [7:0] mask, bit shared, int gap = 0, longint not_before = 0);
+    cache_item_t item;
+    item.op = 1'b1;
+    item.addr = addr;
+    item.data = data;
+    item.mask = mask;
+    item.shared = shared;
+    item.core = core;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.tag = -1;
+    item.label = next_label++;
+    item.measure = 0;
+    cache_queue[2 * k + p].push_back(item);
+    return item.label;
+  endfunction
+
+  // Store the next version of one of the owner's shared words.
+  function automatic int push_shared_store(int k, int p, int core, bit [39:0] addr, int gap = 0, longint not_before = 0);
+    return push_store(k, p, core, addr, model.next_shared_value(k, word_of(addr)), 8'hFF, 1'b1, gap, not_before);
+  endfunction
+
+  function automatic int push_sync(int k, int core, bit [3:0] op, bit [39:0] addr, bit [63:0] data, bit [63:0] cmp = 0,
+                                   bit acq = 0, bit rel = 0, int gap = 0, longint not_before = 0);
+    sync_item_t item;
+    item.op = op;
+    item.addr = addr;
+    item.data = data;
+    item.cmp = cmp;
+    item.acq = acq;
+    item.rel = rel;
+    item.core = core;
+    item.gap = gap;
+    item.not_before = not_before;
+    item.tag = -1;
+    item.label = next_label++;
+    item.release_flag = 0;
+    item.wait_on_model = 0;
+    item.check = 0;
+    item.expect_data = 0;
+    item.expect_status = 0;
+    sync_queue[k].push_back(item);
+    return item.label;
+  endfunction
+
+  // Expect an exact result for the last request in a sync queue.
+  function automatic void expect_last(int k, bit [63:0] data, bit [1:0] status);
+    int last;
+    last = sync_queue[k].size() - 1;
+    sync_queue[k][last].check = 1;
+    sync_queue[k][last].expect_data = data;
+    sync_queue[k][last].expect_status = status;
+  endfunction
+
+  // Publish the owner's stores: a release store of its flag, numbered.
+  function automatic int push_release(int k, int core, int gap = 0, longint not_before = 0);
+    int label;
+    label = push_sync(k, core, OP_STORE, {flag_word(k), 3'b000}, model.next_release(k), 0, 0, 1, gap, not_before);
+    sync_queue[k][sync_queue[k].size() - 1].release_flag = 1;
+    return label;
+  endfunction
+
+  function automatic int push_acquire(int k, int core, int owner, int gap = 0, longint not_before = 0);
+    return push_sync(k, core, OP_LOAD, {flag_word(owner), 3'b000}, 0, 0, 1, 0, gap, not_before);
+  endfunction
+
+  function automatic bit [39:0] sync_addr(bit [36:0] word);
+    return {word, 3'b000};
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int k = 0; k < slices; k++) begin
+      if (sync_queue[k].size() != 0) return 0;
+      for (int p = 0; p < ports; p++) if (cache_queue[2 * k + p].size() != 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int first_free(bit [15:0] busy, int count);
+    for (int i = 0; i < count; i++) if (!busy[i]) return i;
+    return -1;
+  endfunction
+
+  // sampling at the clock edge
+
+  // Outputs of the array are not judged within three edges of its reset.
+  function automatic bit array_quiet();
+    return !judge || array_history[2:0] != 3'b111;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (!judge) return;
+    if (array_history[1] && array_history[2]) return;
+    reset_edges++;
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        if (cache_req_ready[k][p] !== 1'b0) model.fail($sformatf("cluster %0d port %0d ready during reset", k, p));
+        if (cache_rsp_valid[k][p] !== 1'b0) model.fail($sformatf("cluster %0d port %0d response during reset", k, p));
+      end
+      if (sync_req_ready[k] !== 1'b0) model.fail($sformatf("cluster %0d sync ready during reset", k));
+      if (sync_rsp_valid[k] !== 1'b0) model.fail($sformatf("cluster %0d sync response during reset", k));
+      if (cluster_wake[k] !== 8'd0) model.fail($sformatf("cluster %0d wake during reset", k));
+      if (noc_rd_req_valid[k] !== 1'b0) model.fail($sformatf("NoC %0d read request during reset", k));
+      if (noc_wr_req_valid[k] !== 1'b0) model.fail($sformatf("NoC %0d write request during reset", k));
+    end
+  endfunction
+
+  function automatic void accept_cache(int k, int p);
+    cache_item_t item;
+    load_record_t record;
+    int bank;
+    int other;
+    if (cache_queue[2 * k + p].size() == 0 || cache_queue[2 * k + p][0].tag < 0) begin
+      model.fail($sformatf("cluster %0d port %0d accepted a request that was not offered", k, p));
+      return;
+    end
+    item = cache_queue[2 * k + p].pop_front();
+    bank = bank_of(item.addr);
+    other = 1 - p;
+    last_activity = cycle;
+    last_accept[k] = cycle;
+    if (cycle >= window_start && cycle < window_end) begin
+      window_lookups[k][p]++;
+      if (!item.op || item.mask != 8'hFF) window_bank_accesses[k][bank]++;
+      if (item.op) window_bank_accesses[k][bank]++;
+    end
+    if (cache_result.exists(item.label)) cache_result[item.label].accept_cycle = cycle;
+    if (item.op) begin
+      model.cache_store(k, item.addr, item.data, item.mask);
+      last_store_accept[k] = cycle;
+    end else begin
+      record.valid = 1;
+      record.addr = item.addr;
+      model.cache_load(k, item.addr, record.kind, record.expected, record.minimum);
+      record.accept_cycle = cycle;
+      record.measure = item.measure;
+      record.label = item.label;
+      record.conflict_free = last_bank_accept[k][other][bank] < cycle - 1 && last_store_accept[k] < cycle - 2 &&
+                             last_fill_beat[k] < cycle - 24;
+      load_open[k][p][item.core][item.tag] = record;
+      loads_open++;
+    end
+    last_bank_accept[k][p][bank] = cycle;
+  endfunction
+
+  function automatic void accept_sync(int k);
+    sync_item_t item;
+    if (sync_queue[k].size() == 0 || sync_queue[k][0].tag < 0) begin
+      model.fail($sformatf("cluster %0d sync port accepted a request that was not offered", k));
+      return;
+    end
+    item = sync_queue[k].pop_front();
+    last_activity = cycle;
+    last_accept[k] = cycle;
+    sync_open[k][item.core][item.tag].valid = 1;
+    sync_open[k][item.core][item.tag].item = item;
+    sync_open[k][item.core][item.tag].accept_cycle = cycle;
+    sync_open[k][item.core][item.tag].release_point = model.accepted_version[k];
+    if (item.release_flag) model.release_accepted(k, item.data);
+    syncs_open++;
+    if (!sync_result.exists(item.label)) sync_result[item.label] = '{default: 0};
+    sync_result[item.label].accept_cycle = cycle;
+  endfunction
+
+  function automatic void cache_response(int k, int p);
+    load_record_t record;
+    int core;
+    int tag;
+    int latency;
+    core = int'(cache_rsp_core[k][p]);
+    tag = int'(cache_rsp_tag[k][p]);
+    record = load_open[k][p][core][tag];
+    last_activity = cycle;
+    if (!record.valid) begin
+      model.fail($sformatf("cluster %0d port %0d response for core %0d tag %0d, which has no open load", k, p, core, tag));
+      return;
+    end
+    model.cache_response(k, p, record.addr, record.kind, record.expected, record.minimum, cache_rsp_data[k][p]);
+    latency = int'(cycle - record.accept_cycle);
+    if (latency > latency_max_all) latency_max_all = latency;
+    if (cycle >= window_start && cycle < window_end) window_cache_responses[k]++;
+    if (record.measure && record.conflict_free && record.accept_cycle >= window_start && record.accept_cycle < window_end &&
+        latency > window_latency_max) window_latency_max = latency;
+    cache_result[record.label] = '{1, cache_rsp_data[k][p], 2'd0, record.accept_cycle, cycle};
+    load_open[k][p][core][tag].valid = 0;
+    load_tags_busy[k][core][tag] = 0;
+    loads_open--;
+  endfunction
+
+  function automatic void sync_response(int k);
+    sync_open_t entry;
+    sync_record_t record;
+    int core;
+    int tag;
+    int owner;
+    core = int'(sync_rsp_core[k]);
+    tag = int'(sync_rsp_tag[k]);
+    entry = sync_open[k][core][tag];
+    last_activity = cycle;
+    if (!entry.valid) begin
+      model.fail($sformatf("cluster %0d sync response for core %0d tag %0d, which has no open request", k, core, tag));
+      return;
+    end
+    record.op = entry.item.op;
+    record.word = word_of(entry.item.addr);
+    record.data = entry.item.data;
+    record.cmp = entry.item.cmp;
+    record.acq = entry.item.acq;
+    record.rel = entry.item.rel;
+    record.source = k;
+    record.core = core;
+    record.result = sync_rsp_data[k];
+    record.status = sync_rsp_status[k];
+    record.accept_cycle = entry.accept_cycle;
+    record.response_cycle = cycle;
+    if (entry.item.check && (record.result !== entry.item.expect_data || record.status !== entry.item.expect_status)) begin
+      model.fail($sformatf("cluster %0d core %0d %s on word %h returned %h status %0d, expected %h status %0d", k, core,
+                           op_name(record.op), record.word, record.result, record.status, entry.item.expect_data, entry.item.expect_status));
+    end
+    if (record.status == ST_NO_ROOM && record.result != 0) model.fail($sformatf("cluster %0d no_room with data %h", k, record.result));
+    model.sync_response(record);
+    owner = flag_owner(record.word);
+    if (record.acq && owner >= 0 && record.status == ST_OK) model.acquire_flag(k, owner, record.result);
+    if (record.rel) model.release_done(k, entry.release_point);
+    if (cycle >= window_start && cycle < window_end) begin
+      window_sync_by_home[home_of(record.word)]++;
+      window_sync_by_source[k]++;
+    end
+    sync_result[entry.item.label] = '{1, record.result, record.status, entry.accept_cycle, cycle};
+    sync_open[k][core][tag].valid = 0;
+    sync_tags_busy[k][core][tag] = 0;
+    syncs_open--;
+  endfunction
+
+  function automatic void noc_accept_read(int k);
+    noc_read_t read;
+    int id;
+    id = int'(noc_rd_req_id[k]);
+    last_activity = cycle;
+    if (noc_ids_open[k][id] || noc_id_free_at[k][id] > cycle) begin
+      model.fail($sformatf("NoC %0d read of line %h reuses open id %0d", k, noc_rd_req_line[k], id));
+    end
+    read.line = noc_rd_req_line[k];
+    read.id = noc_rd_req_id[k];
+    for (int w = 0; w < 8; w++) read.words[64*w +: 64] = model.memory_read({read.line, 3'(w)});
+    read.due0 = cycle + random_range(noc_read_latency_min, noc_read_latency_max);
+    read.due1 = read.due0 + 1 + random_range(0, noc_beat_gap_max);
+    read.sent0 = 0;
+    read.held = noc_hold_enable[k] && read.line == noc_hold_line[k];
+    noc_reads[k].push_back(read);
+    noc_ids_open[k][id] = 1;
+    if (cycle >= window_start && cycle < window_end) window_misses[k]++;
+  endfunction
+
+  function automatic void noc_accept_write(int k);
+    noc_write_t write;
+    longint due;
+    last_activity = cycle;
+    due = cycle + random_range(noc_write_latency_min, noc_write_latency_max);
+    if (noc_slow_ack_enable[k] && noc_wr_req_word[k] == noc_slow_ack_word[k]) due += noc_slow_ack_delay[k];
+    if (due <= noc_last_write_due[k]) due = noc_last_write_due[k] + 1;
+    noc_last_write_due[k] = due;
+    write.word = noc_wr_req_word[k];
+    if (private_owner(write.word) != k && shared_owner(write.word) != k) begin
+      model.fail($sformatf("NoC %0d writes word %h, which cluster %0d never stored", k, write.word, k));
+    end
+    write.data = noc_wr_req_data[k];
+    write.mask = noc_wr_req_mask[k];
+    write.due = due;
+    noc_writes[k].push_back(write);
+  endfunction
+
+  // Check the two fronthaul stages, then advance them past this edge.
+  function automatic void fronthaul_edge();
+    bit in_reset;
+    in_reset = !block_history[0] || !block_history[1] || !block_history[2];
+    if (judge && fronthaul_model_ok) begin
+      if (fronthaul_out_valid !== stage2_valid) model.fail($sformatf("fronthaul valid %b, expected %b", fronthaul_out_valid, stage2_valid));
+      if (stage2_valid && fronthaul_out_last !== stage2_last) model.fail("fronthaul last differs from its input");
+      if (stage2_known && fronthaul_out_data !== stage2_data) model.fail($sformatf("fronthaul data differs (valid %b)", stage2_valid));
+      if (stage2_valid) fronthaul_beats++;
+    end
+    if (in_reset) begin
+      stage1_valid = 0;
+      stage2_valid = 0;
+      stage1_known = 0;
+      stage2_known = 0;
+      fronthaul_model_ok = 1;
+      return;
+    end
+    stage2_valid = stage1_valid;
+    if (stage1_valid) begin
+      stage2_last = stage1_last;
+      stage2_data = stage1_data;
+      stage2_known = stage1_known;
+    end
+    stage1_valid = fronthaul_in_valid;
+    if (fronthaul_in_valid) begin
+      stage1_last = fronthaul_in_last;
+      stage1_data = fronthaul_in_data;
+      stage1_known = 1;
+    end
+  endfunction
+
+  function automatic void sample_edge();
+    bit quiet;
+    array_history = {array_history[2:0], rst_n & arr_rst_n};
+    block_history = {block_history[2:0], rst_n};
+    fronthaul_edge();
+    check_reset_outputs();
+    quiet = array_quiet();
+    if (quiet) return;
+
+    // accept requests, port 0 ahead of port 1, stores ahead of releases
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        if (cache_req_valid[k][p] && cache_req_ready[k][p]) accept_cache(k, p);
+      end
+    end
+    for (int k = 0; k < slices; k++) begin
+      if (sync_req_valid[k] && sync_req_ready[k]) accept_sync(k);
+    end
+
+    // responses and wakes
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        if (cache_rsp_valid[k][p]) cache_response(k, p);
+      end
+      if (sync_rsp_valid[k]) sync_response(k);
+      for (int c = 0; c < cores; c++) begin
+        if (cluster_wake[k][c]) begin
+          model.wake_pulse(8 * k + c, cycle);
+          last_activity = cycle;
+        end
+      end
+    end
+
+    // NoC requests
+    for (int k = 0; k < slices; k++) begin
+      if (noc_rd_req_valid[k] && noc_rd_req_ready[k]) noc_accept_read(k);
+      if (noc_wr_req_valid[k] && noc_wr_req_ready[k]) noc_accept_write(k);
+      for (int id = 0; id < trackers; id++) begin
+        if (noc_ids_open[k][id] && noc_id_free_at[k][id] != 0 && noc_id_free_at[k][id] <= cycle) begin
+          noc_ids_open[k][id] = 0;
+          noc_id_free_at[k][id] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // driving after the edge
+
+  function automatic void drive_noc(int k);
+    longint next;
+    int pick;
+    int beat;
+    noc_read_t read;
+    next = cycle + 1;
+    noc_rd_rsp_valid[k] = 0;
+    noc_rd_rsp_id[k] = 3'(random64());
+    noc_rd_rsp_beat[k] = 1'(random64());
+    noc_wr_ack[k] = 0;
+    noc_rd_req_ready[k] = 0;
+    noc_wr_req_ready[k] = 0;
+    if (array_quiet() && !(judge && array_history[0])) return;
+
+    // held fill released by the test
+    foreach (noc_reads[k][i]) begin
+      if (noc_reads[k][i].held && noc_hold_release[k] != 0) begin
+        noc_reads[k][i].held = 0;
+        noc_reads[k][i].due0 = noc_hold_release[k] - 1;
+        noc_reads[k][i].due1 = noc_hold_release[k];
+        noc_hold_release[k] = 0;
+      end
+    end
+
+    // one fill beat, oldest due first
+    pick = -1;
+    beat = 0;
+    foreach (noc_reads[k][i]) begin
+      read = noc_reads[k][i];
+      if (read.held) continue;
+      if (!read.sent0 && read.due0 <= next) begin
+        pick = i;
+        beat = 0;
+        break;
+      end
+      if (read.sent0 && read.due1 <= next) begin
+        pick = i;
+        beat = 1;
+        break;
+      end
+    end
+    if (pick >= 0) begin
+      read = noc_reads[k][pick];
+      noc_rd_rsp_valid[k] = 1;
+      noc_rd_rsp_id[k] = read.id;
+      noc_rd_rsp_beat[k] = 1'(beat);
+      noc_rd_rsp_data[k] = read.words[256*beat +: 256];
+      last_fill_beat[k] = next;
+      if (beat == 0) begin
+        noc_reads[k][pick].sent0 = 1;
+        if (noc_reads[k][pick].due1 <= next) noc_reads[k][pick].due1 = next + 1;
+      end else begin
+        noc_id_free_at[k][read.id] = next + 1;
+        noc_last_beat1[k] = next;
+        if (next >= window_start && next < window_end) window_fills[k]++;
+        noc_reads[k].delete(pick);
+      end
+    end else begin
+      noc_rd_rsp_data[k] = {random64(), random64(), random64(), random64()};
+    end
+
+    // acknowledge the oldest write once it is in memory
+    if (noc_writes[k].size() != 0 && noc_writes[k][0].due <= next) begin
+      model.memory_write(noc_writes[k][0].word, noc_writes[k][0].data, noc_writes[k][0].mask);
+      noc_writes[k].pop_front();
+      noc_wr_ack[k] = 1;
+    end
+
+    // back pressure
+    noc_rd_req_ready[k] = chance(noc_read_ready_percent);
+    noc_wr_req_ready[k] = chance(noc_write_ready_percent) && next > noc_write_stall_until[k];
+  endfunction
+
+  function automatic void drive_cache(int k, int p);
+    cache_item_t item;
+    int tag;
+    cache_req_valid[k][p] = 0;
+    cache_req_op[k][p] = 1'(random64());
+    cache_req_addr[k][p] = 40'(random64());
+    cache_req_data[k][p] = random64();
+    cache_req_mask[k][p] = 8'(random64());
+    cache_req_shared[k][p] = 1'(random64());
+    cache_req_core[k][p] = 3'(random64());
+    cache_req_tag[k][p] = 4'(random64());
+    if (!judge || cache_queue[2 * k + p].size() == 0) return;
+    item = cache_queue[2 * k + p][0];
+    if (item.tag < 0) begin
+      if (item.not_before > cycle + 1) return;
+      if (item.gap > 0) begin
+        cache_queue[2 * k + p][0].gap = item.gap - 1;
+        return;
+      end
+      if (item.op) begin
+        tag = int'(4'(random64()));
+      end else begin
+        tag = first_free(load_tags_busy[k][item.core], 16);
+        if (tag < 0) return;
+        load_tags_busy[k][item.core][tag] = 1;
+      end
+      cache_queue[2 * k + p][0].tag = tag;
+      item.tag = tag;
+    end
+    cache_req_valid[k][p] = 1;
+    cache_req_op[k][p] = item.op;
+    cache_req_addr[k][p] = item.addr;
+    cache_req_data[k][p] = item.op ? item.data : random64();
+    cache_req_mask[k][p] = item.mask;
+    cache_req_shared[k][p] = item.shared;
+    cache_req_core[k][p] = 3'(item.core);
+    cache_req_tag[k][p] = 4'(item.tag);
+  endfunction
+
+  function automatic void drive_sync(int k);
+    sync_item_t item;
+    int tag;
+    sync_req_valid[k] = 0;
+    sync_req_op[k] = 4'(random64());
+    sync_req_addr[k] = 40'(random64());
+    sync_req_data[k] = random64();
+    sync_req_cmp[k] = random64();
+    sync_req_acq[k] = 1'(random64());
+    sync_req_rel[k] = 1'(random64());
+    sync_req_core[k] = 3'(random64());
+    sync_req_tag[k] = 2'(random64());
+    if (!judge || sync_queue[k].size() == 0) return;
+    item = sync_queue[k][0];
+    if (item.tag < 0) begin
+      if (item.not_before > cycle + 1) return;
+      if (item.gap > 0) begin
+        sync_queue[k][0].gap = item.gap - 1;
+        return;
+      end
+      tag = first_free(16'(sync_tags_busy[k][item.core]), 4);
+      if (tag < 0) return;
+      sync_tags_busy[k][item.core][tag] = 1;
+      if (item.wait_on_model) item.data = model.sync_value(word_of(item.addr));
+      item.tag = tag;
+      sync_queue[k][0] = item;
+    end
+    sync_req_valid[k] = 1;
+    sync_req_op[k] = item.op;
+    sync_req_addr[k] = item.addr;
+    sync_req_data[k] = item.data;
+    sync_req_cmp[k] = item.cmp;
+    sync_req_acq[k] = item.acq;
+    sync_req_rel[k] = item.rel;
+    sync_req_core[k] = 3'(item.core);
+    sync_req_tag[k] = 2'(item.tag);
+  endfunction
+
+  function automatic void drive_fronthaul();
+    bit on;
+    on = block_history[1:0] == 2'b11 && rst_n && chance(fronthaul_percent);
+    fronthaul_in_valid = on;
+    fronthaul_in_last = chance(20);
+    fronthaul_in_data = random512();
+  endfunction
+
+  function automatic void drive_edge();
+    for (int k = 0; k < slices; k++) begin
+      drive_noc(k);
+      drive_cache(k, 0);
+      drive_cache(k, 1);
+      drive_sync(k);
+    end
+    drive_fronthaul();
+  endfunction
+
+  // main clock process
+  always begin
+    @(posedge clk);
+    cycle++;
+    sample_edge();
+    #(drive_ns);
+    drive_edge();
+  end
+
+  // register port checks
+  bit reg_req_seen;
+  bit reg_reset_seen;
+  always @(posedge reg_clk) begin
+    if (judge && rst_n && reg_rst_n && reg_ack && !reg_req && !reg_req_seen) begin
+      model.fail("reg_ack raised without reg_req");
+    end
+    if (judge && reg_reset_seen && reg_ack) model.fail("reg_ack high during reset");
+    reg_req_seen = reg_ack ? (reg_req_seen | reg_req) : reg_req;
+    reg_reset_seen = !(rst_n && reg_rst_n);
+  end
+
+  // waiting at the negative edge, between sampling and the next drive
+
+  task automatic step(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_label_cache(int label, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!(cache_result.exists(label) && cache_result[label].done)) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("cache request %0d got no response in %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_label_sync(int label, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!(sync_result.exists(label) && sync_result[label].done)) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("sync request %0d got no response in %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every request is answered, every write acknowledged and the wakes are quiet.
+  task automatic drain(int limit = 4000);
+    int waited;
+    waited = 0;
+    forever begin
+      step();
+      waited++;
+      if (queues_empty() && loads_open == 0 && syncs_open == 0 && cycle - last_activity > 16) begin
+        bit idle;
+        idle = 1;
+        for (int k = 0; k < slices; k++) if (noc_reads[k].size() != 0 || noc_writes[k].size() != 0) idle = 0;
+        if (idle) break;
+      end
+      if (waited > limit) begin
+        model.fail($sformatf("traffic did not drain in %0d cycles (%0d loads and %0d sync requests open)", limit, loads_open, syncs_open));
+        report_open();
+        break;
+      end
+    end
+  endtask
+
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        if (cache_queue[2 * k + p].size() != 0) $display("  cluster %0d port %0d: %0d requests not accepted", k, p, cache_queue[2 * k + p].size());
+        for (int c = 0; c < cores; c++) for (int t = 0; t < load_tags; t++) begin
+          if (load_open[k][p][c][t].valid && shown < 10) begin
+            $display("  cluster %0d port %0d core %0d tag %0d: load of %h open since cycle %0d", k, p, c, t,
+                     load_open[k][p][c][t].addr, load_open[k][p][c][t].accept_cycle);
+            shown++;
+          end
+        end
+      end
+      if (sync_queue[k].size() != 0) $display("  cluster %0d sync: %0d requests not accepted", k, sync_queue[k].size());
+      for (int c = 0; c < cores; c++) for (int t = 0; t < sync_tags; t++) begin
+        if (sync_open[k][c][t].valid && shown < 20) begin
+          $display("  cluster %0d core %0d tag %0d: %s on %h open since cycle %0d", k, c, t, op_name(sync_open[k][c][t].item.op),
+                   sync_open[k][c][t].item.addr, sync_open[k][c][t].accept_cycle);
+          shown++;
+        end
+      end
+    end
+  endfunction
+
+  // resets
+
+  // Forget everything that the array held. The NoC completes the writes it
+  // accepted and drops acknowledges and fill beats, as it is reset with the array.
+  function automatic void array_reset_effects();
+    for (int k = 0; k < slices; k++) begin
+      foreach (noc_writes[k][i]) model.memory_write(noc_writes[k][i].word, noc_writes[k][i].data, noc_writes[k][i].mask);
+      noc_writes[k].delete();
+      noc_reads[k].delete();
+      noc_ids_open[k] = 0;
+      for (int id = 0; id < trackers; id++) noc_id_free_at[k][id] = 0;
+      noc_last_write_due[k] = 0;
+      for (int c = 0; c < cores; c++) begin
+        load_tags_busy[k][c] = 0;
+        sync_tags_busy[k][c] = 0;
+        for (int p = 0; p < ports; p++) for (int t = 0; t < load_tags; t++) load_open[k][p][c][t].valid = 0;
+        for (int t = 0; t < sync_tags; t++) sync_open[k][c][t].valid = 0;
+      end
+      for (int p = 0; p < ports; p++) begin
+        if (cache_queue[2 * k + p].size() != 0 && cache_queue[2 * k + p][0].tag >= 0 && !cache_queue[2 * k + p][0].op) begin
+          load_tags_busy[k][cache_queue[2 * k + p][0].core][cache_queue[2 * k + p][0].tag] = 1;
+        end
+      end
+      if (sync_queue[k].size() != 0 && sync_queue[k][0].tag >= 0) sync_tags_busy[k][sync_queue[k][0].core][sync_queue[k][0].tag] = 1;
+    end
+    loads_open = 0;
+    syncs_open = 0;
+    model.array_reset();
+  endfunction
+
+  // Assert the chosen resets together and release each after its own length.
+  task automatic pulse_resets(bit block, bit array, bit regs, real block_ns = 100.0, real array_ns = 40.0, real regs_ns = 100.0);
+    $display("%0.1f ns: reset%s%s%s", $realtime, block ? " rst_n" : "", array ? " arr_rst_n" : "", regs ? " reg_rst_n" : "");
+    if (block) rst_n = 0;
+    if (array) arr_rst_n = 0;
+    if (regs) reg_rst_n = 0;
+    if (block || array) array_reset_effects();
+    if (block) model.scratch = 0;
+    if (block || regs) reg_abort = 1;
+    fork
+      begin
+        if (block) begin
+          #(block_ns);
+          rst_n = 1;
+        end
+      end
+      begin
+        if (array) begin
+          #(array_ns);
+          arr_rst_n = 1;
+        end
+      end
+      begin
+        if (regs) begin
+          #(regs_ns);
+          reg_rst_n = 1;
+        end
+      end
+    join
+    if (block) judge = 1;
+  endtask
+
+  // Wait until the array has left reset and its ports may accept again.
+  task automatic wait_array_up();
+    step(4);
+  endtask
+
+  // register host
+
+  task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit done);
+    int waited;
+    done = 0;
+    rdata = 0;
+    error = 0;
+    @(posedge reg_clk);
+    #1.0;
+    if (reg_abort) return;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort) begin
+        #1.0;
+        reg_req = 0;
+        return;
+      end
+      if (reg_ack) break;
+      waited++;
+      if (waited > 100) begin
+        model.fail($sformatf("register access to %h not acknowledged", addr));
+        #1.0;
+        reg_req = 0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    error = reg_error;
+    if (write && rdata !== 32'd0) model.fail($sformatf("register write to %h returned data %h", addr, rdata));
+    #1.0;
+    reg_req = 0;
+    reg_addr = 12'(random64());
+    reg_wdata = 32'(random64());
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort) return;
+      if (!reg_ack) break;
+      waited++;
+      if (waited > 100) begin
+        model.fail($sformatf("reg_ack for %h did not fall", addr));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  // Restart the host after its reset, with reg_req low for a cycle.
+  task automatic reg_restart();
+    reg_req = 0;
+    wait (rst_n && reg_rst_n);
+    repeat (2) @(posedge reg_clk);
+    reg_abort = 0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] rdata, output bit error);
+    bit done;
+    reg_access(0, addr, 0, rdata, error, done);
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] data, bit error);
+    bit [31:0] rdata;
+    bit got_error;
+    bit done;
+    reg_access(0, addr, 0, rdata, got_error, done);
+    if (!done) return;
+    if (rdata !== data || got_error !== error) begin
+      model.fail($sformatf("register read of %h returned %h error %b, expected %h error %b", addr, rdata, got_error, data, error));
+    end
+  endtask
+
+  task automatic reg_write_expect(bit [11:0] addr, bit [31:0] data, bit error);
+    bit [31:0] rdata;
+    bit got_error;
+    bit done;
+    reg_access(1, addr, data, rdata, got_error, done);
+    if (!done) return;
+    if (got_error !== error) model.fail($sformatf("register write of %h returned error %b, expected %b", addr, got_error, error));
+    if (done && addr == {TARGET_TOP, REG_SCRATCH, 2'b00}) model.scratch = data;
+  endtask
+
+  function automatic bit [11:0] reg_address(int target, bit [5:0] register);
+    return {4'(target), register, 2'b00};
+  endfunction
+
+  // Check SLICE_ID, accepting any legal buffer depth.
+  task automatic check_slice_id(int k, output int depth);
+    bit [31:0] rdata;
+    bit error;
+    reg_read(reg_address(k, REG_SLICE_ID), rdata, error);
+    depth = int'(rdata[7:0]);
+    if (error || rdata[31:8] !== {SLICE_ID_CODE, 8'd8} || depth < 4 || depth > 12) begin
+      model.fail($sformatf("SLICE_ID of slice %0d reads %h error %b", k, rdata, error));
+    end
+  endtask
+
+  // NoC settings
+
+  task automatic noc_defaults();
+    noc_read_latency_min = 4;
+    noc_read_latency_max = 30;
+    noc_beat_gap_max = 3;
+    noc_read_ready_percent = 85;
+    noc_write_latency_min = 2;
+    noc_write_latency_max = 30;
+    noc_write_ready_percent = 80;
+    for (int k = 0; k < slices; k++) begin
+      noc_write_stall_until[k] = 0;
+      noc_slow_ack_enable[k] = 0;
+      noc_hold_enable[k] = 0;
+      noc_hold_release[k] = 0;
+    end
+  endtask
+
+  task automatic noc_fast();
+    noc_read_latency_min = 3;
+    noc_read_latency_max = 8;
+    noc_beat_gap_max = 1;
+    noc_read_ready_percent = 100;
+    noc_write_latency_min = 2;
+    noc_write_latency_max = 6;
+    noc_write_ready_percent = 100;
+  endtask
+
+  // random traffic
+
+  // Private lines of the random traffic: four sets of eight lines each.
+  function automatic bit [39:0] random_private(int k);
+    int line;
+    line = random_range(0, 3) + 64 * random_range(0, 7);
+    return private_addr(k, line, random_range(0, 7));
+  endfunction
+
+  function automatic bit [39:0] random_shared(int owner);
+    return shared_addr(owner, random_range(0, 5), random_range(0, 7));
+  endfunction
+
+  // Two pool words in each home, in different sets, so that no set overflows.
+  function automatic bit [36:0] pool_word(int index);
+    return 37'h20_0000 + 37'(6 * (index / 6) + index % 6);
+  endfunction
+
+  function automatic void random_cache_item(int k, int p);
+    int choice;
+    int owner;
+    bit [39:0] addr;
+    bit [7:0] mask;
+    int core;
+    int gap;
+    core = random_range(0, 7);
+    gap = chance(70) ? 0 : random_range(1, 3);
+    if (chance(random_store_percent)) begin
+      if (p == 0 && chance(25)) begin
+        void'(push_shared_store(k, p, core, random_shared(k), gap));
+      end else begin
+        choice = random_range(0, 9);
+        mask = choice == 0 ? 8'h00 : choice < 5 ? 8'hFF : 8'(random64());
+        addr = random_private(k);
+        void'(push_store(k, p, core, addr, random64(), mask, addr[6], gap));
+      end
+    end else begin
+      choice = random_range(0, 9);
+      if (choice < 5) begin
+        addr = random_private(k);
+        void'(push_load(k, p, core, addr, addr[6], gap));
+      end else if (choice < 7) begin
+        void'(push_load(k, p, core, random_shared(k), 1, gap));
+      end else begin
+        owner = (k + random_range(1, 5)) % 6;
+        void'(push_load(k, p, core, random_shared(owner), 1, gap));
+      end
+    end
+  endfunction
+
+  function automatic void random_sync_item(int k);
+    int choice;
+    int core;
+    int gap;
+    bit [3:0] op;
+    bit [36:0] word;
+    core = random_range(0, 7);
+    gap = chance(50) ? 0 : random_range(1, 4);
+    choice = random_range(0, 99);
+    if (choice < 10) begin
+      void'(push_release(k, core, gap));
+    end else if (choice < 22) begin
+      void'(push_acquire(k, core, (k + random_range(1, 5)) % 6, gap));
+    end else begin
+      word = pool_word(random_range(0, 11));
+      choice = random_range(0, 99);
+      op = choice < 2 ? 4'(random_range(14, 15)) : choice < 6 ? OP_FREE : choice < 20 ? OP_WAIT : 4'(random_range(0, 11));
+      void'(push_sync(k, core, op, sync_addr(word), chance(50) ? 64'(random_range(0, 7)) : random64(),
+                      64'(random_range(0, 3)), chance(10), chance(10), gap));
+      if (op == OP_WAIT && chance(80)) sync_queue[k][sync_queue[k].size() - 1].wait_on_model = 1;
+    end
+  endfunction
+
+  // The model handle is checked because a random start state may set the flags.
+  always @(negedge clk) begin
+    if (model != null && random_traffic && judge) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int p = 0; p < ports; p++) if (cache_queue[2 * k + p].size() < 3) random_cache_item(k, p);
+        if (sync_queue[k].size() < 2 && chance(random_sync_percent)) random_sync_item(k);
+      end
+    end
+  end
+
+  task automatic run_random(int cycles);
+    random_traffic = 1;
+    step(cycles);
+    random_traffic = 0;
+  endtask
+
+  // measurement windows
+
+  task automatic open_window(int delay, int length);
+    window_start = cycle + delay;
+    window_end = window_start + length;
+    window_latency_max = 0;
+    for (int k = 0; k < slices; k++) begin
+      window_cache_responses[k] = 0;
+      window_sync_by_home[k] = 0;
+      window_sync_by_source[k] = 0;
+      window_fills[k] = 0;
+      window_misses[k] = 0;
+      for (int p = 0; p < ports; p++) window_lookups[k][p] = 0;
+      for (int b = 0; b < cores; b++) window_bank_accesses[k][b] = 0;
+    end
+  endtask
+
+  function automatic real window_cycles();
+    return real'(window_end - window_start);
+  endfunction
+
+  // workload
+
+  // Hot sync lines: two in each home.
+  function automatic bit [36:0] hot_word(int home, int index);
+    return 37'h3_0000 + 37'(6 * index + home);
+  endfunction
+
+  task automatic warm_up(int lines);
+    for (int k = 0; k < slices; k++) begin
+      for (int line = 0; line < lines; line++) void'(push_load(k, line % 2, line % 8, private_addr(k, line, 0), 0));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 2; i++) begin
+        void'(push_sync(k, i, OP_STORE, sync_addr(hot_word(k, i)), 64'(1000 * k + i)));
+      end
+    end
+    drain();
+  endtask
+
+  // Loads on both ports every cycle, on different banks of warm lines, and one
+  // atomic per source per cycle with the homes of each cycle a permutation.
+  task automatic push_hit_stream(int count, int miss_every, int store_every, int stream_base);
+    int miss_count;
+    miss_count = 0;
+    for (int k = 0; k < slices; k++) begin
+      for (int i = 0; i < count; i++) begin
+        for (int p = 0; p < ports; p++) begin
+          int line;
+          int bank;
+          bank = (i + 4 * p) % 8;
+          line = (i + 3 * p) % 8;
+          if (miss_every != 0 && i % miss_every == miss_every - 1) begin
+            int stream;
+            stream = stream_base + 2 * i + p;
+            void'(push_load(k, p, i % 8, private_addr(k, 8 + stream % 56 + 64 * (1 + stream / 56), bank), 0, 0, 0, 1));
+          end else if (store_every != 0 && p == 1 && i % store_every == store_every - 1) begin
+            void'(push_store(k, p, i % 8, private_addr(k, line, bank), random64(), 8'hFF, 0));
+          end else begin
+            void'(push_load(k, p, i % 8, private_addr(k, line, bank), 0, 0, 0, 1));
+          end
+        end
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(hot_word((k + i) % 6, (i / 6) % 2)), 1));
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    real lowest;
+    real rate;
+    real bank_rate;
+    real tag_rate;
+    real home_rate;
+    int sum;
+    noc_defaults();
+    noc_fast();
+    fronthaul_percent = 50;
+    warm_up(8);
+
+    // throughput window
+    $display("%0.1f ns: throughput window", $realtime);
+    push_hit_stream(340, 0, 0, 0);
+    open_window(40, 256);
+    step(300);
+    lowest = 1.0e9;
+    for (int k = 0; k < slices; k++) begin
+      rate = real'(window_cache_responses[k]) / window_cycles();
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE hits_per_cycle %0.3f", lowest);
+    lowest = 1.0e9;
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE atomics_per_cycle %0.3f", lowest);
+    $display("FIGURE hit_latency_cycles %0d", window_latency_max);
+    drain();
+
+    // peak window
+    $display("%0.1f ns: peak window", $realtime);
+    noc_read_latency_min = 8;
+    noc_read_latency_max = 24;
+    noc_beat_gap_max = 2;
+    fronthaul_percent = 100;
+    push_hit_stream(300, 8, 16, 0);
+    open_window(40, 200);
+    step(40);
+    $display("FIGURE peak_start_ns %0.1f", $realtime);
+    step(200);
+    $display("FIGURE peak_end_ns %0.1f", $realtime);
+
+    // Data banks: every load and partial store reads its bank, every store
+    // writes it, and each fill writes one word into every bank.
+    bank_rate = 0.0;
+    for (int k = 0; k < slices; k++) for (int b = 0; b < cores; b++) begin
+      rate = real'(window_bank_accesses[k][b] + window_fills[k]) / window_cycles();
+      if (rate > bank_rate) bank_rate = rate;
+    end
+    // Home values: every atomic reads and writes its line at most once.
+    home_rate = 0.0;
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate > home_rate) home_rate = rate;
+    end
+    if (home_rate > bank_rate) bank_rate = home_rate;
+    $display("FIGURE sram_rate_256x64 %0.3f", bank_rate);
+    // Tag copies: each lookup reads its own port's copy and each miss writes both.
+    tag_rate = 0.0;
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) begin
+      rate = real'(window_lookups[k][p] + window_misses[k]) / window_cycles();
+      if (rate > tag_rate) tag_rate = rate;
+    end
+    if (tag_rate > 1.0) tag_rate = 1.0;
+    $display("FIGURE sram_rate_64x256 %0.3f", tag_rate);
+    // Home tags: one tag word read for each atomic.
+    $display("FIGURE sram_rate_128x64 %0.3f", home_rate);
+    sum = 0;
+    for (int k = 0; k < slices; k++) sum += window_fills[k];
+    $display("%0.1f ns: peak window had %0d fills and %0d fronthaul beats so far", $realtime, sum, fronthaul_beats);
+    fronthaul_percent = 50;
+    drain();
+  endtask
+
+  // sync rates
+
+  function automatic bit [36:0] distinct_word(int home, int index);
+    return 37'h4_0000 + 37'(6 * index + home);
+  endfunction
+
+  task automatic test_sync_rates();
+    real lowest;
+    real rate;
+    real sum;
+    noc_defaults();
+    warm_up(0);
+
+    // allocate 64 lines in each home, one in each of 64 sets
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++) void'(push_sync(k, i % 8, OP_STORE, sync_addr(distinct_word(k, i)), 64'(i)));
+    end
+    drain();
+
+    // distinct lines, far apart in time, homes a permutation
+    $display("%0.1f ns: atomics on distinct lines", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 300; i++) begin
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(distinct_word((k + i) % 6, (i + 11 * k) % 64)), 64'(k + 1)));
+      end
+    end
+    open_window(60, 200);
+    step(260);
+    lowest = 1.0e9;
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE distinct_atomics_per_cycle %0.3f", lowest);
+    drain();
+
+    // hot lines, homes drawn at random
+    $display("%0.1f ns: requests to uniformly spread homes", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 300; i++) begin
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(hot_word(random_range(0, 5), i % 2)), 64'(1)));
+      end
+    end
+    open_window(40, 200);
+    step(240);
+    sum = 0.0;
+    for (int k = 0; k < slices; k++) sum += real'(window_sync_by_source[k]) / window_cycles();
+    $display("FIGURE uniform_requests_per_source_cycle %0.3f", sum / 6.0);
+    drain();
+  endtask
+
+  // directed cache cases
+
+  task automatic test_cache_cases();
+    bit [39:0] addr;
+    noc_defaults();
+    noc_fast();
+
+    // fewer ones over more ones, on a hit and on a miss
+    $display("%0.1f ns: store with fewer ones", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      addr = private_addr(k, 5, 3);
+      void'(push_load(k, 0, 0, addr, 0));
+      void'(push_store(k, 0, 1, addr, 64'hFFFF_FFFF_FFFF_FFFF, 8'hFF, 0));
+      void'(push_load(k, 0, 2, addr, 0));
+      void'(push_store(k, 0, 1, addr, 64'h0, 8'hFF, 0));
+      void'(push_load(k, 0, 2, addr, 0));
+      void'(push_store(k, 1, 3, addr, 64'h1234_5678_9ABC_DEF0, 8'hF0, 0, 2));
+      void'(push_store(k, 1, 3, addr, 64'h0, 8'h00, 0));
+      void'(push_load(k, 1, 4, addr, 0));
+      addr = private_addr(k, 6 + 64, 1);
+      void'(push_store(k, 0, 1, addr, 64'hFFFF_FFFF_FFFF_FFFF, 8'hFF, 0, 4));
+      void'(push_store(k, 0, 1, addr, 64'h00FF_0000_0000_0000, 8'hFF, 0));
+      void'(push_load(k, 1, 5, addr, 0, 6));
+    end
+    drain();
+
+    // both ports miss in one set in one cycle, then back-to-back misses in one set
+    $display("%0.1f ns: misses in one set", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      void'(push_load(k, 0, 0, private_addr(k, 9 + 64 * 1, 0), 0, 0, cycle + 4));
+      void'(push_load(k, 1, 1, private_addr(k, 9 + 64 * 2, 1), 0, 0, cycle + 4));
+      for (int t = 0; t < slices; t++) begin
+        void'(push_load(k, 0, 2, private_addr(k, 10 + 64 * t, t), 0));
+        void'(push_load(k, 1, 3, private_addr(k, 10 + 64 * (t + 6), t), 0));
+      end
+      /* verilator unroll_disable */
+      for (int t = 0; t < 12; t++) void'(push_store(k, t % 2, 4, private_addr(k, 10 + 64 * t, 7), 64'(t) << 8, 8'hFF, 0));
+      /* verilator unroll_disable */
+      for (int t = 0; t < 12; t++) for (int w = 0; w < 8; w += 7) void'(push_load(k, t % 2, 5, private_addr(k, 10 + 64 * t, w), 0));
+    end
+    drain();
+
+    // two loads to one missing line, from two cores
+    $display("%0.1f ns: two loads to one missing line", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      void'(push_load(k, 0, 1, private_addr(k, 11, 2), 0, 0, cycle + 4));
+      void'(push_load(k, 1, 2, private_addr(k, 11, 5), 0, 0, cycle + 4));
+      void'(push_load(k, 0, 3, private_addr(k, 12, 0), 0, 0, cycle + 10));
+      void'(push_load(k, 0, 4, private_addr(k, 12, 0), 0));
+      void'(push_load(k, 1, 5, private_addr(k, 13, 1), 0, 0, cycle + 16));
+      void'(push_load(k, 0, 6, private_addr(k, 13, 1), 0, 0, cycle + 17));
+    end
+    drain();
+
+    // fill responses while each port returns a hit every cycle
+    $display("%0.1f ns: fills during hit streams", $realtime);
+    noc_read_latency_min = 12;
+    noc_read_latency_max = 20;
+    for (int k = 0; k < slices; k++) for (int w = 0; w < cores; w++) void'(push_load(k, 0, 0, private_addr(k, 14, w), 0));
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 60; i++) begin
+          if (i % 20 == 3) void'(push_load(k, p, 7, private_addr(k, 15 + 64 * (i / 20) + p, 4), 0));
+          else void'(push_load(k, p, i % 7, private_addr(k, 14, (i + 4 * p) % 8), 0));
+        end
+      end
+    end
+    drain();
+
+    // a miss to a line with an unacknowledged write
+    $display("%0.1f ns: miss behind a slow write", $realtime);
+    noc_fast();
+    for (int k = 0; k < slices; k++) begin
+      noc_slow_ack_enable[k] = 1;
+      noc_slow_ack_word[k] = word_of(private_addr(k, 16, 0));
+      noc_slow_ack_delay[k] = 80;
+      void'(push_store(k, 0, 0, private_addr(k, 16, 0), 64'hC0FFEE, 8'h0F, 0));
+      void'(push_load(k, 0, 1, private_addr(k, 16, 1), 0, 2));
+      void'(push_load(k, 1, 2, private_addr(k, 16, 0), 0, 3));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) noc_slow_ack_enable[k] = 0;
+
+    // a store racing the fill of its line
+    $display("%0.1f ns: stores around the last fill beat", $realtime);
+    /* verilator unroll_disable */
+    for (int offset = -3; offset <= 3; offset++) begin
+      longint when;
+      int store_labels [6];
+      string distances;
+      for (int k = 0; k < slices; k++) begin
+        noc_hold_enable[k] = 1;
+        noc_hold_line[k] = line_of(private_addr(k, 20 + offset + 64 * 2, 0));
+        void'(push_load(k, 0, 0, private_addr(k, 20 + offset + 64 * 2, 6), 0));
+      end
+      step(12);
+      when = cycle + 6;
+      for (int k = 0; k < slices; k++) begin
+        store_labels[k] = push_store(k, k % 2, 1, private_addr(k, 20 + offset + 64 * 2, k % 8), random64(), k < 3 ? 8'hFF : 8'h3C, 0, 0, when);
+        cache_result[store_labels[k]] = '{default: 0};
+        noc_hold_release[k] = when + offset;
+      end
+      step(20);
+      distances = "";
+      for (int k = 0; k < slices; k++) begin
+        distances = {distances, $sformatf(" %0d", cache_result[store_labels[k]].accept_cycle - noc_last_beat1[k])};
+        noc_hold_enable[k] = 0;
+        for (int p = 0; p < ports; p++) void'(push_load(k, p, 2 + p, private_addr(k, 20 + offset + 64 * 2, k % 8), 0));
+        void'(push_load(k, 0, 4, private_addr(k, 20 + offset + 64 * 2, 6), 0));
+      end
+      drain();
+      $display("  store accepted%s cycles after the last beat, in clusters 0 to 5", distances);
+    end
+    noc_defaults();
+
+    // random private traffic to finish
+    random_store_percent = 40;
+    random_sync_percent = 0;
+    run_random(300);
+    drain();
+  endtask
+
+  // directed sync cases
+
+  // Sync word in a given home and home set, with index choosing the tag
+  function automatic bit [36:0] home_word(int home, int set, int index);
+    int low;
+    int remainder;
+    bit [28:0] tag;
+    low = 2 * set + home % 2;
+    remainder = ((home - low) % 3 + 3) % 3;
+    tag = 29'(3 * (16 + index) + remainder);
+    return {tag, 7'(set), 1'(home % 2)};
+  endfunction
+
+  task automatic test_sync_cases();
+    bit [36:0] word;
+    bit [36:0] words [4];
+    bit [63:0] shadow [4];
+    bit [63:0] data;
+    bit [3:0] op;
+    int granted;
+    noc_defaults();
+
+    // all 1536 low sync words allocate, then free returns each value
+    $display("%0.1f ns: sync words 0 to 1535", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++) begin
+        word = 37'(6 * i + k);
+        void'(push_sync(k, i % 8, OP_STORE, sync_addr(word), 64'(word) ^ 64'hA500_0000));
+        expect_last(k, 0, ST_OK);
+      end
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++) begin
+        word = 37'(6 * i + (k + 3) % 6);
+        void'(push_sync(k, i % 8, OP_FREE, sync_addr(word), 0));
+        expect_last(k, 64'(word) ^ 64'hA500_0000, ST_OK);
+      end
+    end
+    drain();
+    model.sync_settle();
+
+    // a reallocated line reads 0 and a value with fewer ones replaces the old one
+    $display("%0.1f ns: reallocated lines and cleared waiters", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      word = home_word(k, 10, 0);
+      void'(push_sync(k, 0, OP_STORE, sync_addr(word), 64'hFFFF_FFFF_FFFF_FFFF));
+      expect_last(k, 0, ST_OK);
+      void'(push_sync(k, 1, OP_FREE, sync_addr(word), 0));
+      expect_last(k, 64'hFFFF_FFFF_FFFF_FFFF, ST_OK);
+      void'(push_sync(k, 2, OP_LOAD, sync_addr(word), 0));
+      expect_last(k, 0, ST_OK);
+      void'(push_sync(k, 3, OP_STORE, sync_addr(word), 64'h0F0F));
+      void'(push_sync(k, 4, OP_STORE, sync_addr(word), 64'h0100));
+      void'(push_sync(k, 5, OP_LOAD, sync_addr(word), 0));
+      expect_last(k, 64'h0100, ST_OK);
+      void'(push_sync(k, 6, OP_FREE, sync_addr(word), 0));
+      expect_last(k, 64'h0100, ST_OK);
+    end
+    drain();
+
+    // Waiter bitmaps: one wake each, and none for a new line in a freed way.
+    for (int h = 0; h < slices; h++) begin
+      bit [36:0] first;
+      bit [36:0] second;
+      bit [36:0] third;
+      int k;
+      first = home_word(h, 11, 0);
+      second = home_word(h, 11, 1);
+      third = home_word(h, 11, 2);
+      k = (h + 1) % 6;
+      void'(push_sync(h, 0, OP_STORE, sync_addr(first), 64'd5));
+      void'(push_sync(h, 0, OP_STORE, sync_addr(second), 64'd6));
+      drain();
+      void'(push_sync(k, 1, OP_WAIT, sync_addr(first), 64'd5));
+      expect_last(k, 64'd5, ST_REGISTERED);
+      drain();
+      void'(push_sync(h, 2, OP_STORE, sync_addr(first), 64'd7));
+      drain();
+      void'(push_sync((k + 1) % 6, 3, OP_WAIT, sync_addr(first), 64'd7));
+      expect_last((k + 1) % 6, 64'd7, ST_REGISTERED);
+      drain();
+      void'(push_sync(h, 2, OP_STORE, sync_addr(first), 64'd8));
+      drain();
+      void'(push_sync((k + 2) % 6, 4, OP_WAIT, sync_addr(first), 64'd8));
+      expect_last((k + 2) % 6, 64'd8, ST_REGISTERED);
+      drain();
+      void'(push_sync(h, 2, OP_FREE, sync_addr(first), 0));
+      expect_last(h, 64'd8, ST_OK);
+      drain();
+      void'(push_sync(h, 5, OP_STORE, sync_addr(third), 64'd9));
+      expect_last(h, 0, ST_OK);
+      void'(push_sync(h, 5, OP_STORE, sync_addr(third), 64'd10));
+      expect_last(h, 64'd9, ST_OK);
+      void'(push_sync(h, 5, OP_FREE, sync_addr(third), 0));
+      void'(push_sync(h, 5, OP_FREE, sync_addr(second), 0));
+    end
+    drain();
+    model.sync_settle();
+
+    // X,Y,X and X,Y,Z,X on one home from one source, with gaps of 0 to 2
+    $display("%0.1f ns: atomics on lines in flight", $realtime);
+    /* verilator unroll_disable */
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int k = 0; k < slices; k++) begin
+        int h;
+        h = (k + gap) % 6;
+        for (int i = 0; i < 4; i++) begin
+          words[i] = home_word(h, 20 + i + 4 * gap, 0);
+          shadow[i] = 64'(100 * i + k);
+          void'(push_sync(k, 0, OP_STORE, sync_addr(words[i]), shadow[i]));
+        end
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        int h;
+        h = (k + gap) % 6;
+        for (int i = 0; i < 4; i++) begin
+          words[i] = home_word(h, 20 + i + 4 * gap, 0);
+          shadow[i] = 64'(100 * i + k);
+        end
+        /* verilator unroll_disable */
+        for (int round = 0; round < 3; round++) begin
+          int pattern [7];
+          pattern = '{0, 1, 0, 0, 1, 2, 0};
+          if (round == 2) pattern = '{0, 1, 2, 3, 2, 1, 0};
+          foreach (pattern[j]) begin
+            int i;
+            i = pattern[j];
+            op = 4'(random_range(1, 11));
+            data = chance(50) ? 64'(random_range(1, 500)) : random64();
+            void'(push_sync(k, j % 8, op, sync_addr(words[i]), data, shadow[i], 0, 0, j == 0 ? 0 : gap));
+            expect_last(k, shadow[i], ST_OK);
+            shadow[i] = atomic_result(op, shadow[i], data, shadow[i]);
+          end
+        end
+      end
+      drain();
+    end
+    model.sync_settle();
+
+    // two allocations in one set with one free way
+    $display("%0.1f ns: allocations in a set with one free way", $realtime);
+    model.no_room_allowed = 1;
+    for (int h = 0; h < slices; h++) begin
+      void'(push_sync(h, 0, OP_STORE, sync_addr(home_word(h, 40, 0)), 64'd77));
+      void'(push_sync(h, 1, OP_STORE, sync_addr(home_word(h, 40, 1)), 64'd1, 0, 0, 0, 4));
+      expect_last(h, 0, ST_OK);
+      void'(push_sync(h, 2, OP_STORE, sync_addr(home_word(h, 40, 2)), 64'd2));
+      expect_last(h, 0, ST_NO_ROOM);
+      void'(push_sync(h, 3, OP_LOAD, sync_addr(home_word(h, 40, 0)), 0));
+      expect_last(h, 64'd77, ST_OK);
+      void'(push_sync(h, 4, OP_LOAD, sync_addr(home_word(h, 40, 1)), 0));
+      expect_last(h, 64'd1, ST_OK);
+      void'(push_sync(h, 5, OP_LOAD, sync_addr(home_word(h, 40, 2)), 0));
+      expect_last(h, 0, ST_NO_ROOM);
+      void'(push_sync(h, 6, OP_FREE, sync_addr(home_word(h, 40, 1)), 0));
+      expect_last(h, 64'd1, ST_OK);
+    end
+    drain();
+
+    // a lock in the last free way is never granted twice
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 3; offset++) begin
+      int lock_labels [6][3];
+      for (int h = 0; h < slices; h++) begin
+        bit [36:0] lock;
+        lock = home_word(h, 40, 2 + offset);
+        lock_labels[h][0] = push_sync((h + 1) % 6, 0, OP_CAS, sync_addr(lock), 64'd1, 64'd0, 1, 0, 0, cycle + 4);
+        void'(push_sync((h + 2) % 6, 1, OP_STORE, sync_addr(home_word(h, 40, 5 + offset)), 64'd3, 0, 0, 0, 0, cycle + 4 + offset));
+        lock_labels[h][1] = push_sync((h + 3) % 6, 2, OP_CAS, sync_addr(lock), 64'd1, 64'd0, 1, 0, 0, cycle + 5);
+        lock_labels[h][2] = push_sync((h + 4) % 6, 3, OP_CAS, sync_addr(lock), 64'd1, 64'd0, 1, 0, 0, cycle + 6 + offset);
+      end
+      drain();
+      for (int h = 0; h < slices; h++) begin
+        granted = 0;
+        for (int i = 0; i < 3; i++) begin
+          if (sync_result[lock_labels[h][i]].status == ST_OK && sync_result[lock_labels[h][i]].data == 0) granted++;
+        end
+        if (granted > 1) model.fail($sformatf("lock word %h granted %0d times", home_word(h, 40, 2 + offset), granted));
+        void'(push_sync(h, 0, OP_FREE, sync_addr(home_word(h, 40, 2 + offset)), 0));
+        void'(push_sync(h, 1, OP_FREE, sync_addr(home_word(h, 40, 5 + offset)), 0));
+      end
+      drain();
+    end
+    for (int h = 0; h < slices; h++) void'(push_sync(h, 0, OP_FREE, sync_addr(home_word(h, 40, 0)), 0));
+    drain();
+    model.sync_settle();
+    model.no_room_allowed = 0;
+
+    // all six homes answering one cluster while the others load them
+    $display("%0.1f ns: six homes answering one cluster", $realtime);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 240; i++) begin
+      void'(push_sync(0, i % 8, OP_ADD, sync_addr(home_word(i % 6, 0, 0)), 64'd1));
+      for (int k = 1; k < slices; k++) begin
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(home_word((k + i) % 6, 64 + i % 40, 1)), 64'd1));
+      end
+    end
+    drain();
+    model.sync_settle();
+
+    // a wait, then a store of a new value in the next cycle
+    $display("%0.1f ns: wait followed by a store", $realtime);
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 50, 0);
+      void'(push_sync(h, 0, OP_STORE, sync_addr(word), 64'd40));
+    end
+    drain();
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 50, 0);
+      void'(push_sync(h, 1, OP_WAIT, sync_addr(word), 64'd40, 0, 0, 0, 0, cycle + 3));
+      expect_last(h, 64'd40, ST_REGISTERED);
+      void'(push_sync(h, 2, OP_STORE, sync_addr(word), 64'd41));
+      expect_last(h, 64'd40, ST_OK);
+    end
+    drain();
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 50, 0);
+      void'(push_sync((h + 1) % 6, 3, OP_WAIT, sync_addr(word), 64'd41, 0, 0, 0, 0, cycle + 3));
+      void'(push_sync((h + 2) % 6, 4, OP_STORE, sync_addr(word), 64'd42, 0, 0, 0, 0, cycle + 4));
+    end
+    drain();
+
+    // two waits in consecutive cycles, then a store that wakes both
+    $display("%0.1f ns: two waits then a store", $realtime);
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 51, 0);
+      void'(push_sync(h, 0, OP_STORE, sync_addr(word), 64'd50));
+    end
+    drain();
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 51, 0);
+      void'(push_sync(h, 4, OP_WAIT, sync_addr(word), 64'd50));
+      expect_last(h, 64'd50, ST_REGISTERED);
+      void'(push_sync(h, 5, OP_WAIT, sync_addr(word), 64'd50));
+      expect_last(h, 64'd50, ST_REGISTERED);
+    end
+    step(30);
+    for (int h = 0; h < slices; h++) begin
+      word = home_word(h, 51, 0);
+      void'(push_sync((h + 1) % 6, 6, OP_WAIT, sync_addr(word), 64'd50, 0, 0, 0, 0, cycle + 4));
+      expect_last((h + 1) % 6, 64'd50, ST_REGISTERED);
+      void'(push_sync((h + 5) % 6, 7, OP_WAIT, sync_addr(word), 64'd50, 0, 0, 0, 0, cycle + 5));
+      expect_last((h + 5) % 6, 64'd50, ST_REGISTERED);
+    end
+    step(30);
+    for (int h = 0; h < slices; h++) begin
+      void'(push_sync((h + 3) % 6, 0, OP_ADD, sync_addr(home_word(h, 51, 0)), 64'd1));
+      expect_last((h + 3) % 6, 64'd50, ST_OK);
+    end
+    drain();
+
+    // reserved operation codes allocate nothing
+    for (int k = 0; k < slices; k++) begin
+      word = home_word(k, 52, 0);
+      void'(push_sync(k, 0, 4'(14 + k % 2), sync_addr(word), 64'd1));
+      expect_last(k, 0, ST_BAD_OP);
+      void'(push_sync(k, 1, OP_FREE, sync_addr(word), 0));
+      expect_last(k, 0, ST_OK);
+    end
+    drain();
+    model.sync_settle();
+  endtask
+
+  // release and acquire
+
+  // Poll a flag with acquires until it reaches a value.
+  task automatic acquire_until(int k, int owner, bit [63:0] value, int limit = 40);
+    int label;
+    for (int i = 0; i < limit; i++) begin
+      label = push_acquire(k, 0, owner);
+      wait_label_sync(label);
+      if (sync_result[label].data >= value) return;
+      step(8);
+    end
+    model.fail($sformatf("cluster %0d never saw the flag of cluster %0d reach %0d", k, owner, value));
+  endtask
+
+  task automatic test_release_cases();
+    int label;
+    int release_label;
+    int value;
+    longint when;
+    noc_defaults();
+    noc_write_latency_min = 30;
+    noc_write_latency_max = 70;
+    noc_write_ready_percent = 100;
+
+    // observers cache the shared lines first
+    for (int k = 0; k < slices; k++) for (int line = 0; line < sync_tags; line++) void'(push_load((k + 3) % 6, line % 2, 0, shared_addr(k, line, 1), 1));
+    drain();
+
+    // a store and its release in adjacent cycles, or in one cycle
+    $display("%0.1f ns: store and release of one core", $realtime);
+    /* verilator unroll_disable */
+    for (int distance = 0; distance < 3; distance++) begin
+      when = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        void'(push_shared_store(k, distance == 2 ? 0 : k % 2 == 0 ? 0 : 0, 0, shared_addr(k, distance, 1), 0, when));
+        void'(push_release(k, 0, 0, distance == 2 ? when - 1 : when + distance));
+      end
+      step(10);
+      for (int k = 0; k < slices; k++) begin
+        acquire_until((k + 3) % 6, k, 64'(model.release_count[k]));
+        void'(push_load((k + 3) % 6, 0, 1, shared_addr(k, distance, 1), 1));
+        void'(push_load((k + 3) % 6, 1, 2, shared_addr(k, distance, 1), 1));
+      end
+      drain();
+    end
+
+    // a release while the other seven cores keep storing
+    $display("%0.1f ns: release under continuous stores", $realtime);
+    noc_write_latency_min = 6;
+    noc_write_latency_max = 20;
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 400; i++) void'(push_store(k, i % 2, 1 + i % 7, private_addr(k, 30 + i % 3, i % 8), 64'(i), 8'hFF, 0));
+    end
+    step(30);
+    for (int k = 0; k < slices; k++) begin
+      void'(push_shared_store(k, 0, 0, shared_addr(k, 3, 2)));
+    end
+    step(1);
+    release_label = 0;
+    for (int k = 0; k < slices; k++) begin
+      label = push_release(k, 0);
+      if (k == 0) release_label = label;
+    end
+    wait_label_sync(release_label, 400);
+    if (cache_queue[2 * 0 + 0].size() == 0 && cache_queue[2 * 0 + 1].size() == 0) begin
+      model.fail("release of cluster 0 completed only after the other cores stopped storing");
+    end
+    $display("  release answered after %0d cycles with %0d stores still queued", sync_result[release_label].response_cycle - sync_result[release_label].accept_cycle,
+             cache_queue[2 * 0 + 0].size() + cache_queue[2 * 0 + 1].size());
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      acquire_until((k + 1) % 6, k, 64'(model.release_count[k]));
+      void'(push_load((k + 1) % 6, 0, 3, shared_addr(k, 3, 2), 1));
+    end
+    drain();
+
+    // With the NoC stalled, the third store merges into the entry behind the
+    // head, whose write is then acknowledged before that of the entry holding
+    // the second store. The release must wait for that second write.
+    $display("%0.1f ns: release behind a merged entry", $realtime);
+    noc_write_latency_min = 2;
+    noc_write_latency_max = 4;
+    for (int k = 0; k < slices; k++) begin
+      noc_write_stall_until[k] = cycle + 40;
+      noc_slow_ack_enable[k] = 1;
+      noc_slow_ack_word[k] = word_of(shared_addr(k, 5, 4));
+      noc_slow_ack_delay[k] = 150;
+      void'(push_shared_store(k, 0, 0, shared_addr(k, 6, 0)));
+      void'(push_shared_store(k, 0, 1, shared_addr(k, 4, 2)));
+      void'(push_shared_store(k, 0, 2, shared_addr(k, 5, 4)));
+      void'(push_shared_store(k, 0, 3, shared_addr(k, 4, 2)));
+      void'(push_release(k, 4, 2));
+    end
+    step(60);
+    for (int k = 0; k < slices; k++) acquire_until((k + 2) % 6, k, 64'(model.release_count[k]), 60);
+    for (int k = 0; k < slices; k++) begin
+      void'(push_load((k + 2) % 6, 0, 1, shared_addr(k, 4, 2), 1));
+      void'(push_load((k + 2) % 6, 1, 2, shared_addr(k, 5, 4), 1));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) noc_slow_ack_enable[k] = 0;
+
+    // an acquire lands around the last beat of a fill of a shared line
+    $display("%0.1f ns: acquire around a shared fill", $realtime);
+    noc_fast();
+    label = push_acquire(1, 0, 0);
+    wait_label_sync(label);
+    value = int'(sync_result[label].response_cycle - sync_result[label].accept_cycle);
+    /* verilator unroll_disable */
+    for (int offset = -3; offset <= 2; offset++) begin
+      for (int k = 0; k < slices; k++) begin
+        noc_hold_enable[(k + 1) % 6] = 1;
+        noc_hold_line[(k + 1) % 6] = line_of(shared_addr(k, 8 + offset + 3, 0));
+        void'(push_load((k + 1) % 6, 0, 5, shared_addr(k, 8 + offset + 3, 3), 1));
+      end
+      step(10);
+      for (int k = 0; k < slices; k++) void'(push_shared_store(k, 0, 6, shared_addr(k, 8 + offset + 3, 3)));
+      for (int k = 0; k < slices; k++) void'(push_release(k, 6));
+      step(60);
+      when = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        void'(push_acquire((k + 1) % 6, 7, k, 0, when));
+        noc_hold_release[(k + 1) % 6] = when + value + offset;
+      end
+      step(value + 10);
+      for (int k = 0; k < slices; k++) begin
+        noc_hold_enable[(k + 1) % 6] = 0;
+        void'(push_load((k + 1) % 6, 1, 5, shared_addr(k, 8 + offset + 3, 3), 1));
+      end
+      drain();
+    end
+
+    // random traffic with releases and acquires
+    noc_defaults();
+    random_store_percent = 40;
+    random_sync_percent = 60;
+    run_random(600);
+    drain();
+    model.sync_settle();
+  endtask
+
+  // park and restore
+
+  task automatic park();
+    arr_iso = 1;
+    step(3);
+    arr_rst_n = 0;
+    array_reset_effects();
+  endtask
+
+  // Restore in order: isolation falls while the array reset is still low.
+  task automatic restore(int iso_to_release);
+    arr_iso = 0;
+    step(iso_to_release);
+    arr_rst_n = 1;
+  endtask
+
+  task automatic test_restore();
+    int labels [6];
+    int load_labels [6];
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    string outcome;
+    noc_defaults();
+    fronthaul_percent = 100;
+    random_store_percent = 40;
+    random_sync_percent = 50;
+    run_random(200);
+    drain();
+    model.sync_settle();
+
+    // register port and fronthaul while parked
+    $display("%0.1f ns: park", $realtime);
+    park();
+    step(10);
+    reg_expect(reg_address(TARGET_TOP, REG_CCU_ID), CCU_ID_VALUE, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 32'd3, 0);
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h5EED_0001, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h5EED_0001, 0);
+    reg_expect(reg_address(0, REG_SLICE_ID), 0, 1);
+    reg_expect(reg_address(5, REG_MBIST_STATUS), 0, 1);
+    reg_write_expect(reg_address(2, REG_MBIST_CTRL), 1, 1);
+    restore(10);
+    wait_array_up();
+    step(10);
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 32'd0, 0);
+    reg_expect(reg_address(2, REG_MBIST_CTRL), 0, 0);
+
+    // sync and cache requests offered from each cycle of the restore sequence
+    $display("%0.1f ns: requests during restore", $realtime);
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 16; offset++) begin
+      park();
+      step(44);
+      arr_iso = 0;
+      for (int k = 0; k < slices; k++) begin
+        labels[k] = push_sync(k, 0, OP_ADD, sync_addr(hot_word(k, 0)), 64'd1, 0, 0, 0, 0, cycle + offset - 1);
+        load_labels[k] = push_load(k, offset % 2, 1, private_addr(k, offset, 0), 0, 0, cycle + offset - 1);
+      end
+      step(10);
+      arr_rst_n = 1;
+      for (int k = 0; k < slices; k++) begin
+        wait_label_sync(labels[k], 200);
+        wait_label_cache(load_labels[k], 200);
+      end
+      drain();
+    end
+    model.sync_settle();
+
+    // Slice reads cut by an array reset or by isolation, in each clock cycle
+    // around the slice access. Each must end, with reg_error or with data.
+    $display("%0.1f ns: slice reads cut by array reset and isolation", $realtime);
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 2; kind++) begin
+      outcome = "";
+      /* verilator unroll_disable */
+      for (int step_index = 0; step_index < 22; step_index++) begin
+        int k;
+        int delay;
+        k = step_index % 6;
+        delay = step_index < 2 ? 4 * step_index : step_index + 6;
+        fork
+          reg_access(0, reg_address(k, REG_SLICE_ID), 0, rdata, error, done);
+          begin
+            @(posedge reg_req);
+            repeat (delay) @(negedge clk);
+            if (kind == 0) begin
+              arr_rst_n = 0;
+              array_reset_effects();
+              #40.0;
+              arr_rst_n = 1;
+            end else begin
+              arr_iso = 1;
+            end
+          end
+        join
+        outcome = {outcome, !done ? "?" : error ? "E" : "."};
+        if (!done) model.fail("slice read during reset or isolation did not complete");
+        if (error && rdata != 0) model.fail($sformatf("slice read with reg_error returned %h", rdata));
+        if (!error && rdata[31:16] != SLICE_ID_CODE) model.fail($sformatf("slice read returned %h without reg_error", rdata));
+        arr_iso = 0;
+        step(4);
+      end
+      $display("  %s 0, 4 and 8 to 27 cycles after reg_req: %s (E is reg_error)", kind == 0 ? "array reset" : "isolation", outcome);
+
+      // A cut that starts before the access must fail it, and a later cut
+      // cannot fail an access that an earlier one let through.
+      if (outcome[0] != "E") model.fail("slice read started during an array reset or isolation returned data");
+      for (int i = 1; i < outcome.len(); i++) begin
+        if (outcome[i] == "E" && outcome[i - 1] == ".") model.fail($sformatf("slice read outcomes %s are not ordered", outcome));
+      end
+      reg_expect(reg_address(3, REG_MBIST_STATUS), 0, 0);
+    end
+    wait_array_up();
+    run_random(200);
+    drain();
+    model.sync_settle();
+    fronthaul_percent = 50;
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic check_traffic_after_reset();
+    random_store_percent = 40;
+    random_sync_percent = 50;
+    run_random(150);
+    drain();
+    model.sync_settle();
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    noc_defaults();
+    fronthaul_percent = 70;
+    random_store_percent = 40;
+    random_sync_percent = 50;
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'hA1B2_C3D4, 0);
+
+    // rst_n alone
+    random_traffic = 1;
+    step(180);
+    pulse_resets(1, 0, 0, 120.0);
+    reg_restart();
+    step(150);
+    random_traffic = 0;
+    drain();
+    model.sync_settle();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 0, 0);
+
+    // arr_rst_n alone
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0BAD_F00D, 0);
+    random_traffic = 1;
+    step(170);
+    pulse_resets(0, 1, 0, 0.0, 60.0);
+    step(150);
+    random_traffic = 0;
+    drain();
+    model.sync_settle();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0BAD_F00D, 0);
+
+    // reg_rst_n alone, during a register write
+    random_traffic = 1;
+    fork
+      reg_access(1, reg_address(TARGET_TOP, REG_SCRATCH), 32'h1357_9BDF, rdata, error, done);
+      begin
+        @(posedge reg_req);
+        #25.0;
+        pulse_resets(0, 0, 1, 0.0, 0.0, 120.0);
+      end
+    join
+    reg_restart();
+    reg_read(reg_address(TARGET_TOP, REG_SCRATCH), rdata, error);
+    if (rdata != 32'h0BAD_F00D && rdata != 32'h1357_9BDF) model.fail($sformatf("SCRATCH reads %h after reg_rst_n", rdata));
+    model.scratch = rdata;
+    step(100);
+    random_traffic = 0;
+    drain();
+    model.sync_settle();
+    reg_expect(reg_address(TARGET_TOP, REG_CCU_ID), CCU_ID_VALUE, 0);
+    check_traffic_after_reset();
+  endtask
+
+  // resets at their minimum length
+
+  task automatic test_reset_lengths();
+    int depth;
+    noc_defaults();
+    fronthaul_percent = 60;
+
+    $display("%0.1f ns: rst_n alone", $realtime);
+    pulse_resets(1, 0, 0, 100.0);
+    reg_restart();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 0, 0);
+    check_traffic_after_reset();
+
+    $display("%0.1f ns: arr_rst_n alone", $realtime);
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0000_CAFE, 0);
+    pulse_resets(0, 1, 0, 0.0, 40.0);
+    wait_array_up();
+    check_traffic_after_reset();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0000_CAFE, 0);
+
+    $display("%0.1f ns: reg_rst_n alone", $realtime);
+    pulse_resets(0, 0, 1, 0.0, 0.0, 100.0);
+    reg_restart();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0000_CAFE, 0);
+    check_slice_id(1, depth);
+
+    $display("%0.1f ns: all three together", $realtime);
+    random_traffic = 1;
+    step(60);
+    pulse_resets(1, 1, 1, 100.0, 40.0, 100.0);
+    reg_restart();
+    step(60);
+    random_traffic = 0;
+    drain();
+    model.sync_settle();
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 0, 0);
+    check_slice_id(4, depth);
+  endtask
+
+  // resets in each register clock cycle of a transfer
+
+  task automatic test_reset_transfer();
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    int length;
+    int depth;
+    noc_defaults();
+
+    // measure one transfer in register clock cycles
+    fork
+      reg_access(0, reg_address(TARGET_TOP, REG_CCU_ID), 0, rdata, error, done);
+      begin
+        length = 0;
+        @(posedge reg_req);
+        while (reg_req || reg_ack) begin
+          @(posedge reg_clk);
+          length++;
+        end
+      end
+    join
+    $display("%0.1f ns: a transfer takes %0d register clock cycles", $realtime, length);
+
+    // Writes of SCRATCH alternate with slice reads. After reg_rst_n the write
+    // may or may not have happened, and after rst_n SCRATCH is 0.
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 2; kind++) begin
+      /* verilator unroll_disable */
+      for (int edge_count = 0; edge_count <= length; edge_count++) begin
+        bit write;
+        bit [31:0] value;
+        bit [31:0] previous;
+        write = edge_count % 2 == 0;
+        value = 32'h7000_0000 + 32'(edge_count) + 32'(kind << 8);
+        previous = model.scratch;
+        fork
+          reg_access(write, write ? reg_address(TARGET_TOP, REG_SCRATCH) : reg_address(edge_count % 6, REG_SLICE_ID), value, rdata, error, done);
+          begin
+            @(posedge reg_req);
+            repeat (edge_count) @(posedge reg_clk);
+            #0.4;
+            if (kind == 0) pulse_resets(0, 0, 1, 0.0, 0.0, 100.0);
+            else pulse_resets(1, 0, 0, 100.0);
+          end
+        join
+        reg_restart();
+        if (kind == 1) wait_array_up();
+        reg_read(reg_address(TARGET_TOP, REG_SCRATCH), rdata, error);
+        if (kind == 1 && rdata != 0) model.fail($sformatf("SCRATCH reads %h after rst_n", rdata));
+        if (kind == 0 && rdata != previous && !(write && rdata == value)) begin
+          model.fail($sformatf("SCRATCH reads %h after reg_rst_n, expected %h or %h", rdata, previous, value));
+        end
+        model.scratch = rdata;
+      end
+    end
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0F0F_5A5A, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0F0F_5A5A, 0);
+    check_slice_id(3, depth);
+    check_traffic_after_reset();
+  endtask
+
+  // registers, isolation and memory test
+
+  task automatic test_registers();
+    int depth;
+    int first_depth;
+    bit [31:0] rdata;
+    bit error;
+    bit running [6];
+    bit busy_seen [6];
+    longint started [6];
+    longint accepted;
+    bit [36:0] word;
+    noc_defaults();
+
+    // top registers
+    $display("%0.1f ns: register map", $realtime);
+    reg_expect(reg_address(TARGET_TOP, REG_CCU_ID), CCU_ID_VALUE, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 0, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 0, 0);
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'hFFFF_FFFF, 0);
+    reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0000_0001, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH) | 12'h3, 32'h0000_0001, 0);
+
+    // writes to read-only registers are ignored without an error
+    reg_write_expect(reg_address(TARGET_TOP, REG_CCU_ID), 32'h1234_5678, 0);
+    reg_write_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 32'hFFFF_FFFF, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_CCU_ID), CCU_ID_VALUE, 0);
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 0, 0);
+    reg_write_expect(reg_address(2, REG_SLICE_ID), 32'h0000_00FF, 0);
+    reg_write_expect(reg_address(3, REG_MBIST_STATUS), 32'h0001_1FFF, 0);
+    reg_expect(reg_address(3, REG_MBIST_STATUS), 0, 0);
+
+    // slice registers
+    for (int k = 0; k < slices; k++) begin
+      check_slice_id(k, depth);
+      if (k == 0) first_depth = depth;
+      else if (depth != first_depth) model.fail($sformatf("slice %0d reports depth %0d, slice 0 %0d", k, depth, first_depth));
+    end
+    reg_expect(reg_address(0, REG_MBIST_CTRL), 0, 0);
+    reg_expect(reg_address(5, REG_MBIST_STATUS), 0, 0);
+
+    // unmapped targets and registers
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      int target;
+      bit [5:0] register;
+      target = i == 0 ? 6 : i == 1 ? 7 : i == 2 ? 9 : 15;
+      register = i == 0 ? 6'd3 : i == 1 ? 6'd63 : i == 2 ? 6'd4 : 6'd17;
+      reg_expect(reg_address(target, REG_SCRATCH), 0, 1);
+      reg_write_expect(reg_address(target, REG_SCRATCH), 32'hDEAD_0000 + 32'(target), 1);
+      if (i < 2) begin
+        reg_expect(reg_address(TARGET_TOP, register), 0, 1);
+        reg_write_expect(reg_address(TARGET_TOP, register), 32'h1234_5678, 1);
+      end else begin
+        reg_expect(reg_address(i, register), 0, 1);
+        reg_write_expect(reg_address(i, register), 32'h1234_5678, 1);
+      end
+    end
+    reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), 32'h0000_0001, 0);
+
+    // slice access while isolated
+    $display("%0.1f ns: slice access while isolated", $realtime);
+    arr_iso = 1;
+    step(6);
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 1, 0);
+    reg_expect(reg_address(1, REG_SLICE_ID), 0, 1);
+    reg_write_expect(reg_address(4, REG_MBIST_CTRL), 1, 1);
+    arr_iso = 0;
+    step(6);
+    reg_expect(reg_address(4, REG_MBIST_CTRL), 0, 0);
+
+    // fill the caches and homes so that the memory test must clear them
+    for (int k = 0; k < slices; k++) begin
+      for (int line = 0; line < 8; line++) void'(push_load(k, line % 2, 0, private_addr(k, line, line), 0));
+      word = 37'hB_0000 + 37'(k);
+      void'(push_sync(k, 0, OP_STORE, sync_addr(word), 64'hFFFF_0000_FFFF_0000));
+      void'(push_sync(k, 1, OP_WAIT, sync_addr(word), 64'hFFFF_0000_FFFF_0000));
+    end
+    drain();
+
+    // memory test of every slice, with requests waiting at every port
+    $display("%0.1f ns: memory test", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      reg_write_expect(reg_address(k, REG_MBIST_CTRL), 1, 0);
+      started[k] = cycle;
+      running[k] = 1;
+      busy_seen[k] = 0;
+    end
+    for (int k = 0; k < slices; k++) begin
+      for (int line = 0; line < 8; line++) void'(push_load(k, line % 2, 1, private_addr(k, line, line), 0));
+      void'(push_sync(k, 2, OP_LOAD, sync_addr(37'hB_0000 + 37'(k)), 0));
+      expect_last(k, 0, ST_OK);
+    end
+
+    // A second start while the test runs is ignored, so slice 0 ends on time.
+    reg_write_expect(reg_address(0, REG_MBIST_CTRL), 1, 0);
+    step(1000);
+    for (int k = 0; k < slices; k++) begin
+      accepted = last_accept[k];
+      reg_read(reg_address(k, REG_MBIST_CTRL), rdata, error);
+      busy_seen[k] = rdata[0];
+      if (accepted >= started[k]) model.fail($sformatf("slice %0d accepted a request at cycle %0d during its memory test", k, accepted));
+    end
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int poll = 0; poll < 30 && running[k]; poll++) begin
+        accepted = last_accept[k];
+        reg_read(reg_address(k, REG_MBIST_CTRL), rdata, error);
+        if (rdata[0]) begin
+          if (accepted >= started[k]) model.fail($sformatf("slice %0d accepted a request at cycle %0d during its memory test", k, accepted));
+          step(100);
+        end else begin
+          running[k] = 0;
+        end
+      end
+      if (k == 0) begin
+        $display("  memory test of slice 0 seen done %0d cycles after its start was acknowledged", cycle - started[0]);
+        if (cycle - started[0] > 3000) model.fail("memory test of slice 0 restarted on a second start");
+      end
+    end
+    for (int k = 0; k < slices; k++) begin
+      if (running[k] || !busy_seen[k]) model.fail($sformatf("memory test of slice %0d: running %b, seen busy %b", k, running[k], busy_seen[k]));
+      reg_read(reg_address(k, REG_MBIST_STATUS), rdata, error);
+      if (error || rdata[16] !== 1'b1 || rdata[12:0] !== 13'd0) model.fail($sformatf("MBIST_STATUS of slice %0d reads %h error %b", k, rdata, error));
+      model.home_cleared(k);
+    end
+    drain();
+
+    // The waits registered before the memory test are gone with the lines.
+    for (int k = 0; k < slices; k++) begin
+      void'(push_sync(k, 3, OP_STORE, sync_addr(37'hB_0000 + 37'(k)), 64'd1));
+      expect_last(k, 0, ST_OK);
+    end
+    drain();
+    model.waits.delete();
+    model.wait_index.delete();
+    random_store_percent = 30;
+    random_sync_percent = 40;
+    run_random(150);
+    drain();
+    model.sync_settle();
+  endtask
+
+  // random mixed traffic
+
+  task automatic test_random(int cycles);
+    noc_defaults();
+    fronthaul_percent = 50;
+    random_store_percent = 40;
+    random_sync_percent = 60;
+    run_random(cycles);
+    drain();
+    model.sync_settle();
+  endtask
+
+  // run control
+
+  task automatic finish_run();
+    drain();
+    model.sync_final();
+    model.memory_final();
+    $display("checked: %0d exact loads, %0d shared loads (%0d after an acquire), %0d releases", model.exact_loads, model.version_loads,
+             model.acquired_loads, model.releases_checked);
+    $display("checked: %0d sync responses in home order, %0d waits woken, %0d wake pulses, %0d fronthaul beats", model.sync_checked,
+             model.woken_total, model.pulses_seen, fronthaul_beats);
+    $display("checked: ports idle in %0d clock edges of array reset, longest load %0d cycles", reset_edges, latency_max_all);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", model.errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    slices = 6;
+    ports = 2;
+    cores = 8;
+    load_tags = 16;
+    sync_tags = 4;
+    trackers = 8;
+    model = new();
+    cycle = 0;
+    judge = 0;
+    next_label = 1;
+    last_activity = 0;
+    loads_open = 0;
+    syncs_open = 0;
+    reg_abort = 0;
+    reg_req_seen = 0;
+    reg_reset_seen = 0;
+    random_traffic = 0;
+    random_store_percent = 40;
+    random_sync_percent = 50;
+    fronthaul_percent = 50;
+    fronthaul_model_ok = 0;
+    stage1_valid = 0;
+    stage2_valid = 0;
+    stage1_known = 0;
+    stage2_known = 0;
+    fronthaul_beats = 0;
+    array_history = 4'hF;
+    block_history = 4'hF;
+    reset_edges = 0;
+    window_start = -1;
+    window_end = -1;
+    latency_max_all = 0;
+    for (int k = 0; k < slices; k++) begin
+      noc_ids_open[k] = 0;
+      noc_last_write_due[k] = 0;
+      noc_last_beat1[k] = 0;
+      last_store_accept[k] = -100;
+      last_accept[k] = -100;
+      last_fill_beat[k] = -100;
+      for (int id = 0; id < trackers; id++) noc_id_free_at[k][id] = 0;
+      for (int c = 0; c < cores; c++) begin
+        load_tags_busy[k][c] = 0;
+        sync_tags_busy[k][c] = 0;
+        for (int t = 0; t < sync_tags; t++) sync_open[k][c][t].valid = 0;
+        for (int p = 0; p < ports; p++) for (int t = 0; t < load_tags; t++) load_open[k][p][c][t].valid = 0;
+      end
+      for (int p = 0; p < ports; p++) for (int b = 0; b < cores; b++) last_bank_accept[k][p][b] = -100;
+    end
+    noc_defaults();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 1500;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+
+    // pins before the first reset
+    rst_n = 1;
+    reg_rst_n = 1;
+    arr_rst_n = 1;
+    arr_iso = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    fronthaul_in_valid = 0;
+    fronthaul_in_last = 0;
+    fronthaul_in_data = 0;
+    for (int k = 0; k < slices; k++) begin
+      sync_req_valid[k] = 0;
+      noc_rd_req_ready[k] = 0;
+      noc_wr_req_ready[k] = 0;
+      noc_rd_rsp_valid[k] = 0;
+      noc_wr_ack[k] = 0;
+      for (int p = 0; p < ports; p++) cache_req_valid[k][p] = 0;
+    end
+    $display("test %s seed %0d, clk period %0.5f ns", test_name, seed, period_ns);
+
+    step(3);
+    if (test_name == "reset_lengths") pulse_resets(1, 1, 1, 100.0, 40.0, 100.0);
+    else pulse_resets(1, 1, 1, 100.0, 100.0, 100.0);
+    reg_restart();
+    wait_array_up();
+    case (test_name)
+      "workload": test_workload();
+      "sync_rates": test_sync_rates();
+      "cache_cases": test_cache_cases();
+      "sync_cases": test_sync_cases();
+      "release_cases": test_release_cases();
+      "restore": test_restore();
+      "resets": test_resets();
+      "reset_lengths": test_reset_lengths();
+      "reset_transfer": test_reset_transfer();
+      "registers": test_registers();
+      "random": test_random(random_cycles);
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    int watchdog_ns;
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = 200000;
+    #(real'(watchdog_ns));
+    $display("ERROR: watchdog expired after %0d ns in test %s", watchdog_ns, test_name);
+    report_open();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
