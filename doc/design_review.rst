@@ -29,8 +29,8 @@ Review of the plan
      - high
      - The project models all three macros itself. The models overwrite on a
        write and read unknown when not enabled.
-     - ``cache`` (a word overwritten with fewer ones), ``regs`` (BIST passes
-       on all 13 macros), ``park`` (macros filled with unknown while the
+     - ``cache_cases`` (a word overwritten with fewer ones), ``registers`` (BIST passes
+       on all 13 macros), ``restore`` (macros filled with unknown while the
        array is down)
    * - R2
      - On restore, ``arr_iso`` falls after ``arr_rst_n`` is released. A slice
@@ -41,7 +41,7 @@ Review of the plan
      - VDD_ARR returns, ``arr_iso`` falls while ``arr_rst_n`` is still low,
        and ``arr_rst_n`` is released last. While isolated, the top holds each
        valid and ready that it drives into the slices at 0.
-     - ``park`` (a sync request in the first cycle after ``arr_rst_n`` rises
+     - ``restore`` (a sync request in the first cycle after ``arr_rst_n`` rises
        and in each cycle of the restore)
    * - R3
      - Six homes answer one cluster in one cycle. The response switch
@@ -52,7 +52,7 @@ Review of the plan
      - Each home has a response queue as deep as its pipeline and the
        crossbar stages, and admits requests by credit. The sync port holds a
        wake until the wait response of that core is delivered.
-     - ``sync`` (all homes answering one cluster for many cycles, a wait
+     - ``sync_cases`` (all homes answering one cluster for many cycles, a wait
        followed by a store to its line in the next cycle), message model
    * - R4
      - A release that waits for an empty write-through buffer misses a store
@@ -62,7 +62,7 @@ Review of the plan
      - Stores are numbered as the ports accept them, and a release waits only
        for the stores up to the last one accepted before it. S1 refines the
        rule.
-     - ``release`` (store and release from one core in adjacent cycles, a
+     - ``release_cases`` (store and release from one core in adjacent cycles, a
        release under continuous stores from the other seven cores), message
        model
    * - R5
@@ -76,7 +76,7 @@ Review of the plan
        has-waiters flip-flop per line. The specification states both rates,
        one atomic per cycle on lines in flight or buffered and one per two
        cycles on distinct lines.
-     - Pipeline model, ``sync`` (X, Y, X and X, Y, Z, X), ``rates`` and
+     - Pipeline model, ``sync_cases`` (X, Y, X and X, Y, Z, X), ``sync_rates`` and
        ``workload`` with both figures recorded
    * - R6
      - Two allocations in one home set in adjacent cycles both see the free
@@ -85,7 +85,7 @@ Review of the plan
      - high
      - Tag word, valid bits and chosen way are forwarded by set between
        operations in flight.
-     - Pipeline model (two lines in one set with one free way), ``sync``
+     - Pipeline model (two lines in one set with one free way), ``sync_cases``
    * - R7
      - Both ports miss in one cache set in one cycle. Each writes the whole
        tag row from its own read and the later write wins, so a valid way
@@ -94,7 +94,7 @@ Review of the plan
      - One allocator for both ports, one allocation per set in flight, both
        tag copies written in one cycle, lookups replayed while their set has
        a tag write pending, and no victim with an open tracker.
-     - ``cache`` (both ports missing in one set in one cycle, back-to-back
+     - ``cache_cases`` (both ports missing in one set in one cycle, back-to-back
        misses in one set)
    * - R8
      - A second load to a missing line joins a tracker that holds one
@@ -105,7 +105,7 @@ Review of the plan
      - A miss to the line of an open tracker is replayed, not joined. Each
        tracker serves one load, captures its word and takes a response slot
        by holding the ready of the port low for one cycle.
-     - ``cache`` (two loads to one missing line from two cores, a fill
+     - ``cache_cases`` (two loads to one missing line from two cores, a fill
        landing while the port returns a hit in each cycle)
    * - R9
      - The workload run keeps all NoC fill ports busy, so it has misses. At
@@ -121,7 +121,7 @@ Review of the plan
      - medium
      - None. The specification states the figure. One per cycle holds with a
        permutation of homes, which the throughput window uses.
-     - ``rates`` (uniform homes, figure recorded)
+     - ``sync_rates`` (uniform homes, figure recorded)
    * - R11
      - A top tree balanced to the slice clock pins puts each slice register
        one slice insertion delay (100 to 250 ps) after the top registers.
@@ -175,7 +175,7 @@ Second review
      - An entry carries the number of its oldest store. A release waits while
        an unacknowledged store at or below its number remains in the lookup
        pipeline or in an entry.
-     - ``release`` (a store merging into an older entry after a release),
+     - ``release_cases`` (a store merging into an older entry after a release),
        message model
    * - S2
      - A store decides miss from the valid bit while a fill of its line
@@ -185,7 +185,7 @@ Second review
      - Hit or miss is decided from the valid bits, the trackers and the
        buffer in one cycle, port 0 before port 1. A store in the completion
        cycle of a fill keeps the line invalid.
-     - ``cache`` (a store in each cycle around the completion of a fill, on
+     - ``cache_cases`` (a store in each cycle around the completion of a fill, on
        both ports), message model
    * - S3
      - Two waits on one line in consecutive cycles. The second reads the
@@ -194,7 +194,7 @@ Second review
      - high
      - The waiter bitmap and the has-waiters bit are forwarded between
        operations on one line.
-     - ``sync`` (back-to-back waits on one line), pipeline model
+     - ``sync_cases`` (back-to-back waits on one line), pipeline model
    * - S4
      - The array reset starts, or ``arr_iso`` rises, while a slice register
        access is open. The slice does not reply and the register port hangs.
@@ -202,7 +202,7 @@ Second review
      - While ``arr_iso`` or the array reset is active, both synchronized
        into ``clk``, any new or open slice access ends with data 0 and
        ``reg_error``.
-     - ``regs``, ``reset`` and ``park`` (a slice access open in each cycle
+     - ``registers``, ``resets`` and ``restore`` (a slice access open in each cycle
        around the start of isolation and of the array reset)
    * - S5
      - The home set index is not defined. The natural choice, address bits
@@ -211,7 +211,7 @@ Second review
        half the load.
      - high
      - The set is address bits [10:4] and the tag bits [39:11].
-     - ``sync`` (allocation in all 128 sets of a home)
+     - ``sync_cases`` (allocation in all 128 sets of a home)
    * - S6
      - A top buffer on a cluster or NoC net is an always-on cell whose input
        floats while the array is parked.
@@ -219,4 +219,5 @@ Second review
      - No top cell on cluster or NoC nets. They are excluded from port
        buffering and repair, their drive and hold fixing is done inside the
        slice, and a query on the routed netlist checks it.
-     - ``scripts/check_floorplan.tcl`` on the routed top
+     - A query on the routed top netlist, written when the top is routed.
+       The RTL has no top cell on these nets.

@@ -113,8 +113,10 @@ tag macros, and a store miss allocates nothing.
 
 A tracker holds the line address, the acquire epoch at which it was opened, and
 the one load that waits for the line. The line returns as two 256-bit beats
-(words 0 to 3, then words 4 to 7), which go into per-bank write queues. A
-queued write takes its bank in any cycle in which no hit uses it, and goes
+(words 0 to 3, then words 4 to 7), which go into per-bank write queues of four
+words. A miss allocates only when every bank's queue has a word reserved for
+it, so the slice accepts every beat without back pressure, and a miss may be
+replayed while the queues are full. A queued write takes its bank in any cycle in which no hit uses it, and goes
 ahead of hits once it has waited 16 cycles. The tracker captures the word of
 its load from the beat. Because responses have no ready, the fill response
 takes a slot on the response path of its port by holding the ready of that port
@@ -132,9 +134,10 @@ traffic only.
 Write-through buffer
 ~~~~~~~~~~~~~~~~~~~~
 
-The buffer has ``WTB_DEPTH`` entries. The default is 8, and any depth from 4 to
-12 is allowed. The depth is fixed after the first synthesis to bring the slice
-nearest its cell estimate, and it is read back in ``SLICE_ID``. While an entry
+The buffer has ``WTB_DEPTH`` entries, and any depth from 4 to 12 is allowed.
+The depth is 4, because the first synthesis put the slice far above its
+estimate of 25,000 cells at every depth (see the run record slice-place-1), and
+it is read back in ``SLICE_ID``. While an entry
 waits to be sent, later stores to its 8-byte word merge into it. Each entry
 becomes one NoC write, and the NoC acknowledges writes in order.
 
@@ -748,21 +751,27 @@ with ``+test=NAME``.
      - Purpose
    * - ``workload``
      - Sustained throughput and latency, and the activity for power
-   * - ``cache``
+   * - ``cache_cases``
      - Hits, misses, fills, bank conflicts and the write-through buffer
-   * - ``release``
+   * - ``release_cases``
      - Store numbering and releases under continuous stores
-   * - ``sync``
+   * - ``sync_cases``
      - Operations, allocation, waits and wakes, home pipeline bypasses
-   * - ``rates``
+   * - ``sync_rates``
      - Atomics on distinct lines and uniformly spread homes
-   * - ``reset``
-     - Each reset alone and together, in mid-traffic and at its minimum
-       length
-   * - ``regs``
+   * - ``resets``
+     - Each reset alone in mid-traffic, with an access in the first cycle
+       after it ends
+   * - ``reset_lengths``
+     - The resets at their minimum length, together and alone, from a random
+       start
+   * - ``reset_transfer``
+     - ``reg_rst_n`` and ``rst_n`` at each ``reg_clk`` edge of a register
+       transfer
+   * - ``registers``
      - Register port, configuration bus and memory BIST
-   * - ``park``
-     - Park and restore in four-state simulation
+   * - ``restore``
+     - Park and restore with the register port and fronthaul running
    * - ``random``
      - Random traffic from all clusters against the reference model
 
@@ -793,6 +802,6 @@ slice and the top. You run the slice first, then the top:
 command and the scripts of the project. Those scripts cover what the command
 does not measure: a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, the
-rail-off simulation of the ``park`` run, flat timing across the hierarchy,
+rail-off simulation of the ``restore`` run, flat timing across the hierarchy,
 ``scripts/check_floorplan.tcl`` for the floorplan and scan targets, and the
 static drop on VDD, VDD_ARR and VSS at 1.25 times peak power.
