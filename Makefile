@@ -147,11 +147,10 @@ ci: ci-bench ci-slice ci-early
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/ccu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ccu.ci
 
-ci-slice: $(SB)/3_2_global_place.odb
-	cd $(PROJECT) && CHECK_DB=$(SB)/3_2_global_place.odb FLOW_DIR=$(SLICE_FLOW) \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) $(PROJECT)/scripts/check_floorplan.tcl
-	$(PROJECT)/tests/cases/check_floorplan_moved_pin.sh $(SB)/3_2_global_place.odb
+# The keep-outs hold only once cells are legal, so the slice goes through
+# detailed placement here.
+ci-slice: slice-place slice-check slice-check-test
 
-ci-early: $(SB)/3_2_global_place.odb $(TOP_BUILD)/1_synth.v
-	cd $(PROJECT) && signoff run signoff/ccu_slice.toml --early $(SB)/3_2_global_place.odb
+ci-early: $(SB)/3_place.odb $(TOP_BUILD)/1_synth.v
+	cd $(PROJECT) && signoff run signoff/ccu_slice.toml --early $(SB)/3_place.odb
 	cd $(PROJECT) && signoff run signoff/ccu.toml --early $(TOP_BUILD)/1_synth.v

@@ -44,7 +44,8 @@ proc check_macros {} {
 }
 
 # Every supply pin on a supply net of its own kind, and both grids whole
-proc check_supplies {} {
+# Before legalization cells sit off the rails, so the grid is left out then.
+proc check_supplies {{grid 1}} {
   set block [ord::get_db_block]
   set faults 0
   foreach inst [$block getInsts] {
@@ -63,8 +64,10 @@ proc check_supplies {} {
   if {$faults} {
     error "$faults supply pins not connected"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
   puts "Supply check: every supply pin connected"
 }

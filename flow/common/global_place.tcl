@@ -139,7 +139,7 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # Check, and keep a failed database apart
-if {[catch {check_macros; check_supplies; check_timing_setup} message]} {
+if {[catch {check_macros; check_supplies 0; check_timing_setup} message]} {
   save_stage 3_2_global_place-failed
   error $message
 }
