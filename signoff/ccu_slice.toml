@@ -7,6 +7,39 @@ synth = "build/ccu_slice/1_synth.v"
 odb = "build/ccu_slice/6_final.odb"
 gds = "build/ccu_slice/6_final.gds"
 
+# Cluster ports, the top's budget carried to the slice pins
+[[timing.port]]
+name = ["cluster*"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# NoC ports
+[[timing.port]]
+name = ["noc*"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Crossbar, wake and configuration ports: half the period each side, since
+# the top registers them at its own end
+[[timing.port]]
+name = ["xbar_*", "wake_*", "cfg_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan, test and reset pins
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # Functional mode
 [[mode]]
 name = "func"
