@@ -50,4 +50,15 @@ are ideal. Area is standard-cell area without taps, in um2.
      - n/a
      - `bench-1 <bench-1.rst>`_
 
+   * - mutants-1
+     - ``ccu``
+     - ``signoff --only mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-1 <mutants-1.rst>`_
+
 Pictures of each level are in ``runs/pictures``.

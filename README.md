@@ -41,7 +41,8 @@ Figures below come from commit c00702d and the runs named, recorded in
 | Top outline, channels | three slices north, three south, channels at most 12 um | 10.8 um channels, on a 172.8 um stand-in slice | top-floorplan-1 |
 | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | not run | |
 | Rail-off simulation | no unknown at a top flop or always-on output | not run | |
-| Sign-off | SIGNOFF PASS at both levels, every mode | lock, design, bench and coverage pass on RTL; the rest not run | bench-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 53% (16 of 30), control passed | mutants-1 |
+| Sign-off | SIGNOFF PASS at both levels, every mode | lock, design, bench and coverage pass on RTL; `--early` passes on the placed slice and the top netlist; the rest not run | bench-1, slice-place-1 |
 
 ## Open items
 
@@ -55,7 +56,9 @@ Figures below come from commit c00702d and the runs named, recorded in
   clock gates whose test enable is `scan_en`, because OpenSTA passes no clock
   through an ICG with SE held at 1. `signoff` times those paths itself.
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
-- Mutants join CI with this commit; their first result is in the CI log.
+- Mutants: the first draw caught 16 of 30 (53%) against 85%. The row
+  `ccu:mutants` in `signoff/pending` holds it until better tests catch the
+  survivors.
 
 ## Using the repository
 
