@@ -24,7 +24,7 @@ and the flow through placement of the slice are in place. The clock trees,
 routing, GDS, the hand-off views and a full `signoff` run of either level are
 not done yet. RTL freeze has not been declared.
 
-Figures below come from commit c00702d and the runs named, recorded in
+Figures below come from commits 40e443e to 6c0dd87 and the runs named, recorded in
 [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
