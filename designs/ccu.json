@@ -52,8 +52,8 @@
       "+test=reset_lengths +seed=4 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_transfer",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random +seed=1 +wide=1 +cycles=5000",
+      "+test=random +seed=2 +wide=1 +cycles=5000 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -619,6 +619,7 @@ module ccu_tb;
   // random traffic
   bit random_traffic;
   int random_store_percent;
+  int random_wide;
   int random_sync_percent;
   bit [63:0] random_state;
 
@@ -961,11 +962,16 @@ module ccu_tb;
       if (stage2_known && fronthaul_out_data !== stage2_data) model.fail($sformatf("fronthaul data differs (valid %b)", stage2_valid));
       if (stage2_valid) fronthaul_beats++;
     end
+    // Keep the known beats through rst_n, because neither stage loads data in
+    // reset and the output must still show the last beat sent with valid.
+    // Beats driven before the first reset are not known.
     if (in_reset) begin
       stage1_valid = 0;
       stage2_valid = 0;
-      stage1_known = 0;
-      stage2_known = 0;
+      if (!fronthaul_model_ok) begin
+        stage1_known = 0;
+        stage2_known = 0;
+      end
       fronthaul_model_ok = 1;
       return;
     end
@@ -1497,14 +1503,17 @@ module ccu_tb;
 
   // random traffic
 
-  // Private lines of the random traffic: four sets of eight lines each.
+  // Private lines of the random traffic: four hot sets of eight lines each,
+  // and with +wide=1 half of the lines over all 64 sets.
   function automatic bit [39:0] random_private(int k);
     int line;
-    line = random_range(0, 3) + 64 * random_range(0, 7);
+    if (random_wide && chance(50)) line = random_range(0, 63) + 64 * random_range(0, 5);
+    else line = random_range(0, 3) + 64 * random_range(0, 7);
     return private_addr(k, line, random_range(0, 7));
   endfunction
 
   function automatic bit [39:0] random_shared(int owner);
+    if (random_wide && chance(50)) return shared_addr(owner, random_range(0, 63), random_range(0, 7));
     return shared_addr(owner, random_range(0, 5), random_range(0, 7));
   endfunction
 
@@ -2744,8 +2753,73 @@ module ccu_tb;
 
   // random mixed traffic
 
+  // Queue back-to-back stores of every kind and loads on one line of each
+  // port of every slice, so that partial merges, null stores and same-line
+  // hazards meet in the window.
+  task automatic store_bursts();
+    bit [7:0] masks [8] = '{8'h0F, 8'hF0, 8'h00, 8'h3C, 8'hFF, 8'h81, 8'h00, 8'h7E};
+    bit [39:0] addr;
+    int line;
+    $display("%0.1f ns: store bursts on every port", $realtime);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int p = 0; p < ports; p++) begin
+          line = 576 + 8 * k + 2 * p + round;
+          for (int i = 0; i < 8; i++) begin
+            addr = private_addr(k, line, i % 3);
+            void'(push_store(k, p, i, addr, random64(), masks[i], 1'b0));
+            if (i % 2 == 1) void'(push_load(k, p, i, addr, 1'b0));
+            if (i % 3 == 2) void'(push_load(k, p, i, private_addr(k, line, 5), 1'b0));
+          end
+          void'(push_load(k, p, 0, private_addr(k, line, 0), 1'b0));
+          void'(push_load(k, p, 1, private_addr(k, line, 1), 1'b0));
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // Miss on eight lines at once while both ports keep one bank busy with
+  // hits, so that the fill beats of every bank queue up behind the lookups.
+  task automatic fill_waiters();
+    int line;
+    $display("%0.1f ns: eight fills behind a busy bank", $realtime);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int k = 0; k < slices; k++) void'(push_load(k, 0, 0, private_addr(k, 770, bank), 1'b0));
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        for (int j = 0; j < trackers; j++) begin
+          line = 640 + 9 * j + 72 * bank;
+          for (int i = 0; i < 3; i++) void'(push_load(k, i % 2, (j + i) % 8, private_addr(k, line, (bank + i) % 8), 1'b0));
+        end
+        for (int i = 0; i < 24; i++) void'(push_load(k, i % 2, i % 8, private_addr(k, 770, bank), 1'b0));
+      end
+      drain();
+    end
+  endtask
+
+  // Send four sync requests from every cluster to one home at once, so that
+  // each home fills all of its entries in flight.
+  task automatic home_bursts();
+    $display("%0.1f ns: sync bursts into every home", $realtime);
+    for (int home = 0; home < slices; home++) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (c % 2 == 0) void'(push_sync(k, c, OP_ADD, sync_addr(home_word(home, 100 + c, k % 2)), 64'(k + 1)));
+          else void'(push_sync(k, c, OP_LOAD, sync_addr(home_word(home, 100 + c, k % 2)), 0));
+        end
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_random(int cycles);
     noc_defaults();
+    if (random_wide) begin
+      store_bursts();
+      fill_waiters();
+      home_bursts();
+    end
     fronthaul_percent = 50;
     random_store_percent = 40;
     random_sync_percent = 60;
@@ -2828,6 +2902,7 @@ module ccu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 1500;
+    if (!$value$plusargs("wide=%d", random_wide)) random_wide = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
 
     // pins before the first reset
