@@ -56,6 +56,9 @@ Figures below come from commits 40e443e to 6c0dd87 and the runs named, recorded 
   clock gates whose test enable is `scan_en`, because OpenSTA passes no clock
   through an ICG with SE held at 1. `signoff` times those paths itself.
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
+- CI takes about 40 minutes on a clean checkout (mutants 18 minutes, the
+  slice through detailed placement about 30 minutes, side by side), not the
+  20 minutes aimed at.
 - Mutants: the first draw caught 16 of 30 (53%) against 85%. The row
   `ccu:mutants` in `signoff/pending` holds it until better tests catch the
   survivors.
