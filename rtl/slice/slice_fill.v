@@ -122,6 +122,36 @@ module slice_fill (
         end
     endfunction
 
+    // Register the arriving beat at the slice edge. The id decode and the
+    // capture select span the whole tracker array, which leaves no time after
+    // the NoC port's input delay.
+    reg beat_valid;
+    reg [2:0] beat_id;
+    reg beat_number;
+    reg [255:0] beat_data;
+    wire beat_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= noc_rd_rsp_valid;
+        end
+    end
+
+    ccu_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (noc_rd_rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_id <= noc_rd_rsp_id;
+        beat_number <= noc_rd_rsp_beat;
+        beat_data <= noc_rd_rsp_data;
+    end
+
     genvar j;
     genvar b;
     genvar e;
@@ -158,8 +188,8 @@ module slice_fill (
             wire data_clk;
 
             assign take = alloc_valid & (alloc_id == ID);
-            assign beat_here = noc_rd_rsp_valid & (noc_rd_rsp_id == ID);
-            assign capture = beat_here & (noc_rd_rsp_beat == word[2]);
+            assign beat_here = beat_valid & (beat_id == ID);
+            assign capture = beat_here & (beat_number == word[2]);
             assign close = open & responded & line_done & ~complete_tracker[j];
 
             // gather this tracker's bank writes
@@ -202,7 +232,7 @@ module slice_fill (
                         read_sent <= 1'b1;
                     end
                     if (beat_here) begin
-                        beats[noc_rd_rsp_beat] <= 1'b1;
+                        beats[beat_number] <= 1'b1;
                     end
                     if (capture) begin
                         captured <= 1'b1;
@@ -276,8 +306,8 @@ module slice_fill (
     endgenerate
 
     // select the capture lane of the arriving beat
-    assign beat_lane = tracker_lane[noc_rd_rsp_id];
-    assign beat_capture = noc_rd_rsp_data[64*beat_lane +: 64];
+    assign beat_lane = tracker_lane[beat_id];
+    assign beat_capture = beat_data[64*beat_lane +: 64];
 
     // send NoC reads, lowest tracker first
     assign read_pick = lowest(read_wanted);
@@ -343,7 +373,7 @@ module slice_fill (
             wire pop;
             wire [2:0] head_id;
 
-            assign push = noc_rd_rsp_valid & (noc_rd_rsp_beat == BEAT);
+            assign push = beat_valid & (beat_number == BEAT);
             assign pop = fill_grant[b];
 
             for (e = 0; e < 4; e = e + 1) begin : g_entry
@@ -364,8 +394,8 @@ module slice_fill (
                 );
 
                 always @(posedge entry_clk) begin
-                    id <= noc_rd_rsp_id;
-                    data <= noc_rd_rsp_data[64*LANE +: 64];
+                    id <= beat_id;
+                    data <= beat_data[64*LANE +: 64];
                 end
 
                 assign entry_id[e] = id;
