@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 BUILD ?= $(PROJECT)/build
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-check slice-check-test slice-clean FORCE
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views slice-check slice-check-test slice-clean FORCE
 all: slice-place
 
 # Slice
@@ -109,6 +109,82 @@ $(SB)/stamps/3_4_detail_place: $(SB)/3_3_repair.odb FORCE
 $(SB)/3_place.odb: $(SB)/stamps/3_4_detail_place
 	$(STAGE) 3_4_detail_place $(COMMON)/detail_place.tcl
 
+# Clock tree
+SLICE_LATE_TCL := $(SLICE_COMMON_TCL) $(SLICE_FLOW)/route_settings.tcl $(COMMON)/checks.tcl \
+	$(COMMON)/reports.tcl $(COMMON)/tree_reports.tcl $(COMMON)/flow_exceptions.tcl $(SLICE_FLOW)/func.sdc
+
+$(SB)/stamps/4_1_cts: $(SB)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/cts.tcl
+
+$(SB)/4_1_cts.odb: $(SB)/stamps/4_1_cts
+	$(STAGE) 4_1_cts $(COMMON)/cts.tcl
+
+# Post-tree repair
+$(SB)/stamps/4_2_post_cts: $(SB)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/post_cts.tcl
+
+$(SB)/4_cts.odb: $(SB)/stamps/4_2_post_cts
+	$(STAGE) 4_2_post_cts $(COMMON)/post_cts.tcl
+
+# Global route
+$(SB)/stamps/5_1_grt: $(SB)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/global_route.tcl
+
+$(SB)/5_1_grt.odb: $(SB)/stamps/5_1_grt
+	$(STAGE) 5_1_grt $(COMMON)/global_route.tcl
+
+# Detailed route
+$(SB)/stamps/5_2_route: $(SB)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/detail_route.tcl
+
+$(SB)/5_2_route.odb: $(SB)/stamps/5_2_route
+	$(STAGE) 5_2_route $(COMMON)/detail_route.tcl
+
+# Fill, extraction and final database
+$(SB)/stamps/6_final: $(SB)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/final.tcl
+
+$(SB)/6_final.odb: $(SB)/stamps/6_final
+	$(STAGE) 6_final $(COMMON)/final.tcl
+
+# GDS
+# The fakeram macros have no layout in the kit, so their cells stay empty.
+# The LEF paths of the technology file count from the DEF's folder.
+KLAYOUT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SB)/6_final.gds: $(SB)/6_final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SB)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(SB) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(SB)/logs/6_gds.log 2>&1
+	cd $(SB) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ccu_slice \
+	  -rd in_def=$(SB)/6_final.def -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(SB)/klayout.lyt \
+	  -rd layer_map=$(firstword $(wildcard $(PLATFORM_DIR)/*map)) \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SB)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(SB)/logs/6_gds.log; exit 1; }
+	grep -E 'WARNING|ERROR' $(SB)/logs/6_gds.log | head -20 || true
+
+# Hand-off views, one corner a session
+$(SB)/views/ccu_slice_%.lib: $(SB)/6_final.odb $(COMMON)/views.tcl
+	cd $(PROJECT) && VIEW_CORNER=$* DESIGN=ccu_slice $(SLICE_ENV) $(PROJECT)/scripts/run_stage views_$* \
+	  $(COMMON)/views.tcl
+
+SLICE_VIEWS := $(foreach corner,SS TT FF,$(SB)/views/ccu_slice_$(corner).lib)
+$(SB)/views/READY: $(SLICE_VIEWS) $(SB)/6_final.gds
+	touch $@
+
+slice-cts: $(SB)/4_cts.odb
+slice-grt: $(SB)/5_1_grt.odb
+slice-route: $(SB)/5_2_route.odb
+slice-final: $(SB)/6_final.odb $(SB)/6_final.gds
+slice-views: $(SB)/views/READY
+
 # Constraint check in each mode
 $(SB)/stamps/constraints: $(SB)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_COMMON_TCL) $(COMMON)/check_constraints.tcl $(COMMON)/checks.tcl \
@@ -131,6 +207,8 @@ slice-clean:
 	rm -rf $(SB)/orfs $(SB)/stamps $(SB)/logs $(SB)/reports $(SB)/*.odb $(SB)/*.v
 
 FORCE:
+
+.DELETE_ON_ERROR:
 
 # Top
 include $(PROJECT)/flow/ccu/ccu.mk

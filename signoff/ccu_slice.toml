@@ -76,3 +76,12 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the top drives rst_n from rst_n and arr_rst_n, asynchronous to clk"
+
+# SRAM power
+# The models carry no power, so each macro gets 2.5 mW (1.2 mW for the
+# 128x64) at one access per cycle, times the highest access rate of its type
+# in the workload's peak window (bench run workload: 1.0, 0.795 and 1.0).
+[power]
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_64x256 = 1.988
+macro_mw.fakeram7_128x64 = 1.2

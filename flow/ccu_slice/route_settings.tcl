@@ -1,0 +1,27 @@
+# ccu_slice clock tree, routing and finishing settings
+
+# Clock tree
+# BUFx12 on the trunk and BUFx8 and x12 below keep the clock-pin slew under
+# the kit's 60 ps at TT.
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# Post-tree repair
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
+# so the block keeps 10 ps of hold margin. The SRAM inputs want about 50 ps
+# of hold at every corner, which the buffers below cover.
+set hold_margin 10
+set post_tree_setup_margin 0
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# Routing
+set global_route_iterations 30
+set detailed_route_iterations 64
+set antenna_iterations 3
+
+# Fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,52 @@
+# Global route and repair
+
+source $::env(PROJECT)/flow/common/open.tcl
+source $::env(PROJECT)/flow/common/checks.tcl
+source $::env(PROJECT)/flow/common/tree_reports.tcl
+source $::env(FLOW_DIR)/route_settings.tcl
+open_stage 4_cts
+set_parasitics
+set_wire_rc -clock -layer M5
+set_routing
+set ::clock_tree_built 1
+read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+
+# Route
+pin_access
+global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_corners 5_1_grt_before_repair
+
+# Repair slew and capacitance on routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+
+# Repair antennas with diodes
+repair_antennas -iterations $antenna_iterations
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -global_routing
+report_timing_corners 5_1_grt
+report_cells 5_1_grt
+
+if {[catch {check_supplies; check_timing_setup} message]} {
+  save_stage 5_1_grt-failed
+  error $message
+}
+save_stage 5_1_grt

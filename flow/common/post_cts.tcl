@@ -1,0 +1,45 @@
+# Post-tree repair
+
+source $::env(PROJECT)/flow/common/open.tcl
+source $::env(PROJECT)/flow/common/checks.tcl
+source $::env(PROJECT)/flow/common/tree_reports.tcl
+source $::env(FLOW_DIR)/route_settings.tcl
+open_stage 4_1_cts
+set_parasitics
+set_wire_rc -clock -layer M5
+set_routing
+
+# Read the constraints with the tree built
+# The port budgets then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+estimate_parasitics -placement
+report_timing_corners 4_1_cts
+
+# Free the hold buffers
+# The platform bars every *xp* cell, the HB delay cells among them, which
+# leaves hold repair only plain buffers.
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+
+# Repair slew and setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+
+# Legalize the changes
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report
+report_timing_corners 4_cts
+report_cells 4_cts
+
+if {[catch {check_supplies; check_timing_setup} message]} {
+  save_stage 4_cts-failed
+  error $message
+}
+save_stage 4_cts
