@@ -213,6 +213,9 @@ FORCE:
 # Top
 include $(PROJECT)/flow/ccu/ccu.mk
 
+# Own simulations: rail-off, four-state reset, scan flush
+include $(PROJECT)/scripts/sim.mk
+
 # Protocol models, outside CI
 .PHONY: model
 model:

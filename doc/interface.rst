@@ -74,6 +74,12 @@ the domain that it resets. Every port that accepts transfers holds its
 ``ready`` at 0 while the logic behind it is in reset, and for the synchronizer
 delay after the reset pin is released.
 
+Payload outputs (data, address, word, mask, core, tag and status) are defined
+only in a cycle whose ``valid`` is 1. Their registers have no reset, so between
+transfers they can hold any value, and in a four-state simulation they read
+unknown after power-up and after the array supply returns, until the first
+transfer on that interface.
+
 .. list-table:: Reset lengths and effects
    :header-rows: 1
 

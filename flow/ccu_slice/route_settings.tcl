@@ -4,7 +4,8 @@
 # BUFx12 on the trunk and BUFx8 and x12 below keep the clock-pin slew under
 # the kit's 60 ps at TT.
 set sram_clock_pin clk
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_levels 2
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -19,6 +20,10 @@ set post_tree_setup_margin 0
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Routing
+# At the placement's default of 0.25 a layer, global routing did not clear
+# the overflow in the channel between the two tag macros (run slice-route-1),
+# where 1,000 tag pins face each other. The router gets 0.10 instead.
+set global_route_adjustment 0.10
 set global_route_iterations 30
 set detailed_route_iterations 64
 set antenna_iterations 3

@@ -67,9 +67,11 @@ proc tree_leaves {net} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so it sees the leaf level's arrival
-# without loading a leaf net with a long wire.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
+# above the nearest leaf buffer. An SRAM clock pin loads 25 fF, so its buffer
+# is slower than a leaf buffer with its flops, and the feed is taken
+# sram_clock_levels above the leaf net. The SRAM then sees its clock a little
+# ahead of its flops, which suits its 50 ps of hold time.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach entry $sram_pins {
   lassign $entry iterm source_name
@@ -96,6 +98,18 @@ foreach entry $sram_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_levels} {incr level} {
+    set upper ""
+    foreach candidate [$parent getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        set upper [[[$candidate getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper eq ""} {
+      break
+    }
+    set parent $upper
+  }
   set sram [[$iterm getInst] getName]
   set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$sram"]
   set net [odb::dbNet_create $block "clknet_sram_$sram"]

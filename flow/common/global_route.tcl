@@ -8,6 +8,7 @@ open_stage 4_cts
 set_parasitics
 set_wire_rc -clock -layer M5
 set_routing
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 set ::clock_tree_built 1
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
