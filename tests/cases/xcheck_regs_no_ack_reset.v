@@ -1,0 +1,261 @@
+// Register port, with the reset of reg_ack removed
+
+module ccu_regs (
+    input  wire reg_clk,
+    input  wire reg_rst_n,
+    input  wire reg_req,
+    input  wire reg_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0] reg_addr,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0] reg_wdata,
+    output reg  reg_ack,
+    output reg  [31:0] reg_rdata,
+    output reg  reg_error,
+
+    input  wire clk,
+    input  wire rst_n,
+    input  wire array_isolated,
+    input  wire array_in_reset,
+    output reg  [5:0] cfg_req_valid,
+    output reg  cfg_req_write,
+    output reg  [5:0] cfg_req_addr,
+    output reg  [31:0] cfg_req_wdata,
+    input  wire [5:0] cfg_rsp_valid,
+    input  wire [191:0] cfg_rsp_rdata
+);
+
+    localparam [31:0] CCU_ID = 32'h0CC0_0006;
+
+    localparam [3:0] TARGET_TOP = 4'd8;
+    localparam [5:0] REG_CCU_ID = 6'd0;
+    localparam [5:0] REG_ARRAY_STATUS = 6'd1;
+    localparam [5:0] REG_SCRATCH = 6'd2;
+    localparam [5:0] LAST_SLICE_REG = 6'd2;
+
+    localparam [1:0] STATE_IDLE = 2'd0;
+    localparam [1:0] STATE_SLICE = 2'd1;
+    localparam [1:0] STATE_DONE = 2'd2;
+
+    // reg_clk side
+    reg reg_req_q;
+    reg request;
+    reg captured_write;
+    reg [9:0] captured_addr;
+    reg [31:0] captured_wdata;
+    wire ack_seen;
+
+    // clk side
+    wire request_seen;
+    reg [1:0] state;
+    reg ack;
+    reg [31:0] result_rdata;
+    reg result_error;
+    reg [2:0] open_slice;
+    reg [1:0] array_settle;
+    reg [31:0] scratch;
+
+    wire [3:0] target;
+    wire [5:0] register_number;
+    wire to_top;
+    wire to_slice;
+    wire blocked;
+    wire [5:0] slice_select;
+    reg  slice_reply;
+    reg  [31:0] slice_rdata;
+    reg  [31:0] top_rdata;
+    reg  top_error;
+
+    // capture the host request
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            reg_req_q <= 1'b0;
+        end else begin
+            reg_req_q <= reg_req;
+        end
+    end
+
+    // The clk side reads the captured fields only while request is high, and
+    // they change only while request and the returned ack are both low.
+    always @(posedge reg_clk) begin
+        if (!request && !reg_ack && reg_req_q && !ack_seen) begin
+            captured_write <= reg_write;
+            captured_addr <= reg_addr[11:2];
+            captured_wdata <= reg_wdata;
+        end
+    end
+
+    // run the four-phase handshake toward clk
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            request <= 1'b0;
+            reg_rdata <= 32'd0;
+            reg_error <= 1'b0;
+        end else if (!request && !reg_ack && reg_req_q && !ack_seen) begin
+            request <= 1'b1;
+        end else if (request && !reg_ack && ack_seen) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= result_rdata;
+            reg_error <= result_error;
+        end else if (request && reg_ack && !reg_req_q) begin
+            request <= 1'b0;
+        end else if (!request && reg_ack && !ack_seen) begin
+            reg_ack <= 1'b0;
+        end
+    end
+
+    ccu_sync #(
+        .WIDTH (1)
+    ) u_ack_sync (
+        .clk   (reg_clk),
+        .rst_n (reg_rst_n),
+        .d     (ack),
+        .q     (ack_seen)
+    );
+
+    ccu_sync #(
+        .WIDTH (1)
+    ) u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (request),
+        .q     (request_seen)
+    );
+
+    // decode the access
+    assign target = captured_addr[9:6];
+    assign register_number = captured_addr[5:0];
+    assign to_top = (target == TARGET_TOP);
+    assign to_slice = (target <= 4'd5) & (register_number <= LAST_SLICE_REG);
+    assign slice_select = 6'd1 << target[2:0];
+
+    // The slice comes out of its own reset synchronizer up to a cycle after
+    // ours, so slice accesses wait two more cycles after the array reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            array_settle <= 2'b00;
+        end else if (array_in_reset) begin
+            array_settle <= 2'b00;
+        end else begin
+            array_settle <= {array_settle[0], 1'b1};
+        end
+    end
+
+    assign blocked = array_isolated | array_in_reset | ~array_settle[1];
+
+    // read the top registers
+    always @(*) begin
+        top_rdata = 32'd0;
+        top_error = 1'b0;
+        case (register_number)
+            REG_CCU_ID: top_rdata = CCU_ID;
+            REG_ARRAY_STATUS: top_rdata = {30'd0, array_in_reset, array_isolated};
+            REG_SCRATCH: top_rdata = scratch;
+            default: top_error = 1'b1;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            scratch <= 32'd0;
+        end else if (state == STATE_IDLE && request_seen && !ack && to_top && captured_write && register_number == REG_SCRATCH) begin
+            scratch <= captured_wdata;
+        end
+    end
+
+    // select the open slice's reply
+    always @(*) begin
+        case (open_slice)
+            3'd0: slice_reply = cfg_rsp_valid[0];
+            3'd1: slice_reply = cfg_rsp_valid[1];
+            3'd2: slice_reply = cfg_rsp_valid[2];
+            3'd3: slice_reply = cfg_rsp_valid[3];
+            3'd4: slice_reply = cfg_rsp_valid[4];
+            3'd5: slice_reply = cfg_rsp_valid[5];
+            default: slice_reply = 1'b0;
+        endcase
+    end
+
+    always @(*) begin
+        case (open_slice)
+            3'd0: slice_rdata = cfg_rsp_rdata[31:0];
+            3'd1: slice_rdata = cfg_rsp_rdata[63:32];
+            3'd2: slice_rdata = cfg_rsp_rdata[95:64];
+            3'd3: slice_rdata = cfg_rsp_rdata[127:96];
+            3'd4: slice_rdata = cfg_rsp_rdata[159:128];
+            3'd5: slice_rdata = cfg_rsp_rdata[191:160];
+            default: slice_rdata = 32'd0;
+        endcase
+    end
+
+    // perform the access in clk
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            ack <= 1'b0;
+            result_error <= 1'b0;
+            cfg_req_valid <= 6'd0;
+        end else begin
+            cfg_req_valid <= 6'd0;
+            case (state)
+                STATE_IDLE: begin
+                    if (request_seen && !ack) begin
+                        if (to_top) begin
+                            state <= STATE_DONE;
+                            ack <= 1'b1;
+                            result_error <= top_error;
+                        end else if (to_slice && !blocked) begin
+                            state <= STATE_SLICE;
+                            cfg_req_valid <= slice_select;
+                        end else begin
+                            state <= STATE_DONE;
+                            ack <= 1'b1;
+                            result_error <= 1'b1;
+                        end
+                    end
+                end
+                STATE_SLICE: begin
+                    if (blocked) begin
+                        state <= STATE_DONE;
+                        ack <= 1'b1;
+                        result_error <= 1'b1;
+                    end else if (slice_reply) begin
+                        state <= STATE_DONE;
+                        ack <= 1'b1;
+                        result_error <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (!request_seen) begin
+                        state <= STATE_IDLE;
+                        ack <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // hold the result stable for the reg_clk side
+    always @(posedge clk) begin
+        if (state == STATE_IDLE && request_seen && !ack) begin
+            if (to_top && !captured_write) begin
+                result_rdata <= top_rdata;
+            end else begin
+                result_rdata <= 32'd0;
+            end
+        end else if (state == STATE_SLICE && !blocked && slice_reply && !cfg_req_write) begin
+            result_rdata <= slice_rdata;
+        end
+    end
+
+    // drive the slice configuration bus
+    always @(posedge clk) begin
+        if (state == STATE_IDLE && request_seen && !ack) begin
+            open_slice <= target[2:0];
+            cfg_req_write <= captured_write;
+            cfg_req_addr <= register_number;
+            cfg_req_wdata <= captured_wdata;
+        end
+    end
+
+endmodule
