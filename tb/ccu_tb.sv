@@ -472,6 +472,9 @@ module ccu_tb;
     bit conflict_free;
     bit measure;
     int label;
+    bit shared;
+    longint acquired_before;
+    longint flushed_before;
   } load_record_t;
 
   typedef struct {
@@ -575,6 +578,7 @@ module ccu_tb;
   bit noc_slow_ack_enable [6];
   bit [36:0] noc_slow_ack_word [6];
   int noc_slow_ack_delay [6];
+  longint noc_slow_ack_cycle [6];
   bit noc_hold_enable [6];
   bit [33:0] noc_hold_line [6];
   longint noc_hold_release [6];
@@ -614,6 +618,16 @@ module ccu_tb;
   longint last_store_accept [6];
   longint last_accept [6];
   longint last_fill_beat [6];
+
+  // Line refetch tracking, keyed by {cluster, line}. An acquire invalidates
+  // the cluster's shared lines and a reset or memory test all of its lines,
+  // so the next load of such a line must be served by a new NoC read.
+  longint acquire_seen [6];
+  longint flush_seen [6];
+  longint line_read_cycle [bit [36:0]];
+  bit line_loaded_shared [bit [36:0]];
+  bit line_loaded_private [bit [36:0]];
+  int refetch_checked;
   int latency_max_all;
 
   // random traffic
@@ -817,6 +831,11 @@ module ccu_tb;
       record.accept_cycle = cycle;
       record.measure = item.measure;
       record.label = item.label;
+      record.shared = item.shared;
+      record.acquired_before = acquire_seen[k];
+      record.flushed_before = flush_seen[k];
+      if (item.shared) line_loaded_shared[{3'(k), line_of(item.addr)}] = 1;
+      else line_loaded_private[{3'(k), line_of(item.addr)}] = 1;
       record.conflict_free = last_bank_accept[k][other][bank] < cycle - 1 && last_store_accept[k] < cycle - 2 &&
                              last_fill_beat[k] < cycle - 24;
       load_open[k][p][item.core][item.tag] = record;
@@ -858,6 +877,7 @@ module ccu_tb;
       return;
     end
     model.cache_response(k, p, record.addr, record.kind, record.expected, record.minimum, cache_rsp_data[k][p]);
+    check_refetch(k, p, record);
     latency = int'(cycle - record.accept_cycle);
     if (latency > latency_max_all) latency_max_all = latency;
     if (cycle >= window_start && cycle < window_end) window_cache_responses[k]++;
@@ -867,6 +887,21 @@ module ccu_tb;
     load_open[k][p][core][tag].valid = 0;
     load_tags_busy[k][core][tag] = 0;
     loads_open--;
+  endfunction
+
+  // Fail a load that was answered from a line invalidated before it was accepted.
+  function automatic void check_refetch(int k, int p, load_record_t record);
+    bit [36:0] key;
+    longint since;
+    key = {3'(k), line_of(record.addr)};
+    since = record.flushed_before;
+    if (record.shared && !line_loaded_private.exists(key) && record.acquired_before > since) since = record.acquired_before;
+    if (since <= 0 || record.accept_cycle <= since) return;
+    refetch_checked++;
+    if (!line_read_cycle.exists(key) || line_read_cycle[key] <= since) begin
+      model.fail($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d hit a line invalidated at cycle %0d, with no NoC read since",
+                           k, p, record.addr, record.accept_cycle, since));
+    end
   endfunction
 
   function automatic void sync_response(int k);
@@ -901,6 +936,7 @@ module ccu_tb;
     end
     if (record.status == ST_NO_ROOM && record.result != 0) model.fail($sformatf("cluster %0d no_room with data %h", k, record.result));
     model.sync_response(record);
+    if (record.acq) acquire_seen[k] = cycle;
     owner = flag_owner(record.word);
     if (record.acq && owner >= 0 && record.status == ST_OK) model.acquire_flag(k, owner, record.result);
     if (record.rel) model.release_done(k, entry.release_point);
@@ -923,6 +959,7 @@ module ccu_tb;
       model.fail($sformatf("NoC %0d read of line %h reuses open id %0d", k, noc_rd_req_line[k], id));
     end
     read.line = noc_rd_req_line[k];
+    line_read_cycle[{3'(k), read.line}] = cycle;
     read.id = noc_rd_req_id[k];
     for (int w = 0; w < 8; w++) read.words[64*w +: 64] = model.memory_read({read.line, 3'(w)});
     read.due0 = cycle + random_range(noc_read_latency_min, noc_read_latency_max);
@@ -1101,6 +1138,7 @@ module ccu_tb;
     // acknowledge the oldest write once it is in memory
     if (noc_writes[k].size() != 0 && noc_writes[k][0].due <= next) begin
       model.memory_write(noc_writes[k][0].word, noc_writes[k][0].data, noc_writes[k][0].mask);
+      if (noc_slow_ack_enable[k] && noc_writes[k][0].word == noc_slow_ack_word[k]) noc_slow_ack_cycle[k] = next;
       noc_writes[k].pop_front();
       noc_wr_ack[k] = 1;
     end
@@ -1310,6 +1348,7 @@ module ccu_tb;
   // accepted and drops acknowledges and fill beats, as it is reset with the array.
   function automatic void array_reset_effects();
     for (int k = 0; k < slices; k++) begin
+      flush_seen[k] = cycle;
       foreach (noc_writes[k][i]) model.memory_write(noc_writes[k][i].word, noc_writes[k][i].data, noc_writes[k][i].mask);
       noc_writes[k].delete();
       noc_reads[k].delete();
@@ -1518,7 +1557,10 @@ module ccu_tb;
   endfunction
 
   // Two pool words in each home, in different sets, so that no set overflows.
+  // With +wide=1 twelve more carry word bit 14, two in each home, and share
+  // each home set with at most one word of the first group.
   function automatic bit [36:0] pool_word(int index);
+    if (index >= 12) return 37'h20_4000 + 37'(index - 12);
     return 37'h20_0000 + 37'(6 * (index / 6) + index % 6);
   endfunction
 
@@ -1568,7 +1610,7 @@ module ccu_tb;
     end else if (choice < 22) begin
       void'(push_acquire(k, core, (k + random_range(1, 5)) % 6, gap));
     end else begin
-      word = pool_word(random_range(0, 11));
+      word = pool_word(random_range(0, random_wide ? 23 : 11));
       choice = random_range(0, 99);
       op = choice < 2 ? 4'(random_range(14, 15)) : choice < 6 ? OP_FREE : choice < 20 ? OP_WAIT : 4'(random_range(0, 11));
       void'(push_sync(k, core, op, sync_addr(word), chance(50) ? 64'(random_range(0, 7)) : random64(),
@@ -1756,6 +1798,16 @@ module ccu_tb;
     end
     drain();
 
+    // Hold waiters on four lines of every home while the streams below run.
+    // Eight new lines go back to back, so the waits take the upper entries.
+    for (int h = 0; h < slices; h++) begin
+      for (int j = 0; j < 8; j++) begin
+        void'(push_sync(h, j, j < 4 ? OP_STORE : OP_WAIT, sync_addr(distinct_word(h, 64 + j)), j < 4 ? 64'(j + 1) : 64'd0));
+        expect_last(h, 0, j < 4 ? ST_OK : ST_REGISTERED);
+      end
+    end
+    drain();
+
     // distinct lines, far apart in time, homes a permutation
     $display("%0.1f ns: atomics on distinct lines", $realtime);
     for (int k = 0; k < slices; k++) begin
@@ -1772,6 +1824,38 @@ module ccu_tb;
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE distinct_atomics_per_cycle %0.3f", lowest);
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate < 0.5) model.fail($sformatf("home %0d served %0.3f atomics per cycle on distinct lines, below one per two cycles", h, rate));
+    end
+    drain();
+
+    // One line takes every third atomic of a home among a stream of
+    // distinct lines, which keeps the other buffer entries dirty, so entries
+    // change lines while older operations on them are in flight.
+    $display("%0.1f ns: a hot line among distinct lines", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 480; i++) begin
+        int index;
+        index = (i / 6) % 3 == 0 ? 7 : 8 + (7 * (i / 6) + k) % 56;
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(distinct_word((k + i) % 6, index)), 64'(i + 1)));
+      end
+    end
+    open_window(150, 200);
+    step(350);
+    lowest = 1.0e9;
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate < lowest) lowest = rate;
+    end
+    $display("  lowest home served %0.3f atomics per cycle", lowest);
+    drain();
+
+    // wake the held waiters
+    for (int h = 0; h < slices; h++) begin
+      for (int j = 4; j < 8; j++) void'(push_sync(h, j, OP_FREE, sync_addr(distinct_word(h, 64 + j)), 0));
+    end
     drain();
 
     // hot lines, homes drawn at random
@@ -1788,6 +1872,87 @@ module ccu_tb;
     for (int k = 0; k < slices; k++) sum += real'(window_sync_by_source[k]) / window_cycles();
     $display("FIGURE uniform_requests_per_source_cycle %0.3f", sum / 6.0);
     drain();
+  endtask
+
+  // A conflict-free load hit must return within seven cycles.
+  function automatic void expect_fast_hit(int label, string what);
+    int latency;
+    if (!cache_result.exists(label) || !cache_result[label].done) begin
+      model.fail($sformatf("%s: load got no response", what));
+      return;
+    end
+    latency = int'(cache_result[label].response_cycle - cache_result[label].accept_cycle);
+    if (latency > 7) model.fail($sformatf("%s: hit returned after %0d cycles", what, latency));
+  endfunction
+
+  // Fill the four ways of one set through each port, the last way with a
+  // shared line, and let an acquire drop that line. The next miss in the set
+  // must take the empty way, although the LRU order names another, so the
+  // three remaining lines and the new one all hit.
+  task automatic four_way_sets();
+    int labels [6][2][4];
+    int line;
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int p = 0; p < ports; p++) void'(push_load(k, p, t, private_addr(k, 44 + p + 64 * t, t), t == 3));
+      end
+      drain();
+    end
+    for (int k = 0; k < slices; k++) void'(push_acquire(k, 0, (k + 1) % 6));
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) void'(push_load(k, p, 4, private_addr(k, 44 + p + 64 * 4, 0), 0));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        for (int t = 0; t < 4; t++) begin
+          line = 44 + p + 64 * (t == 3 ? 4 : t);
+          labels[k][p][t] = push_load(k, p, 4 + t, private_addr(k, line, 4 * p + t), 0, 3);
+        end
+      end
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        for (int t = 0; t < 4; t++) expect_fast_hit(labels[k][p][t], $sformatf("cluster %0d port %0d, line %0d of a set with an emptied way", k, p, t));
+      end
+    end
+  endtask
+
+  // A store with mask 0 uses no bank, so a hit on its bank from either port,
+  // in the same cycle or the next two, meets no conflict.
+  task automatic null_store_hits();
+    int labels [6][2];
+    longint when;
+    for (int k = 0; k < slices; k++) begin
+      void'(push_load(k, 0, 0, private_addr(k, 24, 0), 0));
+      void'(push_load(k, 1, 1, private_addr(k, 25, 0), 0));
+    end
+    drain();
+    /* verilator unroll_disable */
+    for (int shape = 0; shape < 8; shape++) begin
+      int store_port;
+      int load_port;
+      int delay;
+      int bank;
+      store_port = shape % 2;
+      load_port = shape < 4 ? 1 - store_port : store_port;
+      delay = shape < 4 ? shape / 2 : 1 + (shape - 4) / 2;
+      bank = shape;
+      when = cycle + 6;
+      for (int k = 0; k < slices; k++) begin
+        void'(push_store(k, store_port, 2, private_addr(k, 24, bank), random64(), 8'h00, 0, 0, when));
+        labels[k][0] = push_load(k, load_port, 3, private_addr(k, 25, bank), 0, 0, when + delay);
+        labels[k][1] = push_load(k, load_port, 4, private_addr(k, 24, (bank + 3) % 8), 0, 0, when + delay + 1);
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        for (int i = 0; i < 2; i++) begin
+          expect_fast_hit(labels[k][i], $sformatf("cluster %0d port %0d after a null store on port %0d", k, load_port, store_port));
+        end
+      end
+    end
   endtask
 
   // directed cache cases
@@ -1860,6 +2025,14 @@ module ccu_tb;
       end
     end
     drain();
+
+    // four lines fill the four ways of a set and all stay
+    $display("%0.1f ns: four lines in one set", $realtime);
+    four_way_sets();
+
+    // null stores beside hits on their bank, which they must not hold up
+    $display("%0.1f ns: null stores beside hits on one bank", $realtime);
+    null_store_hits();
 
     // a miss to a line with an unacknowledged write
     $display("%0.1f ns: miss behind a slow write", $realtime);
@@ -2197,6 +2370,7 @@ module ccu_tb;
 
   task automatic test_release_cases();
     int label;
+    int release_labels [6];
     int release_label;
     int value;
     longint when;
@@ -2312,6 +2486,32 @@ module ccu_tb;
         void'(push_load((k + 1) % 6, 1, 5, shared_addr(k, 8 + offset + 3, 3), 1));
       end
       drain();
+    end
+
+    // A release queued behind another release takes its number at
+    // acceptance, so it must not wait for a store accepted after it.
+    $display("%0.1f ns: release queued behind a release", $realtime);
+    noc_write_latency_min = 30;
+    noc_write_latency_max = 40;
+    noc_write_ready_percent = 100;
+    when = cycle + 6;
+    for (int k = 0; k < slices; k++) begin
+      noc_slow_ack_enable[k] = 1;
+      noc_slow_ack_word[k] = word_of(private_addr(k, 34, 0));
+      noc_slow_ack_delay[k] = 300;
+      noc_slow_ack_cycle[k] = 0;
+      void'(push_shared_store(k, 0, 0, shared_addr(k, 7, 1), 0, when));
+      void'(push_release(k, 0, 0, when + 1));
+      release_labels[k] = push_release(k, 1, 0, when + 2);
+      void'(push_store(k, 1, 2, private_addr(k, 34, 0), random64(), 8'hFF, 0, 0, when + 5));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (noc_slow_ack_cycle[k] == 0 || sync_result[release_labels[k]].response_cycle >= noc_slow_ack_cycle[k]) begin
+        model.fail($sformatf("cluster %0d: queued release answered at cycle %0d, after the later store was acknowledged at cycle %0d", k,
+                             sync_result[release_labels[k]].response_cycle, noc_slow_ack_cycle[k]));
+      end
+      noc_slow_ack_enable[k] = 0;
     end
 
     // random traffic with releases and acquires
@@ -2693,6 +2893,7 @@ module ccu_tb;
     for (int k = 0; k < slices; k++) begin
       reg_write_expect(reg_address(k, REG_MBIST_CTRL), 1, 0);
       started[k] = cycle;
+      flush_seen[k] = cycle;
       running[k] = 1;
       busy_seen[k] = 0;
     end
@@ -2747,6 +2948,37 @@ module ccu_tb;
     random_store_percent = 30;
     random_sync_percent = 40;
     run_random(150);
+    drain();
+    model.sync_settle();
+
+    // A second memory test, after traffic has written the macros, must run
+    // the whole March C- again and find them all good.
+    $display("%0.1f ns: second memory test", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      reg_write_expect(reg_address(k, REG_MBIST_CTRL), 1, 0);
+      started[k] = cycle;
+      flush_seen[k] = cycle;
+      running[k] = 1;
+    end
+    for (int k = 0; k < slices; k++) begin
+      while (cycle < started[k] + 2200) step();
+      reg_read(reg_address(k, REG_MBIST_CTRL), rdata, error);
+      if (rdata !== 32'd1 || error) model.fail($sformatf("second memory test of slice %0d reads MBIST_CTRL %h error %b after 2200 cycles", k, rdata, error));
+    end
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int poll = 0; poll < 30 && running[k]; poll++) begin
+        reg_read(reg_address(k, REG_MBIST_CTRL), rdata, error);
+        if (rdata[0]) step(100);
+        else running[k] = 0;
+      end
+      reg_read(reg_address(k, REG_MBIST_STATUS), rdata, error);
+      if (running[k] || error || rdata !== 32'h0001_0000) model.fail($sformatf("second memory test of slice %0d: running %b, MBIST_STATUS %h", k, running[k], rdata));
+      model.home_cleared(k);
+    end
+    model.waits.delete();
+    model.wait_index.delete();
+    run_random(100);
     drain();
     model.sync_settle();
   endtask
@@ -2839,6 +3071,7 @@ module ccu_tb;
     $display("checked: %0d sync responses in home order, %0d waits woken, %0d wake pulses, %0d fronthaul beats", model.sync_checked,
              model.woken_total, model.pulses_seen, fronthaul_beats);
     $display("checked: ports idle in %0d clock edges of array reset, longest load %0d cycles", reset_edges, latency_max_all);
+    $display("checked: %0d loads of invalidated lines refetched", refetch_checked);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -2889,6 +3122,8 @@ module ccu_tb;
       last_store_accept[k] = -100;
       last_accept[k] = -100;
       last_fill_beat[k] = -100;
+      acquire_seen[k] = 0;
+      flush_seen[k] = 0;
       for (int id = 0; id < trackers; id++) noc_id_free_at[k][id] = 0;
       for (int c = 0; c < cores; c++) begin
         load_tags_busy[k][c] = 0;
@@ -2898,6 +3133,7 @@ module ccu_tb;
       end
       for (int p = 0; p < ports; p++) for (int b = 0; b < cores; b++) last_bank_accept[k][p][b] = -100;
     end
+    refetch_checked = 0;
     noc_defaults();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
