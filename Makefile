@@ -216,6 +216,9 @@ include $(PROJECT)/flow/ccu/ccu.mk
 # Own simulations: rail-off, four-state reset, scan flush
 include $(PROJECT)/scripts/sim.mk
 
+# Own sign-off scripts and make signoff
+include $(PROJECT)/scripts/signoff.mk
+
 # Protocol models, outside CI
 .PHONY: model
 model:
