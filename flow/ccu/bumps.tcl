@@ -108,23 +108,46 @@ for {set x $x_first} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]
 }
 puts "Bumps: [llength $sites] sites, $count"
 
-# Write the sites and their feed points
-set csv [open $build/bumps.csv w]
-puts $csv "net,x_um,y_um,size_um,feed_x_um"
+# Collect the feed points of each net
 set feeds {}
 foreach site $sites {
   lassign $site net x y points
-  puts $csv [format "%s,%.3f,%.3f,%.1f,%s" $net $x $y $bump_size [join $points " "]]
   foreach point $points {
     dict lappend feeds $net [format {["M9", %.3f, %.3f]} $point $y]
   }
 }
-close $csv
 
+# Write the feed points for sign-off
 set toml [open $build/bump_sources.toml w]
 puts $toml {[power]}
 foreach net {VDD VDD_ARR VSS} {
   puts $toml "sources.$net = \[[join [dict get $feeds $net] {, }]\]"
 }
 close $toml
-puts "Wrote $build/bumps.csv and $build/bump_sources.toml"
+puts "Wrote $build/bump_sources.toml"
+
+# Hold the sign-off configuration to these sites
+# signoff/ccu.toml keeps its own copy of the sources, because CI reads it
+# before any floorplan exists. The stage fails when the copy differs.
+set config [expr {[info exists ::env(POWER_CONFIG)] ? $::env(POWER_CONFIG) : "$project/signoff/ccu.toml"}]
+set source [open $config]
+set committed [lsearch -all -inline -regexp [split [read $source] \n] {^sources\.}]
+close $source
+set written {}
+foreach net {VDD VDD_ARR VSS} {
+  lappend written "sources.$net = \[[join [dict get $feeds $net] {, }]\]"
+}
+if {$committed ne $written} {
+  error "the \[power\] sources in $config differ from $build/bump_sources.toml: copy its lines there"
+}
+puts "Power sources in $config match the bump sites"
+
+# Write the sites
+set csv [open $build/bumps.csv w]
+puts $csv "net,x_um,y_um,size_um,feed_x_um"
+foreach site $sites {
+  lassign $site net x y points
+  puts $csv [format "%s,%.3f,%.3f,%.1f,%s" $net $x $y $bump_size [join $points " "]]
+}
+close $csv
+puts "Wrote $build/bumps.csv"

@@ -1,6 +1,6 @@
 # ccu floorplan
 
-source $::env(PROJECT)/flow/common/open.tcl
+source $::env(PROJECT)/flow/ccu/open.tcl
 
 # Read the kit, the slice abstract and the netlist
 read_lefs
@@ -15,6 +15,31 @@ if {$master eq "NULL"} {
   error "no master $slice_master in $slice_lef"
 }
 
+# Mark the synchronizer flops
+# Synthesis keeps ccu_sync and ccu_reset_sync as modules, so their instance
+# names in the netlist are the prefixes of their flops. The scan swap keeps
+# these flops out of the chains.
+set netlist [open $build/1_synth.v]
+set text [read $netlist]
+close $netlist
+set synchronizers {}
+foreach {match module name} [regexp -all -inline -line {^\s*\\?(\S*ccu_(?:reset_)?sync\S*)\s+\\?(\S+)\s*\($} $text] {
+  lappend synchronizers $name
+}
+set marked 0
+foreach inst [$block getInsts] {
+  foreach prefix $synchronizers {
+    if {[string first "$prefix/" [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+      odb::dbBoolProperty_create $inst synchronizer 1
+      incr marked
+    }
+  }
+}
+puts "Synchronizers: [llength $synchronizers] instances, $marked flops marked"
+if {!$marked} {
+  error "no flop of a ccu_sync or ccu_reset_sync instance found"
+}
+
 # Snap a length up to the floorplan grid
 proc snap_up {value} {
   global grid
@@ -23,8 +48,8 @@ proc snap_up {value} {
 
 # Size the die from the slice outline
 # Three slices and two channels stand in a row, so the width is
-# 3 x 172.8 + 2 x 10.8 + 2 x 4.32 = 548.64 um for a 172.8 um slice. Two rows
-# and the spine give 2 x 172.8 + 60.48 + 2 x 4.32 = 414.72 um. The spine
+# 3 x 203.04 + 2 x 10.8 + 2 x 4.32 = 639.36 um for a 203.04 um slice. Two rows
+# and the spine give 2 x 203.04 + 60.48 + 2 x 4.32 = 475.2 um. The spine
 # height follows from the busiest cut, west of the centre column: two slices'
 # crossbar, wake and configuration wires (about 630 each), the fronthaul bus
 # (514) and the configuration of four more slices (about 290) make about

@@ -72,7 +72,10 @@ set_output_delay {*}$reg_outside -min 0 $reg_out
 # Scan ports
 # Chain 4 is the top's reg_clk chain, and every other chain runs on clk.
 # scan_en is left free here, so that the flow also repairs hold on shift
-# paths. It reaches flops of both clocks, so it has a delay on each.
+# paths. It takes its delay on clk, which clocks all but one chain. Its paths
+# into the reg_clk chain are then bounded as clk to reg_clk crossings, since
+# a reg_clk delay on it would also be timed into clk flops against the
+# crossing bound.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set bit 0} {$bit < 53} {incr bit} {
@@ -89,8 +92,6 @@ set_output_delay {*}$outside -max [expr {0.4 * $period}] $scan_out_ports
 set_output_delay {*}$outside -min 0 $scan_out_ports
 set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_in[4]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[4]}]
-set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports scan_en] -add_delay
-set_input_delay {*}$reg_outside -min 0 [get_ports scan_en] -add_delay
 set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
 
@@ -109,6 +110,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Resets
+# A maximum delay bounds every path from the reset pins, so their input
+# delay of 0 only gives the arrivals a clock, and the bound counts from the
+# pin.
+set_input_delay {*}$outside 0 [get_ports {rst_n arr_rst_n}]
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+
 # The resets are asserted asynchronously and released through ccu_reset_sync
 # in each domain (in the slices, behind their rst_n pins), so they are bounded
 # by a maximum delay and have no hold check.
@@ -118,6 +125,9 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Isolation control
+# arr_iso has an input delay for the same reason as the resets.
+set_input_delay {*}$outside 0 [get_ports arr_iso]
+
 # arr_iso comes from the power controller with no clock. Clocked logic reads
 # it through a ccu_sync first stage, and the clamp outputs that it switches
 # are bounded by a maximum delay.

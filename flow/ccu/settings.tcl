@@ -7,7 +7,7 @@ set vt_list {L R SL}
 set macros {}
 set tap_cell TAPCELL_ASAP7_75t_L
 
-# Slice abstract
+# Slice views
 set slice_master ccu_slice
 set slice_lef $::env(SLICE_LEF)
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}

@@ -1,0 +1,66 @@
+# ccu repair on the built tree
+
+source $::env(PROJECT)/flow/ccu/open.tcl
+source $::env(PROJECT)/flow/ccu/stage_settings.tcl
+source $::env(PROJECT)/flow/ccu/reports.tcl
+source $::env(PROJECT)/flow/ccu/checks.tcl
+open_stage 4_1_cts
+set_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing
+read_constraints_built $main_sdc
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Limit setup repair to the worst tenth of the violating endpoints
+# The crossbar's ready paths, from one slice's output through the arbiter to
+# another slice's input, keep thousands of endpoints failing that no repair
+# can mend, and a full pass over them takes most of an hour.
+set setup_repair_tns 10
+
+# Free the hold buffers
+# The platform bars every *xp* cell, the HB delay cells among them, which
+# leaves hold repair only plain buffers.
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+
+# Repair slew and setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+
+# Move SLVT cells with slack to LVT, and repair what that cost
+recover_slvt $slvt_keep_slack
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+
+# Repair hold at both corners and count the buffers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+set out [open $build/reports/4_cts_hold_buffers.txt w]
+puts $out "Hold repair after the tree: $added cells added"
+close $out
+puts "Hold repair after the tree: $added cells added"
+
+# Legalize the changes
+detailed_placement
+check_spine_placement
+global_connect
+estimate_parasitics -placement
+
+# Report
+report_corners 4_cts
+report_cells 4_cts
+
+if {[catch {check_supplies; check_timing_setup; check_slvt $slvt_share_limit} message]} {
+  save_stage 4_cts-failed
+  error $message
+}
+save_stage 4_cts

@@ -1,0 +1,34 @@
+# ccu detailed placement
+
+source $::env(PROJECT)/flow/ccu/open.tcl
+source $::env(PROJECT)/flow/ccu/stage_settings.tcl
+source $::env(PROJECT)/flow/ccu/checks.tcl
+source $::env(PROJECT)/flow/ccu/reports.tcl
+open_stage 3_3_repair
+read_constraints $main_sdc
+set_parasitics
+set_routing
+
+# Legalize
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Repair what legalization lost, then legalize the changes
+set_dont_use $dont_use
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement -incremental
+check_spine_placement
+global_connect
+estimate_parasitics -placement
+
+# Report
+report_corners 3_place
+report_cells 3_place
+
+# Check, and keep a failed database apart
+if {[catch {check_macros; check_supplies; check_timing_setup} message]} {
+  save_stage 3_place-failed
+  error $message
+}
+save_stage 3_place

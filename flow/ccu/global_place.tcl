@@ -1,0 +1,208 @@
+# ccu global placement and scan chains
+
+source $::env(PROJECT)/flow/ccu/open.tcl
+source $::env(PROJECT)/flow/ccu/stage_settings.tcl
+source $::env(PROJECT)/flow/common/fanout.tcl
+source $::env(PROJECT)/flow/common/checks.tcl
+open_stage 3_1_scan_swap
+read_constraints $main_sdc
+set_parasitics
+set_routing
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Hold the cluster and NoC nets
+# Each runs from a die-edge port straight to its slice pin, with no top
+# cell, so no buffer may be put on it.
+set held 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(cluster|noc)\d} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+    incr held
+  }
+}
+puts "Held $held cluster and NoC nets"
+
+# Place
+set timing [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement -density $place_density -routability_driven {*}$timing
+
+# Find the clock port behind a register
+# A clock pin is followed back across clock gates and buffers to its port.
+proc clock_port_of {inst} {
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort the scan flops by clock
+set domains {clk {} reg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port_of $inst]
+  if {![dict exists $domains $port]} {
+    error "scan flop [$inst getName] is clocked from '$port', not clk or reg_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "Scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains reg_clk]] on reg_clk"
+
+# Order flops into chains by location
+# The flops of a clock are cut into horizontal bands of equal count, one for
+# each chain. A chain runs east along the lower half of its band and back
+# west along the upper half, so both ends lie near the scan pins on the west
+# edge.
+proc band_chains {flops count} {
+  set flops [lsort -integer -index 2 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    lappend chains [concat $east $west]
+  }
+  return $chains
+}
+
+set chain_flops {}
+foreach chain $clk_chains flops [band_chains [dict get $domains clk] [llength $clk_chains]] {
+  dict set chain_flops $chain $flops
+}
+dict set chain_flops $reg_clk_chain [lindex [band_chains [dict get $domains reg_clk] 1] 0]
+
+# Stitch each chain from scan_in[c] to scan_out[c]
+# SI takes the previous flop's QN, so the chain inverts at every stage. The
+# scan output port leaves the tie net that the RTL drove it from.
+dict for {chain flops} $chain_flops {
+  set port_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port_in connect $previous
+  }
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    }
+    set previous [$output getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
+    foreach iterm [$tie_net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  puts "Scan chain $chain: [llength $flops] flops"
+}
+
+# Remove tie cells and buffers left driving nothing
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+          $iterm disconnect
+          if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+
+# Build the scan_en tree
+set buffer_x4 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+split_by_location $scan_enable 16 $buffer_x4 scan_en_leaf
+split_by_location $scan_enable 4 $buffer_x4 scan_en_trunk
+global_connect
+
+# Buffer the other ports
+# buffer_ports passes over the held nets and inputs under case analysis
+# (test_mode), so test_mode gets its buffer by hand.
+buffer_ports -inputs -outputs
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk} || $net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $buffer_master "input_buffer_$name"]
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered input $name"
+}
+global_connect
+
+# Check, and keep a failed database apart
+if {[catch {check_macros; check_supplies 0; check_timing_setup} message]} {
+  save_stage 3_2_global_place-failed
+  error $message
+}
+save_stage 3_2_global_place

@@ -1,0 +1,22 @@
+# ccu stage session
+
+source $::env(PROJECT)/flow/common/open.tcl
+
+# Read the slice views with the kit's
+# Each corner takes the slice's own view of that corner, so the slice's
+# clock-to-output and setup and hold arcs match the cells around it.
+rename read_libraries read_kit_libraries
+proc read_libraries {} {
+  read_kit_libraries
+  foreach {corner variable} {ss SLICE_LIB_SS ff SLICE_LIB_FF} {
+    read_liberty -corner $corner $::env($variable)
+  }
+}
+
+# Read the constraints once the tree is built
+# The port delays then count from the mean clock arrival at the registers.
+proc read_constraints_built {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
