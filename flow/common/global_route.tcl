@@ -28,10 +28,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
 
-# Repair setup, then hold at both corners
+# Repair setup
+# Hold is left to the ECO stage on the routed database. Here each hold buffer
+# reruns pin access on its neighbours, and one pass over 1,833 endpoints had
+# not finished after 30 minutes.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
