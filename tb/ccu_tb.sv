@@ -959,6 +959,12 @@ module ccu_tb;
       model.fail($sformatf("NoC %0d read of line %h reuses open id %0d", k, noc_rd_req_line[k], id));
     end
     read.line = noc_rd_req_line[k];
+    foreach (noc_writes[k][i]) begin
+      if (noc_writes[k][i].word[36:3] == read.line) begin
+        model.fail($sformatf("NoC %0d read of line %h accepted before the write of word %h to it was acknowledged", k, read.line, noc_writes[k][i].word));
+        break;
+      end
+    end
     line_read_cycle[{3'(k), read.line}] = cycle;
     read.id = noc_rd_req_id[k];
     for (int w = 0; w < 8; w++) read.words[64*w +: 64] = model.memory_read({read.line, 3'(w)});
@@ -982,6 +988,15 @@ module ccu_tb;
     write.word = noc_wr_req_word[k];
     if (private_owner(write.word) != k && shared_owner(write.word) != k) begin
       model.fail($sformatf("NoC %0d writes word %h, which cluster %0d never stored", k, write.word, k));
+    end
+
+    // A read returns memory as it stands some time after it is accepted, so
+    // the slice must hold a write to a line until both beats of its read are in.
+    foreach (noc_reads[k][i]) begin
+      if (noc_reads[k][i].line == write.word[36:3]) begin
+        model.fail($sformatf("NoC %0d write of word %h accepted while the read of its line is open", k, write.word));
+        break;
+      end
     end
     write.data = noc_wr_req_data[k];
     write.mask = noc_wr_req_mask[k];
@@ -1852,9 +1867,40 @@ module ccu_tb;
     $display("  lowest home served %0.3f atomics per cycle", lowest);
     drain();
 
+    // Register waiters on sixteen more lines of every home, back to back.
+    // The stream below rotates over the last eight, which all fit in the
+    // write-back buffer only once the entries of the first eight have drained.
+    $display("%0.1f ns: atomics rotating over eight buffered lines with waiters", $realtime);
+    for (int h = 0; h < slices; h++) begin
+      for (int j = 0; j < 16; j++) begin
+        void'(push_sync(h, j % 8, OP_WAIT, sync_addr(distinct_word(h, 72 + j)), 0));
+        expect_last(h, 0, ST_REGISTERED);
+      end
+    end
+    drain();
+
+    // Add zero, so the value and the waiters stay
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 300; i++) begin
+        void'(push_sync(k, i % 8, OP_ADD, sync_addr(distinct_word((k + i) % 6, 80 + i % 8)), 0));
+      end
+    end
+    open_window(60, 200);
+    step(260);
+    lowest = 1.0e9;
+    for (int h = 0; h < slices; h++) begin
+      rate = real'(window_sync_by_home[h]) / window_cycles();
+      if (rate < lowest) lowest = rate;
+      if (rate < 1.0) model.fail($sformatf("home %0d served %0.3f atomics per cycle on eight buffered lines, below one per cycle", h, rate));
+    end
+    $display("  lowest home served %0.3f atomics per cycle", lowest);
+    drain();
+
     // wake the held waiters
     for (int h = 0; h < slices; h++) begin
       for (int j = 4; j < 8; j++) void'(push_sync(h, j, OP_FREE, sync_addr(distinct_word(h, 64 + j)), 0));
+      for (int j = 0; j < 16; j++) void'(push_sync(h, j % 8, OP_FREE, sync_addr(distinct_word(h, 72 + j)), 0));
     end
     drain();
 
@@ -2047,6 +2093,76 @@ module ccu_tb;
     end
     drain();
     for (int k = 0; k < slices; k++) noc_slow_ack_enable[k] = 0;
+
+    // A miss in the cycle after a store to its line enters the buffer must
+    // wait for the write, or the fill leaves the old word in the cache.
+    $display("%0.1f ns: miss right behind a slow write, on each port", $realtime);
+    for (int p = 0; p < ports; p++) begin
+      for (int k = 0; k < slices; k++) begin
+        addr = private_addr(k, 18 + p + 64 * 3, 0);
+        noc_slow_ack_enable[k] = 1;
+        noc_slow_ack_word[k] = word_of(addr);
+        noc_slow_ack_delay[k] = 40;
+        void'(push_store(k, p, 0, addr, 64'hFEED_0000 + 64'(16 * k + p), 8'hFF, 0));
+        void'(push_load(k, p, 1, private_addr(k, 18 + p + 64 * 3, 5), 0));
+      end
+      drain();
+      for (int k = 0; k < slices; k++) void'(push_load(k, p, 2, private_addr(k, 18 + p + 64 * 3, 0), 0));
+      drain();
+    end
+    for (int k = 0; k < slices; k++) noc_slow_ack_enable[k] = 0;
+
+    // partial stores back to back, to one word and to other banks, on each port
+    $display("%0.1f ns: back-to-back partial stores", $realtime);
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 34 + p, 3), 0));
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        addr = private_addr(k, 34 + p, 3);
+        void'(push_store(k, p, 1, addr, 64'h1111_1111_1111_1111 * 64'(k + 1), 8'h0F, 0));
+        void'(push_store(k, p, 2, addr, 64'h2222_2222_2222_2222 * 64'(p + 1), 8'hF0, 0));
+        void'(push_store(k, p, 3, addr, 64'h4444_4444_4444_4444, 8'h3C, 0));
+        void'(push_store(k, p, 1, private_addr(k, 34 + p, 4), 64'h5555_5555_5555_5555, 8'h0F, 0));
+        void'(push_store(k, p, 2, private_addr(k, 34 + p, 6), 64'h6666_6666_6666_6666, 8'h81, 0));
+        void'(push_store(k, p, 3, addr, 64'h7777_7777_7777_7777, 8'hC0, 0));
+        for (int w = 3; w < 7; w++) void'(push_load(k, p, 4, private_addr(k, 34 + p, w), 0, w == 3 ? 4 : 0));
+      end
+    end
+    drain();
+
+    // Port 0 loads bank 5 in every cycle while port 1 misses, so the bank 5
+    // fill words only leave their queue when it turns urgent. The queue then
+    // stays full and wraps while its last entry still holds a word.
+    $display("%0.1f ns: fills queued behind a busy bank", $realtime);
+    for (int k = 0; k < slices; k++) void'(push_load(k, 0, 0, private_addr(k, 36, 5), 0));
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 400; i++) void'(push_load(k, 0, i % 8, private_addr(k, 36, 5), 0));
+      for (int j = 0; j < 16; j++) void'(push_load(k, 1, j % 8, private_addr(k, 40 + j + 64 * 6, j % 8), 0));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int j = 0; j < 16; j++) void'(push_load(k, j % 2, j % 8, private_addr(k, 40 + j + 64 * 6, 5), 0));
+    end
+    drain();
+
+    // stores to lines with reads open, one line in every tracker
+    $display("%0.1f ns: stores to lines with open reads", $realtime);
+    noc_read_latency_min = 30;
+    noc_read_latency_max = 40;
+    for (int k = 0; k < slices; k++) begin
+      for (int t = 0; t < trackers; t++) void'(push_load(k, t % 2, t, private_addr(k, 26 + t + 64 * 5, t), 0));
+      for (int t = 0; t < trackers; t++) begin
+        void'(push_store(k, t % 2, t, private_addr(k, 26 + t + 64 * 5, 7 - t), random64(), 8'hFF, 0, 0, cycle + 12));
+      end
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int t = 0; t < trackers; t++) void'(push_load(k, t % 2, t, private_addr(k, 26 + t + 64 * 5, 7 - t), 0));
+    end
+    drain();
+    noc_fast();
 
     // a store racing the fill of its line
     $display("%0.1f ns: stores around the last fill beat", $realtime);
