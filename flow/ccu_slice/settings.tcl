@@ -33,7 +33,7 @@ set max_routing_layer M6
 # Placement
 # Timing-driven global placement ran over 35 minutes at 80,000 cells, so it
 # is off and the repair stage does the timing work.
-set place_density 0.62
+set place_density 0.55
 set place_timing_driven 0
 set scan_chains 8
 set setup_margin 0
