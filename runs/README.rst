@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow or of ``signoff``, from the commit named. WNS
-and TNS are setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty,
-in ps. Hold is the worst hold slack at SS and FF. Before the clock tree, clocks
-are ideal. Area is standard-cell area without taps, in um2.
+Each row is one run of the flow or of ``signoff``, from the commit named in
+its record. WNS and TNS are setup at SS (0.63 V, 100 C) with 5% OCV and 30 ps
+of uncertainty, in ps. Hold is the worst hold slack at SS and FF. Before the
+clock tree, clocks are ideal. Area is standard-cell area without taps, in
+um2, unless the row says otherwise. A row's figures are those of the last
+stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +31,26 @@ are ideal. Area is standard-cell area without taps, in um2.
      - not routed
      - 10,583
      - `slice-place-1 <slice-place-1.rst>`_
+   * - slice-place-2
+     - ``ccu_slice``
+     - detailed placement, fill beat registered
+     - -5.3
+     - -32
+     - -9.8
+     - not routed
+     - not routed
+     - 10,693
+     - `slice-place-2 <slice-place-2.rst>`_
+   * - slice-route-1
+     - ``ccu_slice``
+     - global route (13 um tag channel)
+     - -60.7
+     - -602
+     - -116.7
+     - 0 at 0.10, never cleared at 0.25
+     - not routed
+     - 12,156 at the tree
+     - `slice-route-1 <slice-route-1.rst>`_
    * - top-floorplan-1
      - ``ccu``
      - floorplan on a stand-in slice abstract
@@ -39,6 +61,16 @@ are ideal. Area is standard-cell area without taps, in um2.
      - not routed
      - not placed
      - `top-floorplan-1 <top-floorplan-1.rst>`_
+   * - top-place-1
+     - ``ccu``
+     - detailed placement on stand-in slice views; tree failed
+     - -613.4
+     - -732,696
+     - -33.1
+     - not routed
+     - not routed
+     - 23,201 cells
+     - `top-place-1 <top-place-1.rst>`_
    * - bench-1
      - ``ccu``
      - ``signoff --only lock,design,bench``
@@ -49,7 +81,6 @@ are ideal. Area is standard-cell area without taps, in um2.
      - n/a
      - n/a
      - `bench-1 <bench-1.rst>`_
-
    * - mutants-1
      - ``ccu``
      - ``signoff --only mutants``
@@ -60,5 +91,35 @@ are ideal. Area is standard-cell area without taps, in um2.
      - n/a
      - n/a
      - `mutants-1 <mutants-1.rst>`_
+   * - mutants-2
+     - ``ccu``
+     - ``signoff --only mutants``, three draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-2 <mutants-2.rst>`_
+   * - own-checks-1
+     - both
+     - the project's own simulations and scripts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `own-checks-1 <own-checks-1.rst>`_
+   * - early-power
+     - both
+     - early power estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `early-power <early-power.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
