@@ -15,53 +15,77 @@ SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
 The placed slice (run slice-place-1): data banks in two columns along the west
 and east edges, tag copies in the north half near the cluster ports, home tag,
-value and waiter macros in the south half near the crossbar pins.
+value and waiter macros in the south half near the crossbar pins. The tag
+channel has since been widened from 13 to 32.4 um (slice-route-1).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through placement of the slice are in place. The clock trees,
-routing, GDS, the hand-off views and a full `signoff` run of either level are
-not done yet. RTL freeze has not been declared.
+The design is **not signed off**. The RTL, the testbench, the protocol
+models, the own simulations and scripts, and the slice flow through clock
+tree, global route and routing stages are in place. The slice's clock tree
+and global route have run (slice-route-1), and the slice is being routed on a
+widened tag channel. The top is placed on stand-in slice views, and its
+clock tree stage does not complete. No full `signoff` run of either level
+exists yet. RTL freeze has not been declared, because the top's crossbar
+ready path needs an RTL change.
 
-Figures below come from commits 40e443e to 6c0dd87 and the runs named, recorded in
-[runs/](runs/README.rst).
+Figures below come from commits bc434ac to fd0d32c and the runs named,
+recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -41.7 ps, TNS -17,721 ps at SS, ideal clocks | slice-place-1 |
-| Hold at SS and FF | 0 ps slack | -7.0 ps with ideal clocks, before the tree | slice-place-1 |
+| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -5.3 ps, TNS -32 ps at SS, ideal clocks; after the tree and repair -16.5 ps; after global route and repair -60.7 ps | slice-place-2, slice-route-1 |
+| Hold at SS and FF | 0 ps slack | slice after the tree: -31.6 ps with 13,557 hold buffers; -116.7 ps on global-route wires, repaired after detailed routing | slice-route-1 |
+| Top timing | 0 ps slack | -613.4 ps at placement, crossbar ready path | top-place-1 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | bench-1 |
-| Atomics per cycle per home | at least 1.0 | 1.000 | bench-1 |
+| Atomics per cycle per home | at least 1.0 | 1.000, also on eight rotating buffered lines | bench-1, mutants-2 |
 | Hit latency | at most 7 cycles | 7 | bench-1 |
-| Slice size | about 25,000 cells (estimate) | 64,571 at synthesis, 68,953 placed | slice-place-1 |
-| Top size | about 15,000 cells (estimate) | 18,887 at synthesis | top-floorplan-1 |
-| Slice outline | near-square, 53% | 198.72 x 198.72 um, 53.7% | slice-place-1 |
-| SLVT share | at most 25% per level | slice 12.8% placed, top 31% at synthesis | slice-place-1, top-floorplan-1 |
-| Top outline, channels | three slices north, three south, channels at most 12 um | 10.8 um channels, on a 172.8 um stand-in slice | top-floorplan-1 |
+| Slice size | about 25,000 cells (estimate) | 65,124 at synthesis, 69,443 placed, 85,618 after hold repair | slice-place-2, slice-route-1 |
+| Top size | about 15,000 cells (estimate) | 18,887 at synthesis, 23,201 placed | top-place-1 |
+| Slice outline | near-square, 53% | 198.72 x 198.72 um core, 53.8% placed, 57.7% after hold repair | slice-route-1 |
+| SLVT share | at most 25% per level | slice 9.6% after the tree, top 5.5% placed | slice-route-1, top-place-1 |
+| Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 475.2 um die, 10.8 um channels | top-place-1 |
+| Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
 | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | not run | |
-| Rail-off simulation | no unknown at a top flop or always-on output | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 53% (16 of 30), control passed | mutants-1 |
-| Sign-off | SIGNOFF PASS at both levels, every mode | lock, design, bench and coverage pass on RTL; `--early` passes on the placed slice and the top netlist; the rest not run | bench-1, slice-place-1 |
+| Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), control 95% (19 of 20) | mutants-2 |
+| Sign-off | SIGNOFF PASS at both levels, every mode | lock, design, bench, coverage and mutants pass on RTL; `--early` passes on the placed slice and the top netlist; the rest not run | mutants-2, slice-place-2 |
 
 ## Open items
 
-- The slice is 2.6 times its cell estimate and 15% larger in side than the plan.
-  The fill capture path from `noc_rd_rsp_*` into the trackers is the worst
-  path and needs an RTL stage.
-- The top's SLVT share at synthesis is 31%, above 25%.
-- The top is floorplanned on a stand-in slice abstract. The real abstract,
-  Liberty views and the slice's clock insertion offset are not written yet.
+- The top's crossbar ready path runs combinationally from one slice's
+  `xbar_req_in_ready` through the clamp and arbiter to another slice's
+  `xbar_req_out_ready`, and misses by 480 to 613 ps at placement. The ready
+  must be registered in the crossbar (a skid buffer at each source), an RTL
+  change that has to come before RTL freeze.
+- The top's clock tree stage cannot hold the delay chains that put each
+  slice clock pin ahead of the spine's registers by the slice insertion
+  delay (review finding R11); the chains need fixed sites or slower cells.
+- The slice's clock tree clocks the 122 clock gates about 200 ps ahead of
+  their flops and leaves about 100 ps between gated and ungated branches at
+  FF, which cost 13,557 hold buffers, mostly on scan links, and put the
+  slice at 57.7% after repair, above the 53 +- 3% that the own target check
+  holds.
+- The slice's global route at 0.25 a layer never cleared the overflow in
+  the 13 um tag channel. The channel is now 32.4 um (no overflow in a
+  diagnostic route); the routed result on it is not in yet.
+- Slice hold repair now runs as an ECO after detailed routing
+  (`flow/common/hold_eco.tcl`), which has not run yet.
+- The slice is 2.6 times its cell estimate (65,124 against 25,000), within
+  the size check's 75,000.
 - The `scan_shift` constraint check of the flow accepts endpoints behind
   clock gates whose test enable is `scan_en`, because OpenSTA passes no clock
   through an ICG with SE held at 1. `signoff` times those paths itself.
+- The flow drops the at-speed setup of `scan_en` after the clock tree
+  (`flow/common/flow_exceptions.tcl`); sign-off times it in scan shift.
+- Mutant survivors 5, 8, 10 and 15 are judged unreachable from the ports by
+  reasoning that no proof has checked, and control survivor 96 changes only
+  the issue timing of partial stores, for which the specification states no
+  rate.
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
-- CI takes about 40 minutes on a clean checkout (mutants 18 minutes, the
-  slice through detailed placement about 30 minutes, side by side), not the
-  20 minutes aimed at.
-- Mutants: the first draw caught 16 of 30 (53%) against 85%. The row
-  `ccu:mutants` in `signoff/pending` holds it until better tests catch the
-  survivors.
+- Flat timing, IR margin, the top's scan flush and the comparison of early
+  with routed power wait for full sign-off runs.
+- CI takes about 40 minutes on a clean checkout, not the 20 aimed at.
 
 ## Using the repository
 
@@ -71,7 +95,11 @@ Figures below come from commits 40e443e to 6c0dd87 and the runs named, recorded 
 | `make ci` | `signoff` lock, design, bench, coverage and mutants on the RTL; the slice through global placement with the floorplan and scan check; `signoff --early` on both levels |
 | `make slice-place` | slice synthesis through detailed placement in `build/ccu_slice` |
 | `make slice-check` | floorplan and scan targets on the placed slice |
-| `make top-synth top-floorplan` | top synthesis and floorplan in `build/ccu` |
+| `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, global route, detailed route, hold ECO, fill, GDS and hand-off views |
+| `make top-synth top-floorplan top-place top-cts top-route top-final` | the top's stages in `build/ccu` |
+| `make rail-off-sim xcheck-sim scan-sim` | the own simulations (Icarus), each with a `-fail-test` target |
+| `make targets flat-timing early-power ir-margin` | the own sign-off scripts, each with a `-fail-test` target |
+| `make signoff` | builds every level to GDS, runs `signoff` on both and every own check, and lists the verdicts |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `build/` is made by the flow. Every result rebuilds from the committed files.
