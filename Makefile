@@ -238,10 +238,20 @@ ci: ci-bench ci-slice ci-early
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/ccu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ccu.ci
 
-# The keep-outs hold only once cells are legal, so the slice goes through
-# detailed placement here.
-ci-slice: slice-place slice-check slice-check-test
+# The keep-outs hold only once cells are legal, so CI legalizes the global
+# placement, without the timing repair of the full flow.
+$(SB)/stamps/3_ci_place: $(SB)/3_2_global_place.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_COMMON_TCL) $(COMMON)/ci_place.tcl $(COMMON)/checks.tcl \
+	  $(SLICE_FLOW)/func.sdc
 
-ci-early: $(SB)/3_place.odb $(TOP_BUILD)/1_synth.v
-	cd $(PROJECT) && signoff run signoff/ccu_slice.toml --early $(SB)/3_place.odb
+$(SB)/3_ci_place.odb: $(SB)/stamps/3_ci_place
+	$(STAGE) 3_ci_place $(COMMON)/ci_place.tcl
+
+ci-slice: $(SB)/3_ci_place.odb
+	cd $(PROJECT) && CHECK_DB=$< FLOW_DIR=$(SLICE_FLOW) \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) $(PROJECT)/scripts/check_floorplan.tcl
+	$(PROJECT)/tests/cases/check_floorplan_moved_pin.sh $<
+
+ci-early: $(SB)/3_ci_place.odb $(TOP_BUILD)/1_synth.v
+	cd $(PROJECT) && signoff run signoff/ccu_slice.toml --early $(SB)/3_ci_place.odb
 	cd $(PROJECT) && signoff run signoff/ccu.toml --early $(TOP_BUILD)/1_synth.v
