@@ -23,27 +23,27 @@ channel has since been widened from 13 to 32.4 um (slice-route-1).
 The design is **not signed off**. The RTL, the testbench, the protocol
 models, the own simulations and scripts, and the slice flow through clock
 tree, global route and routing stages are in place. The slice's clock tree
-and global route have run (slice-route-1), and the slice is being routed on a
-widened tag channel. The top is placed on stand-in slice views, and its
+and global route have run on the first floorplan (slice-route-1) and on a
+widened tag channel (slice-route-2), where it is being routed. The top is placed on stand-in slice views, and its
 clock tree stage does not complete. No full `signoff` run of either level
 exists yet. RTL freeze has not been declared, because the top's crossbar
 ready path needs an RTL change.
 
-Figures below come from commits bc434ac to fd0d32c and the runs named,
+Figures below come from commits bc434ac to 64dffb3 and the runs named,
 recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -5.3 ps, TNS -32 ps at SS, ideal clocks; after the tree and repair -16.5 ps; after global route and repair -60.7 ps | slice-place-2, slice-route-1 |
-| Hold at SS and FF | 0 ps slack | slice after the tree: -31.6 ps with 13,557 hold buffers; -116.7 ps on global-route wires, repaired after detailed routing | slice-route-1 |
+| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -7.9 ps, TNS -39 ps at SS, ideal clocks; after the tree and repair -60.7 ps; after global route and repair -25.6 ps, TNS -224 ps | slice-route-2 |
+| Hold at SS and FF | 0 ps slack | slice after the tree: -42.5 ps with 10,199 hold buffers; -29.4 ps on global-route wires, repaired after detailed routing | slice-route-2 |
 | Top timing | 0 ps slack | -613.4 ps at placement, crossbar ready path | top-place-1 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | bench-1 |
 | Atomics per cycle per home | at least 1.0 | 1.000, also on eight rotating buffered lines | bench-1, mutants-2 |
 | Hit latency | at most 7 cycles | 7 | bench-1 |
-| Slice size | about 25,000 cells (estimate) | 65,124 at synthesis, 69,443 placed, 85,618 after hold repair | slice-place-2, slice-route-1 |
+| Slice size | about 25,000 cells (estimate) | 65,124 at synthesis, 69,443 placed, 86,815 after global route | slice-place-2, slice-route-2 |
 | Top size | about 15,000 cells (estimate) | 18,887 at synthesis, 23,201 placed | top-place-1 |
-| Slice outline | near-square, 53% | 198.72 x 198.72 um core, 53.8% placed, 57.7% after hold repair | slice-route-1 |
-| SLVT share | at most 25% per level | slice 9.6% after the tree, top 5.5% placed | slice-route-1, top-place-1 |
+| Slice outline | near-square, 53% | 198.72 x 198.72 um core, 53.8% placed, 57.9% after hold repair and global route | slice-route-2 |
+| SLVT share | at most 25% per level | slice 9.5% after the tree, top 5.5% placed | slice-route-2, top-place-1 |
 | Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 475.2 um die, 10.8 um channels | top-place-1 |
 | Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
 | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | not run | |
@@ -63,12 +63,15 @@ recorded in [runs/](runs/README.rst).
   delay (review finding R11); the chains need fixed sites or slower cells.
 - The slice's clock tree clocks the 122 clock gates about 200 ps ahead of
   their flops and leaves about 100 ps between gated and ungated branches at
-  FF, which cost 13,557 hold buffers, mostly on scan links, and put the
-  slice at 57.7% after repair, above the 53 +- 3% that the own target check
+  FF, which cost 10,199 hold buffers, mostly on scan links, and put the
+  slice at 57.9% after repair, above the 53 +- 3% that the own target check
   holds.
 - The slice's global route at 0.25 a layer never cleared the overflow in
-  the 13 um tag channel. The channel is now 32.4 um (no overflow in a
-  diagnostic route); the routed result on it is not in yet.
+  the 13 um tag channel. The channel is now 32.4 um and global route clears
+  in 10 iterations at 0.10; detailed routing on it is running.
+- The NoC read address outputs (`noc_rd_req_line`) leave through the
+  tracker select behind 460 ps of output delay and are the worst setup
+  endpoints (-25.6 ps at global route); they need an output register.
 - Slice hold repair now runs as an ECO after detailed routing
   (`flow/common/hold_eco.tcl`), which has not run yet.
 - The slice is 2.6 times its cell estimate (65,124 against 25,000), within
@@ -85,14 +88,14 @@ recorded in [runs/](runs/README.rst).
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
 - Flat timing, IR margin, the top's scan flush and the comparison of early
   with routed power wait for full sign-off runs.
-- CI takes about 40 minutes on a clean checkout, not the 20 aimed at.
+- CI took 24.6 minutes on a clean checkout of 64dffb3, with other flows running on the machine; the aim is 20.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: checks the tools, then `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants on the RTL; the slice through global placement with the floorplan and scan check; `signoff --early` on both levels |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants on the RTL; the slice through a legalized global placement with the floorplan and scan check and its failing case; `signoff --early` on the slice and the top netlist |
 | `make slice-place` | slice synthesis through detailed placement in `build/ccu_slice` |
 | `make slice-check` | floorplan and scan targets on the placed slice |
 | `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, global route, detailed route, hold ECO, fill, GDS and hand-off views |
