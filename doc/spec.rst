@@ -564,9 +564,13 @@ its left side, so the west column is mirrored about the y axis. Four banks of
 42 um take 168 um of the core height, which leaves only a few microns for the
 gaps between them and sets the lower limit of the core side. A smaller core
 would need the banks turned, with their pins away from the center. The two tag
-copies sit in the northern half, near the ports that they serve, and the home
-tag, value and waiter macros sit in a row near the inner edge, beside the home
-pipeline and the crossbar pins. The 137 um between the columns hold the front
+copies sit in the northern half, near the ports that they serve, with their
+pin edges facing each other across a channel of 32.4 um. Each pin edge holds
+about 520 pins in 46.8 um, and the 512 read-data flops of the two wrappers
+sit in that channel, so a narrower one (13 um was tried) leaves global
+routing with overflow that it cannot clear. The home tag, value and waiter
+macros sit in a row near the inner edge, beside the home pipeline and the
+crossbar pins. The 137 um between the columns hold the front
 end, the bank crossbar, the fill queues, the trackers, the buffer and the valid
 and shared flip-flops.
 
