@@ -140,15 +140,8 @@ $(SB)/stamps/5_2_route: $(SB)/5_1_grt.odb FORCE
 $(SB)/5_2_route.odb: $(SB)/stamps/5_2_route
 	$(STAGE) 5_2_route $(COMMON)/detail_route.tcl
 
-# Hold repair on the routed database
-$(SB)/stamps/5_3_eco: $(SB)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/hold_eco.tcl
-
-$(SB)/5_3_eco.odb: $(SB)/stamps/5_3_eco
-	$(STAGE) 5_3_eco $(COMMON)/hold_eco.tcl
-
 # Fill, extraction and final database
-$(SB)/stamps/6_final: $(SB)/5_3_eco.odb FORCE
+$(SB)/stamps/6_final: $(SB)/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/final.tcl
 
 $(SB)/6_final.odb: $(SB)/stamps/6_final

@@ -72,8 +72,13 @@ recorded in [runs/](runs/README.rst).
 - The NoC read address outputs (`noc_rd_req_line`) leave through the
   tracker select behind 460 ps of output delay and are the worst setup
   endpoints (-25.6 ps at global route); they need an output register.
-- Slice hold repair now runs as an ECO after detailed routing
-  (`flow/common/hold_eco.tcl`), which has not run yet.
+- Slice hold is repaired after the clock tree on placement estimates only.
+  A repair at global routing reran pin access after every pass and was too
+  slow, and an ECO on the routed database (cells locked, hold buffers
+  legalized, their nets routed again) failed on a small test design: the
+  new buffers found no legal site, and with cells free to move the router
+  found stale guides (DRT-0206). Hold on the routed slice is therefore
+  expected to miss (-29.4 ps at global route).
 - The slice is 2.6 times its cell estimate (65,124 against 25,000), within
   the size check's 75,000.
 - The `scan_shift` constraint check of the flow accepts endpoints behind
