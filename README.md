@@ -103,7 +103,7 @@ recorded in [runs/](runs/README.rst).
 | `make ci` | `signoff` lock, design, bench, coverage and mutants on the RTL; the slice through a legalized global placement with the floorplan and scan check and its failing case; `signoff --early` on the slice and the top netlist |
 | `make slice-place` | slice synthesis through detailed placement in `build/ccu_slice` |
 | `make slice-check` | floorplan and scan targets on the placed slice |
-| `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, global route, detailed route, hold ECO, fill, GDS and hand-off views |
+| `make slice-cts slice-grt slice-route slice-final slice-views` | the slice's clock tree, global route, detailed route, fill, GDS and hand-off views |
 | `make top-synth top-floorplan top-place top-cts top-route top-final` | the top's stages in `build/ccu` |
 | `make rail-off-sim xcheck-sim scan-sim` | the own simulations (Icarus), each with a `-fail-test` target |
 | `make targets flat-timing early-power ir-margin` | the own sign-off scripts, each with a `-fail-test` target |
