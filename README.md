@@ -11,12 +11,12 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_slice_placed.png" width="360" alt="Placed slice: eight data banks in two columns, tag macros north, home macros south">
+<img src="runs/pictures/ccu_slice_grt.png" width="360" alt="Globally routed slice: eight data banks in two columns, tag macros north across a 32.4 um channel, home macros south">
 
-The placed slice (run slice-place-1): data banks in two columns along the west
-and east edges, tag copies in the north half near the cluster ports, home tag,
-value and waiter macros in the south half near the crossbar pins. The tag
-channel has since been widened from 13 to 32.4 um (slice-route-1).
+The slice after global routing (run slice-route-2): data banks in two
+columns along the west and east edges, tag copies in the north half across a
+32.4 um channel near the cluster ports, home tag, value and waiter macros in
+the south half near the crossbar pins.
 
 ## Status
 
