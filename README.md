@@ -93,7 +93,7 @@ recorded in [runs/](runs/README.rst).
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
 - Flat timing, IR margin, the top's scan flush and the comparison of early
   with routed power wait for full sign-off runs.
-- CI took 24.6 minutes on a clean checkout of 64dffb3, with other flows running on the machine; the aim is 20.
+- CI took 23 minutes on a clean checkout of 9f2ceaf, with other flows running on the machine; the aim is 20.
 
 ## Using the repository
 
