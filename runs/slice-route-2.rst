@@ -40,3 +40,19 @@ the routed wires then read -576.6 ps of setup before repair and -116.7 ps of
 hold, against -25.6 and -29.4 ps after repair here. The worst setup
 endpoints are still the NoC read address outputs (``noc_rd_req_line``,
 460 ps of output delay behind the tracker select).
+
+Detailed route
+--------------
+
+Detailed routing started from 5_1_grt at 8 threads and took 72 minutes for
+its first pass, which left 51,516 violations (the router's peak memory was
+about 18 GB). The later passes were still running when this record was
+written, so no routed database, GDS, views or sign-off run of this slice
+exists yet.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 42871 violations.
+   [INFO DRT-0199]   Number of violations = 51516.
+   [INFO DRT-0195] Start 1st optimization iteration.
