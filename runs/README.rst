@@ -51,6 +51,16 @@ stage reached.
      - not routed
      - 12,156 at the tree
      - `slice-route-1 <slice-route-1.rst>`_
+   * - slice-route-2
+     - ``ccu_slice``
+     - global route (32.4 um tag channel); detailed route running
+     - -25.6
+     - -224
+     - -29.4
+     - 0 at 0.10
+     - 51,516 after the router's first pass
+     - 12,230
+     - `slice-route-2 <slice-route-2.rst>`_
    * - top-floorplan-1
      - ``ccu``
      - floorplan on a stand-in slice abstract
