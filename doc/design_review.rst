@@ -221,3 +221,51 @@ Second review
        slice, and a query on the routed netlist checks it.
      - A query on the routed top netlist, written when the top is routed.
        The RTL has no top cell on these nets.
+
+Findings from layout
+--------------------
+
+These came from runs of the flow rather than from the review, and get the
+same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - A slice's ``xbar_req_in_ready`` enables the destination arbiter,
+       whose grant drives another slice's ``xbar_req_out_ready`` in the same
+       cycle. Both slice ports take half the period, so the top has about
+       30 ps for a path that crosses the spine, and the placed top misses by
+       480 to 613 ps.
+     - high
+     - Not fixed yet. The crossbar must drive each source's ready from its
+       own registers, with two entries at each source so that one request a
+       cycle still flows, and the home's ready must only reach top
+       registers.
+     - run top-place-1; after the fix, the bench's rates (one request a
+       cycle for a permutation of homes, about 0.6 for uniform homes) and
+       the top's timing
+   * - L2
+     - The two tag macros face each other across a 13 um channel, with
+       about 520 pins on each edge and 512 read-data flops between them.
+       Global routing cannot clear the overflow there.
+     - high
+     - The channel is 32.4 um and global placement spreads to a density of
+       0.55.
+     - runs slice-route-1 and slice-route-2
+   * - L3
+     - The clock tree clocks the 122 clock gates about 200 ps before their
+       flops, and gated and ungated branches differ by about 100 ps at FF.
+       Scan links between them become hold paths, and the slice needs about
+       10,000 hold buffers, which put it at 57.9% against 53%.
+     - medium
+     - Not fixed yet. Candidates are clock gates cloned near their flop
+       clusters, so that a gated branch is one level deep, and chains
+       ordered within one clock branch where they can be.
+     - run slice-route-2
