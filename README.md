@@ -24,7 +24,8 @@ The design is **not signed off**. The RTL, the testbench, the protocol
 models, the own simulations and scripts, and the slice flow through clock
 tree, global route and routing stages are in place. The slice's clock tree
 and global route have run on the first floorplan (slice-route-1) and on a
-widened tag channel (slice-route-2), where it is being routed. The top is placed on stand-in slice views, and its
+widened tag channel (slice-route-2), where detailed routing was started and
+had not finished (51,516 violations after its first pass). The top is placed on stand-in slice views, and its
 clock tree stage does not complete. No full `signoff` run of either level
 exists yet. RTL freeze has not been declared, because the top's crossbar
 ready path needs an RTL change.
@@ -68,7 +69,8 @@ recorded in [runs/](runs/README.rst).
   holds.
 - The slice's global route at 0.25 a layer never cleared the overflow in
   the 13 um tag channel. The channel is now 32.4 um and global route clears
-  in 10 iterations at 0.10; detailed routing on it is running.
+  in 10 iterations at 0.10; detailed routing on it left 51,516 violations
+  after its first pass of 72 minutes and had not finished.
 - The NoC read address outputs (`noc_rd_req_line`) leave through the
   tracker select behind 460 ps of output delay and are the worst setup
   endpoints (-25.6 ps at global route); they need an output register.
