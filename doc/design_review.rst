@@ -117,7 +117,8 @@ Review of the plan
      - ``workload`` (both windows and their figures)
    * - R10
      - With one input register per crossbar source, requests to uniformly
-       spread homes saturate near 0.6 per source per cycle.
+       spread homes saturate near 0.6 per source per cycle (0.65 with the
+       skid register of L1).
      - medium
      - None. The specification states the figure. One per cycle holds with a
        permutation of homes, which the throughput window uses.
@@ -244,13 +245,14 @@ same treatment.
        30 ps for a path that crosses the spine, and the placed top misses by
        480 to 613 ps.
      - high
-     - Not fixed yet. The crossbar must drive each source's ready from its
-       own registers, with two entries at each source so that one request a
-       cycle still flows, and the home's ready must only reach top
-       registers.
-     - run top-place-1; after the fix, the bench's rates (one request a
-       cycle for a permutation of homes, about 0.6 for uniform homes) and
-       the top's timing
+     - Fixed in ``ccu_sync_xbar``. Each source has a head register and a
+       skid register, and its ready comes from a flop that is set while at
+       least one of the two is free after the current cycle. The home's
+       ready and the grants end at top registers. Request latency is
+       unchanged, and the skid register raised the uniform-homes rate from
+       0.618 to 0.65.
+     - bench run bench5 (16 of 16, one request a cycle for a permutation of
+       homes, 0.65 for uniform homes); the top's timing in its next run
    * - L2
      - The two tag macros face each other across a 13 um channel, with
        about 520 pins on each edge and 512 read-data flops between them.

@@ -21,6 +21,16 @@ stage reached.
      - DRC
      - Area
      - Record
+   * - crossbar-1
+     - ``ccu``
+     - RTL: bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `crossbar-1 <crossbar-1.rst>`_
    * - slice-place-1
      - ``ccu_slice``
      - detailed placement

@@ -22,13 +22,15 @@ for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round
 }
 check_antennas -report_file $build/reports/5_2_antennas.txt
 
-# Stop on unrouted nets or routing violations
+# Count what the router left
+# A database with violations is still saved, so that the later stages and
+# the sign-off run report every miss. Unrouted nets stop the flow.
 set report [open $build/reports/5_2_route_drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 puts "Routing violations: $violations"
-if {![design_is_routed] || $violations > 0} {
+if {![design_is_routed]} {
   save_stage 5_2_route-failed
-  error "routing left $violations violations"
+  error "routing left unrouted nets"
 }
 save_stage 5_2_route

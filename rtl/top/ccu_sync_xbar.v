@@ -79,17 +79,25 @@ module ccu_sync_xbar (
 
     generate
         for (src = 0; src < SLICES; src = src + 1) begin : g_req_src
-            wire [REQ_WIDTH-1:0] payload;
+            wire [REQ_WIDTH+2:0] incoming;
             wire [SLICES-1:0] grant_column;
             wire granted;
-            wire load;
-            wire gated_clk;
-            reg  valid;
-            reg  [2:0] dest;
-            reg  [REQ_WIDTH-1:0] payload_q;
+            wire push;
+            wire head_free;
+            wire head_load;
+            wire head_valid_next;
+            wire skid_valid_next;
+            wire head_clk;
+            wire skid_clk;
+            reg  head_valid;
+            reg  skid_valid;
+            reg  ready_q;
+            reg  [REQ_WIDTH+2:0] head;
+            reg  [REQ_WIDTH+2:0] skid;
             genvar row;
 
-            assign payload = {
+            assign incoming = {
+                xbar_req_out_dest[3*src+2:3*src],
                 xbar_req_out_op[4*src+3:4*src],
                 xbar_req_out_word[37*src+36:37*src],
                 xbar_req_out_data[64*src+63:64*src],
@@ -104,37 +112,59 @@ module ccu_sync_xbar (
             end
             assign granted = |grant_column;
 
-            // This ready depends on the same cycle's grant, so it is the
-            // longest crossbar path: home ready, arbiter, and back across the
-            // spine to the source slice.
-            assign xbar_req_out_ready[src] = ~isolated & (~valid | granted);
-            assign load = xbar_req_out_valid[src] & xbar_req_out_ready[src];
+            // The ready to the source comes from a flop, so the home's ready
+            // and the arbiter end at top registers and no path crosses the
+            // spine twice. The skid register takes the request that arrives
+            // while the head waits for its grant.
+            assign xbar_req_out_ready[src] = ready_q & ~isolated;
+            assign push = xbar_req_out_valid[src] & xbar_req_out_ready[src];
+
+            // move requests between input, skid and head
+            // The skid register copies every request, also one that goes
+            // straight to the head, so it never keeps its power-on unknown
+            // into a park of the array.
+            assign head_free = ~head_valid | granted;
+            assign head_load = head_free & (skid_valid | push);
+            assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
+            assign skid_valid_next = head_free ? (skid_valid & push) : (skid_valid | push);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    valid <= 1'b0;
-                end else if (load) begin
-                    valid <= 1'b1;
-                end else if (granted) begin
-                    valid <= 1'b0;
+                    head_valid <= 1'b0;
+                    skid_valid <= 1'b0;
+                    ready_q <= 1'b0;
+                end else begin
+                    head_valid <= head_valid_next;
+                    skid_valid <= skid_valid_next;
+                    ready_q <= ~isolated & ~(head_valid_next & skid_valid_next);
                 end
             end
 
-            ccu_clock_gate u_gate (
+            ccu_clock_gate u_head_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (head_load),
                 .test_enable (scan_en),
-                .gated_clk   (gated_clk)
+                .gated_clk   (head_clk)
             );
 
-            always @(posedge gated_clk) begin
-                dest <= xbar_req_out_dest[3*src+2:3*src];
-                payload_q <= payload;
+            always @(posedge head_clk) begin
+                head <= skid_valid ? skid : incoming;
             end
 
-            assign req_src_valid[src] = valid;
-            assign req_src_dest[3*src+2:3*src] = dest;
-            assign req_src_payload[REQ_WIDTH*src+REQ_WIDTH-1:REQ_WIDTH*src] = payload_q;
+            ccu_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (push),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                skid <= incoming;
+            end
+
+            assign req_src_valid[src] = head_valid;
+            assign req_src_dest[3*src+2:3*src] = head[REQ_WIDTH+2:REQ_WIDTH];
+            assign req_src_payload[REQ_WIDTH*src+REQ_WIDTH-1:REQ_WIDTH*src] = head[REQ_WIDTH-1:0];
         end
 
         for (dst = 0; dst < SLICES; dst = dst + 1) begin : g_req_dst
