@@ -19,48 +19,116 @@ source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 
 # Take the slice clock pins off the clock net
 # The tree builder ignores pin latencies and would balance the slice pins
-# with the spine's registers. They get a branch of their own below.
+# with the spine's registers. They get a trunk of their own below.
 set clock_net [[$block findBTerm clk] getNet]
 foreach name $slice_instances {
   [[$block findInst $name] findITerm clk] disconnect
 }
 
 # Build the register trees
+# The stock builder runs on clk with only the spine's registers and clock
+# gates left on it, so it balances the gated branches against the free ones.
 set_dont_use $dont_use
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Place a buffer between a net and the given loads
-proc add_buffer {name master net loads x y} {
-  global block
-  set buffer [odb::dbInst_create $block $master $name]
+# Move the register tree onto its own root net
+set register_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_loads $iterm
+  }
+}
+set register_net [odb::dbNet_create $block clk_registers]
+$register_net setSigType CLOCK
+foreach iterm $register_loads {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+puts "Register tree: [llength $register_loads] root loads moved to clk_registers"
+
+# Find a free legal site for a cell near a point
+# Rows are tried nearest first, and in each row the sites nearest x. A site
+# is free when no fixed cell covers it. Movable cells there are pushed
+# aside by the next legalization, while the clock cells stay.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc site_is_free {x0 y0 x1 y1} {
+  global fixed_boxes
+  foreach box $fixed_boxes {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_fixed {inst x y} {
+  global block site_width fixed_boxes
+  set target_x [ord::microns_to_dbu $x]
+  set target_y [ord::microns_to_dbu $y]
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set column [expr {($target_x - [$box xMin]) / $site_width}]
+    for {set step 0} {$step < 2000} {incr step} {
+      foreach sign {1 -1} {
+        set site_x [expr {[$box xMin] + ($column + $sign * $step) * $site_width}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+          continue
+        }
+        if {[site_is_free $site_x [$box yMin] [expr {$site_x + $width}] [$box yMax]]} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $site_x [$box yMin]
+          $inst setPlacementStatus FIRM
+          lappend fixed_boxes [list $site_x [$box yMin] [expr {$site_x + $width}] [$box yMax]]
+          return
+        }
+      }
+    }
+  }
+  error "no free site for [$inst getName] near $x $y"
+}
+
+# Insert a clock buffer on fixed sites that drives the given loads
+proc add_clock_buffer {name master input loads x y} {
+  global block db
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  place_fixed $buffer $x $y
+  return $output
 }
 
-proc location_of {inst} {
-  set box [$inst getBBox]
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-}
-
-# Lay the slice branch along the spine
-# A trunk of buffers runs east along the middle of the spine from the clk
-# port, with a repeater at least every slice_clock_repeat um. Above each
-# column of slices a tap buffer drives the clock pins of the two slices of
-# that column, north and south.
+# Lay the trunk from the port to the centre column
+# BUFx16f stages run east along the middle of the spine, at most
+# clock_trunk_repeat um apart, to a centre buffer at the x of the middle
+# slices' clock pins. Slice pins and register tree branch only there, so the
+# trunk is common to both and its variation cancels on paths between them.
 set spine_bottom 1e9
 set spine_top 0
 foreach row [$block getRows] {
@@ -68,133 +136,191 @@ foreach row [$block getRows] {
   set spine_top [expr {max($spine_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
 }
 set trunk_y [expr {($spine_bottom + $spine_top) / 2}]
-set columns {}
+set slice_pins {}
 foreach name $slice_instances {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] found x y
-  dict lappend columns [format %.3f [ord::dbu_to_microns $x]] $iterm
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  dict set slice_pins $name [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+set column_xs [lsort -real -unique [lmap {name pin} $slice_pins {format %.3f [lindex $pin 0]}]]
+set centre_x [lindex $column_xs 1]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set trunk_x [expr {[ord::dbu_to_microns [$port_box xMax]] + 2.0}]
-set trunk_master [$db findMaster $slice_clock_buffer]
-set trunk_net $clock_net
-set taps {}
-set index 0
-foreach column_x [lsort -real [dict keys $columns]] {
-  set steps [expr {max(1, int(ceil(($column_x - $trunk_x) / $slice_clock_repeat)))}]
-  set step [expr {($column_x - $trunk_x) / $steps}]
-  for {set k 1} {$k <= $steps} {incr k} {
-    set x [expr {$trunk_x + $k * $step}]
-    set trunk [add_buffer slice_clock_trunk$index $trunk_master $trunk_net {} $x $trunk_y]
-    set trunk_net [[$trunk findITerm Y] getNet]
-    incr index
+set port_x [ord::dbu_to_microns [$port_box xMax]]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+set trunk_net [add_clock_buffer clock_trunk0 $clock_trunk_buffer $clock_net {} [expr {$port_x + 1}] $port_y]
+set steps [expr {int(ceil(($centre_x - $port_x) / $clock_trunk_repeat))}]
+for {set k 1} {$k < $steps} {incr k} {
+  set x [expr {$port_x + $k * ($centre_x - $port_x) / $steps}]
+  set trunk_net [add_clock_buffer clock_trunk$k $clock_trunk_buffer $trunk_net {} $x $trunk_y]
+}
+set centre_net [add_clock_buffer clock_centre $clock_trunk_buffer $trunk_net {} $centre_x $trunk_y]
+
+# Branch to the slice pins
+# Each column gets a branch buffer halfway between the centre and its
+# column, which drives a tap buffer beside each of the column's two slice
+# pins. The middle column's branch buffer stands beside the west one, so
+# that all three branches carry the same wire and reach their pins together.
+set half [expr {($centre_x - [lindex $column_xs 0]) / 2}]
+foreach column_x $column_xs index {0 1 2} {
+  set branch_x [expr {$index == 2 ? $column_x - $half : $centre_x - $half}]
+  set branch_net [add_clock_buffer slice_clock_branch$index $slice_clock_buffer $centre_net {} $branch_x $trunk_y]
+  dict for {name pin} $slice_pins {
+    lassign $pin x y
+    if {abs($x - $column_x) > 1e-3} {
+      continue
+    }
+    set tap_y [expr {$y > $trunk_y ? $spine_top - 0.3 : $spine_bottom + 0.3}]
+    set tap_net [add_clock_buffer slice_clock_tap_$name $slice_clock_buffer $branch_net \
+      [list [[$block findInst $name] findITerm clk]] [expr {$x - 0.5}] $tap_y]
+    if {$index == 1 && $y > $trunk_y} {
+      set offset_source $tap_net
+      set offset_x $x
+      set offset_y [expr {$tap_y - 0.54}]
+    }
   }
-  set trunk_x $column_x
-  set tap [add_buffer slice_clock_tap[llength $taps] $trunk_master $trunk_net [dict get $columns $column_x] $column_x $trunk_y]
-  lappend taps $tap
 }
 estimate_parasitics -placement
 
-# Delay the register trees where the slice branch is late
-# The slices' registers must see the spine registers' arrival, so each
-# slice pin must be reached the slice insertion delay earlier. Where even
-# the latest slice pin can't be that early, BUFx2 stages go in ahead of the
-# register tree's root until it can.
-set delay_master [$db findMaster $slice_delay_buffer]
-set root_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match slice_clock_* [[$iterm getInst] getName]]} {
-    lappend root_loads $iterm
+# Offset the register tree
+# Each slice pin must be reached the slice insertion delay earlier than the
+# spine's registers, at SS and FF alike. The register tree's root is fed
+# from the tap of the middle north slice, through a chain of compact BUFx12
+# stages in the rows below that tap. The path to clk_registers then has
+# the same trunk, branch wire and buffers as every slice pin, whose wire
+# delay changes less between corners than a cell's, and the chain only has
+# to match the slice's own insertion. The chain mixes the slice tree's LVT
+# BUFx12 with SLVT stages of the same size, which change less between
+# corners, and the count of each kind is fitted to both corners from
+# measured stage delays.
+set offset_stages {}
+proc build_offset {counts} {
+  global block db register_net offset_source offset_x offset_y offset_stages offset_kinds
+  set kinds {}
+  foreach kind $offset_kinds count $counts {
+    lappend kinds {*}[lrepeat $count $kind]
   }
-}
-lassign [location_of [[lindex $root_loads 0] getInst]] root_x root_y
-# Chain stages stand side by side, twenty to a row, the register chain in
-# the rows below the tree's root and each tap's pads in the rows above the
-# tap, so that legalizing them adds little wire and no two chains meet.
-set stage_width [ord::dbu_to_microns [$delay_master getWidth]]
-proc add_register_delays {count} {
-  global register_delays delay_master clock_net root_loads root_x root_y stage_width
-  for {set k 0} {$k < $count} {incr k} {
-    set x [expr {$root_x - ($register_delays % 20 + 1) * $stage_width}]
-    set y [expr {$root_y - ($register_delays / 20 % 3 + 1) * 0.54}]
-    set delay [add_buffer register_clock_delay$register_delays $delay_master $clock_net $root_loads $x $y]
-    set root_loads [list [$delay findITerm A]]
-    incr register_delays
+  set input $offset_source
+  set index 0
+  foreach kind $kinds {
+    set x [expr {$offset_x + 2.0 + 1.5 * ($index % 12)}]
+    set y [expr {$offset_y - 0.54 * ($index / 12)}]
+    if {$index == [llength $kinds] - 1} {
+      set buffer [odb::dbInst_create $block [$db findMaster $kind] register_clock_offset$index]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $register_net
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      place_fixed $buffer $x $y
+    } else {
+      set input [add_clock_buffer register_clock_offset$index $kind $input {} $x $y]
+    }
+    lappend offset_stages register_clock_offset$index
+    incr index
   }
   estimate_parasitics -placement
 }
 
-# Pad one tap until its slices reach the target
-proc pad_tap {tap target} {
-  global pads delay_master stage_width slice_delay_limit slice_clock_tolerance step
-  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set probe "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc remove_offset {} {
+  global block offset_stages fixed_boxes
+  foreach name $offset_stages {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set index [lsearch -exact $fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set fixed_boxes [lreplace $fixed_boxes $index $index]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [$output getName] ne "clk_registers"} {
+      odb::dbNet_destroy $output
     }
   }
-  lassign [location_of $tap] x y
-  set arrival [clock_arrival $probe ss]
-  while {$arrival < $target - $slice_clock_tolerance} {
-    set count [expr {max(1, int(floor(($target - $arrival) / $step)) - 1)}]
-    if {$pads + $count > $slice_delay_limit} {
-      error "the slice branch needs more than $slice_delay_limit delay stages"
-    }
-    for {set k 0} {$k < $count} {incr k} {
-      add_buffer slice_clock_pad$pads $delay_master [[$tap findITerm A] getNet] [list [$tap findITerm A]] \
-        [expr {$x - ($pads % 20 + 1) * $stage_width}] [expr {$y + ($pads / 20 % 3 + 1) * 0.54}]
-      incr pads
-    }
-    estimate_parasitics -placement
-    set arrival [clock_arrival $probe ss]
-    puts [format "%s: %d pad stages in all, arrival %.1f ps, target %.1f ps" [$tap getName] $pads $arrival $target]
-  }
+  set offset_stages {}
 }
 
-# Balance the registers and every column
-# Each round inserts one stage fewer than the gap needs at the last measured
-# delay a stage, so a chain ends within a stage of the target. Legalizing
-# spreads the stages and adds wire, so the balance is taken again after each
-# legalization, until no stage is added.
-set register_delays 0
-set pads 0
-set step 15.0
-proc balance {} {
-  global insertion slice_clock_tolerance register_delays slice_delay_limit step taps pads
-  set added [expr {$register_delays + $pads}]
-  set registers [register_arrival ss]
-  set latest [tcl::mathfunc::max {*}[dict values [slice_arrivals ss]]]
-  puts [format "Register mean %.1f ps, latest slice pin %.1f ps" $registers $latest]
-  while {$latest + [dict get $insertion ss] > $registers + $slice_clock_tolerance} {
-    set missing [expr {$latest + [dict get $insertion ss] - $registers}]
-    set count [expr {max(1, int(floor($missing / $step)) - 1)}]
-    if {$register_delays + $count > $slice_delay_limit} {
-      error "the register tree needs more than $slice_delay_limit delay stages"
-    }
-    set before $registers
-    add_register_delays $count
-    set registers [register_arrival ss]
-    set step [expr {max(2.0, ($registers - $before) / $count)}]
-    puts [format "Register tree: %d delay stages, mean arrival %.1f ps, %.1f ps a stage" $register_delays $registers $step]
+# Mean offset error over the slices at one corner, in ps
+proc offset_error {corner} {
+  global insertion
+  set registers [register_arrival $corner]
+  set sum 0.0
+  set arrivals [slice_arrivals $corner]
+  dict for {name arrival} $arrivals {
+    set sum [expr {$sum + $arrival + [dict get $insertion $corner] - $registers}]
   }
-  foreach tap $taps {
-    pad_tap $tap [expr {$registers - [dict get $insertion ss]}]
-  }
-  return [expr {$register_delays + $pads - $added}]
+  return [expr {$sum / [dict size $arrivals]}]
 }
 
+# Delay of one stage of each kind at one corner, from the chain's middle
+# A kind with fewer than three stages keeps the delay measured before.
+proc stage_delays {counts corner previous} {
+  set delays {}
+  set start 0
+  foreach count $counts before $previous {
+    if {$count < 3} {
+      lappend delays $before
+    } else {
+      set first [expr {$start + $count / 4}]
+      set last [expr {$start + $count - 1 - $count / 4}]
+      lappend delays [expr {([clock_arrival register_clock_offset$last/A $corner] \
+        - [clock_arrival register_clock_offset$first/A $corner]) / ($last - $first)}]
+    }
+    incr start $count
+  }
+  return $delays
+}
+
+# Fit the stage counts
+# A start chain with both kinds gives the errors and each kind's stage
+# delay. Every pair of counts up to offset_stage_limit is tried, and the pair
+# with the smallest worst error of the two corners is built, measured and
+# fitted again.
+set offset_kinds $offset_buffers
+set counts $offset_start_counts
+set delays {{0 0} {0 0}}
+build_offset $counts
 for {set round 0} {$round < 4} {incr round} {
-  if {![balance]} {
+  set errors [list [offset_error ss] [offset_error ff]]
+  set delays [list [stage_delays $counts ss [lindex $delays 0]] [stage_delays $counts ff [lindex $delays 1]]]
+  puts [format "Offset round %d: %s stages, error %.1f ps at SS, %.1f ps at FF, stages %s ps at SS, %s ps at FF" \
+    $round [join $counts +] {*}$errors {*}[lmap delay $delays {join [lmap value $delay {format %.1f $value}] /}]]
+  set best {}
+  set best_error 1e9
+  for {set first 0} {$first <= $offset_stage_limit} {incr first} {
+    for {set second 0} {$first + $second <= $offset_stage_limit} {incr second} {
+      if {$first + $second == 0} {
+        continue
+      }
+      set worst 0.0
+      foreach error $errors delay $delays {
+        set change [expr {($first - [lindex $counts 0]) * [lindex $delay 0] \
+          + ($second - [lindex $counts 1]) * [lindex $delay 1]}]
+        set worst [expr {max($worst, abs($error - $change))}]
+      }
+      if {$worst < $best_error - 0.1} {
+        set best_error $worst
+        set best [list $first $second]
+      }
+    }
+  }
+  if {$best eq $counts} {
     break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  remove_offset
+  set counts $best
+  build_offset $counts
 }
-puts "Slice branch: [llength $taps] taps, $index trunk buffers, $pads delay stages"
+set errors [list [offset_error ss] [offset_error ff]]
+puts [format "Register offset: %d %s and %d %s stages, error %.1f ps at SS, %.1f ps at FF" \
+  [lindex $counts 0] [lindex $offset_kinds 0] [lindex $counts 1] [lindex $offset_kinds 1] {*}$errors]
+foreach error $errors {
+  if {abs($error) > $slice_clock_tolerance} {
+    error [format "the register offset misses the slice insertion by %.1f ps" $error]
+  }
+}
 
-# Hold the branch and the delay stages
+# Hold the trunk, branches and offset
 foreach inst [$block getInsts] {
-  if {[regexp {^(slice_clock_|register_clock_delay)} [$inst getName]]} {
+  if {[regexp {^(clock_trunk|clock_centre|slice_clock_|register_clock_offset)} [$inst getName]]} {
     $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
 
@@ -203,9 +329,7 @@ detailed_placement
 global_connect
 check_spine_placement
 estimate_parasitics -placement
-
 report_slice_clock 4_1_cts
-puts "Register tree delay stages: $register_delays, slice branch delay stages: $pads"
 
 # Read the constraints with the tree built and report
 read_constraints_built $main_sdc

@@ -30,11 +30,18 @@ set slvt_keep_slack 60
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# Slice trunk and register offset
+# The tolerance is the most that the slices' registers may sit from the
+# spine's mean arrival at SS or FF, within the 18 ps that the cluster port
+# budgets allow.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_repeat 100
 set slice_clock_buffer BUFx12_ASAP7_75t_L
-set slice_clock_repeat 100
-set slice_clock_tolerance 4
-set slice_delay_buffer BUFx2_ASAP7_75t_L
-set slice_delay_limit 60
+set offset_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
+set offset_start_counts {4 4}
+set offset_stage_limit 40
+set slice_clock_tolerance 10
 
 # Routing
 set global_route_iterations 30

@@ -27,8 +27,11 @@ and global route have run on the first floorplan (slice-route-1) and on a
 widened tag channel (slice-route-2), where detailed routing was started and
 had not finished (51,516 violations after its first pass). The top is placed on stand-in slice views, and its
 clock tree stage does not complete. No full `signoff` run of either level
-exists yet. RTL freeze has not been declared, because the top's crossbar
-ready path needs an RTL change.
+exists yet.
+
+**RTL freeze** is declared at commit dca75d9, after the crossbar ready
+change (run crossbar-1). From here on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit states it.
 
 Figures below come from commits bc434ac to 64dffb3 and the runs named,
 recorded in [runs/](runs/README.rst).
@@ -54,11 +57,9 @@ recorded in [runs/](runs/README.rst).
 
 ## Open items
 
-- The top's crossbar ready path runs combinationally from one slice's
-  `xbar_req_in_ready` through the clamp and arbiter to another slice's
-  `xbar_req_out_ready`, and misses by 480 to 613 ps at placement. The ready
-  must be registered in the crossbar (a skid buffer at each source), an RTL
-  change that has to come before RTL freeze.
+- The top's crossbar ready path, which missed by 480 to 613 ps at
+  placement, is registered at each source since run crossbar-1. The top has
+  not been placed on the new RTL yet.
 - The top's clock tree stage cannot hold the delay chains that put each
   slice clock pin ahead of the spine's registers by the slice insertion
   delay (review finding R11); the chains need fixed sites or slower cells.
