@@ -9,11 +9,18 @@ TOP_BUILD ?= $(or $(BUILD),$(PROJECT)/build)/ccu
 TOP_FLOW := $(PROJECT)/flow/ccu
 
 # Slice views
-# Point SLICE_VIEWS, or each file, elsewhere to run the top on other views.
-SLICE_VIEWS ?= $(PROJECT)/build/ccu_slice/views
-SLICE_LEF ?= $(SLICE_VIEWS)/ccu_slice.lef
-SLICE_LIB_SS ?= $(SLICE_VIEWS)/ccu_slice_SS.lib
-SLICE_LIB_FF ?= $(SLICE_VIEWS)/ccu_slice_FF.lib
+# Point SLICE_VIEWS, or each file, elsewhere on the command line to run the
+# top on other views. The Makefile uses the same name for the list of slice
+# Liberty files it writes, so the folder is read from it only when it comes
+# from the command line.
+ifeq ($(origin SLICE_VIEWS),command line)
+TOP_SLICE_VIEWS := $(SLICE_VIEWS)
+else
+TOP_SLICE_VIEWS := $(PROJECT)/build/ccu_slice/views
+endif
+SLICE_LEF ?= $(TOP_SLICE_VIEWS)/ccu_slice.lef
+SLICE_LIB_SS ?= $(TOP_SLICE_VIEWS)/ccu_slice_SS.lib
+SLICE_LIB_FF ?= $(TOP_SLICE_VIEWS)/ccu_slice_FF.lib
 SLICE_GDS ?= $(PROJECT)/build/ccu_slice/6_final.gds
 SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
@@ -41,7 +48,8 @@ TOP_STAMP = @STAMP_SETTINGS="$(SLICE_VIEW_FILES)" $(PROJECT)/scripts/input_stamp
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SDCS := $(TOP_FLOW)/func.sdc $(TOP_FLOW)/func_arr_off.sdc $(TOP_FLOW)/scan_shift.sdc
 TOP_STAGE_TCL := $(TOP_TCL) $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/checks.tcl \
-	$(PROJECT)/flow/common/checks.tcl $(TOP_FLOW)/reports.tcl $(PROJECT)/flow/common/reports.tcl
+	$(PROJECT)/flow/common/checks.tcl $(TOP_FLOW)/reports.tcl $(PROJECT)/flow/common/reports.tcl \
+	$(PROJECT)/flow/common/flow_exceptions.tcl $(TOP_FLOW)/clock_offset.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 top-synth: $(TOP_BUILD)/1_synth.v

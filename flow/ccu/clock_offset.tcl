@@ -26,6 +26,19 @@ foreach {corner variable} {ss SLICE_LIB_SS ff SLICE_LIB_FF} {
     [dict get $range min] [dict get $range max] [dict get $insertion $corner]]
 }
 
+# Stand in for the offset before the tree
+# With ideal clocks the slice views' arcs count the slice's own insertion
+# delay from the top's edge, while the built tree reaches the slice pins
+# earlier by that delay. The slice pins get it as a negative latency, at the
+# slow corner's value, so that placement and repair leave alone the slice
+# paths that the tree will mend.
+proc set_slice_latency {} {
+  global slice_instances insertion
+  set latency [expr {-[dict get $insertion ss]}]
+  set_clock_latency $latency [get_pins [lmap name $slice_instances {string cat $name /clk}]]
+  puts [format "Slice clock pins at %.1f ps before the tree" $latency]
+}
+
 # The clk arrival at a pin at one corner, in ps
 proc clock_arrival {pin_name corner} {
   sta::worst_slack_cmd max

@@ -6,6 +6,7 @@ source $::env(PROJECT)/flow/ccu/reports.tcl
 source $::env(PROJECT)/flow/ccu/checks.tcl
 open_stage 3_place
 read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 set_parasitics
 set_routing
 set block [ord::get_db_block]
@@ -34,6 +35,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Legalize the register trees before the offset is fitted
+# Legalizing after the fit moved the tree's buffers and added about 200 ps
+# at SS to the spine's registers.
+detailed_placement
+estimate_parasitics -placement
+
 # Move the register tree onto its own root net
 set register_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -50,8 +57,8 @@ foreach iterm $register_loads {
 puts "Register tree: [llength $register_loads] root loads moved to clk_registers"
 
 # Find a free legal site for a cell near a point
-# Rows are tried nearest first, and in each row the sites nearest x. A site
-# is free when no fixed cell covers it. Movable cells there are pushed
+# The free site nearest the point wins, over every row segment. A site is
+# free when no fixed cell covers it. Movable cells there are pushed
 # aside by the next legalization, while the clock cells stay.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fixed_boxes {}
@@ -78,32 +85,42 @@ proc place_fixed {inst x y} {
   set target_x [ord::microns_to_dbu $x]
   set target_y [ord::microns_to_dbu $y]
   set width [[$inst getMaster] getWidth]
-  set rows {}
+  set best {}
+  set best_distance 1e18
   foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}] $row]
-  }
-  foreach entry [lsort -integer -index 0 $rows] {
-    set row [lindex $entry 1]
-    set box [$row getBBox]
+    set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    if {$row_distance >= $best_distance} {
+      continue
+    }
     set column [expr {($target_x - [$box xMin]) / $site_width}]
-    for {set step 0} {$step < 2000} {incr step} {
+    for {set step 0} {$row_distance + $step * $site_width < $best_distance} {incr step} {
+      set found 0
       foreach sign {1 -1} {
         set site_x [expr {[$box xMin] + ($column + $sign * $step) * $site_width}]
         if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
           continue
         }
         if {[site_is_free $site_x [$box yMin] [expr {$site_x + $width}] [$box yMax]]} {
-          $inst setOrient [$row getOrient]
-          $inst setLocation $site_x [$box yMin]
-          $inst setPlacementStatus FIRM
-          lappend fixed_boxes [list $site_x [$box yMin] [expr {$site_x + $width}] [$box yMax]]
-          return
+          set best [list $site_x $row]
+          set best_distance [expr {$row_distance + abs($site_x - $target_x)}]
+          set found 1
+          break
         }
+      }
+      if {$found || $step > 4000} {
+        break
       }
     }
   }
-  error "no free site for [$inst getName] near $x $y"
+  if {![llength $best]} {
+    error "no free site for [$inst getName] near $x $y"
+  }
+  lassign $best site_x row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [list $site_x [[$row getBBox] yMin] [expr {$site_x + $width}] [[$row getBBox] yMax]]
 }
 
 # Insert a clock buffer on fixed sites that drives the given loads
@@ -127,8 +144,8 @@ proc add_clock_buffer {name master input loads x y} {
 # Lay the trunk from the port to the centre column
 # BUFx16f stages run east along the middle of the spine, at most
 # clock_trunk_repeat um apart, to a centre buffer at the x of the middle
-# slices' clock pins. Slice pins and register tree branch only there, so the
-# trunk is common to both and its variation cancels on paths between them.
+# slices' clock pins. The slice branches and the register tree both start
+# beyond it, so the trunk's variation cancels on paths between them.
 set spine_bottom 1e9
 set spine_top 0
 foreach row [$block getRows] {
@@ -248,39 +265,38 @@ proc offset_error {corner} {
   return [expr {$sum / [dict size $arrivals]}]
 }
 
-# Delay of one stage of each kind at one corner, from the chain's middle
-# A kind with fewer than three stages keeps the delay measured before.
-proc stage_delays {counts corner previous} {
+# Delay of one stage of each kind at one corner, inside the chain
+proc stage_delays {counts corner} {
   set delays {}
   set start 0
-  foreach count $counts before $previous {
-    if {$count < 3} {
-      lappend delays $before
-    } else {
-      set first [expr {$start + $count / 4}]
-      set last [expr {$start + $count - 1 - $count / 4}]
-      lappend delays [expr {([clock_arrival register_clock_offset$last/A $corner] \
-        - [clock_arrival register_clock_offset$first/A $corner]) / ($last - $first)}]
-    }
+  foreach count $counts {
+    set first [expr {$start + 1}]
+    set last [expr {$start + $count - 1}]
+    lappend delays [expr {([clock_arrival register_clock_offset$last/A $corner] \
+      - [clock_arrival register_clock_offset$first/A $corner]) / ($last - $first)}]
     incr start $count
   }
   return $delays
 }
 
 # Fit the stage counts
-# A start chain with both kinds gives the errors and each kind's stage
-# delay. Every pair of counts up to offset_stage_limit is tried, and the pair
-# with the smallest worst error of the two corners is built, measured and
-# fitted again.
+# A start chain with several stages of each kind gives each kind's stage
+# delay at both corners. From the errors measured on the last chain, every
+# pair of counts up to offset_stage_limit is tried, and the pair with the
+# smallest worst error of the two corners is built and measured in turn.
+# The fit stops when it proposes a chain already measured, and the best
+# measured chain is kept.
 set offset_kinds $offset_buffers
 set counts $offset_start_counts
-set delays {{0 0} {0 0}}
 build_offset $counts
-for {set round 0} {$round < 4} {incr round} {
+set delays [list [stage_delays $counts ss] [stage_delays $counts ff]]
+puts [format "Offset stage delays: %s ps at SS, %s ps at FF" \
+  {*}[lmap delay $delays {join [lmap value $delay {format %.1f $value}] /}]]
+set measured {}
+for {set round 0} {$round < 6} {incr round} {
   set errors [list [offset_error ss] [offset_error ff]]
-  set delays [list [stage_delays $counts ss [lindex $delays 0]] [stage_delays $counts ff [lindex $delays 1]]]
-  puts [format "Offset round %d: %s stages, error %.1f ps at SS, %.1f ps at FF, stages %s ps at SS, %s ps at FF" \
-    $round [join $counts +] {*}$errors {*}[lmap delay $delays {join [lmap value $delay {format %.1f $value}] /}]]
+  dict set measured $counts $errors
+  puts [format "Offset round %d: %s stages, error %.1f ps at SS, %.1f ps at FF" $round [join $counts +] {*}$errors]
   set best {}
   set best_error 1e9
   for {set first 0} {$first <= $offset_stage_limit} {incr first} {
@@ -300,21 +316,30 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
   }
-  if {$best eq $counts} {
+  if {[dict exists $measured $best]} {
     break
   }
   remove_offset
   set counts $best
   build_offset $counts
 }
-set errors [list [offset_error ss] [offset_error ff]]
-puts [format "Register offset: %d %s and %d %s stages, error %.1f ps at SS, %.1f ps at FF" \
-  [lindex $counts 0] [lindex $offset_kinds 0] [lindex $counts 1] [lindex $offset_kinds 1] {*}$errors]
-foreach error $errors {
-  if {abs($error) > $slice_clock_tolerance} {
-    error [format "the register offset misses the slice insertion by %.1f ps" $error]
+set best {}
+set best_error 1e9
+dict for {candidate errors} $measured {
+  set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+  if {$worst < $best_error} {
+    set best $candidate
+    set best_error $worst
   }
 }
+if {$best ne $counts} {
+  remove_offset
+  set counts $best
+  build_offset $counts
+}
+set offset_line [format "Register offset: %d %s and %d %s stages" \
+  [lindex $counts 0] [lindex $offset_kinds 0] [lindex $counts 1] [lindex $offset_kinds 1]]
+puts $offset_line
 
 # Hold the trunk, branches and offset
 foreach inst [$block getInsts] {
@@ -330,15 +355,28 @@ global_connect
 check_spine_placement
 estimate_parasitics -placement
 report_slice_clock 4_1_cts
+set out [open $build/reports/4_1_cts_slice_clock.txt a]
+puts $out $offset_line
+close $out
+
+# Check the offset once legalized
+set misses {}
+foreach corner {ss ff} {
+  set error [offset_error $corner]
+  if {abs($error) > $slice_clock_tolerance} {
+    lappend misses [format "%.1f ps at %s" $error $corner]
+  }
+}
 
 # Read the constraints with the tree built and report
 read_constraints_built $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 report_corners 4_1_cts
 report_clock_skew -setup -scenes ss -digits 1
 report_clock_latency -scenes ss -digits 1
 
-if {[catch {check_supplies 0} message]} {
+if {[catch {check_supplies 0} message] || [llength $misses]} {
   save_stage 4_1_cts-failed
-  error $message
+  error "clock tree: $message [join $misses {, }]"
 }
 save_stage 4_1_cts

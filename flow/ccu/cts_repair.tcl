@@ -9,14 +9,9 @@ set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing
 read_constraints_built $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
-
-# Limit setup repair to the worst tenth of the violating endpoints
-# The crossbar's ready paths, from one slice's output through the arbiter to
-# another slice's input, keep thousands of endpoints failing that no repair
-# can mend, and a full pass over them takes most of an hour.
-set setup_repair_tns 10
 
 # Free the hold buffers
 # The platform bars every *xp* cell, the HB delay cells among them, which
@@ -26,11 +21,11 @@ unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 
 # Repair slew and setup
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+repair_timing -setup -setup_margin $setup_margin
 
 # Move SLVT cells with slack to LVT, and repair what that cost
 recover_slvt $slvt_keep_slack
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold at both corners and count the buffers
 set before {}

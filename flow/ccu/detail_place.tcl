@@ -6,6 +6,9 @@ source $::env(PROJECT)/flow/ccu/checks.tcl
 source $::env(PROJECT)/flow/ccu/reports.tcl
 open_stage 3_3_repair
 read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+source $::env(PROJECT)/flow/ccu/clock_offset.tcl
+set_slice_latency
 set_parasitics
 set_routing
 

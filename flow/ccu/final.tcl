@@ -34,6 +34,7 @@ read_spef -corner ff $build/6_final.spef
 source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 dict for {mode sdc} $mode_sdcs {
   read_constraints_built $sdc
+  source $::env(PROJECT)/flow/common/flow_exceptions.tcl
   report_corners 6_final_$mode
   if {$mode eq "func"} {
     report_slice_clock 6_final

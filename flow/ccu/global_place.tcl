@@ -6,6 +6,9 @@ source $::env(PROJECT)/flow/common/fanout.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
 open_stage 3_1_scan_swap
 read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+source $::env(PROJECT)/flow/ccu/clock_offset.tcl
+set_slice_latency
 set_parasitics
 set_routing
 set_dont_use $dont_use
@@ -165,6 +168,23 @@ set buffer_x4 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 split_by_location $scan_enable 16 $buffer_x4 scan_en_leaf
 split_by_location $scan_enable 4 $buffer_x4 scan_en_trunk
+
+# Build the clamp enable trees
+# Each slice's clamp inverter drives its 343 clamps along the slice's inner
+# edge, and arr_iso's bound of 1000 ps runs through them. A tree by location
+# reaches them in two levels, where repair alone strings a chain of buffers.
+set clamp_nets 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_iso(\d)\.u_inv$} [$inst getName]]} {
+    set clamp_enable [[$inst findITerm Y] getNet]
+    split_by_location $clamp_enable 32 $buffer_x4 [string map {. _} [$inst getName]]_leaf
+    split_by_location $clamp_enable 8 $buffer_x4 [string map {. _} [$inst getName]]_trunk
+    incr clamp_nets
+  }
+}
+if {$clamp_nets != [llength $slice_instances]} {
+  error "found $clamp_nets clamp inverters for [llength $slice_instances] slices"
+}
 global_connect
 
 # Buffer the other ports

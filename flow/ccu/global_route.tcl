@@ -9,15 +9,10 @@ set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing
 read_constraints_built $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 set block [ord::get_db_block]
-
-# Limit setup repair to the worst tenth of the violating endpoints
-# The crossbar's ready paths, from one slice's output through the arbiter to
-# another slice's input, keep thousands of endpoints failing that no repair
-# can mend, and a full pass over them takes most of an hour.
-set setup_repair_tns 10
 
 # Route and read the overflow
 proc route_overflow {report} {
@@ -43,7 +38,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
 set before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 puts "Repair after global route: [expr {[llength [$block getInsts]] - $before}] cells added"
 global_route -start_incremental

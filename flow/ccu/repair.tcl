@@ -5,6 +5,9 @@ source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/ccu/reports.tcl
 open_stage 3_2_global_place
 read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+source $::env(PROJECT)/flow/ccu/clock_offset.tcl
+set_slice_latency
 set_parasitics
 set_routing
 set_dont_use $dont_use
