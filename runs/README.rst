@@ -71,6 +71,16 @@ stage reached.
      - 51,516 after the router's first pass
      - 12,230
      - `slice-route-2 <slice-route-2.rst>`_
+   * - slice-route-3
+     - ``ccu_slice``
+     - detailed route, iteration 18, not saved
+     - -25.6 at global route
+     - -224 at global route
+     - -29.4 at global route
+     - 0 at 0.10
+     - 2 from iteration 11 on
+     - 12,230
+     - `slice-route-3 <slice-route-3.rst>`_
    * - top-floorplan-1
      - ``ccu``
      - floorplan on a stand-in slice abstract
@@ -141,5 +151,15 @@ stage reached.
      - n/a
      - n/a
      - `early-power <early-power.rst>`_
+   * - top-cts-1
+     - ``ccu``
+     - clock tree failed, stand-in slice views
+     - -403.2
+     - -76,255
+     - not timed
+     - not routed
+     - not routed
+     - 26,778 cells
+     - `top-cts-1 <top-cts-1.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -22,30 +22,33 @@ the south half near the crossbar pins.
 
 The design is **not signed off**. The RTL, the testbench, the protocol
 models, the own simulations and scripts, and the slice flow through clock
-tree, global route and routing stages are in place. The slice's clock tree
-and global route have run on the first floorplan (slice-route-1) and on a
-widened tag channel (slice-route-2), where detailed routing was started and
-had not finished (51,516 violations after its first pass). The top is placed on stand-in slice views, and its
-clock tree stage does not complete. No full `signoff` run of either level
+tree, global route and routing stages are in place. The slice's detailed
+routing ran for over five hours on the widened tag channel and came down
+from 51,516 violations to 2 (one spacing pair on a clock net) by its 11th
+iteration, but it was still iterating when the run ended, so no routed
+slice database, GDS, views or slice `signoff` run exists yet
+(slice-route-3). The top is placed on stand-in slice views with the
+crossbar fix, and its clock tree stage fails by about 100 ps at SS on the
+slice clock offset (top-cts-1). No full `signoff` run of either level
 exists yet.
 
 **RTL freeze** is declared at commit dca75d9, after the crossbar ready
 change (run crossbar-1). From here on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit states it.
 
-Figures below come from commits bc434ac to 64dffb3 and the runs named,
+Figures below come from commits bc434ac to 594ec60 and the runs named,
 recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -7.9 ps, TNS -39 ps at SS, ideal clocks; after the tree and repair -60.7 ps; after global route and repair -25.6 ps, TNS -224 ps | slice-route-2 |
 | Hold at SS and FF | 0 ps slack | slice after the tree: -42.5 ps with 10,199 hold buffers; -29.4 ps on global-route wires, repaired after detailed routing | slice-route-2 |
-| Top timing | 0 ps slack | -613.4 ps at placement, crossbar ready path | top-place-1 |
-| Hits per cycle per slice | at least 2.0 | 2.000 | bench-1 |
+| Top timing | 0 ps slack | -613.4 ps at placement from the crossbar ready path; -403.2 ps after the crossbar fix, on stand-in slice views, from the slices' `noc_rd_rsp_beat` pins | top-place-1, top-cts-1 |
+| Hits per cycle per slice | at least 2.0 | 2.000 | bench-1, crossbar-1 |
 | Atomics per cycle per home | at least 1.0 | 1.000, also on eight rotating buffered lines | bench-1, mutants-2 |
 | Hit latency | at most 7 cycles | 7 | bench-1 |
 | Slice size | about 25,000 cells (estimate) | 65,124 at synthesis, 69,443 placed, 86,815 after global route | slice-place-2, slice-route-2 |
-| Top size | about 15,000 cells (estimate) | 18,887 at synthesis, 23,201 placed | top-place-1 |
+| Top size | about 15,000 cells (estimate) | 20,935 at synthesis, 26,778 placed | top-cts-1 |
 | Slice outline | near-square, 53% | 198.72 x 198.72 um core, 53.8% placed, 57.9% after hold repair and global route | slice-route-2 |
 | SLVT share | at most 25% per level | slice 9.5% after the tree, top 5.5% placed | slice-route-2, top-place-1 |
 | Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 475.2 um die, 10.8 um channels | top-place-1 |
@@ -58,11 +61,16 @@ recorded in [runs/](runs/README.rst).
 ## Open items
 
 - The top's crossbar ready path, which missed by 480 to 613 ps at
-  placement, is registered at each source since run crossbar-1. The top has
-  not been placed on the new RTL yet.
-- The top's clock tree stage cannot hold the delay chains that put each
-  slice clock pin ahead of the spine's registers by the slice insertion
-  delay (review finding R11); the chains need fixed sites or slower cells.
+  placement, is registered at each source since run crossbar-1.
+- The top's clock tree stage fails on review finding R11: after
+  legalization the spine's own tree arrives at 845 ps at SS, so the slice
+  clock pins come out 98 to 104 ps (SS) and 52 to 57 ps (FF) earlier than
+  the slice insertion delay asks (top-cts-1). Detailed placement of the top
+  moved cells 18 um on average, and its cause is not found yet.
+- The slice's detailed routing reaches 2 violations by its 11th iteration
+  and then runs on to its 64th, which took longer than the run had
+  (slice-route-3). The iteration limit and a reroute of the one clock net
+  come next.
 - The slice's clock tree clocks the 122 clock gates about 200 ps ahead of
   their flops and leaves about 100 ps between gated and ungated branches at
   FF, which cost 10,199 hold buffers, mostly on scan links, and put the
@@ -70,8 +78,8 @@ recorded in [runs/](runs/README.rst).
   holds.
 - The slice's global route at 0.25 a layer never cleared the overflow in
   the 13 um tag channel. The channel is now 32.4 um and global route clears
-  in 10 iterations at 0.10; detailed routing on it left 51,516 violations
-  after its first pass of 72 minutes and had not finished.
+  in 10 iterations at 0.10, but the router then spends 2 h 40 min on its
+  first three iterations.
 - The NoC read address outputs (`noc_rd_req_line`) leave through the
   tracker select behind 460 ps of output delay and are the worst setup
   endpoints (-25.6 ps at global route); they need an output register.
@@ -94,9 +102,12 @@ recorded in [runs/](runs/README.rst).
   the issue timing of partial stores, for which the specification states no
   rate.
 - The UPF (`flow/ccu/ccu.upf`) has not been read by any tool here.
+  OpenROAD's `read_upf` stops at `create_power_domain -include_scope` and
+  has no commands for supply ports, supply nets or power states, and
+  `signoff` does not judge UPF.
 - Flat timing, IR margin, the top's scan flush and the comparison of early
   with routed power wait for full sign-off runs.
-- CI took 23 minutes on a clean checkout of 9f2ceaf, with other flows running on the machine; the aim is 20.
+- CI took 25 minutes on a clean checkout of 594ec60, with the slice's detailed routing running beside it; the aim is 20.
 
 ## Using the repository
 
