@@ -8,6 +8,12 @@ open_stage 5_2_route
 set_routing
 
 # Fill the rows
+# The placer fills beside each cell with a filler of the cell's threshold
+# voltage, so every flavor's fillers are given (DPL-0050 otherwise).
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
