@@ -73,13 +73,13 @@ stage reached.
      - `slice-route-2 <slice-route-2.rst>`_
    * - slice-route-3
      - ``ccu_slice``
-     - detailed route, iteration 18, not saved
-     - -25.6 at global route
-     - -224 at global route
-     - -29.4 at global route
+     - routed, filled, extracted, GDS
+     - -78.7
+     - -13,599
+     - -24.5
      - 0 at 0.10
-     - 2 from iteration 11 on
-     - 12,230
+     - 0 from the router
+     - 86,815 cells
      - `slice-route-3 <slice-route-3.rst>`_
    * - top-floorplan-1
      - ``ccu``

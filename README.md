@@ -11,23 +11,21 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_slice_grt.png" width="360" alt="Globally routed slice: eight data banks in two columns, tag macros north across a 32.4 um channel, home macros south">
+<img src="runs/pictures/ccu_slice_route.png" width="360" alt="Routed slice: routing layers over eight data banks in two columns, tag macros north, home macros south">
 
-The slice after global routing (run slice-route-2): data banks in two
-columns along the west and east edges, tag copies in the north half across a
-32.4 um channel near the cluster ports, home tag, value and waiter macros in
-the south half near the crossbar pins.
+The routed slice (run slice-route-3): data banks in two columns along the
+west and east edges, tag copies in the north half across a 32.4 um channel
+near the cluster ports, home tag, value and waiter macros in the south half
+near the crossbar pins.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol
 models, the own simulations and scripts, and the slice flow through clock
-tree, global route and routing stages are in place. The slice's detailed
-routing ran for over five hours on the widened tag channel and came down
-from 51,516 violations to 2 (one spacing pair on a clock net) by its 11th
-iteration, but it was still iterating when the run ended, so no routed
-slice database, GDS, views or slice `signoff` run exists yet
-(slice-route-3). The top is placed on stand-in slice views with the
+tree, global route and routing stages are in place. The slice is routed with no
+router violation, filled and streamed to GDS, at -78.7 ps setup (TNS
+-13.6 ns) at SS and -24.5 ps hold at FF on extracted wires (slice-route-3);
+its views and `signoff` run had not finished. The top is placed on stand-in slice views with the
 crossbar fix, and its clock tree stage fails by about 100 ps at SS on the
 slice clock offset (top-cts-1). No full `signoff` run of either level
 exists yet.
@@ -36,13 +34,13 @@ exists yet.
 change (run crossbar-1). From here on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit states it.
 
-Figures below come from commits bc434ac to 594ec60 and the runs named,
+Figures below come from commits bc434ac to 23a2145 and the runs named,
 recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -7.9 ps, TNS -39 ps at SS, ideal clocks; after the tree and repair -60.7 ps; after global route and repair -25.6 ps, TNS -224 ps | slice-route-2 |
-| Hold at SS and FF | 0 ps slack | slice after the tree: -42.5 ps with 10,199 hold buffers; -29.4 ps on global-route wires, repaired after detailed routing | slice-route-2 |
+| Clock | 983.04 MHz (1017.25 ps) | slice placed: WNS -7.9 ps, TNS -39 ps at SS, ideal clocks; after global route and repair -25.6 ps, TNS -224 ps; routed and extracted -78.7 ps, TNS -13,599 ps | slice-route-2, slice-route-3 |
+| Hold at SS and FF | 0 ps slack | slice after the tree: -42.5 ps with 10,199 hold buffers; -29.4 ps on global-route wires; -24.5 ps routed and extracted, scan inputs | slice-route-2, slice-route-3 |
 | Top timing | 0 ps slack | -613.4 ps at placement from the crossbar ready path; -403.2 ps after the crossbar fix, on stand-in slice views, from the slices' `noc_rd_rsp_beat` pins | top-place-1, top-cts-1 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | bench-1, crossbar-1 |
 | Atomics per cycle per home | at least 1.0 | 1.000, also on eight rotating buffered lines | bench-1, mutants-2 |
@@ -67,10 +65,8 @@ recorded in [runs/](runs/README.rst).
   clock pins come out 98 to 104 ps (SS) and 52 to 57 ps (FF) earlier than
   the slice insertion delay asks (top-cts-1). Detailed placement of the top
   moved cells 18 um on average, and its cause is not found yet.
-- The slice's detailed routing reaches 2 violations by its 11th iteration
-  and then runs on to its 64th, which took longer than the run had
-  (slice-route-3). The iteration limit and a reroute of the one clock net
-  come next.
+- The slice's detailed routing took 5 h 15 min to reach no violation
+  (slice-route-3), 2 h 40 min of it in the first three iterations.
 - The slice's clock tree clocks the 122 clock gates about 200 ps ahead of
   their flops and leaves about 100 ps between gated and ungated branches at
   FF, which cost 10,199 hold buffers, mostly on scan links, and put the
