@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 BUILD ?= $(PROJECT)/build
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views slice-check slice-check-test slice-clean FORCE
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-check slice-check-test slice-clean FORCE
 all: slice-place
 
 # Slice
@@ -140,8 +140,23 @@ $(SB)/stamps/5_2_route: $(SB)/5_1_grt.odb FORCE
 $(SB)/5_2_route.odb: $(SB)/stamps/5_2_route
 	$(STAGE) 5_2_route $(COMMON)/detail_route.tcl
 
+# Extraction of the routed wires, for the ECO
+$(SB)/stamps/5_2_spef: $(SB)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_COMMON_TCL) $(COMMON)/route_spef.tcl $(COMMON)/names.tcl
+
+$(SB)/5_2_route.spef: $(SB)/stamps/5_2_spef
+	$(STAGE) 5_2_spef $(COMMON)/route_spef.tcl
+
+# Setup and hold ECO on the routed database
+$(SB)/stamps/5_3_eco: $(SB)/5_2_route.odb $(SB)/5_2_route.spef FORCE
+	@$(STAMP) $@ $(SB)/5_2_route.odb $(SB)/5_2_route.spef $(SLICE_LATE_TCL) $(COMMON)/route_eco.tcl $(COMMON)/names.tcl \
+	  $(SLICE_FLOW)/eco_settings.tcl
+
+$(SB)/5_3_eco.odb: $(SB)/stamps/5_3_eco
+	$(STAGE) 5_3_eco $(COMMON)/route_eco.tcl
+
 # Fill, extraction and final database
-$(SB)/stamps/6_final: $(SB)/5_2_route.odb FORCE
+$(SB)/stamps/6_final: $(SB)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/final.tcl
 
 $(SB)/6_final.odb: $(SB)/stamps/6_final
@@ -182,6 +197,7 @@ $(SB)/views/READY: $(SLICE_VIEWS) $(SB)/6_final.gds
 slice-cts: $(SB)/4_cts.odb
 slice-grt: $(SB)/5_1_grt.odb
 slice-route: $(SB)/5_2_route.odb
+slice-eco: $(SB)/5_3_eco.odb
 slice-final: $(SB)/6_final.odb $(SB)/6_final.gds
 slice-views: $(SB)/views/READY
 

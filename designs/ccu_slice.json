@@ -40,7 +40,20 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sync_rates",
+      "+test=cache_cases",
+      "+test=sync_cases",
+      "+test=release_cases",
+      "+test=restore",
+      "+test=resets +seed=3",
+      "+test=reset_lengths +seed=4 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_transfer",
+      "+test=registers",
+      "+test=random +seed=1 +wide=1 +cycles=5000",
+      "+test=random +seed=2 +wide=1 +cycles=5000 +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ccu_ref_model.sv",

@@ -43,7 +43,7 @@ load_ff = 10
 # Functional mode
 [[mode]]
 name = "func"
-sdc = ["flow/ccu_slice/func.sdc"]
+sdc = ["flow/ccu_slice/func.sdc", "flow/ccu_slice/func_mode.sdc"]
 
 # Scan shift at 100 MHz
 [[mode]]

@@ -25,6 +25,10 @@ set_case_analysis 1 [get_ports scan_en]
 # the reset path, so rst_n reaches the flops directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift holds rst_n high, since a reset would clear every chain. The reset
+# synchronizer's recovery and removal are timed in functional mode.
+set_case_analysis 1 [get_ports rst_n]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports cluster_* -filter "direction == output"]

@@ -4,8 +4,11 @@ source $::env(PROJECT)/flow/common/open.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/tree_reports.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
-open_stage 5_2_route
+open_stage 5_3_eco
 set_routing
+
+# Count the cells before fill
+report_cells 6_final
 
 # Fill the rows
 # The placer fills beside each cell with a filler of the cell's threshold
@@ -40,4 +43,3 @@ read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 report_timing_corners 6_final
 report_clock_tree 6_final
-report_cells 6_final

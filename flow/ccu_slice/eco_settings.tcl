@@ -1,0 +1,20 @@
+# ccu_slice settings of the routed ECO (flow/common/route_eco.tcl)
+
+# Setup and hold repair
+# Nets that the repair changes are estimated from the global route until
+# they are routed, so setup is repaired to 10 ps above zero and hold repair
+# keeps 10 ps of setup slack on every path that it lengthens. Hold keeps the
+# block's 10 ps (hold_margin in route_settings.tcl).
+set eco_setup_margin 10
+set eco_hold_setup_margin 10
+set eco_buffer_percent 10
+set eco_max_utilization 70
+set eco_limit_buffer BUFx4f_ASAP7_75t_L
+set eco_limit_big_buffer BUFx12f_ASAP7_75t_L
+
+# Detailed route
+# Past its 18th pass the router works whole stubborn tiles, at 15 to 25
+# minutes a pass on 8 threads (slice-route-2), so the ECO stops at 20 and
+# reports what is left. Each DRT-1231 costs one more run of the router.
+set eco_route_iterations 20
+set eco_route_attempts 4
