@@ -537,9 +537,9 @@ slice, offsets above 0x08 are unmapped.
 
 While the memory test runs, every cluster port of that slice holds ``ready`` at
 0, and the slice takes no crossbar request. When it ends, every cache line and
-every home line is invalid. The test keeps the slice busy for 2,575 cycles: 8
+every home line is invalid. The test keeps the slice busy for 2,573 cycles: 8
 cycles for accesses already in the pipelines to reach their macros, 2,560
-March C- operations and 7 cycles of drain and compare. A start written while
+March C- operations and 5 cycles of drain and compare. A start written while
 the test runs is ignored. Start the test only while the cluster is idle.
 
 Fronthaul pass-through

@@ -161,5 +161,25 @@ stage reached.
      - not routed
      - 26,778 cells
      - `top-cts-1 <top-cts-1.rst>`_
+   * - mutants-3
+     - ``ccu_slice``
+     - RTL: bench, coverage, mutants of the slice
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `mutants-3 <mutants-3.rst>`_
+   * - slice-signoff-1
+     - ``ccu_slice``
+     - ``signoff`` on the routed slice, every check
+     - -161.2 (-72.2 without the scan enable path)
+     - -21,930
+     - -24.5
+     - 0
+     - 0 (kit deck), LVS clean
+     - 12,230
+     - `slice-signoff-1 <slice-signoff-1.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -619,6 +619,17 @@ module ccu_tb;
   longint last_accept [6];
   longint last_fill_beat [6];
 
+  // ready drops seen by a waiting request, counted while a test watches
+  bit ready_watch;
+  int ready_drops [6][2];
+  int ready_drop_runs [6][2];
+  bit ready_dropped [6][2];
+
+  // longest run of port 0 ready at 0, for the length of a memory test
+  bit busy_watch;
+  longint ready_low_since [6];
+  int ready_low_longest [6];
+
   // Line refetch tracking, keyed by {cluster, line}. An acquire invalidates
   // the cluster's shared lines and a reset or memory test all of its lines,
   // so the next load of such a line must be served by a new NoC read.
@@ -1049,6 +1060,31 @@ module ccu_tb;
     check_reset_outputs();
     quiet = array_quiet();
     if (quiet) return;
+
+    // count ready drops under a waiting request
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        if (ready_watch && cache_req_valid[k][p] && !cache_req_ready[k][p]) begin
+          ready_drops[k][p]++;
+          if (ready_dropped[k][p]) ready_drop_runs[k][p]++;
+          ready_dropped[k][p] = 1;
+        end else begin
+          ready_dropped[k][p] = 0;
+        end
+      end
+    end
+
+    // time ready at 0 on port 0
+    if (busy_watch) begin
+      for (int k = 0; k < slices; k++) begin
+        if (!cache_req_ready[k][0]) begin
+          if (ready_low_since[k] == 0) ready_low_since[k] = cycle;
+        end else if (ready_low_since[k] != 0) begin
+          if (cycle - ready_low_since[k] > ready_low_longest[k]) ready_low_longest[k] = int'(cycle - ready_low_since[k]);
+          ready_low_since[k] = 0;
+        end
+      end
+    end
 
     // accept requests, port 0 ahead of port 1, stores ahead of releases
     for (int k = 0; k < slices; k++) begin
@@ -2001,6 +2037,131 @@ module ccu_tb;
     end
   endtask
 
+  // One port loads a warm line in every cycle for 120 cycles, with two misses
+  // in the stream. Each fill response must take a slot while the stream runs.
+  // A miss may cost the port two cycles of ready, one for its tag write and
+  // one for its fill response, but never two in a row.
+  task automatic fills_in_long_streams();
+    int miss_labels [6][2];
+    int last_hit [6];
+    int line;
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 904 + p, 0), 0));
+    drain();
+    noc_read_latency_min = 12;
+    noc_read_latency_max = 20;
+    for (int p = 0; p < ports; p++) begin
+      for (int k = 0; k < slices; k++) begin
+        ready_drops[k][p] = 0;
+        ready_drop_runs[k][p] = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 120; i++) begin
+          if (i == 3 || i == 50) begin
+            line = 906 + p + 64 * (i / 50);
+            miss_labels[k][i / 50] = push_load(k, p, 7, private_addr(k, line, 2), 0);
+          end else begin
+            last_hit[k] = push_load(k, p, i % 7, private_addr(k, 904 + p, i % 8), 0);
+          end
+        end
+      end
+      ready_watch = 1;
+      drain();
+      ready_watch = 0;
+
+      // check each port of each slice
+      for (int k = 0; k < slices; k++) begin
+        for (int m = 0; m < 2; m++) begin
+          if (cache_result[miss_labels[k][m]].response_cycle > cache_result[last_hit[k]].accept_cycle) begin
+            model.fail($sformatf("cluster %0d port %0d: miss answered at cycle %0d, after the hit stream ended at cycle %0d", k, p,
+                                 cache_result[miss_labels[k][m]].response_cycle, cache_result[last_hit[k]].accept_cycle));
+          end
+        end
+        $display("  cluster %0d port %0d: ready dropped in %0d cycles, %0d back to back", k, p, ready_drops[k][p], ready_drop_runs[k][p]);
+        if (ready_drops[k][p] > 4 || ready_drop_runs[k][p] != 0) begin
+          model.fail($sformatf("cluster %0d port %0d: ready dropped in %0d cycles (%0d of them back to back) for two fill responses", k, p,
+                               ready_drops[k][p], ready_drop_runs[k][p]));
+        end
+      end
+    end
+    noc_fast();
+  endtask
+
+  // Port 0 loads bank 4 in every cycle while port 1 misses on sixteen lines.
+  // The bank 4 fill words take the bank once they turn urgent, so every
+  // tracker closes and port 1 finishes while the stream still runs.
+  task automatic urgent_fills_behind_hits();
+    int last_hit [6];
+    int miss_labels [6][16];
+    longint last_miss;
+    for (int k = 0; k < slices; k++) void'(push_load(k, 0, 0, private_addr(k, 910, 4), 0));
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 200; i++) last_hit[k] = push_load(k, 0, i % 8, private_addr(k, 910, 4), 0);
+      for (int j = 0; j < 16; j++) miss_labels[k][j] = push_load(k, 1, j % 8, private_addr(k, 912 + j + 64 * 3, j % 8), 0);
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      last_miss = 0;
+      for (int j = 0; j < 16; j++) begin
+        if (cache_result[miss_labels[k][j]].response_cycle > last_miss) last_miss = cache_result[miss_labels[k][j]].response_cycle;
+      end
+      $display("  cluster %0d: sixteen misses done %0d cycles before the bank 4 stream ended", k,
+               cache_result[last_hit[k]].accept_cycle - last_miss);
+      if (last_miss > cache_result[last_hit[k]].accept_cycle) begin
+        model.fail($sformatf("cluster %0d: misses behind a busy bank 4 finished at cycle %0d, after the stream ended at cycle %0d", k,
+                             last_miss, cache_result[last_hit[k]].accept_cycle));
+      end
+    end
+  endtask
+
+  // Partial stores to the eight words of a line, back to back on one port
+  // with the other idle, so that each merge meets the next one in flight.
+  task automatic partial_store_runs();
+    bit [7:0] masks [4] = '{8'h0F, 8'hF0, 8'h3C, 8'hC3};
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 914 + p, 0), 0));
+    drain();
+    for (int p = 0; p < ports; p++) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int w = 0; w < 8; w++) void'(push_store(k, p, w, private_addr(k, 914 + p, w), random64(), masks[(w + k) % 4], 0));
+        for (int w = 0; w < 8; w++) void'(push_load(k, p, w, private_addr(k, 914 + p, w), 0));
+      end
+      drain();
+    end
+  endtask
+
+  // With the NoC writes stalled, full stores fill the buffer and partial
+  // stores on the other port merge into the entries behind the head, while
+  // the first port holds an older store that waits for room. A load behind
+  // the merges must finish before the stall ends. The ports swap roles every
+  // round, and each round makes five entries, so the entries move by one.
+  task automatic merges_while_stalled();
+    int load_labels [6];
+    longint stall_end;
+    int first;
+    for (int k = 0; k < slices; k++) for (int w = 0; w < 8; w += 7) void'(push_load(k, 1, 0, private_addr(k, 918, w), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      first = round % 2;
+      stall_end = cycle + 70;
+      for (int k = 0; k < slices; k++) begin
+        noc_write_stall_until[k] = stall_end;
+        for (int w = 0; w < 4; w++) void'(push_store(k, first, 1, private_addr(k, 918, w), 64'h0123_4567_89AB_CDEF ^ 64'(w), 8'hFF, 0));
+        void'(push_store(k, first, 2, private_addr(k, 920, round), random64(), 8'hFF, 0));
+        for (int w = 3; w > 0; w--) void'(push_store(k, 1 - first, 3, private_addr(k, 918, w), random64(), w == 2 ? 8'hC3 : 8'h0F, 0, 0, cycle + 12));
+        load_labels[k] = push_load(k, 1 - first, 4, private_addr(k, 918, 7), 0);
+      end
+      step(80);
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        if (cache_result[load_labels[k]].response_cycle >= stall_end) begin
+          model.fail($sformatf("cluster %0d port %0d: load behind merging stores answered at cycle %0d, after the write stall ended at cycle %0d", k,
+                               1 - first, cache_result[load_labels[k]].response_cycle, stall_end));
+        end
+      end
+    end
+  endtask
+
   // directed cache cases
 
   task automatic test_cache_cases();
@@ -2196,11 +2357,24 @@ module ccu_tb;
     end
     noc_defaults();
 
-    // random private traffic to finish
+    // random private traffic
     random_store_percent = 40;
     random_sync_percent = 0;
     run_random(300);
     drain();
+
+    // long streams, busy banks and the write buffer under a stall
+    $display("%0.1f ns: fill responses in long hit streams", $realtime);
+    noc_defaults();
+    noc_fast();
+    fills_in_long_streams();
+    $display("%0.1f ns: urgent fills behind a bank 4 stream", $realtime);
+    urgent_fills_behind_hits();
+    $display("%0.1f ns: partial store runs on one port", $realtime);
+    partial_store_runs();
+    $display("%0.1f ns: merges while the NoC writes stall", $realtime);
+    merges_while_stalled();
+    noc_defaults();
   endtask
 
   // directed sync cases
@@ -2484,6 +2658,124 @@ module ccu_tb;
     model.fail($sformatf("cluster %0d never saw the flag of cluster %0d reach %0d", k, owner, value));
   endtask
 
+  // Both ports load a private line of set 41 in every cycle while an acquire
+  // returns. All four ways of set 40 hold shared lines, which the acquire
+  // drops, but every load of the private line must stay a hit.
+  task automatic hits_across_acquire();
+    int labels [6][2][40];
+    for (int k = 0; k < slices; k++) begin
+      void'(push_load(k, 0, 0, private_addr(k, 41, 0), 0));
+      for (int t = 0; t < 4; t++) void'(push_load(k, 1, 1 + t, shared_addr(k, 40 + 64 * t, t), 1));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      void'(push_acquire(k, 0, (k + 1) % 6, 0, cycle + 8));
+      for (int p = 0; p < ports; p++) begin
+        for (int i = 0; i < 40; i++) labels[k][p][i] = push_load(k, p, i % 8, private_addr(k, 41, (i + 4 * p) % 8), 0);
+      end
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        for (int i = 0; i < 40; i++) expect_fast_hit(labels[k][p][i], $sformatf("cluster %0d port %0d, private line beside shared lines during an acquire", k, p));
+      end
+    end
+  endtask
+
+  // A shared store with a release in its cycle and a load right behind it
+  // on one port, with the buffer empty. The store's write is slow, and the
+  // bench checks that the release waits for it. Each round places the store
+  // one window slot further on.
+  task automatic release_beside_window_store();
+    longint when;
+    for (int p = 0; p < ports; p++) begin
+      /* verilator unroll_disable */
+      for (int round = 0; round < 4; round++) begin
+        when = cycle + 6;
+        for (int k = 0; k < slices; k++) begin
+          noc_slow_ack_enable[k] = 1;
+          noc_slow_ack_word[k] = word_of(shared_addr(k, 13 + p, round));
+          noc_slow_ack_delay[k] = 60;
+          void'(push_shared_store(k, p, 0, shared_addr(k, 13 + p, round), 0, when));
+          void'(push_load(k, p, 1, private_addr(k, 42, round), 0, 0, when + 1));
+          void'(push_load(k, p, 2, private_addr(k, 42, round + 4), 0));
+          void'(push_release(k, 3, 0, when));
+        end
+        drain();
+      end
+    end
+    for (int k = 0; k < slices; k++) noc_slow_ack_enable[k] = 0;
+  endtask
+
+  // The store that a release needs waits at the head of the stalled buffer,
+  // and a store accepted after the release goes to a line whose fill is
+  // still open, in the fourth tracker. Only that later store may wait for
+  // the fill, so the release must be answered before the fill returns. A
+  // filler store moves the entries by one each round.
+  task automatic release_before_open_fill();
+    int release_labels [6];
+    int fill_labels [6];
+    longint when;
+    noc_read_latency_min = 140;
+    noc_read_latency_max = 150;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int t = 0; t < 3; t++) void'(push_load(k, 0, t, private_addr(k, 46 + t + 64 * round, 0), 0));
+        fill_labels[k] = push_load(k, 0, 3, private_addr(k, 43 + 64 * round, 3), 0);
+      end
+      step(12);
+      when = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        noc_write_stall_until[k] = when + 20;
+        void'(push_store(k, 1, 1, private_addr(k, 44, round), random64(), 8'hFF, 0, 0, when));
+        void'(push_shared_store(k, 1, 2, shared_addr(k, 15, round), 0, when + 1));
+        release_labels[k] = push_release(k, 3, 0, when + 2);
+        void'(push_store(k, 1, 4, private_addr(k, 43 + 64 * round, 5), random64(), 8'hFF, 0, 0, when + 4));
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        if (sync_result[release_labels[k]].response_cycle >= cache_result[fill_labels[k]].response_cycle) begin
+          model.fail($sformatf("cluster %0d: release answered at cycle %0d, after the fill that only a later store waits for returned at cycle %0d", k,
+                               sync_result[release_labels[k]].response_cycle, cache_result[fill_labels[k]].response_cycle));
+        end
+      end
+    end
+    noc_fast();
+  endtask
+
+  // Three releases back to back: the first waits for a slow store, the
+  // second waits in the first queue slot and the third in the second. The
+  // third takes its number at acceptance, so a store accepted after it must
+  // not hold it.
+  task automatic release_in_second_slot();
+    int release_labels [6];
+    longint when;
+    noc_write_latency_min = 30;
+    noc_write_latency_max = 40;
+    noc_write_ready_percent = 100;
+    when = cycle + 6;
+    for (int k = 0; k < slices; k++) begin
+      noc_slow_ack_enable[k] = 1;
+      noc_slow_ack_word[k] = word_of(private_addr(k, 45, 0));
+      noc_slow_ack_delay[k] = 300;
+      noc_slow_ack_cycle[k] = 0;
+      void'(push_shared_store(k, 0, 0, shared_addr(k, 16, 1), 0, when));
+      void'(push_release(k, 0, 0, when + 1));
+      void'(push_release(k, 1, 0, when + 2));
+      release_labels[k] = push_release(k, 2, 0, when + 3);
+      void'(push_store(k, 1, 3, private_addr(k, 45, 0), random64(), 8'hFF, 0, 0, when + 8));
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (noc_slow_ack_cycle[k] == 0 || sync_result[release_labels[k]].response_cycle >= noc_slow_ack_cycle[k]) begin
+        model.fail($sformatf("cluster %0d: release in the second queue slot answered at cycle %0d, after the later store was acknowledged at cycle %0d", k,
+                             sync_result[release_labels[k]].response_cycle, noc_slow_ack_cycle[k]));
+      end
+      noc_slow_ack_enable[k] = 0;
+    end
+  endtask
+
   task automatic test_release_cases();
     int label;
     int release_labels [6];
@@ -2635,6 +2927,21 @@ module ccu_tb;
     random_store_percent = 40;
     random_sync_percent = 60;
     run_random(600);
+    drain();
+    model.sync_settle();
+
+    // acquires beside hits, and releases beside the window and buffer
+    noc_defaults();
+    noc_fast();
+    $display("%0.1f ns: hits across an acquire", $realtime);
+    hits_across_acquire();
+    $display("%0.1f ns: release beside a store in the window", $realtime);
+    release_beside_window_store();
+    $display("%0.1f ns: release before an open fill", $realtime);
+    release_before_open_fill();
+    $display("%0.1f ns: release in the second queue slot", $realtime);
+    release_in_second_slot();
+    noc_defaults();
     drain();
     model.sync_settle();
   endtask
@@ -3071,6 +3378,11 @@ module ccu_tb;
     // the whole March C- again and find them all good.
     $display("%0.1f ns: second memory test", $realtime);
     for (int k = 0; k < slices; k++) begin
+      ready_low_since[k] = 0;
+      ready_low_longest[k] = 0;
+    end
+    busy_watch = 1;
+    for (int k = 0; k < slices; k++) begin
       reg_write_expect(reg_address(k, REG_MBIST_CTRL), 1, 0);
       started[k] = cycle;
       flush_seen[k] = cycle;
@@ -3091,6 +3403,15 @@ module ccu_tb;
       reg_read(reg_address(k, REG_MBIST_STATUS), rdata, error);
       if (running[k] || error || rdata !== 32'h0001_0000) model.fail($sformatf("second memory test of slice %0d: running %b, MBIST_STATUS %h", k, running[k], rdata));
       model.home_cleared(k);
+    end
+
+    // Check the memory test's length
+    busy_watch = 0;
+    for (int k = 0; k < slices; k++) begin
+      $display("  slice %0d held port 0 ready at 0 for %0d cycles", k, ready_low_longest[k]);
+      if (ready_low_longest[k] != 2573) begin
+        model.fail($sformatf("memory test of slice %0d held the cluster ports for %0d cycles, expected 2573", k, ready_low_longest[k]));
+      end
     end
     model.waits.delete();
     model.wait_index.delete();
@@ -3216,6 +3537,8 @@ module ccu_tb;
     reg_req_seen = 0;
     reg_reset_seen = 0;
     random_traffic = 0;
+    ready_watch = 0;
+    busy_watch = 0;
     random_store_percent = 40;
     random_sync_percent = 50;
     fronthaul_percent = 50;

@@ -13,7 +13,7 @@ case_name=$1
 work=$2
 project=$(cd "$(dirname "$0")/../.." && pwd)
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-cases=(home_drain_stuck miss_behind_store tracker_beats_early)
+cases=(home_drain_stuck miss_behind_store tracker_beats_early fill_hold_repeats urgent_fill_bank4 release_second_slot)
 
 if [ "$case_name" = all ]; then
     status=0
@@ -36,6 +36,18 @@ case $case_name in
     tracker_beats_early)
         test=cache_cases
         expect='NoC 3 write of word [0-9a-f]+ accepted while the read of its line is open' ;;
+    # port 0 of slice 2 drops ready again and again while a fill response waits
+    fill_hold_repeats)
+        test=cache_cases
+        expect='cluster 2 port 0: ready dropped in [0-9]+ cycles \([1-9][0-9]* of them back to back\)' ;;
+    # the bank 4 fill queue of slice 1 never takes a slot ahead of the hits
+    urgent_fill_bank4)
+        test=cache_cases
+        expect='cluster 1: misses behind a busy bank 4 finished at cycle [0-9]+, after the stream ended' ;;
+    # the sync port of slice 4 takes the release number of its second slot late
+    release_second_slot)
+        test=release_cases
+        expect='cluster 4: release in the second queue slot answered at cycle [0-9]+, after the later store was acknowledged' ;;
     *)
         echo "unknown case $case_name"
         exit 1 ;;
@@ -64,6 +76,10 @@ fill = [
     ("slice/slice_fill.v", "module slice_fill (", "module slice_fill #(parameter PLANT = 0) ("),
     ("slice/ccu_slice.v", "slice_fill u_fill (", "slice_fill #(.PLANT(PLANT)) u_fill ("),
 ]
+sync_port = [
+    ("slice/slice_sync_port.v", "module slice_sync_port (", "module slice_sync_port #(parameter PLANT = 0) ("),
+    ("slice/ccu_slice.v", "slice_sync_port u_sync_port (", "slice_sync_port #(.PLANT(PLANT)) u_sync_port ("),
+]
 plants = {
     "home_drain_stuck": (3, home + [(
         "slice/slice_home.v",
@@ -77,6 +93,18 @@ plants = {
         "slice/slice_fill.v",
         "                    if (beat_here) begin",
         "                    if (beat_here ^ (PLANT && j == 4)) begin")]),
+    "fill_hold_repeats": (2, front + [(
+        "slice/slice_front.v",
+        "response_hold <= fill_rsp_valid[p] & load6 & ~hold_done & ~response_hold;",
+        "response_hold <= fill_rsp_valid[p] & load6 & ~hold_done & ~(response_hold & ~(PLANT && p == 0));")]),
+    "urgent_fill_bank4": (1, front + [(
+        "slice/slice_front.v",
+        "assign claim_now = fill_urgent & ~claim1 & ~claim2 & ~reserve3;",
+        "assign claim_now = fill_urgent & ~claim1 & ~claim2 & ~reserve3 & (PLANT ? 8'hEF : 8'hFF);")]),
+    "release_second_slot": (4, sync_port + [(
+        "slice/slice_sync_port.v",
+        "            slot0_seq <= slot1_fresh ? store_seq_accepted : slot1_seq;",
+        "            slot0_seq <= (slot1_fresh | PLANT) ? store_seq_accepted : slot1_seq;")]),
 }
 slice, edits = plants[name]
 edits = [slice_param] + edits + [("top/ccu.v", f"ccu_slice u_slice{slice} (", f"ccu_slice #(.PLANT(1)) u_slice{slice} (")]
