@@ -161,6 +161,16 @@ stage reached.
      - not routed
      - 26,778 cells
      - `top-cts-1 <top-cts-1.rst>`_
+   * - top-route-1
+     - ``ccu``
+     - post-tree repair on the routed slice views, global route stopped
+     - -324.4
+     - -171,600
+     - -54.0
+     - not known
+     - not routed
+     - 34,982 cells
+     - `top-route-1 <top-route-1.rst>`_
    * - mutants-3
      - ``ccu_slice``
      - RTL: bench, coverage, mutants of the slice

@@ -3,15 +3,16 @@ include = "signoff/ccu.limits.toml"
 design = "designs/ccu.json"
 patience = 4
 
-# Slice views, which -D can point elsewhere
+# Slice views and top build, which -D can point elsewhere
 [vars]
 slice_views = "build/ccu_slice/views"
 slice_gds = "build/ccu_slice/6_final.gds"
+top_build = "build/ccu"
 
 [files]
-synth = "build/ccu/1_synth.v"
-odb = "build/ccu/6_final.odb"
-gds = "build/ccu/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # Bump feed points on the M9 straps under each pad, as flow/ccu/bumps.tcl
 # writes them to build/ccu/bump_sources.toml. That stage fails when these

@@ -22,7 +22,9 @@ SLICE_LEF ?= $(TOP_SLICE_VIEWS)/ccu_slice.lef
 SLICE_LIB_SS ?= $(TOP_SLICE_VIEWS)/ccu_slice_SS.lib
 SLICE_LIB_FF ?= $(TOP_SLICE_VIEWS)/ccu_slice_FF.lib
 SLICE_GDS ?= $(PROJECT)/build/ccu_slice/6_final.gds
-SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+SLICE_INSERTION_SS := $(basename $(SLICE_LIB_SS))_insertion.txt
+SLICE_INSERTION_FF := $(basename $(SLICE_LIB_FF))_insertion.txt
+SLICE_VIEW_FILES := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_INSERTION_SS) $(SLICE_INSERTION_FF)
 
 # The top's RTL is every file of the design except the slice's own
 TOP_FILES := $(shell python3 -c 'import json, sys; \

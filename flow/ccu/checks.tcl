@@ -35,3 +35,35 @@ proc check_spine_placement {} {
   }
   puts "Placement check: legal"
 }
+
+# Count top cells on the cluster and NoC nets
+# Each of these ports should run by wire alone to its slice pin. The count
+# and any cell found go to the given report.
+proc report_port_wires {file} {
+  set block [ord::get_db_block]
+  set nets 0
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(cluster|noc)\d} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr nets
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        lappend cells "[$inst getName] ([[$inst getMaster] getName]) on [$net getName]"
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out "Cluster and NoC nets: $nets, top cells on them: [llength $cells]"
+  foreach cell $cells {
+    puts $out $cell
+  }
+  close $out
+  puts "Cluster and NoC nets: $nets, top cells on them: [llength $cells]"
+}

@@ -1,8 +1,8 @@
 # Slice clock offset
 
-# Read the slice insertion delay from its Liberty
-# The clk pin carries min_clock_tree_path and max_clock_tree_path groups.
-# Their mean stands for the arrival at the slice's registers.
+# Read the clock tree range from a slice Liberty
+# The clk pin carries min_clock_tree_path and max_clock_tree_path groups,
+# whose first value is the rising edge.
 proc liberty_insertion {file} {
   set source [open $file]
   set text [read $source]
@@ -18,25 +18,49 @@ proc liberty_insertion {file} {
   return $found
 }
 
+# Read the slice insertion delay
+# Each Liberty view comes with the mean register clock arrival of its own
+# session, which is the reference of the slice's port budgets. The
+# Liberty's own clock tree range is kept for the pre-tree latency below.
+proc slice_insertion {library} {
+  set file "[file rootname $library]_insertion.txt"
+  if {![file exists $file]} {
+    error "no insertion file $file beside $library"
+  }
+  set source [open $file]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^\s*[A-Z]+\s+([-0-9.eE+]+)\s*$} $text -> value]} {
+    error "$file: no insertion line"
+  }
+  return $value
+}
+
 set insertion {}
+set clock_tree_range {}
 foreach {corner variable} {ss SLICE_LIB_SS ff SLICE_LIB_FF} {
-  set range [liberty_insertion $::env($variable)]
-  dict set insertion $corner [expr {([dict get $range min] + [dict get $range max]) / 2}]
-  puts [format "Slice insertion at %s: %.1f to %.1f ps, taken as %.1f ps" $corner \
-    [dict get $range min] [dict get $range max] [dict get $insertion $corner]]
+  dict set insertion $corner [slice_insertion $::env($variable)]
+  dict set clock_tree_range $corner [liberty_insertion $::env($variable)]
+  puts [format "Slice insertion at %s: %.1f ps, Liberty clock tree %.1f to %.1f ps" $corner \
+    [dict get $insertion $corner] {*}[dict values [dict get $clock_tree_range $corner]]]
 }
 
 # Stand in for the offset before the tree
-# With ideal clocks the slice views' arcs count the slice's own insertion
-# delay from the top's edge, while the built tree reaches the slice pins
-# earlier by that delay. The slice pins get it as a negative latency, at the
-# slow corner's value, so that placement and repair leave alone the slice
-# paths that the tree will mend.
+# The built tree reaches each slice pin earlier than the spine's registers
+# by the slice insertion, so the launch side gets it as a negative latency.
+# With ideal clocks OpenSTA also takes the Liberty's min_clock_tree_path off
+# the capture edge at the slice pin ("macro clock tree delay"), at the slow
+# view's value in every corner, so the early latency, which setup capture
+# uses, is the insertion less that figure. Hold before the tree is not
+# repaired, and its figures there mean nothing.
 proc set_slice_latency {} {
-  global slice_instances insertion
-  set latency [expr {-[dict get $insertion ss]}]
-  set_clock_latency $latency [get_pins [lmap name $slice_instances {string cat $name /clk}]]
-  puts [format "Slice clock pins at %.1f ps before the tree" $latency]
+  global slice_instances insertion clock_tree_range
+  set launch [expr {-[dict get $insertion ss]}]
+  set capture [expr {$launch + [dict get $clock_tree_range ss min]}]
+  set pins [get_pins [lmap name $slice_instances {string cat $name /clk}]]
+  set_clock_latency -max $launch $pins
+  set_clock_latency -min $capture $pins
+  puts [format "Slice clock pins before the tree: %.1f ps late, %.1f ps early" $launch $capture]
 }
 
 # The clk arrival at a pin at one corner, in ps

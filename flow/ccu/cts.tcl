@@ -26,6 +26,18 @@ foreach name $slice_instances {
   [[$block findInst $name] findITerm clk] disconnect
 }
 
+# Block the core outside the spine
+# The tree builder knows the slices as obstructions, but not the rowless
+# channels and margins, where it would put buffers that legalization drags
+# back into the spine. The blockages stand only for this stage, because the
+# global placer counts every blockage of the die into each region's area.
+set core [$block getCoreArea]
+set spine_rows [spine_core]
+set spine_blockages {}
+foreach {bottom top} [list [$core yMin] [$spine_rows yMin] [$spine_rows yMax] [$core yMax]] {
+  lappend spine_blockages [odb::dbBlockage_create $block [$core xMin] $bottom [$core xMax] $top]
+}
+
 # Build the register trees
 # The stock builder runs on clk with only the spine's registers and clock
 # gates left on it, so it balances the gated branches against the free ones.
@@ -39,8 +51,79 @@ set_propagated_clock [all_clocks]
 # Legalizing after the fit moved the tree's buffers and added about 200 ps
 # at SS to the spine's registers.
 detailed_placement
+foreach blockage $spine_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 
+# Find the free registers' delay chain
+# The builder takes the 46 clock gates for macros and delays the tree of the
+# 289 free registers to meet the gated ones. Its chain of six delay buffers
+# put the free registers about 180 ps after the gated ones at SS, which the
+# enable paths of the clock gates and every path out of those registers
+# paid for. Stages come off the head of the chain while the free registers
+# stay more than 20 ps later than the mean of the gated ones.
+proc gated_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        } elseif {[[$load getMaster] isSequential]} {
+          dict set pins [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"] 1
+        } elseif {[string match BUF* [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc group_arrivals {gated corner} {
+  set sums {0.0 0.0}
+  set counts {0 0}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set index [dict exists $gated $name]
+    lset sums $index [expr {[lindex $sums $index] + [clock_arrival $name $corner]}]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  return [lmap sum $sums count $counts {expr {$sum / $count}}]
+}
+
+set delay_chain {}
+foreach iterm [$clock_net getITerms] {
+  set load [$iterm getInst]
+  while {[$iterm isInputSignal] && [string match delaybuf* [$load getName]]} {
+    lappend delay_chain $load
+    set next {}
+    foreach item [[[$load findITerm Y] getNet] getITerms] {
+      if {[$item isInputSignal]} {
+        lappend next $item
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    set iterm [lindex $next 0]
+    set load [$iterm getInst]
+  }
+}
 # Move the register tree onto its own root net
 set register_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -178,6 +261,7 @@ set centre_net [add_clock_buffer clock_centre $clock_trunk_buffer $trunk_net {} 
 # pins. The middle column's branch buffer stands beside the west one, so
 # that all three branches carry the same wire and reach their pins together.
 set half [expr {($centre_x - [lindex $column_xs 0]) / 2}]
+set slice_taps {}
 foreach column_x $column_xs index {0 1 2} {
   set branch_x [expr {$index == 2 ? $column_x - $half : $centre_x - $half}]
   set branch_net [add_clock_buffer slice_clock_branch$index $slice_clock_buffer $centre_net {} $branch_x $trunk_y]
@@ -189,6 +273,8 @@ foreach column_x $column_xs index {0 1 2} {
     set tap_y [expr {$y > $trunk_y ? $spine_top - 0.3 : $spine_bottom + 0.3}]
     set tap_net [add_clock_buffer slice_clock_tap_$name $slice_clock_buffer $branch_net \
       [list [[$block findInst $name] findITerm clk]] [expr {$x - 0.5}] $tap_y]
+    set direction [expr {$y > $trunk_y ? -1 : 1}]
+    dict set slice_taps $name [list $tap_net [expr {$x - 0.5}] [expr {$tap_y + 0.54 * $direction}] $direction]
     if {$index == 1 && $y > $trunk_y} {
       set offset_source $tap_net
       set offset_x $x
@@ -203,69 +289,96 @@ estimate_parasitics -placement
 # spine's registers, at SS and FF alike. The register tree's root is fed
 # from the tap of the middle north slice, through a chain of compact BUFx12
 # stages in the rows below that tap. The path to clk_registers then has
-# the same trunk, branch wire and buffers as every slice pin, whose wire
-# delay changes less between corners than a cell's, and the chain only has
-# to match the slice's own insertion. The chain mixes the slice tree's LVT
-# BUFx12 with SLVT stages of the same size, which change less between
-# corners, and the count of each kind is fitted to both corners from
-# measured stage delays.
-set offset_stages {}
-proc build_offset {counts} {
-  global block db register_net offset_source offset_x offset_y offset_stages offset_kinds
+# the same trunk, branch wire and buffers as every slice pin, and the chain
+# only has to match the slice's own insertion. The chain mixes the slice
+# tree's LVT BUFx12 with SLVT stages of the same size, which change less
+# between corners, and the count of each kind is fitted to both corners from
+# measured stage delays. When the spine's tree alone is later than the
+# slices need, the registers keep one stage and every slice pin gets an
+# equal chain behind its tap instead.
+set offset_kinds $offset_buffers
+
+# Build a chain of stages that drives the given loads
+# The stages stand in the rows beside a tap, stepping along the row by
+# step and away from the spine edge by direction, and the last one takes
+# the loads.
+proc build_chain {prefix input loads counts x y step direction} {
+  global offset_kinds
   set kinds {}
   foreach kind $offset_kinds count $counts {
     lappend kinds {*}[lrepeat $count $kind]
   }
-  set input $offset_source
-  set index 0
-  foreach kind $kinds {
-    set x [expr {$offset_x + 2.0 + 1.5 * ($index % 12)}]
-    set y [expr {$offset_y - 0.54 * ($index / 12)}]
-    if {$index == [llength $kinds] - 1} {
-      set buffer [odb::dbInst_create $block [$db findMaster $kind] register_clock_offset$index]
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $register_net
-      [$buffer findITerm VDD] connect [$block findNet VDD]
-      [$buffer findITerm VSS] connect [$block findNet VSS]
-      place_fixed $buffer $x $y
-    } else {
-      set input [add_clock_buffer register_clock_offset$index $kind $input {} $x $y]
-    }
-    lappend offset_stages register_clock_offset$index
-    incr index
+  set names {}
+  foreach kind $kinds index [lsearch -all $kinds *] {
+    set last [expr {$index == [llength $kinds] - 1}]
+    set input [add_clock_buffer $prefix$index $kind $input [expr {$last ? $loads : {}}] \
+      [expr {$x + $step * (2.0 + 1.5 * ($index % 12))}] [expr {$y + $direction * 0.54 * ($index / 12)}]]
+    lappend names $prefix$index
   }
-  estimate_parasitics -placement
+  return $names
 }
 
-proc remove_offset {} {
-  global block offset_stages fixed_boxes
-  foreach name $offset_stages {
+# Remove a chain and hand its loads back to the home net
+proc remove_chain {names home loads} {
+  global block fixed_boxes
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $home
+  }
+  set outputs {}
+  foreach name $names {
     set inst [$block findInst $name]
     set box [$inst getBBox]
     set index [lsearch -exact $fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     set fixed_boxes [lreplace $fixed_boxes $index $index]
-    set output [[$inst findITerm Y] getNet]
+    lappend outputs [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
-    if {$output ne "NULL" && [$output getName] ne "clk_registers"} {
+  }
+  foreach output $outputs {
+    if {![llength [$output getITerms]]} {
       odb::dbNet_destroy $output
     }
   }
-  set offset_stages {}
 }
 
-# Mean offset error over the slices at one corner, in ps
-proc offset_error {corner} {
+# Build the register chain and the slice chains for counts {r1 r2 s1 s2}
+set offset_chains {}
+proc build_offset {counts} {
+  global block register_net register_loads offset_source offset_x offset_y offset_chains slice_taps
+  foreach {names home loads} $offset_chains {
+    remove_chain $names $home $loads
+  }
+  set offset_chains [list [build_chain register_clock_offset $offset_source $register_loads \
+    [lrange $counts 0 1] $offset_x $offset_y 1 -1] $register_net $register_loads]
+  if {[lindex $counts 2] + [lindex $counts 3] > 0} {
+    dict for {name tap} $slice_taps {
+      lassign $tap tap_net x y direction
+      set pin [list [[$block findInst $name] findITerm clk]]
+      lappend offset_chains [build_chain slice_clock_delay_${name}_ $tap_net $pin \
+        [lrange $counts 2 3] $x $y -1 $direction] $tap_net $pin
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Offset error of each slice at one corner, in ps
+# Error is the slice registers' arrival (pin plus insertion) less the mean
+# arrival at the spine's registers.
+proc offset_errors {corner} {
   global insertion
   set registers [register_arrival $corner]
-  set sum 0.0
-  set arrivals [slice_arrivals $corner]
-  dict for {name arrival} $arrivals {
-    set sum [expr {$sum + $arrival + [dict get $insertion $corner] - $registers}]
+  set errors {}
+  dict for {name arrival} [slice_arrivals $corner] {
+    lappend errors [expr {$arrival + [dict get $insertion $corner] - $registers}]
   }
-  return [expr {$sum / [dict size $arrivals]}]
+  return $errors
 }
 
-# Delay of one stage of each kind at one corner, inside the chain
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Delay of one stage of each kind at one corner, inside the register chain
 proc stage_delays {counts corner} {
   set delays {}
   set start 0
@@ -279,67 +392,125 @@ proc stage_delays {counts corner} {
   return $delays
 }
 
+# Build the start chains
+set counts [concat $offset_start_counts 0 0]
+build_offset $counts
+
+# Trim that chain now that the register root has its driver
+set gated [gated_clock_pins]
+lassign [group_arrivals $gated ss] free_arrival gated_arrival
+puts [format "Free registers at %.1f ps, gated at %.1f ps at SS, delay chain of %d" \
+  $free_arrival $gated_arrival [llength $delay_chain]]
+while {[llength $delay_chain] && $free_arrival - $gated_arrival > 20} {
+  set buffer [lindex $delay_chain 0]
+  set delay_chain [lrange $delay_chain 1 end]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set moved {}
+  foreach item [$output getITerms] {
+    if {[$item isInputSignal]} {
+      $item disconnect
+      $item connect $input
+      lappend moved $item
+    }
+  }
+  set index [lsearch -exact $register_loads [$buffer findITerm A]]
+  if {$index >= 0} {
+    set register_loads [lreplace $register_loads $index $index {*}$moved]
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  lassign [group_arrivals $gated ss] free_arrival gated_arrival
+  puts [format "Removed a delay stage: free registers at %.1f ps, gated at %.1f ps" $free_arrival $gated_arrival]
+}
+lset offset_chains 2 $register_loads
+
 # Fit the stage counts
 # A start chain with several stages of each kind gives each kind's stage
-# delay at both corners. From the errors measured on the last chain, every
-# pair of counts up to offset_stage_limit is tried, and the pair with the
-# smallest worst error of the two corners is built and measured in turn.
-# The fit stops when it proposes a chain already measured, and the best
-# measured chain is kept.
-set offset_kinds $offset_buffers
-set counts $offset_start_counts
-build_offset $counts
-set delays [list [stage_delays $counts ss] [stage_delays $counts ff]]
+# delay at both corners. From the mean errors measured on the last build,
+# every set of counts up to offset_stage_limit is tried, and the one with
+# the smallest worst error of the two corners is built and measured in turn.
+# The fit stops when it proposes counts already measured, and the measured
+# counts with the smallest worst error of any slice are kept.
+set delays [list [stage_delays [lrange $counts 0 1] ss] [stage_delays [lrange $counts 0 1] ff]]
 puts [format "Offset stage delays: %s ps at SS, %s ps at FF" \
   {*}[lmap delay $delays {join [lmap value $delay {format %.1f $value}] /}]]
+
+set candidates {}
+for {set first 0} {$first <= $offset_stage_limit} {incr first} {
+  for {set second 0} {$first + $second <= $offset_stage_limit} {incr second} {
+    if {$first + $second == 0} {
+      continue
+    }
+    lappend candidates [list $first $second 0 0]
+    if {$first + $second == 1} {
+      for {set third 0} {$third <= $offset_stage_limit} {incr third} {
+        for {set fourth 0} {$third + $fourth <= $offset_stage_limit} {incr fourth} {
+          if {$third + $fourth > 0} {
+            lappend candidates [list $first $second $third $fourth]
+          }
+        }
+      }
+    }
+  }
+}
+
 set measured {}
-for {set round 0} {$round < 6} {incr round} {
-  set errors [list [offset_error ss] [offset_error ff]]
-  dict set measured $counts $errors
-  puts [format "Offset round %d: %s stages, error %.1f ps at SS, %.1f ps at FF" $round [join $counts +] {*}$errors]
+for {set round 0} {$round < 8} {incr round} {
+  set slice_errors [list [offset_errors ss] [offset_errors ff]]
+  dict set measured $counts $slice_errors
+  set errors [lmap corner_errors $slice_errors {mean $corner_errors}]
+  puts [format "Offset round %d: %s stages, mean error %.1f ps at SS, %.1f ps at FF" \
+    $round [join $counts +] {*}$errors]
   set best {}
   set best_error 1e9
-  for {set first 0} {$first <= $offset_stage_limit} {incr first} {
-    for {set second 0} {$first + $second <= $offset_stage_limit} {incr second} {
-      if {$first + $second == 0} {
-        continue
-      }
-      set worst 0.0
-      foreach error $errors delay $delays {
-        set change [expr {($first - [lindex $counts 0]) * [lindex $delay 0] \
-          + ($second - [lindex $counts 1]) * [lindex $delay 1]}]
-        set worst [expr {max($worst, abs($error - $change))}]
-      }
-      if {$worst < $best_error - 0.1} {
-        set best_error $worst
-        set best [list $first $second]
-      }
+  foreach candidate $candidates {
+    lassign $candidate first second third fourth
+    set worst 0.0
+    foreach error $errors delay $delays {
+      lassign $delay first_delay second_delay
+      set change [expr {($first - [lindex $counts 0] - $third + [lindex $counts 2]) * $first_delay \
+        + ($second - [lindex $counts 1] - $fourth + [lindex $counts 3]) * $second_delay}]
+      set worst [expr {max($worst, abs($error - $change))}]
+    }
+    if {$worst < $best_error - 0.1} {
+      set best_error $worst
+      set best $candidate
     }
   }
   if {[dict exists $measured $best]} {
     break
   }
-  remove_offset
   set counts $best
   build_offset $counts
+}
+
+proc worst_error {slice_errors} {
+  return [tcl::mathfunc::max {*}[lmap error [concat {*}$slice_errors] {expr {abs($error)}}]]
 }
 set best {}
 set best_error 1e9
-dict for {candidate errors} $measured {
-  set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
-  if {$worst < $best_error} {
+dict for {candidate slice_errors} $measured {
+  if {[worst_error $slice_errors] < $best_error} {
     set best $candidate
-    set best_error $worst
+    set best_error [worst_error $slice_errors]
   }
 }
 if {$best ne $counts} {
-  remove_offset
   set counts $best
   build_offset $counts
 }
-set offset_line [format "Register offset: %d %s and %d %s stages" \
-  [lindex $counts 0] [lindex $offset_kinds 0] [lindex $counts 1] [lindex $offset_kinds 1]]
+lassign $counts first second third fourth
+lassign $offset_kinds first_kind second_kind
+set offset_line [format "Register offset: %d %s and %d %s stages. Slice delay: %d %s and %d %s stages" \
+  $first $first_kind $second $second_kind $third $first_kind $fourth $second_kind]
 puts $offset_line
+
+# Drop the empty holding net of the register root
+if {![llength [$register_net getITerms]]} {
+  odb::dbNet_destroy $register_net
+}
 
 # Hold the trunk, branches and offset
 foreach inst [$block getInsts] {
@@ -359,12 +530,13 @@ set out [open $build/reports/4_1_cts_slice_clock.txt a]
 puts $out $offset_line
 close $out
 
-# Check the offset once legalized
+# Check the offset of every slice once legalized
 set misses {}
 foreach corner {ss ff} {
-  set error [offset_error $corner]
-  if {abs($error) > $slice_clock_tolerance} {
-    lappend misses [format "%.1f ps at %s" $error $corner]
+  foreach error [offset_errors $corner] name $slice_instances {
+    if {abs($error) > $slice_clock_tolerance} {
+      lappend misses [format "%s %.1f ps at %s" $name $error $corner]
+    }
   }
 }
 

@@ -44,3 +44,6 @@ dict for {mode sdc} $mode_sdcs {
   }
 }
 puts [format "SLVT share %.1f%%" [expr {100 * [slvt_share]}]]
+
+# Count top cells on the cluster and NoC wires
+report_port_wires $build/reports/6_final_port_wires.txt

@@ -4,6 +4,7 @@ source $::env(PROJECT)/flow/ccu/open.tcl
 source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/common/fanout.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
+source $::env(PROJECT)/flow/common/names.tcl
 open_stage 3_1_scan_swap
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
@@ -26,9 +27,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "Held $held cluster and NoC nets"
 
+# Put the fronthaul stage flops back in their regions
+# The scan swap replaces each flop by a new instance, which belongs to no
+# group. Left free, the 1,024 stage flops were placed mid-spine, 300 um from
+# their clock gates at the die ends.
+foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2 $stage2_patterns] {
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    error "no group $name from the floorplan"
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr added
+        break
+      }
+    }
+  }
+  puts "Region $name: $added instances added, [llength [$group getInsts]] in all"
+}
+
 # Place
+# Routability mode stays off. Its inflation, reverted when congestion did not
+# improve, left the timing-driven pass a target density of 1.19, after which
+# the placer diverged and returned a snapshot at 0.24 overflow with the
+# crossbar packed mid-spine, and legalization then moved cells 18 um on average.
 set timing [expr {$place_timing_driven ? "-timing_driven" : ""}]
-global_placement -density $place_density -routability_driven {*}$timing
+tee -quiet -variable placer_log [list global_placement -density $place_density {*}$timing]
+puts $placer_log
+if {[regexp -line {^.*(GPL-0323|GPL-0998).*$} $placer_log diverged]} {
+  save_stage 3_2_global_place-failed
+  error "global placement diverged: $diverged"
+}
 
 # Find the clock port behind a register
 # A clock pin is followed back across clock gates and buffers to its port.
@@ -185,6 +220,9 @@ foreach inst [$block getInsts] {
 if {$clamp_nets != [llength $slice_instances]} {
   error "found $clamp_nets clamp inverters for [llength $slice_instances] slices"
 }
+
+# Rename split buffers that carry their net's name
+rename_clashing_instances
 global_connect
 
 # Buffer the other ports

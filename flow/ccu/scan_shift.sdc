@@ -105,10 +105,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Resets
 # A maximum delay bounds every path from the reset pins, so their input
-# delay of 0 only gives the arrivals a clock, and the bound counts from the
-# pin.
-set_input_delay {*}$outside 0 [get_ports {rst_n arr_rst_n}]
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+# delay of 0 only gives the arrivals a clock. It is set on the clock itself,
+# not at the registers' mean arrival, so that the bound still counts from
+# the pin once the tree is built.
+set_input_delay -clock clk 0 [get_ports {rst_n arr_rst_n}]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # The resets are asserted asynchronously and released through ccu_reset_sync
 # in each domain (in the slices, behind their rst_n pins), so they are bounded
@@ -120,7 +121,7 @@ set_false_path -hold -from $resets
 
 # Isolation control
 # arr_iso has an input delay for the same reason as the resets.
-set_input_delay {*}$outside 0 [get_ports arr_iso]
+set_input_delay -clock clk 0 [get_ports arr_iso]
 
 # arr_iso comes from the power controller with no clock. Clocked logic reads
 # it through a ccu_sync first stage, and the clamp outputs that it switches

@@ -44,8 +44,10 @@ set offset_stage_limit 40
 set slice_clock_tolerance 10
 
 # Routing
+# The router normally converges within 20 rounds here, so a run still
+# carrying violations after 30 is stopped and kept apart.
 set global_route_iterations 30
-set detailed_route_iterations 64
+set detailed_route_iterations 30
 
 # Fill
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
