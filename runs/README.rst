@@ -181,6 +181,16 @@ stage reached.
      - not routed
      - not placed
      - `mutants-3 <mutants-3.rst>`_
+   * - slice-eco-1
+     - ``ccu_slice``
+     - routed ECO, detailed route stalled
+     - -127.5
+     - -2,701
+     - -4.2
+     - 0
+     - 5,208 router violations
+     - not counted
+     - `slice-eco-1 <slice-eco-1.rst>`_
    * - slice-signoff-1
      - ``ccu_slice``
      - ``signoff`` on the routed slice, every check

@@ -1,5 +1,12 @@
 # ccu_slice settings of the routed ECO (flow/common/route_eco.tcl)
 
+# Repair
+# The first routed repair (run slice-eco-1) added 1,764 cells, and the
+# router then stalled at 5,208 violations, shorts of the new cells and wires
+# with untouched routes and the rails. Until the new cells are legalized
+# with room around them, the stage only renames.
+set eco_repair 0
+
 # Setup and hold repair
 # Nets that the repair changes are estimated from the global route until
 # they are routed, so setup is repaired to 10 ps above zero and hold repair

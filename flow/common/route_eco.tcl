@@ -57,176 +57,183 @@ read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 report_timing_corners 5_3_eco_before
 
-# Note each cell and each net's pin count
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pin_counts {}
-foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [$net getTermCount]
-}
+# Repair the routed database
+# eco_repair in eco_settings.tcl turns the repair off, and the stage then
+# only renames.
+if {$eco_repair} {
+  # Note each cell and each net's pin count
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pin_counts {}
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [$net getTermCount]
+  }
 
-# Find the nets over the slew and capacitance limits
-# The report names a load pin for slew and the driver for capacitance.
-proc limit_violating_nets {} {
-  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
-  set nets {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {![llength $pin]} {
-      error "no pin $name in the limit report"
+  # Find the nets over the slew and capacitance limits
+  # The report names a load pin for slew and the driver for capacitance.
+  proc limit_violating_nets {} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin]} {
+        error "no pin $name in the limit report"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set nets [get_full_name $net] $net
+      }
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      dict set nets [get_full_name $net] $net
+    return [dict values $nets]
+  }
+
+  # Move every load of a net onto a new buffer beside its driver
+  # insert_buffer stops with a segmentation fault in this database (in
+  # dbBlock::makeNewInstName), so the buffer is made by hand.
+  proc buffer_at_driver {net driver master name} {
+    set block [ord::get_db_block]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
     }
-  }
-  return [dict values $nets]
-}
-
-# Move every load of a net onto a new buffer beside its driver
-# insert_buffer stops with a segmentation fault in this database (in
-# dbBlock::makeNewInstName), so the buffer is made by hand.
-proc buffer_at_driver {net driver master name} {
-  set block [ord::get_db_block]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        $bterm disconnect
+        $bterm connect $output
+      }
     }
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      $bterm disconnect
-      $bterm connect $output
+
+  # Buffer each net over a limit at its driver
+  # Some of these drivers are already the largest of their kind (AOI21x1) and
+  # drive a long wire to an output buffer. The resizer's own buffering is off,
+  # as explained below, so each such net gets one buffer beside its driver.
+  global_route -start_incremental
+  set_dont_use $dont_use
+  # A buffer that drives such a net is replaced by a larger one instead.
+  set buffered 0
+  set resized 0
+  set big_buffer [[ord::get_db] findMaster $eco_limit_big_buffer]
+  set limit_buffer [[ord::get_db] findMaster $eco_limit_buffer]
+  foreach net [limit_violating_nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Skipped [get_full_name $net]: no single driver"
+      continue
     }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $big_buffer
+      incr resized
+      continue
+    }
+    buffer_at_driver [sta::sta_to_db_net $net] $inst $limit_buffer "eco_limit_$buffered"
+    incr buffered
   }
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-}
-
-# Buffer each net over a limit at its driver
-# Some of these drivers are already the largest of their kind (AOI21x1) and
-# drive a long wire to an output buffer. The resizer's own buffering is off,
-# as explained below, so each such net gets one buffer beside its driver.
-global_route -start_incremental
-set_dont_use $dont_use
-# A buffer that drives such a net is replaced by a larger one instead.
-set buffered 0
-set resized 0
-set big_buffer [[ord::get_db] findMaster $eco_limit_big_buffer]
-set limit_buffer [[ord::get_db] findMaster $eco_limit_buffer]
-foreach net [limit_violating_nets] {
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    puts "Skipped [get_full_name $net]: no single driver"
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    $inst swapMaster $big_buffer
-    incr resized
-    continue
-  }
-  buffer_at_driver [sta::sta_to_db_net $net] $inst $limit_buffer "eco_limit_$buffered"
-  incr buffered
-}
-puts "Limits: buffered $buffered nets, resized $resized buffers"
+  puts "Limits: buffered $buffered nets, resized $resized buffers"
 
 
-# Repair setup at SS, then hold at both corners
-# Setup is repaired by sizing, threshold swap and pin swap only. Buffer
-# removal and rebuffering build their trees from the stored global route,
-# which no longer reaches every pin of some nets after the router's and the
-# last repair's changes (RSZ-0074, "found route to 1 pins, expected 2"), and
-# gate cloning would add loads to nets across the block.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
-unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
-  -max_buffer_percent $eco_buffer_percent -max_utilization $eco_max_utilization
-report_timing_corners 5_3_eco_estimate
+  # Repair setup at SS, then hold at both corners
+  # Setup is repaired by sizing, threshold swap and pin swap only. Buffer
+  # removal and rebuffering build their trees from the stored global route,
+  # which no longer reaches every pin of some nets after the router's and the
+  # last repair's changes (RSZ-0074, "found route to 1 pins, expected 2"), and
+  # gate cloning would add loads to nets across the block.
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
+  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
+    -max_buffer_percent $eco_buffer_percent -max_utilization $eco_max_utilization
+  report_timing_corners 5_3_eco_estimate
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Find the nets whose pins changed or moved
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells $name]} {
-    incr added
-  } elseif {[dict get $cells $name] ne $state} {
-    incr changed
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Legalize the new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set removed 0
-dict for {name state} $cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pin_counts $name]
-      || [dict get $pin_counts $name] != [$net getTermCount])} {
-    dict set touched $name $net
-  }
-}
-puts "ECO: $added new cells, $changed resized or moved, $removed removed, [dict size $touched] nets to reroute"
+  check_placement -verbose
+  global_connect
 
-# Unroute those nets and route them again
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Find the nets whose pins changed or moved
+  set touched {}
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[dict get $cells $name] ne $state} {
+      incr changed
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
+  set removed 0
+  dict for {name state} $cells {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pin_counts $name]
+        || [dict get $pin_counts $name] != [$net getTermCount])} {
+      dict set touched $name $net
+    }
+  }
+  puts "ECO: $added new cells, $changed resized or moved, $removed removed, [dict size $touched] nets to reroute"
+
+  # Unroute those nets and route them again
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+  route_changes
 }
-global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
-  -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
-route_changes
 
 # Repair antennas on the new wires
-for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+for {set round 0} {$eco_repair && $round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas
   route_changes
 }
 check_antennas -report_file $build/reports/5_3_eco_antennas.txt
 
 # Count what the router left
-set report [open $build/reports/5_3_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
-puts "Routing violations: $violations"
+if {$eco_repair} {
+  set report [open $build/reports/5_3_eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $report]]
+  close $report
+  puts "Routing violations: $violations"
+}
 if {![design_is_routed]} {
   save_stage 5_3_eco-failed
   error "routing left unrouted nets"

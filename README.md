@@ -29,11 +29,11 @@ at the NoC read address outputs and hold by 24.5 ps at scan inputs, 796
 pins exceed the slew limit, 63 clock pins exceed the 60 ps clock slew at
 TT, and every netlist check failed because the scan enable buffers shared
 their nets' names. A routed ECO stage (`make slice-eco`) renames those
-buffers, buffers the nets over the limits and repairs setup and hold. On
-its own estimate it reaches -40.0 ps setup and +10 ps hold with 1,764 new
-cells, and its detailed routing had not converged at the stop (21,504
-violations after the first pass, 7,143 after the third). The slice runs all
-twelve bench runs since this commit series, with 100% line coverage and 27
+buffers, and can also buffer the nets over the limits and repair setup and
+hold. Its first repair (slice-eco-1) added 1,764 cells, and the router then
+stalled at 5,208 violations, so the repair is switched off and the final
+database keeps the clean routing with the buffers renamed. The slice is tested with all
+twelve bench runs, with 100% line coverage and 27
 of 30 mutants (mutants-3).
 
 The top is placed and its tree built on the routed slice's views
@@ -76,11 +76,12 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 
 ## Open items
 
-- The slice's routed ECO has to finish routing and be signed off. Its
-  detailed routing met pins without access points beside the new cells
-  (DRT-1231, one pin per router run) and 21,504 violations after the first
-  pass, so the new cells need spacing from their neighbours when they are
-  legalized.
+- The slice's routed repair is off. Its first run (slice-eco-1) met pins
+  without access points beside the new cells (DRT-1231, one pin per router
+  run) and stalled at 5,208 routing violations, shorts of the new cells and
+  wires with routes and rails that the router keeps. The new cells need
+  room when they are legalized, and hold, which took 1,631 of the 1,764 new
+  cells, is better repaired before detailed routing.
 - The NoC read address outputs (`noc_rd_req_line`) leave through the
   tracker select behind 460 ps of output delay and still miss by 40 ps
   after sizing. They need an output register, an RTL change that the
