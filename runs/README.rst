@@ -181,6 +181,16 @@ stage reached.
      - not routed
      - not placed
      - `mutants-3 <mutants-3.rst>`_
+   * - slice-signoff-2
+     - ``ccu_slice``
+     - ``signoff`` on the routed slice with renamed buffers
+     - -78.7
+     - -12,810
+     - -24.5
+     - 0
+     - 0 (kit deck), LVS clean
+     - 12,230
+     - `slice-signoff-2 <slice-signoff-2.rst>`_
    * - slice-eco-1
      - ``ccu_slice``
      - routed ECO, detailed route stalled

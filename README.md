@@ -32,7 +32,11 @@ their nets' names. A routed ECO stage (`make slice-eco`) renames those
 buffers, and can also buffer the nets over the limits and repair setup and
 hold. Its first repair (slice-eco-1) added 1,764 cells, and the router then
 stalled at 5,208 violations, so the repair is switched off and the final
-database keeps the clean routing with the buffers renamed. The slice is tested with all
+database keeps the clean routing with the buffers renamed. On it
+(slice-signoff-2) 16 checks pass, the netlist checks, gate simulation of
+the final netlist and power among them. Setup (-78.7 ps), hold (-24.5 ps),
+slew, clock slew, the structure listing and the VSS drop (1.30% against
+0.3%) stay open. The slice is tested with all
 twelve bench runs, with 100% line coverage and 27
 of 30 mutants (mutants-3).
 
@@ -48,7 +52,7 @@ database, GDS or `signoff` run.
 change (run crossbar-1). From here on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit states it.
 
-Figures below come from commits bc434ac to 21c7932 and the runs named,
+Figures below come from commits bc434ac to 9e82580 and the runs named,
 recorded in [runs/](runs/README.rst). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
@@ -68,11 +72,11 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 | Slice clock offset (R11) | slice pins early by the slice insertion | within 5 ps at SS and FF | top-route-1 |
 | DRC and LVS | clean | slice clean | slice-signoff-1 |
 | Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
-| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | not measured, the slice's power check failed on the name clash | slice-signoff-1 |
+| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.30% | slice-signoff-2 |
 | Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
 | Mutants | 85% of 30, 70% of 20 in control | top 87% (26 of 30), control 100%; slice 90% (27 of 30), control 90% | mutants-3 |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches at both levels | mutants-3 |
-| Sign-off | SIGNOFF PASS at both levels, every mode | slice: 14 checks pass, 14 fail or error; top: not run past `--early` | slice-signoff-1 |
+| Sign-off | SIGNOFF PASS at both levels, every mode | slice: 16 checks pass, setup, hold, slew, clocks, structure and VSS drop open; top: not run past `--early` | slice-signoff-2 |
 
 ## Open items
 
