@@ -123,8 +123,13 @@ module ccu_sync_xbar (
             // The skid register copies every request, also one that goes
             // straight to the head, so it never keeps its power-on unknown
             // into a park of the array.
+            // The head's clock gate opens for any request that may move and
+            // the grant, late behind the home's ready, only selects between
+            // loading and holding at the head's data input. A gate is
+            // clocked ahead of its flops, so an enable from the grant missed
+            // setup by 324 ps at SS after the tree (run top-route-1).
             assign head_free = ~head_valid | granted;
-            assign head_load = head_free & (skid_valid | push);
+            assign head_load = skid_valid | push;
             assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
             assign skid_valid_next = head_free ? (skid_valid & push) : (skid_valid | push);
 
@@ -148,7 +153,9 @@ module ccu_sync_xbar (
             );
 
             always @(posedge head_clk) begin
-                head <= skid_valid ? skid : incoming;
+                if (head_free) begin
+                    head <= skid_valid ? skid : incoming;
+                end
             end
 
             ccu_clock_gate u_skid_gate (
@@ -173,7 +180,9 @@ module ccu_sync_xbar (
             wire [(REQ_WIDTH+3)*SLICES-1:0] selected_leg;
             wire [REQ_WIDTH+2:0] selected;
             wire enable;
+            wire take;
             wire gated_clk;
+            wire [SLICES-1:0] choice;
             reg  [SLICES-1:0] above_last;
             reg  valid;
             reg  [REQ_WIDTH+2:0] payload_q;
@@ -185,8 +194,13 @@ module ccu_sync_xbar (
             end
 
             // arbitrate when the output register can take a request
+            // The round robin works on registers alone. The home's ready, a
+            // late slice output, only decides whether its choice is taken,
+            // and reaches no clock gate enable (run top-route-1).
+            assign choice = round_robin(request, above_last);
             assign enable = ~isolated & (~valid | xbar_req_in_ready[dst]);
-            assign grant = enable ? round_robin(request, above_last) : {SLICES{1'b0}};
+            assign grant = enable ? choice : {SLICES{1'b0}};
+            assign take = enable & (request != {SLICES{1'b0}});
             assign req_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
 
             always @(posedge clk) begin
@@ -201,7 +215,7 @@ module ccu_sync_xbar (
             for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_select
                 localparam [2:0] SOURCE = leg;
                 assign selected_leg[(REQ_WIDTH+3)*leg+REQ_WIDTH+2:(REQ_WIDTH+3)*leg] =
-                    {SOURCE, req_src_payload[REQ_WIDTH*leg+REQ_WIDTH-1:REQ_WIDTH*leg]} & {(REQ_WIDTH+3){grant[leg]}};
+                    {SOURCE, req_src_payload[REQ_WIDTH*leg+REQ_WIDTH-1:REQ_WIDTH*leg]} & {(REQ_WIDTH+3){choice[leg]}};
             end
 
             assign selected = selected_leg[(REQ_WIDTH+3)*0+REQ_WIDTH+2:(REQ_WIDTH+3)*0]
@@ -221,15 +235,19 @@ module ccu_sync_xbar (
                 end
             end
 
+            // The gate opens for any waiting request while the array is
+            // powered, also while the home holds its ready low.
             ccu_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (|grant),
+                .enable      (~isolated & (request != {SLICES{1'b0}})),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clk)
             );
 
             always @(posedge gated_clk) begin
-                payload_q <= selected;
+                if (take) begin
+                    payload_q <= selected;
+                end
             end
 
             // hold the home's valid low while the array is isolated
