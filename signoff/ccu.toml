@@ -25,12 +25,12 @@ sources.VSS = [["M9", 24.570, 87.600], ["M9", 19.170, 87.600], ["M9", 13.770, 87
 # Functional mode, array powered
 [[mode]]
 name = "func"
-sdc = ["flow/ccu/func.sdc"]
+sdc = ["flow/ccu/func.sdc", "flow/ccu/func_mode.sdc"]
 
 # Functional mode, array parked and isolated
 [[mode]]
 name = "func_arr_off"
-sdc = ["flow/ccu/func_arr_off.sdc"]
+sdc = ["flow/ccu/func_arr_off.sdc", "flow/ccu/func_mode.sdc"]
 
 # Scan shift at 100 MHz
 [[mode]]

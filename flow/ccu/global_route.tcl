@@ -14,18 +14,15 @@ set_dont_use $dont_use
 unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 set block [ord::get_db_block]
 
-# Route and read the overflow
-proc route_overflow {report} {
-  tee -quiet -variable log [list global_route -congestion_iterations $::global_route_iterations \
-    -congestion_report_file $report -verbose]
-  puts $log
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $log -> overflow]} {
-    error "no overflow in the global route log"
-  }
-  return $overflow
-}
+# Route
+# The router's progress goes straight to the log (run top-route-1 captured it
+# and showed nothing for 46 minutes). Without -allow_congestion,
+# global_route stops with an error while any overflow is left, so a return
+# means no overflow.
 pin_access
-set overflow [route_overflow $build/reports/5_1_congestion.rpt]
+global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set overflow 0
 estimate_parasitics -global_routing
 report_corners 5_1_grt_routed
 
