@@ -28,14 +28,75 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
+
+# Keep each clock gate's flops together
+# A scan link from a gated flop to an ungated one, or between two gates,
+# crosses clock branches that differ by up to 100 ps at FF and needs hold
+# buffers (finding L3, about 10,000 in run slice-route-2). Along each half
+# stripe the walk takes the flops of the largest clock net in place and, at
+# the first flop of any other clock net, every flop of that net in the half
+# stripe, so that the chain enters and leaves each gated group once.
+proc clock_net_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+proc group_by_clock {ordered} {
+  set sizes [dict create]
+  set members [dict create]
+  foreach flop $ordered {
+    set key [clock_net_of [lindex $flop 0]]
+    dict incr sizes $key
+    dict lappend members $key $flop
+  }
+  set main ""
+  set main_size -1
+  dict for {key size} $sizes {
+    if {$size > $main_size} {
+      set main $key
+      set main_size $size
+    }
+  }
+  set result {}
+  set taken [dict create]
+  foreach flop $ordered {
+    set key [clock_net_of [lindex $flop 0]]
+    if {$key eq $main} {
+      lappend result $flop
+    } elseif {![dict exists $taken $key]} {
+      dict set taken $key 1
+      lappend result {*}[dict get $members $key]
+    }
+  }
+  return $result
+}
+proc count_crossings {order} {
+  set crossings 0
+  set previous_key ""
+  foreach flop $order {
+    set key [clock_net_of [lindex $flop 0]]
+    if {$previous_key ne "" && $key ne $previous_key} {
+      incr crossings
+    }
+    set previous_key $key
+  }
+  return $crossings
+}
 set chains {}
+set crossings 0
+set plain_crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
   set half [expr {[llength $stripe] / 2}]
-  set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-  lappend chains [concat $up $down]
+  set up [group_by_clock [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]]
+  set down [group_by_clock [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
+  set order [concat $up $down]
+  incr crossings [count_crossings $order]
+  incr plain_crossings [count_crossings [concat \
+    [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]]
+  lappend chains $order
 }
+puts "Scan links between clock nets: $crossings (by location alone: $plain_crossings)"
 
 # Stitch each chain from scan_in[c] to scan_out[c]
 # SI takes the previous flop's QN, so the chain inverts at every stage. The
