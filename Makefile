@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 BUILD ?= $(PROJECT)/build
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-check slice-check-test slice-clean FORCE
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early-views slice-check slice-check-test slice-clean FORCE
 all: slice-place
 
 # Slice
@@ -194,6 +194,16 @@ SLICE_VIEWS := $(foreach corner,SS TT FF,$(SB)/views/ccu_slice_$(corner).lib)
 $(SB)/views/READY: $(SLICE_VIEWS) $(SB)/6_final.gds
 	touch $@
 
+# Early views from the built tree, so that the top can be placed and routed
+# while the slice routes. The top is signed off on the routed views.
+$(SB)/views_4_cts/ccu_slice_%.lib: $(SB)/4_cts.odb $(COMMON)/views.tcl
+	cd $(PROJECT) && VIEW_STAGE=4_cts VIEW_CORNER=$* DESIGN=ccu_slice $(SLICE_ENV) \
+	  $(PROJECT)/scripts/run_stage views_4_cts_$* $(COMMON)/views.tcl
+
+$(SB)/views_4_cts/READY: $(foreach corner,SS TT FF,$(SB)/views_4_cts/ccu_slice_$(corner).lib)
+	touch $@
+
+slice-early-views: $(SB)/views_4_cts/READY
 slice-cts: $(SB)/4_cts.odb
 slice-grt: $(SB)/5_1_grt.odb
 slice-route: $(SB)/5_2_route.odb

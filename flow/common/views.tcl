@@ -4,7 +4,14 @@ source $::env(PROJECT)/flow/common/open.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
 set corner $::env(VIEW_CORNER)
 set design $::env(DESIGN)
-set views $build/views
+
+# Early views
+# VIEW_STAGE names an earlier database (4_cts) whose views let the top start
+# before the slice is routed, with wires estimated from placement. Its pins
+# and outline are those of the routed slice; its timing is an estimate, and
+# the top is judged on the routed views.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set views [expr {$stage eq "6_final" ? "$build/views" : "$build/views_$stage"}]
 file mkdir $views
 
 # Read one corner only
@@ -22,8 +29,14 @@ foreach vt $vt_list {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_db $build/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  set_parasitics
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Write the hand-off SDC without the input driver
 # write_timing_model counts a driving cell into every arc, so the views come
@@ -63,6 +76,8 @@ puts "Insertion delay at $corner: $mean"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/${design}.lef
   write_verilog $views/${design}.v
-  file copy -force $build/6_final.spef $views/${design}.spef
+  if {$stage eq "6_final"} {
+    file copy -force $build/6_final.spef $views/${design}.spef
+  }
   puts "Wrote $views/${design}.lef, .v and .spef"
 }
