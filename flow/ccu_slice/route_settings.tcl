@@ -17,6 +17,10 @@ set clock_cluster_diameter 40
 # of hold at every corner, which the buffers below cover.
 set hold_margin 10
 set post_tree_setup_margin 0
+# The routed and extracted slice read -78.7 ps of setup where global route
+# had estimated -25.6 ps (run slice-route-3), so repair at global route aims
+# 50 ps above zero.
+set route_setup_margin 50
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Routing

@@ -33,7 +33,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # reruns pin access on its neighbours, and one pass over 1,833 endpoints had
 # not finished after 30 minutes.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $post_tree_setup_margin}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
