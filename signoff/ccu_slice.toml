@@ -70,6 +70,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Register fields
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata"]
+reason = "only the memory test's start bit (bit 0 of MBIST_CTRL) is writable, so the other write data bits are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_rdata"]
+reason = "bits that are 0 in SLICE_ID, MBIST_CTRL and MBIST_STATUS alike read 0 in every register"
+
 # Reset pin of the slice
 [[crossing]]
 scheme = "reset"
@@ -80,8 +91,8 @@ reason = "the top drives rst_n from rst_n and arr_rst_n, asynchronous to clk"
 # SRAM power
 # The models carry no power, so each macro gets 2.5 mW (1.2 mW for the
 # 128x64) at one access per cycle, times the highest access rate of its type
-# in the workload's peak window (bench run workload: 1.0, 0.795 and 1.0).
+# in the workload's peak window (bench run workload: 1.0, 0.765 and 1.0).
 [power]
 macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_64x256 = 1.988
+macro_mw.fakeram7_64x256 = 1.913
 macro_mw.fakeram7_128x64 = 1.2

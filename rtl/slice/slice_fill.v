@@ -310,11 +310,36 @@ module slice_fill (
     assign beat_capture = beat_data[64*beat_lane +: 64];
 
     // send NoC reads, lowest tracker first
+    // The request leaves from a register, because the tracker select missed
+    // the NoC port's output budget by up to 72 ps at SS (run slice-signoff-2).
+    // A tracker counts as sent once its request is in the register.
+    reg read_valid;
+    reg [2:0] read_id;
+    reg [33:0] read_line;
+
     assign read_pick = lowest(read_wanted);
-    assign noc_rd_req_valid = |read_wanted;
-    assign noc_rd_req_id = encode(read_pick);
-    assign noc_rd_req_line = tracker_line[noc_rd_req_id];
-    assign read_fire = noc_rd_req_valid & noc_rd_req_ready;
+    assign read_fire = (~read_valid | noc_rd_req_ready) & (read_wanted != 8'h00);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+        end else if (read_fire) begin
+            read_valid <= 1'b1;
+        end else if (noc_rd_req_ready) begin
+            read_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_fire) begin
+            read_id <= encode(read_pick);
+            read_line <= tracker_line[encode(read_pick)];
+        end
+    end
+
+    assign noc_rd_req_valid = read_valid;
+    assign noc_rd_req_id = read_id;
+    assign noc_rd_req_line = read_line;
 
     // offer fill responses, one per port
     assign response0_pick = lowest(response0_wanted);
