@@ -267,7 +267,23 @@ same treatment.
        Scan links between them become hold paths, and the slice needs about
        10,000 hold buffers, which put it at 57.9% against 53%.
      - medium
-     - Not fixed yet. Candidates are clock gates cloned near their flop
-       clusters, so that a gated branch is one level deep, and chains
-       ordered within one clock branch where they can be.
-     - run slice-route-2
+     - Partly fixed. The scan chains now take each clock gate's flops in
+       one run along the stripe, so links between clock nets fell from
+       8,450 to 694, and the post-tree hold buffers from 10,199 to 1,990
+       (utilization 56.2%). The gated branches still sit up to 120 ps
+       after the mean at FF, so inputs held from the mean (1,041 endpoints)
+       and the SRAM write data keep most of the hold buffers.
+     - runs slice-route-2 and slice-route-4
+   * - L4
+     - The home's ``xbar_req_in_ready`` still reached the arbiter, and its
+       grant crossed the spine to the source heads and their clock gates in
+       the same cycle. A gate is clocked about 284 ps ahead of its flops, so
+       the path missed setup by 324 ps at SS after the top's tree, and by
+       285 ps once the gates were enabled from registers alone.
+     - high
+     - Fixed in ``ccu_sync_xbar``. Each home has an output register and a
+       skid register, and its arbiter grants while the skid register is
+       free, from registers alone. The ready only moves the two registers at
+       the home. Request latency is unchanged, and the uniform-homes rate is
+       0.621.
+     - bench 16 of 16 and mutants; the top's timing in run top-route-2

@@ -289,9 +289,10 @@ The distinct-line rate is half, because each operation then needs a value read
 and a value write on the single port. Each crossbar source has a head register,
 which alone takes part in arbitration, and a skid register behind it. A request
 blocked at its home therefore holds back the requests behind it, which is where
-the figure near 0.6 comes from (0.65 in the bench). The ready to each source
-comes from a flop, so that no path runs from one slice through the arbiter to
-another slice in one cycle. The throughput window of the
+the figure near 0.6 comes from (0.621 in the bench). The ready to each source
+comes from a flop, and each home has an output register and a skid register,
+so that its arbiter grants from registers alone and no path runs from one
+slice through the arbiter to another slice in one cycle. The throughput window of the
 workload run uses a permutation of homes.
 
 Top

@@ -57,7 +57,10 @@ foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2
 # improve, left the timing-driven pass a target density of 1.19, after which
 # the placer diverged and returned a snapshot at 0.24 overflow with the
 # crossbar packed mid-spine, and legalization then moved cells 18 um on average.
-set timing [expr {$place_timing_driven ? "-timing_driven" : ""}]
+# The timing-driven net weights are last updated at an overflow of 0.29.
+# With the stock later updates, the one near 0.2 raised the wire length by
+# 16.5% in one step and the placer diverged (run top-route-2).
+set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 29}] : ""}]
 tee -quiet -variable placer_log [list global_placement -density $place_density {*}$timing]
 puts $placer_log
 if {[regexp -line {^.*(GPL-0323|GPL-0998).*$} $placer_log diverged]} {

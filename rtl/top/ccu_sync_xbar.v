@@ -181,11 +181,16 @@ module ccu_sync_xbar (
             wire [REQ_WIDTH+2:0] selected;
             wire enable;
             wire take;
+            wire pop;
+            wire out_free;
             wire gated_clk;
+            wire skid_clk;
             wire [SLICES-1:0] choice;
             reg  [SLICES-1:0] above_last;
             reg  valid;
+            reg  skid_valid;
             reg  [REQ_WIDTH+2:0] payload_q;
+            reg  [REQ_WIDTH+2:0] payload_s;
             genvar leg;
 
             // ask for this home
@@ -193,12 +198,13 @@ module ccu_sync_xbar (
                 assign request[leg] = req_src_valid[leg] & (req_src_dest[3*leg+2:3*leg] == dst);
             end
 
-            // arbitrate when the output register can take a request
-            // The round robin works on registers alone. The home's ready, a
-            // late slice output, only decides whether its choice is taken,
-            // and reaches no clock gate enable (run top-route-1).
+            // arbitrate while the skid register is free
+            // The home's ready, a late slice output, must not cross the
+            // spine to the sources' heads in the same cycle (-284.6 ps at SS,
+            // run top-route-2). The arbiter works on registers alone, and
+            // the ready only moves the output and skid registers.
             assign choice = round_robin(request, above_last);
-            assign enable = ~isolated & (~valid | xbar_req_in_ready[dst]);
+            assign enable = ~isolated & ~skid_valid;
             assign grant = enable ? choice : {SLICES{1'b0}};
             assign take = enable & (request != {SLICES{1'b0}});
             assign req_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
@@ -225,29 +231,47 @@ module ccu_sync_xbar (
                             | selected_leg[(REQ_WIDTH+3)*4+REQ_WIDTH+2:(REQ_WIDTH+3)*4]
                             | selected_leg[(REQ_WIDTH+3)*5+REQ_WIDTH+2:(REQ_WIDTH+3)*5];
 
+            // move requests between skid and output
+            // A grant goes straight to a free output register, else to the
+            // skid register. The output keeps an undelivered request while
+            // the array is isolated.
+            assign pop = valid & xbar_req_in_ready[dst] & ~isolated;
+            assign out_free = ~valid | pop;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
-                end else if (grant != {SLICES{1'b0}}) begin
-                    valid <= 1'b1;
-                end else if (xbar_req_in_ready[dst] && !isolated) begin
-                    valid <= 1'b0;
+                    skid_valid <= 1'b0;
+                end else begin
+                    if (out_free) begin
+                        valid <= skid_valid | take;
+                    end
+                    skid_valid <= ~out_free & (skid_valid | take);
                 end
             end
 
-            // The gate opens for any waiting request while the array is
-            // powered, also while the home holds its ready low.
             ccu_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (~isolated & (request != {SLICES{1'b0}})),
+                .enable      (skid_valid | take),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clk)
             );
 
             always @(posedge gated_clk) begin
-                if (take) begin
-                    payload_q <= selected;
+                if (out_free) begin
+                    payload_q <= skid_valid ? payload_s : selected;
                 end
+            end
+
+            ccu_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (take),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                payload_s <= selected;
             end
 
             // hold the home's valid low while the array is isolated
