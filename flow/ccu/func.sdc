@@ -95,6 +95,15 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
 
+# Leave shift setup to scan_shift.sdc
+# The scan ports carry data only while scan_en shifts at 100 MHz. In this
+# mode scan_in reaches only SI pins, which scan_en at 0 deselects, and no
+# logic reads scan_out, so their setup at 983.04 MHz is not checked. The
+# slice chains cross the spine and the clamps (-367 ps at SS, run
+# top-route-2). Hold stays, because the flow repairs shift hold from here.
+set_false_path -setup -from [get_ports $clk_scan_in]
+set_false_path -setup -to $scan_out_ports
+
 # Clock crossings
 # Every path from clk into reg_clk ends at a ccu_sync first stage or at data
 # that the four-phase handshake holds until its request has passed two

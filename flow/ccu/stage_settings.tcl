@@ -49,5 +49,10 @@ set slice_clock_tolerance 10
 set global_route_iterations 30
 set detailed_route_iterations 30
 
+# Above the slices only M7 is free, so every horizontal top net runs in the
+# spine on M2, M4 and M6. At the placement's 0.25 a layer the first global
+# route overflowed 85,177 times; at 0.10, 21,695 (run top-route-2).
+set global_route_adjustment 0.10
+
 # Fill
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
