@@ -77,6 +77,16 @@ names = ["cfg_req_wdata"]
 reason = "only the memory test's start bit (bit 0 of MBIST_CTRL) is writable, so the other write data bits are not read"
 
 [[allow]]
+what = "unread_input"
+names = ["cluster_req0_addr[0]", "cluster_req0_addr[1]", "cluster_req0_addr[2]", "cluster_req1_addr[0]", "cluster_req1_addr[1]", "cluster_req1_addr[2]", "cluster_sync_req_addr[0]", "cluster_sync_req_addr[1]", "cluster_sync_req_addr[2]"]
+reason = "every cluster access is to a whole 8-byte word, so byte address bits [2:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_req_in_word[0]"]
+reason = "a sync word's home is its word address modulo 6, so bit 0 of the word address is fixed by the home's number and the home does not read it"
+
+[[allow]]
 what = "constant_output"
 names = ["cfg_rsp_rdata"]
 reason = "bits that are 0 in SLICE_ID, MBIST_CTRL and MBIST_STATUS alike read 0 in every register"
