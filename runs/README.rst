@@ -211,5 +211,35 @@ stage reached.
      - 0 (kit deck), LVS clean
      - 12,230
      - `slice-signoff-1 <slice-signoff-1.rst>`_
+   * - slice-route-4
+     - ``ccu_slice``
+     - routed from synthesis, chains by clock net, NoC read register
+     - +13.8 at global route
+     - 0 at global route
+     - -19.1 at global route
+     - 0 at 0.10
+     - 0 router violations
+     - 11,564
+     - `slice-route-4 <slice-route-4.rst>`_
+   * - slice-signoff-3
+     - ``ccu_slice``
+     - ``signoff`` on the slice of slice-route-4
+     - -75.2
+     - -8,159
+     - -33.3
+     - 0
+     - 0 (kit deck), LVS clean
+     - 11,564
+     - `slice-signoff-3 <slice-signoff-3.rst>`_
+   * - top-route-2
+     - ``ccu``
+     - post-tree repair on early slice views, global route
+     - -193.7 (scan_out, since excepted)
+     - -12,854
+     - -67.1
+     - 21,695 before rounds at 0.10
+     - not routed
+     - 6,755
+     - `top-route-2 <top-route-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
