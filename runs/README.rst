@@ -231,6 +231,16 @@ stage reached.
      - 0 (kit deck), LVS clean
      - 11,564
      - `slice-signoff-3 <slice-signoff-3.rst>`_
+   * - slice-eco-2
+     - ``ccu_slice``
+     - routed ECO, detailed route stopped (DRT-1231 twice)
+     - 0.0 estimated
+     - 0 estimated
+     - +10.0 estimated
+     - 0
+     - 4,331 router violations after two passes
+     - not counted
+     - `slice-eco-2 <slice-eco-2.rst>`_
    * - top-route-2
      - ``ccu``
      - post-tree repair on early slice views, global route
