@@ -103,7 +103,8 @@ Misses and fills
 
 One allocator serves both ports. A load that misses, and whose line has no open
 tracker, takes a free tracker and a victim way and sends a NoC read for the
-line. A way with an open tracker is not a victim. In the next cycle the
+line. The read leaves from a register, lowest tracker first, one per cycle
+while the NoC is ready. A way with an open tracker is not a victim. In the next cycle the
 allocator writes the tag row of the set, with the new tag in the victim way,
 into both tag copies at once, and the lookups of both ports wait for that
 cycle. Only one allocation per set is in flight, and a lookup whose set has a
