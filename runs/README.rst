@@ -251,5 +251,15 @@ stage reached.
      - not routed
      - 6,755
      - `top-route-2 <top-route-2.rst>`_
+   * - top-route-3
+     - ``ccu``
+     - post-tree repair on the routed slice views
+     - -67.1
+     - -10,289
+     - -73.0
+     - not reached
+     - not routed
+     - 6,613
+     - `top-route-3 <top-route-3.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

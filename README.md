@@ -45,7 +45,11 @@ at a 0.10 adjustment brought the spine's overflow from 21,695 to 599 in 30
 rounds but did not clear it, so the top has no routed database, GDS or
 `signoff` run. What is left lies where placement gathered all six crossbar
 homes mid-spine. Placement regions beside each slice stopped the placer
-without a message, so that fix is still open.
+without a message, so that fix is still open. On the routed slice views
+(top-route-3) post-tree repair leaves -67.1 ps of setup at the NoC write
+outputs and -66.2 ps of hold at the cluster inputs, both measured from a
+mean register arrival that differs from the clock offset script's by up to
+84 ps at FF, which is not yet explained.
 
 **RTL freeze** was declared at commit dca75d9. Since then the crossbar's
 homes (commits d4f1097 and 57d8f09, from runs top-route-1 and top-route-2)
@@ -60,7 +64,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 |---|---|---|---|
 | Clock | 983.04 MHz (1017.25 ps) | slice routed, `signoff` at SS: -75.2 ps, 369 endpoints, fill beat capture | slice-signoff-3 |
 | Hold at SS and FF | 0 ps slack | slice routed, `signoff`: -33.3 ps at SS, -21.6 ps at FF, 12 endpoints | slice-signoff-3 |
-| Top timing | 0 ps slack | -24.7 ps setup at SS (`arr_iso` bound), -67.1 ps hold at FF after post-tree repair, on early slice views | top-route-2 |
+| Top timing | 0 ps slack | -67.1 ps setup at SS (NoC write outputs), -73.0 ps hold at SS after post-tree repair, on the routed slice views | top-route-3 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | slice-signoff-3 |
 | Atomics per cycle per home | at least 1.0 | 1.000 | slice-signoff-3 |
 | Hit latency | at most 7 cycles | 7 | slice-signoff-3 |
@@ -69,7 +73,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 | Slice outline | near-square, 53% | 198.72 x 198.72 um core, 56.1% after the tree, 56.2% routed | slice-route-4 |
 | SLVT share | at most 25% per level | slice 12.4% routed, top 3.3% after post-tree repair | slice-route-4, top-route-2 |
 | Top outline, channels | three slices north, three south, channels at most 12 um | 630.72 x 466.56 um core, 10.8 um channels | top-route-2 |
-| Slice clock offset (R11) | slice pins early by the slice insertion | within 10 ps at SS and FF | top-route-2 |
+| Slice clock offset (R11) | slice pins early by the slice insertion | within 6.3 ps at SS and FF on the routed views | top-route-3 |
 | DRC and LVS | clean | slice clean | slice-signoff-3 |
 | Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
 | Slice power | | 85.9 mW (`signoff`, activity of the workload) | slice-signoff-3 |
