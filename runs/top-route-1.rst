@@ -250,8 +250,8 @@ were not run, because timing is far from met and the time for this run
 ended. DRC and LVS were not run. ``signoff/ccu.toml`` now takes its
 ``[files]`` from the variable ``top_build`` (default ``build/ccu``), so a
 build elsewhere is judged with ``-D top_build=FOLDER``. The picture
-``pictures/ccu_post_tree.png`` shows the database after post-tree repair, since
-no routed database exists. The log of detailed placement was damaged by a
+``pictures/ccu_post_tree.png`` showed the database after post-tree repair, since
+no routed database exists; it now shows that of top-route-3. The log of detailed placement was damaged by a
 second run started on the same build by mistake, and its figures above are
 those read before. The ``scan_en`` split by location finds every flop
 behind one buffer, because timing-driven placement has already buffered

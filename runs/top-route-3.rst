@@ -44,7 +44,9 @@ working time, so its figures end after post-tree repair.
 Every slice's registers came within 6.3 ps of the spine's mean arrival at
 SS and FF (``reports/4_1_cts_slice_clock.txt``), behind seven BUFx12 L
 stages and one SL stage on each slice's clock. After repair the top holds
-46,009 cells, 2.0% of them SLVT.
+46,009 cells, 2.0% of them SLVT. ``pictures/ccu_post_tree.png`` shows this
+database: the crossbar fills the middle third of the spine, and the
+fronthaul stages its ends.
 
 Paths after the tree
 --------------------
