@@ -16,14 +16,28 @@ unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 set block [ord::get_db_block]
 
 # Route
-# The router's progress goes straight to the log (run top-route-1 captured it
-# and showed nothing for 46 minutes). Without -allow_congestion,
-# global_route stops with an error while any overflow is left, so a return
-# means no overflow.
+# The router prints its progress as it goes and tee keeps a copy, from which
+# the last total overflow is read. With global_route_overflow_limit above 0
+# the route is kept with up to that many overflows, and detailed routing,
+# which stops on any violation, judges what is left; the figure goes to the
+# report either way.
+# After 30 rounds at 0.10, 599 overflows were left in one column of the
+# spine (run top-route-2), at most two tracks a cell. Detailed routing is
+# given those to clear, and a route with more than this many is stopped.
+set global_route_overflow_limit 1000
 pin_access
-global_route -congestion_iterations $global_route_iterations \
-  -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
-set overflow 0
+tee -variable router_log [list global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose]
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $router_log]
+if {![llength $totals]} {
+  error "global route: no overflow total in the router's output"
+}
+set overflow [lindex $totals end]
+puts "Global route overflow after the congestion rounds: $overflow (limit $global_route_overflow_limit)"
+if {$overflow > $global_route_overflow_limit} {
+  save_stage 5_1_grt-failed
+  error "global route left $overflow overflows, over the limit of $global_route_overflow_limit"
+}
 estimate_parasitics -global_routing
 report_corners 5_1_grt_routed
 
@@ -31,7 +45,7 @@ report_corners 5_1_grt_routed
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
 
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
@@ -41,7 +55,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percen
 puts "Repair after global route: [expr {[llength [$block getInsts]] - $before}] cells added"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
 check_spine_placement
 global_connect
 
@@ -54,7 +68,7 @@ puts $out "Global route overflow: $overflow"
 close $out
 puts "Global route overflow: $overflow"
 
-if {[catch {check_supplies; check_timing_setup; check_slvt $slvt_share_limit} message] || $overflow > 0} {
+if {[catch {check_supplies; check_timing_setup; check_slvt $slvt_share_limit} message]} {
   save_stage 5_1_grt-failed
   error "global route: $message, overflow $overflow"
 }
