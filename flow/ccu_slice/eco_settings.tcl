@@ -3,9 +3,11 @@
 # Repair
 # The first routed repair (run slice-eco-1) added 1,764 cells, and the
 # router then stalled at 5,208 violations, shorts of the new cells and wires
-# with untouched routes and the rails. Until the new cells are legalized
-# with room around them, the stage only renames.
-set eco_repair 0
+# with untouched routes and the rails. The second (slice-eco-2) added 811
+# and stopped on pins that new cells cut off (DRT-1231). The repair now
+# reroutes every signal net from its global route after the changes.
+set eco_repair 1
+set eco_reroute_all 1
 
 # Setup and hold repair
 # Nets that the repair changes are estimated from the global route until
@@ -22,6 +24,7 @@ set eco_limit_big_buffer BUFx12f_ASAP7_75t_L
 # Detailed route
 # Past its 18th pass the router works whole stubborn tiles, at 15 to 25
 # minutes a pass on 8 threads (slice-route-2), so the ECO stops at 20 and
-# reports what is left. Each DRT-1231 costs one more run of the router.
+# reports what is left. Each DRT-1231 costs one more run of the router. The
+# full route of slice-route-4 was clean in 5,857 s at 10 threads.
 set eco_route_iterations 20
 set eco_route_attempts 4

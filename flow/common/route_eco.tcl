@@ -217,6 +217,22 @@ if {$eco_repair} {
   }
   global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+
+  # Unroute every signal net, keeping the global route
+  # With only the changed nets unrouted, the router met new cells in the
+  # middle of fixed wires: pins cut off from their access points (DRT-1231)
+  # and 4,331 violations after two passes (run slice-eco-2). With
+  # eco_reroute_all set, every signal net is routed again from its guides.
+  if {$eco_reroute_all} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts "ECO: unrouted all $unrouted signal nets for a full detailed route"
+  }
   route_changes
 }
 
