@@ -30,21 +30,32 @@ set_load 10 [get_ports {noc_* xbar_* wake_* cfg_* scan_out*} -filter "direction 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold allowance for the top's clock tree
+# The top times its cluster and NoC ports from a spine register, whose clock
+# shares no buffer below the die's centre with the slice registers behind
+# these pins, so the 5% derates act on both whole trees (about 870 ps at SS
+# and 550 ps at FF there, 330 and 206 ps here) with no reconvergence credit.
+# With the slice's own budgets of 0, hold at these pins read -54 ps at SS
+# and -52 ps at FF at the top, one corner a session on the built tree of
+# run top-route-3. The top may put no cell on these nets, so the slice
+# holds its inputs and outputs 60 ps further apart than the top's budgets.
+set top_hold_allowance 60
+
 # Cluster ports
 set cluster_in [get_ports cluster_* -filter "direction == input"]
 set cluster_out [get_ports cluster_* -filter "direction == output"]
 set_input_delay {*}$outside -max 360 $cluster_in
-set_input_delay {*}$outside -min 0 $cluster_in
+set_input_delay {*}$outside -min -$top_hold_allowance $cluster_in
 set_output_delay {*}$outside -max 360 $cluster_out
-set_output_delay {*}$outside -min 0 $cluster_out
+set_output_delay {*}$outside -min $top_hold_allowance $cluster_out
 
 # NoC ports
 set noc_in [get_ports noc_* -filter "direction == input"]
 set noc_out [get_ports noc_* -filter "direction == output"]
 set_input_delay {*}$outside -max 460 $noc_in
-set_input_delay {*}$outside -min 0 $noc_in
+set_input_delay {*}$outside -min -$top_hold_allowance $noc_in
 set_output_delay {*}$outside -max 460 $noc_out
-set_output_delay {*}$outside -min 0 $noc_out
+set_output_delay {*}$outside -min $top_hold_allowance $noc_out
 
 # Crossbar, wake and configuration ports
 # The top registers these ports directly, and a top path is a clamp gate and
