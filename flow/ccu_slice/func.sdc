@@ -38,7 +38,10 @@ set outside [at_mean_arrival clk]
 # With the slice's own budgets of 0, hold at these pins read -54 ps at SS
 # and -52 ps at FF at the top, one corner a session on the built tree of
 # run top-route-3. The top may put no cell on these nets, so the slice
-# holds its inputs and outputs 60 ps further apart than the top's budgets.
+# closes hold on its inputs 60 ps earlier than the top's budget. Outputs keep
+# a min delay of 0, which the locked limits make the most a slice output may
+# ask: they held +61 ps at FF and +124 ps at SS alone (slice-signoff-3),
+# about what the top's tree takes from them.
 set top_hold_allowance 60
 
 # Cluster ports
@@ -47,7 +50,7 @@ set cluster_out [get_ports cluster_* -filter "direction == output"]
 set_input_delay {*}$outside -max 360 $cluster_in
 set_input_delay {*}$outside -min -$top_hold_allowance $cluster_in
 set_output_delay {*}$outside -max 360 $cluster_out
-set_output_delay {*}$outside -min $top_hold_allowance $cluster_out
+set_output_delay {*}$outside -min 0 $cluster_out
 
 # NoC ports
 set noc_in [get_ports noc_* -filter "direction == input"]
@@ -55,7 +58,7 @@ set noc_out [get_ports noc_* -filter "direction == output"]
 set_input_delay {*}$outside -max 460 $noc_in
 set_input_delay {*}$outside -min -$top_hold_allowance $noc_in
 set_output_delay {*}$outside -max 460 $noc_out
-set_output_delay {*}$outside -min $top_hold_allowance $noc_out
+set_output_delay {*}$outside -min 0 $noc_out
 
 # Crossbar, wake and configuration ports
 # The top registers these ports directly, and a top path is a clamp gate and
