@@ -287,3 +287,17 @@ same treatment.
        the home. Request latency is unchanged, and the uniform-homes rate is
        0.621.
      - bench 16 of 16 and mutants; the top's timing in run top-route-2
+   * - L5
+     - The top times its cluster and NoC ports from a spine register, and
+       these nets reach the slice pins with no top cell. The reference
+       register's clock and the slice's registers share no buffer below the
+       die's centre, and a port delay with a reference pin gets no clock
+       reconvergence credit, so the 5% derates act on both whole trees
+       (about 870 ps at SS at the top against 330 ps in the slice). Inputs
+       that the slice held at about 0 ps read -54 ps at SS and -52 ps at FF
+       at the top, one corner a session on the built tree of top-route-3.
+     - high
+     - The slice closes hold on its cluster and NoC inputs with a min delay
+       of -60 ps (``flow/ccu_slice/func.sdc``), which the top cannot add.
+       Outputs keep 0, the most the limits allow, and held +61 ps at FF.
+     - the slice's routed repair (slice-eco-3) and the top's sign-off run
