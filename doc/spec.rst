@@ -618,11 +618,12 @@ leaves room for the pin order to follow the logic behind it.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a rectangle of about 545 by 410 um. Slices 0 to 2 stand north of a
+The top was planned as a rectangle of about 545 by 410 um and is 639.36 by
+492.48 um on the 203.04 um slice. Slices 0 to 2 stand north of a
 central spine and slices 3 to 5 south of it, mirrored about the x axis, so that
 the outer edges face the die edge and the inner edges face the spine. Three
-slices of about 175 um and two plain channels of 10 um give the width, and two
-slices and a spine of 60 um give the height. The slices stand at the die edge,
+slices and two plain channels of 10.8 um give the width, and two
+slices and a spine of 77.76 um give the height. The slices stand at the die edge,
 so each top pin of a cluster or NoC port sits over its slice pin and the net
 between them is a short straight stub.
 
@@ -640,7 +641,11 @@ it: the crossbar and wake wires of the two end slices (1,124), the
 configuration and scan wires of the four other slices (356) and the fronthaul
 bus (514). A 60 um spine offers about 1,670 tracks on M2, 1,250 on M4 and 940
 on M6, so the crossing takes about half of them. M2 is usable there because the
-15,000 cells of the top fill only about a tenth of the spine. The west end of
+cells of the top fill only a fraction of the spine. The crossing is not the
+limit, though: the six crossbar homes' select trees gather in the middle of
+the spine, and at 60.48 um global route kept 243 overflows there after 30
+rounds and detoured wires and clocks through them (run top-route-4). The spine
+is 77.76 um, where it routes with none (run top-route-5). The west end of
 the spine carries 708 pins (the fronthaul input, the register port, clocks,
 resets, power controls and the 106 scan pins of the top). On every second track
 of M4 and M6, 60 um offer about 1,090 pin places, of which two thirds are used.

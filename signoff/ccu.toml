@@ -18,9 +18,9 @@ gds = "$top_build/6_final.gds"
 # writes them to build/ccu/bump_sources.toml. That stage fails when these
 # lines differ from its own.
 [power]
-sources.VDD = [["M9", 16.470, 237.600], ["M9", 70.470, 237.600], ["M9", 124.470, 237.600], ["M9", 113.670, 237.600], ["M9", 167.670, 237.600], ["M9", 221.670, 237.600], ["M9", 275.670, 237.600], ["M9", 264.870, 237.600], ["M9", 318.870, 237.600], ["M9", 372.870, 237.600], ["M9", 426.870, 237.600], ["M9", 416.070, 237.600], ["M9", 470.070, 237.600], ["M9", 524.070, 237.600], ["M9", 513.270, 237.600], ["M9", 567.270, 237.600], ["M9", 621.270, 237.600]]
-sources.VDD_ARR = [["M9", 21.870, 37.600], ["M9", 21.870, 137.600], ["M9", 21.870, 337.600], ["M9", 21.870, 437.600], ["M9", 75.870, 87.600], ["M9", 65.070, 87.600], ["M9", 75.870, 187.600], ["M9", 65.070, 187.600], ["M9", 75.870, 287.600], ["M9", 65.070, 287.600], ["M9", 75.870, 387.600], ["M9", 65.070, 387.600], ["M9", 119.070, 37.600], ["M9", 119.070, 137.600], ["M9", 119.070, 337.600], ["M9", 119.070, 437.600], ["M9", 173.070, 87.600], ["M9", 173.070, 187.600], ["M9", 173.070, 287.600], ["M9", 173.070, 387.600], ["M9", 270.270, 87.600], ["M9", 270.270, 187.600], ["M9", 270.270, 287.600], ["M9", 270.270, 387.600], ["M9", 324.270, 37.600], ["M9", 313.470, 37.600], ["M9", 324.270, 137.600], ["M9", 313.470, 137.600], ["M9", 324.270, 337.600], ["M9", 313.470, 337.600], ["M9", 324.270, 437.600], ["M9", 313.470, 437.600], ["M9", 367.470, 87.600], ["M9", 367.470, 187.600], ["M9", 367.470, 287.600], ["M9", 367.470, 387.600], ["M9", 475.470, 87.600], ["M9", 464.670, 87.600], ["M9", 475.470, 187.600], ["M9", 464.670, 187.600], ["M9", 475.470, 287.600], ["M9", 464.670, 287.600], ["M9", 475.470, 387.600], ["M9", 464.670, 387.600], ["M9", 518.670, 37.600], ["M9", 518.670, 137.600], ["M9", 518.670, 337.600], ["M9", 518.670, 437.600], ["M9", 572.670, 87.600], ["M9", 572.670, 187.600], ["M9", 572.670, 287.600], ["M9", 572.670, 387.600], ["M9", 626.670, 37.600], ["M9", 615.870, 37.600], ["M9", 626.670, 137.600], ["M9", 615.870, 137.600], ["M9", 626.670, 337.600], ["M9", 615.870, 337.600], ["M9", 626.670, 437.600], ["M9", 615.870, 437.600]]
-sources.VSS = [["M9", 24.570, 87.600], ["M9", 19.170, 87.600], ["M9", 13.770, 87.600], ["M9", 24.570, 187.600], ["M9", 19.170, 187.600], ["M9", 13.770, 187.600], ["M9", 24.570, 287.600], ["M9", 19.170, 287.600], ["M9", 13.770, 287.600], ["M9", 24.570, 387.600], ["M9", 19.170, 387.600], ["M9", 13.770, 387.600], ["M9", 73.170, 37.600], ["M9", 67.770, 37.600], ["M9", 73.170, 137.600], ["M9", 67.770, 137.600], ["M9", 73.170, 337.600], ["M9", 67.770, 337.600], ["M9", 73.170, 437.600], ["M9", 67.770, 437.600], ["M9", 121.770, 87.600], ["M9", 116.370, 87.600], ["M9", 121.770, 187.600], ["M9", 116.370, 187.600], ["M9", 121.770, 287.600], ["M9", 116.370, 287.600], ["M9", 121.770, 387.600], ["M9", 116.370, 387.600], ["M9", 175.770, 37.600], ["M9", 170.370, 37.600], ["M9", 164.970, 37.600], ["M9", 175.770, 137.600], ["M9", 170.370, 137.600], ["M9", 164.970, 137.600], ["M9", 175.770, 337.600], ["M9", 170.370, 337.600], ["M9", 164.970, 337.600], ["M9", 175.770, 437.600], ["M9", 170.370, 437.600], ["M9", 164.970, 437.600], ["M9", 224.370, 37.600], ["M9", 218.970, 37.600], ["M9", 213.570, 37.600], ["M9", 224.370, 87.600], ["M9", 218.970, 87.600], ["M9", 213.570, 87.600], ["M9", 224.370, 137.600], ["M9", 218.970, 137.600], ["M9", 213.570, 137.600], ["M9", 224.370, 187.600], ["M9", 218.970, 187.600], ["M9", 213.570, 187.600], ["M9", 224.370, 287.600], ["M9", 218.970, 287.600], ["M9", 213.570, 287.600], ["M9", 224.370, 337.600], ["M9", 218.970, 337.600], ["M9", 213.570, 337.600], ["M9", 224.370, 387.600], ["M9", 218.970, 387.600], ["M9", 213.570, 387.600], ["M9", 224.370, 437.600], ["M9", 218.970, 437.600], ["M9", 213.570, 437.600], ["M9", 272.970, 37.600], ["M9", 267.570, 37.600], ["M9", 272.970, 137.600], ["M9", 267.570, 137.600], ["M9", 272.970, 337.600], ["M9", 267.570, 337.600], ["M9", 272.970, 437.600], ["M9", 267.570, 437.600], ["M9", 321.570, 87.600], ["M9", 316.170, 87.600], ["M9", 321.570, 187.600], ["M9", 316.170, 187.600], ["M9", 321.570, 287.600], ["M9", 316.170, 287.600], ["M9", 321.570, 387.600], ["M9", 316.170, 387.600], ["M9", 375.570, 37.600], ["M9", 370.170, 37.600], ["M9", 364.770, 37.600], ["M9", 375.570, 137.600], ["M9", 370.170, 137.600], ["M9", 364.770, 137.600], ["M9", 375.570, 337.600], ["M9", 370.170, 337.600], ["M9", 364.770, 337.600], ["M9", 375.570, 437.600], ["M9", 370.170, 437.600], ["M9", 364.770, 437.600], ["M9", 424.170, 37.600], ["M9", 418.770, 37.600], ["M9", 413.370, 37.600], ["M9", 424.170, 87.600], ["M9", 418.770, 87.600], ["M9", 413.370, 87.600], ["M9", 424.170, 137.600], ["M9", 418.770, 137.600], ["M9", 413.370, 137.600], ["M9", 424.170, 187.600], ["M9", 418.770, 187.600], ["M9", 413.370, 187.600], ["M9", 424.170, 287.600], ["M9", 418.770, 287.600], ["M9", 413.370, 287.600], ["M9", 424.170, 337.600], ["M9", 418.770, 337.600], ["M9", 413.370, 337.600], ["M9", 424.170, 387.600], ["M9", 418.770, 387.600], ["M9", 413.370, 387.600], ["M9", 424.170, 437.600], ["M9", 418.770, 437.600], ["M9", 413.370, 437.600], ["M9", 472.770, 37.600], ["M9", 467.370, 37.600], ["M9", 472.770, 137.600], ["M9", 467.370, 137.600], ["M9", 472.770, 337.600], ["M9", 467.370, 337.600], ["M9", 472.770, 437.600], ["M9", 467.370, 437.600], ["M9", 526.770, 87.600], ["M9", 521.370, 87.600], ["M9", 515.970, 87.600], ["M9", 526.770, 187.600], ["M9", 521.370, 187.600], ["M9", 515.970, 187.600], ["M9", 526.770, 287.600], ["M9", 521.370, 287.600], ["M9", 515.970, 287.600], ["M9", 526.770, 387.600], ["M9", 521.370, 387.600], ["M9", 515.970, 387.600], ["M9", 575.370, 37.600], ["M9", 569.970, 37.600], ["M9", 564.570, 37.600], ["M9", 575.370, 137.600], ["M9", 569.970, 137.600], ["M9", 564.570, 137.600], ["M9", 575.370, 337.600], ["M9", 569.970, 337.600], ["M9", 564.570, 337.600], ["M9", 575.370, 437.600], ["M9", 569.970, 437.600], ["M9", 564.570, 437.600], ["M9", 623.970, 87.600], ["M9", 618.570, 87.600], ["M9", 613.170, 87.600], ["M9", 623.970, 187.600], ["M9", 618.570, 187.600], ["M9", 613.170, 187.600], ["M9", 623.970, 287.600], ["M9", 618.570, 287.600], ["M9", 613.170, 287.600], ["M9", 623.970, 387.600], ["M9", 618.570, 387.600], ["M9", 613.170, 387.600]]
+sources.VDD = [["M9", 16.470, 246.240], ["M9", 70.470, 246.240], ["M9", 124.470, 246.240], ["M9", 113.670, 246.240], ["M9", 167.670, 246.240], ["M9", 221.670, 246.240], ["M9", 275.670, 246.240], ["M9", 264.870, 246.240], ["M9", 318.870, 246.240], ["M9", 372.870, 246.240], ["M9", 426.870, 246.240], ["M9", 416.070, 246.240], ["M9", 470.070, 246.240], ["M9", 524.070, 246.240], ["M9", 513.270, 246.240], ["M9", 567.270, 246.240], ["M9", 621.270, 246.240]]
+sources.VDD_ARR = [["M9", 21.870, 46.240], ["M9", 21.870, 146.240], ["M9", 21.870, 346.240], ["M9", 21.870, 446.240], ["M9", 75.870, 96.240], ["M9", 65.070, 96.240], ["M9", 75.870, 196.240], ["M9", 65.070, 196.240], ["M9", 75.870, 296.240], ["M9", 65.070, 296.240], ["M9", 75.870, 396.240], ["M9", 65.070, 396.240], ["M9", 119.070, 46.240], ["M9", 119.070, 146.240], ["M9", 119.070, 346.240], ["M9", 119.070, 446.240], ["M9", 173.070, 96.240], ["M9", 173.070, 196.240], ["M9", 173.070, 296.240], ["M9", 173.070, 396.240], ["M9", 270.270, 96.240], ["M9", 270.270, 196.240], ["M9", 270.270, 296.240], ["M9", 270.270, 396.240], ["M9", 324.270, 46.240], ["M9", 313.470, 46.240], ["M9", 324.270, 146.240], ["M9", 313.470, 146.240], ["M9", 324.270, 346.240], ["M9", 313.470, 346.240], ["M9", 324.270, 446.240], ["M9", 313.470, 446.240], ["M9", 367.470, 96.240], ["M9", 367.470, 196.240], ["M9", 367.470, 296.240], ["M9", 367.470, 396.240], ["M9", 475.470, 96.240], ["M9", 464.670, 96.240], ["M9", 475.470, 196.240], ["M9", 464.670, 196.240], ["M9", 475.470, 296.240], ["M9", 464.670, 296.240], ["M9", 475.470, 396.240], ["M9", 464.670, 396.240], ["M9", 518.670, 46.240], ["M9", 518.670, 146.240], ["M9", 518.670, 346.240], ["M9", 518.670, 446.240], ["M9", 572.670, 96.240], ["M9", 572.670, 196.240], ["M9", 572.670, 296.240], ["M9", 572.670, 396.240], ["M9", 626.670, 46.240], ["M9", 615.870, 46.240], ["M9", 626.670, 146.240], ["M9", 615.870, 146.240], ["M9", 626.670, 346.240], ["M9", 615.870, 346.240], ["M9", 626.670, 446.240], ["M9", 615.870, 446.240]]
+sources.VSS = [["M9", 24.570, 96.240], ["M9", 19.170, 96.240], ["M9", 13.770, 96.240], ["M9", 24.570, 196.240], ["M9", 19.170, 196.240], ["M9", 13.770, 196.240], ["M9", 24.570, 296.240], ["M9", 19.170, 296.240], ["M9", 13.770, 296.240], ["M9", 24.570, 396.240], ["M9", 19.170, 396.240], ["M9", 13.770, 396.240], ["M9", 73.170, 46.240], ["M9", 67.770, 46.240], ["M9", 73.170, 146.240], ["M9", 67.770, 146.240], ["M9", 73.170, 346.240], ["M9", 67.770, 346.240], ["M9", 73.170, 446.240], ["M9", 67.770, 446.240], ["M9", 121.770, 96.240], ["M9", 116.370, 96.240], ["M9", 121.770, 196.240], ["M9", 116.370, 196.240], ["M9", 121.770, 296.240], ["M9", 116.370, 296.240], ["M9", 121.770, 396.240], ["M9", 116.370, 396.240], ["M9", 175.770, 46.240], ["M9", 170.370, 46.240], ["M9", 164.970, 46.240], ["M9", 175.770, 146.240], ["M9", 170.370, 146.240], ["M9", 164.970, 146.240], ["M9", 175.770, 346.240], ["M9", 170.370, 346.240], ["M9", 164.970, 346.240], ["M9", 175.770, 446.240], ["M9", 170.370, 446.240], ["M9", 164.970, 446.240], ["M9", 224.370, 46.240], ["M9", 218.970, 46.240], ["M9", 213.570, 46.240], ["M9", 224.370, 96.240], ["M9", 218.970, 96.240], ["M9", 213.570, 96.240], ["M9", 224.370, 146.240], ["M9", 218.970, 146.240], ["M9", 213.570, 146.240], ["M9", 224.370, 196.240], ["M9", 218.970, 196.240], ["M9", 213.570, 196.240], ["M9", 224.370, 296.240], ["M9", 218.970, 296.240], ["M9", 213.570, 296.240], ["M9", 224.370, 346.240], ["M9", 218.970, 346.240], ["M9", 213.570, 346.240], ["M9", 224.370, 396.240], ["M9", 218.970, 396.240], ["M9", 213.570, 396.240], ["M9", 224.370, 446.240], ["M9", 218.970, 446.240], ["M9", 213.570, 446.240], ["M9", 272.970, 46.240], ["M9", 267.570, 46.240], ["M9", 272.970, 146.240], ["M9", 267.570, 146.240], ["M9", 272.970, 346.240], ["M9", 267.570, 346.240], ["M9", 272.970, 446.240], ["M9", 267.570, 446.240], ["M9", 321.570, 96.240], ["M9", 316.170, 96.240], ["M9", 321.570, 196.240], ["M9", 316.170, 196.240], ["M9", 321.570, 296.240], ["M9", 316.170, 296.240], ["M9", 321.570, 396.240], ["M9", 316.170, 396.240], ["M9", 375.570, 46.240], ["M9", 370.170, 46.240], ["M9", 364.770, 46.240], ["M9", 375.570, 146.240], ["M9", 370.170, 146.240], ["M9", 364.770, 146.240], ["M9", 375.570, 346.240], ["M9", 370.170, 346.240], ["M9", 364.770, 346.240], ["M9", 375.570, 446.240], ["M9", 370.170, 446.240], ["M9", 364.770, 446.240], ["M9", 424.170, 46.240], ["M9", 418.770, 46.240], ["M9", 413.370, 46.240], ["M9", 424.170, 96.240], ["M9", 418.770, 96.240], ["M9", 413.370, 96.240], ["M9", 424.170, 146.240], ["M9", 418.770, 146.240], ["M9", 413.370, 146.240], ["M9", 424.170, 196.240], ["M9", 418.770, 196.240], ["M9", 413.370, 196.240], ["M9", 424.170, 296.240], ["M9", 418.770, 296.240], ["M9", 413.370, 296.240], ["M9", 424.170, 346.240], ["M9", 418.770, 346.240], ["M9", 413.370, 346.240], ["M9", 424.170, 396.240], ["M9", 418.770, 396.240], ["M9", 413.370, 396.240], ["M9", 424.170, 446.240], ["M9", 418.770, 446.240], ["M9", 413.370, 446.240], ["M9", 472.770, 46.240], ["M9", 467.370, 46.240], ["M9", 472.770, 146.240], ["M9", 467.370, 146.240], ["M9", 472.770, 346.240], ["M9", 467.370, 346.240], ["M9", 472.770, 446.240], ["M9", 467.370, 446.240], ["M9", 526.770, 96.240], ["M9", 521.370, 96.240], ["M9", 515.970, 96.240], ["M9", 526.770, 196.240], ["M9", 521.370, 196.240], ["M9", 515.970, 196.240], ["M9", 526.770, 296.240], ["M9", 521.370, 296.240], ["M9", 515.970, 296.240], ["M9", 526.770, 396.240], ["M9", 521.370, 396.240], ["M9", 515.970, 396.240], ["M9", 575.370, 46.240], ["M9", 569.970, 46.240], ["M9", 564.570, 46.240], ["M9", 575.370, 146.240], ["M9", 569.970, 146.240], ["M9", 564.570, 146.240], ["M9", 575.370, 346.240], ["M9", 569.970, 346.240], ["M9", 564.570, 346.240], ["M9", 575.370, 446.240], ["M9", 569.970, 446.240], ["M9", 564.570, 446.240], ["M9", 623.970, 96.240], ["M9", 618.570, 96.240], ["M9", 613.170, 96.240], ["M9", 623.970, 196.240], ["M9", 618.570, 196.240], ["M9", 613.170, 196.240], ["M9", 623.970, 296.240], ["M9", 618.570, 296.240], ["M9", 613.170, 296.240], ["M9", 623.970, 396.240], ["M9", 618.570, 396.240], ["M9", 613.170, 396.240]]
 
 # Functional mode, array powered
 [[mode]]

@@ -49,11 +49,14 @@ proc snap_up {value} {
 # Size the die from the slice outline
 # Three slices and two channels stand in a row, so the width is
 # 3 x 203.04 + 2 x 10.8 + 2 x 4.32 = 639.36 um for a 203.04 um slice. Two rows
-# and the spine give 2 x 203.04 + 60.48 + 2 x 4.32 = 475.2 um. The spine
-# height follows from the busiest cut, west of the centre column: two slices'
+# and the spine give 2 x 203.04 + 77.76 + 2 x 4.32 = 492.48 um. The busiest
+# cut, west of the centre column, carries about 2,100 wires: two slices'
 # crossbar, wake and configuration wires (about 630 each), the fronthaul bus
-# (514) and the configuration of four more slices (about 290) make about
-# 2,100 wires, against 1,260 M4 and 945 M6 tracks and part of M2 in 60.48 um.
+# (514) and the configuration of four more slices (about 290). A 60.48 um
+# spine offered 1,260 M4 and 945 M6 tracks there, but the crossbar's select
+# trees gather in the middle of the spine, and global route kept 243
+# overflows after 30 rounds (top-route-4) and detoured wires and clocks
+# through them. At 77.76 um it routes with none (top-route-5).
 set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
 set column_pitch [expr {[snap_up $slice_width] + $channel}]

@@ -22,7 +22,7 @@ set mode_sdcs {func flow/ccu/func.sdc func_arr_off flow/ccu/func_arr_off.sdc sca
 set grid 2.16
 set die_margin 4.32
 set channel 10.8
-set spine_height 60.48
+set spine_height 77.76
 set stage_width 21.6
 set stage1_patterns {u_fronthaul.*stage1*}
 set stage2_patterns {u_fronthaul.*stage2* u_fronthaul.fronthaul_out_*}
