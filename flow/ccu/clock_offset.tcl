@@ -82,29 +82,32 @@ proc clock_arrival {pin_name corner} {
   return $arrival
 }
 
-# Mean clk arrival at the spine's registers, clock gates left out
+# Mean clk arrival at the spine's registers, as the port budgets count it
+# The SDCs count every port budget from the register nearest the mean that
+# /opt/signoff/sdc.tcl measures: each register's active edge midway between
+# its early and late arrival. The slices' registers are aligned with that
+# same mean, so the budgets of both levels count from one instant. The late
+# rising arrival alone, used before, put the slices 18 to 20 ps after it at
+# SS and FF (the built tree of top-route-3, one corner a session).
 proc register_arrival {corner} {
-  global register_pins
-  if {![info exists register_pins]} {
-    set register_pins {}
-    foreach pin [all_registers -clock_pins -clock clk] {
-      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend register_pins [get_full_name $pin]
-      }
-    }
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means $corner]} {
+    error "no mean clk arrival at $corner"
   }
-  set sum 0.0
-  foreach pin $register_pins {
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$sum / [llength $register_pins]}]
+  return [sta::time_sta_ui [dict get $means $corner]]
 }
 
+# A slice's clk pin, midway between its early and late rising arrival
 proc slice_arrivals {corner} {
   global slice_instances
   set arrivals {}
   foreach name $slice_instances {
-    dict set arrivals $name [clock_arrival $name/clk $corner]
+    set vertex [lindex [[get_pins $name/clk] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times clk $corner]} {
+      error "no clk arrival at $name/clk at $corner"
+    }
+    dict set arrivals $name [sta::time_sta_ui [dict get $times clk $corner]]
   }
   return $arrivals
 }
