@@ -9,8 +9,9 @@ if {![grt::have_routes]} {
 }
 
 # Route
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build/reports/5_2_route_drc.rpt \
+# The layers come from set_routing (set_routing_layers); detailed_route
+# refuses its own layer options (DRT-0509).
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
   -output_maze $build/logs/5_2_maze.log \
   -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
 
