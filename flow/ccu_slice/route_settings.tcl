@@ -21,7 +21,11 @@ set post_tree_setup_margin 0
 # had estimated -25.6 ps (run slice-route-3), so repair at global route aims
 # 50 ps above zero.
 set route_setup_margin 50
-set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# The 60 ps hold allowance on the cluster and NoC inputs took about 4,300
+# HB1 and HB2 cells in the routed repair (slice-eco-3), stacked beside the
+# ports where the router could not clear them. HB3 and HB4 give more delay
+# a cell.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Routing
 # At the placement's default of 0.25 a layer, global routing did not clear
