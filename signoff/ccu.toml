@@ -70,3 +70,9 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n", "arr_rst_n"]
 modes = ["func", "func_arr_off"]
 reason = "outside resets, released through a synchronizer in each domain"
+
+# Register port byte address
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "every register access is a whole 32-bit word, so byte address bits [1:0] are ignored (doc/interface.rst, reg_addr)"
