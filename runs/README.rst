@@ -261,5 +261,55 @@ stage reached.
      - not routed
      - 6,613
      - `top-route-3 <top-route-3.rst>`_
+   * - top-route-4
+     - ``ccu``
+     - global route on the 60.48 um spine, repair stopped
+     - -455.9 (routed wires, before repair)
+     - -441,949
+     - -194.0
+     - 243 after 30 rounds at 0.10
+     - not routed
+     - not counted
+     - `top-route-4 <top-route-4.rst>`_
+   * - slice-eco-3
+     - ``ccu_slice``
+     - routed ECO with the 60 ps input allowance, full reroute stopped
+     - 0.0 estimated
+     - 0 estimated
+     - -29.0 estimated
+     - 41,956 (incremental)
+     - 92,814 router violations after three passes
+     - +1.5%
+     - `slice-eco-3 <slice-eco-3.rst>`_
+   * - top-route-5
+     - ``ccu``
+     - routed, filled, extracted, GDS (77.76 um spine)
+     - -373.1
+     - -273,684
+     - -76.1
+     - 0
+     - 2 router violations
+     - 6,895
+     - `top-route-5 <top-route-5.rst>`_
+   * - slice-route-5
+     - ``ccu_slice``
+     - detailed route killed for memory in pass 3
+     - 0.0 (global route)
+     - 0
+     - -21.6
+     - 0
+     - 22,124 after pass 2
+     - not counted
+     - `slice-route-5 <slice-route-5.rst>`_
+   * - top-signoff-1
+     - ``ccu``
+     - ``signoff run -j 12 --record`` on top-route-5
+     - -373.1
+     - -273,600
+     - -74.7
+     - 0
+     - 2 (M4.S.1)
+     - 6,895
+     - `top-signoff-1 <top-signoff-1.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

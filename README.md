@@ -34,22 +34,28 @@ pins and port register skew, and the VSS drop (1.41% against 0.3%). The
 missing `[[allow]]` entries that failed structure there are now listed,
 and structure passes on its own. The routed repair stays off (slice-eco-1).
 
-The top is placed and its tree built on early slice views (top-route-2).
-Each crossbar home now has an output register and a skid register, so the
-home's ready no longer crosses the spine in the cycle (the -324.4 ps of
-top-route-1). The functional modes leave scan shift setup to
-`scan_shift.sdc`. Post-tree repair leaves -24.7 ps of setup on the
-`arr_iso` bound and -67.1 ps of hold at FF, where the spine's tree clocks
-the fronthaul input stage 184 ps after the mean. Global route on M2 to M7
-at a 0.10 adjustment brought the spine's overflow from 21,695 to 599 in 30
-rounds but did not clear it, so the top has no routed database, GDS or
-`signoff` run. What is left lies where placement gathered all six crossbar
-homes mid-spine. Placement regions beside each slice stopped the placer
-without a message, so that fix is still open. On the routed slice views
-(top-route-3) post-tree repair leaves -67.1 ps of setup at the NoC write
-outputs and -66.2 ps of hold at the cluster inputs, both measured from a
-mean register arrival that differs from the clock offset script's by up to
-84 ps at FF, which is not yet explained.
+The top is routed to GDS (top-route-5) and has had its first full
+`signoff` run (top-signoff-1). Global route on the 60.48 um spine kept 243
+overflows where the crossbar's select trees gather (top-route-4), so the
+spine is now 77.76 um (die 639.36 x 492.48 um), which routes with no
+overflow. Detailed route left 2 spacing violations between a signal and a
+rail on M4, which `signoff`'s DRC also reports. LVS, equivalence, gate
+simulation, power and the grid pass. Open at the top: setup -373.1 ps at SS
+(3,343 endpoints, led by the synchronized array status that crosses the
+whole spine and by the crossbar's valid flops that select every payload
+bit), hold -74.7 ps at FF (903 endpoints, the fronthaul inputs and the
+slices' NoC and cluster inputs), 2,863 slew pins, 4,805 clock crossings not
+yet listed, and ports without a top buffer, which the architecture forbids
+on cluster and NoC nets (finding S6). Extracted, the spine's registers
+arrive 110 ps later than the tree was built for, so the slices now sit 30
+to 58 ps ahead of them.
+
+The slice's database is still that of slice-route-4. Its ports are now
+held 60 ps earlier at the inputs for the top's clock tree (finding L5). The
+routed repair with that allowance added 4,694 cells beside the ports and
+did not route (slice-eco-3); a full run with it (slice-route-5) met setup
+and reached detailed route, where it was killed for memory in its third
+pass.
 
 **RTL freeze** was declared at commit dca75d9. Since then the crossbar's
 homes (commits d4f1097 and 57d8f09, from runs top-route-1 and top-route-2)
@@ -64,24 +70,24 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 |---|---|---|---|
 | Clock | 983.04 MHz (1017.25 ps) | slice routed, `signoff` at SS: -75.2 ps, 369 endpoints, fill beat capture | slice-signoff-3 |
 | Hold at SS and FF | 0 ps slack | slice routed, `signoff`: -33.3 ps at SS, -21.6 ps at FF, 12 endpoints | slice-signoff-3 |
-| Top timing | 0 ps slack | -67.1 ps setup at SS (NoC write outputs), -73.0 ps hold at SS after post-tree repair, on the routed slice views | top-route-3 |
+| Top timing | 0 ps slack | routed, `signoff`: setup -373.1 ps at SS (3,343 endpoints), hold -18.1 ps at SS and -74.7 ps at FF (903 endpoints) | top-signoff-1 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | slice-signoff-3 |
 | Atomics per cycle per home | at least 1.0 | 1.000 | slice-signoff-3 |
 | Hit latency | at most 7 cycles | 7 | slice-signoff-3 |
 | Slice size | about 25,000 cells (estimate) | 65,046 at synthesis, 77,737 routed | slice-signoff-3, slice-route-4 |
-| Top size | about 15,000 cells (estimate), ceiling 30,000 | 29,926 at synthesis, 46,705 after post-tree repair | top-route-2 |
+| Top size | about 15,000 cells (estimate), ceiling 30,000 | 29,926 at synthesis, 47,992 routed before fill | top-route-5 |
 | Slice outline | near-square, 53% | 198.72 x 198.72 um core, 56.1% after the tree, 56.2% routed | slice-route-4 |
-| SLVT share | at most 25% per level | slice 12.4% routed, top 3.3% after post-tree repair | slice-route-4, top-route-2 |
-| Top outline, channels | three slices north, three south, channels at most 12 um | 630.72 x 466.56 um core, 10.8 um channels | top-route-2 |
-| Slice clock offset (R11) | slice pins early by the slice insertion | within 6.3 ps at SS and FF on the routed views | top-route-3 |
-| DRC and LVS | clean | slice clean | slice-signoff-3 |
+| SLVT share | at most 25% per level | slice 12.4% routed, top 3.4% routed | slice-route-4, top-route-5 |
+| Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 492.48 um die, 77.76 um spine, 10.8 um channels | top-route-5 |
+| Slice clock offset (R11) | slice pins early by the slice insertion | within 7.0 ps after the tree; 30 to 58 ps early on extracted wires | top-route-5 |
+| DRC and LVS | clean | slice clean; top LVS clean, DRC 2 M4 spacing errors | slice-signoff-3, top-signoff-1 |
 | Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
 | Slice power | | 85.9 mW (`signoff`, activity of the workload) | slice-signoff-3 |
 | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41% | slice-signoff-3 |
 | Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
 | Mutants | 85% of 30, 70% of 20 in control | top 87% (26 of 30), control 100%; slice 90% (27 of 30), control 90% | slice-signoff-3, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | slice-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels, every mode | slice: 22 checks pass, slack, clocks, electrical and ir open; top: not run past `--early` | slice-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels, every mode | slice: 22 checks pass, slack, clocks, electrical and ir open; top: first full run in `func`, `func_arr_off` and `scan_shift`, open items in signoff/pending | slice-signoff-3, top-signoff-1 |
 
 ## Open items
 
@@ -96,11 +102,18 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   which costs the port register skew and most remaining hold buffers
   (finding L3).
 - The slice's VSS drop (1.41%) is at a front-end clock buffer.
-- The top's global route leaves 599 overflows after 30 rounds, where the
-  six crossbar homes were placed together mid-spine, and its
-  tree spreads the spine's registers by 184 ps, so hold at the fronthaul
-  inputs needs thousands of buffers. The top has no routed database, GDS
-  or `signoff` run in `func`, `func_arr_off` and `scan_shift`.
+- Top setup: the synchronized array status crosses the spine from its
+  west end into every slice's crossbar gates in one cycle (-373.1 ps), and
+  the crossbar's head and skid valid flops each select every payload bit
+  of six homes (2,500 of the failing endpoints). Both need RTL changes: a
+  copy of the status per slice, and copies of the valid flops. The tree
+  was built on clock wires estimated on M5, and the extracted spine leaves
+  are 110 ps later.
+- Top hold at FF (-74.7 ps, fronthaul inputs and slice ports), 2,863 slew
+  pins (the reset synchronizers' fanout first), 4,805 clock crossings to
+  list or mend, and `signoff`'s port buffer rule against finding S6.
+- The slice with the 60 ps input allowance (slice-route-5) must be routed
+  again; its global route database is kept in its build folder.
 - Mutant survivors 1, 10, 25, 91 and 99 of the slice's draw are judged
   unreachable from the ports by reasoning that no proof has checked. Slice
   survivor 10 leaves the home tag macro out of the memory test, a real gap
@@ -115,8 +128,8 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   has no commands for supply ports, supply nets or power states, and
   `signoff` does not judge UPF.
 - Flat timing, IR margin, the top's scan flush and the comparison of early
-  with routed power wait for the routed top.
-- CI (`.ci/run`) took 14 minutes on a clean checkout of 3ba72b9.
+  with routed power have not yet been run on the routed top.
+- CI (`.ci/run`) passed in about 15 minutes on a clean checkout of b66c7c2.
 
 ## Using the repository
 
