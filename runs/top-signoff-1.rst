@@ -12,8 +12,9 @@ the kernel killed for memory during it.
 Verdicts as the command printed them
 ------------------------------------
 
-The lines below are those printed before this record was written; the
-run had not yet reported clocks, ir, routing, levels and record.
+The run ended with SIGNOFF FAIL (report ``build/signoff/ccu/report.json``).
+Clocks, ir, routing, levels and record reported after the first version of
+this record; their rows below are read from the report.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,26 @@ run had not yet reported clocks, ir, routing, levels and record.
    * - drc
      - open
      - 2 of M4.S.1 at (344.82, 242.71) um, which detailed route left
+   * - clocks
+     - open
+     - port register skew 138.0 ps at SS against 50.9 ps (132 of 1,028
+       ``clk`` port registers over, ``u_fronthaul.stage1_valid`` last);
+       clock slew 117.3 ps at TT on 11 pins against 60 ps, at the
+       crossbar's ``skid_valid`` flops
+   * - ir
+     - open
+     - VDD_ARR 3.52 % and VSS 3.19 % against 2.1 %, at the slices'
+       corners; VDD 1.32 % passes
+   * - routing
+     - open
+     - 2 spacing violations (M3 and M4, a signal to a rail) near
+       (345, 243) um; 0 opens, 0 shorts
+   * - levels
+     - open
+     - the slice's sign-off it reads (slice-signoff-3) is open
+   * - record
+     - fail on its pending row only
+     - 24 figures written to ``runs/signoff.csv``; the row is taken out
    * - antenna
      - not applicable
      - the kit has no antenna rules
