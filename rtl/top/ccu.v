@@ -492,6 +492,30 @@ module ccu (
     assign array_isolated = ~array_status[0];
     assign array_in_reset = ~array_status[1];
 
+    // Each slice's crossbar ports take their own synchronizer of arr_iso.
+    // One copy at the register port's west end reached every slice's
+    // crossbar gates across the spine and missed setup by 373 ps at SS
+    // (run top-signoff-1); a copy per slice is placed beside its users. All
+    // copies sample the same pin on the same edge.
+    wire [5:0] slice_active;
+    wire [5:0] slice_isolated;
+
+    genvar iso_copy;
+    generate
+        for (iso_copy = 0; iso_copy < 6; iso_copy = iso_copy + 1) begin : g_iso_sync
+            ccu_sync #(
+                .WIDTH (1)
+            ) u_sync (
+                .clk   (clk),
+                .rst_n (core_rst_n),
+                .d     (~arr_iso),
+                .q     (slice_active[iso_copy])
+            );
+        end
+    endgenerate
+
+    assign slice_isolated = ~slice_active;
+
     // slice 0
     ccu_slice u_slice0 (
         .clk                     (clk),
@@ -1373,7 +1397,7 @@ module ccu (
         .clk                 (clk),
         .rst_n               (array_rst_n),
         .scan_en             (scan_en),
-        .isolated            (array_isolated),
+        .isolated            (slice_isolated),
         .xbar_req_out_valid  (xbar_req_out_valid),
         .xbar_req_out_ready  (xbar_req_out_ready),
         .xbar_req_out_dest   (xbar_req_out_dest),

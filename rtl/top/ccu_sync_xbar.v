@@ -4,7 +4,8 @@ module ccu_sync_xbar (
     input  wire clk,
     input  wire rst_n,
     input  wire scan_en,
-    input  wire isolated,
+    // isolation of each slice's ports, from that slice's own synchronizer
+    input  wire [5:0] isolated,
 
     // requests from the sources
     input  wire [5:0] xbar_req_out_valid,
@@ -116,7 +117,7 @@ module ccu_sync_xbar (
             // and the arbiter end at top registers and no path crosses the
             // spine twice. The skid register takes the request that arrives
             // while the head waits for its grant.
-            assign xbar_req_out_ready[src] = ready_q & ~isolated;
+            assign xbar_req_out_ready[src] = ready_q & ~isolated[src];
             assign push = xbar_req_out_valid[src] & xbar_req_out_ready[src];
 
             // move requests between input, skid and head
@@ -141,7 +142,7 @@ module ccu_sync_xbar (
                 end else begin
                     head_valid <= head_valid_next;
                     skid_valid <= skid_valid_next;
-                    ready_q <= ~isolated & ~(head_valid_next & skid_valid_next);
+                    ready_q <= ~isolated[src] & ~(head_valid_next & skid_valid_next);
                 end
             end
 
@@ -204,7 +205,7 @@ module ccu_sync_xbar (
             // run top-route-2). The arbiter works on registers alone, and
             // the ready only moves the output and skid registers.
             assign choice = round_robin(request, above_last);
-            assign enable = ~isolated & ~skid_valid;
+            assign enable = ~isolated[dst] & ~skid_valid;
             assign grant = enable ? choice : {SLICES{1'b0}};
             assign take = enable & (request != {SLICES{1'b0}});
             assign req_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
@@ -235,7 +236,7 @@ module ccu_sync_xbar (
             // A grant goes straight to a free output register, else to the
             // skid register. The output keeps an undelivered request while
             // the array is isolated.
-            assign pop = valid & xbar_req_in_ready[dst] & ~isolated;
+            assign pop = valid & xbar_req_in_ready[dst] & ~isolated[dst];
             assign out_free = ~valid | pop;
 
             always @(posedge clk) begin
@@ -275,7 +276,7 @@ module ccu_sync_xbar (
             end
 
             // hold the home's valid low while the array is isolated
-            assign xbar_req_in_valid[dst] = valid & ~isolated;
+            assign xbar_req_in_valid[dst] = valid & ~isolated[dst];
 
             assign {
                 xbar_req_in_src[3*dst+2:3*dst],
@@ -319,7 +320,7 @@ module ccu_sync_xbar (
             end
             assign granted = |grant_column;
 
-            assign xbar_rsp_out_ready[src] = ~isolated & (~valid | granted);
+            assign xbar_rsp_out_ready[src] = ~isolated[src] & (~valid | granted);
             assign load = xbar_rsp_out_valid[src] & xbar_rsp_out_ready[src];
 
             always @(posedge clk) begin
@@ -366,7 +367,7 @@ module ccu_sync_xbar (
 
             // The requesting slice always accepts, so one response leaves
             // every cycle unless the array is isolated.
-            assign grant = isolated ? {SLICES{1'b0}} : round_robin(request, above_last);
+            assign grant = isolated[dst] ? {SLICES{1'b0}} : round_robin(request, above_last);
             assign rsp_grant[SLICES*dst+SLICES-1:SLICES*dst] = grant;
 
             always @(posedge clk) begin
@@ -393,7 +394,7 @@ module ccu_sync_xbar (
             always @(posedge clk) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
-                end else if (!isolated) begin
+                end else if (!isolated[dst]) begin
                     valid <= |grant;
                 end
             end
@@ -409,7 +410,7 @@ module ccu_sync_xbar (
                 payload_q <= selected;
             end
 
-            assign xbar_rsp_in_valid[dst] = valid & ~isolated;
+            assign xbar_rsp_in_valid[dst] = valid & ~isolated[dst];
 
             assign {
                 xbar_rsp_in_data[64*dst+63:64*dst],
