@@ -363,13 +363,15 @@ proc build_offset {counts} {
 
 # Offset error of each slice at one corner, in ps
 # Error is the slice registers' arrival (pin plus insertion) less the mean
-# arrival at the spine's registers.
+# arrival at the spine's registers, less the corner's target
+# (slice_clock_target, which allows for the extracted wires).
 proc offset_errors {corner} {
-  global insertion
+  global insertion slice_clock_target
   set registers [register_arrival $corner]
   set errors {}
   dict for {name arrival} [slice_arrivals $corner] {
-    lappend errors [expr {$arrival + [dict get $insertion $corner] - $registers}]
+    lappend errors [expr {$arrival + [dict get $insertion $corner] - $registers \
+      - [dict get $slice_clock_target $corner]}]
   }
   return $errors
 }

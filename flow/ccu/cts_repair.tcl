@@ -20,7 +20,7 @@ set_dont_use $dont_use
 unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 
 # Repair slew and setup
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Move SLVT cells with slack to LVT, and repair what that cost

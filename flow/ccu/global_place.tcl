@@ -259,6 +259,17 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "Buffered input $name"
 }
+
+# Build the test_mode tree
+# test_mode is held by case analysis in every mode, so repair passes over
+# its net. Left as one buffer at the port, it reached the reset
+# synchronizers' bypass muxes across the spine with a 2.2 ns slew at SS
+# (top-signoff-1).
+set test_mode_net [$block findNet test_mode_buffered]
+if {$test_mode_net eq "NULL"} {
+  error "no test_mode_buffered net"
+}
+split_by_location $test_mode_net 8 $buffer_x4 test_mode_leaf
 global_connect
 
 # Check, and keep a failed database apart

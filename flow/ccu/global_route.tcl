@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 report_corners 5_1_grt_routed
 
 # Repair slew and capacitance on routed wires
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt

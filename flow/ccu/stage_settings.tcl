@@ -13,6 +13,13 @@ set setup_margin 10
 set hold_margin 10
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
+# Repair slew and capacitance with margin
+# Repaired on estimated wires without margin, 2,863 pins read over the
+# 320 ps slew limit at SS once extracted (top-signoff-1), up to 0.51 ns on
+# select nets of 100 loads and 195 um nets driven by BUFx3.
+set repair_slew_margin 30
+set repair_cap_margin 20
+
 # Scan
 # Chains 0 to 3 take the clk flops and chain 4 the reg_clk flops. Their
 # scan_in and scan_out ports sit on the west edge.
@@ -26,8 +33,13 @@ set slvt_share_limit 0.25
 set slvt_keep_slack 60
 
 # Clock tree
-# Clock wires are estimated on M5, and the tree is built from BUFx12 down.
-set clock_wire_layer M5
+# Clock wires are estimated with M3's resistance and capacitance, and the
+# tree is built from BUFx12 down. On top-route-5's final database, the
+# extracted clock arrivals at the spine's registers came a mean 152.7 ps
+# (SS) and 118.1 ps (FF) after an estimate on M5, where the tree was built,
+# and 32.8 ps and -3.6 ps from one on M3 (M2: -156.0 and -162.4 ps). The
+# tree's long wires run through the spine's crowded M2 to M4, not on M5.
+set clock_wire_layer M3
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
@@ -42,6 +54,13 @@ set offset_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
 set offset_start_counts {4 4}
 set offset_stage_limit 40
 set slice_clock_tolerance 10
+
+# The fit aims each slice this much later than the spine's mean, by corner,
+# in ps. On top-route-5's final database, the extracted slice pins came 28
+# to 55 ps (SS) and 8 to 31 ps (FF) earlier against the spine's mean than
+# the M3 estimate of the same database placed them; the targets take the
+# middle of those ranges so that the extracted offsets land near zero.
+set slice_clock_target {ss 35 ff 15}
 
 # Routing
 # The router normally converges within 20 rounds here, so a run still
