@@ -90,10 +90,14 @@ for {set x $x_first} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]
     } else {
       set net VSS
     }
+    # A pad feeds each strap under it along their whole overlap, so each
+    # strap gets a feed point at the pad's centre and one 1 um inside each
+    # of its edges. With the centre point alone, VDD_ARR read 3.52% and VSS
+    # 3.19% of static drop (top-signoff-1).
     set points {}
     foreach strap [dict get $straps $net] {
       lassign $strap x0 x1 y0 y1
-      if {$x0 >= $x - $half && $x1 <= $x + $half && $y0 <= $y && $y1 >= $y} {
+      if {$x0 >= $x - $half && $x1 <= $x + $half && $y0 <= $y - $half + 1 && $y1 >= $y + $half - 1} {
         lappend points [expr {($x0 + $x1) / 2}]
       }
     }
@@ -113,7 +117,9 @@ set feeds {}
 foreach site $sites {
   lassign $site net x y points
   foreach point $points {
-    dict lappend feeds $net [format {["M9", %.3f, %.3f]} $point $y]
+    foreach dy [list [expr {1 - $half}] 0 [expr {$half - 1}]] {
+      dict lappend feeds $net [format {["M9", %.3f, %.3f]} $point [expr {$y + $dy}]]
+    }
   }
 }
 
