@@ -27,6 +27,12 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift runs with the array powered and arr_iso held low, because the slices'
+# chains leave through the clamps and a raised arr_iso forces their
+# scan_out to 0. Left free, arr_iso's 1000 ps bound was counted against
+# scan_out's 4000 ps output delay (-4.48 ns, top-signoff-1).
+set_case_analysis 0 [get_ports arr_iso]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports cluster* -filter "direction == output"]
