@@ -65,12 +65,68 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Slice reset pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "arr_rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func", "func_arr_off"]
+reason = "rst_n & arr_rst_n reaches each slice's rst_n pin, which inside the macro drives only the slice's own ccu_reset_sync (u_reset_sync in rtl/slice/ccu_slice.v) and its test-mode bypass. With test_mode at 0 the slice asserts at once and releases after two clk edges, but the check cannot follow the pin into the macro."
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "arr_rst_n"]
 modes = ["func", "func_arr_off"]
 reason = "outside resets, released through a synchronizer in each domain"
+
+# Isolation control
+[[crossing]]
+scheme = "synchroniser"
+from = ["arr_iso"]
+to = ["*.meta"]
+reason = "the logic that uses arr_iso as a level samples it in clk through two-flop ccu_sync copies (u_array_status_sync, and g_iso_sync[k].u_sync beside each slice's crossbar ports)"
+
+# The clamped configuration replies into u_regs stay unlisted. A slice
+# access whose reply arrives as arr_iso rises can leave state and ack apart
+# and hang the register port, which no entry can excuse.
+[[crossing]]
+scheme = "other"
+from = ["arr_iso"]
+to = ["u_sync_xbar.*", "u_wake_fanout.*"]
+modes = ["func", "func_arr_off"]
+reason = "arr_iso drives the clamps directly, so the clamped crossbar and wake outputs of the slices switch with it. It rises only after cluster traffic has stopped with no request open (doc/spec.rst, Park and restore). The crossbar then holds no request or response and every slice valid and wake bit is 0, so the registers that the clamped data and readies reach are held by valids that stay 0. It falls while arr_rst_n still holds the crossbar and the wake fan-out in reset through u_array_reset_sync."
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.ack"]
+reason = "four-phase handshake, request into clk through u_request_sync and ack into reg_clk through u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.captured_write", "u_regs.captured_addr", "u_regs.captured_wdata"]
+reason = "the request fields load in the reg_clk cycle in which request rises and hold until the clk side has cleared ack. The clk side reads them only in the idle state while request_seen from u_request_sync is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_rdata", "u_regs.result_error"]
+reason = "the result is written in clk no later than ack rises and holds until the next request. reg_rdata and reg_error load only in the reg_clk cycle in which ack_seen from u_ack_sync rises."
+
+# Constant slice reply bits
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cfg_rsp_rdata[13]", "u_slice*.cfg_rsp_rdata[14]", "u_slice*.cfg_rsp_rdata[15]", "u_slice*.cfg_rsp_rdata[17]", "u_slice*.cfg_rsp_rdata[19]", "u_slice*.cfg_rsp_rdata[20]", "u_slice*.cfg_rsp_rdata[21]", "u_slice*.cfg_rsp_rdata[24]", "u_slice*.cfg_rsp_rdata[25]", "u_slice*.cfg_rsp_rdata[28]", "u_slice*.cfg_rsp_rdata[29]", "u_slice*.cfg_rsp_rdata[30]", "u_slice*.cfg_rsp_rdata[31]"]
+to = ["u_regs.result_rdata"]
+reason = "these reply bits are 0 for every slice register (SLICE_ID, MBIST_CTRL, MBIST_STATUS in slice_mbist.v), so the slice drives them from tie cells and its Liberty view gives them no clock"
+
+# Slice scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "func_arr_off"]
+reason = "scan_en is held at 0 in the functional modes. Inside each slice these pins reach only the SI pin of the first flip-flop of each chain, which scan_en at 0 deselects, so they carry data only in scan_shift."
 
 # Register port byte address
 [[allow]]
