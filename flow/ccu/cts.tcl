@@ -403,7 +403,13 @@ set gated [gated_clock_pins]
 lassign [group_arrivals $gated ss] free_arrival gated_arrival
 puts [format "Free registers at %.1f ps, gated at %.1f ps at SS, delay chain of %d" \
   $free_arrival $gated_arrival [llength $delay_chain]]
-while {[llength $delay_chain] && $free_arrival - $gated_arrival > 20} {
+# A stage comes off only while the lead exceeds half the last stage's delay.
+# With a fixed 20 ps bound, the last of four 90 ps stages turned a 25.5 ps
+# lead into a 42.6 ps lag at SS, and hold repair from the gated registers
+# into the free ones then added 7,707 cells (top-route-6).
+set last_step 40.0
+while {[llength $delay_chain] && $free_arrival - $gated_arrival > max(20.0, $last_step / 2)} {
+  set lead [expr {$free_arrival - $gated_arrival}]
   set buffer [lindex $delay_chain 0]
   set delay_chain [lrange $delay_chain 1 end]
   set input [[$buffer findITerm A] getNet]
@@ -424,6 +430,7 @@ while {[llength $delay_chain] && $free_arrival - $gated_arrival > 20} {
   odb::dbNet_destroy $output
   estimate_parasitics -placement
   lassign [group_arrivals $gated ss] free_arrival gated_arrival
+  set last_step [expr {$lead - ($free_arrival - $gated_arrival)}]
   puts [format "Removed a delay stage: free registers at %.1f ps, gated at %.1f ps" $free_arrival $gated_arrival]
 }
 lset offset_chains 2 $register_loads
