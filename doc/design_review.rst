@@ -301,3 +301,17 @@ same treatment.
        of -60 ps (``flow/ccu_slice/func.sdc``), which the top cannot add.
        Outputs keep 0, the most the limits allow, and held +61 ps at FF.
      - the slice's routed repair (slice-eco-3) and the top's sign-off run
+   * - L6
+     - A slice register access whose one-cycle reply arrives as ``arr_iso``
+       rises sees ``cfg_rsp_valid`` and ``cfg_rsp_rdata`` forced to 0 by the
+       clamps at any moment relative to ``clk``. ``state``, ``ack`` and
+       ``result_rdata`` in ``ccu_regs`` then sample a changing input and can
+       settle apart: state back at idle with ``ack`` high ignores every later
+       request, and ``ack`` low with state done waits for ever. The crossings
+       check lists these 36 paths from ``arr_iso`` as unlisted.
+     - medium
+     - Open. The clk side must not read a reply that the clamps can cut, for
+       example by closing slice accesses on the synchronized isolation
+       before the clamps close, or by a park rule that no register access is
+       open when ``arr_iso`` rises.
+     - the crossings check (``signoff/pending``, ccu:crossings)
