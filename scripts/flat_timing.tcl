@@ -22,7 +22,13 @@ foreach {name default} $settings {
 }
 cd $project
 set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
-set modes {func flow/ccu/func.sdc func_arr_off flow/ccu/func_arr_off.sdc scan_shift flow/ccu/scan_shift.sdc}
+# The SDCs of each mode, as signoff/ccu.toml lists them. Reading func.sdc
+# alone left scan_en free in func and timed shift paths at 983 MHz.
+set modes {
+  func {flow/ccu/func.sdc flow/ccu/func_mode.sdc}
+  func_arr_off {flow/ccu/func_arr_off.sdc flow/ccu/func_mode.sdc}
+  scan_shift {flow/ccu/scan_shift.sdc}
+}
 set checks {SS {max min} FF {min}}
 
 proc require_file {file} {
@@ -98,7 +104,9 @@ if {[info exists ::env(FLAT_PART)]} {
     # Read the mode's constraints
     set ::clock_tree_built 1
     puts "Linked and annotated in [expr {[clock seconds] - $clock_start}] s"
-    read_sdc [dict get $modes $mode]
+    foreach sdc [dict get $modes $mode] {
+      read_sdc [require_file $sdc]
+    }
     foreach sdc $::env(FLAT_EXTRA_SDC) {
       read_sdc [require_file $sdc]
       puts "figure extra constraints: $sdc"
