@@ -113,6 +113,61 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains reg_clk]] on reg_clk"
 
+# Keep each clock gate's flops together
+# A scan link between a gated flop and a free one crosses clock branches
+# that sit up to 120 ps apart at FF, and with chains ordered by location
+# alone hold repair after the tree added 7,819 cells (top-route-6). Along
+# each half band the walk takes the flops of the largest clock net in place
+# and, at the first flop of any other clock net, every flop of that net in
+# the half band, so that the chain enters and leaves each gated group once.
+proc clock_net_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc group_by_clock {ordered} {
+  set sizes [dict create]
+  set members [dict create]
+  foreach flop $ordered {
+    set key [clock_net_of [lindex $flop 0]]
+    dict incr sizes $key
+    dict lappend members $key $flop
+  }
+  set main ""
+  set main_size -1
+  dict for {key size} $sizes {
+    if {$size > $main_size} {
+      set main $key
+      set main_size $size
+    }
+  }
+  set result {}
+  set taken [dict create]
+  foreach flop $ordered {
+    set key [clock_net_of [lindex $flop 0]]
+    if {$key eq $main} {
+      lappend result $flop
+    } elseif {![dict exists $taken $key]} {
+      dict set taken $key 1
+      lappend result {*}[dict get $members $key]
+    }
+  }
+  return $result
+}
+
+proc count_crossings {order} {
+  set crossings 0
+  set previous_key ""
+  foreach flop $order {
+    set key [clock_net_of [lindex $flop 0]]
+    if {$previous_key ne "" && $key ne $previous_key} {
+      incr crossings
+    }
+    set previous_key $key
+  }
+  return $crossings
+}
+
 # Order flops into chains by location
 # The flops of a clock are cut into horizontal bands of equal count, one for
 # each chain. A chain runs east along the lower half of its band and back
@@ -122,13 +177,19 @@ proc band_chains {flops count} {
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
   set chains {}
+  set crossings 0
+  set plain_crossings 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $band] / 2}]
     set east [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set west [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-    lappend chains [concat $east $west]
+    set order [concat [group_by_clock $east] [group_by_clock $west]]
+    incr crossings [count_crossings $order]
+    incr plain_crossings [count_crossings [concat $east $west]]
+    lappend chains $order
   }
+  puts "Scan links between clock nets: $crossings (by location alone: $plain_crossings)"
   return $chains
 }
 
