@@ -33,6 +33,12 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_out's 4000 ps output delay (-4.48 ns, top-signoff-1).
 set_case_analysis 0 [get_ports arr_iso]
 
+# Shift holds the resets high, since a reset would clear every chain, as
+# the slice's own shift mode does. Left free, rst_n's 1000 ps bound ran
+# through the top into each slice's reset tree, bypassed by test_mode, and
+# flat timing read -501.8 ps at SS on top-route-5.
+set_case_analysis 1 [get_ports {rst_n arr_rst_n reg_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports cluster* -filter "direction == output"]
