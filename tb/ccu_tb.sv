@@ -2962,6 +2962,51 @@ module ccu_tb;
     arr_rst_n = 1;
   endtask
 
+  // Each cluster sends an add to the next slice's home, so every crossbar
+  // source and destination carries one request. With a negative delay the
+  // requests are offered once isolation has settled and must wait in their
+  // slices. Otherwise arr_iso rises that many cycles after the requests are
+  // accepted, while they are in the home pipelines, and the answers must
+  // wait in the homes. Delays of 0, 1 and 12 or more put a transfer on the
+  // crossbar as arr_iso rises, which a park never does.
+  task automatic sync_across_isolation(int delay);
+    int labels [6];
+    longint accepted;
+    longint lowered;
+
+    // wait out the arr_iso synchronizers
+    if (delay < 0) begin
+      arr_iso = 1;
+      step(4);
+    end
+
+    // offer the adds, then isolate
+    for (int k = 0; k < slices; k++) begin
+      labels[k] = push_sync(k, 0, OP_ADD, sync_addr(hot_word((k + 1) % slices, 1)), 64'(k + 1), 0, 0, 0, 0, cycle + 2);
+    end
+    if (delay >= 0) begin
+      for (int k = 0; k < slices; k++) begin
+        while (!sync_result.exists(labels[k]) || sync_result[labels[k]].accept_cycle == 0) step();
+      end
+      accepted = sync_result[labels[0]].accept_cycle;
+      while (cycle < accepted + delay) step();
+      arr_iso = 1;
+    end
+    step(30);
+    arr_iso = 0;
+    lowered = cycle;
+
+    // check that every answer waited for the end of isolation
+    for (int k = 0; k < slices; k++) begin
+      wait_label_sync(labels[k], 100);
+      if (sync_result[labels[k]].done && sync_result[labels[k]].response_cycle <= lowered) begin
+        model.fail($sformatf("cluster %0d add to home %0d answered at cycle %0d, before isolation ended at cycle %0d", k, (k + 1) % slices,
+                             sync_result[labels[k]].response_cycle, lowered));
+      end
+    end
+    drain();
+  endtask
+
   task automatic test_restore();
     int labels [6];
     int load_labels [6];
@@ -2993,6 +3038,13 @@ module ccu_tb;
     step(10);
     reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 32'd0, 0);
     reg_expect(reg_address(2, REG_MBIST_CTRL), 0, 0);
+
+    // sync traffic held across isolation
+    $display("%0.1f ns: sync requests and answers held while isolated", $realtime);
+    sync_across_isolation(-1);
+    sync_across_isolation(4);
+    sync_across_isolation(8);
+    model.sync_settle();
 
     // sync and cache requests offered from each cycle of the restore sequence
     $display("%0.1f ns: requests during restore", $realtime);
