@@ -60,7 +60,9 @@ pass.
 **RTL freeze** was declared at commit dca75d9. Since then the crossbar's
 homes (commits d4f1097 and 57d8f09, from runs top-route-1 and top-route-2)
 and the slice's NoC read register (commit 71c5d46, from slice-signoff-2)
-changed, each with its report named in the commit.
+changed, and the top gained a synchronizer of `arr_iso` for each slice's
+crossbar ports (commit 374f0aa, from top-signoff-1), each with its report
+named in the commit.
 
 Figures below come from commits 0467aba to HEAD and the runs named,
 recorded in [runs/](runs/README.rst). Every miss stands in
