@@ -293,12 +293,12 @@ stage reached.
      - `top-route-5 <top-route-5.rst>`_
    * - slice-route-5
      - ``ccu_slice``
-     - detailed route killed for memory in pass 3
+     - detailed route killed for memory in pass 3, then stopped after pass 16
      - 0.0 (global route)
      - 0
      - -21.6
      - 0
-     - 22,124 after pass 2
+     - 1,710 after pass 16
      - not counted
      - `slice-route-5 <slice-route-5.rst>`_
    * - top-signoff-1
@@ -311,5 +311,25 @@ stage reached.
      - 2 (M4.S.1)
      - 6,895
      - `top-signoff-1 <top-signoff-1.rst>`_
+   * - own-checks-2
+     - both
+     - the own scripts on top-route-5 and top-signoff-1
+     - -428.8 (flat)
+     - n/a
+     - -114.6 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - `own-checks-2 <own-checks-2.rst>`_
+   * - top-route-6
+     - ``ccu``
+     - global route repaired; detailed route stopped at the end of the session
+     - -92.4 (global route)
+     - -15,099
+     - -64.7 SS, -60.7 FF
+     - 0
+     - not routed
+     - 7,622
+     - `top-route-6 <top-route-6.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -34,3 +34,40 @@ Its global route database stands in its build folder, from which the next
 run starts. The allowance cost 1,686 more hold cells after the tree than
 slice-route-4 and 0.6 points of utilization, against the 4,694 cells of the
 routed repair (slice-eco-3).
+
+Second detailed route
+---------------------
+
+The detailed route was started again from the kept global route database,
+alone at 10 threads at first, then beside the top's run top-route-6. In 3
+hours 50 minutes it ran the first pass and 16 more, and was stopped at the end of the session
+with 1,710 violations, still falling by about 5% a pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 8
+     - 11
+     - 14
+     - 16
+   * - Violations
+     - 62,516
+     - 22,124
+     - 18,042
+     - 6,158
+     - 4,811
+     - 4,430
+     - 2,910
+     - 1,841
+     - 1,710
+
+slice-route-4, with 1,686 fewer hold cells, routed clean in 98 minutes. The
+extra cells stand beside the cluster and NoC pins, where the router spends
+its later passes; the next run needs more room there (a lower placement
+density near the ports or a partial blockage) before it is routed again.

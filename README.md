@@ -39,23 +39,34 @@ The top is routed to GDS (top-route-5) and has had its first full
 overflows where the crossbar's select trees gather (top-route-4), so the
 spine is now 77.76 um (die 639.36 x 492.48 um), which routes with no
 overflow. Detailed route left 2 spacing violations between a signal and a
-rail on M4, which `signoff`'s DRC also reports. LVS, equivalence, gate
-simulation, power and the grid pass. Open at the top: setup -373.1 ps at SS
-(3,343 endpoints, led by the synchronized array status that crosses the
-whole spine and by the crossbar's valid flops that select every payload
-bit), hold -74.7 ps at FF (903 endpoints, the fronthaul inputs and the
-slices' NoC and cluster inputs), 2,863 slew pins, 4,805 clock crossings not
-yet listed, and ports without a top buffer, which the architecture forbids
-on cluster and NoC nets (finding S6). Extracted, the spine's registers
-arrive 110 ps later than the tree was built for, so the slices now sit 30
-to 58 ps ahead of them.
+rail on M3 and M4, which `signoff` also reports. LVS, equivalence, gate
+simulation, power and the grid pass. Open at the top in top-signoff-1:
+setup -373.1 ps at SS (3,343 endpoints), hold -74.7 ps at FF (903
+endpoints), port register skew 138 ps, 2,863 slew pins, static drop of
+3.52% on VDD_ARR and 3.19% on VSS, and ports without a top buffer, which
+the architecture forbids on cluster and NoC nets (finding S6).
+
+Since then each slice's crossbar ports have their own `arr_iso`
+synchronizer, the top's tree is built on clock wires estimated on M3 (the
+M5 estimate was 153 ps early against the extracted wires), `test_mode` has
+a buffer tree, slew is repaired with margin, each bump feeds its straps at
+three points, and the shift mode holds `arr_iso` low and the resets high.
+A rebuild with these (top-route-6) read -92.4 ps of setup at global route,
+against -250.3 ps in top-route-5 at the same stage, but its detailed route
+did not finish in the session. Hold after the tree got worse (7,819 hold
+cells): the free registers' clock branch scales less between corners than
+the gated ones, and with about 1 ns of insertion at SS the derates on the
+port paths take about 100 ps (finding L5). The crossings are now listed
+except 36 paths from `arr_iso` into the register port, a real race that
+needs a design change (finding L6). The own scripts ran on the routed top
+(own-checks-2): flat timing reads -428.8 ps setup and -114.6 ps hold at FF
+across both levels.
 
 The slice's database is still that of slice-route-4. Its ports are now
-held 60 ps earlier at the inputs for the top's clock tree (finding L5). The
-routed repair with that allowance added 4,694 cells beside the ports and
-did not route (slice-eco-3); a full run with it (slice-route-5) met setup
-and reached detailed route, where it was killed for memory in its third
-pass.
+held 60 ps earlier at the inputs for the top's clock tree (finding L5). A
+full run with that allowance (slice-route-5) met setup at global route,
+but its detailed route still had 1,710 violations after 16 passes and was
+stopped.
 
 **RTL freeze** was declared at commit dca75d9. Since then the crossbar's
 homes (commits d4f1097 and 57d8f09, from runs top-route-1 and top-route-2)
@@ -104,24 +115,28 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   which costs the port register skew and most remaining hold buffers
   (finding L3).
 - The slice's VSS drop (1.41%) is at a front-end clock buffer.
-- Top setup: the synchronized array status crosses the spine from its
-  west end into every slice's crossbar gates in one cycle (-373.1 ps), and
-  the crossbar's head and skid valid flops each select every payload bit
-  of six homes (2,500 of the failing endpoints). Both need RTL changes: a
-  copy of the status per slice, and copies of the valid flops. The tree
-  was built on clock wires estimated on M5, and the extracted spine leaves
-  are 110 ps later.
-- Top hold at FF (-74.7 ps, fronthaul inputs and slice ports), 2,863 slew
-  pins (the reset synchronizers' fanout first), 4,805 clock crossings to
-  list or mend, and `signoff`'s port buffer rule against finding S6.
-- The slice with the 60 ps input allowance (slice-route-5) must be routed
-  again; its global route database is kept in its build folder.
+- Top setup: at global route of top-route-6 the worst paths lead from the
+  slices' late `xbar_req_in_ready` through the clamps into the 174-bit load
+  select of each home's output register (-92.4 ps). The routed figure is
+  not known yet.
+- Top clock tree: about 1 ns of insertion at SS, which the 5% derates turn
+  into about 100 ps of hold pessimism on the port paths, and a free-register
+  branch that sits 30 to 95 ps after the gated mean at SS but 60 to 120 ps
+  at FF. Both call for a shallower tree and a free branch built like the
+  gated ones.
+- Top hold at FF (-74.7 ps in top-signoff-1, fronthaul inputs and slice
+  ports), the static drop (VDD_ARR 3.52%, VSS 3.19%, rerun with the new
+  feed points pending), the register port race with `arr_iso` (finding
+  L6), and `signoff`'s port buffer rule against finding S6.
+- The slice with the 60 ps input allowance (slice-route-5) needs room near
+  its ports before it is routed again; its global route database is kept.
 - Mutant survivors 1, 10, 25, 91 and 99 of the slice's draw are judged
   unreachable from the ports by reasoning that no proof has checked. Slice
   survivor 10 leaves the home tag macro out of the memory test, a real gap
   that no bench with fault-free RAM models can see. The top's draw changed
   with the crossbar, and its survivors 6, 9, 11 and 15 have not been
-  examined.
+  examined. Two survivors of the new `arr_iso` synchronizers are caught
+  since by a bench case with sync traffic across an isolation window.
 - The `scan_shift` constraint check of the flow accepts endpoints behind
   clock gates whose test enable is `scan_en`, because OpenSTA passes no clock
   through an ICG with SE held at 1. `signoff` times those paths itself.
@@ -129,9 +144,11 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   OpenROAD's `read_upf` stops at `create_power_domain -include_scope` and
   has no commands for supply ports, supply nets or power states, and
   `signoff` does not judge UPF.
-- Flat timing, IR margin, the top's scan flush and the comparison of early
-  with routed power have not yet been run on the routed top.
-- CI (`.ci/run`) passed in about 15 minutes on a clean checkout of b66c7c2.
+- The top's scan flush on the routed netlist and the comparison of early
+  with routed power have not been run (the gate-level bench was killed for
+  memory); targets, IR margin and flat timing fail with their figures
+  (own-checks-2).
+- CI (`.ci/run`) passed in about 18 minutes on a clean checkout of fdf1277.
 
 ## Using the repository
 
