@@ -96,7 +96,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 | DRC and LVS | clean | slice clean; top LVS clean, DRC 2 M4 spacing errors | slice-signoff-3, top-signoff-1 |
 | Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
 | Slice power | | 85.9 mW (`signoff`, activity of the workload) | slice-signoff-3 |
-| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 1.32%, VDD_ARR 3.52%, VSS 3.19% | slice-signoff-3, top-signoff-1 |
+| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap) | slice-signoff-3, ir-2 |
 | Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
 | Mutants | 85% of 30, 70% of 20 in control | top 87% (26 of 30), control 100%; slice 90% (27 of 30), control 90% | slice-signoff-3, CI |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | slice-signoff-3 |
@@ -125,8 +125,8 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   at FF. Both call for a shallower tree and a free branch built like the
   gated ones.
 - Top hold at FF (-74.7 ps in top-signoff-1, fronthaul inputs and slice
-  ports), the static drop (VDD_ARR 3.52%, VSS 3.19%, rerun with the new
-  feed points pending), the register port race with `arr_iso` (finding
+  ports), the static drop (VDD_ARR 2.62%, VSS 2.65% against 2.1% with three feed
+  points a strap, run ir-2), the register port race with `arr_iso` (finding
   L6), and `signoff`'s port buffer rule against finding S6.
 - The slice with the 60 ps input allowance (slice-route-5) needs room near
   its ports before it is routed again; its global route database is kept.
