@@ -331,5 +331,15 @@ stage reached.
      - not routed
      - 7,622
      - `top-route-6 <top-route-6.rst>`_
+   * - ir-2
+     - ``ccu``
+     - ``signoff --only ir`` on top-route-5, three feed points a strap
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ir-2 <ir-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
