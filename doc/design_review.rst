@@ -310,8 +310,10 @@ same treatment.
        request, and ``ack`` low with state done waits for ever. The crossings
        check lists these 36 paths from ``arr_iso`` as unlisted.
      - medium
-     - Open. The clk side must not read a reply that the clamps can cut, for
-       example by closing slice accesses on the synchronized isolation
-       before the clamps close, or by a park rule that no register access is
-       open when ``arr_iso`` rises.
+     - ``ccu_regs`` captures the reply in ``reply_q`` and ``reply_rdata_q``
+       and reads nothing else of it. The state machine decides on
+       ``reply_q`` alone and takes the data two cycles later, only if the
+       synchronized isolation is still 0, which shows that ``arr_iso`` was 0
+       at the capture edge. Otherwise the access ends with data 0 and
+       ``reg_error``. A slice access takes three more cycles.
      - the crossings check (``signoff/pending``, ccu:crossings)

@@ -87,15 +87,19 @@ from = ["arr_iso"]
 to = ["*.meta"]
 reason = "the logic that uses arr_iso as a level samples it in clk through two-flop ccu_sync copies (u_array_status_sync, and g_iso_sync[k].u_sync beside each slice's crossbar ports)"
 
-# The clamped configuration replies into u_regs stay unlisted. A slice
-# access whose reply arrives as arr_iso rises can leave state and ack apart
-# and hang the register port, which no entry can excuse.
 [[crossing]]
 scheme = "other"
 from = ["arr_iso"]
 to = ["u_sync_xbar.*", "u_wake_fanout.*"]
 modes = ["func", "func_arr_off"]
 reason = "arr_iso drives the clamps directly, so the clamped crossbar and wake outputs of the slices switch with it. It rises only after cluster traffic has stopped with no request open (doc/spec.rst, Park and restore). The crossbar then holds no request or response and every slice valid and wake bit is 0, so the registers that the clamped data and readies reach are held by valids that stay 0. It falls while arr_rst_n still holds the crossbar and the wake fan-out in reset through u_array_reset_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["arr_iso"]
+to = ["u_regs.reply_q", "u_regs.reply_rdata_q"]
+modes = ["func", "func_arr_off"]
+reason = "the clamped configuration reply of the open slice is captured in reply_q and reply_rdata_q, which can sample it while arr_iso rises. Nothing else in u_regs reads the reply. The state machine decides on reply_q alone and ends the access two cycles later with the captured data only if array_isolated from u_array_status_sync is still 0, which shows that arr_iso was 0 at the capture edge. Otherwise the access ends with data 0 and reg_error, as for any access open when the array parks."
 
 # Register port handshake
 [[crossing]]
@@ -117,7 +121,7 @@ reason = "the result is written in clk no later than ack rises and holds until t
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.cfg_rsp_rdata[13]", "u_slice*.cfg_rsp_rdata[14]", "u_slice*.cfg_rsp_rdata[15]", "u_slice*.cfg_rsp_rdata[17]", "u_slice*.cfg_rsp_rdata[19]", "u_slice*.cfg_rsp_rdata[20]", "u_slice*.cfg_rsp_rdata[21]", "u_slice*.cfg_rsp_rdata[24]", "u_slice*.cfg_rsp_rdata[25]", "u_slice*.cfg_rsp_rdata[28]", "u_slice*.cfg_rsp_rdata[29]", "u_slice*.cfg_rsp_rdata[30]", "u_slice*.cfg_rsp_rdata[31]"]
-to = ["u_regs.result_rdata"]
+to = ["u_regs.reply_rdata_q"]
 reason = "these reply bits are 0 for every slice register (SLICE_ID, MBIST_CTRL, MBIST_STATUS in slice_mbist.v), so the slice drives them from tie cells and its Liberty view gives them no clock"
 
 # Slice scan inputs

@@ -36,6 +36,7 @@ module ccu_regs (
     localparam [1:0] STATE_IDLE = 2'd0;
     localparam [1:0] STATE_SLICE = 2'd1;
     localparam [1:0] STATE_DONE = 2'd2;
+    localparam [1:0] STATE_CHECK = 2'd3;
 
     // reg_clk side
     reg reg_req_q;
@@ -52,6 +53,9 @@ module ccu_regs (
     reg [31:0] result_rdata;
     reg result_error;
     reg [2:0] open_slice;
+    reg reply_q;
+    reg [31:0] reply_rdata_q;
+    reg check_wait;
     reg [1:0] array_settle;
     reg [31:0] scratch;
 
@@ -189,6 +193,23 @@ module ccu_regs (
         endcase
     end
 
+    // Capture the open slice's reply. The clamps can cut it at any moment as
+    // arr_iso rises, so it is used only once array_isolated has shown that
+    // arr_iso was still 0 at the capture edge.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reply_q <= 1'b0;
+        end else begin
+            reply_q <= (state == STATE_SLICE) & slice_reply;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state == STATE_SLICE && !reply_q) begin
+            reply_rdata_q <= slice_rdata;
+        end
+    end
+
     // perform the access in clk
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -196,6 +217,7 @@ module ccu_regs (
             ack <= 1'b0;
             result_error <= 1'b0;
             cfg_req_valid <= 6'd0;
+            check_wait <= 1'b0;
         end else begin
             cfg_req_valid <= 6'd0;
             case (state)
@@ -220,7 +242,20 @@ module ccu_regs (
                         state <= STATE_DONE;
                         ack <= 1'b1;
                         result_error <= 1'b1;
-                    end else if (slice_reply) begin
+                    end else if (reply_q) begin
+                        state <= STATE_CHECK;
+                        check_wait <= 1'b1;
+                    end
+                end
+                STATE_CHECK: begin
+                    // Wait two cycles for a rise of arr_iso to show
+                    if (blocked) begin
+                        state <= STATE_DONE;
+                        ack <= 1'b1;
+                        result_error <= 1'b1;
+                    end else if (check_wait) begin
+                        check_wait <= 1'b0;
+                    end else begin
                         state <= STATE_DONE;
                         ack <= 1'b1;
                         result_error <= 1'b0;
@@ -244,8 +279,8 @@ module ccu_regs (
             end else begin
                 result_rdata <= 32'd0;
             end
-        end else if (state == STATE_SLICE && !blocked && slice_reply && !cfg_req_write) begin
-            result_rdata <= slice_rdata;
+        end else if (state == STATE_CHECK && !blocked && !check_wait && !cfg_req_write) begin
+            result_rdata <= reply_rdata_q;
         end
     end
 
