@@ -2,6 +2,14 @@
 
 source $::env(PROJECT)/flow/common/open.tcl
 
+# Route signals on M2 to M7, clock trunks on M6 and M7
+proc set_routing {} {
+  global min_routing_layer max_routing_layer clock_min_routing_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $clock_min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+}
+
 # Read the slice views with the kit's
 # Each corner takes the slice's own view of that corner, so the slice's
 # clock-to-output and setup and hold arcs match the cells around it.

@@ -38,8 +38,12 @@ set tap_distance 25
 set macro_halo 2.16
 
 # Routing
+# Clock nets without a register sink (trunk, slice taps, offset and tree
+# buffers) route on M6 and M7. On top-route-5 they ran mostly on M4 and M5
+# and carried most of the wire delay of the 1 ns tree at SS.
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_min_routing_layer M6
 
 # Bumps
 set bump_pitch 50.0

@@ -33,13 +33,14 @@ set slvt_share_limit 0.25
 set slvt_keep_slack 60
 
 # Clock tree
-# Clock wires are estimated with M3's resistance and capacitance, and the
-# tree is built from BUFx12 down. On top-route-5's final database, the
-# extracted clock arrivals at the spine's registers came a mean 152.7 ps
-# (SS) and 118.1 ps (FF) after an estimate on M5, where the tree was built,
-# and 32.8 ps and -3.6 ps from one on M3 (M2: -156.0 and -162.4 ps). The
-# tree's long wires run through the spine's crowded M2 to M4, not on M5.
-set clock_wire_layer M3
+# Clock wires are estimated with M4's resistance and capacitance, and the
+# tree is built from BUFx12 down. On top-route-5's final database, where
+# the tree's non-leaf nets ran on M4 and M5, the extracted clock arrivals at
+# the spine's registers came a mean 152.7 ps (SS) and 118.1 ps (FF) after
+# an estimate on M5, and 32.8 ps and -3.6 ps from one on M3. Those nets now
+# route on M6 and M7, whose resistance is 0.58 of M4's, so the estimate
+# takes M4 in place of M3, at 0.56 of its resistance.
+set clock_wire_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
