@@ -326,12 +326,16 @@ def groups(report, sram_mw, clock_net_mw):
 def routed_power(run_folder):
     report_file = os.path.relpath(os.path.join(PROJECT, run_folder, 'report.json'), PROJECT)
     report = json.load(open(require(os.path.join(PROJECT, report_file))))
-    figures_found = dict(report.get('figures', {}))
+    # Take the run's own figures first, then those of its checks
+    # A check gives each figure as a table with its value.
+    figures_found = {}
     for check in report.get('checks', {}).values():
         if isinstance(check, dict):
-            figures_found.update(check.get('figures', {}))
-    if 'power_mw' not in figures_found:
-        raise Failure('%s has no power_mw figure' % report_file)
+            for name, figure in check.get('figures', {}).items():
+                figures_found[name] = figure.get('value') if isinstance(figure, dict) else figure
+    figures_found.update(report.get('figures', {}))
+    if not isinstance(figures_found.get('power_mw'), (int, float)):
+        raise Failure('%s has no numeric power_mw figure' % report_file)
     return figures_found
 
 
