@@ -3007,6 +3007,96 @@ module ccu_tb;
     drain();
   endtask
 
+  // Access slice k while arr_iso rises at one offset, then park and restore
+  // the array. The offset is in ns from the rise of reg_req or, with
+  // from_edge set, in quarter clk periods from the first clk edge that
+  // samples the request. The host waits two reg_clk edges first, so arr_iso
+  // can rise before reg_req does.
+  task automatic slice_access_at_isolation(bit write, int k, bit [31:0] expected, bit from_edge, real offset_ns, int quarters,
+                                           real clk_period, output string mark, output real latency);
+    bit [11:0] addr;
+    bit [31:0] rdata;
+    bit [31:0] scratch_value;
+    bit error;
+    bit done;
+    real ack_bound_ns;
+    string what;
+    addr = reg_address(k, write ? REG_MBIST_CTRL : REG_SLICE_ID);
+    what = from_edge ? $sformatf("%s of slice %0d with arr_iso rising %0.2f clk cycles after the request is sampled", write ? "write" : "read", k,
+                                 real'(quarters) / 4.0)
+                     : $sformatf("%s of slice %0d with arr_iso rising %0.2f ns after reg_req", write ? "write" : "read", k, offset_ns);
+
+    // Allow five reg_clk periods for the flip-flops on that side and ten clk
+    // periods for the request synchronizer and the slice access.
+    ack_bound_ns = 5 * 10.0 + 10 * clk_period;
+    latency = -1.0;
+
+    fork
+      begin
+        repeat (2) @(posedge reg_clk);
+        reg_access(write, addr, write ? 32'd1 : 32'd0, rdata, error, done);
+      end
+
+      // The host raises reg_req 21 ns after the first reg_clk edge, and the
+      // request leaves the reg_clk side two edges later.
+      begin
+        real request_edge;
+        @(posedge reg_clk);
+        request_edge = $realtime + 40.0;
+        if (from_edge) begin
+          // count from the clk edge three cycles before the one that samples the request
+          do @(posedge clk); while ($realtime + 3.0 * clk_period < request_edge);
+          repeat ((quarters + 12) / 4) @(posedge clk);
+          #(real'((quarters + 12) % 4) * clk_period / 4.0);
+        end else begin
+          #(21.0 + offset_ns);
+        end
+        arr_iso = 1;
+      end
+
+      // time reg_ack from reg_req
+      begin
+        real raised;
+        @(posedge reg_req);
+        raised = $realtime;
+        while (reg_ack !== 1'b1 && $realtime - raised <= ack_bound_ns) @(posedge reg_clk or posedge reg_ack);
+        if (reg_ack === 1'b1) latency = $realtime - raised;
+      end
+    join
+
+    // check the reply
+    if (latency < 0) model.fail($sformatf("%s: no reg_ack within %0.1f ns of reg_req", what, ack_bound_ns));
+    if (!done) begin
+      model.fail($sformatf("%s: handshake did not complete", what));
+    end else if (error ? rdata !== 32'd0 : rdata !== expected) begin
+      model.fail($sformatf("%s returned %h with reg_error %b, expected %h without reg_error or 0 with it", what, rdata, error, expected));
+    end
+    mark = !done ? "?" : error ? "E" : ".";
+
+    // access a top register next
+    if (write) begin
+      scratch_value = 32'(random64());
+      reg_write_expect(reg_address(TARGET_TOP, REG_SCRATCH), scratch_value, 0);
+      reg_expect(reg_address(TARGET_TOP, REG_SCRATCH), scratch_value, 0);
+    end else begin
+      reg_expect(reg_address(TARGET_TOP, REG_CCU_ID), CCU_ID_VALUE, 0);
+    end
+
+    // park, with VDD_ARR off for ten cycles
+    park();
+    step(10);
+
+    // hold arr_rst_n 40 ns after VDD_ARR returns, with isolation released halfway
+    step(int'($ceil(20.0 / clk_period)));
+    restore(int'($ceil(20.0 / clk_period)));
+    wait_array_up();
+
+    // Read the register again. MBIST_CTRL must read 0, because the array
+    // reset ends any memory test that the write started, and a write that
+    // failed must not reach the slice later.
+    reg_expect(addr, write ? 32'd0 : expected, 0);
+  endtask
+
   task automatic test_restore();
     int labels [6];
     int load_labels [6];
@@ -3014,6 +3104,17 @@ module ccu_tb;
     bit error;
     bit done;
     string outcome;
+    string mark;
+    int depth;
+    bit [31:0] slice_ids [6];
+    real request_offsets [10];
+    real clk_period;
+    real edge_time;
+    real latency;
+    real latency_max;
+    int early_count;
+    int quarters_first;
+    int quarters_last;
     noc_defaults();
     fronthaul_percent = 100;
     random_store_percent = 40;
@@ -3112,6 +3213,54 @@ module ccu_tb;
       reg_expect(reg_address(3, REG_MBIST_STATUS), 0, 0);
     end
     wait_array_up();
+
+    // Slice reads and writes with arr_iso rising at offsets from 20 ns before
+    // reg_req to nine clk cycles after the request is sampled, in quarter
+    // periods around the slice access. Each is followed by a park and restore.
+    $display("%0.1f ns: slice accesses across the rise of arr_iso", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      check_slice_id(k, depth);
+      slice_ids[k] = {SLICE_ID_CODE, 8'd8, 8'(depth)};
+    end
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - edge_time;
+    request_offsets = '{-20.0, -10.0, -3.0 * clk_period, -clk_period, -clk_period / 2.0, -clk_period / 4.0, 0.0, 5.0, 10.0, 15.0};
+    early_count = 10;
+    quarters_first = -8;
+    quarters_last = 36;
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 2; kind++) begin
+      outcome = "";
+      latency_max = 0.0;
+      /* verilator unroll_disable */
+      for (int index = 0; index < early_count + quarters_last - quarters_first + 1; index++) begin
+        if (index < early_count) begin
+          slice_access_at_isolation(kind == 1, index % slices, kind == 1 ? 32'd0 : slice_ids[index % slices], 0, request_offsets[index], 0,
+                                    clk_period, mark, latency);
+        end else begin
+          slice_access_at_isolation(kind == 1, index % slices, kind == 1 ? 32'd0 : slice_ids[index % slices], 1, 0.0,
+                                    quarters_first + index - early_count, clk_period, mark, latency);
+        end
+        outcome = {outcome, mark};
+        if (latency > latency_max) latency_max = latency;
+      end
+      $display("  %s, arr_iso from 20 ns before reg_req, then -2 to 9 cycles from the request edge in quarters: %s", kind == 1 ? "writes" : "reads",
+               outcome);
+      $display("  longest reg_ack %0.1f ns after reg_req", latency_max);
+
+      // When arr_iso rises before the request is sampled, it reaches clk no
+      // later than the request does, so the access must fail.
+      for (int i = 0; i < early_count - quarters_first; i++) begin
+        if (outcome[i] != "E") model.fail($sformatf("slice %s %0d of the sweep returned data, though arr_iso rose before the request was sampled",
+                                                    kind == 1 ? "write" : "read", i));
+      end
+      for (int i = 1; i < outcome.len(); i++) begin
+        if (outcome[i] == "E" && outcome[i - 1] == ".") model.fail($sformatf("slice access outcomes %s are not ordered", outcome));
+      end
+      if (outcome[outcome.len() - 1] != ".") model.fail("no slice access completed before arr_iso, so the sweep missed the reply");
+    end
     run_random(200);
     drain();
     model.sync_settle();
