@@ -66,8 +66,11 @@ def rename(match):
 
 
 text = re.sub(r"^(\s*[A-Za-z_]\w*\s+)(\S+)\s+\(", rename, text, flags=re.M)
+
+# Drop fill and tap cells, which have no pins
+text, dropped = re.subn(r"^\s*(?:FILLER|TAPCELL)\w*\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
-print(f"renamed {count} instances in {sys.argv[1]}")
+print(f"renamed {count} instances and dropped {dropped} fill and tap cells in {sys.argv[1]}")
 RENAME
     simulated+=("$copy")
 done
