@@ -316,4 +316,23 @@ same treatment.
        synchronized isolation is still 0, which shows that ``arr_iso`` was 0
        at the capture edge. Otherwise the access ends with data 0 and
        ``reg_error``. A slice access takes three more cycles.
-     - the crossings check (``signoff/pending``, ccu:crossings)
+     - the crossings check on the next routed top, and the restore test's
+       sweep of slice accesses across the rise of ``arr_iso``. The two-cycle
+       wait guards against skew at the capture edge, which a zero-delay
+       simulation cannot show, so it rests on the reasoning above.
+   * - L7
+     - ``cfg_req_valid`` reaches the slices without a clamp and is held off
+       only by the synchronized isolation. A slice write issued up to two
+       ``clk`` cycles after ``arr_iso`` rises still reaches the slice, and
+       it returns ``reg_error`` as an open access. With ``arr_iso`` pulsed
+       and no array reset, a write of 1 to ``MBIST_CTRL`` ended with the
+       error and the memory test ran (a probe beside the restore test).
+     - low
+     - Open. It breaks the rule that the top holds every valid into the
+       slices at 0 while ``arr_iso`` is 1, for two to three cycles. In the
+       park sequence the array reset follows and clears whatever the write
+       started, and the register port's description says that an access
+       which ends with ``reg_error`` as ``arr_iso`` rises may still have
+       written the slice. A clamp of ``cfg_req_valid`` on ``arr_iso`` itself
+       would close it with the next synthesis of the top.
+     - the restore test's sweep, which accepts either outcome

@@ -489,7 +489,9 @@ budget. An access to an unmapped target or register returns 0 with
 while ``arr_iso`` is 1 or the array reset is active, both as seen through
 synchronizers in the ``clk`` domain, returns 0 with ``reg_error`` set and
 writes nothing. An access that is already open in a slice when either starts
-also ends that way, so the port never hangs.
+also ends that way, so the port never hangs. Such an access can still have
+written the slice register, because the request reaches the slice before the
+synchronized isolation closes it.
 
 .. list-table:: Top registers (target 8)
    :header-rows: 1
