@@ -27,6 +27,11 @@ set route_setup_margin 50
 # a cell.
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
+# Repair margins at global route, in percent of the slew and capacitance
+# limits
+set repair_slew_margin 30
+set repair_cap_margin 20
+
 # Routing
 # At the placement's default of 0.25 a layer, global routing did not clear
 # the overflow in the channel between the two tag macros (run slice-route-1),

@@ -23,7 +23,10 @@ estimate_parasitics -global_routing
 report_timing_corners 5_1_grt_before_repair
 
 # Repair slew and capacitance on routed wires
-repair_design
+# Repaired without margin, the extracted slice still had 551 pins over the
+# 320 ps slew limit at SS (slice-signoff-3), and its worst setup path left a
+# flop whose QN carried 29.5 fF at a 381 ps slew.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
