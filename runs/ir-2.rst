@@ -31,7 +31,12 @@ grid and the activity are those of top-signoff-1.
      - 2.65%, at u_slice3 (105.84, 106.92) um
      - 2.1%
 
-The worst drop stays at the slices' outer corners, between bumps of the
-checkerboard, so the rest must come from the mesh over the slices (M7 to
-M9 straps) or from the slices' own grid, whose VSS drop alone is 1.41%
-(slice-signoff-3).
+The worst drop is at the centre of each slice (``ir/VDD_ARR.voltage.csv``
+gives each slice's VDD terminal there, on M1), and the largest VDD_ARR
+currents near it run on M6 toward that point, 1.7 to 2.0 mA a segment
+(``ir/VDD_ARR.current.csv``). The currents converge there, which suggests
+that the check draws each slice's power at that one node, so the drop
+would include the spread from the slice's straps into it. This was read
+from the check's output files, not tested.
+The power drawn, 85.9 mW a slice, includes 36.2 mW of the fakeram
+Liberty's own power beside the specified SRAM power (run early-power-2).
