@@ -341,5 +341,25 @@ stage reached.
      - n/a
      - n/a
      - `ir-2 <ir-2.rst>`_
+   * - top-route-7
+     - ``ccu``
+     - global route repaired; detailed route stopped in its 18th pass (1,778 violations)
+     - -95.5 (global route)
+     - -16,152
+     - -78.5 SS, -70.3 FF
+     - 0
+     - not routed
+     - 7,446
+     - `top-route-7 <top-route-7.rst>`_
+   * - early-power-2
+     - both
+     - the early estimate against slice-signoff-3 and top-signoff-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `early-power-2 <early-power-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
