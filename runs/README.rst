@@ -361,5 +361,25 @@ stage reached.
      - n/a
      - n/a
      - `early-power-2 <early-power-2.rst>`_
+   * - top-route-8
+     - ``ccu``
+     - global route repaired, detailed route
+     - -75.0 (global route)
+     - -13,807
+     - -95.9 SS, -77.3 FF
+     - 0
+     - see record
+     - 6,620
+     - `top-route-8 <top-route-8.rst>`_
+   * - scan-sim-top-1
+     - both
+     - scan flush of every chain on the final netlists of top-route-5 and slice-route-4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `scan-sim-top-1 <scan-sim-top-1.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
