@@ -381,5 +381,15 @@ stage reached.
      - n/a
      - n/a
      - `scan-sim-top-1 <scan-sim-top-1.rst>`_
+   * - slice-grt-1
+     - ``ccu_slice``
+     - global route with repair margins, from slice-route-4's tree; detailed route stopped after two passes
+     - met (global route)
+     - 0
+     - -61.2
+     - 0
+     - not routed
+     - see record
+     - `slice-grt-1 <slice-grt-1.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
