@@ -47,33 +47,55 @@ endpoints), port register skew 138 ps, 2,863 slew pins, static drop of
 the architecture forbids on cluster and NoC nets (finding S6).
 
 Since then each slice's crossbar ports have their own `arr_iso`
-synchronizer, the top's tree is built on clock wires estimated on M3 (the
-M5 estimate was 153 ps early against the extracted wires), `test_mode` has
-a buffer tree, slew is repaired with margin, each bump feeds its straps at
-three points, and the shift mode holds `arr_iso` low and the resets high.
-A rebuild with these (top-route-6) read -92.4 ps of setup at global route,
-against -250.3 ps in top-route-5 at the same stage, but its detailed route
-did not finish in the session. Hold after the tree got worse (7,819 hold
-cells): the free registers' clock branch scales less between corners than
-the gated ones, and with about 1 ns of insertion at SS the derates on the
-port paths take about 100 ps (finding L5). The crossings are now listed
-except 36 paths from `arr_iso` into the register port, a real race that
-needs a design change (finding L6). The own scripts ran on the routed top
-(own-checks-2): flat timing reads -428.8 ps setup and -114.6 ps hold at FF
-across both levels.
+synchronizer, `test_mode` has a buffer tree, slew is repaired with margin,
+each bump feeds its straps at three points, the shift mode holds `arr_iso`
+low and the resets high, and the scan chains are grouped by clock net. The
+tree is built on clock wires estimated on M3, since the M5 estimate was
+153 ps early against the extracted wires of top-route-5. With about 1 ns
+of insertion at SS the derates on the port paths take about 100 ps of hold
+(finding L5). The own scripts ran on the routed top (own-checks-2): flat
+timing reads -428.8 ps setup and -114.6 ps hold at FF across both levels. A
+rebuild with these (top-route-7) needed 5,408 hold cells after the tree
+(7,819 in top-route-6) and read -95.5 ps of setup at global route, against
+-250.3 ps in top-route-5 at the same stage. Its detailed route went from
+331 violations to 2,191 in its 17th pass and was stopped for top-route-8.
+
+The register port no longer reads a slice reply that the clamps can cut as
+`arr_iso` rises (finding L6): the reply is captured, and the access ends
+two cycles later with that data only if the synchronized isolation is
+still 0. The restore test sweeps slice reads and writes across the rise of
+`arr_iso`. A probe beside it showed that a write can still reach a slice in
+the two cycles before the synchronized isolation closes the port, while
+the access ends with `reg_error` (finding L7, open). The top's clock
+trunks now route on M6 and M7, where they ran on M4 and M5, and the tree
+is estimated on M4. With both, top-route-8 needed 3,718 hold cells after
+the tree and read -75.0 ps of setup at global route, with hold at -95.9 ps
+(SS) and -77.3 ps (FF) on the cluster and NoC inputs into the slices
+(finding L5). Its detailed route is described in its record. A trial that cloned each clock gate for every 16
+registers made hold worse and was dropped (top-route-8).
+
+Routed power is 1.84 times the early estimate (early-power-2). The logic
+agrees within 3.1 mW a slice; the rest is the kit's fakeram Liberty, whose
+own 36.2 mW a slice `signoff` adds to the specified 30.0 mW of SRAM power,
+although the requirements take the models to carry no power. The same
+current stands in the top's static drop (ir-2), which would scale from
+2.62% to about 1.5% on VDD_ARR at the specified SRAM power.
 
 The slice's database is still that of slice-route-4. Its ports are now
 held 60 ps earlier at the inputs for the top's clock tree (finding L5). A
 full run with that allowance (slice-route-5) met setup at global route,
 but its detailed route still had 1,710 violations after 16 passes and was
-stopped.
+stopped. Global route now repairs the slice's slew and capacitance with
+margin, as the top's does.
 
 **RTL freeze** was declared at commit dca75d9. Since then the crossbar's
 homes (commits d4f1097 and 57d8f09, from runs top-route-1 and top-route-2)
 and the slice's NoC read register (commit 71c5d46, from slice-signoff-2)
-changed, and the top gained a synchronizer of `arr_iso` for each slice's
-crossbar ports (commit 374f0aa, from top-signoff-1), each with its report
-named in the commit.
+changed, the top gained a synchronizer of `arr_iso` for each slice's
+crossbar ports (commit 374f0aa, from top-signoff-1), and the register port
+captures slice replies before it reads them (commit 3cbf55f, from the
+crossings check of top-signoff-1), each with its report named in the
+commit.
 
 Figures below come from commits 0467aba to HEAD and the runs named,
 recorded in [runs/](runs/README.rst). Every miss stands in
@@ -94,11 +116,12 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 | Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 492.48 um die, 77.76 um spine, 10.8 um channels | top-route-5 |
 | Slice clock offset (R11) | slice pins early by the slice insertion | within 7.0 ps after the tree; 30 to 58 ps early on extracted wires | top-route-5 |
 | DRC and LVS | clean | slice clean; top LVS clean, DRC 2 M4 spacing errors | slice-signoff-3, top-signoff-1 |
-| Early power at peak | sizes the grid | 46.9 mW a slice, 9.4 mW top at TT | early-power |
+| Early power at peak | sizes the grid, routed within 1.10 times | 46.6 mW a slice, 12.6 mW top at TT; routed 1.84 times the estimate, the fakeram Liberty's own SRAM power | early-power-2 |
 | Slice power | | 85.9 mW (`signoff`, activity of the workload) | slice-signoff-3 |
-| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap) | slice-signoff-3, ir-2 |
+| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap), with 36.2 mW a slice of fakeram Liberty power beside the specified SRAM power | slice-signoff-3, ir-2, early-power-2 |
 | Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
-| Mutants | 85% of 30, 70% of 20 in control | top 87% (26 of 30), control 100%; slice 90% (27 of 30), control 90% | slice-signoff-3, CI |
+| Scan flush | every chain of every level on the final netlists | 53 chains, 92,372 flops, clean (top-route-5, slice-route-4) | scan-sim-top-1 |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), control 100%; slice 90% (27 of 30), control 90% | CI on 1df8ed6, slice-signoff-3 |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | slice-signoff-3 |
 | Sign-off | SIGNOFF PASS at both levels, every mode | slice: 22 checks pass, slack, clocks, electrical and ir open; top: first full run in `func`, `func_arr_off` and `scan_shift`, open items in signoff/pending | slice-signoff-3, top-signoff-1 |
 
@@ -110,24 +133,38 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   closes setup and hold on paper with 811 new cells (slice-eco-2), but the
   router stopped twice on pins that new cells cut off (DRT-1231) and left
   4,331 violations, so the repair stays off. Its cells need room when they
-  are legalized, or the whole slice routed again after the repair.
+  are legalized, or the whole slice routed again after the repair. Global
+  route now repairs slew and capacitance with margin, which repaired 809
+  nets with 859 buffers on slice-route-4's tree (slice-grt-1); its detailed
+  route was stopped, so the extracted effect is not known.
 - The slice's gated clock branches sit up to 120 ps after the mean at FF,
   which costs the port register skew and most remaining hold buffers
   (finding L3).
 - The slice's VSS drop (1.41%) is at a front-end clock buffer.
-- Top setup: at global route of top-route-6 the worst paths lead from the
-  slices' late `xbar_req_in_ready` through the clamps into the 174-bit load
-  select of each home's output register (-92.4 ps). The routed figure is
-  not known yet.
+- Top setup: at global route of top-route-8 the worst paths are the
+  slices' NoC write data out to the top's ports (-75.0 ps), with the slices
+  40 ps late against the spine, and the register port's new capture
+  registers behind `arr_iso`'s 1 ns maximum delay (-30.1 ps).
 - Top clock tree: about 1 ns of insertion at SS, which the 5% derates turn
   into about 100 ps of hold pessimism on the port paths, and a free-register
   branch that sits 30 to 95 ps after the gated mean at SS but 60 to 120 ps
   at FF. Both call for a shallower tree and a free branch built like the
-  gated ones.
+  gated ones. Trunks on M6 and M7 brought the spine 40 ps earlier at
+  global route (top-route-8), but the slice pins did not follow, so the
+  slice offset targets must be fitted again on that run's extracted wires.
+  Cloning each clock gate for every 16 registers narrowed the gated spread
+  but cost more hold cells, and was dropped.
 - Top hold at FF (-74.7 ps in top-signoff-1, fronthaul inputs and slice
-  ports), the static drop (VDD_ARR 2.62%, VSS 2.65% against 2.1% with three feed
-  points a strap, run ir-2), the register port race with `arr_iso` (finding
-  L6), and `signoff`'s port buffer rule against finding S6.
+  ports), the static drop (VDD_ARR 2.62%, VSS 2.65% against 2.1% with three
+  feed points a strap, run ir-2), a slice write that can pass as `arr_iso`
+  rises (finding L7), and `signoff`'s port buffer rule against finding S6.
+  The register port race of finding L6 is fixed in the RTL, and no routed
+  top with the fix has been through `signoff` yet.
+- SRAM power: `signoff` adds the kit's fakeram Liberty power (36.2 mW a
+  slice) to the specified SRAM power (30.0 mW a slice), although the
+  requirements take the models to carry none. This makes routed power 1.84
+  times the early estimate (early-power-2) and stands in the static drop.
+  It is listed in signoff/pending, not worked round.
 - The slice with the 60 ps input allowance (slice-route-5) needs room near
   its ports before it is routed again; its global route database is kept.
 - Mutant survivors 1, 10, 25, 91 and 99 of the slice's draw are judged
@@ -144,11 +181,11 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   OpenROAD's `read_upf` stops at `create_power_domain -include_scope` and
   has no commands for supply ports, supply nets or power states, and
   `signoff` does not judge UPF.
-- The top's scan flush on the routed netlist and the comparison of early
-  with routed power have not been run (the gate-level bench was killed for
-  memory); targets, IR margin and flat timing fail with their figures
+- The top's scan flush passes on the routed netlists of top-route-5 and
+  slice-route-4 (scan-sim-top-1). Early power fails on the SRAM figure
+  above, and targets, IR margin and flat timing fail with their figures
   (own-checks-2).
-- CI (`.ci/run`) passed in about 18 minutes on a clean checkout of fdf1277.
+- CI (`.ci/run`) passed in about 20 minutes on a clean checkout of 1df8ed6.
 
 ## Using the repository
 
