@@ -4,7 +4,13 @@ source $::env(PROJECT)/flow/ccu/open.tcl
 source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/ccu/reports.tcl
 source $::env(PROJECT)/flow/ccu/checks.tcl
+source $::env(PROJECT)/flow/common/names.tcl
 open_stage 5_3_fill
+
+# Rename cells that share a net's name
+# The test_mode tree of top-route-8 named its leaf buffers after their nets,
+# and signoff's Yosys read of that netlist stopped on test_mode_leaf_0_3.
+rename_clashing_instances
 
 # Shrink the core to the spine
 # The final database keeps the spine as its core, so that check_placement

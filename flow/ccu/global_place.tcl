@@ -331,6 +331,7 @@ if {$test_mode_net eq "NULL"} {
   error "no test_mode_buffered net"
 }
 split_by_location $test_mode_net 8 $buffer_x4 test_mode_leaf
+rename_clashing_instances
 global_connect
 
 # Check, and keep a failed database apart
