@@ -110,3 +110,94 @@ to 1,103.8 ps and the spine's mean came 49 ps earlier, but the repair after
 the tree needed 5,530 hold cells, against 3,718, and ended at -86.7 ps of
 setup and -105.3 ps (SS) and -82.7 ps (FF) of hold, all worse. The cloning
 was dropped.
+
+Detailed route and final database
+---------------------------------
+
+Detailed route ran at 5 threads in 6,693 s (1 hour 52 minutes) and left 4
+violations, all M2 shorts between signal nets at the west end of the spine
+(x 27.7 to 28.1 um, y 240.8 to 246.8 um), where the register port, power
+control and fronthaul input pins enter. They need a routed ECO.
+
+.. list-table:: Violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 3
+     - 6
+     - 10
+     - 14
+     - 18
+     - 21
+     - 29
+   * - Violations
+     - 32,957
+     - 10,519
+     - 1,582
+     - 449
+     - 208
+     - 47
+     - 17
+     - 6
+     - 4
+
+Fill took 294 s and the final stage 232 s, and the GDS was merged with the
+slice's. The final stage's own timing on the extracted wires (OpenSTA,
+SPEF of ``extract_parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, TNS at SS
+     - Hold at SS
+     - Hold at FF
+   * - func
+     - -122.7, -57,535 ps
+     - -114.7 ps
+     - -86.9 ps
+   * - func_arr_off
+     - -122.7, -58,165 ps
+     - -115.8 ps
+     - -90.9 ps
+   * - scan_shift
+     - +441.6 ps
+     - -97.3 ps
+     - -53.1 ps
+
+The worst setup path runs from ``g_req_src[1].head_valid`` to
+``g_req_dst[5].payload_q`` in 909.8 ps of logic, well inside the period,
+but its launch clock arrives at 1,105.8 ps and its capture clock at
+877.5 ps: 228 ps of skew inside the spine.
+
+.. code-block:: text
+
+                     1105.8 1105.8   clock network delay (propagated)
+     ...
+                            2015.6   data arrival time
+                      877.5 1894.7   clock network delay (propagated)
+                            -122.7   slack (VIOLATED)
+
+The extracted slice registers sit 23 to 62 ps (SS) and 13 to 44 ps (FF)
+after the spine's mean (``6_final_slice_clock.txt``), which costs the hold
+of every cluster and NoC input (-86.9 ps at FF into ``u_slice1``). At global
+route the spine's registers spread from 863.2 to 1,088.8 ps at SS,
+against 951.4 to 1,091.6 ps in top-route-7. The tree was balanced on one
+estimate for every clock net, while the router now puts the non-leaf nets
+on M6 and M7 and leaves the leaf nets on M2 to M4, so branches with long
+non-leaf wires came out faster than the estimate and others did not. The
+next tree needs an estimate that tells the two kinds of net apart, or
+both kinds on the same layers.
+
+The final netlist could not be read by ``signoff``'s Yosys, because the
+``test_mode`` tree of commit 3fee5e8 names its leaf buffers after their
+nets (``test_mode_leaf_0_3``). Commit 2149e3f renames such cells at
+placement and again at the final stage.
+
+.. image:: pictures/ccu_route_8.png
+   :width: 480
+   :alt: Routed top of top-route-8: six slices under their M7 and M8 straps, the routed spine between them
+
+The picture was drawn from the final DEF with ``scripts/layout_picture.py``.
