@@ -363,13 +363,13 @@ stage reached.
      - `early-power-2 <early-power-2.rst>`_
    * - top-route-8
      - ``ccu``
-     - global route repaired, detailed route
-     - -75.0 (global route)
-     - -13,807
-     - -95.9 SS, -77.3 FF
+     - routed to GDS; the final stage's own timing on extracted wires
+     - -122.7
+     - -57,535
+     - -114.7 SS, -86.9 FF
      - 0
-     - see record
-     - 6,620
+     - 4 M2 shorts left by the router
+     - 6,620 (global route)
      - `top-route-8 <top-route-8.rst>`_
    * - scan-sim-top-1
      - both

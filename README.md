@@ -71,7 +71,12 @@ trunks now route on M6 and M7, where they ran on M4 and M5, and the tree
 is estimated on M4. With both, top-route-8 needed 3,718 hold cells after
 the tree and read -75.0 ps of setup at global route, with hold at -95.9 ps
 (SS) and -77.3 ps (FF) on the cluster and NoC inputs into the slices
-(finding L5). Its detailed route is described in its record. A trial that cloned each clock gate for every 16
+(finding L5). It routed to GDS with 4 M2 shorts at the west pins, and the
+final stage's timing on extracted wires reads -122.7 ps of setup at SS and
+-86.9 ps of hold at FF. The worst setup path has 228 ps of clock skew
+inside the spine: the tree was balanced on one wire estimate, while the
+router puts the non-leaf clock nets on M6 and M7 and the leaf nets lower.
+The slices' registers sit 23 to 62 ps late against the spine. A trial that cloned each clock gate for every 16
 registers made hold worse and was dropped (top-route-8).
 
 Routed power is 1.84 times the early estimate (early-power-2). The logic
