@@ -391,5 +391,15 @@ stage reached.
      - not routed
      - see record
      - `slice-grt-1 <slice-grt-1.rst>`_
+   * - top-signoff-2
+     - ``ccu``
+     - ``signoff --only`` groups on top-route-8: logic, timing, LVS
+     - -122.7
+     - -43,030
+     - -114.7 SS, -86.8 FF
+     - n/a
+     - LVS: 4 shorts
+     - n/a
+     - `top-signoff-2 <top-signoff-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

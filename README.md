@@ -76,7 +76,10 @@ final stage's timing on extracted wires reads -122.7 ps of setup at SS and
 -86.9 ps of hold at FF. The worst setup path has 228 ps of clock skew
 inside the spine: the tree was balanced on one wire estimate, while the
 router puts the non-leaf clock nets on M6 and M7 and the leaf nets lower.
-The slices' registers sit 23 to 62 ps late against the spine. A trial that cloned each clock gate for every 16
+The slices' registers sit 23 to 62 ps late against the spine. Its
+`signoff` groups (top-signoff-2) pass structure, crossings, equivalence,
+the RTL comparison, gate simulation and parasitics, and read the same
+timing, 86 slew pins (2,863 before) and the 4 shorts in LVS. A trial that cloned each clock gate for every 16
 registers made hold worse and was dropped (top-route-8).
 
 Routed power is 1.84 times the early estimate (early-power-2). The logic
@@ -110,7 +113,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 |---|---|---|---|
 | Clock | 983.04 MHz (1017.25 ps) | slice routed, `signoff` at SS: -75.2 ps, 369 endpoints, fill beat capture | slice-signoff-3 |
 | Hold at SS and FF | 0 ps slack | slice routed, `signoff`: -33.3 ps at SS, -21.6 ps at FF, 12 endpoints | slice-signoff-3 |
-| Top timing | 0 ps slack | routed, `signoff`: setup -373.1 ps at SS (3,343 endpoints), hold -18.1 ps at SS and -74.7 ps at FF (903 endpoints) | top-signoff-1 |
+| Top timing | 0 ps slack | routed, `signoff`: setup -122.7 ps at SS (1,031 endpoints), hold -114.7 ps at SS and -86.8 ps at FF (about 4,000 endpoints, slice inputs) | top-signoff-2 |
 | Hits per cycle per slice | at least 2.0 | 2.000 | slice-signoff-3 |
 | Atomics per cycle per home | at least 1.0 | 1.000 | slice-signoff-3 |
 | Hit latency | at most 7 cycles | 7 | slice-signoff-3 |
@@ -120,7 +123,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
 | SLVT share | at most 25% per level | slice 12.4% routed, top 3.4% routed | slice-route-4, top-route-5 |
 | Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 492.48 um die, 77.76 um spine, 10.8 um channels | top-route-5 |
 | Slice clock offset (R11) | slice pins early by the slice insertion | within 7.0 ps after the tree; 30 to 58 ps early on extracted wires | top-route-5 |
-| DRC and LVS | clean | slice clean; top LVS clean, DRC 2 M4 spacing errors | slice-signoff-3, top-signoff-1 |
+| DRC and LVS | clean | slice clean; top-route-5 LVS clean, DRC 2 M4 spacing errors; top-route-8 LVS 4 M2 shorts, DRC not run | slice-signoff-3, top-signoff-1, top-signoff-2 |
 | Early power at peak | sizes the grid, routed within 1.10 times | 46.6 mW a slice, 12.6 mW top at TT; routed 1.84 times the estimate, the fakeram Liberty's own SRAM power | early-power-2 |
 | Slice power | | 85.9 mW (`signoff`, activity of the workload) | slice-signoff-3 |
 | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap), with 36.2 mW a slice of fakeram Liberty power beside the specified SRAM power | slice-signoff-3, ir-2, early-power-2 |
