@@ -193,7 +193,7 @@ recorded in [runs/](runs/README.rst). Every miss stands in
   slice-route-4 (scan-sim-top-1). Early power fails on the SRAM figure
   above, and targets, IR margin and flat timing fail with their figures
   (own-checks-2).
-- CI (`.ci/run`) passed in about 20 minutes on a clean checkout of 1df8ed6.
+- CI (`.ci/run`) passed in about 14 minutes on a clean checkout of e2ad993.
 
 ## Using the repository
 
