@@ -14,9 +14,10 @@ import time
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = '/opt/orfs/flow/platforms/asap7'
 SUPPLY_V = 0.7
+PERIOD_NS = 1.01725
 SLICES = ['u_slice%d' % index for index in range(6)]
 
-# SRAM power at one access per cycle, in mW, and the bench figure of its rate
+# Specified SRAM power at one access per cycle, in mW, and the bench figure of its rate
 SRAM_MW = {'fakeram_256x64': (2.5, 'sram_rate_256x64'),
            'fakeram7_64x256': (2.5, 'sram_rate_64x256'),
            'fakeram7_128x64': (1.2, 'sram_rate_128x64')}
@@ -34,6 +35,7 @@ SETTINGS = {
     'SIGNOFF_TOP_RUN': 'build/signoff/ccu',
     'EARLY_TIMEOUT': '7200',
     'EARLY_TRACED': 'u_slice0',
+    'EARLY_SRAM_LIBS': KIT + '/lib/NLDM',
 }
 setting = {name: os.environ.get(name) or default for name, default in SETTINGS.items()}
 work = os.path.abspath(os.path.join(PROJECT, setting['EARLY_WORK']))
@@ -283,7 +285,7 @@ def power_session(level, design, top, sdc, vcd, scopes):
     out = os.path.join(work, 'power_' + level)
     os.makedirs(out, exist_ok=True)
     env = dict(os.environ, POWER_DESIGN=design, POWER_TOP=top, POWER_SDC=sdc, POWER_VCD=vcd,
-               POWER_SCOPES=' '.join(scopes), POWER_OUT=out)
+               POWER_SCOPES=' '.join(scopes), POWER_SRAM_LIBS=setting['EARLY_SRAM_LIBS'], POWER_OUT=out)
     tool = ['openroad', '-exit', '-no_init', '-no_splash', '-threads', '2'] if design.endswith('.odb') else ['sta', '-exit']
     log = os.path.join(work, 'power_%s.log' % level)
     run(tool + [os.path.join(PROJECT, 'scripts/early_power.tcl')], log, env=env)
@@ -303,9 +305,87 @@ def power_session(level, design, top, sdc, vcd, scopes):
     return results
 
 
+# SRAM power of one instance from the kit's fakeram Liberty
+# Energy tables are in the capacitance unit times the voltage unit squared.
+# The clock pin is charged on both edges whatever the access rate, and the
+# tables on the other pins (about 0.01 pJ a toggle) are left out.
+def braced(text, start, name):
+    opening = text.find('{', start)
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:index]
+    raise Failure('%s has no closing brace' % name)
+
+
+def liberty_sram_mw(macro):
+    name = macro + '.lib'
+    file = os.path.join(setting['EARLY_SRAM_LIBS'], name)
+    if os.path.exists(file + '.gz'):
+        with gzip.open(file + '.gz', 'rt') as packed:
+            text = packed.read()
+    else:
+        text = open(require(file)).read()
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.S).replace('\\\n', ' ')
+
+    # Read the units
+    scales = {'f': 1e-15, 'p': 1e-12, 'n': 1e-9, 'u': 1e-6, 'm': 1e-3, '': 1.0}
+    volts = re.search(r'\bvoltage_unit\s*:\s*"?([\d.]+)\s*(m?)V"?\s*;', text)
+    farads = re.search(r'\bcapacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?([fp])f"?\s*\)', text, re.I)
+    watts = re.search(r'\bleakage_power_unit\s*:\s*"?([\d.]+)\s*([pnum]?)W"?\s*;', text)
+    for unit, found in [('voltage_unit', volts), ('capacitive_load_unit', farads), ('leakage_power_unit', watts)]:
+        if not found:
+            raise Failure('%s: no %s that this script reads' % (name, unit))
+    volt = float(volts.group(1)) * scales[volts.group(2)]
+    joule = float(farads.group(1)) * scales[farads.group(2).lower()] * volt * volt
+    watt = float(watts.group(1)) * scales[watts.group(2)]
+
+    # Find the cell and its clock pin
+    cell = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)' % re.escape(macro), text)
+    if not cell:
+        raise Failure('%s: no cell %s' % (name, macro))
+    body = braced(text, cell.end(), name)
+    clock = None
+    for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', body):
+        pin_body = braced(body, pin.end(), name)
+        if re.search(r'\bclock\s*:\s*true\b', pin_body):
+            clock = pin.group(1), pin_body
+            break
+    if clock is None:
+        raise Failure('%s: %s has no clock pin' % (name, macro))
+
+    # Take the largest entry of each edge's energy table
+    energy = {}
+    for edge in ['rise_power', 'fall_power']:
+        tables = [braced(clock[1], table.end(), name)
+                  for table in re.finditer(r'\b%s\s*\([^)]*\)' % edge, clock[1])]
+        values = [float(number) for table in tables
+                  for row in re.findall(r'\bvalues\s*\(([^)]*)\)', table)
+                  for number in re.findall(r'[-+]?[\d.]+(?:[eE][-+]?\d+)?', row)]
+        if not values:
+            raise Failure('%s: clock pin %s of %s has no %s table' % (name, clock[0], macro, edge))
+        energy[edge] = max(values) * joule
+
+    # Add the leakage of the cell
+    leakage = re.search(r'\bcell_leakage_power\s*:\s*([-+\d.eE]+)\s*;', body)
+    if not leakage:
+        raise Failure('%s: %s has no cell_leakage_power' % (name, macro))
+    leakage_w = float(leakage.group(1)) * watt
+    hertz = 1e9 / PERIOD_NS
+    total = 1e3 * ((energy['rise_power'] + energy['fall_power']) * hertz + leakage_w)
+    print('  %-20s clock %s %.3f + %.3f pJ a cycle at %.2f MHz, leakage %.1f uW, %.3f mW' % (
+        name, clock[0], energy['rise_power'] * 1e12, energy['fall_power'] * 1e12, hertz / 1e6,
+        leakage_w * 1e6, total))
+    return total
+
+
 # Groups of one power report, in mW
-# The kit's fakeram Liberty has power tables of its own. They are left out,
-# and the SRAMs take the specification's figure at the measured access rates.
+# The SRAMs' own group is replaced by the figure per type from the Liberty or
+# the specification, so that their Liberty power and leakage count once.
 def groups(report, sram_mw, clock_net_mw):
     def mw(group, kind):
         if group not in report or kind not in report[group]:
@@ -319,7 +399,7 @@ def groups(report, sram_mw, clock_net_mw):
            'combinational': dynamic('Combinational'), 'sram': sram_mw,
            'leakage': mw('Total', 'leakage') - mw('Macro', 'leakage')}
     row['total'] = sum(row.values())
-    row['liberty_sram'] = mw('Macro', 'total')
+    row['macro_group'] = mw('Macro', 'total')
     return row
 
 
@@ -347,6 +427,10 @@ def main():
     slice_design = os.path.abspath(path('EARLY_SLICE'))
     top_design = os.path.abspath(path('EARLY_TOP'))
 
+    # Read the SRAM power of the kit's Liberty
+    step('SRAM power per instance in %s' % setting['EARLY_SRAM_LIBS'])
+    liberty_mw = {macro: liberty_sram_mw(macro) for macro in SRAM_MW}
+
     # Build and run the workload on the gate netlists
     slice_netlist = netlist('ccu_slice', slice_design)
     top_netlist = netlist('ccu', top_design)
@@ -354,7 +438,7 @@ def main():
     binary = build_bench(models, [top_netlist, slice_netlist], traced)
     step('workload run on the netlists')
     first_log = os.path.join(work, 'workload.log')
-    run([binary, '+verilator+seed+1', '+test=workload', '+period_ns=1.01725'], first_log)
+    run([binary, '+verilator+seed+1', '+test=workload', '+period_ns=%g' % PERIOD_NS], first_log)
     bench = figures(first_log)
     if 'BENCH PASS' not in open(first_log).read():
         raise Failure('the workload run on the netlists did not pass, log %s' % first_log)
@@ -368,7 +452,7 @@ def main():
     step('dumping the peak window')
     raw = os.path.join(work, 'workload_raw.vcd')
     vcd = os.path.join(work, 'peak.vcd')
-    run([binary, '+verilator+seed+1', '+test=workload', '+period_ns=1.01725',
+    run([binary, '+verilator+seed+1', '+test=workload', '+period_ns=%g' % PERIOD_NS,
          '+dump_from_ns=%.3f' % start, '+dump_file=' + raw], os.path.join(work, 'dump.log'))
     changes = window(require(raw), vcd, end)
     os.remove(raw)
@@ -376,12 +460,24 @@ def main():
     step('%s: %d value changes in %.1f ns under %s' % (os.path.basename(vcd), changes, end - start, scope))
 
     # SRAM power of one slice
+    # Each type takes the larger of its Liberty figure and the specified one
+    # at the type's access rate, the rule that signoff/ccu_slice.toml follows
+    # for power and IR.
     text = open(slice_netlist).read()
     sram = 0.0
+    print('\n%-16s %6s %11s %13s %6s %10s %9s %-10s %9s' % (
+        'SRAM type', 'count', 'Liberty mW', 'specified mW', 'rate', 'at rate', 'taken mW', 'from', 'slice mW'))
     for macro, (mw_each, figure) in SRAM_MW.items():
         count = len(re.findall(r'^\s*%s\s' % macro, text, re.M))
-        sram += count * mw_each * bench[figure]
-        print('  %2d x %-16s %.1f mW x %.3f' % (count, macro, mw_each, bench[figure]))
+        if not count:
+            raise Failure('the slice netlist has no %s' % macro)
+        specified = mw_each * bench[figure]
+        taken = max(liberty_mw[macro], specified)
+        sram += count * taken
+        print('%-16s %6d %11.3f %13.3f %6.3f %10.3f %9.3f %-10s %9.2f' % (
+            macro, count, liberty_mw[macro], mw_each, bench[figure], specified, taken,
+            'Liberty' if taken == liberty_mw[macro] else 'specified', count * taken))
+    print('%-16s %82.2f\n' % ('slice', sram))
 
     # Power of each traced slice and of the top
     # A slice left out of the trace is taken at the mean of those traced,
@@ -395,7 +491,7 @@ def main():
                                 'ccu', 'flow/ccu/func.sdc', vcd, [scope])
     rows = {name: groups(slice_reports[name], sram, slice_reports['clock_net_mw']) for name in traced}
     columns = ['clock', 'registers', 'combinational', 'sram', 'leakage', 'total']
-    mean = {column: sum(rows[name][column] for name in traced) / len(traced) for column in columns + ['liberty_sram']}
+    mean = {column: sum(rows[name][column] for name in traced) / len(traced) for column in columns + ['macro_group']}
     for name in SLICES:
         rows.setdefault(name, mean)
     rows['top'] = groups(top_reports['dut'], 0.0, top_reports['clock_net_mw'])
@@ -406,8 +502,8 @@ def main():
         print('%-10s' % label + ''.join('%15.2f' % rows[name][column] for column in columns))
     if len(traced) < len(SLICES):
         print('* not traced, taken at the mean of %s' % ' '.join(traced))
-    print('SRAM from the specification; the fakeram Liberty alone would give %.2f mW a slice'
-          % rows[traced[0]]['liberty_sram'])
+    print('SRAM taken per type as listed above; OpenSTA gives the fakeram Liberty %.2f mW a slice at the '
+          "window's activity" % rows[traced[0]]['macro_group'])
     array = sum(rows[name]['total'] for name in SLICES)
     always_on = rows['top']['total']
 

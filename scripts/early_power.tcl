@@ -1,10 +1,10 @@
 # Early power of one level at TT
 
 # Run by scripts/early_power.py with POWER_DESIGN (a database, or a netlist
-# and its top module in POWER_TOP), POWER_SDC, POWER_VCD, POWER_SCOPES and
-# POWER_OUT in the environment.
+# and its top module in POWER_TOP), POWER_SDC, POWER_VCD, POWER_SCOPES,
+# POWER_SRAM_LIBS and POWER_OUT in the environment.
 set kit /opt/orfs/flow/platforms/asap7
-foreach name {POWER_DESIGN POWER_SDC POWER_VCD POWER_SCOPES POWER_OUT} {
+foreach name {POWER_DESIGN POWER_SDC POWER_VCD POWER_SCOPES POWER_SRAM_LIBS POWER_OUT} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -20,7 +20,7 @@ foreach vt {L R SL} {
   }
 }
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_128x64} {
-  read_liberty $kit/lib/NLDM/$macro.lib
+  read_liberty $::env(POWER_SRAM_LIBS)/$macro.lib
 }
 
 # Read the design

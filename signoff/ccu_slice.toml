@@ -99,10 +99,32 @@ modes = ["func"]
 reason = "the top drives rst_n from rst_n and arr_rst_n, asynchronous to clk"
 
 # SRAM power
-# The models carry no power, so each macro gets 2.5 mW (1.2 mW for the
-# 128x64) at one access per cycle, times the highest access rate of its type
-# in the workload's peak window (bench run workload: 1.0, 0.765 and 1.0).
-[power]
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_64x256 = 1.913
-macro_mw.fakeram7_128x64 = 1.2
+# Power and IR take the larger of the kit Liberty's figure and the specified
+# one for each macro type. The fakeram Liberty charges every instance about
+# 2.77 mW at 983.04 MHz (1.345 pJ an edge and 128.9 uW of leakage), above the
+# specified 2.5, 1.913 and 1.2 mW at the peak window's access rates (bench run
+# workload: 1.0, 0.765 and 1.0), so no macro_mw entry is written.
+
+# Memory test with one stuck read bit planted in each macro in turn, and once
+# with none. The bench fails unless MBIST_STATUS flags exactly that macro.
+[[extra_bench]]
+top = "mbist_fault_tb"
+files = ["tb/mbist_fault_tb.sv"]
+defines = ["CCU_STUCK_MACRO"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+stuck_macro=none",
+    "+stuck_macro=dut.u_bank0.u_macro +stuck_bit=0 +stuck_value=1",
+    "+stuck_macro=dut.u_bank1.u_macro +stuck_bit=63 +stuck_value=0",
+    "+stuck_macro=dut.u_bank2.u_macro +stuck_bit=17 +stuck_value=1",
+    "+stuck_macro=dut.u_bank3.u_macro +stuck_bit=40 +stuck_value=0",
+    "+stuck_macro=dut.u_bank4.u_macro +stuck_bit=5 +stuck_value=1",
+    "+stuck_macro=dut.u_bank5.u_macro +stuck_bit=58 +stuck_value=0",
+    "+stuck_macro=dut.u_bank6.u_macro +stuck_bit=31 +stuck_value=1",
+    "+stuck_macro=dut.u_bank7.u_macro +stuck_bit=32 +stuck_value=0",
+    "+stuck_macro=dut.u_tag0.u_macro +stuck_bit=130 +stuck_value=1",
+    "+stuck_macro=dut.u_tag1.u_macro +stuck_bit=255 +stuck_value=0",
+    "+stuck_macro=dut.u_home_tag.u_macro +stuck_bit=63 +stuck_value=1",
+    "+stuck_macro=dut.u_home_value.u_macro +stuck_bit=12 +stuck_value=0",
+    "+stuck_macro=dut.u_home_waiter.u_macro +stuck_bit=47 +stuck_value=1",
+]
