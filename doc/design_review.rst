@@ -328,11 +328,46 @@ same treatment.
        and no array reset, a write of 1 to ``MBIST_CTRL`` ended with the
        error and the memory test ran (a probe beside the restore test).
      - low
-     - Open. It breaks the rule that the top holds every valid into the
-       slices at 0 while ``arr_iso`` is 1, for two to three cycles. In the
-       park sequence the array reset follows and clears whatever the write
-       started, and the register port's description says that an access
-       which ends with ``reg_error`` as ``arr_iso`` rises may still have
-       written the slice. A clamp of ``cfg_req_valid`` on ``arr_iso`` itself
-       would close it with the next synthesis of the top.
-     - the restore test's sweep, which accepts either outcome
+     - Closed. The interface now states the window. The top holds every
+       valid and ready into the slices at 0 from the third ``clk`` edge
+       after ``arr_iso`` rises at the latest, and a slice write forwarded
+       before then ends with ``reg_error`` and can take effect until the
+       array reset clears it. ``cfg_req_valid`` is the request register
+       ANDed with the inverted synchronized isolation, which holds the
+       window to three edges when the synchronizer resolves late (D2). The
+       routed top (top-route-8) predates this change.
+     - ``restore_window`` (run restore-d2), which checks every outcome
+       against the window
+
+Review after the first full pass
+--------------------------------
+
+This review covered the changes made after the first pass through the whole
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D2
+     - ``arr_iso`` rises inside the setup window of the first stage of the
+       isolation synchronizer, and that stage resolves to 0 (``arr_iso``
+       still low). The synchronized isolation then rises a cycle late, and a
+       third slice write is forwarded. A slice reply captured at the first
+       edge after the rise can hold ``cfg_rsp_valid`` at 1 with some data
+       bits already clamped.
+     - medium
+     - ``cfg_req_valid`` is the request register ANDed with the inverted
+       synchronized isolation, so it falls in the cycle in which the
+       synchronized isolation rises, however the first stage resolved. A
+       slice reply is used only when the synchronized ``arr_iso`` shows that
+       it was 0 at the reply's capture edge, that is, when the first stage
+       still read 0 at the next edge.
+     - ``restore_window`` (run restore-d2), with each first stage forced to
+       either outcome at the edge where ``arr_iso`` rises and half of each
+       reply's data clamps closing ahead of its valid

@@ -489,9 +489,8 @@ budget. An access to an unmapped target or register returns 0 with
 while ``arr_iso`` is 1 or the array reset is active, both as seen through
 synchronizers in the ``clk`` domain, returns 0 with ``reg_error`` set and
 writes nothing. An access that is already open in a slice when either starts
-also ends that way, so the port never hangs. Such an access can still have
-written the slice register, because the request reaches the slice before the
-synchronized isolation closes it.
+also ends that way, so the port never hangs. A write forwarded to the slice
+just as ``arr_iso`` rises can still take effect (see Isolation window).
 
 .. list-table:: Top registers (target 8)
    :header-rows: 1
@@ -665,8 +664,34 @@ These ports join each slice to the top and have no top-level port.
      - 8, 8
      - The slice's eight chains.
 
-While ``arr_iso`` is 1, every slice output above reaches the top as 0, and the
-top holds every valid and ready that it drives into the slices at 0.
+Isolation window
+~~~~~~~~~~~~~~~~
+
+While ``arr_iso`` is 1, every slice output above reaches the top as 0. The
+clamps take ``arr_iso`` from the pin, but the top's clocked logic reads it
+through two-flop synchronizers in ``clk``, and the first stage of each can
+resolve either way when ``arr_iso`` rises close to an edge. The top therefore
+holds every valid and ready that it drives into the slices at 0 from the third
+``clk`` edge after ``arr_iso`` rises at the latest. Counting the first edge
+after the rise as edge 1, a slice can still sample a 1 at edges 1 to 3 and
+never from edge 4 on. The signals are:
+
+* ``cfg_req_valid``
+* ``xbar_req_in_valid`` and ``xbar_rsp_in_valid``
+* ``xbar_req_out_ready`` and ``xbar_rsp_out_ready``
+
+A slice write that the register port forwards in the window can take effect
+before the array reset clears it, and that access ends with ``reg_error``.
+
+The clamps close bit by bit, so a slice reply that meets the rise of
+``arr_iso`` can arrive with ``cfg_rsp_valid`` at 1 and some data bits already
+at 0. The register port uses a reply only when the synchronized ``arr_iso``
+shows that it was 0 at the edge that captured the reply, which means that the
+first synchronizer stage still read 0 at the next edge. Otherwise the access
+ends with data 0 and ``reg_error``.
+
+The register port, the fronthaul bus and the top's registers keep working
+throughout.
 
 Where requests meet
 -------------------
@@ -729,4 +754,5 @@ Where requests meet
    * - Six homes answer one cluster at once
      - The crossbar delivers one response a cycle. None is lost.
    * - Register access to a slice while the array is isolated or in reset
-     - Returns 0 with ``reg_error``. Writes are dropped.
+     - Returns 0 with ``reg_error``. Writes are dropped, except one forwarded
+       in the isolation window.

@@ -3698,6 +3698,290 @@ module ccu_tb;
     model.sync_settle();
   endtask
 
+`ifdef CCU_TB_PROBE
+  // restore window probes
+
+  // This block forces and reads nets inside the design, which the sign-off
+  // bench must not do, so it is built only with CCU_TB_PROBE defined
+  // (tests/cases/restore_window_bad_regs.sh).
+
+  // Clamp bits that still pass the slice's reply for a moment after arr_iso rises
+  localparam bit [191:0] SLOW_CLAMP_BITS = {6{32'hAAAA_AAAA}};
+
+  longint probe_edge = 0;
+  real last_edge_time = 0.0;
+  real probe_period = 0.0;
+  int isolated_edges = 0;
+  int window_errors = 0;
+  int window_valids = 0;
+  bit window_armed = 0;
+  int window_slice = 0;
+  longint window_rise_edge = 0;
+  longint forward_edge = -1;
+  longint capture_edge = -1;
+  bit capture_torn = 0;
+
+  // sample the buses into and out of the slices at each clk edge
+  always @(posedge clk) begin
+    bit [5:0] live;
+    probe_edge++;
+    if (last_edge_time > 0.0) probe_period = $realtime - last_edge_time;
+    last_edge_time = $realtime;
+    isolated_edges = arr_iso ? isolated_edges + 1 : 0;
+    live = dut.cfg_req_valid | dut.xbar_req_in_valid | dut.xbar_rsp_in_valid | dut.xbar_req_out_ready | dut.xbar_rsp_out_ready;
+
+    // The third edge after the rise is the last that may still see a 1.
+    if (isolated_edges > 3 && live != 0) begin
+      window_errors++;
+      model.fail($sformatf("valid or ready into slices %b still 1 at clk edge %0d after arr_iso rose (cfg_req_valid %b, xbar_req_in_valid %b, xbar_rsp_in_valid %b, xbar_req_out_ready %b, xbar_rsp_out_ready %b)",
+                           live, isolated_edges, dut.cfg_req_valid, dut.xbar_req_in_valid, dut.xbar_rsp_in_valid, dut.xbar_req_out_ready,
+                           dut.xbar_rsp_out_ready));
+    end
+    if (arr_iso && isolated_edges <= 3 && (dut.xbar_req_in_valid != 0 || dut.xbar_rsp_in_valid != 0)) window_valids++;
+
+    // note where the open access was forwarded and where its reply was captured
+    if (window_armed) begin
+      if (dut.cfg_req_valid[window_slice]) forward_edge = probe_edge;
+      if (dut.cfg_rsp_valid[window_slice] && capture_edge < 0) begin
+        capture_edge = probe_edge;
+        capture_torn = dut.cfg_rsp_rdata[32 * window_slice +: 32] != dut.slice_cfg_rsp_rdata[32 * window_slice +: 32];
+      end
+    end
+  end
+
+  // Raise arr_iso 10 ps ahead of clk edge rise_edge, inside the setup window
+  // of every first synchronizer stage, and force what each stage resolves
+  // to there. A late stage keeps the value from before the rise, so its
+  // synchronized isolation comes a cycle later. With tear set, the reply
+  // valid and the SLOW_CLAMP_BITS of every slice reply stay open until just
+  // after that edge, while the other bits clamp at the rise.
+  task automatic isolate_at_edge(longint rise_edge, bit status_late, bit [5:0] slices_late, bit tear);
+    real wait_ns;
+    bit [5:0] expected;
+    wait_ns = last_edge_time + real'(rise_edge - probe_edge) * probe_period - 0.010 - $realtime;
+    if (rise_edge <= probe_edge || wait_ns < 0.0) begin
+      model.fail($sformatf("arr_iso was due to rise before clk edge %0d, which has passed", rise_edge));
+      arr_iso = 1;
+      return;
+    end
+    #(wait_ns);
+    arr_iso = 1;
+    window_rise_edge = rise_edge;
+    if (tear) begin
+      force dut.cfg_rsp_valid = dut.slice_cfg_rsp_valid;
+      force dut.cfg_rsp_rdata = dut.slice_cfg_rsp_rdata & SLOW_CLAMP_BITS;
+    end
+
+    // resolve the first stages at the edge
+    @(posedge clk);
+    #0.005;
+    if (probe_edge != rise_edge) model.fail($sformatf("arr_iso rose before clk edge %0d, meant for edge %0d", probe_edge, rise_edge));
+    force dut.u_array_status_sync.meta[0] = status_late;
+    force dut.g_iso_sync[0].u_sync.meta = slices_late[0];
+    force dut.g_iso_sync[1].u_sync.meta = slices_late[1];
+    force dut.g_iso_sync[2].u_sync.meta = slices_late[2];
+    force dut.g_iso_sync[3].u_sync.meta = slices_late[3];
+    force dut.g_iso_sync[4].u_sync.meta = slices_late[4];
+    force dut.g_iso_sync[5].u_sync.meta = slices_late[5];
+    if (tear) begin
+      release dut.cfg_rsp_valid;
+      release dut.cfg_rsp_rdata;
+    end
+
+    // Release just before the next edge. A released flip-flop keeps the
+    // forced value until that edge.
+    #(probe_period - 0.010);
+    release dut.u_array_status_sync.meta[0];
+    release dut.g_iso_sync[0].u_sync.meta;
+    release dut.g_iso_sync[1].u_sync.meta;
+    release dut.g_iso_sync[2].u_sync.meta;
+    release dut.g_iso_sync[3].u_sync.meta;
+    release dut.g_iso_sync[4].u_sync.meta;
+    release dut.g_iso_sync[5].u_sync.meta;
+
+    // check that each synchronizer followed its forced stage
+    #0.010;
+    expected = ~slices_late;
+    if (dut.array_isolated !== !status_late || dut.slice_isolated !== expected) begin
+      model.fail($sformatf("one edge after the rise, array_isolated is %b and slice_isolated %b, forced %b and %b", dut.array_isolated,
+                           dut.slice_isolated, !status_late, expected));
+    end
+    #(probe_period);
+    if (dut.array_isolated !== 1'b1 || dut.slice_isolated !== 6'h3F) begin
+      model.fail($sformatf("two edges after the rise, array_isolated is %b and slice_isolated %b", dut.array_isolated, dut.slice_isolated));
+    end
+  endtask
+
+  // One access to slice k with arr_iso rising just ahead of the clk edge
+  // offset cycles from the one that decides on the request, then a park and
+  // restore. Each outcome is judged against the isolation window rules.
+  task automatic window_access(bit write, int k, bit [31:0] expected, int offset, bit status_late, bit slices_late, bit tear,
+                               output string mark, output bit forwarded_late, output bit torn);
+    bit [11:0] addr;
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    longint decision_edge;
+    longint stage_edge;
+    string what;
+    string access_name;
+    string status_name;
+    string slices_name;
+    addr = reg_address(k, write ? REG_MBIST_CTRL : REG_SLICE_ID);
+    access_name = write ? "write" : tear ? "read with torn clamps" : "read";
+    status_name = status_late ? "late" : "on time";
+    slices_name = slices_late ? "late" : "on time";
+    what = $sformatf("%s of slice %0d with arr_iso rising before edge %0d of the access (status stage %s, slice stages %s)", access_name, k,
+                     offset, status_name, slices_name);
+    window_slice = k;
+    forward_edge = -1;
+    capture_edge = -1;
+    capture_torn = 0;
+    window_armed = 1;
+
+    // The request leaves the reg_clk side 20 ns after the edge before
+    // reg_req rises. Two clk edges later it is synchronized, and the third
+    // edge decides on it.
+    fork
+      reg_access(write, addr, write ? 32'd1 : 32'd0, rdata, error, done);
+      begin
+        real request_time;
+        @(posedge reg_clk);
+        request_time = $realtime + 20.0;
+        @(posedge clk);
+        #0.005;
+        decision_edge = probe_edge + longint'($floor((request_time - last_edge_time) / probe_period)) + 3;
+        isolate_at_edge(decision_edge + longint'(offset), status_late, {6{slices_late}}, tear);
+      end
+    join
+    window_armed = 0;
+    stage_edge = window_rise_edge + longint'(status_late);
+
+    // judge the outcome
+    if (!done) begin
+      model.fail($sformatf("%s: handshake did not complete", what));
+    end else if (error && rdata !== 32'd0) begin
+      model.fail($sformatf("%s returned %h with reg_error", what, rdata));
+    end else if (!error) begin
+      if (rdata !== expected) begin
+        model.fail($sformatf("%s returned %h without reg_error, expected %h%s", what, rdata, expected,
+                             capture_torn ? " (torn reply delivered)" : ""));
+      end
+      if (write && forward_edge < 0) model.fail($sformatf("%s ended without reg_error but never reached the slice", what));
+      if (!write && capture_edge < 0) model.fail($sformatf("%s returned data without a reply", what));
+      if (!write && capture_edge >= 0 && capture_edge + 1 >= stage_edge) begin
+        model.fail($sformatf("%s used a reply captured at clk edge %0d, though the first stage showed arr_iso at 1 from edge %0d", what,
+                             capture_edge - decision_edge, stage_edge - decision_edge));
+      end
+    end
+    if (forward_edge >= 0 && forward_edge != decision_edge + 1) begin
+      model.fail($sformatf("%s was forwarded at clk edge %0d of the access, not edge 1", what, forward_edge - decision_edge));
+    end
+    forwarded_late = forward_edge >= window_rise_edge;
+    if (write && forwarded_late && done && !error) begin
+      model.fail($sformatf("%s was forwarded at clk edge %0d after the rise and ended without reg_error", what, forward_edge - window_rise_edge));
+    end
+    torn = capture_torn;
+    mark = !done ? "?" : error ? "E" : ".";
+
+    // read a top register while isolated
+    reg_expect(reg_address(TARGET_TOP, REG_ARRAY_STATUS), 32'd1, 0);
+
+    // park and restore, then read the register back
+    park();
+    step(int'($ceil(20.0 / probe_period)));
+    restore(int'($ceil(20.0 / probe_period)));
+    wait_array_up();
+    reg_expect(addr, write ? 32'd0 : expected, 0);
+  endtask
+
+  // Raise arr_iso delay cycles after sync adds are accepted, while they
+  // cross the crossbar, then park. A transfer in flight as arr_iso rises can
+  // be lost, and the park sequence stops traffic first for that reason. Only
+  // the window is judged here, and the array reset drops the adds.
+  task automatic sync_window(int delay, bit late);
+    int labels [6];
+    longint accepted;
+    for (int k = 0; k < slices; k++) begin
+      labels[k] = push_sync(k, 0, OP_ADD, sync_addr(hot_word((k + 1) % slices, 1)), 64'(k + 1), 0, 0, 0, 0, cycle + 2);
+    end
+    for (int k = 0; k < slices; k++) begin
+      while (!sync_result.exists(labels[k]) || sync_result[labels[k]].accept_cycle == 0) step();
+    end
+    accepted = sync_result[labels[0]].accept_cycle;
+    while (cycle < accepted + delay) step();
+    isolate_at_edge(probe_edge + 1, late, {6{late}}, 0);
+    park();
+    step(int'($ceil(20.0 / probe_period)));
+    restore(int'($ceil(20.0 / probe_period)));
+    wait_array_up();
+    drain();
+  endtask
+
+  task automatic test_restore_window();
+    bit [31:0] slice_ids [6];
+    int depth;
+    int index;
+    int late_forwards;
+    int torn_replies;
+    string outcome;
+    string mark;
+    string access_name;
+    string status_name;
+    string slices_name;
+    bit forwarded_late;
+    bit torn;
+    noc_defaults();
+    late_forwards = 0;
+    torn_replies = 0;
+    index = 0;
+    for (int k = 0; k < slices; k++) begin
+      check_slice_id(k, depth);
+      slice_ids[k] = {SLICE_ID_CODE, 8'd8, 8'(depth)};
+    end
+
+    // sweep reads, torn reads and writes over each first-stage resolution
+    $display("%0.1f ns: slice accesses with arr_iso rising before each clk edge of the access", $realtime);
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 3; kind++) begin
+      /* verilator unroll_disable */
+      for (int late = 0; late < 4; late++) begin
+        outcome = "";
+        /* verilator unroll_disable */
+        for (int offset = -3; offset <= 7; offset++) begin
+          window_access(kind == 2, index % slices, kind == 2 ? 32'd0 : slice_ids[index % slices], offset, late[1], late[0], kind == 1, mark,
+                        forwarded_late, torn);
+          outcome = {outcome, mark};
+          late_forwards += int'(kind == 2 && forwarded_late);
+          torn_replies += int'(torn);
+          index++;
+        end
+        access_name = kind == 0 ? "reads" : kind == 1 ? "reads with torn clamps" : "writes";
+        status_name = late[1] ? "late" : "on time";
+        slices_name = late[0] ? "late" : "on time";
+        $display("  %s, status stage %s, slice stages %s, edges -3 to 7: %s (E is reg_error)", access_name, status_name, slices_name, outcome);
+        if (outcome[0] != "E") model.fail("an access with arr_iso rising three edges before its decision returned data");
+        if (outcome[outcome.len() - 1] != ".") model.fail("an access that ended before arr_iso rose returned reg_error");
+      end
+    end
+    $display("  %0d writes forwarded after the rise, %0d torn replies captured", late_forwards, torn_replies);
+    if (late_forwards == 0) model.fail("no write was forwarded after arr_iso rose, so the sweep missed the window");
+    if (torn_replies == 0) model.fail("no captured reply was torn, so the torn clamps were never judged");
+
+    // run sync adds across the rise
+    $display("%0.1f ns: sync adds on the crossbar as arr_iso rises", $realtime);
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 6; delay++) begin
+      sync_window(delay, 0);
+      sync_window(delay, 1);
+    end
+    model.sync_settle();
+    $display("  %0d clk edges with a crossbar valid into the slices after the rise", window_valids);
+    if (window_valids == 0) model.fail("no crossbar valid reached a slice after arr_iso rose, so the crossbar valids were never judged");
+    $display("  %0d edges broke the isolation window", window_errors);
+  endtask
+`endif
+
   // run control
 
   task automatic finish_run();
@@ -3818,6 +4102,11 @@ module ccu_tb;
       "sync_cases": test_sync_cases();
       "release_cases": test_release_cases();
       "restore": test_restore();
+`ifdef CCU_TB_PROBE
+      "restore_window": test_restore_window();
+`else
+      "restore_window": model.fail("restore_window forces nets inside the design, so it runs only in a build with CCU_TB_PROBE defined");
+`endif
       "resets": test_resets();
       "reset_lengths": test_reset_lengths();
       "reset_transfer": test_reset_transfer();

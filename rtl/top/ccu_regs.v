@@ -17,7 +17,7 @@ module ccu_regs (
     input  wire rst_n,
     input  wire array_isolated,
     input  wire array_in_reset,
-    output reg  [5:0] cfg_req_valid,
+    output wire [5:0] cfg_req_valid,
     output reg  cfg_req_write,
     output reg  [5:0] cfg_req_addr,
     output reg  [31:0] cfg_req_wdata,
@@ -58,6 +58,7 @@ module ccu_regs (
     reg check_wait;
     reg [1:0] array_settle;
     reg [31:0] scratch;
+    reg [5:0] slice_request;
 
     wire [3:0] target;
     wire [5:0] register_number;
@@ -216,10 +217,10 @@ module ccu_regs (
             state <= STATE_IDLE;
             ack <= 1'b0;
             result_error <= 1'b0;
-            cfg_req_valid <= 6'd0;
+            slice_request <= 6'd0;
             check_wait <= 1'b0;
         end else begin
-            cfg_req_valid <= 6'd0;
+            slice_request <= 6'd0;
             case (state)
                 STATE_IDLE: begin
                     if (request_seen && !ack) begin
@@ -229,7 +230,7 @@ module ccu_regs (
                             result_error <= top_error;
                         end else if (to_slice && !blocked) begin
                             state <= STATE_SLICE;
-                            cfg_req_valid <= slice_select;
+                            slice_request <= slice_select;
                         end else begin
                             state <= STATE_DONE;
                             ack <= 1'b1;
@@ -283,6 +284,11 @@ module ccu_regs (
             result_rdata <= reply_rdata_q;
         end
     end
+
+    // Hold the request valid at 0 once the synchronized isolation shows.
+    // A request registered in the two cycles before then would otherwise
+    // reach a slice a cycle later still.
+    assign cfg_req_valid = slice_request & {6{~array_isolated}};
 
     // drive the slice configuration bus
     always @(posedge clk) begin

@@ -1,0 +1,95 @@
+#!/bin/bash
+# Restore window test on the register port and on two bad copies of it
+
+# The bench is built with CCU_TB_PROBE, which forces the isolation
+# synchronizers, and runs restore_window. Case none must pass. Each bad copy
+# of ccu_regs.v must fail with the expected message.
+
+set -u
+if [ $# -lt 2 ]; then
+    echo "usage: restore_window_bad_regs.sh none|ungated|short_check|all WORK"
+    exit 1
+fi
+case_name=$1
+work=$2
+project=$(cd "$(dirname "$0")/../.." && pwd)
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$project/designs/ccu.json") \
+    || { echo "FAIL $case_name: no clk period in designs/ccu.json"; exit 1; }
+
+if [ "$case_name" = all ]; then
+    status=0
+    for name in none ungated short_check; do
+        "$0" "$name" "$work/$name" || status=1
+    done
+    exit $status
+fi
+
+case $case_name in
+    # the register port as it stands
+    none)
+        old=''
+        new=''
+        expect='' ;;
+    # the request valid without its gate on the synchronized isolation
+    ungated)
+        old='assign cfg_req_valid = slice_request & {6{~array_isolated}};'
+        new='assign cfg_req_valid = slice_request;'
+        expect='valid or ready into slices [01]+ still 1 at clk edge 4 after arr_iso rose' ;;
+    # the reply used one cycle after its capture, on the stage that sampled arr_iso at the capture edge
+    short_check)
+        old='                        check_wait <= 1'"'"'b1;'
+        new='                        check_wait <= 1'"'"'b0;'
+        expect='torn reply delivered' ;;
+    *)
+        echo "unknown case $case_name"
+        exit 1 ;;
+esac
+rm -rf "$work"
+mkdir -p "$work" || { echo "cannot make $work"; exit 1; }
+
+# Copy the RTL and patch the register port
+cp -r "$project/rtl" "$work/rtl" || exit 1
+if [ -n "$old" ]; then
+    echo "$case_name: patching rtl/top/ccu_regs.v"
+    python3 - "$work/rtl/top/ccu_regs.v" "$old" "$new" <<'PATCH' || exit 1
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"cannot patch: '{old.strip()}' not found once in ccu_regs.v")
+open(path, "w").write(text.replace(old, new))
+PATCH
+fi
+
+# Build the probe bench with the kit models of the three cells in the RTL
+cells=()
+for group in SIMPLE INVBUF SEQ; do
+    file=$(ls "$platform"/verilog/stdcell/asap7sc7p5t_${group}_RVT_*.v 2>/dev/null | head -1)
+    [ -n "$file" ] || { echo "FAIL $case_name: no $group cell models in $platform"; exit 1; }
+    cells+=("$file")
+done
+files=$(python3 -c "import json, sys; print(' '.join(sys.argv[2] + '/rtl/' + f[4:] for f in json.load(open(sys.argv[1]))['files']))" \
+    "$project/designs/ccu.json" "$work") || exit 1
+echo "$case_name: building, log in $work/build.log"
+verilator --binary --timing -j 2 --top-module ccu_tb -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DCCU_TB_PROBE \
+    --Mdir "$work/obj" -o sim $files "$project"/tb/models/*.v "${cells[@]}" \
+    "$project/tb/ccu_ref_model.sv" "$project/tb/ccu_tb.sv" > "$work/build.log" 2>&1 \
+    || { echo "FAIL $case_name: build failed, see $work/build.log"; exit 1; }
+
+# Run the restore window test
+echo "$case_name: running restore_window, log in $work/run.log"
+timeout 600 "$work/obj/sim" +test=restore_window +period_ns=$period > "$work/run.log" 2>&1
+status=$?
+[ $status -ne 124 ] || { echo "FAIL $case_name: time-out"; exit 1; }
+grep -E '^  (reads|writes|[0-9]+ )' "$work/run.log"
+if [ "$case_name" = none ]; then
+    [ $status -eq 0 ] || { echo "FAIL $case_name: the bench exited with $status"; exit 1; }
+    [ "$(grep -v '^- ' "$work/run.log" | grep . | tail -1)" = "BENCH PASS" ] \
+        || { grep '^ERROR' "$work/run.log" | head -4; echo "FAIL $case_name: the bench did not pass"; exit 1; }
+else
+    grep -q '^BENCH FAIL$' "$work/run.log" || { echo "FAIL $case_name: the bench did not fail"; exit 1; }
+    grep -Eq "$expect" "$work/run.log" || { echo "FAIL $case_name: the bench failed, but not with the expected message"; exit 1; }
+    grep '^ERROR' "$work/run.log" | head -4
+fi
+echo "PASS $case_name"
