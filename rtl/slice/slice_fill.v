@@ -87,9 +87,6 @@ module slice_fill (
     wire [7:0] bank_done [0:7];
 
     wire read_fire;
-    wire [1:0] tracker_lane [0:7];
-    wire [1:0] beat_lane;
-    wire [63:0] beat_capture;
 
     // compare the allocation with the lookups once for every tracker
     wire alloc0_set_equal;
@@ -273,8 +270,11 @@ module slice_fill (
                 .gated_clk   (data_clk)
             );
 
+            // Each tracker picks its lane with its own word register. A
+            // shared select behind beat_id drove all eight data registers and
+            // missed setup by 75.2 ps at SS (run slice-signoff-3).
             always @(posedge data_clk) begin
-                data <= beat_capture;
+                data <= beat_data[64*word[1:0] +: 64];
             end
 
             // export the fields
@@ -285,7 +285,6 @@ module slice_fill (
             assign tracker_row[j] = {line[5:0], way};
             assign tracker_data[j] = data;
             assign tracker_core[j] = core;
-            assign tracker_lane[j] = word[1:0];
             assign tracker_tag[j] = tag;
             assign tracker_shared[j] = shared;
 
@@ -304,10 +303,6 @@ module slice_fill (
             assign complete_wanted[j] = open & (&written) & ~line_done;
         end
     endgenerate
-
-    // select the capture lane of the arriving beat
-    assign beat_lane = tracker_lane[beat_id];
-    assign beat_capture = beat_data[64*beat_lane +: 64];
 
     // send NoC reads, lowest tracker first
     // The request leaves from a register, because the tracker select missed
