@@ -52,6 +52,23 @@ early-power-fail-test:
 ir-margin-fail-test:
 	$(PROJECT)/tests/cases/ir_margin_over.sh
 
+# Power intent against the final top netlist
+# The clamps and buffers are told apart by their Liberty functions, so every
+# threshold flavour the top can use is read.
+UPF_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*)))
+UPF_CHECK = python3 scripts/upf_check.py --upf flow/ccu/ccu.upf --block $(TOP_BUILD)/ccu_slice_stub.v \
+	$(addprefix --liberty ,$(UPF_LIBERTY))
+
+.PHONY: upf-check upf-check-fail-test
+
+upf-check:
+	cd $(PROJECT) && $(UPF_CHECK) --netlist $(TOP_BUILD)/6_final.v
+
+# One clamp deleted, and a cluster buffer named outside arr_edge_*
+upf-check-fail-test:
+	cd $(PROJECT) && tests/cases/upf_clamp_removed.sh $(TOP_BUILD)/6_final.v $(SIGNOFF_SCRATCH)/upf_bad $(UPF_CHECK)
+
 # Build every level, run the command and the project's checks
 # Every step runs whatever failed before it, and the verdicts are listed at
 # the end. signoff counts only on SIGNOFF PASS; OPEN still has misses.

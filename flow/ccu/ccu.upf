@@ -6,7 +6,15 @@ set_design_top ccu
 # Power domains
 # The top and its clamps stay on VDD. The six slices are the switched array.
 create_power_domain PD_TOP -include_scope
-create_power_domain PD_ARR -elements {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
+
+# The top cells on cluster and NoC nets (port buffers, repair and hold cells)
+# are named arr_edge_* and placed in the VDD_ARR rows along the north and
+# south edges. Both ends of these nets are on VDD_ARR, so a VDD cell on one
+# would have a floating input while the array is parked. The search finds
+# nothing before the port buffers are placed.
+set array_edge_cells [find_objects . -pattern arr_edge_* -object_type inst]
+create_power_domain PD_ARR -elements [concat \
+  {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5} $array_edge_cells]
 
 # Supply ports and nets
 # VDD_ARR is switched by the board regulator, so the block has no power
