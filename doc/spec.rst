@@ -503,8 +503,8 @@ Power intent
        registers
    * - VDD_ARR
      - array, switched by the board regulator
-     - ``u_slice0`` to ``u_slice5``, and outside the block the clusters and
-       the array NoC
+     - ``u_slice0`` to ``u_slice5``, the cluster and NoC port buffers in the
+       edge rows, and outside the block the clusters and the array NoC
    * - VSS
      - shared
      - ground of both domains
@@ -518,12 +518,19 @@ configuration reply and scan output) is 0. ``arr_iso`` drives the clamps
 directly, without a synchronizer, so isolation does not depend on the clock.
 
 Cluster and NoC nets need no clamp, because their drivers and receivers are all
-on VDD_ARR and park together. They must also carry no top cell. A top buffer on
-such a net would be an always-on cell whose input floats while the array is
-parked. The top port is therefore wired straight to the slice pin, these nets
-are excluded from port buffering and repair in the top flow, and their drive
-and hold fixing is done inside the slice. A query on the routed top netlist
-checks that each of these nets connects only its top port and one slice pin.
+on VDD_ARR and park together. A top cell on such a net must be on VDD_ARR as
+well, since an always-on cell there would have its input floating while the
+array is parked. Each cluster and NoC port of the top therefore gets one buffer
+in a band of VDD_ARR rows along the north or south die edge, between the outer
+edge of its slice and the die edge. Every top cell on these nets (port buffer,
+repair or hold cell) stands in that band, belongs to the switched domain and
+takes the name prefix ``arr_edge_``. The band is fed from the VDD_ARR mesh over
+the slice beside it. Hold on the cluster and NoC inputs is still closed inside
+the slice (see Clock plan).
+
+Run top-route-8 predates the edge rows. Its cluster and NoC nets are plain
+wires from the top port to the slice pin, and its final stage counted 6,378
+such nets with no top cell on them.
 
 The outputs that stay valid while the array is parked are ``reg_ack``,
 ``reg_rdata``, ``reg_error``, ``fronthaul_out_*`` and the scan outputs of the
@@ -531,6 +538,115 @@ top chains.
 
 Floorplan and clocking
 ----------------------
+
+Slice size at synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was planned at about 25,000 cells. The flat synthesis of run
+slice-route-4 gives 65,046 standard cells in 8,988 um² beside the 13 macros,
+and 14,313 of the cells are flip-flops. The flip-flops alone take 4,173 um²
+before the scan swap.
+
+The units' shares come from a second synthesis of the same RTL (commit 71c5d46)
+with the flow's own ORFS script and ``flow/ccu_slice/config.mk``, in which
+every module was kept (``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``,
+run slice-synth-hier-1). The cells, flip-flops and Liberty area of each
+unit's instance tree were counted in its netlist. Because logic is not
+optimized across the kept boundaries, that netlist holds 69,790 cells, 7.3%
+more than the flat one, while the flip-flops are the same 14,313. The last
+column scales each unit to the flat netlist by its share, and is an estimate.
+
+.. list-table:: Slice units at synthesis (slice-synth-hier-1, flat total from slice-route-4)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um²)
+     - Share
+     - Cells in the flat netlist (estimate)
+   * - ``slice_home`` (with ``slice_atomic``, 1,906 cells)
+     - 20,756
+     - 4,907
+     - 2,839
+     - 29.7%
+     - 19,350
+   * - ``slice_fill``
+     - 12,703
+     - 3,604
+     - 1,982
+     - 18.2%
+     - 11,840
+   * - ``slice_front``
+     - 12,558
+     - 2,611
+     - 1,692
+     - 18.0%
+     - 11,700
+   * - 10 ``ccu_sram_256x64`` wrappers
+     - 4,400
+     - 650
+     - 515
+     - 6.3%
+     - 4,100
+   * - ``slice_line_state``
+     - 4,085
+     - 512
+     - 490
+     - 5.9%
+     - 3,810
+   * - ``slice_bank_xbar``
+     - 3,940
+     - 0
+     - 454
+     - 5.6%
+     - 3,670
+   * - 2 ``ccu_sram_64x256`` wrappers
+     - 3,346
+     - 514
+     - 390
+     - 4.8%
+     - 3,120
+   * - ``slice_wtb``
+     - 3,199
+     - 556
+     - 423
+     - 4.6%
+     - 2,980
+   * - ``slice_sync_port``
+     - 2,779
+     - 807
+     - 404
+     - 4.0%
+     - 2,590
+   * - ``slice_mbist``
+     - 1,571
+     - 85
+     - 161
+     - 2.3%
+     - 1,460
+   * - 1 ``ccu_sram_128x64`` wrapper
+     - 437
+     - 65
+     - 50
+     - 0.6%
+     - 410
+   * - ``ccu_slice`` itself (reset synchronizer, 8 buffers, tie cell)
+     - 16
+     - 2
+     - 2
+     - 0.0%
+     - 10
+   * - Total
+     - 69,790
+     - 14,313
+     - 9,402
+     - 100%
+     - 65,046 (measured)
+
+The home, the fill unit and the front end hold two thirds of the cells and
+11,122 of the flip-flops. The wrappers add 1,229 flip-flops, because every
+macro read is registered.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -556,26 +672,46 @@ The 13 macros of a slice take 10,495 um²:
      - 16.72 x 42
      - 1,404
 
-About 25,000 cells at an average of 0.2 um² add about 5,000 um². The average is
-an estimate for ASAP7 logic rich in flip-flops (a scan flop takes 0.36 um² and
-a two-input NAND 0.06 um²), and the first synthesis replaces it. At 53%
-utilization, counting cells, taps and macros over the core, the core needs
-(10,495 + 5,000) / 0.53 = 29,200 um², which is a square of about 171 um. A die
-margin of about 2 um on each side gives a slice outline of about 175 um.
+The core was sized on the netlist of slice-route-4 and is fixed from then on,
+so that an RTL change cannot move the outline that the top is built around.
+The floorplan script counts every flip-flop at the size of its scan twin,
+which gives 10,031 um² of cells, and adds the 10,496 um² of the macros and a
+tap every 25 um in each row (about 214 um²). At 53% utilization this needs a
+square of 197.8 um, and the side is rounded up to the 2.16 um grid.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core side
+     - 198.72 um (52.5% at synthesis)
+   * - Die margin
+     - 2.16 um on each side
+   * - Die side
+     - 203.04 um
+   * - Die area
+     - 41,225 um²
+   * - Utilization after the tree and routed
+     - 56.1% and 56.2% (slice-route-4)
+
+The floorplan stage stops when a netlist would need more than 53% plus 3
+points in this core.
 
 The eight banks stand in two columns of four along the west and east edges of
 the core, with their pin edges toward the center. The pins of the macro are on
 its left side, so the west column is mirrored about the y axis. Four banks of
-42 um take 168 um of the core height, which leaves only a few microns for the
-gaps between them and sets the lower limit of the core side. A smaller core
-would need the banks turned, with their pins away from the center. The two tag
+42 um on a 43.2 um grid pitch take 171.6 um of the core height. This is the
+lowest core side that holds the columns, and the 198.72 um core leaves 27 um
+of it for the gaps. A smaller core would need the banks turned, with their
+pins away from the center. The two tag
 copies sit in the northern half, near the ports that they serve, with their
 pin edges facing each other across a channel of 32.4 um. Each pin edge holds
 about 520 pins in 46.8 um, and the 512 read-data flops of the two wrappers
 sit in that channel, so a narrower one (13 um was tried) leaves global
 routing with overflow that it cannot clear. The home tag, value and waiter
 macros sit in a row near the inner edge, beside the home pipeline and the
-crossbar pins. The 137 um between the columns hold the front
+crossbar pins. The 165 um between the columns hold the front
 end, the bank crossbar, the fill queues, the trackers, the buffer and the valid
 and shared flip-flops.
 
@@ -591,41 +727,46 @@ The outer edge, which is north in the view of the slice, carries the cluster
 and NoC pins in the order written in the flow. The inner edge carries the
 crossbar, wake, configuration, clock, reset and test pins. Both edges are
 horizontal, so their pins go on a vertical layer. The flow places them on M5
-(0.048 um pitch), and M3 (0.036 um pitch) is the reserve.
+(0.048 um pitch) between the bank columns, where 160.96 um hold 3,353 tracks.
+Each group of pins is followed by four empty slots, and the pins take the
+widest whole step of tracks that fits. The resulting order is in Leuser-CCU
+pin order (``doc/pins.rst``).
 
-.. list-table:: Slice pins per edge
+.. list-table:: Slice pins per edge (slice-route-4)
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Pitch needed over 171 um
-     - Tracks per pin on M5
-     - Tracks per pin on M3
+     - Groups
+     - Step
+     - First and last pin (um)
    * - Outer (651 cluster, 412 NoC)
      - 1,063
-     - 0.16 um
-     - 3.4
-     - 4.5
+     - 7
+     - 3 tracks, 0.144 um
+     - 23.004 to 179.388
    * - Inner (crossbar, wake, configuration, scan, clock, reset)
      - 655
-     - 0.26 um
-     - 5.4
-     - 7.3
+     - 8
+     - 4 tracks, 0.192 um
+     - 35.580 to 166.524
 
-On M5 alone the outer edge takes a pin on every third or fourth track, which
-leaves room for the pin order to follow the logic behind it.
+M3 (0.036 um pitch) is the reserve.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
 The top was planned as a rectangle of about 545 by 410 um and is 639.36 by
-492.48 um on the 203.04 um slice. Slices 0 to 2 stand north of a
+492.48 um on the 203.04 um slice (top-route-8). The VDD_ARR edge rows (see
+Power intent) add a band of 16 rows (4.32 um) between the die margin and each
+row of slices, which makes the die 501.12 um tall. No run has built the band
+yet. Slices 0 to 2 stand north of a
 central spine and slices 3 to 5 south of it, mirrored about the x axis, so that
 the outer edges face the die edge and the inner edges face the spine. Three
 slices and two plain channels of 10.8 um give the width, and two
-slices and a spine of 77.76 um give the height. The slices stand at the die edge,
-so each top pin of a cluster or NoC port sits over its slice pin and the net
-between them is a short straight stub.
+slices and a spine of 77.76 um give the height. The slices stand near the die
+edge, so each top pin of a cluster or NoC port sits over its slice pin and the
+net between them is a short straight stub through its port buffer.
 
 The spine holds the crossbar at its middle, the wake fan-out, the clamps, the
 fronthaul stages and the register port. The register port sits at the west end
@@ -654,19 +795,69 @@ The east end carries the 514 fronthaul outputs.
 Clock plan
 ~~~~~~~~~~
 
-The clock enters on the west of the spine. The top tree reaches the clock pin
-of each slice earlier than the registers of the spine, by the insertion delay
-of the slice taken from its Liberty. The registers of the top and of the slices
-then see one arrival. A tree balanced to the slice pins would instead put each
-slice register one insertion delay behind the top registers, and the paths from
-the top into the slices and the cluster inputs would fail hold at FF by enough
-to need tens of thousands of hold buffers.
+The top's clock is a designed structure rather than the output of the tree
+builder. A trunk of large buffers on M6 and M7 runs from the clock pin at the
+west end of the spine to the centre of the die. From there a balanced fishbone
+runs west and east along the spine's centre line, and its ribs tap the six
+slice clock pins and the register groups of the spine. The slice clock pin
+sits on the inner edge, 87.61 um from the slice's west edge and 38.88 um from
+the centre line, so the farthest pins (``u_slice0`` and ``u_slice3``) are
+227.75 um west of the centre. The trunk is about 320 um long, so the longest
+path from the clock pin to a slice pin is about 590 um.
 
-The tree builder ignores pin latencies, so the offset is built by a script in
-the top flow, which reads the insertion delay from the Liberty of the slice.
-The SDC of each slice times its ports against the clock as its registers see
-it, which is the same reference that the top uses. A flat timing run across
-both levels checks the result.
+The registers of the spine and of the slices must see one arrival. A slice
+register is reached through the slice's own tree below its pin, so each rib
+reaches its slice pin earlier than the spine's registers by the slice's
+insertion delay, which the views of the slice give for each corner
+(``ccu_slice_SS_insertion.txt`` and the like). The SDC of each slice times its
+ports against the clock as its registers see it, which is the same reference
+that the top uses, and a flat timing run across both levels checks the result.
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Target
+     - Built in top-route-8 (extracted wires)
+   * - Clock pin to the farthest slice clock pin
+     - about 300 ps
+     - 679.5 to 717.9 ps
+   * - Slice clock pin to the slice's registers
+     - about 330 ps
+     - 330.3 ps (slice-route-4 views)
+   * - Clock pin to the registers (insertion)
+     - about 630 ps
+     - 986.4 ps spine mean, 1,009.8 to 1,048.2 ps slice registers
+   * - Slice and spine registers about one mean, at SS and FF
+     - within 20 ps
+     - slices 23 to 62 ps (SS) and 13 to 44 ps (FF) after the spine
+   * - Hold taken by the derates on each cluster and NoC input
+     - about 63 ps (SS), 40 ps (FF)
+     - about 100 ps (SS), worst hold -114.7 ps (SS) and -86.9 ps (FF)
+
+The 300 ps of the first row cover about 590 um of M6 and M7 with repeaters,
+about 0.5 ps/um. The slice figure is its own, measured on the extracted wires
+of slice-route-4. At FF the slice takes 206.4 ps, and the whole insertion is
+about 400 ps.
+
+The 20 ps spread matters because the top and the slices exchange the crossbar,
+wake and configuration ports register to register with half the period on
+each side, and because the cluster and NoC budgets count from the mean
+register arrival of the top.
+
+The 5% derates act on the whole insertion at both ends of a cluster or NoC
+input, early on the launch and late on the capture, and so take about 10% of
+it from hold at every such input. The slice closes this inside, with input
+minimum delays earlier than the top's budget by the allowance
+``top_hold_allowance`` of ``flow/ccu_slice/func.sdc``. That allowance is 60 ps,
+3 ps short of the SS figure.
+
+Run top-route-8 was built before this structure, by the tree builder with a
+script (``flow/ccu/clock_offset.tcl``) that moved each slice pin earlier by the
+slice's insertion delay. Its tree was balanced on one wire estimate while the
+router put the trunk nets on M6 and M7 and the leaf nets lower, which left 228
+ps of skew inside the spine and the slices' registers up to 62 ps late. No run
+has built the designed structure yet.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -679,15 +870,34 @@ slices meet the M6 pins of the slices, and M8 and M9 carry power only.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Bumps stand on a 50 um grid. VDD bumps sit only over the spine and the
-channels, VDD_ARR bumps only over the slices, and VSS bumps anywhere. Each rail
-gets sites in proportion to its current. The spine, with the crossbar, the
-clamps and the 512-bit bus, is fed on VDD from a single bump row and from the
-channels.
+Bumps stand on a 50 um grid of 16 um pads, centred on the die's middle column
+and on the spine, so one row lies wholly over the spine and the rows above and
+below it lie over the slices. A pad clear of the slices takes VDD, a pad inside
+one slice takes VDD_ARR or VSS in a checkerboard, and a pad across a slice edge
+takes VSS. The spine, with the crossbar, the clamps and the 512-bit bus, is
+therefore fed on VDD from its single bump row. Each pad feeds every M9 strap of
+its net under it at three points, the pad centre and 1 um inside each of its
+edges.
+
+.. list-table:: Bump sites (top-route-8)
+   :header-rows: 1
+
+   * - Net
+     - Sites
+     - Where
+   * - VDD
+     - 13
+     - the row over the spine
+   * - VDD_ARR
+     - 44
+     - 6 or 8 over each slice
+   * - VSS
+     - 60
+     - 44 over the slices, 16 across slice edges
 
 The static drop limit is 3% per rail at 1.25 times peak power. Static drop is
 linear in current, so this equals 2.4% at peak power. The drops of the two
-levels add, so the budget is split:
+levels add on VDD_ARR and VSS, so the budget is split:
 
 .. list-table:: Static IR budget at peak power
    :header-rows: 1
@@ -697,39 +907,121 @@ levels add, so the budget is split:
      - Reason
    * - Slice
      - 0.3%
-     - The M6 straps are short and feed each row.
+     - The M6 straps of the slice run every 4.32 um, and the top's M7 straps
+       of each net cross them every 10.8 um, so no point of a strap is more
+       than 5.4 um from a feed.
    * - Top
      - 2.1%
-     - Bumps, M7 to M9 mesh and the straps down to the slice pins.
+     - Bumps, the M7 to M9 mesh and the vias down to the slice straps carry
+       the current of the whole array.
 
-.. list-table:: Peak power of one slice (estimate)
+.. list-table:: Static drop at peak power, measured
+   :header-rows: 1
+
+   * - Rail
+     - Slice (slice-signoff-3)
+     - Top (ir-2)
+     - Sum
+     - Budget
+   * - VDD
+     - not on this rail
+     - 0.67%
+     - 0.67%
+     - 2.4%
+   * - VDD_ARR
+     - within 0.3%
+     - 2.62%
+     - up to 2.92%
+     - 2.4%
+   * - VSS
+     - 1.41%
+     - 2.65%
+     - 4.06%
+     - 2.4%
+
+Both runs drew 85.9 mW a slice, which counted the SRAM power twice (see SRAM
+power below). Scaled to the 57.8 mW of the table below, the top's VDD_ARR drop
+would be about 1.8%. That is an estimate, not a run.
+
+.. list-table:: Peak power of one slice
    :header-rows: 1
 
    * - Part
      - Power
      - Basis
    * - SRAM
-     - about 30 mW
-     - 12 macros at 2.5 mW (256x64 and 64x256) and one at 1.2 mW (128x64),
-       each at one access per cycle
+     - 36.2 mW
+     - the kit's fakeram Liberty at the workload's activity (early-power-2)
    * - Logic and clock
-     - about 15 mW
-     - estimate for 25,000 cells at peak activity
+     - 21.6 mW
+     - clock 6.2, registers 7.6, combinational 5.9, leakage 1.9 mW, routed
+       (slice-signoff-3)
    * - Total
-     - about 45 mW
-     - about 1.5 W/mm² over the 171 um core
+     - about 57.8 mW (estimate)
+     - 1.46 W/mm² over the 198.72 um core
 
-The SRAM models carry no power, so these figures are estimates. For sign-off,
-SRAM power is given to ``signoff`` per macro type as 2.5 mW (1.2 mW for the
-128x64) times the highest access rate of that type in the peak window, as
-counted by the testbench.
+Twelve or sixteen bump sites stand wholly over a slice, half of them VDD_ARR,
+so each VDD_ARR bump feeds 5,200 to 6,900 um² of slice and carries 7.2 to 9.6
+mW at peak (estimate). The M7 to M9 mesh over the slices is sized for about
+twice the current per bump of a plain 50 um grid.
 
-About twelve bump sites stand over a slice, and they are shared by VDD_ARR and
-VSS only. Each VDD_ARR bump therefore feeds about 5,000 um², twice the 50 um
-square that a bump of a plain 50 um grid feeds. At 1.5 W/mm² that is about 7.5
-mW per bump at peak. The M7 to M9 mesh over the slices is sized for twice the
-current per bump of a plain grid, and each bump is fed at the strap points
-under its pad.
+SRAM power
+~~~~~~~~~~
+
+Power and IR take, for each macro type, the larger of two figures. The first
+is the kit's fakeram Liberty, which charges 1.345 pJ on each clock edge and
+128.9 uW of leakage whatever the access rate, about 2.77 mW an instance at
+983.04 MHz. The second is the specified figure, 2.5 mW for a 256x64 or 64x256
+and 1.2 mW for a 128x64 at one access per cycle, times the highest access rate
+of that type in the workload's peak window. With this kit the Liberty's figure
+is always the larger, so ``signoff/ccu_slice.toml`` gives no
+``power.macro_mw``.
+
+.. list-table:: SRAM power of one slice
+   :header-rows: 1
+
+   * - Macro type
+     - Instances
+     - Liberty, an instance
+     - Specified, an instance
+     - Peak access rate
+     - Specified at that rate
+     - Taken, the slice (routed activity)
+   * - ``fakeram_256x64``
+     - 10
+     - 2.77 mW
+     - 2.5 mW
+     - 1.0
+     - 2.5 mW
+     - 27.8 mW
+   * - ``fakeram7_64x256``
+     - 2
+     - 2.77 mW
+     - 2.5 mW
+     - 0.765
+     - 1.913 mW
+     - 5.6 mW
+   * - ``fakeram7_128x64``
+     - 1
+     - 2.77 mW
+     - 1.2 mW
+     - 1.0
+     - 1.2 mW
+     - 2.8 mW
+   * - Slice
+     - 13
+     - 36.0 mW
+     -
+     -
+     - 30.0 mW
+     - 36.2 mW
+
+The access rates are those of the workload run's peak window (slice-signoff-3).
+The last column is the Liberty's power under the routed activity
+(early-power-2), which adds the data pins' small share to the clock figure.
+Runs slice-signoff-3, top-signoff-1 and ir-2 added the specified figure on top
+of the Liberty's, so their power is 30.0 mW a slice too high, and their drop
+with it.
 
 Early power estimate
 ~~~~~~~~~~~~~~~~~~~~
@@ -737,8 +1029,8 @@ Early power estimate
 The grid is sized before routing from an early power estimate, as described in
 the reference paper on low-power FIR design, section on power analysis. The
 estimate takes the synthesized netlist, the Liberty power tables and the
-switching activity of the peak window of the workload run, and adds the SRAM
-power from the measured access rates. The grid is then laid out for 1.25 times
+switching activity of the peak window of the workload run, and takes the SRAM
+power by the rule of SRAM power above. The grid is then laid out for 1.25 times
 that figure, which is the same as holding the estimate itself to the drop
 shares above.
 
