@@ -37,7 +37,7 @@ if {![llength $synchronizers]} {
   error "no ccu_sync or ccu_reset_sync instance found in the netlist"
 }
 
-# Size the core
+# Estimate the utilization of the fixed core
 # Each DFFHQN is counted at the size of its SDFH scan twin, and taps at one
 # per tap_distance in every row.
 set cell_area 0.0
@@ -58,18 +58,26 @@ foreach inst [$block getInsts] {
 }
 set tap [$db findMaster $tap_cell]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+set side $core_side
 set taps [expr {($side / 0.27) * ($side / $tap_distance + 2)}]
-set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $target_utilization)}]
+set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($side * $side)}]
+puts [format "Core: cells %.0f um2, macros %.0f um2, side %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $side [expr {100 * $utilization}]]
+
+# Stop on a netlist that the fixed outline cannot hold
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  error [format "utilization %.1f%% is over %.0f%% plus %.0f points in the fixed core" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 # Four banks must stack on the grid along each side edge
 set bank [$db findMaster fakeram_256x64]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set bank_pitch [expr {ceil($bank_height / $grid) * $grid}]
 set column [expr {3 * $bank_pitch + $bank_height}]
-set side [expr {ceil(max($side, $column) / $grid) * $grid}]
-puts [format "Core: cells %.0f um2, macros %.0f um2, side %.2f um (column %.2f um)" \
-  $cell_area $macro_area $side $column]
+if {$column > $side} {
+  error [format "bank column %.2f um is taller than the %.2f um core" $column $side]
+}
 
 set core_low $die_margin
 set core_high [expr {$die_margin + $side}]

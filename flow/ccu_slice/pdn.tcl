@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
 # The SRAM supply pins are M4 bars across the whole macro, so M5 straps over
-# each macro pick them up and join the core M6 straps.
+# each macro pick them up and join the core M6 straps. The grid's halo is
+# half the row cut, because a halo that ends on the last row's rail keeps the
+# core straps off that rail: the VSS rail along a tag macro's south edge was
+# fed only from its ends and dropped 1.41% (run slice-signoff-3).
+set sram_grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macros \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

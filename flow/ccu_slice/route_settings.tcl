@@ -11,6 +11,12 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# A clock gate whose registers sit more than the tolerance after the free
+# ones, in ps at SS, takes its clock one tree level earlier, for at most the
+# given rounds.
+set gate_tolerance 15
+set gate_rounds 3
+
 # Post-tree repair
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
 # so the block keeps 10 ps of hold margin. The SRAM inputs want about 50 ps

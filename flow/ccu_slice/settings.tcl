@@ -16,6 +16,11 @@ set mode_sdcs {func flow/ccu_slice/func.sdc scan_shift flow/ccu_slice/scan_shift
 # M4 tracks (0.048), so macro pins land on track.
 set grid 2.16
 set target_utilization 0.53
+
+# The core is fixed from RTL freeze on, so that a justified RTL change cannot
+# move the slice outline that the top is built around. It was sized at 53%
+# from the netlist of run slice-route-4, and four banks stack on it.
+set core_side 198.72
 set utilization_tolerance 0.03
 set die_margin 2.16
 set macro_halo 2.16

@@ -3,6 +3,7 @@
 source $::env(PROJECT)/flow/common/open.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/tree_reports.tcl
+source $::env(PROJECT)/flow/common/gate_balance.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
 open_stage 3_place
 read_constraints $main_sdc
@@ -128,8 +129,15 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report the tree
+# Balance the clock gates on the built tree
 set ::clock_tree_built 1
+read_constraints $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
+set_propagated_clock [all_clocks]
+balance_clock_gates $gate_tolerance $gate_rounds
+estimate_parasitics -placement
+
+# Report the tree
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 report_clock_tree 4_1_cts
