@@ -5,15 +5,23 @@ PROJECT ?= $(abspath $(dir $(SIM_MK))/..)
 SIM_WORK ?= $(PROJECT)/build/sim
 SLICE_NETLIST ?= $(PROJECT)/build/ccu_slice/6_final.odb
 TOP_NETLIST ?= $(PROJECT)/build/ccu/6_final.odb
+TOP_BUILD ?= $(PROJECT)/build/ccu
+SLICE_BUILD ?= $(PROJECT)/build/ccu_slice
 
-.PHONY: sims rail-off-sim xcheck-sim scan-sim scan-sim-slice scan-sim-top
-.PHONY: sim-fail-tests rail-off-sim-fail-test xcheck-sim-fail-test scan-sim-fail-test
+.PHONY: sims rail-off-sim rail-off-sim-netlist xcheck-sim scan-sim scan-sim-slice scan-sim-top
+.PHONY: sim-fail-tests rail-off-sim-fail-test rail-off-sim-netlist-fail-test xcheck-sim-fail-test
+.PHONY: scan-sim-fail-test
 
-sims: rail-off-sim xcheck-sim scan-sim
+sims: rail-off-sim rail-off-sim-netlist xcheck-sim scan-sim
 
 # Park and restore the array mid-workload
 rail-off-sim:
 	cd $(PROJECT) && scripts/rtl_sim.sh rail-off-sim rail_off_tb $(SIM_WORK)/rail_off
+
+# The same on the routed top and the final slice
+rail-off-sim-netlist:
+	cd $(PROJECT) && scripts/rail_off_netlist.sh rail-off-sim-netlist $(SIM_WORK)/rail_off_netlist \
+	  $(TOP_BUILD)/6_final.v $(SLICE_BUILD)/6_final.v
 
 # Control outputs after the resets, from an unknown start
 xcheck-sim:
@@ -29,7 +37,8 @@ scan-sim-top:
 	cd $(PROJECT) && scripts/scan_sim.sh scan-sim-top top $(SIM_WORK)/scan_top $(TOP_NETLIST) $(SLICE_NETLIST)
 
 # Each check must fail on its bad input
-sim-fail-tests: rail-off-sim-fail-test xcheck-sim-fail-test scan-sim-fail-test
+sim-fail-tests: rail-off-sim-fail-test rail-off-sim-netlist-fail-test xcheck-sim-fail-test \
+  scan-sim-fail-test
 
 # One clamp's control held open, so an unknown leaks into the crossbar. The
 # run must fail on the top registers or always-on outputs.
@@ -39,6 +48,11 @@ rail-off-sim-fail-test:
 	grep -Eq '^FAIL rail-off-sim: [0-9]+ errors, [1-9][0-9]* unknowns on top registers' \
 	  $(SIM_WORK)/rail_off_bad/result.txt
 	@echo "PASS rail-off-sim-fail-test"
+
+# The top netlist with one clamp of slice 2 replaced by a buffer
+rail-off-sim-netlist-fail-test:
+	cd $(PROJECT) && tests/cases/rail_off_clamp_buffered.sh $(TOP_BUILD)/6_final.v $(SLICE_BUILD)/6_final.v \
+	  $(SIM_WORK)/rail_off_netlist_bad
 
 # ccu_regs with the reset of reg_ack removed
 xcheck-sim-fail-test:

@@ -196,7 +196,12 @@ initial begin : main
     fronthaul_in_last = 1'b0;
     fronthaul_in_data = 512'd0;
     idle_array_inputs;
+    // A netlist keeps no parameters, so its run passes the depth in
+`ifdef SLICE_WTB_DEPTH
+    slice_id_value = {16'h0CC5, 8'd8, 8'(`SLICE_WTB_DEPTH)};
+`else
     slice_id_value = {16'h0CC5, 8'd8, 8'(dut.u_slice0.WTB_DEPTH)};
+`endif
     #(BLOCK_RESET_NS);
     @(negedge clk);
     rst_n = 1'b1;
