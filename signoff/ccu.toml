@@ -19,9 +19,9 @@ gds = "$top_build/6_final.gds"
 # writes them to build/ccu/bump_sources.toml. That stage fails when these
 # lines differ from its own.
 [power]
-sources.VDD = [["M9", 16.470, 239.240], ["M9", 16.470, 246.240], ["M9", 16.470, 253.240], ["M9", 70.470, 239.240], ["M9", 70.470, 246.240], ["M9", 70.470, 253.240], ["M9", 124.470, 239.240], ["M9", 124.470, 246.240], ["M9", 124.470, 253.240], ["M9", 113.670, 239.240], ["M9", 113.670, 246.240], ["M9", 113.670, 253.240], ["M9", 167.670, 239.240], ["M9", 167.670, 246.240], ["M9", 167.670, 253.240], ["M9", 221.670, 239.240], ["M9", 221.670, 246.240], ["M9", 221.670, 253.240], ["M9", 275.670, 239.240], ["M9", 275.670, 246.240], ["M9", 275.670, 253.240], ["M9", 264.870, 239.240], ["M9", 264.870, 246.240], ["M9", 264.870, 253.240], ["M9", 318.870, 239.240], ["M9", 318.870, 246.240], ["M9", 318.870, 253.240], ["M9", 372.870, 239.240], ["M9", 372.870, 246.240], ["M9", 372.870, 253.240], ["M9", 426.870, 239.240], ["M9", 426.870, 246.240], ["M9", 426.870, 253.240], ["M9", 416.070, 239.240], ["M9", 416.070, 246.240], ["M9", 416.070, 253.240], ["M9", 470.070, 239.240], ["M9", 470.070, 246.240], ["M9", 470.070, 253.240], ["M9", 524.070, 239.240], ["M9", 524.070, 246.240], ["M9", 524.070, 253.240], ["M9", 513.270, 239.240], ["M9", 513.270, 246.240], ["M9", 513.270, 253.240], ["M9", 567.270, 239.240], ["M9", 567.270, 246.240], ["M9", 567.270, 253.240], ["M9", 621.270, 239.240], ["M9", 621.270, 246.240], ["M9", 621.270, 253.240]]
-sources.VDD_ARR = [["M9", 21.870, 39.240], ["M9", 21.870, 46.240], ["M9", 21.870, 53.240], ["M9", 21.870, 139.240], ["M9", 21.870, 146.240], ["M9", 21.870, 153.240], ["M9", 21.870, 339.240], ["M9", 21.870, 346.240], ["M9", 21.870, 353.240], ["M9", 21.870, 439.240], ["M9", 21.870, 446.240], ["M9", 21.870, 453.240], ["M9", 75.870, 89.240], ["M9", 75.870, 96.240], ["M9", 75.870, 103.240], ["M9", 65.070, 89.240], ["M9", 65.070, 96.240], ["M9", 65.070, 103.240], ["M9", 75.870, 189.240], ["M9", 75.870, 196.240], ["M9", 75.870, 203.240], ["M9", 65.070, 189.240], ["M9", 65.070, 196.240], ["M9", 65.070, 203.240], ["M9", 75.870, 289.240], ["M9", 75.870, 296.240], ["M9", 75.870, 303.240], ["M9", 65.070, 289.240], ["M9", 65.070, 296.240], ["M9", 65.070, 303.240], ["M9", 75.870, 389.240], ["M9", 75.870, 396.240], ["M9", 75.870, 403.240], ["M9", 65.070, 389.240], ["M9", 65.070, 396.240], ["M9", 65.070, 403.240], ["M9", 119.070, 39.240], ["M9", 119.070, 46.240], ["M9", 119.070, 53.240], ["M9", 119.070, 139.240], ["M9", 119.070, 146.240], ["M9", 119.070, 153.240], ["M9", 119.070, 339.240], ["M9", 119.070, 346.240], ["M9", 119.070, 353.240], ["M9", 119.070, 439.240], ["M9", 119.070, 446.240], ["M9", 119.070, 453.240], ["M9", 173.070, 89.240], ["M9", 173.070, 96.240], ["M9", 173.070, 103.240], ["M9", 173.070, 189.240], ["M9", 173.070, 196.240], ["M9", 173.070, 203.240], ["M9", 173.070, 289.240], ["M9", 173.070, 296.240], ["M9", 173.070, 303.240], ["M9", 173.070, 389.240], ["M9", 173.070, 396.240], ["M9", 173.070, 403.240], ["M9", 270.270, 89.240], ["M9", 270.270, 96.240], ["M9", 270.270, 103.240], ["M9", 270.270, 189.240], ["M9", 270.270, 196.240], ["M9", 270.270, 203.240], ["M9", 270.270, 289.240], ["M9", 270.270, 296.240], ["M9", 270.270, 303.240], ["M9", 270.270, 389.240], ["M9", 270.270, 396.240], ["M9", 270.270, 403.240], ["M9", 324.270, 39.240], ["M9", 324.270, 46.240], ["M9", 324.270, 53.240], ["M9", 313.470, 39.240], ["M9", 313.470, 46.240], ["M9", 313.470, 53.240], ["M9", 324.270, 139.240], ["M9", 324.270, 146.240], ["M9", 324.270, 153.240], ["M9", 313.470, 139.240], ["M9", 313.470, 146.240], ["M9", 313.470, 153.240], ["M9", 324.270, 339.240], ["M9", 324.270, 346.240], ["M9", 324.270, 353.240], ["M9", 313.470, 339.240], ["M9", 313.470, 346.240], ["M9", 313.470, 353.240], ["M9", 324.270, 439.240], ["M9", 324.270, 446.240], ["M9", 324.270, 453.240], ["M9", 313.470, 439.240], ["M9", 313.470, 446.240], ["M9", 313.470, 453.240], ["M9", 367.470, 89.240], ["M9", 367.470, 96.240], ["M9", 367.470, 103.240], ["M9", 367.470, 189.240], ["M9", 367.470, 196.240], ["M9", 367.470, 203.240], ["M9", 367.470, 289.240], ["M9", 367.470, 296.240], ["M9", 367.470, 303.240], ["M9", 367.470, 389.240], ["M9", 367.470, 396.240], ["M9", 367.470, 403.240], ["M9", 475.470, 89.240], ["M9", 475.470, 96.240], ["M9", 475.470, 103.240], ["M9", 464.670, 89.240], ["M9", 464.670, 96.240], ["M9", 464.670, 103.240], ["M9", 475.470, 189.240], ["M9", 475.470, 196.240], ["M9", 475.470, 203.240], ["M9", 464.670, 189.240], ["M9", 464.670, 196.240], ["M9", 464.670, 203.240], ["M9", 475.470, 289.240], ["M9", 475.470, 296.240], ["M9", 475.470, 303.240], ["M9", 464.670, 289.240], ["M9", 464.670, 296.240], ["M9", 464.670, 303.240], ["M9", 475.470, 389.240], ["M9", 475.470, 396.240], ["M9", 475.470, 403.240], ["M9", 464.670, 389.240], ["M9", 464.670, 396.240], ["M9", 464.670, 403.240], ["M9", 518.670, 39.240], ["M9", 518.670, 46.240], ["M9", 518.670, 53.240], ["M9", 518.670, 139.240], ["M9", 518.670, 146.240], ["M9", 518.670, 153.240], ["M9", 518.670, 339.240], ["M9", 518.670, 346.240], ["M9", 518.670, 353.240], ["M9", 518.670, 439.240], ["M9", 518.670, 446.240], ["M9", 518.670, 453.240], ["M9", 572.670, 89.240], ["M9", 572.670, 96.240], ["M9", 572.670, 103.240], ["M9", 572.670, 189.240], ["M9", 572.670, 196.240], ["M9", 572.670, 203.240], ["M9", 572.670, 289.240], ["M9", 572.670, 296.240], ["M9", 572.670, 303.240], ["M9", 572.670, 389.240], ["M9", 572.670, 396.240], ["M9", 572.670, 403.240], ["M9", 626.670, 39.240], ["M9", 626.670, 46.240], ["M9", 626.670, 53.240], ["M9", 615.870, 39.240], ["M9", 615.870, 46.240], ["M9", 615.870, 53.240], ["M9", 626.670, 139.240], ["M9", 626.670, 146.240], ["M9", 626.670, 153.240], ["M9", 615.870, 139.240], ["M9", 615.870, 146.240], ["M9", 615.870, 153.240], ["M9", 626.670, 339.240], ["M9", 626.670, 346.240], ["M9", 626.670, 353.240], ["M9", 615.870, 339.240], ["M9", 615.870, 346.240], ["M9", 615.870, 353.240], ["M9", 626.670, 439.240], ["M9", 626.670, 446.240], ["M9", 626.670, 453.240], ["M9", 615.870, 439.240], ["M9", 615.870, 446.240], ["M9", 615.870, 453.240]]
-sources.VSS = [["M9", 24.570, 89.240], ["M9", 24.570, 96.240], ["M9", 24.570, 103.240], ["M9", 19.170, 89.240], ["M9", 19.170, 96.240], ["M9", 19.170, 103.240], ["M9", 13.770, 89.240], ["M9", 13.770, 96.240], ["M9", 13.770, 103.240], ["M9", 24.570, 189.240], ["M9", 24.570, 196.240], ["M9", 24.570, 203.240], ["M9", 19.170, 189.240], ["M9", 19.170, 196.240], ["M9", 19.170, 203.240], ["M9", 13.770, 189.240], ["M9", 13.770, 196.240], ["M9", 13.770, 203.240], ["M9", 24.570, 289.240], ["M9", 24.570, 296.240], ["M9", 24.570, 303.240], ["M9", 19.170, 289.240], ["M9", 19.170, 296.240], ["M9", 19.170, 303.240], ["M9", 13.770, 289.240], ["M9", 13.770, 296.240], ["M9", 13.770, 303.240], ["M9", 24.570, 389.240], ["M9", 24.570, 396.240], ["M9", 24.570, 403.240], ["M9", 19.170, 389.240], ["M9", 19.170, 396.240], ["M9", 19.170, 403.240], ["M9", 13.770, 389.240], ["M9", 13.770, 396.240], ["M9", 13.770, 403.240], ["M9", 73.170, 39.240], ["M9", 73.170, 46.240], ["M9", 73.170, 53.240], ["M9", 67.770, 39.240], ["M9", 67.770, 46.240], ["M9", 67.770, 53.240], ["M9", 73.170, 139.240], ["M9", 73.170, 146.240], ["M9", 73.170, 153.240], ["M9", 67.770, 139.240], ["M9", 67.770, 146.240], ["M9", 67.770, 153.240], ["M9", 73.170, 339.240], ["M9", 73.170, 346.240], ["M9", 73.170, 353.240], ["M9", 67.770, 339.240], ["M9", 67.770, 346.240], ["M9", 67.770, 353.240], ["M9", 73.170, 439.240], ["M9", 73.170, 446.240], ["M9", 73.170, 453.240], ["M9", 67.770, 439.240], ["M9", 67.770, 446.240], ["M9", 67.770, 453.240], ["M9", 121.770, 89.240], ["M9", 121.770, 96.240], ["M9", 121.770, 103.240], ["M9", 116.370, 89.240], ["M9", 116.370, 96.240], ["M9", 116.370, 103.240], ["M9", 121.770, 189.240], ["M9", 121.770, 196.240], ["M9", 121.770, 203.240], ["M9", 116.370, 189.240], ["M9", 116.370, 196.240], ["M9", 116.370, 203.240], ["M9", 121.770, 289.240], ["M9", 121.770, 296.240], ["M9", 121.770, 303.240], ["M9", 116.370, 289.240], ["M9", 116.370, 296.240], ["M9", 116.370, 303.240], ["M9", 121.770, 389.240], ["M9", 121.770, 396.240], ["M9", 121.770, 403.240], ["M9", 116.370, 389.240], ["M9", 116.370, 396.240], ["M9", 116.370, 403.240], ["M9", 175.770, 39.240], ["M9", 175.770, 46.240], ["M9", 175.770, 53.240], ["M9", 170.370, 39.240], ["M9", 170.370, 46.240], ["M9", 170.370, 53.240], ["M9", 164.970, 39.240], ["M9", 164.970, 46.240], ["M9", 164.970, 53.240], ["M9", 175.770, 139.240], ["M9", 175.770, 146.240], ["M9", 175.770, 153.240], ["M9", 170.370, 139.240], ["M9", 170.370, 146.240], ["M9", 170.370, 153.240], ["M9", 164.970, 139.240], ["M9", 164.970, 146.240], ["M9", 164.970, 153.240], ["M9", 175.770, 339.240], ["M9", 175.770, 346.240], ["M9", 175.770, 353.240], ["M9", 170.370, 339.240], ["M9", 170.370, 346.240], ["M9", 170.370, 353.240], ["M9", 164.970, 339.240], ["M9", 164.970, 346.240], ["M9", 164.970, 353.240], ["M9", 175.770, 439.240], ["M9", 175.770, 446.240], ["M9", 175.770, 453.240], ["M9", 170.370, 439.240], ["M9", 170.370, 446.240], ["M9", 170.370, 453.240], ["M9", 164.970, 439.240], ["M9", 164.970, 446.240], ["M9", 164.970, 453.240], ["M9", 224.370, 39.240], ["M9", 224.370, 46.240], ["M9", 224.370, 53.240], ["M9", 218.970, 39.240], ["M9", 218.970, 46.240], ["M9", 218.970, 53.240], ["M9", 213.570, 39.240], ["M9", 213.570, 46.240], ["M9", 213.570, 53.240], ["M9", 224.370, 89.240], ["M9", 224.370, 96.240], ["M9", 224.370, 103.240], ["M9", 218.970, 89.240], ["M9", 218.970, 96.240], ["M9", 218.970, 103.240], ["M9", 213.570, 89.240], ["M9", 213.570, 96.240], ["M9", 213.570, 103.240], ["M9", 224.370, 139.240], ["M9", 224.370, 146.240], ["M9", 224.370, 153.240], ["M9", 218.970, 139.240], ["M9", 218.970, 146.240], ["M9", 218.970, 153.240], ["M9", 213.570, 139.240], ["M9", 213.570, 146.240], ["M9", 213.570, 153.240], ["M9", 224.370, 189.240], ["M9", 224.370, 196.240], ["M9", 224.370, 203.240], ["M9", 218.970, 189.240], ["M9", 218.970, 196.240], ["M9", 218.970, 203.240], ["M9", 213.570, 189.240], ["M9", 213.570, 196.240], ["M9", 213.570, 203.240], ["M9", 224.370, 289.240], ["M9", 224.370, 296.240], ["M9", 224.370, 303.240], ["M9", 218.970, 289.240], ["M9", 218.970, 296.240], ["M9", 218.970, 303.240], ["M9", 213.570, 289.240], ["M9", 213.570, 296.240], ["M9", 213.570, 303.240], ["M9", 224.370, 339.240], ["M9", 224.370, 346.240], ["M9", 224.370, 353.240], ["M9", 218.970, 339.240], ["M9", 218.970, 346.240], ["M9", 218.970, 353.240], ["M9", 213.570, 339.240], ["M9", 213.570, 346.240], ["M9", 213.570, 353.240], ["M9", 224.370, 389.240], ["M9", 224.370, 396.240], ["M9", 224.370, 403.240], ["M9", 218.970, 389.240], ["M9", 218.970, 396.240], ["M9", 218.970, 403.240], ["M9", 213.570, 389.240], ["M9", 213.570, 396.240], ["M9", 213.570, 403.240], ["M9", 224.370, 439.240], ["M9", 224.370, 446.240], ["M9", 224.370, 453.240], ["M9", 218.970, 439.240], ["M9", 218.970, 446.240], ["M9", 218.970, 453.240], ["M9", 213.570, 439.240], ["M9", 213.570, 446.240], ["M9", 213.570, 453.240], ["M9", 272.970, 39.240], ["M9", 272.970, 46.240], ["M9", 272.970, 53.240], ["M9", 267.570, 39.240], ["M9", 267.570, 46.240], ["M9", 267.570, 53.240], ["M9", 272.970, 139.240], ["M9", 272.970, 146.240], ["M9", 272.970, 153.240], ["M9", 267.570, 139.240], ["M9", 267.570, 146.240], ["M9", 267.570, 153.240], ["M9", 272.970, 339.240], ["M9", 272.970, 346.240], ["M9", 272.970, 353.240], ["M9", 267.570, 339.240], ["M9", 267.570, 346.240], ["M9", 267.570, 353.240], ["M9", 272.970, 439.240], ["M9", 272.970, 446.240], ["M9", 272.970, 453.240], ["M9", 267.570, 439.240], ["M9", 267.570, 446.240], ["M9", 267.570, 453.240], ["M9", 321.570, 89.240], ["M9", 321.570, 96.240], ["M9", 321.570, 103.240], ["M9", 316.170, 89.240], ["M9", 316.170, 96.240], ["M9", 316.170, 103.240], ["M9", 321.570, 189.240], ["M9", 321.570, 196.240], ["M9", 321.570, 203.240], ["M9", 316.170, 189.240], ["M9", 316.170, 196.240], ["M9", 316.170, 203.240], ["M9", 321.570, 289.240], ["M9", 321.570, 296.240], ["M9", 321.570, 303.240], ["M9", 316.170, 289.240], ["M9", 316.170, 296.240], ["M9", 316.170, 303.240], ["M9", 321.570, 389.240], ["M9", 321.570, 396.240], ["M9", 321.570, 403.240], ["M9", 316.170, 389.240], ["M9", 316.170, 396.240], ["M9", 316.170, 403.240], ["M9", 375.570, 39.240], ["M9", 375.570, 46.240], ["M9", 375.570, 53.240], ["M9", 370.170, 39.240], ["M9", 370.170, 46.240], ["M9", 370.170, 53.240], ["M9", 364.770, 39.240], ["M9", 364.770, 46.240], ["M9", 364.770, 53.240], ["M9", 375.570, 139.240], ["M9", 375.570, 146.240], ["M9", 375.570, 153.240], ["M9", 370.170, 139.240], ["M9", 370.170, 146.240], ["M9", 370.170, 153.240], ["M9", 364.770, 139.240], ["M9", 364.770, 146.240], ["M9", 364.770, 153.240], ["M9", 375.570, 339.240], ["M9", 375.570, 346.240], ["M9", 375.570, 353.240], ["M9", 370.170, 339.240], ["M9", 370.170, 346.240], ["M9", 370.170, 353.240], ["M9", 364.770, 339.240], ["M9", 364.770, 346.240], ["M9", 364.770, 353.240], ["M9", 375.570, 439.240], ["M9", 375.570, 446.240], ["M9", 375.570, 453.240], ["M9", 370.170, 439.240], ["M9", 370.170, 446.240], ["M9", 370.170, 453.240], ["M9", 364.770, 439.240], ["M9", 364.770, 446.240], ["M9", 364.770, 453.240], ["M9", 424.170, 39.240], ["M9", 424.170, 46.240], ["M9", 424.170, 53.240], ["M9", 418.770, 39.240], ["M9", 418.770, 46.240], ["M9", 418.770, 53.240], ["M9", 413.370, 39.240], ["M9", 413.370, 46.240], ["M9", 413.370, 53.240], ["M9", 424.170, 89.240], ["M9", 424.170, 96.240], ["M9", 424.170, 103.240], ["M9", 418.770, 89.240], ["M9", 418.770, 96.240], ["M9", 418.770, 103.240], ["M9", 413.370, 89.240], ["M9", 413.370, 96.240], ["M9", 413.370, 103.240], ["M9", 424.170, 139.240], ["M9", 424.170, 146.240], ["M9", 424.170, 153.240], ["M9", 418.770, 139.240], ["M9", 418.770, 146.240], ["M9", 418.770, 153.240], ["M9", 413.370, 139.240], ["M9", 413.370, 146.240], ["M9", 413.370, 153.240], ["M9", 424.170, 189.240], ["M9", 424.170, 196.240], ["M9", 424.170, 203.240], ["M9", 418.770, 189.240], ["M9", 418.770, 196.240], ["M9", 418.770, 203.240], ["M9", 413.370, 189.240], ["M9", 413.370, 196.240], ["M9", 413.370, 203.240], ["M9", 424.170, 289.240], ["M9", 424.170, 296.240], ["M9", 424.170, 303.240], ["M9", 418.770, 289.240], ["M9", 418.770, 296.240], ["M9", 418.770, 303.240], ["M9", 413.370, 289.240], ["M9", 413.370, 296.240], ["M9", 413.370, 303.240], ["M9", 424.170, 339.240], ["M9", 424.170, 346.240], ["M9", 424.170, 353.240], ["M9", 418.770, 339.240], ["M9", 418.770, 346.240], ["M9", 418.770, 353.240], ["M9", 413.370, 339.240], ["M9", 413.370, 346.240], ["M9", 413.370, 353.240], ["M9", 424.170, 389.240], ["M9", 424.170, 396.240], ["M9", 424.170, 403.240], ["M9", 418.770, 389.240], ["M9", 418.770, 396.240], ["M9", 418.770, 403.240], ["M9", 413.370, 389.240], ["M9", 413.370, 396.240], ["M9", 413.370, 403.240], ["M9", 424.170, 439.240], ["M9", 424.170, 446.240], ["M9", 424.170, 453.240], ["M9", 418.770, 439.240], ["M9", 418.770, 446.240], ["M9", 418.770, 453.240], ["M9", 413.370, 439.240], ["M9", 413.370, 446.240], ["M9", 413.370, 453.240], ["M9", 472.770, 39.240], ["M9", 472.770, 46.240], ["M9", 472.770, 53.240], ["M9", 467.370, 39.240], ["M9", 467.370, 46.240], ["M9", 467.370, 53.240], ["M9", 472.770, 139.240], ["M9", 472.770, 146.240], ["M9", 472.770, 153.240], ["M9", 467.370, 139.240], ["M9", 467.370, 146.240], ["M9", 467.370, 153.240], ["M9", 472.770, 339.240], ["M9", 472.770, 346.240], ["M9", 472.770, 353.240], ["M9", 467.370, 339.240], ["M9", 467.370, 346.240], ["M9", 467.370, 353.240], ["M9", 472.770, 439.240], ["M9", 472.770, 446.240], ["M9", 472.770, 453.240], ["M9", 467.370, 439.240], ["M9", 467.370, 446.240], ["M9", 467.370, 453.240], ["M9", 526.770, 89.240], ["M9", 526.770, 96.240], ["M9", 526.770, 103.240], ["M9", 521.370, 89.240], ["M9", 521.370, 96.240], ["M9", 521.370, 103.240], ["M9", 515.970, 89.240], ["M9", 515.970, 96.240], ["M9", 515.970, 103.240], ["M9", 526.770, 189.240], ["M9", 526.770, 196.240], ["M9", 526.770, 203.240], ["M9", 521.370, 189.240], ["M9", 521.370, 196.240], ["M9", 521.370, 203.240], ["M9", 515.970, 189.240], ["M9", 515.970, 196.240], ["M9", 515.970, 203.240], ["M9", 526.770, 289.240], ["M9", 526.770, 296.240], ["M9", 526.770, 303.240], ["M9", 521.370, 289.240], ["M9", 521.370, 296.240], ["M9", 521.370, 303.240], ["M9", 515.970, 289.240], ["M9", 515.970, 296.240], ["M9", 515.970, 303.240], ["M9", 526.770, 389.240], ["M9", 526.770, 396.240], ["M9", 526.770, 403.240], ["M9", 521.370, 389.240], ["M9", 521.370, 396.240], ["M9", 521.370, 403.240], ["M9", 515.970, 389.240], ["M9", 515.970, 396.240], ["M9", 515.970, 403.240], ["M9", 575.370, 39.240], ["M9", 575.370, 46.240], ["M9", 575.370, 53.240], ["M9", 569.970, 39.240], ["M9", 569.970, 46.240], ["M9", 569.970, 53.240], ["M9", 564.570, 39.240], ["M9", 564.570, 46.240], ["M9", 564.570, 53.240], ["M9", 575.370, 139.240], ["M9", 575.370, 146.240], ["M9", 575.370, 153.240], ["M9", 569.970, 139.240], ["M9", 569.970, 146.240], ["M9", 569.970, 153.240], ["M9", 564.570, 139.240], ["M9", 564.570, 146.240], ["M9", 564.570, 153.240], ["M9", 575.370, 339.240], ["M9", 575.370, 346.240], ["M9", 575.370, 353.240], ["M9", 569.970, 339.240], ["M9", 569.970, 346.240], ["M9", 569.970, 353.240], ["M9", 564.570, 339.240], ["M9", 564.570, 346.240], ["M9", 564.570, 353.240], ["M9", 575.370, 439.240], ["M9", 575.370, 446.240], ["M9", 575.370, 453.240], ["M9", 569.970, 439.240], ["M9", 569.970, 446.240], ["M9", 569.970, 453.240], ["M9", 564.570, 439.240], ["M9", 564.570, 446.240], ["M9", 564.570, 453.240], ["M9", 623.970, 89.240], ["M9", 623.970, 96.240], ["M9", 623.970, 103.240], ["M9", 618.570, 89.240], ["M9", 618.570, 96.240], ["M9", 618.570, 103.240], ["M9", 613.170, 89.240], ["M9", 613.170, 96.240], ["M9", 613.170, 103.240], ["M9", 623.970, 189.240], ["M9", 623.970, 196.240], ["M9", 623.970, 203.240], ["M9", 618.570, 189.240], ["M9", 618.570, 196.240], ["M9", 618.570, 203.240], ["M9", 613.170, 189.240], ["M9", 613.170, 196.240], ["M9", 613.170, 203.240], ["M9", 623.970, 289.240], ["M9", 623.970, 296.240], ["M9", 623.970, 303.240], ["M9", 618.570, 289.240], ["M9", 618.570, 296.240], ["M9", 618.570, 303.240], ["M9", 613.170, 289.240], ["M9", 613.170, 296.240], ["M9", 613.170, 303.240], ["M9", 623.970, 389.240], ["M9", 623.970, 396.240], ["M9", 623.970, 403.240], ["M9", 618.570, 389.240], ["M9", 618.570, 396.240], ["M9", 618.570, 403.240], ["M9", 613.170, 389.240], ["M9", 613.170, 396.240], ["M9", 613.170, 403.240]]
+sources.VDD = [["M9", 16.470, 245.720], ["M9", 16.470, 252.720], ["M9", 16.470, 259.720], ["M9", 70.470, 245.720], ["M9", 70.470, 252.720], ["M9", 70.470, 259.720], ["M9", 124.470, 245.720], ["M9", 124.470, 252.720], ["M9", 124.470, 259.720], ["M9", 113.670, 245.720], ["M9", 113.670, 252.720], ["M9", 113.670, 259.720], ["M9", 167.670, 245.720], ["M9", 167.670, 252.720], ["M9", 167.670, 259.720], ["M9", 221.670, 245.720], ["M9", 221.670, 252.720], ["M9", 221.670, 259.720], ["M9", 275.670, 245.720], ["M9", 275.670, 252.720], ["M9", 275.670, 259.720], ["M9", 264.870, 245.720], ["M9", 264.870, 252.720], ["M9", 264.870, 259.720], ["M9", 318.870, 245.720], ["M9", 318.870, 252.720], ["M9", 318.870, 259.720], ["M9", 372.870, 245.720], ["M9", 372.870, 252.720], ["M9", 372.870, 259.720], ["M9", 426.870, 245.720], ["M9", 426.870, 252.720], ["M9", 426.870, 259.720], ["M9", 416.070, 245.720], ["M9", 416.070, 252.720], ["M9", 416.070, 259.720], ["M9", 470.070, 245.720], ["M9", 470.070, 252.720], ["M9", 470.070, 259.720], ["M9", 524.070, 245.720], ["M9", 524.070, 252.720], ["M9", 524.070, 259.720], ["M9", 513.270, 245.720], ["M9", 513.270, 252.720], ["M9", 513.270, 259.720], ["M9", 567.270, 245.720], ["M9", 567.270, 252.720], ["M9", 567.270, 259.720], ["M9", 621.270, 245.720], ["M9", 621.270, 252.720], ["M9", 621.270, 259.720]]
+sources.VDD_ARR = [["M9", 21.870, 45.720], ["M9", 21.870, 52.720], ["M9", 21.870, 59.720], ["M9", 21.870, 145.720], ["M9", 21.870, 152.720], ["M9", 21.870, 159.720], ["M9", 21.870, 345.720], ["M9", 21.870, 352.720], ["M9", 21.870, 359.720], ["M9", 21.870, 445.720], ["M9", 21.870, 452.720], ["M9", 21.870, 459.720], ["M9", 75.870, 95.720], ["M9", 75.870, 102.720], ["M9", 75.870, 109.720], ["M9", 65.070, 95.720], ["M9", 65.070, 102.720], ["M9", 65.070, 109.720], ["M9", 75.870, 195.720], ["M9", 75.870, 202.720], ["M9", 75.870, 209.720], ["M9", 65.070, 195.720], ["M9", 65.070, 202.720], ["M9", 65.070, 209.720], ["M9", 75.870, 295.720], ["M9", 75.870, 302.720], ["M9", 75.870, 309.720], ["M9", 65.070, 295.720], ["M9", 65.070, 302.720], ["M9", 65.070, 309.720], ["M9", 75.870, 395.720], ["M9", 75.870, 402.720], ["M9", 75.870, 409.720], ["M9", 65.070, 395.720], ["M9", 65.070, 402.720], ["M9", 65.070, 409.720], ["M9", 119.070, 45.720], ["M9", 119.070, 52.720], ["M9", 119.070, 59.720], ["M9", 119.070, 145.720], ["M9", 119.070, 152.720], ["M9", 119.070, 159.720], ["M9", 119.070, 345.720], ["M9", 119.070, 352.720], ["M9", 119.070, 359.720], ["M9", 119.070, 445.720], ["M9", 119.070, 452.720], ["M9", 119.070, 459.720], ["M9", 173.070, 95.720], ["M9", 173.070, 102.720], ["M9", 173.070, 109.720], ["M9", 173.070, 195.720], ["M9", 173.070, 202.720], ["M9", 173.070, 209.720], ["M9", 173.070, 295.720], ["M9", 173.070, 302.720], ["M9", 173.070, 309.720], ["M9", 173.070, 395.720], ["M9", 173.070, 402.720], ["M9", 173.070, 409.720], ["M9", 270.270, 95.720], ["M9", 270.270, 102.720], ["M9", 270.270, 109.720], ["M9", 270.270, 195.720], ["M9", 270.270, 202.720], ["M9", 270.270, 209.720], ["M9", 270.270, 295.720], ["M9", 270.270, 302.720], ["M9", 270.270, 309.720], ["M9", 270.270, 395.720], ["M9", 270.270, 402.720], ["M9", 270.270, 409.720], ["M9", 324.270, 45.720], ["M9", 324.270, 52.720], ["M9", 324.270, 59.720], ["M9", 313.470, 45.720], ["M9", 313.470, 52.720], ["M9", 313.470, 59.720], ["M9", 324.270, 145.720], ["M9", 324.270, 152.720], ["M9", 324.270, 159.720], ["M9", 313.470, 145.720], ["M9", 313.470, 152.720], ["M9", 313.470, 159.720], ["M9", 324.270, 345.720], ["M9", 324.270, 352.720], ["M9", 324.270, 359.720], ["M9", 313.470, 345.720], ["M9", 313.470, 352.720], ["M9", 313.470, 359.720], ["M9", 324.270, 445.720], ["M9", 324.270, 452.720], ["M9", 324.270, 459.720], ["M9", 313.470, 445.720], ["M9", 313.470, 452.720], ["M9", 313.470, 459.720], ["M9", 367.470, 95.720], ["M9", 367.470, 102.720], ["M9", 367.470, 109.720], ["M9", 367.470, 195.720], ["M9", 367.470, 202.720], ["M9", 367.470, 209.720], ["M9", 367.470, 295.720], ["M9", 367.470, 302.720], ["M9", 367.470, 309.720], ["M9", 367.470, 395.720], ["M9", 367.470, 402.720], ["M9", 367.470, 409.720], ["M9", 475.470, 95.720], ["M9", 475.470, 102.720], ["M9", 475.470, 109.720], ["M9", 464.670, 95.720], ["M9", 464.670, 102.720], ["M9", 464.670, 109.720], ["M9", 475.470, 195.720], ["M9", 475.470, 202.720], ["M9", 475.470, 209.720], ["M9", 464.670, 195.720], ["M9", 464.670, 202.720], ["M9", 464.670, 209.720], ["M9", 475.470, 295.720], ["M9", 475.470, 302.720], ["M9", 475.470, 309.720], ["M9", 464.670, 295.720], ["M9", 464.670, 302.720], ["M9", 464.670, 309.720], ["M9", 475.470, 395.720], ["M9", 475.470, 402.720], ["M9", 475.470, 409.720], ["M9", 464.670, 395.720], ["M9", 464.670, 402.720], ["M9", 464.670, 409.720], ["M9", 518.670, 45.720], ["M9", 518.670, 52.720], ["M9", 518.670, 59.720], ["M9", 518.670, 145.720], ["M9", 518.670, 152.720], ["M9", 518.670, 159.720], ["M9", 518.670, 345.720], ["M9", 518.670, 352.720], ["M9", 518.670, 359.720], ["M9", 518.670, 445.720], ["M9", 518.670, 452.720], ["M9", 518.670, 459.720], ["M9", 572.670, 95.720], ["M9", 572.670, 102.720], ["M9", 572.670, 109.720], ["M9", 572.670, 195.720], ["M9", 572.670, 202.720], ["M9", 572.670, 209.720], ["M9", 572.670, 295.720], ["M9", 572.670, 302.720], ["M9", 572.670, 309.720], ["M9", 572.670, 395.720], ["M9", 572.670, 402.720], ["M9", 572.670, 409.720], ["M9", 626.670, 45.720], ["M9", 626.670, 52.720], ["M9", 626.670, 59.720], ["M9", 615.870, 45.720], ["M9", 615.870, 52.720], ["M9", 615.870, 59.720], ["M9", 626.670, 145.720], ["M9", 626.670, 152.720], ["M9", 626.670, 159.720], ["M9", 615.870, 145.720], ["M9", 615.870, 152.720], ["M9", 615.870, 159.720], ["M9", 626.670, 345.720], ["M9", 626.670, 352.720], ["M9", 626.670, 359.720], ["M9", 615.870, 345.720], ["M9", 615.870, 352.720], ["M9", 615.870, 359.720], ["M9", 626.670, 445.720], ["M9", 626.670, 452.720], ["M9", 626.670, 459.720], ["M9", 615.870, 445.720], ["M9", 615.870, 452.720], ["M9", 615.870, 459.720]]
+sources.VSS = [["M9", 24.570, 95.720], ["M9", 24.570, 102.720], ["M9", 24.570, 109.720], ["M9", 19.170, 95.720], ["M9", 19.170, 102.720], ["M9", 19.170, 109.720], ["M9", 13.770, 95.720], ["M9", 13.770, 102.720], ["M9", 13.770, 109.720], ["M9", 24.570, 195.720], ["M9", 24.570, 202.720], ["M9", 24.570, 209.720], ["M9", 19.170, 195.720], ["M9", 19.170, 202.720], ["M9", 19.170, 209.720], ["M9", 13.770, 195.720], ["M9", 13.770, 202.720], ["M9", 13.770, 209.720], ["M9", 24.570, 295.720], ["M9", 24.570, 302.720], ["M9", 24.570, 309.720], ["M9", 19.170, 295.720], ["M9", 19.170, 302.720], ["M9", 19.170, 309.720], ["M9", 13.770, 295.720], ["M9", 13.770, 302.720], ["M9", 13.770, 309.720], ["M9", 24.570, 395.720], ["M9", 24.570, 402.720], ["M9", 24.570, 409.720], ["M9", 19.170, 395.720], ["M9", 19.170, 402.720], ["M9", 19.170, 409.720], ["M9", 13.770, 395.720], ["M9", 13.770, 402.720], ["M9", 13.770, 409.720], ["M9", 73.170, 45.720], ["M9", 73.170, 52.720], ["M9", 73.170, 59.720], ["M9", 67.770, 45.720], ["M9", 67.770, 52.720], ["M9", 67.770, 59.720], ["M9", 73.170, 145.720], ["M9", 73.170, 152.720], ["M9", 73.170, 159.720], ["M9", 67.770, 145.720], ["M9", 67.770, 152.720], ["M9", 67.770, 159.720], ["M9", 73.170, 345.720], ["M9", 73.170, 352.720], ["M9", 73.170, 359.720], ["M9", 67.770, 345.720], ["M9", 67.770, 352.720], ["M9", 67.770, 359.720], ["M9", 73.170, 445.720], ["M9", 73.170, 452.720], ["M9", 73.170, 459.720], ["M9", 67.770, 445.720], ["M9", 67.770, 452.720], ["M9", 67.770, 459.720], ["M9", 121.770, 95.720], ["M9", 121.770, 102.720], ["M9", 121.770, 109.720], ["M9", 116.370, 95.720], ["M9", 116.370, 102.720], ["M9", 116.370, 109.720], ["M9", 121.770, 195.720], ["M9", 121.770, 202.720], ["M9", 121.770, 209.720], ["M9", 116.370, 195.720], ["M9", 116.370, 202.720], ["M9", 116.370, 209.720], ["M9", 121.770, 295.720], ["M9", 121.770, 302.720], ["M9", 121.770, 309.720], ["M9", 116.370, 295.720], ["M9", 116.370, 302.720], ["M9", 116.370, 309.720], ["M9", 121.770, 395.720], ["M9", 121.770, 402.720], ["M9", 121.770, 409.720], ["M9", 116.370, 395.720], ["M9", 116.370, 402.720], ["M9", 116.370, 409.720], ["M9", 175.770, 45.720], ["M9", 175.770, 52.720], ["M9", 175.770, 59.720], ["M9", 170.370, 45.720], ["M9", 170.370, 52.720], ["M9", 170.370, 59.720], ["M9", 164.970, 45.720], ["M9", 164.970, 52.720], ["M9", 164.970, 59.720], ["M9", 175.770, 145.720], ["M9", 175.770, 152.720], ["M9", 175.770, 159.720], ["M9", 170.370, 145.720], ["M9", 170.370, 152.720], ["M9", 170.370, 159.720], ["M9", 164.970, 145.720], ["M9", 164.970, 152.720], ["M9", 164.970, 159.720], ["M9", 175.770, 345.720], ["M9", 175.770, 352.720], ["M9", 175.770, 359.720], ["M9", 170.370, 345.720], ["M9", 170.370, 352.720], ["M9", 170.370, 359.720], ["M9", 164.970, 345.720], ["M9", 164.970, 352.720], ["M9", 164.970, 359.720], ["M9", 175.770, 445.720], ["M9", 175.770, 452.720], ["M9", 175.770, 459.720], ["M9", 170.370, 445.720], ["M9", 170.370, 452.720], ["M9", 170.370, 459.720], ["M9", 164.970, 445.720], ["M9", 164.970, 452.720], ["M9", 164.970, 459.720], ["M9", 224.370, 45.720], ["M9", 224.370, 52.720], ["M9", 224.370, 59.720], ["M9", 218.970, 45.720], ["M9", 218.970, 52.720], ["M9", 218.970, 59.720], ["M9", 213.570, 45.720], ["M9", 213.570, 52.720], ["M9", 213.570, 59.720], ["M9", 224.370, 95.720], ["M9", 224.370, 102.720], ["M9", 224.370, 109.720], ["M9", 218.970, 95.720], ["M9", 218.970, 102.720], ["M9", 218.970, 109.720], ["M9", 213.570, 95.720], ["M9", 213.570, 102.720], ["M9", 213.570, 109.720], ["M9", 224.370, 145.720], ["M9", 224.370, 152.720], ["M9", 224.370, 159.720], ["M9", 218.970, 145.720], ["M9", 218.970, 152.720], ["M9", 218.970, 159.720], ["M9", 213.570, 145.720], ["M9", 213.570, 152.720], ["M9", 213.570, 159.720], ["M9", 224.370, 195.720], ["M9", 224.370, 202.720], ["M9", 224.370, 209.720], ["M9", 218.970, 195.720], ["M9", 218.970, 202.720], ["M9", 218.970, 209.720], ["M9", 213.570, 195.720], ["M9", 213.570, 202.720], ["M9", 213.570, 209.720], ["M9", 224.370, 295.720], ["M9", 224.370, 302.720], ["M9", 224.370, 309.720], ["M9", 218.970, 295.720], ["M9", 218.970, 302.720], ["M9", 218.970, 309.720], ["M9", 213.570, 295.720], ["M9", 213.570, 302.720], ["M9", 213.570, 309.720], ["M9", 224.370, 345.720], ["M9", 224.370, 352.720], ["M9", 224.370, 359.720], ["M9", 218.970, 345.720], ["M9", 218.970, 352.720], ["M9", 218.970, 359.720], ["M9", 213.570, 345.720], ["M9", 213.570, 352.720], ["M9", 213.570, 359.720], ["M9", 224.370, 395.720], ["M9", 224.370, 402.720], ["M9", 224.370, 409.720], ["M9", 218.970, 395.720], ["M9", 218.970, 402.720], ["M9", 218.970, 409.720], ["M9", 213.570, 395.720], ["M9", 213.570, 402.720], ["M9", 213.570, 409.720], ["M9", 224.370, 445.720], ["M9", 224.370, 452.720], ["M9", 224.370, 459.720], ["M9", 218.970, 445.720], ["M9", 218.970, 452.720], ["M9", 218.970, 459.720], ["M9", 213.570, 445.720], ["M9", 213.570, 452.720], ["M9", 213.570, 459.720], ["M9", 272.970, 45.720], ["M9", 272.970, 52.720], ["M9", 272.970, 59.720], ["M9", 267.570, 45.720], ["M9", 267.570, 52.720], ["M9", 267.570, 59.720], ["M9", 272.970, 145.720], ["M9", 272.970, 152.720], ["M9", 272.970, 159.720], ["M9", 267.570, 145.720], ["M9", 267.570, 152.720], ["M9", 267.570, 159.720], ["M9", 272.970, 345.720], ["M9", 272.970, 352.720], ["M9", 272.970, 359.720], ["M9", 267.570, 345.720], ["M9", 267.570, 352.720], ["M9", 267.570, 359.720], ["M9", 272.970, 445.720], ["M9", 272.970, 452.720], ["M9", 272.970, 459.720], ["M9", 267.570, 445.720], ["M9", 267.570, 452.720], ["M9", 267.570, 459.720], ["M9", 321.570, 95.720], ["M9", 321.570, 102.720], ["M9", 321.570, 109.720], ["M9", 316.170, 95.720], ["M9", 316.170, 102.720], ["M9", 316.170, 109.720], ["M9", 321.570, 195.720], ["M9", 321.570, 202.720], ["M9", 321.570, 209.720], ["M9", 316.170, 195.720], ["M9", 316.170, 202.720], ["M9", 316.170, 209.720], ["M9", 321.570, 295.720], ["M9", 321.570, 302.720], ["M9", 321.570, 309.720], ["M9", 316.170, 295.720], ["M9", 316.170, 302.720], ["M9", 316.170, 309.720], ["M9", 321.570, 395.720], ["M9", 321.570, 402.720], ["M9", 321.570, 409.720], ["M9", 316.170, 395.720], ["M9", 316.170, 402.720], ["M9", 316.170, 409.720], ["M9", 375.570, 45.720], ["M9", 375.570, 52.720], ["M9", 375.570, 59.720], ["M9", 370.170, 45.720], ["M9", 370.170, 52.720], ["M9", 370.170, 59.720], ["M9", 364.770, 45.720], ["M9", 364.770, 52.720], ["M9", 364.770, 59.720], ["M9", 375.570, 145.720], ["M9", 375.570, 152.720], ["M9", 375.570, 159.720], ["M9", 370.170, 145.720], ["M9", 370.170, 152.720], ["M9", 370.170, 159.720], ["M9", 364.770, 145.720], ["M9", 364.770, 152.720], ["M9", 364.770, 159.720], ["M9", 375.570, 345.720], ["M9", 375.570, 352.720], ["M9", 375.570, 359.720], ["M9", 370.170, 345.720], ["M9", 370.170, 352.720], ["M9", 370.170, 359.720], ["M9", 364.770, 345.720], ["M9", 364.770, 352.720], ["M9", 364.770, 359.720], ["M9", 375.570, 445.720], ["M9", 375.570, 452.720], ["M9", 375.570, 459.720], ["M9", 370.170, 445.720], ["M9", 370.170, 452.720], ["M9", 370.170, 459.720], ["M9", 364.770, 445.720], ["M9", 364.770, 452.720], ["M9", 364.770, 459.720], ["M9", 424.170, 45.720], ["M9", 424.170, 52.720], ["M9", 424.170, 59.720], ["M9", 418.770, 45.720], ["M9", 418.770, 52.720], ["M9", 418.770, 59.720], ["M9", 413.370, 45.720], ["M9", 413.370, 52.720], ["M9", 413.370, 59.720], ["M9", 424.170, 95.720], ["M9", 424.170, 102.720], ["M9", 424.170, 109.720], ["M9", 418.770, 95.720], ["M9", 418.770, 102.720], ["M9", 418.770, 109.720], ["M9", 413.370, 95.720], ["M9", 413.370, 102.720], ["M9", 413.370, 109.720], ["M9", 424.170, 145.720], ["M9", 424.170, 152.720], ["M9", 424.170, 159.720], ["M9", 418.770, 145.720], ["M9", 418.770, 152.720], ["M9", 418.770, 159.720], ["M9", 413.370, 145.720], ["M9", 413.370, 152.720], ["M9", 413.370, 159.720], ["M9", 424.170, 195.720], ["M9", 424.170, 202.720], ["M9", 424.170, 209.720], ["M9", 418.770, 195.720], ["M9", 418.770, 202.720], ["M9", 418.770, 209.720], ["M9", 413.370, 195.720], ["M9", 413.370, 202.720], ["M9", 413.370, 209.720], ["M9", 424.170, 295.720], ["M9", 424.170, 302.720], ["M9", 424.170, 309.720], ["M9", 418.770, 295.720], ["M9", 418.770, 302.720], ["M9", 418.770, 309.720], ["M9", 413.370, 295.720], ["M9", 413.370, 302.720], ["M9", 413.370, 309.720], ["M9", 424.170, 345.720], ["M9", 424.170, 352.720], ["M9", 424.170, 359.720], ["M9", 418.770, 345.720], ["M9", 418.770, 352.720], ["M9", 418.770, 359.720], ["M9", 413.370, 345.720], ["M9", 413.370, 352.720], ["M9", 413.370, 359.720], ["M9", 424.170, 395.720], ["M9", 424.170, 402.720], ["M9", 424.170, 409.720], ["M9", 418.770, 395.720], ["M9", 418.770, 402.720], ["M9", 418.770, 409.720], ["M9", 413.370, 395.720], ["M9", 413.370, 402.720], ["M9", 413.370, 409.720], ["M9", 424.170, 445.720], ["M9", 424.170, 452.720], ["M9", 424.170, 459.720], ["M9", 418.770, 445.720], ["M9", 418.770, 452.720], ["M9", 418.770, 459.720], ["M9", 413.370, 445.720], ["M9", 413.370, 452.720], ["M9", 413.370, 459.720], ["M9", 472.770, 45.720], ["M9", 472.770, 52.720], ["M9", 472.770, 59.720], ["M9", 467.370, 45.720], ["M9", 467.370, 52.720], ["M9", 467.370, 59.720], ["M9", 472.770, 145.720], ["M9", 472.770, 152.720], ["M9", 472.770, 159.720], ["M9", 467.370, 145.720], ["M9", 467.370, 152.720], ["M9", 467.370, 159.720], ["M9", 472.770, 345.720], ["M9", 472.770, 352.720], ["M9", 472.770, 359.720], ["M9", 467.370, 345.720], ["M9", 467.370, 352.720], ["M9", 467.370, 359.720], ["M9", 472.770, 445.720], ["M9", 472.770, 452.720], ["M9", 472.770, 459.720], ["M9", 467.370, 445.720], ["M9", 467.370, 452.720], ["M9", 467.370, 459.720], ["M9", 526.770, 95.720], ["M9", 526.770, 102.720], ["M9", 526.770, 109.720], ["M9", 521.370, 95.720], ["M9", 521.370, 102.720], ["M9", 521.370, 109.720], ["M9", 515.970, 95.720], ["M9", 515.970, 102.720], ["M9", 515.970, 109.720], ["M9", 526.770, 195.720], ["M9", 526.770, 202.720], ["M9", 526.770, 209.720], ["M9", 521.370, 195.720], ["M9", 521.370, 202.720], ["M9", 521.370, 209.720], ["M9", 515.970, 195.720], ["M9", 515.970, 202.720], ["M9", 515.970, 209.720], ["M9", 526.770, 295.720], ["M9", 526.770, 302.720], ["M9", 526.770, 309.720], ["M9", 521.370, 295.720], ["M9", 521.370, 302.720], ["M9", 521.370, 309.720], ["M9", 515.970, 295.720], ["M9", 515.970, 302.720], ["M9", 515.970, 309.720], ["M9", 526.770, 395.720], ["M9", 526.770, 402.720], ["M9", 526.770, 409.720], ["M9", 521.370, 395.720], ["M9", 521.370, 402.720], ["M9", 521.370, 409.720], ["M9", 515.970, 395.720], ["M9", 515.970, 402.720], ["M9", 515.970, 409.720], ["M9", 575.370, 45.720], ["M9", 575.370, 52.720], ["M9", 575.370, 59.720], ["M9", 569.970, 45.720], ["M9", 569.970, 52.720], ["M9", 569.970, 59.720], ["M9", 564.570, 45.720], ["M9", 564.570, 52.720], ["M9", 564.570, 59.720], ["M9", 575.370, 145.720], ["M9", 575.370, 152.720], ["M9", 575.370, 159.720], ["M9", 569.970, 145.720], ["M9", 569.970, 152.720], ["M9", 569.970, 159.720], ["M9", 564.570, 145.720], ["M9", 564.570, 152.720], ["M9", 564.570, 159.720], ["M9", 575.370, 345.720], ["M9", 575.370, 352.720], ["M9", 575.370, 359.720], ["M9", 569.970, 345.720], ["M9", 569.970, 352.720], ["M9", 569.970, 359.720], ["M9", 564.570, 345.720], ["M9", 564.570, 352.720], ["M9", 564.570, 359.720], ["M9", 575.370, 445.720], ["M9", 575.370, 452.720], ["M9", 575.370, 459.720], ["M9", 569.970, 445.720], ["M9", 569.970, 452.720], ["M9", 569.970, 459.720], ["M9", 564.570, 445.720], ["M9", 564.570, 452.720], ["M9", 564.570, 459.720], ["M9", 623.970, 95.720], ["M9", 623.970, 102.720], ["M9", 623.970, 109.720], ["M9", 618.570, 95.720], ["M9", 618.570, 102.720], ["M9", 618.570, 109.720], ["M9", 613.170, 95.720], ["M9", 613.170, 102.720], ["M9", 613.170, 109.720], ["M9", 623.970, 195.720], ["M9", 623.970, 202.720], ["M9", 623.970, 209.720], ["M9", 618.570, 195.720], ["M9", 618.570, 202.720], ["M9", 618.570, 209.720], ["M9", 613.170, 195.720], ["M9", 613.170, 202.720], ["M9", 613.170, 209.720], ["M9", 623.970, 295.720], ["M9", 623.970, 302.720], ["M9", 623.970, 309.720], ["M9", 618.570, 295.720], ["M9", 618.570, 302.720], ["M9", 618.570, 309.720], ["M9", 613.170, 295.720], ["M9", 613.170, 302.720], ["M9", 613.170, 309.720], ["M9", 623.970, 395.720], ["M9", 623.970, 402.720], ["M9", 623.970, 409.720], ["M9", 618.570, 395.720], ["M9", 618.570, 402.720], ["M9", 618.570, 409.720], ["M9", 613.170, 395.720], ["M9", 613.170, 402.720], ["M9", 613.170, 409.720]]
 
 # Functional mode, array powered
 [[mode]]

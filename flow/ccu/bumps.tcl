@@ -1,6 +1,7 @@
 # ccu bump sites
 
 source $::env(PROJECT)/flow/common/open.tcl
+source $::env(PROJECT)/flow/ccu/bands.tcl
 read_db $build/2_floorplan.odb
 set block [ord::get_db_block]
 
@@ -24,7 +25,7 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set spine_bottom $die_height
 set spine_top 0.0
-foreach row [$block getRows] {
+foreach row [spine_rows] {
   set spine_bottom [expr {min($spine_bottom, [um [[$row getBBox] yMin]])}]
   set spine_top [expr {max($spine_top, [um [[$row getBBox] yMax]])}]
 }

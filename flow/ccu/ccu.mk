@@ -49,7 +49,7 @@ TOP_TCL := $(PROJECT)/flow/common/open.tcl $(TOP_FLOW)/open.tcl $(TOP_FLOW)/sett
 TOP_STAMP = @STAMP_SETTINGS="$(SLICE_VIEW_FILES)" $(PROJECT)/scripts/input_stamp
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_SDCS := $(TOP_FLOW)/func.sdc $(TOP_FLOW)/func_arr_off.sdc $(TOP_FLOW)/scan_shift.sdc
-TOP_STAGE_TCL := $(TOP_TCL) $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/checks.tcl \
+TOP_STAGE_TCL := $(TOP_TCL) $(TOP_FLOW)/stage_settings.tcl $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/bands.tcl \
 	$(PROJECT)/flow/common/checks.tcl $(TOP_FLOW)/reports.tcl $(PROJECT)/flow/common/reports.tcl \
 	$(PROJECT)/flow/common/flow_exceptions.tcl $(TOP_FLOW)/clock_offset.tcl
 
@@ -98,14 +98,14 @@ $(TOP_BUILD)/2_2_tapcell.odb: $(TOP_STAMPS)/2_2_tapcell
 
 # Power grid
 $(TOP_STAMPS)/2_3_pdn: $(TOP_BUILD)/2_2_tapcell.odb FORCE
-	$(TOP_STAMP) $@ $< $(TOP_TCL) $(TOP_FLOW)/pdn.tcl
+	$(TOP_STAMP) $@ $< $(TOP_TCL) $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bands.tcl
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_3_pdn
 	$(TOP_STAGE) 2_3_pdn $(TOP_FLOW)/pdn.tcl
 
 # Bump sites and feed points
 $(TOP_STAMPS)/bumps: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(TOP_STAMP) $@ $< $(TOP_TCL) $(TOP_FLOW)/bumps.tcl $(PROJECT)/signoff/ccu.toml
+	$(TOP_STAMP) $@ $< $(TOP_TCL) $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/bands.tcl $(PROJECT)/signoff/ccu.toml
 
 $(TOP_BUILD)/bumps.csv: $(TOP_STAMPS)/bumps
 	$(TOP_STAGE) bumps $(TOP_FLOW)/bumps.tcl
@@ -124,7 +124,7 @@ $(TOP_BUILD)/3_1_scan_swap.odb: $(TOP_STAMPS)/3_1_scan_swap
 
 # Global placement, scan chains and port buffers
 $(TOP_STAMPS)/3_2_global_place: $(TOP_BUILD)/3_1_scan_swap.odb FORCE
-	$(TOP_STAMP) $@ $< $(TOP_STAGE_TCL) $(TOP_FLOW)/global_place.tcl $(PROJECT)/flow/common/fanout.tcl \
+	$(TOP_STAMP) $@ $< $(TOP_STAGE_TCL) $(TOP_FLOW)/global_place.tcl $(PROJECT)/flow/common/fanout.tcl $(PROJECT)/flow/common/names.tcl \
 	  $(TOP_FLOW)/func.sdc
 
 $(TOP_BUILD)/3_2_global_place.odb: $(TOP_STAMPS)/3_2_global_place
@@ -146,7 +146,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/3_4_detail_place
 
 # Clock trees and the slice clock branch
 $(TOP_STAMPS)/4_1_cts: $(TOP_BUILD)/3_place.odb FORCE
-	$(TOP_STAMP) $@ $< $(TOP_STAGE_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_offset.tcl $(TOP_FLOW)/func.sdc
+	$(TOP_STAMP) $@ $< $(TOP_STAGE_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_offset.tcl $(TOP_FLOW)/func.sdc \
+	  $(PROJECT)/flow/common/gate_balance.tcl
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_STAMPS)/4_1_cts
 	$(TOP_STAGE) 4_1_cts $(TOP_FLOW)/cts.tcl

@@ -4,6 +4,7 @@ source $::env(PROJECT)/flow/ccu/open.tcl
 source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/ccu/reports.tcl
 source $::env(PROJECT)/flow/ccu/checks.tcl
+source $::env(PROJECT)/flow/common/gate_balance.tcl
 open_stage 3_place
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
@@ -25,6 +26,7 @@ set clock_net [[$block findBTerm clk] getNet]
 foreach name $slice_instances {
   [[$block findInst $name] findITerm clk] disconnect
 }
+set spine_sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
 # Block the core outside the spine
 # The tree builder knows the slices as obstructions, but not the rowless
@@ -38,107 +40,6 @@ foreach {bottom top} [list [$core yMin] [$spine_rows yMin] [$spine_rows yMax] [$
   lappend spine_blockages [odb::dbBlockage_create $block [$core xMin] $bottom [$core xMax] $top]
 }
 
-# Build the register trees
-# The stock builder runs on clk with only the spine's registers and clock
-# gates left on it, so it balances the gated branches against the free ones.
-set_dont_use $dont_use
-repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none
-set_propagated_clock [all_clocks]
-
-# Legalize the register trees before the offset is fitted
-# Legalizing after the fit moved the tree's buffers and added about 200 ps
-# at SS to the spine's registers.
-detailed_placement
-foreach blockage $spine_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-estimate_parasitics -placement
-
-# Find the free registers' delay chain
-# The builder takes the 46 clock gates for macros and delays the tree of the
-# 289 free registers to meet the gated ones. Its chain of six delay buffers
-# put the free registers about 180 ps after the gated ones at SS, which the
-# enable paths of the clock gates and every path out of those registers
-# paid for. Stages come off the head of the chain while the free registers
-# stay more than 20 ps later than the mean of the gated ones.
-proc gated_clock_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal]} {
-          continue
-        } elseif {[[$load getMaster] isSequential]} {
-          dict set pins [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"] 1
-        } elseif {[string match BUF* [[$load getMaster] getName]]} {
-          lappend nets [[$load findITerm Y] getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-proc group_arrivals {gated corner} {
-  set sums {0.0 0.0}
-  set counts {0 0}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    set name [get_full_name $pin]
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set index [dict exists $gated $name]
-    lset sums $index [expr {[lindex $sums $index] + [clock_arrival $name $corner]}]
-    lset counts $index [expr {[lindex $counts $index] + 1}]
-  }
-  return [lmap sum $sums count $counts {expr {$sum / $count}}]
-}
-
-set delay_chain {}
-foreach iterm [$clock_net getITerms] {
-  set load [$iterm getInst]
-  while {[$iterm isInputSignal] && [string match delaybuf* [$load getName]]} {
-    lappend delay_chain $load
-    set next {}
-    foreach item [[[$load findITerm Y] getNet] getITerms] {
-      if {[$item isInputSignal]} {
-        lappend next $item
-      }
-    }
-    if {[llength $next] != 1} {
-      break
-    }
-    set iterm [lindex $next 0]
-    set load [$iterm getInst]
-  }
-}
-# Move the register tree onto its own root net
-set register_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend register_loads $iterm
-  }
-}
-set register_net [odb::dbNet_create $block clk_registers]
-$register_net setSigType CLOCK
-foreach iterm $register_loads {
-  $iterm disconnect
-  $iterm connect $register_net
-}
-puts "Register tree: [llength $register_loads] root loads moved to clk_registers"
-
 # Find a free legal site for a cell near a point
 # The free site nearest the point wins, over every row segment. A site is
 # free when no fixed cell covers it. Movable cells there are pushed
@@ -146,8 +47,9 @@ puts "Register tree: [llength $register_loads] root loads moved to clk_registers
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set fixed_boxes {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]
+      && [$box yMin] >= [$spine_rows yMin] && [$box yMax] <= [$spine_rows yMax]} {
     lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
@@ -170,7 +72,7 @@ proc place_fixed {inst x y} {
   set width [[$inst getMaster] getWidth]
   set best {}
   set best_distance 1e18
-  foreach row [$block getRows] {
+  foreach row [spine_rows] {
     set box [$row getBBox]
     set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
     if {$row_distance >= $best_distance} {
@@ -231,7 +133,7 @@ proc add_clock_buffer {name master input loads x y} {
 # beyond it, so the trunk's variation cancels on paths between them.
 set spine_bottom 1e9
 set spine_top 0
-foreach row [$block getRows] {
+foreach row [spine_rows] {
   set spine_bottom [expr {min($spine_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
   set spine_top [expr {max($spine_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
 }
@@ -281,6 +183,129 @@ foreach column_x $column_xs index {0 1 2} {
       set offset_y [expr {$tap_y - 0.54}]
     }
   }
+}
+estimate_parasitics -placement
+
+# Tap the spine's registers
+# The spine's clock sinks, registers and clock gates alike, are cut by x into
+# bins of equal width, each behind a tap buffer on the spine's middle row. A
+# line of BUFx16f stages in the shape of a binary tree reaches the taps from
+# a root above the middle bin, so that every tap sees the same buffers and
+# the same wire on M6 and M7. Its root net, clk_registers, is later fed from
+# the middle north slice's tap through the offset chain.
+set register_net [odb::dbNet_create $block clk_registers]
+$register_net setSigType CLOCK
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set bin_width [expr {($core_right - $core_left) / $spine_taps}]
+set bin_loads {}
+foreach iterm $spine_sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set bin [expr {min($spine_taps - 1, max(0, int(($x - $core_left) / $bin_width)))}]
+  dict lappend bin_loads $bin $iterm
+}
+
+# Build one level of the tree
+# Each node at centre x with half width w drives two children at x - w/2
+# and x + w/2, through a repeater halfway when the branch is longer than
+# clock_trunk_repeat, so that both sides match.
+proc build_spine_level {prefix input x width} {
+  global clock_trunk_buffer clock_trunk_repeat trunk_y
+  set outputs {}
+  foreach side {-1 1} name {west east} {
+    set child_x [expr {$x + $side * $width / 2}]
+    set net $input
+    if {$width / 2 > $clock_trunk_repeat} {
+      set net [add_clock_buffer ${prefix}_${name}_repeater $clock_trunk_buffer $net {} \
+        [expr {$x + $side * $width / 4}] $trunk_y]
+    }
+    lappend outputs $child_x [add_clock_buffer ${prefix}_$name $clock_trunk_buffer $net {} $child_x $trunk_y]
+  }
+  return $outputs
+}
+
+set spine_centre [expr {($core_left + $core_right) / 2}]
+set level [list $spine_centre [add_clock_buffer clock_spine_root $clock_trunk_buffer $register_net {} \
+  $spine_centre $trunk_y]]
+set width [expr {($core_right - $core_left) / 2}]
+set depth 0
+while {[llength $level] / 2 < $spine_taps} {
+  set next {}
+  foreach {x net} $level {
+    set index [expr {int(($x - $core_left) / (2 * $width))}]
+    lappend next {*}[build_spine_level clock_spine_${depth}_$index $net $x $width]
+  }
+  set level $next
+  set width [expr {$width / 2}]
+  incr depth
+}
+if {[llength $level] / 2 != $spine_taps} {
+  error "spine tree ends in [expr {[llength $level] / 2}] nodes, expected $spine_taps taps"
+}
+
+# Hang each bin's sinks on two tap buffers below its node
+# The clock gates of a bin hang on one tap and its free registers on the
+# other. A gated register sits a clock gate and a gated tree below the gate's
+# clock pin, about 200 ps at SS on top-route-9's first tree, so the free tap
+# later gets a chain of delay stages fitted to that.
+set tap_nets {}
+set bin_taps {}
+foreach {x net} $level {
+  set bin [expr {int(($x - $core_left) / $bin_width)}]
+  if {![dict exists $bin_loads $bin]} {
+    continue
+  }
+  set gated {}
+  set free {}
+  foreach iterm [dict get $bin_loads $bin] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated $iterm
+    } else {
+      lappend free $iterm
+    }
+  }
+  set gates [lmap iterm $gated {$iterm getInst}]
+  if {[llength $gated]} {
+    lappend tap_nets [add_clock_buffer clock_spine_tap$bin $clock_root_buffer $net $gated \
+      $x [expr {$trunk_y - 0.54}]]
+  }
+  set free_tap ""
+  if {[llength $free]} {
+    lappend tap_nets [add_clock_buffer clock_spine_free$bin $clock_root_buffer $net $free \
+      [expr {$x + 2.0}] [expr {$trunk_y - 0.54}]]
+    set free_tap [$block findInst clock_spine_free$bin]
+  }
+  dict set bin_taps $bin [list $net $x $free_tap $gates]
+}
+puts "Spine clock: [llength $tap_nets] taps over $spine_taps bins of [format %.1f $bin_width] um"
+
+# Build the trees below the taps
+# The builder gets the tap nets, every clock gate's output net and reg_clk,
+# so that it builds nothing above the taps and leaves no gated net without
+# a tree. It does not balance the gated branches against the free ones,
+# which the free registers' delay chains below do. The names go as one plain string, since
+# the builder splits it at spaces and a Tcl list would brace escaped names.
+set tree_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net ne "NULL"} {
+      lappend tree_nets $gated_net
+    }
+  }
+}
+lappend tree_nets [[$block findBTerm reg_clk] getNet]
+set_dont_use $dont_use
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Legalize the trees below the taps
+detailed_placement
+foreach blockage $spine_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
 
@@ -395,45 +420,96 @@ proc stage_delays {counts corner} {
 }
 
 # Build the start chains
+set register_loads [list [[$block findInst clock_spine_root] findITerm A]]
 set counts [concat $offset_start_counts 0 0]
 build_offset $counts
 
-# Trim that chain now that the register root has its driver
-set gated [gated_clock_pins]
-lassign [group_arrivals $gated ss] free_arrival gated_arrival
-puts [format "Free registers at %.1f ps, gated at %.1f ps at SS, delay chain of %d" \
-  $free_arrival $gated_arrival [llength $delay_chain]]
-# A stage comes off only while the lead exceeds half the last stage's delay.
-# With a fixed 20 ps bound, the last of four 90 ps stages turned a 25.5 ps
-# lead into a 42.6 ps lag at SS, and hold repair from the gated registers
-# into the free ones then added 7,707 cells (top-route-6).
-set last_step 40.0
-while {[llength $delay_chain] && $free_arrival - $gated_arrival > max(20.0, $last_step / 2)} {
-  set lead [expr {$free_arrival - $gated_arrival}]
-  set buffer [lindex $delay_chain 0]
-  set delay_chain [lrange $delay_chain 1 end]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set moved {}
-  foreach item [$output getITerms] {
-    if {[$item isInputSignal]} {
-      $item disconnect
-      $item connect $input
-      lappend moved $item
+# Delay the free registers of each bin to its gated ones
+# Each bin's free tap gets a chain of LVT BUFx12 stages from its node, sized
+# from the gap between the mean arrivals of the bin's gated and free
+# registers at SS and measured again, for free_chain_rounds rounds.
+proc bin_means {bin} {
+  global bin_taps
+  lassign [dict get $bin_taps $bin] net x free_tap gates
+  set gated {}
+  foreach gate $gates {
+    lappend gated {*}[tree_registers [[$gate findITerm GCLK] getNet]]
+  }
+  set free [tree_registers [[$free_tap findITerm Y] getNet]]
+  sta::worst_slack_cmd max
+  return [list [mean_arrival $gated ss 40] [mean_arrival $free ss 40]]
+}
+
+set free_chains {}
+for {set round 0} {$round < $free_chain_rounds} {incr round} {
+  set changed 0
+  dict for {bin tap} $bin_taps {
+    lassign $tap net x free_tap gates
+    if {$free_tap eq "" || ![llength $gates]} {
+      continue
+    }
+    lassign [bin_means $bin] gated_mean free_mean
+    set count [expr {[dict exists $free_chains $bin] ? [llength [dict get $free_chains $bin]] : 0}]
+    set next [expr {max(0, $count + int(round(($gated_mean - $free_mean) / $free_stage_delay)))}]
+    puts [format "Bin %d: gated registers at %.1f ps, free at %.1f ps at SS, %d stages, next %d" \
+      $bin $gated_mean $free_mean $count $next]
+    if {$next == $count} {
+      continue
+    }
+    set loads [list [$free_tap findITerm A]]
+    if {$count} {
+      remove_chain [dict get $free_chains $bin] $net $loads
+    }
+    dict set free_chains $bin [build_chain clock_spine_delay${bin}_ $net $loads [list $next 0] \
+      [expr {$x + 4.0}] [expr {$trunk_y + 0.54}] 1 1]
+    incr changed
+  }
+  estimate_parasitics -placement
+  if {!$changed} {
+    break
+  }
+}
+
+# Bring every bin to the latest one
+# The bins' gated trees differ in depth, and on the first fitted tree of
+# top-route-9 the bins' registers spread over 70 ps at SS, which the paths
+# from the latest bins into the slices paid in setup. Each earlier bin gets
+# a chain of the same stages between its node and both of its taps.
+set bin_chains {}
+for {set round 0} {$round < $free_chain_rounds} {incr round} {
+  set means {}
+  dict for {bin tap} $bin_taps {
+    lassign $tap net x free_tap gates
+    if {[llength $gates]} {
+      dict set means $bin [lindex [bin_means $bin] 0]
     }
   }
-  set index [lsearch -exact $register_loads [$buffer findITerm A]]
-  if {$index >= 0} {
-    set register_loads [lreplace $register_loads $index $index {*}$moved]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  dict for {bin mean} $means {
+    lassign [dict get $bin_taps $bin] net x free_tap gates
+    set count [expr {[dict exists $bin_chains $bin] ? [llength [lindex [dict get $bin_chains $bin] 0]] : 0}]
+    set next [expr {max(0, $count + int(round(($latest - $mean) / $free_stage_delay)))}]
+    puts [format "Bin %d: registers at %.1f ps at SS, latest bin %.1f ps, %d stages, next %d" \
+      $bin $mean $latest $count $next]
+    if {$next == $count} {
+      continue
+    }
+    if {$count} {
+      lassign [dict get $bin_chains $bin] names loads
+      remove_chain $names $net $loads
+    } else {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+    dict set bin_chains $bin [list [build_chain clock_spine_bin${bin}_ $net $loads [list $next 0] \
+      [expr {$x - 4.0}] [expr {$trunk_y + 1.08}] -1 1] $loads]
+    incr changed
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
   estimate_parasitics -placement
-  lassign [group_arrivals $gated ss] free_arrival gated_arrival
-  set last_step [expr {$lead - ($free_arrival - $gated_arrival)}]
-  puts [format "Removed a delay stage: free registers at %.1f ps, gated at %.1f ps" $free_arrival $gated_arrival]
+  if {!$changed} {
+    break
+  }
 }
-lset offset_chains 2 $register_loads
 
 # Fit the stage counts
 # A start chain with several stages of each kind gives each kind's stage
@@ -523,7 +599,7 @@ if {![llength [$register_net getITerms]]} {
 
 # Hold the trunk, branches and offset
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_trunk|clock_centre|slice_clock_|register_clock_offset)} [$inst getName]]} {
+  if {[regexp {^(clock_trunk|clock_centre|clock_spine_|slice_clock_|register_clock_offset)} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }

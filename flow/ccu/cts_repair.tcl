@@ -21,18 +21,18 @@ unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 
 # Repair slew and setup
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 
 # Move SLVT cells with slack to LVT, and repair what that cost
 recover_slvt $slvt_keep_slack
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 
 # Repair hold at both corners and count the buffers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

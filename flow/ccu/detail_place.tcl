@@ -19,7 +19,7 @@ estimate_parasitics -placement
 
 # Repair what legalization lost, then legalize the changes
 set_dont_use $dont_use
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 detailed_placement -incremental
 check_spine_placement
 global_connect

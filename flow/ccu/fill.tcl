@@ -12,6 +12,7 @@ foreach flavor {L R SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
 }
 filler_placement $fill_cells
+rename_edge_cells
 global_connect
 check_spine_placement
 

@@ -12,11 +12,7 @@ open_stage 5_3_fill
 # and signoff's Yosys read of that netlist stopped on test_mode_leaf_0_3.
 rename_clashing_instances
 
-# Shrink the core to the spine
-# The final database keeps the spine as its core, so that check_placement
-# reads its rows.
-[ord::get_db_block] setCoreArea [spine_core]
-check_placement -verbose
+check_spine_placement
 
 # Give M8 and M9 a resistance
 # The platform leaves both at zero, which stops power analysis (PSM-0021).
@@ -51,5 +47,5 @@ dict for {mode sdc} $mode_sdcs {
 }
 puts [format "SLVT share %.1f%%" [expr {100 * [slvt_share]}]]
 
-# Count top cells on the cluster and NoC wires
-report_port_wires $build/reports/6_final_port_wires.txt
+# Check the cells on the cluster and NoC nets
+check_edge_cells $build/reports/6_final_edge_cells.txt

@@ -49,7 +49,8 @@ proc snap_up {value} {
 # Size the die from the slice outline
 # Three slices and two channels stand in a row, so the width is
 # 3 x 203.04 + 2 x 10.8 + 2 x 4.32 = 639.36 um for a 203.04 um slice. Two rows
-# and the spine give 2 x 203.04 + 77.76 + 2 x 4.32 = 492.48 um. The busiest
+# and the spine give 2 x 203.04 + 77.76 + 2 x 4.32 = 492.48 um, and the two
+# edge bands add 2 x 6.48 um. The busiest
 # cut, west of the centre column, carries about 2,100 wires: two slices'
 # crossbar, wake and configuration wires (about 630 each), the fronthaul bus
 # (514) and the configuration of four more slices (about 290). A 60.48 um
@@ -61,8 +62,8 @@ set slice_width [ord::dbu_to_microns [$master getWidth]]
 set slice_height [ord::dbu_to_microns [$master getHeight]]
 set column_pitch [expr {[snap_up $slice_width] + $channel}]
 set die_width [expr {2 * $die_margin + 2 * $column_pitch + [snap_up $slice_width]}]
-set die_height [expr {2 * $die_margin + 2 * [snap_up $slice_height] + $spine_height}]
-set spine_bottom [expr {$die_margin + [snap_up $slice_height]}]
+set die_height [expr {2 * $die_margin + 2 * $edge_band + 2 * [snap_up $slice_height] + $spine_height}]
+set spine_bottom [expr {$die_margin + $edge_band + [snap_up $slice_height]}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 puts [format "Slice %.3f x %.3f um, die %.2f x %.2f um, spine %.2f to %.2f um" \
   $slice_width $slice_height $die_width $die_height $spine_bottom $spine_top]
@@ -83,7 +84,7 @@ foreach name $slice_instances {
     set y $spine_top
     set orient R0
   } else {
-    set y $die_margin
+    set y [expr {$die_margin + $edge_band}]
     set orient MX
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -92,20 +93,44 @@ foreach name $slice_instances {
   puts [format "%s at %.3f %.3f %s" $name $x $y $orient]
 }
 
-# Keep rows to the spine
-# Channels and margins carry wires only, so every row outside the spine is
-# removed and no cell or tap lands there.
+# Keep rows to the spine and the edge bands
+# Channels carry wires only, so every row beside a slice is removed and no
+# cell or tap lands there.
+set core_bottom $die_margin
+set core_top [expr {$die_height - $die_margin}]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set bottom [ord::dbu_to_microns [$box yMin]]
   set top [ord::dbu_to_microns [$box yMax]]
-  if {$bottom < $spine_bottom - 1e-3 || $top > $spine_top + 1e-3} {
+  set in_spine [expr {$bottom > $spine_bottom - 1e-3 && $top < $spine_top + 1e-3}]
+  set in_band [expr {$top < $core_bottom + $edge_band - $macro_halo + 1e-3
+    || $bottom > $core_top - $edge_band + $macro_halo - 1e-3}]
+  if {!$in_spine && !$in_band} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-puts "Kept [llength [$block getRows]] spine rows, removed $removed"
+puts "Kept [llength [$block getRows]] spine and edge rows, removed $removed"
+
+# Fence the edge bands
+# Only the port buffers of the cluster and NoC nets stand in the bands, on
+# VDD_ARR rails, and no spine cell may be placed there. Each region runs
+# from a row height into the die margin up to the slice edge, so that no
+# strip of the spine's grid is left in the tap halo, and pdngen keeps the
+# vias of the outer rails, which it drops on a region's edge (PDN-0195).
+set core_left $die_margin
+set core_right [expr {$die_width - $die_margin}]
+set reach 0.27
+foreach {side bottom top} [list \
+    south [expr {$core_bottom - $reach}] [expr {$core_bottom + $edge_band}] \
+    north [expr {$core_top - $edge_band}] [expr {$core_top + $reach}]] {
+  set edge_region [odb::dbRegion_create $block arr_edge_$side]
+  $edge_region setRegionType EXCLUSIVE
+  odb::dbBox_create $edge_region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $top]
+  odb::dbGroup_create $edge_region arr_edge_$side
+}
 
 # Guide the fronthaul stages
 # Stage 1 sits at the west end next to its input pins, and stage 2 at the
@@ -134,8 +159,6 @@ proc stage_region {name patterns x0 x1} {
   puts "Region $name: $count instances"
 }
 
-set core_left $die_margin
-set core_right [expr {$die_width - $die_margin}]
 stage_region fronthaul_stage1 $stage1_patterns $core_left [expr {$core_left + $stage_width}]
 stage_region fronthaul_stage2 $stage2_patterns [expr {$core_right - $stage_width}] $core_right
 

@@ -3,7 +3,7 @@
 source $::env(PROJECT)/flow/ccu/open.tcl
 source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/common/fanout.tcl
-source $::env(PROJECT)/flow/common/checks.tcl
+source $::env(PROJECT)/flow/ccu/checks.tcl
 source $::env(PROJECT)/flow/common/names.tcl
 open_stage 3_1_scan_swap
 read_constraints $main_sdc
@@ -15,17 +15,171 @@ set_routing
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Hold the cluster and NoC nets
-# Each runs from a die-edge port straight to its slice pin, with no top
-# cell, so no buffer may be put on it.
-set held 0
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(cluster|noc)\d} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    [$bterm getNet] setDoNotTouch 1
-    incr held
+# Buffer the cluster and NoC ports in the edge bands
+# Each port gets a buffer on VDD_ARR in the band between its pin and the
+# slice pin below it, so that both ends of the net share the switched supply
+# and every switching port meets a buffer. Neighbouring pins are 0.144 um
+# apart, so the buffers are staggered over the band rows nearest the slice,
+# each on the free site closest to its pin. Both of their nets are held, so
+# that no other top cell joins these nets. They stay movable inside their
+# band's fence, because the global placer diverges on a region whose cells
+# are all fixed (GPL-0304).
+set port_master [[ord::get_db] findMaster $port_buffer]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set buffer_sites [expr {[$port_master getWidth] / $site_width}]
+set bands [edge_bands]
+
+# Mark the sites that taps and endcaps take in each band row
+array set taken {}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach band $bands {
+    if {[$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
+      lappend band_rows $row
+    }
   }
 }
-puts "Held $held cluster and NoC nets"
+foreach inst [$block getInsts] {
+  if {[string first $edge_prefix [$inst getName]] != 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row $band_rows {
+    set row_box [$row getBBox]
+    if {[$box yMin] == [$row_box yMin]} {
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        set taken([$row getName],[expr {($x - [$row_box xMin]) / $site_width}]) 1
+      }
+    }
+  }
+}
+
+# Place one buffer on the free sites nearest a point of a row
+proc place_on_row {inst row target_x} {
+  global taken site_width buffer_sites
+  set box [$row getBBox]
+  set sites [expr {([$box xMax] - [$box xMin]) / $site_width}]
+  set first [expr {int(round(double($target_x - [$box xMin]) / $site_width))}]
+  for {set step 0} {$step < $sites} {incr step} {
+    foreach site [list [expr {$first + $step}] [expr {$first - $step}]] {
+      if {$site < 0 || $site + $buffer_sites > $sites} {
+        continue
+      }
+      set free 1
+      for {set k 0} {$k < $buffer_sites} {incr k} {
+        if {[info exists taken([$row getName],[expr {$site + $k}])]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        for {set k 0} {$k < $buffer_sites} {incr k} {
+          set taken([$row getName],[expr {$site + $k}]) 1
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {[$box xMin] + $site * $site_width}] [$box yMin]
+        $inst setPlacementStatus PLACED
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] in [$row getName]"
+}
+
+# Collect the ports of each band, west to east
+set ports {north {} south {}}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(cluster|noc)\d} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box yMin] > [[$block getDieArea] yMax] / 2 ? "north" : "south"}]
+  dict lappend ports $side [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+}
+
+# Insert and place the buffers
+set buffered 0
+dict for {side side_ports} $ports {
+  set side_rows {}
+  foreach row $band_rows {
+    set y [[$row getBBox] yMin]
+    if {($y > [[$block getDieArea] yMax] / 2) == ($side eq "north")} {
+      lappend side_rows [list $y $row]
+    }
+  }
+  set order [expr {$side eq "north" ? "-increasing" : "-decreasing"}]
+  set rows [lmap entry [lsort -integer $order -index 0 $side_rows] {lindex $entry 1}]
+  set rows [lrange $rows 0 [expr {$port_buffer_rows - 1}]]
+  set index 0
+  foreach entry [lsort -integer -index 0 $side_ports] {
+    lassign $entry pin_x bterm
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    set stem [string map {[ _ ] _} $port]
+    set buffer [odb::dbInst_create $block $port_master ${edge_prefix}port_$stem]
+    set inner [odb::dbNet_create $block ${stem}_slice]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    place_on_row $buffer [lindex $rows [expr {$index % [llength $rows]}]] \
+      [expr {$pin_x - [$port_master getWidth] / 2}]
+    [$block findGroup arr_edge_$side] addInst $buffer
+    $net setDoNotTouch 1
+    $inner setDoNotTouch 1
+    incr index
+    incr buffered
+  }
+}
+global_connect
+
+# Hold the buffers once their supplies are connected
+# global_connect passes over a cell that is marked do-not-touch.
+foreach inst [$block getInsts] {
+  if {[string first ${edge_prefix}port_ [$inst getName]] == 0} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "Port buffers: $buffered in the edge bands"
+
+# Hold the nets from the slices to their clamps
+# A buffer that repair put between a slice output and its clamp sat on VDD
+# with a floating input while the array was parked: 1,382 of the 2,058
+# clamps of top-route-8 took their slice output so. Each clamp must be the
+# first cell on the net. The nets are held before placement, whose timing
+# mode buffers nets too. Repair then may neither swap a clamp's inputs nor
+# clone it (ODB-0373 on the held net), so every repair_timing of this flow
+# skips pin swaps and gate cloning.
+set clamp_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_iso\d\.g_bit\[\d+\]\.u_and$} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+        $net setDoNotTouch 1
+        incr clamp_nets
+      }
+    }
+  }
+}
+if {$clamp_nets == 0} {
+  error "no net from a slice output to a clamp found"
+}
+puts "Held $clamp_nets nets from slice outputs to their clamps"
 
 # Put the fronthaul stage flops back in their regions
 # The scan swap replaces each flop by a new instance, which belongs to no
@@ -285,6 +439,7 @@ if {$clamp_nets != [llength $slice_instances]} {
   error "found $clamp_nets clamp inverters for [llength $slice_instances] slices"
 }
 
+
 # Rename split buffers that carry their net's name
 rename_clashing_instances
 global_connect
@@ -331,6 +486,15 @@ if {$test_mode_net eq "NULL"} {
   error "no test_mode_buffered net"
 }
 split_by_location $test_mode_net 8 $buffer_x4 test_mode_leaf
+
+# Chain the leaves along the spine
+# From one buffer at the west pin, the eight leaves spread over 600 um and
+# their inputs read 2.32 ns of slew at SS (top-signoff-2), which repair does
+# not see under case analysis. A repeater every 80 um along the spine's
+# middle row gives each stage a short wire.
+set spine [spine_core]
+set spine_middle [ord::dbu_to_microns [expr {([$spine yMin] + [$spine yMax]) / 2}]]
+chain_by_location $test_mode_net 80 $spine_middle $buffer_x4 test_mode_repeater
 rename_clashing_instances
 global_connect
 

@@ -50,8 +50,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
 set before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
+repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
 puts "Repair after global route: [expr {[llength [$block getInsts]] - $before}] cells added"
 global_route -start_incremental
 detailed_placement

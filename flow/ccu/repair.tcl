@@ -33,7 +33,7 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $setup_margin
 global_connect
 
 report_corners 3_3_repair

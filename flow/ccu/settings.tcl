@@ -23,6 +23,18 @@ set grid 2.16
 set die_margin 4.32
 set channel 10.8
 set spine_height 77.76
+
+# Array edge rows
+# Rows between each slice's outer edge and the die edge hold the cluster and
+# NoC port buffers on VDD_ARR. The band keeps the tap script's halo clear of
+# the slice, so its 16 rows take the 1,063 buffers of a slice at under 20%
+# of the sites under its pins. The buffers are staggered over the eight rows
+# nearest the slice, so that neighbouring pins, 0.144 um apart, get buffers
+# of their own width.
+set edge_band 6.48
+set edge_prefix arr_edge_
+set port_buffer BUFx2_ASAP7_75t_L
+set port_buffer_rows 8
 set stage_width 21.6
 set stage1_patterns {u_fronthaul.*stage1*}
 set stage2_patterns {u_fronthaul.*stage2* u_fronthaul.fronthaul_out_*}

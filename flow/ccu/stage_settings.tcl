@@ -44,6 +44,15 @@ set clock_wire_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
+# Spine taps
+# Eight bins put each of the spine's sinks within about 40 um of its tap
+# buffers. The free registers' delay chains take LVT BUFx12 stages of about
+# this delay at SS (offset stage of top-route-9), fitted in at most the
+# given rounds.
+set spine_taps 8
+set free_stage_delay 23.6
+set free_chain_rounds 3
+
 # Slice trunk and register offset
 # The tolerance is the most that the slices' registers may sit from the
 # spine's mean arrival at SS or FF, within the 18 ps that the cluster port

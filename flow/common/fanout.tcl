@@ -39,3 +39,46 @@ proc split_by_location {net bins master prefix} {
   }
   puts "Split [$net getName] into [dict size $groups] buffers"
 }
+
+# Drive the loads of a net through a chain of repeaters along a row
+# The chain starts at the net's driver and steps east by step um at height y.
+# Each repeater drives the next one and the loads nearest to it, so that no
+# stage drives more than step um of wire.
+proc chain_by_location {net step y master prefix} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $x
+    } else {
+      lappend loads [list $iterm $x]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "chain_by_location: [$net getName] has no driver or no load"
+  }
+  set last [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+  set count [expr {max(1, int(ceil(($last - $driver) / $step)))}]
+  set input $net
+  set stages {}
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$k]
+    set output [odb::dbNet_create $block ${prefix}_${k}_out]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [ord::microns_to_dbu [expr {$driver + ($k + 0.5) * $step}]] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend stages $output
+    set input $output
+  }
+  foreach load $loads {
+    lassign $load iterm x
+    set k [expr {min($count - 1, max(0, int(floor(($x - $driver) / $step))))}]
+    $iterm disconnect
+    $iterm connect [lindex $stages $k]
+  }
+  puts "Chained [llength $loads] loads of [$net getName] through $count repeaters"
+}
