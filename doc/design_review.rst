@@ -354,6 +354,23 @@ flow.
      - Severity
      - Fix or reason for none
      - Covered by
+   * - D1
+     - An AND2 clamp as the port cell of a cluster or NoC net is logic, not
+       a buffer, so the port-buffer rule still fails on about 6,400 ports.
+       Such clamps would also cut live handshakes at park, and ``arr_iso``
+       would reach the output ports with about 57 ps left against about
+       78 ps for the AND2.
+     - high
+     - Each cluster and NoC port has a buffer on VDD_ARR in a row band
+       between its slice's outer edge and the die edge, fed from the VDD_ARR
+       mesh. Every top cell on these nets stands there, named with the
+       ``arr_edge_`` prefix, and the UPF puts those cells in PD_ARR, so no
+       isolation is needed. The nets from slice outputs to their clamps are
+       held, so that no VDD buffer lands before a clamp.
+     - ``scripts/check_edge_cells.tcl`` on the routed top, which fails on a
+       copy with one port buffer moved onto a VDD row
+       (``tests/cases/edge_cell_moved.sh``), ``scripts/upf_check.py``,
+       ``signoff`` electrical, LVS and grid on the routed top
    * - D2
      - ``arr_iso`` rises inside the setup window of the first stage of the
        isolation synchronizer, and that stage resolves to 0 (``arr_iso``
@@ -371,3 +388,21 @@ flow.
      - ``restore_window`` (run restore-d2), with each first stage forced to
        either outcome at the edge where ``arr_iso`` rises and half of each
        reply's data clamps closing ahead of its valid
+   * - D3
+     - The fakeram Liberty charges every instance 2.77 mW at 983.04 MHz
+       (1.345 pJ an edge and 128.9 uW of leakage), above every specified
+       SRAM figure, so a ``macro_mw`` entry of the specified figure less the
+       Liberty's would not be above 0, and ``signoff`` refuses it.
+     - low
+     - No ``macro_mw`` entry is written. Power and IR take the Liberty's
+       figure for every type, and the early estimate takes the larger of the
+       two figures per type and prints both.
+     - ``signoff`` power and ir on both levels, and ``make early-power``
+       (run early-power-3)
+   * - D4
+     - The clock plan's 300 ps of trunk and 330 ps of slice insertion make
+       630 ps, not 600, so the derates cost about 63 ps of hold at SS on the
+       cluster and NoC inputs.
+     - low
+     - The figures are corrected in the specification's clock budget.
+     - insertion and hold at the slice inputs, measured on each routed top

@@ -2,10 +2,14 @@
 include = "signoff/ccu_slice.limits.toml"
 design = "designs/ccu_slice.json"
 
+# A run kept in another folder is judged with -D slice_build=FOLDER
+[vars]
+slice_build = "build/ccu_slice"
+
 [files]
-synth = "build/ccu_slice/1_synth.v"
-odb = "build/ccu_slice/6_final.odb"
-gds = "build/ccu_slice/6_final.gds"
+synth = "$slice_build/1_synth.v"
+odb = "$slice_build/6_final.odb"
+gds = "$slice_build/6_final.gds"
 
 # Cluster ports, the top's budget carried to the slice pins
 [[timing.port]]
