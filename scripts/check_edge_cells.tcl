@@ -16,6 +16,10 @@ if {![file exists $::env(CHECK_DB)]} {
 }
 set project [file normalize [file join [file dirname [info script]] ..]]
 set ::env(PROJECT) $project
+# The settings name the slice views, which this check does not read
+if {![info exists ::env(SLICE_LEF)]} {
+  set ::env(SLICE_LEF) ""
+}
 source $project/flow/ccu/settings.tcl
 source $project/flow/ccu/checks.tcl
 read_db $::env(CHECK_DB)

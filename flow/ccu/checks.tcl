@@ -101,7 +101,7 @@ proc check_edge_cells {file} {
         dict set seen [$inst getName] 1
         dict set cells [$inst getName] $inst
         foreach other [$inst getITerms] {
-          if {[$other isSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+          if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
             lappend nets [$other getNet]
           }
         }

@@ -28,6 +28,7 @@ foreach candidate [\$block getRows] {
     break
   }
 }
+\$inst setDoNotTouch 0
 \$inst setLocation [[\$row getBBox] xMin] [[\$row getBBox] yMin]
 [\$inst findITerm VDD] disconnect
 [\$inst findITerm VDD] connect [\$block findNet VDD]
