@@ -19,8 +19,8 @@ Outline and views
 -----------------
 
 The routed block of run top-route-8 is 639.36 by 492.48 um. The VDD_ARR edge
-rows described below add 4.32 um at the north and at the south edge, which
-makes the die 501.12 um tall. No run has built them yet.
+rows described below add 6.48 um at the north and at the south edge, which
+makes the die 505.44 um tall (top-route-9, built to global route).
 
 .. list-table:: Files of a top build (``build/ccu``)
    :header-rows: 1
@@ -132,11 +132,12 @@ counts from these points, so the drop of your package and bumps comes on top.
 
 Each cluster and NoC port of the top gets one buffer in a band of VDD_ARR rows
 along the north or south edge, between the die margin and the slices. The band
-is 16 rows (4.32 um) high and takes its supply from the VDD_ARR straps over the
-slice beside it, so it needs no bump and powers down with the array. Every top
-cell on a cluster or NoC net stands in the band and is named ``arr_edge_*``. In
-top-route-8 these ports are still wired straight to the slice pins, with no
-cell on them.
+is 6.48 um high, of which the 16 rows farthest from the slice hold cells and
+the rest keeps the tap script's halo, and it takes its supply from the M9
+mesh's VDD_ARR straps over the band, so it needs no bump of its own and
+powers down with the array. Every top cell on a cluster or NoC net stands in
+the band and is named ``arr_edge_*``. In top-route-8 these ports are still
+wired straight to the slice pins; top-route-9 has the band and its buffers.
 
 .. list-table:: Peak power (estimate)
    :header-rows: 1

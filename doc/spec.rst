@@ -758,9 +758,9 @@ Top floorplan
 
 The top was planned as a rectangle of about 545 by 410 um and is 639.36 by
 492.48 um on the 203.04 um slice (top-route-8). The VDD_ARR edge rows (see
-Power intent) add a band of 16 rows (4.32 um) between the die margin and each
-row of slices, which makes the die 501.12 um tall. No run has built the band
-yet. Slices 0 to 2 stand north of a
+Power intent) add a band of 6.48 um between the die margin and each row of
+slices, 16 rows of cells and the tap script's 2.16 um halo beside the slice,
+which makes the die 505.44 um tall (top-route-9). Slices 0 to 2 stand north of a
 central spine and slices 3 to 5 south of it, mirrored about the x axis, so that
 the outer edges face the die edge and the inner edges face the spine. Three
 slices and two plain channels of 10.8 um give the width, and two

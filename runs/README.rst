@@ -401,5 +401,85 @@ stage reached.
      - LVS: 4 shorts
      - n/a
      - `top-signoff-2 <top-signoff-2.rst>`_
+   * - early-power-3
+     - both
+     - early estimate with the SRAM rule against the routed power of slice-signoff-3 and top-signoff-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `early-power-3 <early-power-3.rst>`_
+   * - mbist-fault-1
+     - ``ccu_slice``
+     - RTL: memory test with a stuck bit per macro, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `mbist-fault-1 <mbist-fault-1.rst>`_
+   * - restore-d2
+     - ``ccu``
+     - RTL: isolation window test with forced synchronizer stages, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `restore-d2 <restore-d2.rst>`_
+   * - upf-check-1
+     - ``ccu``
+     - UPF check on the top-route-8 netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `upf-check-1 <upf-check-1.rst>`_
+   * - rail-off-netlist-1
+     - both
+     - rail-off simulation on the top-route-8 and slice-route-4 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rail-off-netlist-1 <rail-off-netlist-1.rst>`_
+   * - slice-route-6
+     - ``ccu_slice``
+     - detailed route, not converged at the stop (6,753 violations after seven passes)
+     - 0.0 (global route)
+     - 0
+     - -37.6
+     - 0
+     - not finished
+     - 12,163 (cells, 57.7% with taps and macros)
+     - `slice-route-6 <slice-route-6.rst>`_
+   * - slice-ir-1
+     - ``ccu_slice``
+     - static drop on the global route databases of slice-route-4 and slice-route-6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `slice-ir-1 <slice-ir-1.rst>`_
+   * - top-route-9
+     - ``ccu``
+     - global route
+     - see record
+     - see record
+     - see record
+     - 0
+     - not routed
+     - see record
+     - `top-route-9 <top-route-9.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -1,0 +1,58 @@
+slice-route-6: fixed outline, lane select per tracker, SRAM grid halo, clock gate balance
+======================================================================================
+
+The slice was rebuilt from synthesis with make in a build folder of its
+own, from the working tree that became commits 01578d0 and a9fc963, at 4
+threads to placement, 6 to global route and 10 for detailed route. Against
+slice-route-4 it has:
+
+- each fill tracker selecting its capture lane with its own word register
+  (the -75.2 ps setup of slice-signoff-3 from ``u_fill.beat_id``);
+- the core fixed at 198.72 um, no longer sized from the netlist;
+- the SRAM grid's halo at half the row cut, so the core's M5 straps reach
+  the rails beside each macro (the 1.41% VSS drop of slice-signoff-3);
+- clock gates whose registers sit over 15 ps after the free ones taken one
+  tree level earlier;
+- the 60 ps hold allowance on the cluster and NoC inputs (finding L5), which
+  slice-route-4 did not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - synthesis
+     - 118 s
+     - 68,057 cells (65,046 in slice-route-4)
+   * - placement
+     - 10 min
+     - 54.6% utilization (cells, taps and macros over the core)
+   * - clock tree
+     - 113 s
+     - latest gated group +30.1 ps, then +15.6 ps after 16 gates moved
+   * - repair after the tree
+     - 280 s
+     - setup -0.9 ps; hold -29.4 ps, TNS -4,057 ps; 57.4% utilization
+   * - global route and repair
+     - 1,135 s
+     - no overflow; setup met (WNS 0.0); hold -37.6 ps, TNS -5,125 ps; 57.7%
+
+The lane select per tracker costs 3,011 cells and about 250 um2, which takes
+utilization at global route to 57.7% against 53% plus 3 points. A copy of
+``beat_id`` for each group of trackers, as the review proposed, would cost
+far less; the per-tracker select removes ``beat_id`` from the data path
+altogether.
+
+Hold
+----
+
+With the 60 ps input allowance the tree read 4,365 hold endpoints (TNS
+-129.9 ns), and repair after the tree stopped with RSZ-0064 after 36
+insertions, at -32.3 ps with its 10 ps margin. A copy of the same tree
+repaired with ``-allow_setup_violations`` closed hold with 9,958 hold
+buffers and left setup at -119.4 ps, so it was not taken. The clock gate
+balance does not cause the misses: the tree without it read the same TNS
+within 0.1%. The worst endpoints at global route are ``u_sync_port.slot1``
+behind ``xbar_rsp_in`` (-37.6 ps) and the front end's entry data behind the
+cluster ports.

@@ -1,0 +1,86 @@
+top-route-9: port buffers on VDD_ARR edge rows and a designed spine clock
+=========================================================================
+
+The top was rebuilt from synthesis at 4 and 5 threads in a build folder of
+its own, on the routed slice views of slice-route-4, from the working tree
+that became commits a5f7bb0 and 406cc25. Against top-route-8 it has:
+
+- the register port's request valid gated by the synchronized isolation
+  (findings L7 and D2, commit 30c6150);
+- a 6.48 um band of rows between each slice row's outer edge and the die
+  edge (die 639.36 x 505.44 um), each band a VDD_ARR domain, with a BUFx2
+  on each of the 6,378 cluster and NoC ports (finding D1) and both nets of
+  each buffer held;
+- the nets from the slice outputs to their 2,058 clamps held, so that no
+  VDD buffer stands before a clamp (upf-check-1);
+- a repeater every 80 um on the ``test_mode`` leaves' feed;
+- the spine's clock built as described below.
+
+Synthesis gave 28,025 cells. After placement 6,378 port buffers stood in
+the bands, every one on VDD_ARR (``scripts/check_edge_cells.tcl`` on
+``3_place.odb``: 6,378 ports, 6,378 cells, no miss).
+
+Power grid in the bands
+-----------------------
+
+pdngen takes one box a region, drops a rail's vias on a region's edge
+(PDN-0195), and joins no layer of another grid (PDN-0113). The bands became
+two regions that run from a row into the die margin up to the slice edge,
+each with rails, M7 straps set between the spine's, M8 straps at the mesh's
+positions, and vias to the mesh's M9 straps copied from the mesh itself
+(114 for VDD_ARR and 228 for VSS). The spine's M8 pattern now runs over
+21.6 um, so that the straps crossing both bands are VDD_ARR and VSS.
+``check_power_grid`` passes on VDD, VDD_ARR and VSS. check_placement cannot
+index rows with gaps (a vector range error at row 1,826 of 323), so the
+stage check now walks each cell to its row.
+
+Designed spine clock
+--------------------
+
+The spine's 6,567 flops and 52 clock gates are cut into eight bins of
+78.8 um behind a binary tree of BUFx16f stages on the spine's middle row,
+whose root is fed from the middle north slice's tap through the offset
+chain. The builder builds only below the bins' taps. Three trees were
+built on the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gated against free registers
+     - Spine mean at SS
+     - Setup WNS, TNS at SS
+     - Hold at SS, FF
+   * - one tap a bin, late clock gates moved one level up (three rounds)
+     - latest group +198.1, then +164.3 ps
+     - 783.9 ps
+     - -203.1, -84,565 ps
+     - -115.0, -99.4 ps
+   * - a gated and a free tap a bin, free chains fitted
+     - within 10 ps in every bin; bins over 71 ps
+     - 840.0 ps
+     - -150.6, -83,694 ps
+     - -86.5, -63.6 ps
+   * - as above, every bin brought to the latest
+     - within 10 ps; bins within 27 ps
+     - 891.9 ps
+     - -134.6, -68,724 ps
+     - -162.0, -109.3 ps
+
+Nearly every spine register is gated (6,142 of 6,484 at the first tree), and
+a gated register sits a clock gate and its own tree below the gate's clock
+pin, about 150 to 200 ps at SS. The free registers therefore get chains of
+five to seven BUFx12 stages, and the spine's registers sit at 892 ps at
+SS, against the 630 ps planned, with the slices fitted 30 to 35 ps after
+them (the target that allows for extraction). The insertion is the next
+thing to cut: the gated trees' depth and the tree below the tap, then the
+trunk.
+
+Repair after the tree
+---------------------
+
+With the third tree, repair after the tree added 2,510 hold cells (3,718 in
+top-route-8) and left setup at -127.3 ps (TNS -17,191 ps) and hold at
+-51.5 ps at SS and -41.3 ps at FF. The worst paths of the ``arr_iso``
+group run from the pin through a clamp enable tree and a clamp into the
+crossbar's clock gate enables (-39.3 ps against the 1 ns maximum delay).
