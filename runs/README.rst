@@ -481,5 +481,15 @@ stage reached.
      - not routed
      - see record
      - `top-route-9 <top-route-9.rst>`_
+   * - upf-check-2
+     - ``ccu``
+     - UPF check on the top-route-9 netlist after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `upf-check-2 <upf-check-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

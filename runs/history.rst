@@ -97,29 +97,32 @@ Figures below come from commits 0467aba to HEAD and the runs named,
 recorded in [runs/](runs/README.rst). Every miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 983.04 MHz (1017.25 ps) | slice routed, ``signoff`` at SS: -75.2 ps, 369 endpoints, fill beat capture | slice-signoff-3 |
-| Hold at SS and FF | 0 ps slack | slice routed, ``signoff``: -33.3 ps at SS, -21.6 ps at FF, 12 endpoints | slice-signoff-3 |
-| Top timing | 0 ps slack | routed, ``signoff``: setup -122.7 ps at SS (1,031 endpoints), hold -114.7 ps at SS and -86.8 ps at FF (about 4,000 endpoints, slice inputs) | top-signoff-2 |
-| Hits per cycle per slice | at least 2.0 | 2.000 | slice-signoff-3 |
-| Atomics per cycle per home | at least 1.0 | 1.000 | slice-signoff-3 |
-| Hit latency | at most 7 cycles | 7 | slice-signoff-3 |
-| Slice size | about 25,000 cells (estimate) | 65,046 at synthesis, 77,737 routed | slice-signoff-3, slice-route-4 |
-| Top size | about 15,000 cells (estimate), ceiling 30,000 | 29,926 at synthesis, 47,992 routed before fill | top-route-5 |
-| Slice outline | near-square, 53% | 198.72 x 198.72 um core, 56.1% after the tree, 56.2% routed | slice-route-4 |
-| SLVT share | at most 25% per level | slice 12.4% routed, top 3.4% routed | slice-route-4, top-route-5 |
-| Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 492.48 um die, 77.76 um spine, 10.8 um channels | top-route-5 |
-| Slice clock offset (R11) | slice pins early by the slice insertion | within 7.0 ps after the tree; 30 to 58 ps early on extracted wires | top-route-5 |
-| DRC and LVS | clean | slice clean; top-route-5 LVS clean, DRC 2 M4 spacing errors; top-route-8 LVS 4 M2 shorts, DRC not run | slice-signoff-3, top-signoff-1, top-signoff-2 |
-| Early power at peak | sizes the grid, routed within 1.10 times | 46.6 mW a slice, 12.6 mW top at TT; routed 1.84 times the estimate, the fakeram Liberty's own SRAM power | early-power-2 |
-| Slice power | | 85.9 mW (``signoff``, activity of the workload) | slice-signoff-3 |
-| Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap), with 36.2 mW a slice of fakeram Liberty power beside the specified SRAM power | slice-signoff-3, ir-2, early-power-2 |
-| Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
-| Scan flush | every chain of every level on the final netlists | 53 chains, 92,372 flops, clean (top-route-5, slice-route-4) | scan-sim-top-1 |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), control 100%; slice 90% (27 of 30), control 90% | CI on 1df8ed6, slice-signoff-3 |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | slice-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels, every mode | slice: 22 checks pass, slack, clocks, electrical and ir open; top: first full run in ``func``, ``func_arr_off`` and ``scan_shift``, open items in signoff/pending | slice-signoff-3, top-signoff-1 |
+::
+
+   | Target | Specification | Measured | Run |
+   |---|---|---|---|
+   | Clock | 983.04 MHz (1017.25 ps) | slice routed, ``signoff`` at SS: -75.2 ps, 369 endpoints, fill beat capture | slice-signoff-3 |
+   | Hold at SS and FF | 0 ps slack | slice routed, ``signoff``: -33.3 ps at SS, -21.6 ps at FF, 12 endpoints | slice-signoff-3 |
+   | Top timing | 0 ps slack | routed, ``signoff``: setup -122.7 ps at SS (1,031 endpoints), hold -114.7 ps at SS and -86.8 ps at FF (about 4,000 endpoints, slice inputs) | top-signoff-2 |
+   | Hits per cycle per slice | at least 2.0 | 2.000 | slice-signoff-3 |
+   | Atomics per cycle per home | at least 1.0 | 1.000 | slice-signoff-3 |
+   | Hit latency | at most 7 cycles | 7 | slice-signoff-3 |
+   | Slice size | about 25,000 cells (estimate) | 65,046 at synthesis, 77,737 routed | slice-signoff-3, slice-route-4 |
+   | Top size | about 15,000 cells (estimate), ceiling 30,000 | 29,926 at synthesis, 47,992 routed before fill | top-route-5 |
+   | Slice outline | near-square, 53% | 198.72 x 198.72 um core, 56.1% after the tree, 56.2% routed | slice-route-4 |
+   | SLVT share | at most 25% per level | slice 12.4% routed, top 3.4% routed | slice-route-4, top-route-5 |
+   | Top outline, channels | three slices north, three south, channels at most 12 um | 639.36 x 492.48 um die, 77.76 um spine, 10.8 um channels | top-route-5 |
+   | Slice clock offset (R11) | slice pins early by the slice insertion | within 7.0 ps after the tree; 30 to 58 ps early on extracted wires | top-route-5 |
+   | DRC and LVS | clean | slice clean; top-route-5 LVS clean, DRC 2 M4 spacing errors; top-route-8 LVS 4 M2 shorts, DRC not run | slice-signoff-3, top-signoff-1, top-signoff-2 |
+   | Early power at peak | sizes the grid, routed within 1.10 times | 46.6 mW a slice, 12.6 mW top at TT; routed 1.84 times the estimate, the fakeram Liberty's own SRAM power | early-power-2 |
+   | Slice power | | 85.9 mW (``signoff``, activity of the workload) | slice-signoff-3 |
+   | Static IR | 3% at 1.25 times peak (0.3% slice, 2.1% top) | slice at peak: VDD within 0.3%, VSS 1.41%; top: VDD 0.67%, VDD_ARR 2.62%, VSS 2.65% (three feed points a strap), with 36.2 mW a slice of fakeram Liberty power beside the specified SRAM power | slice-signoff-3, ir-2, early-power-2 |
+   | Rail-off simulation | no unknown at a top flop or always-on output, clean restart | clean | own-checks-1 |
+   | Scan flush | every chain of every level on the final netlists | 53 chains, 92,372 flops, clean (top-route-5, slice-route-4) | scan-sim-top-1 |
+   | Mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), control 100%; slice 90% (27 of 30), control 90% | CI on 1df8ed6, slice-signoff-3 |
+   | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | slice-signoff-3 |
+   | Sign-off | SIGNOFF PASS at both levels, every mode | slice: 22 checks pass, slack, clocks, electrical and ir open; top: first full run in ``func``, ``func_arr_off`` and ``scan_shift``, open items in signoff/pending | slice-signoff-3, top-signoff-1 |
+
 
 Open items at commit 610b5ce
 ----------------------------

@@ -1,5 +1,5 @@
 slice-route-6: fixed outline, lane select per tracker, SRAM grid halo, clock gate balance
-======================================================================================
+=========================================================================================
 
 The slice was rebuilt from synthesis with make in a build folder of its
 own, from the working tree that became commits 01578d0 and a9fc963, at 4

@@ -84,3 +84,32 @@ top-route-8) and left setup at -127.3 ps (TNS -17,191 ps) and hold at
 -51.5 ps at SS and -41.3 ps at FF. The worst paths of the ``arr_iso``
 group run from the pin through a clamp enable tree and a clamp into the
 crossbar's clock gate enables (-39.3 ps against the 1 ns maximum delay).
+
+Global route
+------------
+
+Global route on the 6.48 um bands and the spine had no overflow. On its own
+wires, before repair, the stage read:
+
+.. code-block:: text
+
+   Corner   Check      WNS ps       TNS ps
+   ss       setup      -284.5    -178939.3
+   ss       hold        -46.9      -7001.3
+   ff       setup        70.0          0.0
+   ff       hold       -108.5     -79290.1
+
+Slew repair added 2,088 buffers on 1,312 nets. Setup repair started at
+-288.8 ps with ``u_slice3/xbar_rsp_out_ready`` worst and ended at -273.0 ps
+(TNS -26,373 ps) with 1,362 endpoints still failing (RSZ-0062). The same
+endpoint read -127.3 ps on the placement's estimate, so the slices' clock
+pins and the spine's registers moved apart once the clock nets had global
+route wires. The offset chains were fitted on the estimate alone, and the
+next tree must fit them again on the global route's wires, as top-route-8
+already suggested. Hold repair at global route started at -108.5 ps on the
+crossbar's request heads (``u_sync_xbar.g_req_src[5].head``) and had not
+finished its first round after 40 minutes when the record was written.
+
+Not run: detailed route, fill, GDS, the edge-cell check on a routed
+database, and every ``signoff`` group. The slice's detailed route held the
+machine's memory for detailed routing during the whole top run.

@@ -68,10 +68,11 @@ Open, each with its figure in `signoff/pending`:
   against the 630 ps planned, and setup at global route is still far from
   met (top-route-9). Top DRC, LVS and every `signoff` group wait for a
   routed top with the edge bands.
-- IR on the top with the SRAM rule, the scan outputs and one register of
-  the register port that go unknown after a restore in the netlist rail-off
-  simulation (rail-off-netlist-1), and the UPF check on top-route-8, which
-  predates the held clamp nets (upf-check-1).
+- IR on the top with the SRAM rule, and the scan outputs and one register
+  of the register port that go unknown after a restore in the netlist
+  rail-off simulation (rail-off-netlist-1). The UPF check fails on
+  top-route-8 (upf-check-1) and passes on top-route-9 after the tree
+  (upf-check-2); no final netlist of top-route-9 exists yet.
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
