@@ -113,3 +113,12 @@ finished its first round after 40 minutes when the record was written.
 Not run: detailed route, fill, GDS, the edge-cell check on a routed
 database, and every ``signoff`` group. The slice's detailed route held the
 machine's memory for detailed routing during the whole top run.
+
+Picture
+-------
+
+``pictures/ccu_tree_9.png`` is drawn from the database after the tree and
+its repair (``4_cts.odb``, DEF through ``scripts/layout_picture.py``): the
+spine's cells between the slice rows, with the fronthaul stages at both
+ends, and the port buffers in the two edge bands. No wire is routed yet, so
+the clock trunk shows only as its buffers along the spine's middle row.
