@@ -128,6 +128,18 @@ module slice_fill (
     reg [255:0] beat_data;
     wire beat_clk;
 
+    // Register the capture lane with the beat
+    // The lane of the arriving id is looked up ahead of the beat register,
+    // because a select behind beat_id drove every tracker's data register
+    // and missed setup by 75.2 ps at SS (run slice-signoff-3). A tracker's
+    // word is set at its allocation, long before its beats.
+    wire [1:0] tracker_lane [0:7];
+    wire [1:0] arriving_lane;
+    reg [1:0] beat_lane;
+    wire [63:0] beat_capture;
+
+    assign arriving_lane = tracker_lane[noc_rd_rsp_id];
+
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
@@ -145,6 +157,7 @@ module slice_fill (
 
     always @(posedge beat_clk) begin
         beat_id <= noc_rd_rsp_id;
+        beat_lane <= arriving_lane;
         beat_number <= noc_rd_rsp_beat;
         beat_data <= noc_rd_rsp_data;
     end
@@ -270,11 +283,8 @@ module slice_fill (
                 .gated_clk   (data_clk)
             );
 
-            // Each tracker picks its lane with its own word register. A
-            // shared select behind beat_id drove all eight data registers and
-            // missed setup by 75.2 ps at SS (run slice-signoff-3).
             always @(posedge data_clk) begin
-                data <= beat_data[64*word[1:0] +: 64];
+                data <= beat_capture;
             end
 
             // export the fields
@@ -285,6 +295,7 @@ module slice_fill (
             assign tracker_row[j] = {line[5:0], way};
             assign tracker_data[j] = data;
             assign tracker_core[j] = core;
+            assign tracker_lane[j] = word[1:0];
             assign tracker_tag[j] = tag;
             assign tracker_shared[j] = shared;
 
@@ -303,6 +314,9 @@ module slice_fill (
             assign complete_wanted[j] = open & (&written) & ~line_done;
         end
     endgenerate
+
+    // select the capture lane of the arriving beat
+    assign beat_capture = beat_data[64*beat_lane +: 64];
 
     // send NoC reads, lowest tracker first
     // The request leaves from a register, because the tracker select missed
