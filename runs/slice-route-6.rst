@@ -39,10 +39,12 @@ slice-route-4 it has:
      - no overflow; setup met (WNS 0.0); hold -37.6 ps, TNS -5,125 ps; 57.7%
 
 The lane select per tracker costs 3,011 cells and about 250 um2, which takes
-utilization at global route to 57.7% against 53% plus 3 points. A copy of
-``beat_id`` for each group of trackers, as the review proposed, would cost
-far less; the per-tracker select removes ``beat_id`` from the data path
-altogether.
+utilization at global route to 57.7% against 53% plus 3 points. Commit
+81a51fa therefore replaces it: the lane of the arriving id is looked up
+from the trackers' word registers ahead of the beat register and kept in a
+register of its own beside ``beat_id``, so ``beat_id`` no longer reaches the
+shared capture select. Synthesis of that RTL gives 65,182 cells, 136 above
+slice-route-4. No layout of it has been built yet.
 
 Hold
 ----

@@ -59,10 +59,11 @@ Closed at this release:
 Open, each with its figure in `signoff/pending`:
 
 - Slice: hold with the 60 ps input allowance (-37.6 ps at global route,
-  slice-route-6), utilization 57.7% after the lane select per tracker, and
-  detailed routing that had not converged (7,047 violations after six
-  passes). slice-signoff-3's setup miss is fixed in the RTL but not yet
-  measured on a routed slice.
+  slice-route-6), utilization 57.7% with the lane select per tracker of that
+  run, and detailed routing that had not converged (6,329 violations after
+  nine passes). The lane select per tracker met setup at global route; the
+  RTL now registers the lane beside the beat instead (65,182 cells at
+  synthesis, 136 above slice-route-4), and no layout of it exists yet.
 - Top: the designed clock balances gated and free registers within each bin
   and the bins within 27 ps, but its insertion is about 890 ps at SS
   against the 630 ps planned, and setup at global route is still far from
