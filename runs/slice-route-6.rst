@@ -58,3 +58,15 @@ balance does not cause the misses: the tree without it read the same TNS
 within 0.1%. The worst endpoints at global route are ``u_sync_port.slot1``
 behind ``xbar_rsp_in`` (-37.6 ps) and the front end's entry data behind the
 cluster ports.
+
+Detailed route
+--------------
+
+Detailed route at 10 threads took about 30 GB and 10 to 15 minutes a pass.
+Violations after each pass: 62,293, 22,860, 19,237, 8,423, 7,406, 7,047,
+6,753, 6,550, 6,329 and 6,107, against 784 after the fourth pass in
+slice-route-4. After the fifth pass most were end-of-line keep-outs and
+shorts on M2 to M5 (7,406: 3,034 keep-outs, 2,245 shorts). The run was
+still going at the stop and left no database; 57.7% utilization is the
+likely cause, and the next slice is built on the registered lane.
+

@@ -60,8 +60,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Slice: hold with the 60 ps input allowance (-37.6 ps at global route,
   slice-route-6), utilization 57.7% with the lane select per tracker of that
-  run, and detailed routing that had not converged (6,329 violations after
-  nine passes). The lane select per tracker met setup at global route; the
+  run, and detailed routing that had not converged (6,107 violations after
+  ten passes). The lane select per tracker met setup at global route; the
   RTL now registers the lane beside the beat instead (65,182 cells at
   synthesis, 136 above slice-route-4), and no layout of it exists yet.
 - Top: the designed clock balances gated and free registers within each bin
@@ -77,7 +77,7 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 11f650d.
+clean checkout of 81a51fa; the later commits change only documents, run records and `signoff/pending`.
 
 ## Using the repository
 
