@@ -453,7 +453,7 @@ stage reached.
      - `rail-off-netlist-1 <rail-off-netlist-1.rst>`_
    * - slice-route-6
      - ``ccu_slice``
-     - detailed route, not converged at the stop (6,753 violations after seven passes)
+     - detailed route, not converged at the stop (6,107 violations after ten passes)
      - 0.0 (global route)
      - 0
      - -37.6
