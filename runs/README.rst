@@ -474,9 +474,9 @@ stage reached.
    * - top-route-9
      - ``ccu``
      - global route
-     - see record
-     - see record
-     - see record
+     - -281.0
+     - -54,808
+     - 19.5 SS, -66.7 FF
      - 0
      - not routed
      - see record

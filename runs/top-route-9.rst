@@ -107,8 +107,21 @@ pins and the spine's registers moved apart once the clock nets had global
 route wires. The offset chains were fitted on the estimate alone, and the
 next tree must fit them again on the global route's wires, as top-route-8
 already suggested. Hold repair at global route started at -108.5 ps on the
-crossbar's request heads (``u_sync_xbar.g_req_src[5].head``) and had not
-finished its first round after 40 minutes when the record was written.
+crossbar's request heads (``u_sync_xbar.g_req_src[5].head``) and ended
+after 18 insertions with RSZ-0064. The stage took 8,546 s in all, against
+2,348 s in top-route-8, most of it in that hold repair, and saved
+``5_1_grt.odb`` with no overflow:
+
+.. code-block:: text
+
+   Corner   Check      WNS ps       TNS ps
+   ss       setup      -281.0     -54808.4
+   ss       hold         19.5          0.0
+   ff       setup        58.8          0.0
+   ff       hold        -66.7      -7305.6
+
+Buffers number 39,613 (4,423 um2) and SLVT cells 4.7%. With setup 281 ps
+short at global route the detailed route was not started.
 
 Not run: detailed route, fill, GDS, the edge-cell check on a routed
 database, and every ``signoff`` group. The slice's detailed route held the

@@ -66,8 +66,9 @@ Open, each with its figure in `signoff/pending`:
   synthesis, 136 above slice-route-4), and no layout of it exists yet.
 - Top: the designed clock balances gated and free registers within each bin
   and the bins within 27 ps, but its insertion is about 890 ps at SS
-  against the 630 ps planned, and setup at global route is still far from
-  met (top-route-9). Top DRC, LVS and every `signoff` group wait for a
+  against the 630 ps planned, and at global route setup reads -281.0 ps and
+  hold -66.7 ps at FF (top-route-9), because the slices' pins and the spine
+  moved apart once the clock nets had wires. Top DRC, LVS and every `signoff` group wait for a
   routed top with the edge bands.
 - IR on the top with the SRAM rule, and the scan outputs and one register
   of the register port that go unknown after a restore in the netlist
