@@ -123,6 +123,32 @@ after 18 insertions with RSZ-0064. The stage took 8,546 s in all, against
 Buffers number 39,613 (4,423 um2) and SLVT cells 4.7%. With setup 281 ps
 short at global route the detailed route was not started.
 
+The clock on the global route's wires (``5_1_grt.odb``, OpenSTA with
+``estimate_parasitics -global_routing`` and the stage's own offset report)
+shows the cause. The spine's registers moved from 891.9 ps to 1,082.9 ps at
+SS, while the slices' branches, with their compact delay chains, moved
+less, so the slices' registers now sit 66 to 122 ps early at SS and 66 to
+116 ps early at FF, the east column most:
+
+.. code-block:: text
+
+   Slice    Corner   Pin ps  Insertion  Slice regs  Spine regs    Error
+   u_slice0 ss        663.1      330.3       993.4      1082.9    -89.5
+   u_slice1 ss        686.7      330.3      1017.1      1082.9    -65.8
+   u_slice2 ss        633.5      330.3       963.8      1082.9   -119.0
+   u_slice3 ss        661.3      330.3       991.6      1082.9    -91.2
+   u_slice4 ss        681.7      330.3      1012.0      1082.9    -70.9
+   u_slice5 ss        630.6      330.3       960.9      1082.9   -122.0
+
+The worst path launches at 1,253.2 ps from the crossbar's response payload
+area (``g_iso_sync[3]``) and reaches ``u_slice3/xbar_rsp_out_ready``,
+captured at 621.3 ps plus the slice's insertion. The spine's binary tree
+runs on long M6 and M7 wires that the M4 estimate of the tree stage does
+not predict, and the slices' column branches differ from each other too.
+The offset and column chains must be fitted on global-route wires (a refit
+step after global route, or a clock wire estimate taken from this run's
+routed clock nets) before the next detailed route.
+
 Not run: detailed route, fill, GDS, the edge-cell check on a routed
 database, and every ``signoff`` group. The slice's detailed route held the
 machine's memory for detailed routing during the whole top run.
