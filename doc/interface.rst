@@ -597,7 +597,9 @@ These ports join each slice to the top and have no top-level port.
    * - ``xbar_req_out_valid``, ``_ready``
      - out, in
      - 1, 1
-     - Sync request toward its home.
+     - Sync request toward its home. The crossbar drives ``_ready`` from a
+       register, with a skid register for the request that arrives as it
+       falls.
    * - ``xbar_req_out_dest``
      - out
      - 3
@@ -622,7 +624,9 @@ These ports join each slice to the top and have no top-level port.
    * - ``xbar_rsp_out_valid``, ``_ready``
      - out, in
      - 1, 1
-     - Response from this home.
+     - Response from this home. The crossbar drives ``_ready`` from a
+       register, with a skid register for the response that arrives as it
+       falls.
    * - ``xbar_rsp_out_dest``
      - out
      - 3

@@ -53,7 +53,8 @@ requests meet are specified in Leuser-CCU interface and are not repeated here.
      - Contents
    * - ``ccu_sync_xbar``
      - 6x6 request and 6x6 response switches, round robin per destination,
-       registered at both ends
+       registered at both ends, each source with a head and a skid register
+       and a registered ready
    * - ``ccu_wake_fanout``
      - OR of the six 48-bit waiter bitmaps, eight bits to each slice
    * - ``ccu_regs``

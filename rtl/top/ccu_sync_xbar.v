@@ -298,17 +298,25 @@ module ccu_sync_xbar (
 
     generate
         for (src = 0; src < SLICES; src = src + 1) begin : g_rsp_src
-            wire [RSP_WIDTH-1:0] payload;
+            wire [RSP_WIDTH+2:0] incoming;
             wire [SLICES-1:0] grant_column;
             wire granted;
-            wire load;
-            wire gated_clk;
-            reg  valid;
-            reg  [2:0] dest;
-            reg  [RSP_WIDTH-1:0] payload_q;
+            wire push;
+            wire head_free;
+            wire head_load;
+            wire head_valid_next;
+            wire skid_valid_next;
+            wire head_clk;
+            wire skid_clk;
+            reg  head_valid;
+            reg  skid_valid;
+            reg  ready_q;
+            reg  [RSP_WIDTH+2:0] head;
+            reg  [RSP_WIDTH+2:0] skid;
             genvar row;
 
-            assign payload = {
+            assign incoming = {
+                xbar_rsp_out_dest[3*src+2:3*src],
                 xbar_rsp_out_data[64*src+63:64*src],
                 xbar_rsp_out_status[2*src+1:2*src],
                 xbar_rsp_out_core[3*src+2:3*src],
@@ -320,34 +328,65 @@ module ccu_sync_xbar (
             end
             assign granted = |grant_column;
 
-            assign xbar_rsp_out_ready[src] = ~isolated[src] & (~valid | granted);
-            assign load = xbar_rsp_out_valid[src] & xbar_rsp_out_ready[src];
+            // The ready to the home comes from a flop, as on the request
+            // side. Taken from the grant, it crossed the spine twice, from
+            // the head's destination through the arbiters to the outer
+            // slices, and missed the slices' input budget by 95.2 ps at SS
+            // (run top-route-11, global route). The skid register takes the
+            // response that arrives while the head waits for its grant.
+            assign xbar_rsp_out_ready[src] = ready_q & ~isolated[src];
+            assign push = xbar_rsp_out_valid[src] & xbar_rsp_out_ready[src];
+
+            // move responses between input, skid and head
+            // The skid register copies every response, also one that goes
+            // straight to the head, so it never keeps its power-on unknown
+            // into a park of the array. The head's clock gate opens for any
+            // response that may move; the grant only selects between loading
+            // and holding at the head's data input.
+            assign head_free = ~head_valid | granted;
+            assign head_load = skid_valid | push;
+            assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
+            assign skid_valid_next = head_free ? (skid_valid & push) : (skid_valid | push);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    valid <= 1'b0;
-                end else if (load) begin
-                    valid <= 1'b1;
-                end else if (granted) begin
-                    valid <= 1'b0;
+                    head_valid <= 1'b0;
+                    skid_valid <= 1'b0;
+                    ready_q <= 1'b0;
+                end else begin
+                    head_valid <= head_valid_next;
+                    skid_valid <= skid_valid_next;
+                    ready_q <= ~isolated[src] & ~(head_valid_next & skid_valid_next);
                 end
             end
 
-            ccu_clock_gate u_gate (
+            ccu_clock_gate u_head_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (head_load),
                 .test_enable (scan_en),
-                .gated_clk   (gated_clk)
+                .gated_clk   (head_clk)
             );
 
-            always @(posedge gated_clk) begin
-                dest <= xbar_rsp_out_dest[3*src+2:3*src];
-                payload_q <= payload;
+            always @(posedge head_clk) begin
+                if (head_free) begin
+                    head <= skid_valid ? skid : incoming;
+                end
             end
 
-            assign rsp_src_valid[src] = valid;
-            assign rsp_src_dest[3*src+2:3*src] = dest;
-            assign rsp_src_payload[RSP_WIDTH*src+RSP_WIDTH-1:RSP_WIDTH*src] = payload_q;
+            ccu_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (push),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                skid <= incoming;
+            end
+
+            assign rsp_src_valid[src] = head_valid;
+            assign rsp_src_dest[3*src+2:3*src] = head[RSP_WIDTH+2:RSP_WIDTH];
+            assign rsp_src_payload[RSP_WIDTH*src+RSP_WIDTH-1:RSP_WIDTH*src] = head[RSP_WIDTH-1:0];
         end
 
         for (dst = 0; dst < SLICES; dst = dst + 1) begin : g_rsp_dst
