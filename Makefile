@@ -155,8 +155,16 @@ $(SB)/stamps/5_3_eco: $(SB)/5_2_route.odb $(SB)/5_2_route.spef FORCE
 $(SB)/5_3_eco.odb: $(SB)/stamps/5_3_eco
 	$(STAGE) 5_3_eco $(COMMON)/route_eco.tcl
 
+# Repair of the routing violations that the ECO left
+$(SB)/stamps/5_4_route_repair: $(SB)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(SB)/reports/5_3_eco_drc.rpt $(SLICE_LATE_TCL) $(COMMON)/route_repair.tcl \
+	  $(SLICE_FLOW)/eco_settings.tcl
+
+$(SB)/5_4_route_repair.odb: $(SB)/stamps/5_4_route_repair
+	$(STAGE) 5_4_route_repair $(COMMON)/route_repair.tcl
+
 # Fill, extraction and final database
-$(SB)/stamps/6_final: $(SB)/5_3_eco.odb FORCE
+$(SB)/stamps/6_final: $(SB)/5_4_route_repair.odb FORCE
 	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/final.tcl
 
 $(SB)/6_final.odb: $(SB)/stamps/6_final
@@ -207,7 +215,7 @@ slice-early-views: $(SB)/views_4_cts/READY
 slice-cts: $(SB)/4_cts.odb
 slice-grt: $(SB)/5_1_grt.odb
 slice-route: $(SB)/5_2_route.odb
-slice-eco: $(SB)/5_3_eco.odb
+slice-eco: $(SB)/5_4_route_repair.odb
 slice-final: $(SB)/6_final.odb $(SB)/6_final.gds
 slice-views: $(SB)/views/READY
 

@@ -509,30 +509,38 @@ puts "Placed $placed_clamps clamps at their slice pins"
 # Each slice's clamp inverter drives its 343 clamps along the slice's inner
 # edge, and arr_iso's bound of 1000 ps runs through them. A tree by location
 # reaches them in two levels, where repair alone strings a chain of buffers.
+# The timing-driven placer has already buffered the enable (top-route-12's
+# first try split only those 1 to 4 buffers), so its buffers go first.
 # The inverter moves to the middle of its clamps first, and the leaves take
 # 10 um of edge each.
 set clamp_nets 0
+set inverters {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_iso(\d)\.u_inv$} [$inst getName]]} {
-    set clamp_enable [[$inst findITerm Y] getNet]
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$clamp_enable getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [$box xMin]
-      incr sum_y [$box yMin]
-      incr count
-    }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    split_by_location $clamp_enable 64 $buffer_x4 [string map {. _} [$inst getName]]_leaf
-    split_by_location $clamp_enable 8 $buffer_x4 [string map {. _} [$inst getName]]_trunk
-    incr clamp_nets
+    lappend inverters $inst
   }
+}
+foreach inst $inverters {
+  set clamp_enable [[$inst findITerm Y] getNet]
+  set removed [unbuffer_net $clamp_enable]
+  puts "[$clamp_enable getName]: removed $removed buffers of the placer's repair"
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$clamp_enable getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    incr count
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  split_by_location $clamp_enable 64 $buffer_x4 [string map {. _} [$inst getName]]_leaf
+  split_by_location $clamp_enable 8 $buffer_x4 [string map {. _} [$inst getName]]_trunk
+  incr clamp_nets
 }
 if {$clamp_nets != [llength $slice_instances]} {
   error "found $clamp_nets clamp inverters for [llength $slice_instances] slices"

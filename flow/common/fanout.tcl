@@ -82,3 +82,44 @@ proc chain_by_location {net step y master prefix} {
   }
   puts "Chained [llength $loads] loads of [$net getName] through $count repeaters"
 }
+
+# Take the buffers off a net
+# Timing-driven global placement keeps the buffers that its repair put on
+# high-fanout nets, so a split by location after it would only spread those
+# few buffers. Every buffer below the net goes, and its loads hang on the
+# net again. Returns the number of buffers removed.
+proc unbuffer_net {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      $iterm disconnect
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        [$inst findITerm Y] disconnect
+        if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+          odb::dbNet_destroy $output
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}

@@ -4,7 +4,7 @@ source $::env(PROJECT)/flow/common/open.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/tree_reports.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
-open_stage 5_3_eco
+open_stage 5_4_route_repair
 set_routing
 
 # Count the cells before fill
