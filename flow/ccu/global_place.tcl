@@ -456,63 +456,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 split_by_location $scan_enable 16 $buffer_x4 scan_en_leaf
 split_by_location $scan_enable 4 $buffer_x4 scan_en_trunk
 
-# Put each clamp at its slice pin
-# The global placer pulls a clamp towards the logic that reads it: slice 0's
-# 343 clamps spread over x 81 to 311 um, 80 um from their pins on average
-# (top-route-11), and its clamp enable became a tree of nine buffer levels
-# with long wires, so that arr_iso reached the clamps after 350 to 510 ps and
-# missed its 1000 ps bound into u_regs.reply_rdata_q by 61 ps. A clamp is an
-# isolation cell: it belongs at the domain's edge, where its enable tree is
-# short. Each clamp goes just outside the slice edge that holds its pin, at
-# the pin's x; detailed placement puts it on the nearest free site.
-set clamp_gap [expr {[ord::microns_to_dbu 1.0]}]
-set placed_clamps 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_iso\d\.g_bit\[\d+\]\.u_and$} [string map {\\ {}} [$inst getName]]]} {
-    continue
-  }
-  set pin ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
-        set pin $other
-      }
-    }
-  }
-  if {$pin eq ""} {
-    error "clamp [$inst getName] has no slice output at an input"
-  }
-  set slice_box [[$pin getInst] getBBox]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set height [[$inst getMaster] getHeight]
-  if {$pin_y - [$slice_box yMin] < [$slice_box yMax] - $pin_y} {
-    set y [expr {[$slice_box yMin] - $clamp_gap - $height}]
-  } else {
-    set y [expr {[$slice_box yMax] + $clamp_gap}]
-  }
-  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  incr placed_clamps
-}
-if {$placed_clamps != 343 * [llength $slice_instances]} {
-  error "placed $placed_clamps clamps at their slice pins, expected [expr {343 * [llength $slice_instances]}]"
-}
-puts "Placed $placed_clamps clamps at their slice pins"
-
 # Build the clamp enable trees
-# Each slice's clamp inverter drives its 343 clamps along the slice's inner
-# edge, and arr_iso's bound of 1000 ps runs through them. A tree by location
+# Each slice's clamp inverter drives its 343 clamps
+# and arr_iso's bound of 1000 ps runs through them. A tree by location
 # reaches them in two levels, where repair alone strings a chain of buffers.
-# The timing-driven placer has already buffered the enable (top-route-12's
-# first try split only those 1 to 4 buffers), so its buffers go first.
-# The inverter moves to the middle of its clamps first, and the leaves take
-# 10 um of edge each.
+# The timing-driven placer has already buffered the enable (top-route-11
+# and the first try of top-route-12 split only those 1 to 4 buffers, and
+# arr_iso reached the clamps after 350 to 510 ps), so its buffers go first,
+# and the inverter moves to the middle of its clamps.
+#
+# The clamps stay where the placer put them, near the logic that reads them.
+# Put just outside their slice pins (top-route-12's first try), the clamps
+# of an east slice's reply data sent arr_iso from the west pin to the east
+# end and back to u_regs, and its 1000 ps bound missed by 193.7 ps at SS
+# after the tree.
 set clamp_nets 0
 set inverters {}
 foreach inst [$block getInsts] {
@@ -538,7 +495,7 @@ foreach inst $inverters {
   }
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $inst setPlacementStatus PLACED
-  split_by_location $clamp_enable 64 $buffer_x4 [string map {. _} [$inst getName]]_leaf
+  split_by_location $clamp_enable 32 $buffer_x4 [string map {. _} [$inst getName]]_leaf
   split_by_location $clamp_enable 8 $buffer_x4 [string map {. _} [$inst getName]]_trunk
   incr clamp_nets
 }

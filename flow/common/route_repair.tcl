@@ -90,8 +90,35 @@ if {$count > 0} {
   }
   global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
     -verbose
-  detailed_route -output_drc $build/reports/5_4_route_repair_drc.rpt \
-    -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
+  # The router can stop on a pin that lost its access points (DRT-1231, on
+  # u_fill's scan enable in the first run): that pin's net loses its wires
+  # too and the router runs again, as in the ECO (route_eco.tcl).
+  set command [list detailed_route -output_drc $build/reports/5_4_route_repair_drc.rpt \
+    -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1]
+  for {set attempt 1} {[catch {tee -variable log $command} message]} {incr attempt} {
+    set stopped {}
+    foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $log] {
+      foreach word [split $line] {
+        set iterm [$block findITerm [string trimright $word .]]
+        if {$iterm eq "NULL"} {
+          set iterm [$block findITerm [string map {\\ {}} [string trimright $word .]]]
+        }
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set stopped [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+    if {![dict size $stopped] || $attempt >= $eco_route_attempts} {
+      save_stage 5_4_route_repair-failed
+      error $message
+    }
+    foreach net [dict values $stopped] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Route attempt $attempt stopped with DRT-1231, unrouted [join [dict keys $stopped] {, }]"
+  }
   set report [open $build/reports/5_4_route_repair_drc.rpt]
   set left [regexp -all {violation type} [read $report]]
   close $report
