@@ -103,3 +103,18 @@ crossbar as ``arr_iso`` rises, the first try without a park lost all six
 adds, so each group is now parked and only the window is judged. Forcing a
 stage picks an outcome but does not model a stage that settles late within
 its cycle, and the torn clamps hold one fixed pattern for one edge.
+
+Reply stage (later commit)
+--------------------------
+
+With a register per slice for the reply (``stage_valid_q``,
+``stage_rdata_q`` in ``rtl/top/ccu_regs.v``, added for arr_iso's bound at
+the top), the reply's capture edge is a cycle before ``reply_q``, and the
+earlier bad copy ``short_check`` (``check_wait`` left at 0) checks long
+enough: the bench passed it, which is right. ``short_check`` now ends the
+access in the cycle in which ``reply_q`` shows the reply. On that RTL,
+``tests/cases/restore_window_bad_regs.sh all`` printed ``PASS none``
+(0 edges broke the isolation window), ``PASS ungated`` (6 edges) and
+``PASS short_check`` (reads, torn or not, that used a reply captured before
+the first stage showed ``arr_iso`` at 1). The bench (16 of 16), coverage,
+``make rail-off-sim`` and ``make xcheck-sim`` passed on it too.

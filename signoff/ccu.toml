@@ -97,9 +97,9 @@ reason = "arr_iso drives the clamps directly, so the clamped crossbar and wake o
 [[crossing]]
 scheme = "other"
 from = ["arr_iso"]
-to = ["u_regs.reply_q", "u_regs.reply_rdata_q"]
+to = ["u_regs.stage_valid_q", "u_regs.stage_rdata_q"]
 modes = ["func", "func_arr_off"]
-reason = "the clamped configuration reply of the open slice is captured in reply_q and reply_rdata_q, which can sample it while arr_iso rises. Nothing else in u_regs reads the reply. The state machine decides on reply_q alone and ends the access two cycles later with the captured data only if array_isolated from u_array_status_sync is still 0, which shows that arr_iso was 0 at the capture edge. Otherwise the access ends with data 0 and reg_error, as for any access open when the array parks."
+reason = "each slice's clamped configuration reply is registered in stage_valid_q and stage_rdata_q beside its clamps, which can sample it while arr_iso rises. Nothing else in u_regs reads the reply. The state machine decides on reply_q, the open slice's stage_valid_q a cycle later, and ends the access two cycles after that with the captured data only if array_isolated from u_array_status_sync is still 0, which shows that arr_iso was 0 at reply_q's edge and so, since arr_iso rises once in a park and falls only while arr_rst_n holds the slices in reset, at the stage's edge before it. Otherwise the access ends with data 0 and reg_error, as for any access open when the array parks."
 
 # Register port handshake
 [[crossing]]
@@ -121,7 +121,7 @@ reason = "the result is written in clk no later than ack rises and holds until t
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.cfg_rsp_rdata[13]", "u_slice*.cfg_rsp_rdata[14]", "u_slice*.cfg_rsp_rdata[15]", "u_slice*.cfg_rsp_rdata[17]", "u_slice*.cfg_rsp_rdata[19]", "u_slice*.cfg_rsp_rdata[20]", "u_slice*.cfg_rsp_rdata[21]", "u_slice*.cfg_rsp_rdata[24]", "u_slice*.cfg_rsp_rdata[25]", "u_slice*.cfg_rsp_rdata[28]", "u_slice*.cfg_rsp_rdata[29]", "u_slice*.cfg_rsp_rdata[30]", "u_slice*.cfg_rsp_rdata[31]"]
-to = ["u_regs.reply_rdata_q"]
+to = ["u_regs.stage_rdata_q"]
 reason = "these reply bits are 0 for every slice register (SLICE_ID, MBIST_CTRL, MBIST_STATUS in slice_mbist.v), so the slice drives them from tie cells and its Liberty view gives them no clock"
 
 # Slice scan inputs

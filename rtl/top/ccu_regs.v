@@ -169,34 +169,69 @@ module ccu_regs (
         end
     end
 
+    // Register each slice's reply beside its clamps
+    // Taken straight into reply_rdata_q, a reply from an east slice crossed
+    // the spine through the select after arr_iso had crossed it to that
+    // slice's clamps: -338.6 ps against arr_iso's 1000 ps bound, and the
+    // slice's own reply -228.1 ps, at global route (run top-route-12). One
+    // register per slice ends both paths beside the clamps, and the select
+    // has a cycle of its own. The data is taken only with the reply valid,
+    // as below, and is reset, so that no top register holds an unknown.
+    reg [5:0] stage_valid_q;
+    reg [191:0] stage_rdata_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid_q <= 6'd0;
+        end else begin
+            stage_valid_q <= cfg_rsp_valid;
+        end
+    end
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < 6; stage = stage + 1) begin : g_reply_stage
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    stage_rdata_q[32*stage+31:32*stage] <= 32'd0;
+                end else if (cfg_rsp_valid[stage]) begin
+                    stage_rdata_q[32*stage+31:32*stage] <= cfg_rsp_rdata[32*stage+31:32*stage];
+                end
+            end
+        end
+    endgenerate
+
     // select the open slice's reply
     always @(*) begin
         case (open_slice)
-            3'd0: slice_reply = cfg_rsp_valid[0];
-            3'd1: slice_reply = cfg_rsp_valid[1];
-            3'd2: slice_reply = cfg_rsp_valid[2];
-            3'd3: slice_reply = cfg_rsp_valid[3];
-            3'd4: slice_reply = cfg_rsp_valid[4];
-            3'd5: slice_reply = cfg_rsp_valid[5];
+            3'd0: slice_reply = stage_valid_q[0];
+            3'd1: slice_reply = stage_valid_q[1];
+            3'd2: slice_reply = stage_valid_q[2];
+            3'd3: slice_reply = stage_valid_q[3];
+            3'd4: slice_reply = stage_valid_q[4];
+            3'd5: slice_reply = stage_valid_q[5];
             default: slice_reply = 1'b0;
         endcase
     end
 
     always @(*) begin
         case (open_slice)
-            3'd0: slice_rdata = cfg_rsp_rdata[31:0];
-            3'd1: slice_rdata = cfg_rsp_rdata[63:32];
-            3'd2: slice_rdata = cfg_rsp_rdata[95:64];
-            3'd3: slice_rdata = cfg_rsp_rdata[127:96];
-            3'd4: slice_rdata = cfg_rsp_rdata[159:128];
-            3'd5: slice_rdata = cfg_rsp_rdata[191:160];
+            3'd0: slice_rdata = stage_rdata_q[31:0];
+            3'd1: slice_rdata = stage_rdata_q[63:32];
+            3'd2: slice_rdata = stage_rdata_q[95:64];
+            3'd3: slice_rdata = stage_rdata_q[127:96];
+            3'd4: slice_rdata = stage_rdata_q[159:128];
+            3'd5: slice_rdata = stage_rdata_q[191:160];
             default: slice_rdata = 32'd0;
         endcase
     end
 
     // Capture the open slice's reply. The clamps can cut it at any moment as
     // arr_iso rises, so it is used only once array_isolated has shown that
-    // arr_iso was still 0 at the capture edge.
+    // arr_iso was still 0 at the capture edge. That edge is now the reply
+    // stage's, a cycle before reply_q's; arr_iso rises once in a park and
+    // falls only while the array reset holds the slices, so a 0 that
+    // array_isolated shows for a later edge holds for that one too.
     always @(posedge clk) begin
         if (!rst_n) begin
             reply_q <= 1'b0;

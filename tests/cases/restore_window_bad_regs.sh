@@ -25,6 +25,8 @@ if [ "$case_name" = all ]; then
     exit $status
 fi
 
+old2=''
+new2=''
 case $case_name in
     # the register port as it stands
     none)
@@ -36,10 +38,20 @@ case $case_name in
         old='assign cfg_req_valid = slice_request & {6{~array_isolated}};'
         new='assign cfg_req_valid = slice_request;'
         expect='valid or ready into slices [01]+ still 1 at clk edge 4 after arr_iso rose' ;;
-    # the reply used one cycle after its capture, on the stage that sampled arr_iso at the capture edge
+    # the reply used as soon as reply_q shows it, two cycles early
+    # Since the reply stage registers each slice's reply a cycle before
+    # reply_q, a check one cycle shorter (the earlier bad copy, check_wait
+    # left at 0) still sees a late first synchronizer stage, and the bench
+    # rightly passed it. Ending the access in the cycle that reply_q shows
+    # the reply leaves a late stage unseen.
     short_check)
-        old='                        check_wait <= 1'"'"'b1;'
-        new='                        check_wait <= 1'"'"'b0;'
+        old='                        state <= STATE_CHECK;
+                        check_wait <= 1'"'"'b1;'
+        new='                        state <= STATE_DONE;
+                        ack <= 1'"'"'b1;
+                        result_error <= 1'"'"'b0;'
+        old2='        end else if (state == STATE_CHECK && !blocked && !check_wait && !cfg_req_write) begin'
+        new2='        end else if (state == STATE_SLICE && !blocked && reply_q && !cfg_req_write) begin'
         expect='torn reply delivered' ;;
     *)
         echo "unknown case $case_name"
@@ -52,13 +64,18 @@ mkdir -p "$work" || { echo "cannot make $work"; exit 1; }
 cp -r "$project/rtl" "$work/rtl" || exit 1
 if [ -n "$old" ]; then
     echo "$case_name: patching rtl/top/ccu_regs.v"
-    python3 - "$work/rtl/top/ccu_regs.v" "$old" "$new" <<'PATCH' || exit 1
+    python3 - "$work/rtl/top/ccu_regs.v" "$old" "$new" "$old2" "$new2" <<'PATCH' || exit 1
 import sys
-path, old, new = sys.argv[1:]
+path = sys.argv[1]
 text = open(path).read()
-if text.count(old) != 1:
-    sys.exit(f"cannot patch: '{old.strip()}' not found once in ccu_regs.v")
-open(path, "w").write(text.replace(old, new))
+pairs = sys.argv[2:]
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if not old:
+        continue
+    if text.count(old) != 1:
+        sys.exit(f"cannot patch: '{old.strip()}' not found once in ccu_regs.v")
+    text = text.replace(old, new)
+open(path, "w").write(text)
 PATCH
 fi
 
