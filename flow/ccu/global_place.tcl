@@ -217,9 +217,20 @@ foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2
 set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 29}] : ""}]
 tee -quiet -variable placer_log [list global_placement -density $place_density {*}$timing]
 puts $placer_log
+# A divergence late in the run, once the overflow is under
+# place_divergence_overflow, returns the snapshot of least wire length and
+# the run goes on from it. With the reply stage of commit f06f15e the
+# placer diverged at iteration 310 twice, once with its repair kept and once
+# with it virtual, as the edge bands' penalty grew, and returned snapshots at
+# 0.230 and 0.226 (top-route-13); top-route-2's divergence, which stops the
+# run, came at 0.24 after a reverted routability pass.
 if {[regexp -line {^.*(GPL-0323|GPL-0998).*$} $placer_log diverged]} {
-  save_stage 3_2_global_place-failed
-  error "global placement diverged: $diverged"
+  if {![regexp {GPL-0999\] Revert to iter: +\d+ overflow: ([\d.]+)} $placer_log all snapshot_overflow]
+      || $snapshot_overflow > $place_divergence_overflow} {
+    save_stage 3_2_global_place-failed
+    error "global placement diverged: $diverged"
+  }
+  puts "Global placement diverged late and returned its snapshot at overflow $snapshot_overflow"
 }
 
 # Find the clock port behind a register

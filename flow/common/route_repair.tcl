@@ -14,8 +14,10 @@ source $::env(FLOW_DIR)/eco_settings.tcl
 open_stage 5_3_eco
 
 # Nets of cells within this many um of a violation are routed again with the
-# nets that it names.
-set route_repair_halo 3.0
+# nets that it names. With 3 um the 14 violations of slice-route-7's ECO took
+# 1,217 nets, whose reroute left 8,580 violations after 12 passes and
+# stalled (run slice-route-7, 5_4 first try): only the named nets go now.
+set route_repair_halo 0.0
 set_routing
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 set block [ord::get_db_block]
@@ -59,7 +61,7 @@ if {$count > 0} {
     }
   }
   set halo [ord::microns_to_dbu $route_repair_halo]
-  foreach marker $markers {
+  foreach marker [expr {$halo > 0 ? $markers : {}}] {
     lassign [lmap value $marker {ord::microns_to_dbu $value}] x0 y0 x1 y1
     set x0 [expr {$x0 - $halo}]
     set y0 [expr {$y0 - $halo}]
