@@ -114,7 +114,7 @@ SLICE_LATE_TCL := $(SLICE_COMMON_TCL) $(SLICE_FLOW)/route_settings.tcl $(COMMON)
 	$(COMMON)/reports.tcl $(COMMON)/tree_reports.tcl $(COMMON)/flow_exceptions.tcl $(SLICE_FLOW)/func.sdc
 
 $(SB)/stamps/4_1_cts: $(SB)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/cts.tcl $(COMMON)/gate_balance.tcl
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/cts.tcl $(COMMON)/gate_balance.tcl $(COMMON)/clock_fixes.tcl
 
 $(SB)/4_1_cts.odb: $(SB)/stamps/4_1_cts
 	$(STAGE) 4_1_cts $(COMMON)/cts.tcl

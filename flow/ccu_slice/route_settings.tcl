@@ -17,6 +17,15 @@ set clock_cluster_diameter 40
 set gate_tolerance 15
 set gate_rounds 3
 
+# A leaf whose sinks span more than this many um (half perimeter) gets a
+# sibling buffer (flow/common/clock_fixes.tcl). A clock gate whose registers
+# sit more than the tolerance before the free ones, in ps at SS, takes a
+# delay buffer at its clock input, for at most the given rounds.
+set clock_leaf_span 60
+set early_gate_tolerance 25
+set early_gate_rounds 8
+set early_gate_buffer BUFx4_ASAP7_75t_L
+
 # Post-tree repair
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
 # so the block keeps 10 ps of hold margin. The SRAM inputs want about 50 ps

@@ -4,6 +4,7 @@ source $::env(PROJECT)/flow/common/open.tcl
 source $::env(PROJECT)/flow/common/checks.tcl
 source $::env(PROJECT)/flow/common/tree_reports.tcl
 source $::env(PROJECT)/flow/common/gate_balance.tcl
+source $::env(PROJECT)/flow/common/clock_fixes.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
 open_stage 3_place
 read_constraints $main_sdc
@@ -135,6 +136,15 @@ read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 set_propagated_clock [all_clocks]
 balance_clock_gates $gate_tolerance $gate_rounds
+estimate_parasitics -placement
+
+# Split long leaves and delay early gates
+split_long_leaves $clock_leaf_span
+estimate_parasitics -placement
+delay_early_gates $early_gate_tolerance $early_gate_rounds $early_gate_buffer
+detailed_placement
+global_connect
+check_placement -verbose
 estimate_parasitics -placement
 
 # Report the tree
