@@ -531,5 +531,45 @@ stage reached.
      - see record
      - see record
      - `slice-signoff-4 <slice-signoff-4.rst>`_
+   * - slice-signoff-5
+     - ``ccu_slice``
+     - ``signoff`` on slice-route-7 after its routed ECO
+     - -9.7
+     - -56.3
+     - 27.0 SS, -4.4 FF
+     - 0
+     - 14 router violations
+     - see record
+     - `slice-signoff-5 <slice-signoff-5.rst>`_
+   * - top-route-12
+     - ``ccu``
+     - global route, repair stopped (clamp placement tries)
+     - -338.6
+     - -153,037
+     - -18.2 SS, -43.1 FF
+     - 0
+     - not routed
+     - see record
+     - `top-route-12 <top-route-12.rst>`_
+   * - top-route-13
+     - ``ccu``
+     - global route with clock refit, reply stage
+     - -60.7
+     - -12,823
+     - 31.4 SS, 10.0 FF
+     - 0
+     - not routed
+     - 7,360.9
+     - `top-route-13 <top-route-13.rst>`_
+   * - slice-cts-8
+     - ``ccu_slice``
+     - tree stage alone, long leaves and early gates
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - see record
+     - `slice-cts-8 <slice-cts-8.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -11,76 +11,77 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_route_8.png" width="360" alt="Routed top: six slice outlines in two rows around the spine">
+<img src="runs/pictures/ccu_clock_13.png" width="360" alt="Top at global route: six slice outlines, the spine's cells, the clock trunk and taps">
 
 ## Status
 
-The design is **not signed off**. The best routed databases are
-slice-route-4 (signed off in part by slice-signoff-3) and top-route-8
-(top-signoff-2), both routed to GDS. This session rebuilt both levels on a
-new machine: slice-route-7 routed clean (0 violations) on the registered
-fill lane with hold repaired by delay cells, but its routed ECO did not
-finish (see below), and top-route-11, with the spine's register tree fed
-from the centre and its clock refitted on global-route wires, reached
-global route. The figures below name their run; the commit of each run is
-in its record in `runs/`.
+The design is **not signed off**. The last routed and signed top is still
+top-route-8 (top-signoff-2). The slice's best routed database is
+slice-route-7 after its routed ECO, read by slice-signoff-5: 23 groups pass,
+and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
+skew, and 14 router violations. The top on that slice's views,
+top-route-13, reached global route with no overflow, hold met at SS and FF
+and setup -60.7 ps, all of it on the slices' port budgets; its detailed
+route had not finished when this README was written. Figures name their
+run; each run's commit is in its record in `runs/`.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -32.1 ps, hold -38.0 ps (FF), routed before the ECO | slice-signoff-4 |
-| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; -95.2 ps and -9.4 ps (FF) at global route | top-signoff-2, top-route-11 |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -9.7 ps (13 endpoints), hold -4.4 ps (FF, 1 endpoint) | slice-signoff-5 |
+| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; -60.7 ps, hold +31.4 ps (SS) and +10.0 ps (FF) at global route | top-signoff-2, top-route-13 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
 | Hit latency | at most 7 cycles | 7 | bench, workload run |
-| Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-4 (size) |
-| Static drop, slice | 0.3% | VSS 1.41% (signed), 0.21% on the new grid (estimate) | slice-signoff-3, slice-ir-1 |
+| Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
+| Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% | ir-2 |
-| SLVT share | at most 25% | slice 11.5%, top 2.9% | slice-route-7, top-route-11 |
-| Slice utilization | 53 +- 3% | 56.6% at global route | slice-route-7 |
-| DRC and LVS, slice | clean | clean (routed, before the ECO) | slice-signoff-4 |
+| SLVT share | at most 25% | slice 11.5%, top 0.4% | slice-route-7, top-route-13 |
+| Slice utilization | 53 +- 3% | 56.8% (final) | slice-route-7 |
+| DRC and LVS, slice | clean | DRC passes; 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
 | DRC and LVS, top | clean | 4 router shorts, LVS fails on them | top-signoff-2 |
 
 Closed in this session:
 
-- Electrical limits of the slice: slew and capacitance pass on the routed
-  slice-route-7 (slice-signoff-4), from the repair at global route with
-  margin; the pending row is removed. 214 `scan_en` nets of that copy had
-  no parasitics (a name clash that the skipped ECO renames), so their loads
-  were not judged.
-- Hold repair takes the HB delay cells alone: the slice's 60 ps input
-  allowance took 4,213 cells after the tree (about 11,000 plain buffers
-  before, which stalled at -44.7 ps), and the top's repair stage 1,425.
-- The top's clock: the register tree is fed from the centre buffer (spine
-  mean 730 ps at SS on the tree's estimate, 896 ps before), and at global
-  route every spine tap group and every slice is refitted on the router's
-  wires (`flow/ccu/clock_refit.tcl`): slices within 2.6 ps of the spine at
-  SS and 15 to 24 ps after it at FF, setup -95.2 ps against -281.0 ps in
-  top-route-9.
-- The causes of rail-off-netlist-1 are changed: every top scan output is
-  ANDed with `scan_en` in the stitch, and the register port takes a slice's
-  reply data only with its reply valid (commit f2f1431; the RTL rail-off
-  run and the bench pass; no final netlist yet to run it again).
-- The edge-cell and UPF checks pass on top-route-11's global route database.
+- The slice's routed ECO finished (full reroute, 14 violations left) and was
+  signed in part (slice-signoff-5): the netlist groups, electrical limits,
+  parasitics, power (56.4 mW), DRC and the static drop pass; the pending
+  row on the slice's drop is removed.
+- The crossbar's response ready into the slices comes from a register, with
+  a head and a skid register per source (commit a31fd94); it led
+  top-route-11 at -95.2 ps and is no longer among the worst paths.
+- Each slice's configuration reply is registered beside its clamps
+  (commit f06f15e): arr_iso's 1000 ps bound into the register port, -61.1
+  to -338.6 ps in top-route-11 and -12, is met (+11.8 ps after the tree).
+  The restore-window bad copy `short_check` was made two cycles short, since
+  one cycle short is correct with the stage; none, ungated and short_check
+  behave as expected.
+- The clamp enables are split by location after the placer's own buffers
+  are removed (it had kept 12 to 16 on each, so the split spread only 1 to
+  4 of them).
+- Top hold after global route is met at both corners (top-route-13), with
+  1,256 HB4 cells; the global route took 817 s.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: the routed ECO (hold repair with 509 delay cells, setup repair)
-  has no routed result yet: routing only the changed nets stalled near
-  3,700 violations and the run was then killed for memory; the full
-  reroute was started again. Utilization 56.6% against 53 +- 3%: the 60 ps
-  allowance's 4,213 HB4 cells take 1.1 points.
-- Top: detailed route, DRC, LVS and every `signoff` group on a routed top
-  with the edge bands and the new clock; insertion about 790 ps at SS
-  against 630 planned; the crossbar's combinational ready into the outer
-  slices (-95.2 ps) and `arr_iso` into the register port's reply data
-  (-61.1 ps, new with the reply-valid capture).
-- IR on both levels with the SRAM rule on routed databases, the netlist
-  rail-off run, and the own scripts on closing databases.
+- Slice: 14 router violations at the tag macros' pins (two route repairs
+  did not converge); setup -9.7 ps and port skew 53.5 ps behind clock gates
+  that the tree builds early, and clock slew 97.3 ps at TT on leaves that
+  span up to 95 um. The tree stage now splits long leaves and delays early
+  gates (commit e9ea9ab, tried on the placement only: slice-cts-8), which
+  needs a full slice run. The slice's port budgets must leave the top's
+  30 to 52 ps of VDD_ARR port buffer, which also needs that run.
+  Utilization 56.8% against 53 +- 3%.
+- Top: detailed route, DRC, LVS and every `signoff` group on top-route-13;
+  insertion about 716 ps at SS against 630 planned; IR with the SRAM rule
+  on a routed top; the netlist rail-off run and the own scripts on closing
+  databases.
+- `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
+  until a sign-off run writes them with `--record`.
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of f96d6d2; later commits change flow settings of stages
-that CI does not run, documents and run records.
+clean checkout of 47e8055; later commits change the register port RTL (bench and RTL runs pass on it), the slice's
+tree stage, which CI does not run, documents and run records.
 
 ## Using the repository
 
