@@ -106,3 +106,23 @@ antenna violation. The final stage's own extraction then read setup
 -9.7 ps (TNS -56.3 ps) and hold -4.6 ps, at 56.8% utilization, and the
 views of all three corners were written. No ``signoff`` run has read this
 database yet, and its 14 violations need a routed fix first.
+
+Route repair after the ECO
+--------------------------
+
+A stage after the ECO (``flow/common/route_repair.tcl``, ``5_4_route_repair``)
+reroutes the nets of the ECO's 14 markers on its database, the rest of the
+routing held. Three runs this session, at 6 and 8 threads:
+
+- Nets within 3 um of a marker, 1,217 of them: the first run was killed for
+  memory in its first pass (28 GB, beside slice-signoff-5 and the top's
+  flow). The second stopped on DRT-1231 at three scan enable pins in turn
+  (``u_fill.g_queue[0].g_entry[3].data[35]``, ``u_front.command_line[14]``,
+  ``u_home.response[4].held[19]``); each time the stage unrouted that pin's
+  net and started again, each first pass about 12 minutes. The fourth
+  attempt went 14,911, 10,586, 10,193, 8,953 and then 8,873 to 8,580 over
+  seven more passes, and was stopped as not converging.
+- The 15 nets that the markers name: stopped on DRT-1231 at the first of the
+  same pins, and ended to give the top's detailed route the memory.
+
+The final database and views in use are those of the ECO (14 violations).
