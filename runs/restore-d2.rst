@@ -118,3 +118,14 @@ access in the cycle in which ``reply_q`` shows the reply. On that RTL,
 ``PASS short_check`` (reads, torn or not, that used a reply captured before
 the first stage showed ``arr_iso`` at 1). The bench (16 of 16), coverage,
 ``make rail-off-sim`` and ``make xcheck-sim`` passed on it too.
+
+The sign-off run's mutants on commit 84fcbe3 (CI) left survivor 93:
+``~isolated[src]`` stuck at 1 in the crossbar's new response ready
+(``xbar_rsp_out_ready[src] = ready_q & ~isolated[src]``), which then falls a
+cycle late, at the fourth edge. The sign-off bench cannot force the
+synchronizers, so it does not see the window. The probe test now has that
+mutant as a fourth bad copy, ``rsp_ready_ungated``: it failed with 72 edges
+that broke the window (``xbar_rsp_out_ready`` 111111 at edge 4), and the
+script printed ``PASS rsp_ready_ungated``. ``make restore-window`` runs all
+four cases; it is not part of CI or of ``signoff``, so in the sign-off run
+the mutant still survives.

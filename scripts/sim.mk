@@ -10,7 +10,7 @@ SLICE_BUILD ?= $(PROJECT)/build/ccu_slice
 
 .PHONY: sims rail-off-sim rail-off-sim-netlist xcheck-sim scan-sim scan-sim-slice scan-sim-top
 .PHONY: sim-fail-tests rail-off-sim-fail-test rail-off-sim-netlist-fail-test xcheck-sim-fail-test
-.PHONY: scan-sim-fail-test
+.PHONY: scan-sim-fail-test restore-window
 
 sims: rail-off-sim rail-off-sim-netlist xcheck-sim scan-sim
 
@@ -35,6 +35,12 @@ scan-sim-slice:
 
 scan-sim-top:
 	cd $(PROJECT) && scripts/scan_sim.sh scan-sim-top top $(SIM_WORK)/scan_top $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# The isolation window with the synchronizers forced either way, on the RTL
+# as it stands and on three bad copies, each of which must fail
+# (runs/restore-d2.rst)
+restore-window:
+	cd $(PROJECT) && tests/cases/restore_window_bad_regs.sh all $(SIM_WORK)/restore_window
 
 # Each check must fail on its bad input
 sim-fail-tests: rail-off-sim-fail-test rail-off-sim-netlist-fail-test xcheck-sim-fail-test \

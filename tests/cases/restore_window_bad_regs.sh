@@ -7,7 +7,7 @@
 
 set -u
 if [ $# -lt 2 ]; then
-    echo "usage: restore_window_bad_regs.sh none|ungated|short_check|all WORK"
+    echo "usage: restore_window_bad_regs.sh none|ungated|short_check|rsp_ready_ungated|all WORK"
     exit 1
 fi
 case_name=$1
@@ -19,7 +19,7 @@ period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clock
 
 if [ "$case_name" = all ]; then
     status=0
-    for name in none ungated short_check; do
+    for name in none ungated short_check rsp_ready_ungated; do
         "$0" "$name" "$work/$name" || status=1
     done
     exit $status
@@ -27,6 +27,7 @@ fi
 
 old2=''
 new2=''
+patched=rtl/top/ccu_regs.v
 case $case_name in
     # the register port as it stands
     none)
@@ -53,6 +54,15 @@ case $case_name in
         old2='        end else if (state == STATE_CHECK && !blocked && !check_wait && !cfg_req_write) begin'
         new2='        end else if (state == STATE_SLICE && !blocked && reply_q && !cfg_req_write) begin'
         expect='torn reply delivered' ;;
+    # the crossbar's registered response ready without its gate on the
+    # slice's synchronized isolation: it then falls a cycle late (mutant 93
+    # of the sign-off run on commit 84fcbe3, which the sign-off bench,
+    # without forcing, does not kill)
+    rsp_ready_ungated)
+        patched=rtl/top/ccu_sync_xbar.v
+        old='            assign xbar_rsp_out_ready[src] = ready_q & ~isolated[src];'
+        new='            assign xbar_rsp_out_ready[src] = ready_q;'
+        expect='valid or ready into slices [01]+ still 1 at clk edge 4 after arr_iso rose' ;;
     *)
         echo "unknown case $case_name"
         exit 1 ;;
@@ -63,8 +73,8 @@ mkdir -p "$work" || { echo "cannot make $work"; exit 1; }
 # Copy the RTL and patch the register port
 cp -r "$project/rtl" "$work/rtl" || exit 1
 if [ -n "$old" ]; then
-    echo "$case_name: patching rtl/top/ccu_regs.v"
-    python3 - "$work/rtl/top/ccu_regs.v" "$old" "$new" "$old2" "$new2" <<'PATCH' || exit 1
+    echo "$case_name: patching $patched"
+    python3 - "$work/$patched" "$old" "$new" "$old2" "$new2" <<'PATCH' || exit 1
 import sys
 path = sys.argv[1]
 text = open(path).read()
@@ -73,7 +83,7 @@ for old, new in zip(pairs[0::2], pairs[1::2]):
     if not old:
         continue
     if text.count(old) != 1:
-        sys.exit(f"cannot patch: '{old.strip()}' not found once in ccu_regs.v")
+        sys.exit(f"cannot patch: '{old.strip()}' not found once in {path}")
     text = text.replace(old, new)
 open(path, "w").write(text)
 PATCH

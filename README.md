@@ -80,7 +80,8 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 47e8055; later commits change the register port RTL (bench and RTL runs pass on it), the slice's
+clean checkout of 84fcbe3 (bench 16 of 16, coverage, mutants with the
+survivors 6, 9 and 11 of earlier runs); later commits change the slice's
 tree stage, which CI does not run, documents and run records.
 
 ## Using the repository
