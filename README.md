@@ -77,6 +77,11 @@ Open, each with its figure in `signoff/pending`:
   databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
+- Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
+  and one clamp's enable), the crossbar's response ready without its
+  isolation gate survives the sign-off bench, which cannot force the
+  synchronizers; only the probe test of `make restore-window` kills it
+  (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
