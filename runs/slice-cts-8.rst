@@ -28,8 +28,38 @@ From the stage's log, on the tree's estimate:
    Early gate round 2: free registers at 415.0 ps at SS, earliest gated group -24.3 ps, 0 gates delayed
 
 The stage's clock report gave 131.0 ps of skew in one corner's latency
-summary where slice-route-7's tree gave 160.6 ps. Clock slew at TT and the
-port registers' spread were not measured: that needs the repair, routing and
-``signoff`` of a full slice run, which this session did not start. The
-steps are in the flow from this commit on, so the next slice run builds its
-tree with them.
+summary where slice-route-7's tree gave 160.6 ps.
+
+The same placement was then taken on through the repair after the tree and
+global route with make (``SLICE_BUILD`` a scratch folder, 4 threads, commit
+e9ea9ab's flow):
+
+.. list-table:: Against slice-route-7, same placement
+   :header-rows: 1
+
+   * - Stage
+     - slice-route-7
+     - this trial
+   * - after the tree and repair: setup WNS / TNS at SS
+     - -6.2 / -23.5 ps
+     - -11.8 / -100.5 ps
+   * - after the tree and repair: hold
+     - -2.0 ps
+     - -0.1 ps
+   * - hold cells after the tree
+     - 4,213
+     - 4,076
+   * - global route: setup (50 ps margin) / hold
+     - met / -50.3 ps (TNS -2,704.3)
+     - met / -67.1 ps (TNS -2,386.3)
+   * - global route: overflow
+     - 0
+     - 2 gcells of 1, at (158, 143) um
+   * - utilization
+     - 56.6%
+     - 56.6%
+
+Global route took 1,393 s at 4 threads. Clock slew at TT and the port
+registers' spread were not measured: they need the routed, extracted slice
+and ``signoff``, which this session did not run. The steps are in the flow
+from commit e9ea9ab on, so the next slice run builds its tree with them.
