@@ -74,4 +74,15 @@ and the top's port buffer on VDD_ARR, added after those budgets were set,
 takes 30 to 52 ps of them. The slice must leave that time inside its
 budgets; that needs a slice run.
 
-The detailed route was started on this database at 10 threads.
+Detailed route
+--------------
+
+The detailed route was started on this database with make at 10 threads
+(``flow/ccu/detail_route.tcl``). Its passes, from its log, ended with 48,796,
+26,170, 25,489, 11,784, 8,572, 7,094, 5,954, 5,055, 4,460 and 3,834
+violations (passes 0 to 9, 86 minutes; the first pass 14 minutes, the later
+ones 5 to 7), at a peak of 11.3 GB. The tenth pass was running when this
+record was written; the session ended before the route finished, so there is
+no routed top of this run, no DRC or LVS and no ``signoff`` group on it.
+top-route-8's route, on the older floorplan, needed 6,693 s at 5 threads
+and left 4 shorts.

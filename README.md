@@ -22,7 +22,8 @@ and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
 skew, and 14 router violations. The top on that slice's views,
 top-route-13, reached global route with no overflow, hold met at SS and FF
 and setup -60.7 ps, all of it on the slices' port budgets; its detailed
-route had not finished when this README was written. Figures name their
+route went from 48,796 to 3,834 violations in ten passes and had not
+finished when this README was written. Figures name their
 run; each run's commit is in its record in `runs/`.
 
 | Target | Limit | Best figure | Run |
