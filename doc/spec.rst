@@ -829,32 +829,33 @@ slice on the router's wires and adds delay stages where they are early
 
    * - Segment
      - Target
-     - Built in top-route-11 (global route wires)
+     - Built in top-route-13 (global route wires)
    * - Clock pin to the farthest slice clock pin
      - about 300 ps
-     - 440.9 to 446.0 ps
+     - 353.7 to 360.9 ps
    * - Slice clock pin to the slice's registers
      - about 330 ps
-     - 344.9 ps (slice-route-7 views after the tree, an estimate)
+     - 349.9 ps (slice-route-7's final views, after its ECO)
    * - Clock pin to the registers (insertion)
      - about 630 ps
-     - 788.3 ps spine mean, 785.8 to 790.9 ps slice registers
+     - 716.4 ps spine mean, 703.7 to 710.8 ps slice registers
    * - Slice and spine registers about one mean, at SS and FF
      - within 20 ps
-     - slices -2.6 to +2.6 ps (SS) and +15.1 to +24.4 ps (FF) from the spine
+     - slices -12.7 to -5.6 ps (SS) and +9.4 to +10.6 ps (FF) from the spine
    * - Hold taken by the derates on each cluster and NoC input
      - about 63 ps (SS), 40 ps (FF)
      - not measured on this run
 
 The 300 ps of the first row cover about 590 um of M6 and M7 with repeaters,
-about 0.5 ps/um. The slice figure is its own. At FF the slice takes 212.0 ps,
-and the whole insertion is about 505 ps.
+about 0.5 ps/um. The slice figure is its own. At FF the slice takes 217.1 ps,
+and the spine's registers sit at 449.9 ps (top-route-13; top-route-11 read
+788.3 ps at SS with the slices' early views).
 
 The 20 ps spread matters because the top and the slices exchange the crossbar,
 wake and configuration ports register to register with half the period on
 each side, and because the cluster and NoC budgets count from the mean
-register arrival of the top. At FF the slices sit up to 24.4 ps after the
-spine: a slice's own tree changes less between corners than the spine's path
+register arrival of the top. At FF the slices sat up to 24.4 ps after the
+spine in top-route-11 and 10.6 ps in top-route-13: a slice's own tree changes less between corners than the spine's path
 from the centre, and delay stages of one kind move both corners alike.
 
 The 5% derates act on the whole insertion at both ends of a cluster or NoC
