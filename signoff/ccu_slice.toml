@@ -11,19 +11,20 @@ synth = "$slice_build/1_synth.v"
 odb = "$slice_build/6_final.odb"
 gds = "$slice_build/6_final.gds"
 
-# Cluster ports, the top's budget carried to the slice pins
+# Cluster ports: the top's budget carried to the slice pins, with 70 ps for
+# the top's VDD_ARR port buffer (flow/ccu_slice/func.sdc)
 [[timing.port]]
 name = ["cluster*"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # NoC ports
 [[timing.port]]
 name = ["noc*"]
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -44,20 +44,30 @@ set outside [at_mean_arrival clk]
 # about what the top's tree takes from them.
 set top_hold_allowance 60
 
+# Setup allowance for the top's port buffer
+# Between the block's cluster or NoC port and the slice pin the top puts one
+# buffer in its VDD_ARR edge rows, with its wire: 30 to 52 ps at SS on the
+# global-route wires of run top-route-13, where the slices' registers also sat
+# 5.6 to 12.7 ps before the spine's mean at SS. With the block's own budgets
+# (360 and 460 ps) at the slice pins the top read -60.7 ps into the slices
+# and -60.8 ps out of them. The slice therefore gives these ports 70 ps more
+# than the block's budget on each side.
+set top_setup_allowance 70
+
 # Cluster ports
 set cluster_in [get_ports cluster_* -filter "direction == input"]
 set cluster_out [get_ports cluster_* -filter "direction == output"]
-set_input_delay {*}$outside -max 360 $cluster_in
+set_input_delay {*}$outside -max [expr {360 + $top_setup_allowance}] $cluster_in
 set_input_delay {*}$outside -min -$top_hold_allowance $cluster_in
-set_output_delay {*}$outside -max 360 $cluster_out
+set_output_delay {*}$outside -max [expr {360 + $top_setup_allowance}] $cluster_out
 set_output_delay {*}$outside -min 0 $cluster_out
 
 # NoC ports
 set noc_in [get_ports noc_* -filter "direction == input"]
 set noc_out [get_ports noc_* -filter "direction == output"]
-set_input_delay {*}$outside -max 460 $noc_in
+set_input_delay {*}$outside -max [expr {460 + $top_setup_allowance}] $noc_in
 set_input_delay {*}$outside -min -$top_hold_allowance $noc_in
-set_output_delay {*}$outside -max 460 $noc_out
+set_output_delay {*}$outside -max [expr {460 + $top_setup_allowance}] $noc_out
 set_output_delay {*}$outside -min 0 $noc_out
 
 # Crossbar, wake and configuration ports

@@ -12,8 +12,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $globa
 set ::clock_tree_built 1
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
-set_dont_use $dont_use
-unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+source $::env(PROJECT)/flow/common/hold_repair.tcl
 
 # Route
 pin_access
@@ -26,6 +25,7 @@ report_timing_corners 5_1_grt_before_repair
 # Repaired without margin, the extracted slice still had 551 pins over the
 # 320 ps slew limit at SS (slice-signoff-3), and its worst setup path left a
 # flop whose QN carried 29.5 fF at a 381 ps slew.
+protect_hold_cells 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
@@ -41,6 +41,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+protect_hold_cells 0
 
 # Repair antennas with diodes
 repair_antennas -iterations $antenna_iterations

@@ -17,6 +17,23 @@ proc repair_hold_with_delay_cells {args} {
   unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 }
 
+# Keep the hold cells out of later repairs
+# Setup repair at global route in run slice-cts-8 swapped the HB4 cells of
+# the cluster inputs for BUFx4_ASAP7_75t_SL, 12.8 ps at FF, to win setup
+# margin: hold on cluster_req0_mask went from -20.3 ps to -67.1 ps. While
+# set, the resizer neither resizes nor removes a cell that hold repair
+# added; it may still buffer the nets around it.
+proc protect_hold_cells {flag} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      $inst setDoNotTouch $flag
+      incr count
+    }
+  }
+  puts "Hold cells [expr {$flag ? {protected} : {released}}]: $count"
+}
+
 # Count the cells of each master among instances created by hold repair
 proc report_hold_cells {file} {
   set counts {}
