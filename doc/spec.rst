@@ -864,6 +864,16 @@ it from hold at every such input. The slice closes this inside, with input
 minimum delays earlier than the top's budget by the allowance
 ``top_hold_allowance`` of ``flow/ccu_slice/func.sdc``. That allowance is 60 ps.
 
+For setup the top's VDD_ARR port buffer and its wire stand between the
+block's cluster or NoC port and the slice pin: 30 to 52 ps at SS on the
+global route wires of top-route-13, where the slices' registers also sat
+5.6 to 12.7 ps before the spine's mean, and with the block's own budgets at
+the slice pins the top read -60.7 ps into the slices and -60.8 ps out of
+them. From commit 25f00b6 the slice times these ports with 70 ps more than
+the block's budget on each side (``top_setup_allowance``: 430 ps for the
+cluster ports and 530 ps for the NoC ports, input and output). No routed
+slice with these budgets exists yet.
+
 History: top-route-8 was built by the tree builder with the slice pins moved
 earlier by a script, and its extracted tree left 228 ps of skew inside the
 spine and the slices' registers up to 62 ps late. top-route-9 built the

@@ -29,8 +29,11 @@ set eco_limit_big_buffer BUFx12f_ASAP7_75t_L
 
 # Detailed route
 # Past its 18th pass the router works whole stubborn tiles, at 15 to 25
-# minutes a pass on 8 threads (slice-route-2), so the ECO stops at 20 and
-# reports what is left. Each DRT-1231 costs one more run of the router. The
-# full route of slice-route-4 was clean in 5,857 s at 10 threads.
-set eco_route_iterations 20
+# minutes a pass on 8 threads (slice-route-2), so the ECO stops at a set
+# pass and reports what is left. Each DRT-1231 costs one more run of the router. The
+# full route of slice-route-4 was clean in 5,857 s at 10 threads. The full
+# reroute of slice-route-7's ECO stopped at its 20th pass with 14 violations
+# at the tag macros' pins, where the first route of that run had needed 20
+# passes to go from 5 to 0, so the ECO now has 32.
+set eco_route_iterations 32
 set eco_route_attempts 4
