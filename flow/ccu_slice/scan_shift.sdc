@@ -37,20 +37,21 @@ set_load 10 [get_ports {noc_* xbar_* wake_* cfg_* scan_out*} -filter "direction 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Cluster ports
+# Cluster ports, with the functional mode's allowance for the top's port
+# buffer
 set cluster_in [get_ports cluster_* -filter "direction == input"]
 set cluster_out [get_ports cluster_* -filter "direction == output"]
-set_input_delay {*}$outside -max 360 $cluster_in
+set_input_delay {*}$outside -max 430 $cluster_in
 set_input_delay {*}$outside -min 0 $cluster_in
-set_output_delay {*}$outside -max 360 $cluster_out
+set_output_delay {*}$outside -max 430 $cluster_out
 set_output_delay {*}$outside -min 0 $cluster_out
 
 # NoC ports
 set noc_in [get_ports noc_* -filter "direction == input"]
 set noc_out [get_ports noc_* -filter "direction == output"]
-set_input_delay {*}$outside -max 460 $noc_in
+set_input_delay {*}$outside -max 530 $noc_in
 set_input_delay {*}$outside -min 0 $noc_in
-set_output_delay {*}$outside -max 460 $noc_out
+set_output_delay {*}$outside -max 530 $noc_out
 set_output_delay {*}$outside -min 0 $noc_out
 
 # Crossbar, wake and configuration ports
