@@ -41,8 +41,12 @@ set route_setup_margin 50
 # ports where the router could not clear them. HB3 and HB4 give more delay
 # a cell.
 # Hold repair takes these cells alone (flow/common/hold_repair.tcl).
+# Register loads of input buffers get their own BUFx2 before hold repair,
+# and after legalization setup and hold are repaired again twice.
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_split_buffer BUFx2_ASAP7_75t_R
+set hold_settle_rounds 2
 
 # Repair margins at global route, in percent of the slew and capacitance
 # limits

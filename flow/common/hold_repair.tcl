@@ -17,6 +17,73 @@ proc repair_hold_with_delay_cells {args} {
   unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 }
 
+# Give register loads of input buffers their own driver
+# Hold repair weighs a delay against the setup slack of the driver pin. Where
+# an input buffer also feeds logic with little setup slack, the register
+# behind it gets no delay (u_fill.beat_id[1] kept -42.7 ps at FF in slice run
+# s9). A buffer at the registers' centroid drives them alone, and the delay
+# goes behind it. It is named like a hold cell, so that later repairs keep it.
+proc split_register_loads {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || ![string match input* [$driver getName]] || ![llength $registers] || !$others} {
+      continue
+    }
+    set name "hold_split_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "Register loads split from $count input nets"
+}
+
+# Repair setup with the delay cells as the only buffers
+# Legalization spreads the hold cells that repair stacks at the cluster and
+# NoC inputs. In slice run s9 that took u_fill.beat_data[132] from +20.5 to
+# -67.0 ps of setup at SS (2.3 to 3.7 fF of wire on each HB4). Setup repair
+# that may remove, shrink or swap those cells, but adds no plain buffer,
+# takes back the excess before hold repair runs again.
+proc repair_setup_with_delay_cells {args} {
+  global hold_buffers dont_use
+  set_dont_use [get_lib_cells */BUF*]
+  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+  repair_timing -setup -skip_buffering -skip_gate_cloning {*}$args
+  unset_dont_use [get_lib_cells */BUF*]
+  set_dont_use $dont_use
+  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+}
+
 # Keep the hold cells out of later repairs
 # Setup repair at global route in run slice-cts-8 swapped the HB4 cells of
 # the cluster inputs for BUFx4_ASAP7_75t_SL, 12.8 ps at FF, to win setup

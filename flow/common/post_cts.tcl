@@ -26,11 +26,22 @@ unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 # Repair slew and setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin -repair_tns 100
+split_register_loads $hold_split_buffer
+estimate_parasitics -placement
 repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
-report_hold_cells $build/reports/4_cts_hold_cells.txt
 
 # Legalize the changes
 detailed_placement
+estimate_parasitics -placement
+
+# Settle the hold cells after legalization
+for {set round 1} {$round <= $hold_settle_rounds} {incr round} {
+  repair_setup_with_delay_cells -setup_margin $post_tree_setup_margin -repair_tns 100
+  repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_hold_cells $build/reports/4_cts_hold_cells.txt
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
