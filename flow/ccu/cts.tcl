@@ -215,14 +215,14 @@ foreach iterm $spine_sinks {
 # Build one level of the tree
 # Each node at centre x with half width w drives two children at x - w/2
 # and x + w/2, through a repeater halfway when the branch is longer than
-# clock_trunk_repeat, so that both sides match.
+# clock_spine_repeat, so that both sides match.
 proc build_spine_level {prefix input x width} {
-  global clock_trunk_buffer clock_trunk_repeat trunk_y
+  global clock_trunk_buffer clock_spine_repeat trunk_y
   set outputs {}
   foreach side {-1 1} name {west east} {
     set child_x [expr {$x + $side * $width / 2}]
     set net $input
-    if {$width / 2 > $clock_trunk_repeat} {
+    if {$width / 2 > $clock_spine_repeat} {
       set net [add_clock_buffer ${prefix}_${name}_repeater $clock_trunk_buffer $net {} \
         [expr {$x + $side * $width / 4}] $trunk_y]
     }
