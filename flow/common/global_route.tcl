@@ -25,7 +25,6 @@ report_timing_corners 5_1_grt_before_repair
 # Repaired without margin, the extracted slice still had 551 pins over the
 # 320 ps slew limit at SS (slice-signoff-3), and its worst setup path left a
 # flop whose QN carried 29.5 fF at a 381 ps slew.
-protect_hold_cells 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
@@ -37,6 +36,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # not finished after 30 minutes.
 estimate_parasitics -global_routing
 set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $post_tree_setup_margin}]
+protect_hold_cells 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement

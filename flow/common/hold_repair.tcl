@@ -89,7 +89,8 @@ proc repair_setup_with_delay_cells {args} {
 # the cluster inputs for BUFx4_ASAP7_75t_SL, 12.8 ps at FF, to win setup
 # margin: hold on cluster_req0_mask went from -20.3 ps to -67.1 ps. While
 # set, the resizer neither resizes nor removes a cell that hold repair
-# added; it may still buffer the nets around it.
+# added. Design repair must not run while it is set, since it cannot buffer
+# a net with such a load (RSZ-3006).
 proc protect_hold_cells {flag} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
