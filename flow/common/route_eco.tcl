@@ -150,11 +150,20 @@ if {$eco_repair} {
   # which no longer reaches every pin of some nets after the router's and the
   # last repair's changes (RSZ-0074, "found route to 1 pins, expected 2"), and
   # gate cloning would add loads to nets across the block.
-  # The hold cells keep their masters (protect_hold_cells).
+  # The hold cells first keep their masters (protect_hold_cells). A second
+  # pass with the plain buffers barred may then shrink them, where global
+  # route left setup misses behind them (u_fill.beat_data, -11.3 ps in
+  # slice-route-8), and hold repair below puts back what hold needs.
   protect_hold_cells 1
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
   protect_hold_cells 0
+  set_dont_use [get_lib_cells */BUF*]
+  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
+  unset_dont_use [get_lib_cells */BUF*]
+  set_dont_use $dont_use
   unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
   repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
     -max_buffer_percent $eco_buffer_percent -max_utilization $eco_max_utilization

@@ -1,0 +1,71 @@
+slice-route-8: port budgets for the top's buffer, hold cells that stay put
+========================================================================
+
+The slice was rebuilt with make from synthesis in a scratch build folder
+(``SLICE_BUILD``, 4 threads to global route), on the RTL of slice-route-7,
+with three changes to its flow:
+
+- The cluster and NoC ports are timed with 70 ps more than the block's
+  budgets on each side (430 and 530 ps, ``top_setup_allowance`` in
+  ``flow/ccu_slice/func.sdc``, commit 25f00b6), because the top's VDD_ARR
+  port buffer and its wire take 30 to 52 ps between the block's port and
+  the slice pin (top-route-13: -60.7 ps into the slices, -60.8 ps out).
+- The tree stage splits long leaves and delays early clock gates (commit
+  e9ea9ab, first tried in slice-cts-8).
+- Setup repair at global route and in the routed ECO leaves the hold cells
+  alone (``protect_hold_cells``). In slice-cts-8 it had swapped HB4 cells
+  for ``BUFx4_ASAP7_75t_SL`` at the cluster inputs and taken hold from
+  -20.3 to -67.1 ps.
+
+Repair after the tree
+---------------------
+
+The first pass of this run through the repair after the tree ended at setup
+-67.0 ps (TNS -3,272.1 ps) and hold -58.5 ps, where slice-cts-8 had ended at
+-11.8 and -0.1 ps with the old budgets. Two causes showed in the paths:
+
+- Legalization spread the hold cells that repair had stacked at the NoC
+  inputs. On ``noc_rd_rsp_data[132]`` into ``u_fill.beat_data[132]`` the
+  path read +20.5 ps of setup and +30.1 ps of hold right after hold repair
+  and -67.0 and +69.1 ps after ``detailed_placement``, each of its three
+  HB4 cells then driving 2.3 to 3.7 fF of wire in place of 0.8 fF.
+- ``u_fill.beat_id[2]`` kept -56.0 ps of hold at FF. Its input buffer
+  (``input685``, at the north edge) also drives a buffer 117 um away into
+  logic with little setup slack, and hold repair weighs a delay against the
+  setup slack of the driver pin.
+
+Trials on a copy of the built tree (``4_1_cts.odb``), 2 and 4 threads:
+
+.. list-table:: Repair after the tree, same tree
+   :header-rows: 1
+
+   * - Trial
+     - Setup WNS / TNS at SS
+     - Hold
+   * - as built (hold repair, then legalization)
+     - -67.0 / -3,272.1 ps
+     - -58.5 ps
+   * - hold repair keeping 30 ps of setup
+     - -16.4 ps on the same path
+     - -74.9 ps
+   * - two settle rounds after legalization (setup repair with the delay
+       cells as the only buffers, then hold repair and legalization again)
+     - -1.4 / -2.2 ps
+     - -42.7 ps (``u_fill.beat_id[1]``)
+   * - the same, with register loads of input buffers split first (371 nets)
+     - -1.4 / -2.2 ps
+     - -16.7 ps (TNS -187.8 ps, ``u_fill.read_id[0]``)
+
+The last is the flow from commit 38f21e4 (``flow/common/post_cts.tcl``,
+``split_register_loads`` and ``repair_setup_with_delay_cells`` in
+``flow/common/hold_repair.tcl``). The stage leaves 3,910 HB4, 9 other delay
+cells and 371 split buffers, at 56.3% utilization.
+
+Global route
+------------
+
+The first global route stopped in design repair with ``RSZ-3006`` (no
+buffer before the loads of a net whose loads were protected hold cells).
+The hold cells are now protected around setup repair only (commit of this
+record's run). Before its repair the global route read setup -65.7 ps (the
+NoC write outputs, ``noc_wr_req_mask[6]``) and hold -34.5 ps.
