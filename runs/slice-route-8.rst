@@ -66,6 +66,26 @@ Global route
 
 The first global route stopped in design repair with ``RSZ-3006`` (no
 buffer before the loads of a net whose loads were protected hold cells).
-The hold cells are now protected around setup repair only (commit of this
-record's run). Before its repair the global route read setup -65.7 ps (the
-NoC write outputs, ``noc_wr_req_mask[6]``) and hold -34.5 ps.
+The hold cells are now protected around setup repair only (commit
+b3da76d, ``flow/common/global_route.tcl``), and the stage ran again
+in 1,073 s at 4 threads.
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at SS
+     - Hold WNS / TNS
+   * - routed, before repair
+     - -65.7 / -5,197.2 ps (NoC write outputs, ``noc_wr_req_mask[6]``)
+     - -34.5 / -723.1 ps
+   * - after slew repair (1,179 buffers on 535 nets) and setup repair (1,091
+       cells resized, 793 of them to a faster threshold)
+     - -11.3 / -130.2 ps (``u_fill.beat_data[176]``, behind its hold cells)
+     - -41.6 / -2,538.5 ps (``u_fill.beat_lane[0]``)
+
+No overflow; 56.7% utilization. Setup repair now stops short on the NoC
+read data inputs, whose delay cells it may not touch; the routed ECO gets a
+second setup pass that may shrink them (``flow/common/route_eco.tcl``).
+Hold is left to the ECO as before (-50.3 ps, TNS -2,704.3 ps in
+slice-route-7).
