@@ -86,3 +86,13 @@ record was written; the session ended before the route finished, so there is
 no routed top of this run, no DRC or LVS and no ``signoff`` group on it.
 top-route-8's route, on the older floorplan, needed 6,693 s at 5 threads
 and left 4 shorts.
+
+The route was started again on the same database (``scripts/run_stage``, 10
+threads), and repeated the first run's passes exactly. It went on to 2,651,
+2,054, 1,513 and 1,165 violations (passes 10 to 13), the later passes taking
+10 to 12 minutes each, and was stopped after 139 minutes: at that rate it
+needed about seven more passes to come under the stage's limit of 200, and
+the slice's detailed route of slice-route-8, which cannot share the machine
+with it, had to start for the slice's ECO to finish in the session. The top
+is to be routed again on that slice's views, so this run has no routed
+database.
