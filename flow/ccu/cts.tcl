@@ -215,14 +215,14 @@ foreach iterm $spine_sinks {
 # Build one level of the tree
 # Each node at centre x with half width w drives two children at x - w/2
 # and x + w/2, through a repeater halfway when the branch is longer than
-# clock_spine_repeat, so that both sides match.
+# clock_trunk_repeat, so that both sides match.
 proc build_spine_level {prefix input x width} {
-  global clock_trunk_buffer clock_spine_repeat trunk_y
+  global clock_trunk_buffer clock_trunk_repeat trunk_y
   set outputs {}
   foreach side {-1 1} name {west east} {
     set child_x [expr {$x + $side * $width / 2}]
     set net $input
-    if {$width / 2 > $clock_spine_repeat} {
+    if {$width / 2 > $clock_trunk_repeat} {
       set net [add_clock_buffer ${prefix}_${name}_repeater $clock_trunk_buffer $net {} \
         [expr {$x + $side * $width / 4}] $trunk_y]
     }
@@ -495,13 +495,7 @@ for {set round 0} {$round < $free_chain_rounds} {incr round} {
       dict set means $bin [mean_arrival [tree_registers [[$free_tap findITerm Y] getNet]] ss 40]
     }
   }
-  # Keep the first round's target
-  # Taken again each round, the target crept from 864.2 to 893.5 ps at SS
-  # on top-route-13's tree as the chains overshot, and put a stage into the
-  # latest bins too.
-  if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set changed 0
   dict for {bin mean} $means {
     lassign [dict get $bin_taps $bin] net x free_tap gates

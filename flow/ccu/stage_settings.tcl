@@ -61,16 +61,9 @@ set free_chain_rounds 3
 # The tolerance is the most that the slices' registers may sit from the
 # spine's mean arrival at SS or FF, within the 18 ps that the cluster port
 # budgets allow.
-# BUFx16f lines on M6 run about 0.47 ps/um at SS with stages 75 um apart
-# and about 0.41 ps/um at 125 to 150 um (measured on top-route-13's global
-# route database), so the trunk's stages stand up to 160 um apart. The
-# register tree keeps its repeaters at 100 um. A BUFx16f branch and tap
-# take 11 to 15 ps at SS from each slice pin against BUFx12 on the same
-# wires.
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_trunk_repeat 160
-set clock_spine_repeat 100
-set slice_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_repeat 100
+set slice_clock_buffer BUFx12_ASAP7_75t_L
 set offset_buffers {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL}
 set offset_start_counts {4 4}
 set offset_stage_limit 40
