@@ -571,5 +571,25 @@ stage reached.
      - not routed
      - see record
      - `slice-cts-8 <slice-cts-8.rst>`_
+   * - slice-route-8
+     - ``ccu_slice``
+     - global route (detailed route running)
+     - -11.3
+     - -130
+     - -41.6
+     - 0
+     - not routed
+     - 56.7% utilization
+     - `slice-route-8 <slice-route-8.rst>`_
+   * - top-route-14
+     - ``ccu``
+     - global route on slice-route-8's early views, trunk trial
+     - -35.8
+     - -158
+     - 30.9 SS, 10.0 FF
+     - 0
+     - not routed
+     - 7,914.3
+     - `top-route-14 <top-route-14.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
