@@ -19,17 +19,20 @@ The design is **not signed off**. The last routed and signed top is still
 top-route-8 (top-signoff-2). The slice's best routed database is
 slice-route-7 after its routed ECO, read by slice-signoff-5: 23 groups pass,
 and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
-skew, and 14 router violations. The top on that slice's views,
-top-route-13, reached global route with no overflow, hold met at SS and FF
-and setup -60.7 ps, all of it on the slices' port budgets; its detailed
-route went from 48,796 to 3,834 violations in ten passes and had not
-finished when this README was written. Figures name their
-run; each run's commit is in its record in `runs/`.
+skew, and 14 router violations. Its successor, slice-route-8, gives the
+cluster and NoC ports 70 ps more than the block's budgets for the top's port
+buffer and builds the new tree; it reached global route at setup -11.3 ps
+and hold -41.6 ps (left to the routed ECO), and its detailed route was
+running when this README was written. On that slice's early views the top
+(top-route-14) met setup after its tree where top-route-13 had missed by
+-60.7 ps on the slices' ports. Figures name their run; each run's commit is
+in its record in `runs/`. The figures below are from commit 26aec2c and
+earlier.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
 | Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -9.7 ps (13 endpoints), hold -4.4 ps (FF, 1 endpoint) | slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; -60.7 ps, hold +31.4 ps (SS) and +10.0 ps (FF) at global route | top-signoff-2, top-route-13 |
+| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; at global route -35.8 ps on the slices' early views, hold +30.9 ps (SS) and +10.0 ps (FF) | top-signoff-2, top-route-14 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
 | Hit latency | at most 7 cycles | 7 | bench, workload run |
@@ -37,45 +40,39 @@ run; each run's commit is in its record in `runs/`.
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% | ir-2 |
 | SLVT share | at most 25% | slice 11.5%, top 0.4% | slice-route-7, top-route-13 |
-| Slice utilization | 53 +- 3% | 56.8% (final) | slice-route-7 |
+| Slice utilization | 53 +- 3% | 56.8% (final); 56.7% at global route | slice-route-7, slice-route-8 |
 | DRC and LVS, slice | clean | DRC passes; 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
 | DRC and LVS, top | clean | 4 router shorts, LVS fails on them | top-signoff-2 |
 
 Closed in this session:
 
-- The slice's routed ECO finished (full reroute, 14 violations left) and was
-  signed in part (slice-signoff-5): the netlist groups, electrical limits,
-  parasitics, power (56.4 mW), DRC and the static drop pass; the pending
-  row on the slice's drop is removed.
-- The crossbar's response ready into the slices comes from a register, with
-  a head and a skid register per source (commit a31fd94); it led
-  top-route-11 at -95.2 ps and is no longer among the worst paths.
-- Each slice's configuration reply is registered beside its clamps
-  (commit f06f15e): arr_iso's 1000 ps bound into the register port, -61.1
-  to -338.6 ps in top-route-11 and -12, is met (+11.8 ps after the tree).
-  The restore-window bad copy `short_check` was made two cycles short, since
-  one cycle short is correct with the stage; none, ungated and short_check
-  behave as expected.
-- The clamp enables are split by location after the placer's own buffers
-  are removed (it had kept 12 to 16 on each, so the split spread only 1 to
-  4 of them).
-- Top hold after global route is met at both corners (top-route-13), with
-  1,256 HB4 cells; the global route took 817 s.
+- The slice's cluster and NoC ports leave 70 ps of the block's budgets to
+  the top's VDD_ARR port buffer (functional and scan shift modes, commit
+  25f00b6 and 11f9548). On slice-route-8's early views the top's port
+  misses of top-route-13 (-60.7 ps) are gone (top-route-14).
+- The slice's repair after the tree no longer loses the hold cells' setup
+  to legalization: setup and hold are repaired again after it, and register
+  loads of input buffers get their own driver before hold repair, so that
+  the delay can go behind it (commit 38f21e4: -67.0/-58.5 ps to -1.4/-16.7
+  ps on the same tree). Setup repair at global route leaves the hold cells
+  alone (in slice-cts-8 it had turned HB4 cells into SLVT buffers and taken
+  hold to -67.1 ps).
+- top-route-13's detailed route went on to 1,165 violations in 14 passes
+  and was stopped for the slice's route; the top is to be routed again on
+  slice-route-8's views.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: 14 router violations at the tag macros' pins (two route repairs
-  did not converge); setup -9.7 ps and port skew 53.5 ps behind clock gates
-  that the tree builds early, and clock slew 97.3 ps at TT on leaves that
-  span up to 95 um. The tree stage now splits long leaves and delays early
-  gates (commit e9ea9ab, tried on the placement only: slice-cts-8), which
-  needs a full slice run. The slice's port budgets must leave the top's
-  30 to 52 ps of VDD_ARR port buffer, which also needs that run.
-  Utilization 56.8% against 53 +- 3%.
-- Top: detailed route, DRC, LVS and every `signoff` group on top-route-13;
-  insertion about 716 ps at SS against 630 planned; IR with the SRAM rule
-  on a routed top; the netlist rail-off run and the own scripts on closing
-  databases.
+- Slice: slice-route-8's detailed route, routed ECO (now with a second
+  setup pass that may shrink delay cells, and 32 router passes) and
+  sign-off; clock slew and port skew on its new tree; utilization 56.7%
+  against 53 +- 3%.
+- Top: a route on slice-route-8's final views, then DRC, LVS and every
+  `signoff` group; the west half of the spine's register tree sits 23 to
+  80 ps after the east half on global-route wires, which sets the
+  insertion (716 ps at SS against 630 planned in top-route-13); IR with the
+  SRAM rule on a routed top; the netlist rail-off run and the own scripts
+  on closing databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
 - Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
