@@ -83,9 +83,10 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 84fcbe3 (bench 16 of 16, coverage, mutants with the
-survivors 6, 9 and 11 of earlier runs); later commits change the slice's
-tree stage, which CI does not run, documents and run records.
+clean checkout of 26aec2c in 22 minutes (bench 16 of 16, coverage, mutants
+with survivors 6, 10, 12 and 93, the slice's placement checks and its
+failing case, and `signoff --early` on both levels); later commits change
+documents and run records only.
 
 ## Using the repository
 
