@@ -89,3 +89,29 @@ read data inputs, whose delay cells it may not touch; the routed ECO gets a
 second setup pass that may shrink them (``flow/common/route_eco.tcl``).
 Hold is left to the ECO as before (-50.3 ps, TNS -2,704.3 ps in
 slice-route-7).
+
+Detailed route
+--------------
+
+Detailed route at 10 threads was clean after 21 passes in 5,836 s, at a
+peak of 31.6 GB. Violations after each pass: 45,867, 13,905, 11,394, 1,074,
+319, 237, 182, 153, 46, 33, 17, 7, 5, 4, 4, 4, 1, 1, 1, 1 and 0
+(slice-route-7: 55,110 after the first pass, 7,276 s).
+
+Routed ECO
+----------
+
+On the routed and extracted wires the slice read setup -19.5 ps (TNS
+-213.1 ps) and hold -38.2 ps (TNS -1,923.0 ps), against -34.6 and -39.0 ps
+in slice-route-7. From the ECO stage's log:
+
+- setup repair with the hold cells protected: 66 cells resized, 7 pin
+  swaps, -7.95 ps left on ``u_front.g_entry[4].data[3]``;
+- the second pass with the delay cells free and the plain buffers barred:
+  34 cells swapped to a faster threshold, setup met with 10.1 ps;
+- hold repair: 718 endpoints, -39.4 ps (TNS -287.8 ps) left on
+  ``u_fill.beat_lane[0]``, whose driver also feeds logic with little
+  setup slack, the class that the split before hold repair after the tree
+  treats only for input buffers.
+
+The full reroute of the ECO was running when this record was written.
