@@ -573,13 +573,13 @@ stage reached.
      - `slice-cts-8 <slice-cts-8.rst>`_
    * - slice-route-8
      - ``ccu_slice``
-     - global route (detailed route running)
-     - -11.3
-     - -130
-     - -41.6
+     - detailed route, extracted (ECO reroute running)
+     - -19.5
+     - -213
+     - -38.2
      - 0
-     - not routed
-     - 56.7% utilization
+     - 0 router violations
+     - 56.7% utilization at global route
      - `slice-route-8 <slice-route-8.rst>`_
    * - top-route-14
      - ``ccu``

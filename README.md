@@ -21,9 +21,11 @@ slice-route-7 after its routed ECO, read by slice-signoff-5: 23 groups pass,
 and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
 skew, and 14 router violations. Its successor, slice-route-8, gives the
 cluster and NoC ports 70 ps more than the block's budgets for the top's port
-buffer and builds the new tree; it reached global route at setup -11.3 ps
-and hold -41.6 ps (left to the routed ECO), and its detailed route was
-running when this README was written. On that slice's early views the top
+buffer and builds the new tree; its detailed route was clean after 21
+passes, with setup -19.5 ps and hold -38.2 ps on extracted wires, and its
+routed ECO met setup on the estimate and left hold -39.4 ps on
+u_fill.beat_lane[0]; the ECO's reroute was running when this README was
+written. On that slice's early views the top
 (top-route-14) met setup after its tree where top-route-13 had missed by
 -60.7 ps on the slices' ports. Figures name their run; each run's commit is
 in its record in `runs/`. The figures below are from commit 26aec2c and
