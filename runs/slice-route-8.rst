@@ -114,4 +114,16 @@ in slice-route-7. From the ECO stage's log:
   setup slack, the class that the split before hold repair after the tree
   treats only for input buffers.
 
+``u_fill.beat_lane[0]`` takes ``noc_rd_rsp_id[2]`` through the buffer
+``_082332_`` (ten loads) into two branches: eight levels of logic that
+leave -6.3 ps of setup at SS on the tree's estimate, and an OR3 and AO32
+into the same register that are about 100 ps long at FF. Hold repair
+weighs its delay against the setup slack of ``_082332_``'s output, which
+the long branch sets, so the short branch gets none, though the setup slack
+through it is large. A delay at the OR3's input alone would close it: that
+is a buffer for that one load pin, the step that ``split_register_loads``
+takes for input buffers. A trial proc that walks each hold path and splits
+such load pins stopped with an assertion inside the timer (``stl_vector``
+index, signal 6) on the routed database, so it is not in the flow.
+
 The full reroute of the ECO was running when this record was written.
