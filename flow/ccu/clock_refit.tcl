@@ -278,30 +278,6 @@ proc group_mean {pins corner} {
   return [expr {$sum / $count}]
 }
 
-# Route the register tree's upper nets again
-# The full route detoured the west leg of the root's net through the spine's
-# crowded centre (190.4 um for 157.7 um, partly on M4), so the west taps
-# came 13.1 ps late at SS and 11.3 ps at FF against the east ones on
-# top-route-13's wires, where the tree's estimate had them within 1.2 ps.
-# Routed again alone, with the rest of the routing in place, the same nets
-# run straight on M6 and the difference is 0.9 ps. Reconnecting each
-# driver marks its net for the incremental route.
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_spine_(root|\d+_\d+_(west|east)(_repeater)?)$} [$inst getName]]} {
-    set iterm [$inst findITerm Y]
-    set net [$iterm getNet]
-    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch [lindex $held 0]
-    $net setDoNotTouch [lindex $held 1]
-  }
-}
-refit_route_changes
-
 set refit_report {}
 set tap_groups {}
 foreach inst [$block getInsts] {

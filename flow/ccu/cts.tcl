@@ -495,13 +495,7 @@ for {set round 0} {$round < $free_chain_rounds} {incr round} {
       dict set means $bin [mean_arrival [tree_registers [[$free_tap findITerm Y] getNet]] ss 40]
     }
   }
-  # Keep the first round's target
-  # Taken again each round, the target crept from 864.2 to 893.5 ps at SS
-  # on top-route-13's tree as the chains overshot, and put a stage into the
-  # latest bins too.
-  if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set changed 0
   dict for {bin mean} $means {
     lassign [dict get $bin_taps $bin] net x free_tap gates
