@@ -591,5 +591,15 @@ stage reached.
      - not routed
      - 7,914.3
      - `top-route-14 <top-route-14.rst>`_
+   * - top-route-15
+     - ``ccu``
+     - global route, tree trial on top-route-13's placement
+     - -50.6
+     - -9,797
+     - 32.4 SS, 10.0 FF
+     - 0
+     - not routed
+     - see record
+     - `top-route-14 <top-route-14.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -53,3 +53,40 @@ middle row, which is the likeliest reason for its extra delay on routed
 wires; the refit only adds stages, so the west sets the insertion. The
 three changes were taken back (commit 93f0fd7); the bias is open for the
 next top run.
+
+A second trial (top-route-15)
+-----------------------------
+
+A study of top-route-13's global route database found one net with the west
+taps' extra delay: the root's output net ``clock_spine_root_out``, whose
+west leg the full route took 190.4 um for 157.7 um (partly on M4, 21.6 ps
+against 13.1 ps east at SS), while the tree's estimate had the two halves
+within 1.2 ps. Routed again alone in a scratch session, the same nets ran
+straight on M6 and the halves came within 0.9 ps. The same study put the
+rest of the difference on the creeping bin target.
+
+top-route-15 took top-route-13's placement and slice views through the tree
+stage with the bin target kept from the first round, and through global
+route with the register tree's upper nets routed again alone before the tap
+refit (each driver reconnected inside an incremental route). It did not
+help:
+
+.. list-table:: Tap groups before the tap refit, from the latest, at SS
+   :header-rows: 1
+
+   * - Run
+     - East taps (3 to 7)
+     - Spine mean after refit
+     - Setup WNS / TNS after repair
+   * - top-route-13
+     - -10.2 to -28.0 ps
+     - 716.4 ps
+     - -60.7 / -12,822.5 ps
+   * - top-route-15
+     - -20.8 to -42.3 ps
+     - 727.0 ps
+     - -50.6 / -9,796.9 ps
+
+Whether the incremental route actually moved the root's net was not
+measured. Both changes were taken out (commit 53d1f76), and the tree stays
+as in top-route-13.
