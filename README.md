@@ -65,16 +65,20 @@ Closed in this session:
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-8's detailed route, routed ECO (now with a second
-  setup pass that may shrink delay cells, and 32 router passes) and
-  sign-off; clock slew and port skew on its new tree; utilization 56.7%
-  against 53 +- 3%.
+- Slice: slice-route-8's routed ECO (now with a second setup pass that may
+  shrink delay cells, and 32 router passes) and sign-off; the hold that its
+  repair leaves on u_fill.beat_lane[0] (-39.4 ps), whose driver also feeds
+  setup-critical logic, so that repair gives the short branch no delay; a
+  trial that splits such load pins before hold repair ran, but too slowly
+  to take into this run; clock slew and port skew on its new tree;
+  utilization 56.7% against 53 +- 3%.
 - Top: a route on slice-route-8's final views, then DRC, LVS and every
-  `signoff` group; the west half of the spine's register tree sits 23 to
-  80 ps after the east half on global-route wires, which sets the
-  insertion (716 ps at SS against 630 planned in top-route-13); IR with the
-  SRAM rule on a routed top; the netlist rail-off run and the own scripts
-  on closing databases.
+  `signoff` group; the west half of the spine's register tree sits 10 to
+  42 ps after the east half on global-route wires, which sets the
+  insertion (716 ps at SS against 630 planned in top-route-13); two tree
+  trials did not improve it (top-route-14 and -15); IR with the SRAM rule
+  on a routed top; the netlist rail-off run and the own scripts on closing
+  databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
 - Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
