@@ -123,7 +123,14 @@ the long branch sets, so the short branch gets none, though the setup slack
 through it is large. A delay at the OR3's input alone would close it: that
 is a buffer for that one load pin, the step that ``split_register_loads``
 takes for input buffers. A trial proc that walks each hold path and splits
-such load pins stopped with an assertion inside the timer (``stl_vector``
-index, signal 6) on the routed database, so it is not in the flow.
+such load pins first stopped inside the timer (an ``stl_vector`` index
+assertion, then signal 11), because a later path search freed the path
+ends it was walking. Taking every path's pins first, it ran on the routed
+database (222 hold paths, one setup path search per pin, about 25 minutes
+at 3 threads) and split 30 load pins whose own setup slack was at least
+60 ps where their driver's was below it. Hold repair after it left
+-63.5 ps (TNS -252.0 ps) on ``u_fill.beat_lane[0]``, so the split did not
+reach that path, which was not examined further; the proc is not in the
+flow.
 
 The full reroute of the ECO was running when this record was written.

@@ -69,8 +69,8 @@ Open, each with its figure in `signoff/pending`:
   shrink delay cells, and 32 router passes) and sign-off; the hold that its
   repair leaves on u_fill.beat_lane[0] (-39.4 ps), whose driver also feeds
   setup-critical logic, so that repair gives the short branch no delay; a
-  trial that splits such load pins before hold repair ran, but too slowly
-  to take into this run; clock slew and port skew on its new tree;
+  trial that split 30 such load pins before hold repair did not close it
+  (-63.5 ps on the routed database); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
 - Top: a route on slice-route-8's final views, then DRC, LVS and every
   `signoff` group; the west half of the spine's register tree sits 10 to
@@ -89,7 +89,7 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 26aec2c in 13 minutes (bench 16 of 16, coverage, mutants
+clean checkout of 26aec2c in 13 minutes, and again on 8d13660 (bench 16 of 16, coverage, mutants
 with survivors 6, 10, 12 and 93, the slice's placement checks and its
 failing case, and `signoff --early` on both levels); later commits change
 documents and run records only.
