@@ -131,6 +131,8 @@ at 3 threads) and split 30 load pins whose own setup slack was at least
 60 ps where their driver's was below it. Hold repair after it left
 -63.5 ps (TNS -252.0 ps) on ``u_fill.beat_lane[0]``, so the split did not
 reach that path, which was not examined further; the proc is not in the
-flow.
+flow. That session read hold -59.8 ps on the routed database before any
+change, where the ECO's own report read -38.2 ps; the difference was not
+explained, and it ran no setup repair before its hold repair.
 
 The full reroute of the ECO was running when this record was written.
