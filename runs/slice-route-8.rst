@@ -135,4 +135,8 @@ flow. That session read hold -59.8 ps on the routed database before any
 change, where the ECO's own report read -38.2 ps; the difference was not
 explained, and it ran no setup repair before its hold repair.
 
-The full reroute of the ECO was running when this record was written.
+The ECO's full reroute started at about the same speed as the first route
+(45,599 and 14,207 violations after its first two passes) and was still
+running when the session ended, which ends it too; the ECO stage has to run
+again from the routed database (``5_2_route.odb``), and no ``signoff`` group
+has read this run.
