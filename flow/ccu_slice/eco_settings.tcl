@@ -23,6 +23,11 @@ set eco_reroute_all 1
 set eco_setup_margin 10
 set eco_hold_setup_margin 10
 set eco_buffer_percent 10
+# After the repair with the full set, each delay cell alone, largest first,
+# for at most the given rounds each (repair_hold_by_cell in
+# flow/common/route_eco.tcl).
+set eco_hold_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set eco_hold_rounds 4
 set eco_max_utilization 70
 set eco_limit_buffer BUFx4f_ASAP7_75t_L
 set eco_limit_big_buffer BUFx12f_ASAP7_75t_L
