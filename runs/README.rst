@@ -601,5 +601,25 @@ stage reached.
      - not routed
      - see record
      - `top-route-14 <top-route-14.rst>`_
+   * - slice-route-9
+     - ``ccu_slice``
+     - slice-route-8 rebuilt; global route, detailed route running
+     - -11.3
+     - -130
+     - -41.6 (FF)
+     - 0
+     - 45,867 after the router's first pass
+     - 56.7% utilization
+     - `slice-route-9 <slice-route-9.rst>`_
+   * - top-route-16
+     - ``ccu``
+     - global route on slice-route-9's early views
+     - -14.4
+     - -434
+     - 24.4 SS, 10.2 FF
+     - 0
+     - not routed
+     - 7,904.4
+     - `top-route-16 <top-route-16.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
