@@ -19,22 +19,22 @@ The design is **not signed off**. The last routed and signed top is still
 top-route-8 (top-signoff-2). The slice's best routed database is
 slice-route-7 after its routed ECO, read by slice-signoff-5: 23 groups pass,
 and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
-skew, and 14 router violations. Its successor, slice-route-8, gives the
-cluster and NoC ports 70 ps more than the block's budgets for the top's port
-buffer and builds the new tree; its detailed route was clean after 21
-passes, with setup -19.5 ps and hold -38.2 ps on extracted wires, and its
-routed ECO met setup on the estimate and left hold -39.4 ps on
-u_fill.beat_lane[0]; the ECO's reroute was running when this README was
-written. On that slice's early views the top
-(top-route-14) met setup after its tree where top-route-13 had missed by
--60.7 ps on the slices' ports. Figures name their run; each run's commit is
-in its record in `runs/`. The figures below are from commit 26aec2c and
-earlier.
+skew, and 14 router violations. The build folder of slice-route-8 and
+top-route-14 was lost with its machine, so slice-route-8 was rebuilt as
+slice-route-9 and gave the same figures at every stage that both reached
+(global route: setup -11.3 ps, hold -41.6 ps); this machine routes about
+half as fast. Its routed ECO now repairs hold with each delay cell alone
+after the full set (commit d6fd6fc). On that slice's early views the
+committed top flow (top-route-16) reached global route with setup -14.4 ps
+and hold met at both corners, but its clock tree puts the spine's registers
+95 ps apart and well above the planned insertion. Figures name their run;
+each run's commit is in its record in `runs/`. The figures below are from
+commit 806208b and earlier.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
 | Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -9.7 ps (13 endpoints), hold -4.4 ps (FF, 1 endpoint) | slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; at global route -35.8 ps on the slices' early views, hold +30.9 ps (SS) and +10.0 ps (FF) | top-signoff-2, top-route-14 |
+| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; at global route -14.4 ps on the slices' early views, hold +24.4 ps (SS) and +10.2 ps (FF) | top-signoff-2, top-route-16 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
 | Hit latency | at most 7 cycles | 7 | bench, workload run |
@@ -48,37 +48,31 @@ earlier.
 
 Closed in this session:
 
-- The slice's cluster and NoC ports leave 70 ps of the block's budgets to
-  the top's VDD_ARR port buffer (functional and scan shift modes, commit
-  25f00b6 and 11f9548). On slice-route-8's early views the top's port
-  misses of top-route-13 (-60.7 ps) are gone (top-route-14).
-- The slice's repair after the tree no longer loses the hold cells' setup
-  to legalization: setup and hold are repaired again after it, and register
-  loads of input buffers get their own driver before hold repair, so that
-  the delay can go behind it (commit 38f21e4: -67.0/-58.5 ps to -1.4/-16.7
-  ps on the same tree). Setup repair at global route leaves the hold cells
-  alone (in slice-cts-8 it had turned HB4 cells into SLVT buffers and taken
-  hold to -67.1 ps).
-- top-route-13's detailed route went on to 1,165 violations in 14 passes
-  and was stopped for the slice's route; the top is to be routed again on
-  slice-route-8's views.
+- The routed ECO's hold repair no longer stops where its one delay cell
+  (HB4) does not fit in the setup slack beside a short branch, or after a
+  pass in which it took an insertion back: each cell then runs alone,
+  largest first, in rounds while the hold TNS improves (commit d6fd6fc). On
+  slice-route-9's global route database with placement parasitics, this
+  took hold from -43.0 ps (TNS -756.2 ps) to -24.5 ps (TNS -39.0 ps) with
+  setup unchanged; u_fill.beat_lane[0] and [1] are left.
+- The committed top flow on the new slice budgets reaches global route at
+  -14.4 ps of setup with hold met (top-route-16), against -60.7 ps in
+  top-route-13.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-8's routed ECO (now with a second setup pass that may
-  shrink delay cells, and 32 router passes) and sign-off; the hold that its
-  repair leaves on u_fill.beat_lane[0] (-39.4 ps), whose driver also feeds
-  setup-critical logic, so that repair gives the short branch no delay; a
-  trial that split 30 such load pins before hold repair did not close it
-  (-63.5 ps on the routed database); clock slew and port skew on its new tree;
+- Slice: slice-route-9's detailed route, routed ECO and sign-off; what the
+  new hold repair leaves on the routed wires (u_fill.beat_lane[0] and [1]
+  on the trial's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
-- Top: a route on slice-route-8's final views, then DRC, LVS and every
-  `signoff` group; the west half of the spine's register tree sits 10 to
-  42 ps after the east half on global-route wires, which sets the
-  insertion (716 ps at SS against 630 planned in top-route-13); two tree
-  trials did not improve it (top-route-14 and -15); IR with the SRAM rule
-  on a routed top; the netlist rail-off run and the own scripts on closing
-  databases.
+- Top: a route on slice-route-9's final views, then DRC, LVS and every
+  `signoff` group; in top-route-16 the spine's registers span 824.0 to
+  918.7 ps at SS on global-route wires, below which the refit's
+  reference (804.9 ps) lies while the input reference is 869.7 ps, and
+  insertion is far above the 630 ps planned; the crossbar paths
+  with up to 105 ps of skew between spine registers lead the setup misses;
+  IR with the SRAM rule on a routed top; the netlist rail-off run and the
+  own scripts on closing databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
 - Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
@@ -89,7 +83,7 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 26aec2c in 13 minutes, and again on 8d13660 (bench 16 of 16, coverage, mutants
+clean checkout of 26aec2c in 13 minutes, again on 8d13660, and on 806208b (bench 16 of 16, coverage, mutants
 with survivors 6, 10, 12 and 93, the slice's placement checks and its
 failing case, and `signoff --early` on both levels); later commits change
 documents and run records only.
