@@ -46,18 +46,51 @@ worst.
 The clock
 ---------
 
-The spine's register tree and the slice branches were refitted on the
-global route's wires. The refit added two BUFx12 stages ahead of the
-spine's registers and one ahead of slices 0 and 3, and its table puts the
-slices' registers 6.6 to 14.9 ps before the spine's at SS. Its own
-histogram puts the 7,138 spine registers between 824.0 and 918.7 ps at SS
-(520.8 to 591.8 ps at FF), the latest the crossbar's request heads of
-source 5, while the NoC input paths are launched at 869.7 ps and reach
-slices whose registers sit at about 762 ps (pin 413.3 ps and the view's
-349.2 ps). The three figures do not agree, and insertion is well above the
-630 ps planned. Which of them the refit should aim at, and the cause of the
-95 ps spread inside the spine, are open; a study on this database was
-started at this commit.
+The refit added two BUFx12 stages ahead of the spine's registers and one
+ahead of slices 0 and 3. Three figures in the stage's reports seemed to
+disagree: the refit's table puts the spine's registers at 804.9 ps at SS,
+its histogram between 824.0 and 918.7 ps, and the NoC input paths are
+launched at 869.7 ps. A study on a copy of the database, with global-route
+parasitics rebuilt from the stored guides (it reproduced the worst path to
+0.1 ps), measured why:
+
+- The table's figure is the mean of every register's arrival midway between
+  early and late, the reference that the port budgets use (805.2 ps at SS
+  and 513.5 ps at FF measured).
+- The histogram reads late arrivals with the 5% derate; midway, the
+  registers span 772.5 to 866.3 ps at SS.
+- The input paths are launched from the late arrival of the reference
+  register that the SDC chose when the stage read it on the tree's
+  estimate (``g_req_src[2].skid[10]``, 816.0 ps midway, 10.8 ps after the
+  mean), and captured at the slice pin's early arrival. Of the 107.2 ps
+  between them, 53.7 ps is the late derate at the reference, 27.7 ps the
+  early derate at the slice pin, 10.8 ps the stale reference and 15.0 ps
+  the slices' true offset.
+- The worst path's 92.5 ps of skew is derate too: 62.3 ps on the shared
+  path, which pessimism removal gives back, and 30.2 ps on about 315 ps of
+  branch. Its two registers are about 1 ps apart at nominal.
+
+The real spread, 94 ps at SS, comes from the tree builder, which builds a
+tree under each of the 58 clock gates that nothing then balances against
+the others: gate means run from 774.3 ps (``g_rsp_src[1].head``) to
+852.4 ps (``g_req_src[5].head``, whose sinks spread over 151 by 33 um),
+each gate's own registers within about 5 ps. The placement estimate shows
+the same spread. The refit fits only tap-group means. The slices sit 6.8
+to 15.2 ps early at SS and 12.1 to 25.9 ps late at FF, because their branch
+nets are wire-dominated (SS to FF ratio 1.37 against 1.60 for the spine),
+so one kind of stage cannot fit both corners.
+
+Three changes follow for the next top run, none of them in the flow yet:
+balance each clock gate against the mean in the refit, as the slice's tree
+stage does (a rough trial brought the registers within 789.8 to 831.9 ps at
+SS, but it was not followed by repair and read setup -46.0 ps); repeat the
+slice branch nets so that their delay scales like the spine's (measured:
+u_slice0 and u_slice3 within -8.8 and -10.7 ps at SS; the other four need a
+stage that the trial placed wrongly); and read the SDC again in a session
+of its own after the refit, so that repair uses a current reference.
+Insertion, about 805 ps at SS against the 630 ps planned, costs its 5% on
+each side of every port path, so it stays the main lever on the slices'
+port budgets.
 
 The database is at global route only: the top is rerouted on slice-route-9's
 final views once they exist, so no detailed route was started.
