@@ -66,13 +66,14 @@ Open, each with its figure in `signoff/pending`:
   on the trial's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
 - Top: a route on slice-route-9's final views, then DRC, LVS and every
-  `signoff` group; in top-route-16 the spine's registers span 824.0 to
-  918.7 ps at SS on global-route wires, below which the refit's
-  reference (804.9 ps) lies while the input reference is 869.7 ps, and
-  insertion is far above the 630 ps planned; the crossbar paths
-  with up to 105 ps of skew between spine registers lead the setup misses;
-  IR with the SRAM rule on a routed top; the netlist rail-off run and the
-  own scripts on closing databases.
+  `signoff` group; in top-route-16 the spine's registers span 94 ps at SS
+  on global-route wires (midway arrivals 772.5 to 866.3 ps), because the
+  tree under each of the 58 clock gates is built alone and only tap groups
+  are refitted; the slice branches cannot meet the spine at both corners
+  with one kind of stage; insertion is about 805 ps at SS against 630
+  planned, and its derate leads the port misses; IR with the SRAM rule on
+  a routed top; the netlist rail-off run and the own scripts on closing
+  databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
 - Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
