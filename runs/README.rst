@@ -603,13 +603,13 @@ stage reached.
      - `top-route-14 <top-route-14.rst>`_
    * - slice-route-9
      - ``ccu_slice``
-     - slice-route-8 rebuilt; global route, detailed route running
-     - -11.3
-     - -130
-     - -41.6 (FF)
+     - slice-route-8 rebuilt; detailed route, extracted; routed ECO running
+     - -19.5
+     - -213
+     - -38.2 (FF)
      - 0
-     - 45,867 after the router's first pass
-     - 56.7% utilization
+     - 0 after 21 passes
+     - 56.7% utilization at global route
      - `slice-route-9 <slice-route-9.rst>`_
    * - top-route-16
      - ``ccu``

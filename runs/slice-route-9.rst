@@ -26,15 +26,19 @@ both runs reached:
      - setup -11.3 ps (TNS -130.2 ps), hold -41.6 ps (TNS -2,538.5 ps),
        ``u_fill.beat_lane[0]``
      - the same
-   * - detailed route, first pass
-     - 45,867 violations
-     - 45,867
+   * - detailed route
+     - clean after 21 passes (45,867, 13,905, 11,394, 1,074 ... 1, 0)
+     - the same passes
+   * - extracted, before the ECO
+     - setup -19.5 ps (TNS -213.1 ps), hold -38.2 ps (TNS -1,923.0 ps)
+     - the same
 
 Stage times on this machine (15 cores at 2.0 GHz, from
 ``logs/times.txt``): synthesis 163 s, placement stages 898 s, tree 265 s,
-repair after the tree 563 s. The detailed route's first pass took 42.6
-minutes and its second about 55 at 10 threads, where the whole route of
-slice-route-8 had taken 97 minutes.
+repair after the tree 563 s, global route 2,247 s (1,073 s in
+slice-route-8). The detailed route took 14,137 s at 10 threads, its first
+two passes 42.6 and 57.1 minutes, where slice-route-8's whole route had
+taken 5,836 s on the earlier machine, at the same peak of about 31 GB.
 
 Hold repair one delay cell at a time
 ------------------------------------

@@ -22,8 +22,9 @@ and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
 skew, and 14 router violations. The build folder of slice-route-8 and
 top-route-14 was lost with its machine, so slice-route-8 was rebuilt as
 slice-route-9 and gave the same figures at every stage that both reached
-(global route: setup -11.3 ps, hold -41.6 ps); this machine routes about
-half as fast. Its routed ECO now repairs hold with each delay cell alone
+(global route: setup -11.3 ps, hold -41.6 ps; detailed route clean after
+21 passes; extracted: setup -19.5 ps, hold -38.2 ps); this machine routes
+about half as fast (3.9 hours for the slice's detailed route). Its routed ECO now repairs hold with each delay cell alone
 after the full set (commit d6fd6fc). On that slice's early views the
 committed top flow (top-route-16) reached global route with setup -14.4 ps
 and hold met at both corners, but its clock tree puts the spine's registers
@@ -61,7 +62,7 @@ Closed in this session:
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-9's detailed route, routed ECO and sign-off; what the
+- Slice: slice-route-9's routed ECO, fill, views and sign-off; what the
   new hold repair leaves on the routed wires (u_fill.beat_lane[0] and [1]
   on the trial's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
