@@ -92,3 +92,46 @@ Setup stayed at +0.3 ps on that estimate; the rounds added 24 HB3, 107 HB2
 and 49 HB1. What is left is ``u_fill.beat_lane[0]`` (-24.5 ps) and
 ``[1]`` (-13.0 ps), whose endpoints have 55.7 ps of setup slack on the
 same estimate.
+
+Routed ECO
+----------
+
+The ECO stage started on the extracted database at 13 threads. Its setup
+repair repeated slice-route-8's (-7.95 ps after the pass with the hold
+cells protected, +10.1 ps after the second), and so did the repair with the
+full delay-cell set (-39.4 ps, TNS -287.8 ps, 56 endpoints under the
+margin). The rounds by cell then took hold to -25.1 ps (TNS -52.7 ps) with
+setup met, on the routed wires and the new cells' estimate, from
+``reports/5_3_eco_estimate_timing.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Hold TNS
+     - Endpoints under the margin
+   * - full set
+     - -287.8 ps
+     - 56
+   * - HB4 alone, 2 rounds
+     - -282.6 ps
+     - 55
+   * - HB3 alone, 2 rounds
+     - -144.1 ps
+     - 19
+   * - HB2 alone, 2 rounds
+     - -74.0 ps
+     - 6
+   * - HB1 alone, 3 rounds
+     - -52.7 ps
+     - 4
+
+Three endpoints are left: ``u_fill.beat_lane[0]`` (-25.1 ps), ``[1]``
+(-22.8 ps) and ``u_front.g_entry[5].null_store`` (-4.9 ps). The stage then
+unrouted every signal net for its full reroute, which at this machine's
+speed (about 3.9 hours for the first route) ends after this session, so it
+is cut off with it; the stage runs again from the extracted database, and
+no ``signoff`` group has read this run. The picture is the detailed route
+before the ECO (``runs/pictures/ccu_slice_route_9.png``, from its DEF by
+``scripts/layout_picture.py``).
+
