@@ -53,18 +53,20 @@ Closed in this session:
   (HB4) does not fit in the setup slack beside a short branch, or after a
   pass in which it took an insertion back: each cell then runs alone,
   largest first, in rounds while the hold TNS improves (commit d6fd6fc). On
-  slice-route-9's global route database with placement parasitics, this
-  took hold from -43.0 ps (TNS -756.2 ps) to -24.5 ps (TNS -39.0 ps) with
-  setup unchanged; u_fill.beat_lane[0] and [1] are left.
+  slice-route-9's routed and extracted wires, the ECO's repair now leaves
+  hold at -25.1 ps (TNS -52.7 ps, three endpoints) with setup met on its
+  estimate, where the full set alone left -39.4 ps (TNS -287.8 ps);
+  u_fill.beat_lane[0] and [1] are left.
 - The committed top flow on the new slice budgets reaches global route at
   -14.4 ps of setup with hold met (top-route-16), against -60.7 ps in
   top-route-13.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-9's routed ECO, fill, views and sign-off; what the
-  new hold repair leaves on the routed wires (u_fill.beat_lane[0] and [1]
-  on the trial's estimate); clock slew and port skew on its new tree;
+- Slice: slice-route-9's routed ECO (its full reroute, about four hours on
+  this machine, was cut off by the end of the session), fill, views and
+  sign-off; the hold left on u_fill.beat_lane[0] and [1] (-25.1 and -22.8
+  ps on the ECO's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
 - Top: a route on slice-route-9's final views, then DRC, LVS and every
   `signoff` group; in top-route-16 the spine's registers span 94 ps at SS
