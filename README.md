@@ -64,7 +64,7 @@ Closed in this session:
 Open, each with its figure in `signoff/pending`:
 
 - Slice: slice-route-9's routed ECO (its full reroute, about four hours on
-  this machine, was cut off by the end of the session), fill, views and
+  this machine, runs past the end of the session, which stops it), fill, views and
   sign-off; the hold left on u_fill.beat_lane[0] and [1] (-25.1 and -22.8
   ps on the ECO's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
