@@ -429,6 +429,127 @@ set register_loads [list [[$block findInst clock_spine_root] findITerm A]]
 set counts [concat $offset_start_counts 0 0]
 build_offset $counts
 
+# Balance the clock gates against each other
+# The builder builds one tree under each clock gate and balances none of
+# them against the others: in top-route-16 the gates' register means ran
+# from 774.3 to 852.4 ps at SS, each gate's own registers within about
+# 5 ps. A late gate takes its clock one level up its tap's tree, never
+# above the tap's own buffer, and an early one gets a delay buffer at its
+# clock input. The registers have a clock only once the offset chain above
+# feeds their tree, so this step comes after it.
+set gate_tolerance 10
+set gate_rounds 4
+set early_gate_buffer BUFx4_ASAP7_75t_L
+proc finite_mean_arrival {pins limit} {
+  set step [expr {max(1, [llength $pins] / $limit)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    if {[catch {pin_clock_arrival [lindex $pins $index] ss} arrival]
+        || ![string is double -strict $arrival] || abs($arrival) > 1e5} {
+      if {!$count && $index == 0} {
+        puts "Gate balance: no arrival at [lindex $pins $index]: $arrival"
+      }
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Collect the gates of clk and the free registers
+# Gates in reg_clk have no clk arrival and are left out.
+set spine_gates {}
+set gated {}
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pins [tree_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins] && ![catch {pin_clock_arrival [lindex $pins 0] ss}]} {
+      lappend spine_gates $inst
+      foreach pin $pins {
+        dict set gated $pin 1
+      }
+    }
+  }
+}
+set free {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  if {![dict exists $gated $name] && ![string match ICG* [get_property $cell ref_name]]
+      && ![get_property $cell is_macro]} {
+    lappend free $name
+  }
+}
+
+# Move late gates up and delay early ones
+set delayed 0
+for {set round 0} {$round < $gate_rounds} {incr round} {
+  sta::worst_slack_cmd max
+  set reference [finite_mean_arrival $free 400]
+  if {$reference eq ""} {
+    error "gate balance: no clock arrival on the free registers"
+  }
+  set moved 0
+  set slowed 0
+  set spread {}
+  foreach gate $spine_gates {
+    set mean [finite_mean_arrival [tree_registers [[$gate findITerm GCLK] getNet]] 8]
+    if {$mean eq ""} {
+      puts "Gate balance: no clock arrival below [$gate getName], left as built"
+      continue
+    }
+    set offset [expr {$mean - $reference}]
+    lappend spread $offset
+    set clock_pin [$gate findITerm CLK]
+    set input [$clock_pin getNet]
+    if {$offset > $gate_tolerance} {
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match clock_spine* [$driver getName]]
+          || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm A] getNet]
+      incr moved
+    } elseif {$offset < -$gate_tolerance} {
+      incr delayed
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_gate_buffer] "clkbuf_gate_delay_$delayed"]
+      set output [odb::dbNet_create $block "clknet_gate_delay_$delayed"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+      set box [$gate getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr slowed
+    }
+  }
+  if {![llength $spread]} {
+    error "gate balance: no clock gate with a clock arrival"
+  }
+  set spread [lsort -real $spread]
+  puts [format "Gate balance round %d: free registers at %.1f ps at SS, gates %+.1f to %+.1f ps, %d moved up, %d delayed" \
+    $round $reference [lindex $spread 0] [lindex $spread end] $moved $slowed]
+  if {!$moved && !$slowed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Delay the free registers of each bin to its gated ones
 # Each bin's free tap gets a chain of LVT BUFx12 stages from its node, sized
 # from the gap between the mean arrivals of the bin's gated and free
