@@ -621,5 +621,15 @@ stage reached.
      - not routed
      - 7,904.4
      - `top-route-16 <top-route-16.rst>`_
+   * - top-route-17
+     - ``ccu``
+     - tree and repair, clock gates balanced (global route running)
+     - 9.0
+     - 0
+     - 2.2 SS, -10.2 FF
+     - not routed
+     - not routed
+     - see record
+     - `top-route-17 <top-route-17.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
