@@ -129,9 +129,10 @@ setup met, on the routed wires and the new cells' estimate, from
 Three endpoints are left: ``u_fill.beat_lane[0]`` (-25.1 ps), ``[1]``
 (-22.8 ps) and ``u_front.g_entry[5].null_store`` (-4.9 ps). The stage then
 unrouted every signal net for its full reroute, which at this machine's
-speed (about 3.9 hours for the first route) ends after this session, so it
-is cut off with it; the stage runs again from the extracted database, and
-no ``signoff`` group has read this run. The picture is the detailed route
+speed (3.9 hours for the first route at 10 threads) could not end within
+the session, so it was stopped after the repair and the machine went to a
+probe of the top's detailed route. The stage runs again from the extracted
+database, and no ``signoff`` group has read this run. The picture is the detailed route
 before the ECO (``runs/pictures/ccu_slice_route_9.png``, from its DEF by
 ``scripts/layout_picture.py``).
 

@@ -64,7 +64,8 @@ Closed in this session:
 Open, each with its figure in `signoff/pending`:
 
 - Slice: slice-route-9's routed ECO (its full reroute, about four hours on
-  this machine, runs past the end of the session, which stops it), fill, views and
+  this machine, could not end within the session and was stopped after
+  the repair), fill, views and
   sign-off; the hold left on u_fill.beat_lane[0] and [1] (-25.1 and -22.8
   ps on the ECO's estimate); clock slew and port skew on its new tree;
   utilization 56.7% against 53 +- 3%.
