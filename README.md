@@ -88,7 +88,7 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 26aec2c in 13 minutes, again on 8d13660, and on 806208b (bench 16 of 16, coverage, mutants
+clean checkout of 26aec2c in 13 minutes, again on 8d13660, and on 806208b and ed1e7b5 (bench 16 of 16, coverage, mutants
 with survivors 6, 10, 12 and 93, the slice's placement checks and its
 failing case, and `signoff --early` on both levels); later commits change
 documents and run records only.
