@@ -107,5 +107,5 @@ x 250 to 300 um. The window x 250 to 350 um, y 225 to 275 um holds 12,755
 cells at 38.0% of its area, against 19.9% and 11.9% in windows of the same
 size at x 100 and x 450 um: the crossbar is packed at the die's centre.
 Spreading it along the spine before the next top route is open; the probe
-was stopped with the session.
+was set to stop after three passes.
 
