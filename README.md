@@ -75,8 +75,10 @@ Open, each with its figure in `signoff/pending`:
   tree under each of the 58 clock gates is built alone and only tap groups
   are refitted; the slice branches cannot meet the spine at both corners
   with one kind of stage; insertion is about 805 ps at SS against 630
-  planned, and its derate leads the port misses; IR with the SRAM rule on
-  a routed top; the netlist rail-off run and the own scripts on closing
+  planned, and its derate leads the port misses; a probe of the detailed
+  route on that database found 66,634 violations after two passes
+  (top-route-13: 26,170), packed in the crossbar at the spine's centre;
+  IR with the SRAM rule on a routed top; the netlist rail-off run and the own scripts on closing
   databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
