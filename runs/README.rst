@@ -623,13 +623,13 @@ stage reached.
      - `top-route-16 <top-route-16.rst>`_
    * - top-route-17
      - ``ccu``
-     - tree and repair, clock gates balanced (global route running)
-     - 9.0
+     - global route, clock gates balanced in the tree (rejected)
+     - -50.5
+     - -5,529
+     - 30.2 SS, 10.0 FF
      - 0
-     - 2.2 SS, -10.2 FF
      - not routed
-     - not routed
-     - see record
+     - 7,912.4
      - `top-route-17 <top-route-17.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
