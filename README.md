@@ -73,7 +73,9 @@ Open, each with its figure in `signoff/pending`:
   `signoff` group; in top-route-16 the spine's registers span 94 ps at SS
   on global-route wires (midway arrivals 772.5 to 866.3 ps), because the
   tree under each of the 58 clock gates is built alone and only tap groups
-  are refitted; the slice branches cannot meet the spine at both corners
+  are refitted (moving late gates up their trees helped on the tree's
+  estimate but left -50.5 ps at global route, top-route-17, and was taken
+  back); the slice branches cannot meet the spine at both corners
   with one kind of stage; insertion is about 805 ps at SS against 630
   planned, and its derate leads the port misses; a probe of the detailed
   route on that database found 66,634 violations after two passes
