@@ -98,14 +98,14 @@ A probe of the detailed route
 The top is rerouted on slice-route-9's final views once they exist, so
 this database was not routed for sign-off. A probe ran the router on a
 copy for its first passes (12 threads) to see whether the route would
-converge: 88,728 violations after the first pass and 66,634 after the
-second (DRT-0199 counts 93,427 and 66,972), where top-route-13 had 48,796
-and 26,170. The report after the second pass (40,763 entries, shorts and
+converge: 88,728 violations after the first pass, 66,634 after the second
+and 69,862 after the third (DRT-0199 counts 93,427, 66,972 and 70,064),
+where top-route-13 had 48,796, 26,170 and 25,489. The report after the second pass (40,763 entries, shorts and
 end-of-line keep-outs capped at 10,000 each) puts them on M2 to M4 (82%)
 in the spine between the slice rows (y 225 to 275 um), and half of them in
 x 250 to 300 um. The window x 250 to 350 um, y 225 to 275 um holds 12,755
 cells at 38.0% of its area, against 19.9% and 11.9% in windows of the same
 size at x 100 and x 450 um: the crossbar is packed at the die's centre.
 Spreading it along the spine before the next top route is open; the probe
-was set to stop after three passes.
+was stopped after its third pass.
 
