@@ -78,8 +78,8 @@ Open, each with its figure in `signoff/pending`:
   back); the slice branches cannot meet the spine at both corners
   with one kind of stage; insertion is about 805 ps at SS against 630
   planned, and its derate leads the port misses; a probe of the detailed
-  route on that database found 66,634 violations after two passes
-  (top-route-13: 26,170), packed in the crossbar at the spine's centre;
+  route on that database found 69,862 violations after three passes
+  (top-route-13: 25,489), packed in the crossbar at the spine's centre;
   IR with the SRAM rule on a routed top; the netlist rail-off run and the own scripts on closing
   databases.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
