@@ -2,7 +2,7 @@ top-route-16: top-route-13's flow on slice-route-9's early views
 ===============================================================
 
 The top was rebuilt with make in ``build/ccu`` from synthesis at 4 threads
-and from the floorplan at 5, on the early views of slice-route-9
+and from the floorplan at 5 (commit 8bbf297), on the early views of slice-route-9
 (``views_4_cts``, the slice of slice-route-8 rebuilt), with the tree of
 top-route-13 (the trials of top-route-14 and -15 are taken back). It is the
 first top run whose flow is the committed one on the slice's new port
