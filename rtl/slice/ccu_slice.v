@@ -608,6 +608,7 @@ module ccu_slice #(
         .clk                 (clk),
         .rst_n               (slice_rst_n),
         .bist_busy           (bist_busy),
+        .bist_sel            (bist_sel),
         .scan_en             (scan_en),
         .xbar_req_in_valid   (xbar_req_in_valid),
         .xbar_req_in_ready   (xbar_req_in_ready),

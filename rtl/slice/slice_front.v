@@ -276,7 +276,10 @@ module slice_front #(
     reg [5:0] alloc1_set;
     reg alloc2_valid;
     reg [5:0] alloc2_set;
+    reg alloc3_valid;
+    reg [5:0] alloc3_set;
     reg [111:0] alloc_tags;
+    reg [111:0] write_tags;
     reg [383:0] recency;
     reg [1:0] prev_alloc;
     reg command_valid;
@@ -477,7 +480,7 @@ module slice_front #(
     // a slot ahead of the ports.
     assign claim_now = fill_urgent & ~claim1 & ~claim2 & ~reserve3;
     assign bank_blocked = reserve3 | claim_now;
-    assign tag_write_now = alloc1_valid;
+    assign tag_write_now = alloc2_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -545,6 +548,7 @@ module slice_front #(
             wire [3:0] other_word;
             wire [3:0] older;
             wire [3:0] cross_line;
+            wire [3:0] cross_word;
             wire [3:0] cross_store;
             wire [36:0] own_head_word;
             wire own_line;
@@ -565,12 +569,14 @@ module slice_front #(
             reg [N-1:0] wtb_line3;
             reg [N-1:0] wtb_word3;
             reg [3:0] cross_line3;
+            reg [3:0] cross_word3;
             reg [3:0] cross_store3;
             reg own_line3;
             reg own_word3;
             reg other_line3;
             reg other_word3;
             reg pair_line3;
+            reg pair_word3;
             reg pair_older3;
             reg [3:0] valid3;
             reg [3:0] shared3;
@@ -600,6 +606,8 @@ module slice_front #(
             wire set_pending;
             wire [3:0] other_live;
             wire line_block;
+            wire word_block;
+            wire load_block;
             wire store_block;
             wire base_store;
             wire q_older;
@@ -643,13 +651,16 @@ module slice_front #(
             reg [2:0] response_core;
             reg [3:0] response_tag;
             reg response_hold;
+            reg response_skip;
             reg hold_done;
             wire fill_take;
             wire response_load;
             wire response_clk;
 
-            // admit while the window has room
-            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold;
+            // Admit while the window has room. Ready drops for one cycle
+            // after an allocation, so the tag write two cycles after it meets
+            // no request that could issue at once.
+            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid;
             assign accept[p] = request_valid[p] & ready[p];
 
             // advance the window pointers
@@ -709,7 +720,7 @@ module slice_front #(
             assign bank_free = ~|(issue_onehot & bank_blocked)
                              & ~(issue_partial[p] & (|(issue_onehot & reserve4) | partial2 | partial3));
 
-            assign want_issue[p] = running & candidate & ~bist_busy & ~tag_write_now & ~response_hold
+            assign want_issue[p] = running & candidate & ~bist_busy & ~tag_write_now & ~response_skip
                                  & (issue_null[p] | bank_free);
             assign try_issue[p] = want_issue[p] & ~other_conflict;
             assign issue = try_issue[p] & ~replay;
@@ -737,6 +748,7 @@ module slice_front #(
 
                 // find older requests that must go first
                 assign cross_line[o] = window_valid[OI] & older[o] & other_line[o] & (store2 | window_store[OI]);
+                assign cross_word[o] = window_valid[OI] & older[o] & other_word[o] & window_store[OI];
                 assign cross_store[o] = window_valid[OI] & older[o] & store2 & window_store[OI];
             end
 
@@ -769,12 +781,14 @@ module slice_front #(
                 wtb_line3 <= wtb_line_match[p];
                 wtb_word3 <= wtb_word_match[p];
                 cross_line3 <= cross_line;
+                cross_word3 <= cross_word;
                 cross_store3 <= cross_store;
                 own_line3 <= own_line;
                 own_word3 <= own_word;
                 other_line3 <= stage3_valid[Q] & other_line[head_pointer[Q]];
                 other_word3 <= stage3_valid[Q] & other_word[head_pointer[Q]];
                 pair_line3 <= other_line[stage2_entry[Q]];
+                pair_word3 <= other_word[stage2_entry[Q]];
                 pair_older3 <= older[stage2_entry[Q]];
                 valid3 <= lookup_valid[p];
                 shared3 <= lookup_shared[p];
@@ -832,12 +846,18 @@ module slice_front #(
             assign merge_pick = merge_candidates & (~merge_candidates + {{(N-1){1'b0}}, 1'b1});
 
             // detect a tag row read before a recent allocation
-            assign set_pending = (alloc1_valid & (alloc1_set == set3)) | (alloc2_valid & (alloc2_set == set3));
+            assign set_pending = (alloc1_valid & (alloc1_set == set3)) | (alloc2_valid & (alloc2_set == set3))
+                               | (alloc3_valid & (alloc3_set == set3));
 
             // block on older requests of the other port
             assign other_live = window_valid[4*Q +: 4] & ~(stage3_valid[Q] ? head_onehot[Q] : 4'h0);
             assign line_block = |(cross_line3 & other_live);
+            assign word_block = |(cross_word3 & other_live);
             assign store_block = |(cross_store3 & other_live);
+
+            // A hit waits only for older stores of its word, a miss for
+            // older stores of its line.
+            assign load_block = hit ? word_block : line_block;
 
             // decide each port alone
             assign base_alloc[p] = stage3 & ~bist_busy & ~store3 & ~hit & ~line_block & ~open_line & ~wtb_line_hit
@@ -851,11 +871,11 @@ module slice_front #(
             // tag compare out of every store decision.
             assign q_older = stage3 & stage3_valid[Q] & pair_older3;
             assign store_kill = q_older & (pair_line3 | (c3_store[Q] & (null3 | base_new[p])));
-            assign load_kill = q_older & pair_line3 & c3_store[Q];
+            assign load_kill = q_older & pair_line3 & c3_store[Q] & (pair_word3 | ~hit);
             assign miss_kill = q_older & ~c3_store[Q];
 
             assign store_go = base_go[p] & ~store_kill;
-            assign load_go = stage3 & ~store3 & ~bist_busy & ~line_block & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
+            assign load_go = stage3 & ~store3 & ~bist_busy & ~load_block & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
             assign go[p] = store_go | load_go;
             assign replay = stage3 & ~go[p];
             assign retire = go[p];
@@ -972,7 +992,8 @@ module slice_front #(
             end
 
             // A fill response takes any slot without a hit. After one wait the
-            // port drops ready and skips an issue, which frees a slot later.
+            // port drops ready for a cycle. A request already waiting in the
+            // window skips the issue slot that the missing acceptance frees.
             assign fill_take = fill_rsp_valid[p] & ~load6;
             assign response_load = load6 | fill_rsp_valid[p];
 
@@ -980,10 +1001,12 @@ module slice_front #(
                 if (!rst_n) begin
                     response_valid <= 1'b0;
                     response_hold <= 1'b0;
+                    response_skip <= 1'b0;
                     hold_done <= 1'b0;
                 end else begin
                     response_valid <= response_load;
                     response_hold <= fill_rsp_valid[p] & load6 & ~hold_done & ~response_hold;
+                    response_skip <= response_hold;
                     if (fill_take) begin
                         hold_done <= 1'b0;
                     end else if (response_hold) begin
@@ -1023,12 +1046,12 @@ module slice_front #(
             if (p == 0) begin : g_tag0
                 assign tag0_en = try_issue[0] | tag_write_now;
                 assign tag0_write = tag_write_now;
-                assign tag0_addr = tag_write_now ? alloc1_set : window_word[issue_index][8:3];
+                assign tag0_addr = tag_write_now ? alloc2_set : window_word[issue_index][8:3];
                 assign lookup0_set = word2[8:3];
             end else begin : g_tag1
                 assign tag1_en = try_issue[1] | tag_write_now;
                 assign tag1_write = tag_write_now;
-                assign tag1_addr = tag_write_now ? alloc1_set : window_word[issue_index][8:3];
+                assign tag1_addr = tag_write_now ? alloc2_set : window_word[issue_index][8:3];
                 assign lookup1_set = word2[8:3];
             end
         end
@@ -1119,12 +1142,14 @@ module slice_front #(
         if (!rst_n) begin
             alloc1_valid <= 1'b0;
             alloc2_valid <= 1'b0;
+            alloc3_valid <= 1'b0;
             prev_alloc <= 2'b00;
             prev_wtb <= 2'b00;
             prev_new <= 2'b00;
         end else begin
             alloc1_valid <= alloc_any;
             alloc2_valid <= alloc1_valid;
+            alloc3_valid <= alloc2_valid;
             prev_alloc <= alloc;
             prev_wtb <= store_enters;
             prev_new <= new_entry;
@@ -1134,6 +1159,7 @@ module slice_front #(
     always @(posedge clk) begin
         alloc1_set <= alloc1_set_next;
         alloc2_set <= alloc1_set;
+        alloc3_set <= alloc2_set;
         prev_next_entry <= wtb_next;
     end
 
@@ -1178,7 +1204,21 @@ module slice_front #(
         alloc_tags[111:84] <= alloc_victim[3] ? (alloc_by1 ? c3_tag[1] : c3_tag[0]) : alloc_old_tag[3];
     end
 
-    assign tag0_wdata = {36'b0, alloc_tags[111:84], 36'b0, alloc_tags[83:56], 36'b0, alloc_tags[55:28], 36'b0, alloc_tags[27:0]};
+    // hold the row for its write a cycle later
+    wire write_tags_clk;
+
+    ccu_clock_gate u_write_tags_gate (
+        .clk         (clk),
+        .enable      (alloc1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_tags_clk)
+    );
+
+    always @(posedge write_tags_clk) begin
+        write_tags <= alloc_tags;
+    end
+
+    assign tag0_wdata = {36'b0, write_tags[111:84], 36'b0, write_tags[83:56], 36'b0, write_tags[55:28], 36'b0, write_tags[27:0]};
     assign tag1_wdata = tag0_wdata;
 
     // Count stores done from the buffer head, which holds the oldest pending

@@ -4,6 +4,7 @@ module slice_home (
     input         clk,
     input         rst_n,
     input         bist_busy,
+    input         bist_sel,
     input         scan_en,
 
     input         xbar_req_in_valid,
@@ -386,9 +387,10 @@ module slice_home (
         tag_pending_word <= allocated_word;
     end
 
-    // Update the valid flops, cleared throughout a memory test
+    // Update the valid flops. They clear once the memory test takes the
+    // macros, so operations already in the pipeline finish on the table.
     always @(posedge clk) begin
-        if (!rst_n || bist_busy) begin
+        if (!rst_n || bist_sel) begin
             line_valid <= 256'd0;
         end else if (lookup_valid) begin
             if (lookup_alloc)
@@ -792,27 +794,27 @@ module slice_home (
                     pending <= pending + {3'd0, claim[e]} - {3'd0, retired};
 
                     // Stop matching the line once a free of it has issued
-                    if (bist_busy)
+                    if (bist_sel)
                         linked <= 1'b0;
                     else if (reserve[e])
                         linked <= head_op != OP_FREE;
                     else if (unlink & claim[e])
                         linked <= 1'b0;
 
-                    if (bist_busy | reserve[e])
+                    if (bist_sel | reserve[e])
                         filled <= 1'b0;
                     else if (written)
                         filled <= ~result_removes;
 
                     // A free discards the line, dirty or not
-                    if (bist_busy)
+                    if (bist_sel)
                         value_dirty <= 1'b0;
                     else if (written)
                         value_dirty <= ~result_removes & (result_value_dirty | (value_dirty & ~value_drained[e]));
                     else if (value_drained[e])
                         value_dirty <= 1'b0;
 
-                    if (bist_busy)
+                    if (bist_sel)
                         waiter_dirty <= 1'b0;
                     else if (written)
                         waiter_dirty <= result_has_waiters & (result_waiter_dirty | (waiter_dirty & ~waiter_drained[e]));
