@@ -11,6 +11,11 @@ synth = "$slice_build/1_synth.v"
 odb = "$slice_build/6_final.odb"
 gds = "$slice_build/6_final.gds"
 
+# Power and IR over the workload's peak window, which the bench prints
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Cluster ports: the top's budget carried to the slice pins, with 70 ps for
 # the top's VDD_ARR port buffer (flow/ccu_slice/func.sdc)
 [[timing.port]]
@@ -78,7 +83,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # Register fields
 [[allow]]
 what = "unread_input"
-names = ["cfg_req_wdata"]
+names = ["cfg_req_wdata[1]", "cfg_req_wdata[2]", "cfg_req_wdata[3]", "cfg_req_wdata[4]", "cfg_req_wdata[5]", "cfg_req_wdata[6]", "cfg_req_wdata[7]", "cfg_req_wdata[8]", "cfg_req_wdata[9]", "cfg_req_wdata[10]", "cfg_req_wdata[11]", "cfg_req_wdata[12]", "cfg_req_wdata[13]", "cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
 reason = "only the memory test's start bit (bit 0 of MBIST_CTRL) is writable, so the other write data bits are not read"
 
 [[allow]]
@@ -93,7 +98,7 @@ reason = "a sync word's home is its word address modulo 6, so bit 0 of the word 
 
 [[allow]]
 what = "constant_output"
-names = ["cfg_rsp_rdata"]
+names = ["cfg_rsp_rdata[13]", "cfg_rsp_rdata[14]", "cfg_rsp_rdata[15]", "cfg_rsp_rdata[17]", "cfg_rsp_rdata[19]", "cfg_rsp_rdata[20]", "cfg_rsp_rdata[21]", "cfg_rsp_rdata[24]", "cfg_rsp_rdata[25]", "cfg_rsp_rdata[28]", "cfg_rsp_rdata[29]", "cfg_rsp_rdata[30]", "cfg_rsp_rdata[31]"]
 reason = "bits that are 0 in SLICE_ID, MBIST_CTRL and MBIST_STATUS alike read 0 in every register"
 
 # Reset pin of the slice
