@@ -57,23 +57,28 @@ ir-margin-fail-test:
 # threshold flavour the top can use is read.
 UPF_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*)))
-UPF_CHECK = python3 scripts/upf_check.py --upf flow/ccu/ccu.upf --block $(TOP_BUILD)/ccu_slice_stub.v \
+UPF_CHECK = python3 scripts/upf_check.py --block $(TOP_BUILD)/ccu_slice_stub.v \
 	$(addprefix --liberty ,$(UPF_LIBERTY))
 
 .PHONY: upf-check upf-check-fail-test
 
 upf-check:
-	cd $(PROJECT) && $(UPF_CHECK) --netlist $(TOP_BUILD)/6_final.v
+	cd $(PROJECT) && $(UPF_CHECK) --upf flow/ccu/ccu.upf --netlist $(TOP_BUILD)/6_final.v
 
-# One clamp deleted, and a cluster buffer named outside arr_edge_*
+# One clamp deleted, a cluster buffer named outside arr_edge_*, and the UPF
+# without its port supplies
 upf-check-fail-test:
-	cd $(PROJECT) && tests/cases/upf_clamp_removed.sh $(TOP_BUILD)/6_final.v $(SIGNOFF_SCRATCH)/upf_bad $(UPF_CHECK)
+	cd $(PROJECT) && tests/cases/upf_clamp_removed.sh $(TOP_BUILD)/6_final.v $(SIGNOFF_SCRATCH)/upf_bad \
+	  $(UPF_CHECK) --upf flow/ccu/ccu.upf
+	cd $(PROJECT) && tests/cases/upf_port_supplies_removed.sh flow/ccu/ccu.upf $(TOP_BUILD)/6_final.v \
+	  $(SIGNOFF_SCRATCH)/upf_ports $(UPF_CHECK)
 
 # Build every level, run the command and the project's checks
 # Every step runs whatever failed before it, and the verdicts are listed at
 # the end. signoff counts only on SIGNOFF PASS; OPEN still has misses.
 SIGNOFF_STEPS := slice-final slice-views top-final signoff-slice signoff-top \
-	targets flat-timing early-power ir-margin rail-off-sim xcheck-sim scan-sim
+	targets flat-timing early-power ir-margin upf-check rail-off-sim rail-off-sim-netlist \
+	xcheck-sim scan-sim
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/verdicts.txt; \

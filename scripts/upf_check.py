@@ -374,6 +374,8 @@ class PowerIntent:
         self.domains = {}
         self.primary_power = {}
         self.strategies = {}
+        self.supply_sets = {}
+        self.port_supplies = {"driver": {}, "receiver": {}}
         self.commands = 0
         self.error = None
         self.found = {}
@@ -399,12 +401,14 @@ class PowerIntent:
         return words, given
 
     def command(self, name, flags, values):
+        names = 0 if name == "set_port_attributes" else 1
+
         def run(*args):
             try:
                 self.commands += 1
                 positional, given = self.options(name, args, flags, values)
-                if len(positional) != 1:
-                    raise Failure(f"{name}: {len(positional)} names where one is expected")
+                if len(positional) != names:
+                    raise Failure(f"{name}: {len(positional)} names where {names or 'none'} expected")
                 action = getattr(self, "do_" + name, None)
                 return action(positional, given) if action else ""
             except Exception as failure:
@@ -430,6 +434,44 @@ class PowerIntent:
         if "-primary_power_net" not in given:
             raise Failure(f"set_domain_supply_net {words[0]}: no -primary_power_net")
         self.primary_power[words[0]] = given["-primary_power_net"][-1]
+        return ""
+
+    def do_create_supply_set(self, words, given):
+        functions = {}
+        for value in given.get("-function", []):
+            pair = self.tcl.splitlist(value)
+            if len(pair) != 2:
+                raise Failure(f"create_supply_set {words[0]}: -function {value} is not a function and a net")
+            functions[pair[0]] = pair[1]
+        if "power" not in functions or "ground" not in functions:
+            raise Failure(f"create_supply_set {words[0]}: no power or ground function")
+        self.supply_sets[words[0]] = functions
+        return ""
+
+    def supply_power(self, name):
+        """Power net of a supply set, or of a domain's primary supply set."""
+        if name in self.supply_sets:
+            return self.supply_sets[name]["power"]
+        domain, _, handle = name.rpartition(".")
+        if handle == "primary" and domain in self.primary_power:
+            return self.primary_power[domain]
+        raise Failure(f"supply set {name} is not defined")
+
+    def do_set_port_attributes(self, words, given):
+        ports = [item for value in given.get("-ports", []) for item in self.tcl.splitlist(value)]
+        if not ports:
+            raise Failure("set_port_attributes: no -ports")
+        kinds = [kind for kind in ("driver", "receiver") if f"-{kind}_supply" in given]
+        if not kinds:
+            raise Failure("set_port_attributes: no -driver_supply or -receiver_supply")
+        for kind in kinds:
+            supply = given[f"-{kind}_supply"][-1]
+            power = self.supply_power(supply)
+            for port in ports:
+                earlier = self.port_supplies[kind].get(port)
+                if earlier and earlier[1] != power:
+                    raise Failure(f"set_port_attributes: {port} has the {kind} supplies {earlier[0]} and {supply}")
+                self.port_supplies[kind][port] = (supply, power)
         return ""
 
     def do_set_isolation(self, words, given):
@@ -472,6 +514,7 @@ class PowerIntent:
             "create_power_domain": (("-include_scope",), ("-elements",)),
             "create_supply_port": ((), ("-direction", "-domain")),
             "create_supply_net": (("-reuse", "-resolve"), ("-domain",)),
+            "create_supply_set": ((), ("-function",)),
             "connect_supply_net": ((), ("-ports",)),
             "set_domain_supply_net": ((), ("-primary_power_net", "-primary_ground_net")),
             "add_port_state": ((), ("-state",)),
@@ -481,6 +524,7 @@ class PowerIntent:
                 "-domain", "-elements", "-isolation_power_net", "-isolation_ground_net", "-clamp_value",
                 "-isolation_signal", "-isolation_sense", "-location", "-instance")),
             "set_level_shifter": (("-no_shift",), ("-domain", "-applies_to")),
+            "set_port_attributes": ((), ("-ports", "-driver_supply", "-receiver_supply")),
             "find_objects": ((), ("-pattern", "-object_type")),
         }
         for name, (flags, values) in known.items():
@@ -510,12 +554,11 @@ def base_port(pin):
 
 
 class Checker:
-    def __init__(self, design, modules, intent, array_domain, array_ports):
+    def __init__(self, design, modules, intent, array_domain):
         self.design = design
         self.modules = modules
         self.intent = intent
         self.array_domain = array_domain
-        self.array_ports = array_ports
         self.misses = {}
         self.counts = {}
         self.traces = {}
@@ -530,6 +573,14 @@ class Checker:
         if name == "port":
             return "a top port"
         return f"{self.design.instances.get(name, '?')} {name}"
+
+    def port_supply(self, bit):
+        """Supply at the far end of a top port, and where the UPF gives it."""
+        kind = "receiver" if self.design.ports[bit] == "output" else "driver"
+        declared = self.intent.port_supplies[kind].get(base_port(bit))
+        if declared:
+            return declared[1], f"{kind} supply {declared[0]}"
+        return self.intent.primary_power.get(self.scope_domain), f"primary supply of {self.scope_domain}"
 
     def domain_of(self, instance):
         parts = instance.split(".")
@@ -628,6 +679,7 @@ class Checker:
         intent, design = self.intent, self.design
         self.clamp_of = {}
         self.unclamped = set()
+        self.unisolated_ports = {}
         for strategy_name, strategy in intent.strategies.items():
             domain = strategy.get("domain")
             if domain not in intent.domains:
@@ -636,11 +688,16 @@ class Checker:
 
             # Expand each element port to its bits
             element_bits = set()
+            port_bits = set()
             for element in strategy["elements"]:
+                if "/" not in element and element in design.top.directions:
+                    port_bits.update(design.top.bits(element))
+                    continue
                 instance, port = split_pin(element)
                 cell = design.instances.get(instance)
                 if cell not in self.modules:
-                    self.miss(rule, f"{strategy_name}: {element} is not a port of a block in the netlist")
+                    self.miss(rule, f"{strategy_name}: {element} is neither a top port nor a port of a block "
+                              f"in the netlist")
                     continue
                 if self.modules[cell].directions.get(port) != "output":
                     self.miss(rule, f"{strategy_name}: {element} is not an output of {cell}")
@@ -648,11 +705,21 @@ class Checker:
                 if self.domain_of(instance) != domain:
                     self.miss(rule, f"{strategy_name}: {element} is not in {domain}")
                 element_bits.update((instance, bit) for bit in self.modules[cell].bits(port))
+
+            # Top ports are judged by their supplies under the port rule
+            if port_bits:
+                if not strategy.get("no_isolation"):
+                    self.miss(rule, f"{strategy_name}: top ports are checked only under -no_isolation")
+                elif domain != self.scope_domain:
+                    self.miss(rule, f"{strategy_name}: the top ports belong to {self.scope_domain}, not {domain}")
+                self.unisolated_ports[strategy_name] = port_bits
+                self.count("top port bits without isolation", len(port_bits))
             if strategy.get("no_isolation"):
                 if strategy["instance"]:
                     self.miss(rule, f"{strategy_name}: -no_isolation with -instance")
                 self.unclamped.update(element_bits)
-                self.count("unclamped outputs listed", len(element_bits))
+                if element_bits:
+                    self.count("unclamped outputs listed", len(element_bits))
                 continue
 
             # Only clamps to 0 by an AND with the enable are recognized
@@ -730,6 +797,38 @@ class Checker:
             for instance, bit in sorted(element_bits - listed):
                 self.miss(rule, f"{strategy_name}: no clamp listed for {instance}/{bit}")
 
+    def port_supplies(self):
+        rule = "port supplies"
+        design, intent = self.design, self.intent
+        self.count(rule, 0)
+        for kind, direction in (("driver", "input"), ("receiver", "output")):
+            for port, (supply, _) in sorted(intent.port_supplies[kind].items()):
+                found = design.top.directions.get(port)
+                if found is None:
+                    self.miss(rule, f"{port} has the {kind} supply {supply} but is not a port of {design.top.name}")
+                elif found != direction:
+                    self.miss(rule, f"{port} is an {found}, and a {kind} supply applies to {direction}s")
+                else:
+                    self.count(rule, design.top.width(port))
+
+        # A port without isolation must meet only cells on its own supply
+        for strategy_name, bits in self.unisolated_ports.items():
+            for bit in sorted(bits):
+                power, source = self.port_supply(bit)
+                net = design.port_net[bit]
+                if design.ports[bit] == "input":
+                    cells = [name for name, _ in design.loads(net) if name != "port"]
+                else:
+                    cells = [name for name, _ in design.driver(net) if name != "port"]
+                crossings = [name for name in cells
+                             if intent.primary_power.get(self.domain_of(name)) != power]
+                for name in crossings[:1]:
+                    domain = self.domain_of(name)
+                    self.miss(rule, f"{strategy_name}: {bit} is on {power} ({source}) and meets "
+                              f"{self.describe(name)} of {domain} on {intent.primary_power.get(domain)}")
+                if not crossings:
+                    self.count("port bits on the supply of their cells")
+
     def outputs(self):
         rule = "array outputs"
         design = self.design
@@ -745,7 +844,10 @@ class Checker:
                 loads = design.loads(net, exclude=name)
                 outside = [load for load in loads if load[0] != "port" and self.domain_of(load[0]) != domain]
                 ports = [bit for kind, bit in loads if kind == "port"]
-                array_ports = [bit for bit in ports if self.is_array_port(bit)]
+
+                # A port whose receiver is on this domain's supply is no crossing
+                supply = self.intent.primary_power.get(domain)
+                crossing_ports = [bit for bit in ports if self.port_supply(bit)[0] != supply]
                 key = (name, pin)
                 if key in self.clamp_of:
                     clamp = self.clamp_of[key]
@@ -754,21 +856,14 @@ class Checker:
                         self.miss(rule, f"{name}/{pin} reaches {', '.join(extra[:3])} besides its clamp {clamp}")
                     else:
                         self.count("clamped outputs")
+                    continue
+                extra = [self.describe(load[0]) for load in outside] + crossing_ports
+                if not extra:
+                    self.count("unclamped outputs inside the array" if not ports else "unclamped outputs to ports")
                 elif key in self.unclamped or not is_block:
-                    extra = [self.describe(load[0]) for load in outside]
-                    extra += [bit for bit in ports if bit not in array_ports]
-                    if extra:
-                        self.miss(rule, f"{name}/{pin} has no clamp and drives {', '.join(extra[:3])}")
-                    else:
-                        self.count("unclamped outputs inside the array" if not ports else "unclamped outputs to ports")
-                elif outside or ports:
-                    extra = [self.describe(load[0]) for load in outside] + ports
-                    self.miss(rule, f"{name}/{pin} drives {', '.join(extra[:3])} and has no isolation strategy")
+                    self.miss(rule, f"{name}/{pin} has no clamp and drives {', '.join(extra[:3])}")
                 else:
-                    self.count("outputs inside the array")
-
-    def is_array_port(self, bit):
-        return any(fnmatch.fnmatchcase(base_port(bit), pattern) for pattern in self.array_ports)
+                    self.miss(rule, f"{name}/{pin} drives {', '.join(extra[:3])} and has no isolation strategy")
 
     def array_nets(self):
         rule = "cluster and NoC cells"
@@ -776,7 +871,10 @@ class Checker:
         cells = set()
         nets = set()
         block_pins = 0
-        ports = [bit for bit in design.ports if self.is_array_port(bit)]
+        supply = self.intent.primary_power.get(self.array_domain)
+        ports = [bit for bit in design.ports if supply and self.port_supply(bit)[0] == supply]
+        if not ports:
+            self.miss(rule, f"no top port has {supply} as its driver or receiver supply")
 
         # Follow each port through buffers and inverters to the blocks
         for bit in ports:
@@ -795,7 +893,7 @@ class Checker:
                     cells.add(name)
                     if design.role(name) in ("buffer", "inverter"):
                         frontier += [other for other, _ in design.pins_of_instance[name].values()]
-        note(f"{len(ports)} cluster and NoC port bits, {len(nets)} nets, {block_pins} block pins, "
+        note(f"{len(ports)} port bits on {supply}, {len(nets)} nets, {block_pins} block pins, "
              f"{len(cells)} top cells")
         self.count(rule, 0)
         for name in sorted(cells):
@@ -817,7 +915,6 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="Verilog with the ports of a hard block")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--array-domain", default="PD_ARR")
-    parser.add_argument("--array-ports", default="cluster* noc*", help="top ports whose far end is on the array supply")
     parser.add_argument("--list", type=int, default=12, help="misses listed for each rule")
     args = parser.parse_args()
     started = time.time()
@@ -851,13 +948,14 @@ def main():
     note(f"{args.upf}: {intent.commands} UPF commands, domains {', '.join(intent.domains)}, "
          f"strategies {', '.join(intent.strategies)}")
 
-    checker = Checker(design, modules, intent, args.array_domain, args.array_ports.split())
+    checker = Checker(design, modules, intent, args.array_domain)
     checker.domains()
     checker.isolation()
+    checker.port_supplies()
     checker.outputs()
     checker.array_nets()
 
-    rules = ["domain elements", "isolation cells", "array outputs", "cluster and NoC cells"]
+    rules = ["domain elements", "isolation cells", "port supplies", "array outputs", "cluster and NoC cells"]
     print()
     print(f"{'rule':28} {'checked':>8} {'misses':>7}")
     for rule in rules:
@@ -881,6 +979,7 @@ def main():
         print(f"FAIL upf-check: {misses} misses ({failed})")
         return 1
     print(f"PASS upf-check: {checker.counts.get('clamps wired as stated', 0)} clamps, "
+          f"{checker.counts.get('port supplies', 0)} port bits with a declared supply, "
           f"{checker.counts.get('array outputs', 0)} array outputs, "
           f"{checker.counts.get('cluster and NoC cells', 0)} cells on cluster and NoC nets")
     return 0

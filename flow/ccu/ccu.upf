@@ -77,24 +77,48 @@ set_isolation iso_arr_out -domain PD_ARR -elements $clamped_ports \
   -clamp_value 0 -isolation_signal arr_iso -isolation_sense high \
   -location parent -instance $clamps
 
-# Cluster and NoC outputs leave the block for receivers that sit on VDD_ARR
-# and power down with the slices, so they take no isolation.
-set unclamped_ports {}
+# Cluster and NoC ports
+# The clusters and the array NoC run on VDD_ARR and park with the slices.
+# The ports belong to PD_TOP, so without these attributes their far ends
+# would be taken to be on VDD.
+create_supply_set SS_ARR -function {power VDD_ARR} -function {ground VSS}
+
+set array_inputs {}
+set array_outputs {}
 for {set slice 0} {$slice < 6} {incr slice} {
   foreach port {
-    cluster_req0_ready cluster_req1_ready
-    cluster_rsp0_valid cluster_rsp0_data cluster_rsp0_core cluster_rsp0_tag
-    cluster_rsp1_valid cluster_rsp1_data cluster_rsp1_core cluster_rsp1_tag
-    cluster_sync_req_ready
-    cluster_sync_rsp_valid cluster_sync_rsp_data cluster_sync_rsp_status
-    cluster_sync_rsp_core cluster_sync_rsp_tag cluster_wake
-    noc_rd_req_valid noc_rd_req_line noc_rd_req_id
-    noc_wr_req_valid noc_wr_req_word noc_wr_req_data noc_wr_req_mask
+    req0_valid req0_op req0_addr req0_data req0_mask req0_shared req0_core req0_tag
+    req1_valid req1_op req1_addr req1_data req1_mask req1_shared req1_core req1_tag
+    sync_req_valid sync_req_op sync_req_addr sync_req_data sync_req_cmp
+    sync_req_acq sync_req_rel sync_req_core sync_req_tag
   } {
-    lappend unclamped_ports u_slice$slice/$port
+    lappend array_inputs cluster${slice}_$port
+  }
+  foreach port {
+    rd_req_ready rd_rsp_valid rd_rsp_id rd_rsp_beat rd_rsp_data wr_req_ready wr_ack
+  } {
+    lappend array_inputs noc${slice}_$port
+  }
+  foreach port {
+    req0_ready rsp0_valid rsp0_data rsp0_core rsp0_tag
+    req1_ready rsp1_valid rsp1_data rsp1_core rsp1_tag
+    sync_req_ready sync_rsp_valid sync_rsp_data sync_rsp_status sync_rsp_core sync_rsp_tag wake
+  } {
+    lappend array_outputs cluster${slice}_$port
+  }
+  foreach port {
+    rd_req_valid rd_req_line rd_req_id wr_req_valid wr_req_word wr_req_data wr_req_mask
+  } {
+    lappend array_outputs noc${slice}_$port
   }
 }
-set_isolation iso_arr_edge -domain PD_ARR -elements $unclamped_ports -no_isolation
+set_port_attributes -ports $array_inputs -driver_supply SS_ARR
+set_port_attributes -ports $array_outputs -receiver_supply SS_ARR
+
+# Between these ports and the arr_edge_* cells both ends are on VDD_ARR, so
+# the ports take no isolation.
+set_isolation iso_arr_edge -domain PD_TOP \
+  -elements [concat $array_inputs $array_outputs] -no_isolation
 
 # Both supplies run at one voltage, so no signal needs a level shifter.
 set_level_shifter ls_none -domain PD_ARR -applies_to both -no_shift
