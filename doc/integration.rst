@@ -110,8 +110,9 @@ Power and bumps
 The block has no power switch of its own. You park the array by switching
 VDD_ARR off at the regulator, and the clusters and the array NoC must share
 that supply, because the cluster and NoC nets run between them and the slices
-without isolation. Both supplies run at one voltage, so no signal needs a
-level shifter.
+without isolation. The block's UPF declares VDD_ARR as the driver supply of
+each cluster and NoC input and the receiver supply of each such output. Both
+supplies run at one voltage, so no signal needs a level shifter.
 
 The block's supply pins are its M9 straps, 1.6 um wide. Every 10.8 um across
 the die holds one strap each of VDD and VDD_ARR and two of VSS, so a 16 um pad
@@ -162,10 +163,10 @@ yet, so both figures are estimates.
 Clocks
 ------
 
-``clk`` runs the top and every slice at 983.04 MHz (1,017.25 ps), and at 100
-MHz in scan shift. ``reg_clk`` runs the ``reg_clk`` side of the register port
-at 100 MHz and is asynchronous to ``clk``. No clock is divided or generated in
-the block.
+``clk`` runs the top and every slice at 983.04 MHz (1,017.25 ps), or any lower
+rate down to 100 MHz in functional mode. It runs at 100 MHz in scan shift.
+``reg_clk`` runs the ``reg_clk`` side of the register port at 100 MHz and is
+asynchronous to ``clk``. No clock is divided or generated in the block.
 
 The port budgets count from the mean clock arrival at the top's registers in
 the spine, not from the ``clk`` pin. You must therefore treat the ``clk`` pin

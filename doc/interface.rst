@@ -11,8 +11,9 @@ behaviour behind it is described in the specification.
 All ports are sampled and driven on the rising edge of ``clk`` unless a table
 says otherwise. A transfer with a ``valid`` and a ``ready`` happens in a cycle
 in which both are 1. A ``ready`` never depends on the ``valid`` of the same
-interface in the same cycle, so you can hold ``valid`` and wait. Ports without a
-``ready`` always accept.
+interface in the same cycle, so you can hold ``valid`` and wait. An output
+``valid``, once 1, stays 1 with its payload unchanged until the transfer. Ports
+without a ``ready`` always accept.
 
 Clocks, resets and control
 --------------------------
@@ -27,7 +28,8 @@ Clocks, resets and control
    * - ``clk``
      - in
      - 1
-     - 983.04 MHz (1017.25 ps). 100 MHz in scan shift.
+     - 983.04 MHz (1017.25 ps), or any lower rate down to 100 MHz in
+       functional mode. 100 MHz in scan shift.
    * - ``reg_clk``
      - in
      - 1
@@ -108,13 +110,14 @@ reaches, the two-stage synchronizers and one edge of the synchronous resets
 behind them. A ``reg_rst_n`` pulse alone abandons the register transfer in
 progress. The ``clk`` side sees ``reg_req`` fall, completes the access it had
 started (a write may or may not have taken effect) and returns to idle. The host
-must then start again with ``reg_req`` low for at least one ``reg_clk`` cycle.
-An ``arr_rst_n`` pulse alone drops every request inside the slices and every
-message in the crossbar. The clusters and the array NoC sit on VDD_ARR and
-must be reset with the array, so no fill beat or write acknowledge of an
-earlier request arrives after the array reset ends. A port without a
-``ready`` ignores whatever arrives while the logic behind it is in reset. A register access to a slice that is open when the
-array reset starts ends with ``reg_error``.
+then starts again with ``reg_req`` low for at least one ``reg_clk`` cycle after
+``reg_rst_n`` rises. An ``arr_rst_n`` pulse alone drops every request inside
+the slices and every message in the crossbar. The clusters and the array NoC
+sit on VDD_ARR and must be reset with the array, so no fill beat or write
+acknowledge of an earlier request arrives after the array reset ends. A port
+without a ``ready`` ignores what arrives during the reset and at the first
+three ``clk`` edges after the pin rises. A register access to a slice that is
+open when the array reset starts ends with ``reg_error``.
 
 Cache ports
 -----------
@@ -155,7 +158,7 @@ Each cluster has two cache ports (p = 0, 1). At the top they are named
      - in
      - 8
      - Store byte enables, bit i for bits [8i+7:8i]. Ignored by loads. A store
-       with mask 0 is accepted and changes nothing.
+       with mask 0 is accepted, changes nothing and sends no NoC write.
    * - ``_shared``
      - in
      - 1
@@ -196,9 +199,16 @@ Each cluster has two cache ports (p = 0, 1). At the top they are named
 Only loads get a response, on the port that accepted them. Stores are posted
 and complete at acceptance. Responses can return out of order, and the cluster
 matches them by core and tag. A load hit returns within seven cycles of
-acceptance when it meets no bank conflict. A load miss returns after its line
-is filled. While a fill response waits for its port, the slice holds that
-port's ``_ready`` at 0 for one cycle.
+acceptance (its response is sampled at most seven ``clk`` edges after the edge
+that accepted it) when it meets no bank conflict. A load miss returns after its
+line is filled.
+
+The slice holds ``_ready`` at 0 on both ports in the cycle after a load miss
+allocates, and for one cycle on one port while a fill response waits for it.
+The tag write of the miss and the fill response take the slot that the missing
+acceptance frees. A request that is still waiting in the port (after a bank
+conflict or a replay) lets them go first, and every other request accepted
+before the drop keeps its latency.
 
 The cache has 64 sets of four ways of 64-byte lines. Address bits [39:12] are
 the tag, [11:6] the set and [5:3] the word, which is also the bank. Bank w holds
@@ -277,7 +287,9 @@ its memory are outside the block.
 The NoC returns beat 0 and then beat 1 of each read, at the earliest in the
 cycle after the read is accepted. Beats of different reads can interleave, and
 one beat can arrive in every cycle. At most eight reads are open, one for each
-tracker. The NoC applies a write to memory before it acknowledges it, and a read
+tracker. The NoC applies a write to memory before it acknowledges it, and
+acknowledges a write at the earliest in the cycle after it accepts it. It
+applies writes to one word in the order in which it accepted them. A read
 returns memory as it stands some time after the read is accepted.
 
 Sync port and wake
@@ -327,7 +339,9 @@ and ``cluster<k>_wake``, and at the slice ``cluster_sync_req_*``,
      - in
      - 1
      - Release: the request leaves the slice only after every earlier store of
-       the cluster is acknowledged by the NoC.
+       the cluster is acknowledged by the NoC. The slice sends a cluster's sync
+       requests to the crossbar in the order in which it accepts them, so
+       requests behind a release wait with it.
    * - ``_core``
      - in
      - 3
@@ -439,7 +453,7 @@ empty, and clears it. A store of the value already held wakes nobody. The slice
 delivers a core's wake pulse only after every wait response of that core that
 was open when the wake arrived has been delivered, so a core always sees its
 ``registered`` response before the wake that ends it. Wakes of one core that
-meet while held are delivered as one pulse.
+are held together can be delivered as one pulse.
 
 Register port
 -------------
@@ -530,18 +544,23 @@ just as ``arr_iso`` rises can still take effect (see Isolation window).
    * - 0x08
      - ``MBIST_STATUS``
      - read
-     - [12:0] fail flag of each macro, [16] done. Macro order: banks 0 to 7,
-       tag copies 0 and 1, home tags, home values, waiters.
+     - [12:0] fail flag of each macro, [16] done, 0 from reset and while a
+       test runs, 1 once a test has ended. Macro order: banks 0 to 7, tag
+       copies 0 and 1, home tags, home values, waiters.
 
 Writes to read-only registers are ignored and end without ``reg_error``. In a
 slice, offsets above 0x08 are unmapped.
 
-While the memory test runs, every cluster port of that slice holds ``ready`` at
-0, and the slice takes no crossbar request. When it ends, every cache line and
-every home line is invalid. The test keeps the slice busy for 2,573 cycles: 8
-cycles for accesses already in the pipelines to reach their macros, 2,560
-March C- operations and 5 cycles of drain and compare. A start written while
-the test runs is ignored. Start the test only while the cluster is idle.
+The memory test keeps the slice busy for 2,573 cycles, in which ``MBIST_CTRL``
+reads 1 and the cluster port readies are 0. The slice takes no crossbar request
+in that time. In the first 8 cycles the cache accesses already in the pipelines
+reach their macros, and the home pipeline finishes the operations in it. The
+sequencer then takes the macros and clears the home table (line valid bits and
+write-back state), runs 2,560 March C- operations and takes 5 cycles to drain
+and compare. A crossbar request that the home has taken when the test starts
+runs wholly before the test, or wholly after it on the emptied table. When the
+test ends, every cache line and every home line is invalid. A start written
+while the test runs is ignored. Start the test only while the cluster is idle.
 
 Fronthaul pass-through
 ----------------------
@@ -572,7 +591,8 @@ Fronthaul pass-through
    * - ``fronthaul_out_last``
      - out
      - 1
-     - ``fronthaul_in_last`` two cycles later.
+     - ``fronthaul_in_last`` two cycles later, defined only while
+       ``fronthaul_out_valid`` is 1.
    * - ``fronthaul_out_data``
      - out
      - 512
@@ -662,7 +682,7 @@ These ports join each slice to the top and have no top-level port.
    * - ``cfg_rsp_valid``, ``cfg_rsp_rdata``
      - out
      - 1, 32
-     - Reply, one cycle after the request.
+     - Reply, one cycle after the request, 0 for an unmapped register.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -734,8 +754,9 @@ Where requests meet
    * - A miss to a line with a buffered or unacknowledged write
      - Replayed until that write is acknowledged.
    * - A fill response due on a port that returns a hit every cycle
-     - The port's ``_ready`` drops for one cycle and the fill response takes
-       the slot.
+     - The port's ``_ready`` drops for one cycle, and the fill response takes
+       the slot that the missing acceptance frees. Hits accepted before the
+       drop keep their latency.
    * - A release and stores of its cluster in one cycle
      - Stores accepted in the same cycle as the release are ordered before
        it.

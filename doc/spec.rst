@@ -97,21 +97,27 @@ store that loses the bank cannot be overtaken by a later load of its word.
 
 A store that hits writes its word into the bank. A store with a partial byte
 mask reads the word, merges it and writes it back, and holds the bank for two
-cycles. All stores, hits and misses alike, also enter the write-through buffer.
+cycles. All stores with a nonzero mask, hits and misses alike, also enter the
+write-through buffer.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~
 
 One allocator serves both ports. A load that misses, and whose line has no open
 tracker, takes a free tracker and a victim way and sends a NoC read for the
-line. The read leaves from a register, lowest tracker first, one per cycle
-while the NoC is ready. A way with an open tracker is not a victim. In the next cycle the
-allocator writes the tag row of the set, with the new tag in the victim way,
-into both tag copies at once, and the lookups of both ports wait for that
-cycle. Only one allocation per set is in flight, and a lookup whose set has a
-tag write pending is replayed, so no tag row is written from a stale read. The
-valid bit of the line stays clear until the fill ends. Fills do not write the
-tag macros, and a store miss allocates nothing.
+line. A way with an open tracker is not a victim. The victim is an invalid way
+when the set has one without an open tracker. The read leaves from a register,
+lowest tracker first, one per cycle while the NoC is ready.
+
+In the cycle after a miss allocates, both ports hold their ready at 0. In the
+cycle after that the allocator writes the tag row of the set, with the new tag
+in the victim way, into both tag copies at once, in the lookup slot that the
+missing acceptance frees. A request already waiting in a port's window (after a
+bank conflict or a replay) lets the tag write go first, so no accepted request
+that issues at once is delayed. Only one allocation per set is in flight, and a
+lookup whose set has a tag write pending is replayed, so no tag row is written
+from a stale read. The valid bit of the line stays clear until the fill ends.
+Fills do not write the tag macros, and a store miss allocates nothing.
 
 A tracker holds the line address, the acquire epoch at which it was opened, and
 the one load that waits for the line. The line returns as two 256-bit beats
@@ -122,9 +128,12 @@ replayed while the queues are full. A queued write takes its bank in any cycle i
 ahead of hits once it has waited 16 cycles. The tracker captures the word of
 its load from the beat. Because responses have no ready, the fill response
 takes a slot on the response path of its port by holding the ready of that port
-low for one cycle. When the last word is written, the valid bit is set unless
-the tracker is stale, and the shared bit takes the page attribute of the
-request.
+low for one cycle, and it takes the slot that the missing acceptance frees. A
+request already waiting in the port's window gives up its lookup in the next
+cycle, so the fill response always gets that slot, and requests accepted before
+the drop keep their latency. When the last word is written, the valid bit is
+set unless the tracker is stale, and the shared bit takes the page attribute of
+the request.
 
 A later miss to the line of an open tracker does not join it. The miss is
 replayed until the tracker closes, and then hits or allocates anew. A miss
@@ -238,9 +247,10 @@ changes the value, and free, sends the bitmap to the top when it is not empty,
 and clears it.
 
 The wake fan-out ORs the bitmaps of all six homes in each cycle and gives each
-slice the eight bits of its cluster. The sync port holds a core's wake until
-the wait responses of that core that were open when the wake arrived have been
-delivered, and then gives it as a one-cycle pulse on ``cluster_wake``. A core
+slice the eight bits of its cluster. The sync port holds a core's wake at
+least until the wait responses of that core that were open when it arrived have
+been delivered, and at most until those that the wakes held with it wait for
+have been, and then gives it as a one-cycle pulse on ``cluster_wake``. A core
 therefore always sees its ``registered`` response before the wake that ends it.
 
 Home pipeline
@@ -283,16 +293,16 @@ Rates
    * - A stream of distinct lines outside the write-back buffer
      - One atomic per two cycles per home
    * - Crossbar requests with uniformly spread homes
-     - Saturates near 0.6 per source per cycle
+     - About 0.62, and at least 0.6, per source per cycle
    * - Crossbar requests whose homes form a permutation in each cycle
      - One per source per cycle
 
 The distinct-line rate is half, because each operation then needs a value read
 and a value write on the single port. Each crossbar source has a head register,
 which alone takes part in arbitration, and a skid register behind it. A request
-blocked at its home therefore holds back the requests behind it, which is where
-the figure near 0.6 comes from (0.621 in the bench). The ready to each source
-comes from a flop, and each home has an output register and a skid register,
+blocked at its home therefore holds back the requests behind it, which sets
+the rate with uniformly spread homes. The ready to each source comes from a
+flop, and each home has an output register and a skid register,
 so that its arbiter grants from registers alone and no path runs from one
 slice through the arbiter to another slice in one cycle. The throughput window of the
 workload run uses a permutation of homes.
@@ -342,9 +352,10 @@ Clocks, resets and modes
 ------------------------
 
 The block has two clocks. ``clk`` runs the top and all slices at 983.04 MHz,
-and 100 MHz in scan shift. ``reg_clk`` runs the ``reg_clk`` side of the
-register port at 100 MHz and is asynchronous to ``clk``. No clock is divided or
-generated inside the block. Each slice has one clock pin and one reset pin.
+or any lower rate down to 100 MHz in functional mode, and at 100 MHz in scan
+shift. ``reg_clk`` runs the ``reg_clk`` side of the register port at 100 MHz
+and is asynchronous to ``clk``. No clock is divided or generated inside the
+block. Each slice has one clock pin and one reset pin.
 
 Resets
 ~~~~~~
@@ -383,14 +394,14 @@ A reset of one domain alone has these effects:
   because a fill beat or write acknowledge from before the reset would
   otherwise reach a tracker or buffer entry opened after it.
 * ``reg_rst_n`` abandons the register transfer in progress. A write may or may
-  not have taken effect. The host starts again with ``reg_req`` low for at
-  least one ``reg_clk`` cycle.
+  not have taken effect. The host then starts again with ``reg_req`` low for
+  at least one ``reg_clk`` cycle after ``reg_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset. A port with a
 ready holds it at 0 during the reset and for the synchronizer delay after the
 pin is released. A port without a ready (fill beats, write acknowledges, sync
-responses into a slice and the fronthaul input) drops what arrives during the
-reset, so its sender must send nothing then.
+responses into a slice and the fronthaul input) ignores what arrives during
+the reset and at the first three ``clk`` edges after the pin rises.
 
 Park and restore
 ~~~~~~~~~~~~~~~~
@@ -519,9 +530,11 @@ configuration reply and scan output) is 0. ``arr_iso`` drives the clamps
 directly, without a synchronizer, so isolation does not depend on the clock.
 
 Cluster and NoC nets need no clamp, because their drivers and receivers are all
-on VDD_ARR and park together. A top cell on such a net must be on VDD_ARR as
-well, since an always-on cell there would have its input floating while the
-array is parked. Each cluster and NoC port of the top therefore gets one buffer
+on VDD_ARR and park together. The UPF gives the cluster and NoC ports VDD_ARR
+as the driver supply of each input and the receiver supply of each output, and
+no isolation. A top cell on such a net must be on VDD_ARR as well, since an
+always-on cell there would have its input floating while the array is parked.
+Each cluster and NoC port of the top therefore gets one buffer
 in a band of VDD_ARR rows along the north or south die edge, between the outer
 edge of its slice and the die edge. Every top cell on these nets (port buffer,
 repair or hold cell) stands in that band, belongs to the switched domain and
