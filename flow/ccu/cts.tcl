@@ -10,6 +10,7 @@ read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 set_parasitics
 set_routing
+set_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 

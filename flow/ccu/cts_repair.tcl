@@ -9,6 +9,7 @@ open_stage 4_1_cts
 set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing
+set_padding
 read_constraints_built $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 estimate_parasitics -placement

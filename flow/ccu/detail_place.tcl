@@ -11,6 +11,7 @@ source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 set_slice_latency
 set_parasitics
 set_routing
+set_padding
 
 # Legalize
 detailed_placement

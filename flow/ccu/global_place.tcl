@@ -12,6 +12,7 @@ source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 set_slice_latency
 set_parasitics
 set_routing
+set_padding
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -215,7 +216,8 @@ foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2
 # With the stock later updates, the one near 0.2 raised the wire length by
 # 16.5% in one step and the placer diverged (run top-route-2).
 set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 29}] : ""}]
-tee -quiet -variable placer_log [list global_placement -density $place_density {*}$timing]
+tee -quiet -variable placer_log [list global_placement -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding {*}$timing]
 puts $placer_log
 # A divergence late in the run, once the overflow is under
 # place_divergence_overflow, returns the snapshot of least wire length and

@@ -9,6 +9,7 @@ open_stage 4_cts
 set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing
+set_padding
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 read_constraints_built $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl

@@ -10,6 +10,17 @@ proc set_routing {} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 }
 
+# Keep a free site on each side of every cell
+# The detailed route of top-route-16 left 69,862 violations after three
+# passes, 82% of them on M2 to M4 where the crossbar sat packed at the die's
+# centre (38.0% cell area, against 11.9% to 19.9% elsewhere in the spine).
+# The padding spreads it along the spine and leaves room for pin access.
+# Every stage that legalizes sets it, since it is not kept in the database.
+proc set_padding {} {
+  global cell_padding
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
 # Read the slice views with the kit's
 # Each corner takes the slice's own view of that corner, so the slice's
 # clock-to-output and setup and hold arcs match the cells around it.

@@ -10,6 +10,7 @@ source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 set_slice_latency
 set_parasitics
 set_routing
+set_padding
 set_dont_use $dont_use
 
 # Start every cell from LVT

@@ -9,6 +9,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 # placement pulls the registers that feed every slice toward the middle.
 set place_density 0.35
 set place_timing_driven 1
+# Free sites on each side of every cell (set_padding in open.tcl)
+set cell_padding 1
 # Largest overflow of a snapshot that a late divergence may return
 set place_divergence_overflow 0.235
 set setup_margin 10
