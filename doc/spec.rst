@@ -1122,11 +1122,17 @@ The workload run has two windows. In the throughput window both cache ports of
 each slice offer a hit in each cycle on different banks, each home takes one
 atomic per cycle on its hot lines with a permutation of homes, and no miss is
 issued. It prints ``FIGURE hits_per_cycle`` and ``FIGURE atomics_per_cycle``,
-each the lowest of the six slices over the window, and ``FIGURE
-hit_latency_cycles``, the longest conflict-free load hit. In the peak window,
+each the lowest of the six slices over the window. In the peak window,
 which gives the activity for power, each port still offers a request in each
 cycle, with enough misses that fills arrive on all NoC ports (h + 3m = 2). The
 atomics continue and the fronthaul bus carries a beat in each cycle.
+
+Every run prints ``FIGURE hit_latency_cycles``, the longest load hit over all
+its windows that met no bank conflict, counted in ``clk`` edges from
+acceptance to the sampled response. A bank conflict means that another access
+(the other port, a partial store's merge, or a fill write that has waited 16
+cycles) used the load's bank in the cycle in which the load wanted it. The
+goal takes the largest figure over the runs.
 
 The coherence and ordering rules and the home pipeline are model-checked in
 Murphi. The models, what they check and what they leave out are described in

@@ -26,6 +26,12 @@ sources.VDD = [["M9", 16.470, 245.720], ["M9", 16.470, 252.720], ["M9", 16.470, 
 sources.VDD_ARR = [["M9", 21.870, 45.720], ["M9", 21.870, 52.720], ["M9", 21.870, 59.720], ["M9", 21.870, 145.720], ["M9", 21.870, 152.720], ["M9", 21.870, 159.720], ["M9", 21.870, 345.720], ["M9", 21.870, 352.720], ["M9", 21.870, 359.720], ["M9", 21.870, 445.720], ["M9", 21.870, 452.720], ["M9", 21.870, 459.720], ["M9", 75.870, 95.720], ["M9", 75.870, 102.720], ["M9", 75.870, 109.720], ["M9", 65.070, 95.720], ["M9", 65.070, 102.720], ["M9", 65.070, 109.720], ["M9", 75.870, 195.720], ["M9", 75.870, 202.720], ["M9", 75.870, 209.720], ["M9", 65.070, 195.720], ["M9", 65.070, 202.720], ["M9", 65.070, 209.720], ["M9", 75.870, 295.720], ["M9", 75.870, 302.720], ["M9", 75.870, 309.720], ["M9", 65.070, 295.720], ["M9", 65.070, 302.720], ["M9", 65.070, 309.720], ["M9", 75.870, 395.720], ["M9", 75.870, 402.720], ["M9", 75.870, 409.720], ["M9", 65.070, 395.720], ["M9", 65.070, 402.720], ["M9", 65.070, 409.720], ["M9", 119.070, 45.720], ["M9", 119.070, 52.720], ["M9", 119.070, 59.720], ["M9", 119.070, 145.720], ["M9", 119.070, 152.720], ["M9", 119.070, 159.720], ["M9", 119.070, 345.720], ["M9", 119.070, 352.720], ["M9", 119.070, 359.720], ["M9", 119.070, 445.720], ["M9", 119.070, 452.720], ["M9", 119.070, 459.720], ["M9", 173.070, 95.720], ["M9", 173.070, 102.720], ["M9", 173.070, 109.720], ["M9", 173.070, 195.720], ["M9", 173.070, 202.720], ["M9", 173.070, 209.720], ["M9", 173.070, 295.720], ["M9", 173.070, 302.720], ["M9", 173.070, 309.720], ["M9", 173.070, 395.720], ["M9", 173.070, 402.720], ["M9", 173.070, 409.720], ["M9", 270.270, 95.720], ["M9", 270.270, 102.720], ["M9", 270.270, 109.720], ["M9", 270.270, 195.720], ["M9", 270.270, 202.720], ["M9", 270.270, 209.720], ["M9", 270.270, 295.720], ["M9", 270.270, 302.720], ["M9", 270.270, 309.720], ["M9", 270.270, 395.720], ["M9", 270.270, 402.720], ["M9", 270.270, 409.720], ["M9", 324.270, 45.720], ["M9", 324.270, 52.720], ["M9", 324.270, 59.720], ["M9", 313.470, 45.720], ["M9", 313.470, 52.720], ["M9", 313.470, 59.720], ["M9", 324.270, 145.720], ["M9", 324.270, 152.720], ["M9", 324.270, 159.720], ["M9", 313.470, 145.720], ["M9", 313.470, 152.720], ["M9", 313.470, 159.720], ["M9", 324.270, 345.720], ["M9", 324.270, 352.720], ["M9", 324.270, 359.720], ["M9", 313.470, 345.720], ["M9", 313.470, 352.720], ["M9", 313.470, 359.720], ["M9", 324.270, 445.720], ["M9", 324.270, 452.720], ["M9", 324.270, 459.720], ["M9", 313.470, 445.720], ["M9", 313.470, 452.720], ["M9", 313.470, 459.720], ["M9", 367.470, 95.720], ["M9", 367.470, 102.720], ["M9", 367.470, 109.720], ["M9", 367.470, 195.720], ["M9", 367.470, 202.720], ["M9", 367.470, 209.720], ["M9", 367.470, 295.720], ["M9", 367.470, 302.720], ["M9", 367.470, 309.720], ["M9", 367.470, 395.720], ["M9", 367.470, 402.720], ["M9", 367.470, 409.720], ["M9", 475.470, 95.720], ["M9", 475.470, 102.720], ["M9", 475.470, 109.720], ["M9", 464.670, 95.720], ["M9", 464.670, 102.720], ["M9", 464.670, 109.720], ["M9", 475.470, 195.720], ["M9", 475.470, 202.720], ["M9", 475.470, 209.720], ["M9", 464.670, 195.720], ["M9", 464.670, 202.720], ["M9", 464.670, 209.720], ["M9", 475.470, 295.720], ["M9", 475.470, 302.720], ["M9", 475.470, 309.720], ["M9", 464.670, 295.720], ["M9", 464.670, 302.720], ["M9", 464.670, 309.720], ["M9", 475.470, 395.720], ["M9", 475.470, 402.720], ["M9", 475.470, 409.720], ["M9", 464.670, 395.720], ["M9", 464.670, 402.720], ["M9", 464.670, 409.720], ["M9", 518.670, 45.720], ["M9", 518.670, 52.720], ["M9", 518.670, 59.720], ["M9", 518.670, 145.720], ["M9", 518.670, 152.720], ["M9", 518.670, 159.720], ["M9", 518.670, 345.720], ["M9", 518.670, 352.720], ["M9", 518.670, 359.720], ["M9", 518.670, 445.720], ["M9", 518.670, 452.720], ["M9", 518.670, 459.720], ["M9", 572.670, 95.720], ["M9", 572.670, 102.720], ["M9", 572.670, 109.720], ["M9", 572.670, 195.720], ["M9", 572.670, 202.720], ["M9", 572.670, 209.720], ["M9", 572.670, 295.720], ["M9", 572.670, 302.720], ["M9", 572.670, 309.720], ["M9", 572.670, 395.720], ["M9", 572.670, 402.720], ["M9", 572.670, 409.720], ["M9", 626.670, 45.720], ["M9", 626.670, 52.720], ["M9", 626.670, 59.720], ["M9", 615.870, 45.720], ["M9", 615.870, 52.720], ["M9", 615.870, 59.720], ["M9", 626.670, 145.720], ["M9", 626.670, 152.720], ["M9", 626.670, 159.720], ["M9", 615.870, 145.720], ["M9", 615.870, 152.720], ["M9", 615.870, 159.720], ["M9", 626.670, 345.720], ["M9", 626.670, 352.720], ["M9", 626.670, 359.720], ["M9", 615.870, 345.720], ["M9", 615.870, 352.720], ["M9", 615.870, 359.720], ["M9", 626.670, 445.720], ["M9", 626.670, 452.720], ["M9", 626.670, 459.720], ["M9", 615.870, 445.720], ["M9", 615.870, 452.720], ["M9", 615.870, 459.720]]
 sources.VSS = [["M9", 24.570, 95.720], ["M9", 24.570, 102.720], ["M9", 24.570, 109.720], ["M9", 19.170, 95.720], ["M9", 19.170, 102.720], ["M9", 19.170, 109.720], ["M9", 13.770, 95.720], ["M9", 13.770, 102.720], ["M9", 13.770, 109.720], ["M9", 24.570, 195.720], ["M9", 24.570, 202.720], ["M9", 24.570, 209.720], ["M9", 19.170, 195.720], ["M9", 19.170, 202.720], ["M9", 19.170, 209.720], ["M9", 13.770, 195.720], ["M9", 13.770, 202.720], ["M9", 13.770, 209.720], ["M9", 24.570, 295.720], ["M9", 24.570, 302.720], ["M9", 24.570, 309.720], ["M9", 19.170, 295.720], ["M9", 19.170, 302.720], ["M9", 19.170, 309.720], ["M9", 13.770, 295.720], ["M9", 13.770, 302.720], ["M9", 13.770, 309.720], ["M9", 24.570, 395.720], ["M9", 24.570, 402.720], ["M9", 24.570, 409.720], ["M9", 19.170, 395.720], ["M9", 19.170, 402.720], ["M9", 19.170, 409.720], ["M9", 13.770, 395.720], ["M9", 13.770, 402.720], ["M9", 13.770, 409.720], ["M9", 73.170, 45.720], ["M9", 73.170, 52.720], ["M9", 73.170, 59.720], ["M9", 67.770, 45.720], ["M9", 67.770, 52.720], ["M9", 67.770, 59.720], ["M9", 73.170, 145.720], ["M9", 73.170, 152.720], ["M9", 73.170, 159.720], ["M9", 67.770, 145.720], ["M9", 67.770, 152.720], ["M9", 67.770, 159.720], ["M9", 73.170, 345.720], ["M9", 73.170, 352.720], ["M9", 73.170, 359.720], ["M9", 67.770, 345.720], ["M9", 67.770, 352.720], ["M9", 67.770, 359.720], ["M9", 73.170, 445.720], ["M9", 73.170, 452.720], ["M9", 73.170, 459.720], ["M9", 67.770, 445.720], ["M9", 67.770, 452.720], ["M9", 67.770, 459.720], ["M9", 121.770, 95.720], ["M9", 121.770, 102.720], ["M9", 121.770, 109.720], ["M9", 116.370, 95.720], ["M9", 116.370, 102.720], ["M9", 116.370, 109.720], ["M9", 121.770, 195.720], ["M9", 121.770, 202.720], ["M9", 121.770, 209.720], ["M9", 116.370, 195.720], ["M9", 116.370, 202.720], ["M9", 116.370, 209.720], ["M9", 121.770, 295.720], ["M9", 121.770, 302.720], ["M9", 121.770, 309.720], ["M9", 116.370, 295.720], ["M9", 116.370, 302.720], ["M9", 116.370, 309.720], ["M9", 121.770, 395.720], ["M9", 121.770, 402.720], ["M9", 121.770, 409.720], ["M9", 116.370, 395.720], ["M9", 116.370, 402.720], ["M9", 116.370, 409.720], ["M9", 175.770, 45.720], ["M9", 175.770, 52.720], ["M9", 175.770, 59.720], ["M9", 170.370, 45.720], ["M9", 170.370, 52.720], ["M9", 170.370, 59.720], ["M9", 164.970, 45.720], ["M9", 164.970, 52.720], ["M9", 164.970, 59.720], ["M9", 175.770, 145.720], ["M9", 175.770, 152.720], ["M9", 175.770, 159.720], ["M9", 170.370, 145.720], ["M9", 170.370, 152.720], ["M9", 170.370, 159.720], ["M9", 164.970, 145.720], ["M9", 164.970, 152.720], ["M9", 164.970, 159.720], ["M9", 175.770, 345.720], ["M9", 175.770, 352.720], ["M9", 175.770, 359.720], ["M9", 170.370, 345.720], ["M9", 170.370, 352.720], ["M9", 170.370, 359.720], ["M9", 164.970, 345.720], ["M9", 164.970, 352.720], ["M9", 164.970, 359.720], ["M9", 175.770, 445.720], ["M9", 175.770, 452.720], ["M9", 175.770, 459.720], ["M9", 170.370, 445.720], ["M9", 170.370, 452.720], ["M9", 170.370, 459.720], ["M9", 164.970, 445.720], ["M9", 164.970, 452.720], ["M9", 164.970, 459.720], ["M9", 224.370, 45.720], ["M9", 224.370, 52.720], ["M9", 224.370, 59.720], ["M9", 218.970, 45.720], ["M9", 218.970, 52.720], ["M9", 218.970, 59.720], ["M9", 213.570, 45.720], ["M9", 213.570, 52.720], ["M9", 213.570, 59.720], ["M9", 224.370, 95.720], ["M9", 224.370, 102.720], ["M9", 224.370, 109.720], ["M9", 218.970, 95.720], ["M9", 218.970, 102.720], ["M9", 218.970, 109.720], ["M9", 213.570, 95.720], ["M9", 213.570, 102.720], ["M9", 213.570, 109.720], ["M9", 224.370, 145.720], ["M9", 224.370, 152.720], ["M9", 224.370, 159.720], ["M9", 218.970, 145.720], ["M9", 218.970, 152.720], ["M9", 218.970, 159.720], ["M9", 213.570, 145.720], ["M9", 213.570, 152.720], ["M9", 213.570, 159.720], ["M9", 224.370, 195.720], ["M9", 224.370, 202.720], ["M9", 224.370, 209.720], ["M9", 218.970, 195.720], ["M9", 218.970, 202.720], ["M9", 218.970, 209.720], ["M9", 213.570, 195.720], ["M9", 213.570, 202.720], ["M9", 213.570, 209.720], ["M9", 224.370, 295.720], ["M9", 224.370, 302.720], ["M9", 224.370, 309.720], ["M9", 218.970, 295.720], ["M9", 218.970, 302.720], ["M9", 218.970, 309.720], ["M9", 213.570, 295.720], ["M9", 213.570, 302.720], ["M9", 213.570, 309.720], ["M9", 224.370, 345.720], ["M9", 224.370, 352.720], ["M9", 224.370, 359.720], ["M9", 218.970, 345.720], ["M9", 218.970, 352.720], ["M9", 218.970, 359.720], ["M9", 213.570, 345.720], ["M9", 213.570, 352.720], ["M9", 213.570, 359.720], ["M9", 224.370, 395.720], ["M9", 224.370, 402.720], ["M9", 224.370, 409.720], ["M9", 218.970, 395.720], ["M9", 218.970, 402.720], ["M9", 218.970, 409.720], ["M9", 213.570, 395.720], ["M9", 213.570, 402.720], ["M9", 213.570, 409.720], ["M9", 224.370, 445.720], ["M9", 224.370, 452.720], ["M9", 224.370, 459.720], ["M9", 218.970, 445.720], ["M9", 218.970, 452.720], ["M9", 218.970, 459.720], ["M9", 213.570, 445.720], ["M9", 213.570, 452.720], ["M9", 213.570, 459.720], ["M9", 272.970, 45.720], ["M9", 272.970, 52.720], ["M9", 272.970, 59.720], ["M9", 267.570, 45.720], ["M9", 267.570, 52.720], ["M9", 267.570, 59.720], ["M9", 272.970, 145.720], ["M9", 272.970, 152.720], ["M9", 272.970, 159.720], ["M9", 267.570, 145.720], ["M9", 267.570, 152.720], ["M9", 267.570, 159.720], ["M9", 272.970, 345.720], ["M9", 272.970, 352.720], ["M9", 272.970, 359.720], ["M9", 267.570, 345.720], ["M9", 267.570, 352.720], ["M9", 267.570, 359.720], ["M9", 272.970, 445.720], ["M9", 272.970, 452.720], ["M9", 272.970, 459.720], ["M9", 267.570, 445.720], ["M9", 267.570, 452.720], ["M9", 267.570, 459.720], ["M9", 321.570, 95.720], ["M9", 321.570, 102.720], ["M9", 321.570, 109.720], ["M9", 316.170, 95.720], ["M9", 316.170, 102.720], ["M9", 316.170, 109.720], ["M9", 321.570, 195.720], ["M9", 321.570, 202.720], ["M9", 321.570, 209.720], ["M9", 316.170, 195.720], ["M9", 316.170, 202.720], ["M9", 316.170, 209.720], ["M9", 321.570, 295.720], ["M9", 321.570, 302.720], ["M9", 321.570, 309.720], ["M9", 316.170, 295.720], ["M9", 316.170, 302.720], ["M9", 316.170, 309.720], ["M9", 321.570, 395.720], ["M9", 321.570, 402.720], ["M9", 321.570, 409.720], ["M9", 316.170, 395.720], ["M9", 316.170, 402.720], ["M9", 316.170, 409.720], ["M9", 375.570, 45.720], ["M9", 375.570, 52.720], ["M9", 375.570, 59.720], ["M9", 370.170, 45.720], ["M9", 370.170, 52.720], ["M9", 370.170, 59.720], ["M9", 364.770, 45.720], ["M9", 364.770, 52.720], ["M9", 364.770, 59.720], ["M9", 375.570, 145.720], ["M9", 375.570, 152.720], ["M9", 375.570, 159.720], ["M9", 370.170, 145.720], ["M9", 370.170, 152.720], ["M9", 370.170, 159.720], ["M9", 364.770, 145.720], ["M9", 364.770, 152.720], ["M9", 364.770, 159.720], ["M9", 375.570, 345.720], ["M9", 375.570, 352.720], ["M9", 375.570, 359.720], ["M9", 370.170, 345.720], ["M9", 370.170, 352.720], ["M9", 370.170, 359.720], ["M9", 364.770, 345.720], ["M9", 364.770, 352.720], ["M9", 364.770, 359.720], ["M9", 375.570, 445.720], ["M9", 375.570, 452.720], ["M9", 375.570, 459.720], ["M9", 370.170, 445.720], ["M9", 370.170, 452.720], ["M9", 370.170, 459.720], ["M9", 364.770, 445.720], ["M9", 364.770, 452.720], ["M9", 364.770, 459.720], ["M9", 424.170, 45.720], ["M9", 424.170, 52.720], ["M9", 424.170, 59.720], ["M9", 418.770, 45.720], ["M9", 418.770, 52.720], ["M9", 418.770, 59.720], ["M9", 413.370, 45.720], ["M9", 413.370, 52.720], ["M9", 413.370, 59.720], ["M9", 424.170, 95.720], ["M9", 424.170, 102.720], ["M9", 424.170, 109.720], ["M9", 418.770, 95.720], ["M9", 418.770, 102.720], ["M9", 418.770, 109.720], ["M9", 413.370, 95.720], ["M9", 413.370, 102.720], ["M9", 413.370, 109.720], ["M9", 424.170, 145.720], ["M9", 424.170, 152.720], ["M9", 424.170, 159.720], ["M9", 418.770, 145.720], ["M9", 418.770, 152.720], ["M9", 418.770, 159.720], ["M9", 413.370, 145.720], ["M9", 413.370, 152.720], ["M9", 413.370, 159.720], ["M9", 424.170, 195.720], ["M9", 424.170, 202.720], ["M9", 424.170, 209.720], ["M9", 418.770, 195.720], ["M9", 418.770, 202.720], ["M9", 418.770, 209.720], ["M9", 413.370, 195.720], ["M9", 413.370, 202.720], ["M9", 413.370, 209.720], ["M9", 424.170, 295.720], ["M9", 424.170, 302.720], ["M9", 424.170, 309.720], ["M9", 418.770, 295.720], ["M9", 418.770, 302.720], ["M9", 418.770, 309.720], ["M9", 413.370, 295.720], ["M9", 413.370, 302.720], ["M9", 413.370, 309.720], ["M9", 424.170, 345.720], ["M9", 424.170, 352.720], ["M9", 424.170, 359.720], ["M9", 418.770, 345.720], ["M9", 418.770, 352.720], ["M9", 418.770, 359.720], ["M9", 413.370, 345.720], ["M9", 413.370, 352.720], ["M9", 413.370, 359.720], ["M9", 424.170, 395.720], ["M9", 424.170, 402.720], ["M9", 424.170, 409.720], ["M9", 418.770, 395.720], ["M9", 418.770, 402.720], ["M9", 418.770, 409.720], ["M9", 413.370, 395.720], ["M9", 413.370, 402.720], ["M9", 413.370, 409.720], ["M9", 424.170, 445.720], ["M9", 424.170, 452.720], ["M9", 424.170, 459.720], ["M9", 418.770, 445.720], ["M9", 418.770, 452.720], ["M9", 418.770, 459.720], ["M9", 413.370, 445.720], ["M9", 413.370, 452.720], ["M9", 413.370, 459.720], ["M9", 472.770, 45.720], ["M9", 472.770, 52.720], ["M9", 472.770, 59.720], ["M9", 467.370, 45.720], ["M9", 467.370, 52.720], ["M9", 467.370, 59.720], ["M9", 472.770, 145.720], ["M9", 472.770, 152.720], ["M9", 472.770, 159.720], ["M9", 467.370, 145.720], ["M9", 467.370, 152.720], ["M9", 467.370, 159.720], ["M9", 472.770, 345.720], ["M9", 472.770, 352.720], ["M9", 472.770, 359.720], ["M9", 467.370, 345.720], ["M9", 467.370, 352.720], ["M9", 467.370, 359.720], ["M9", 472.770, 445.720], ["M9", 472.770, 452.720], ["M9", 472.770, 459.720], ["M9", 467.370, 445.720], ["M9", 467.370, 452.720], ["M9", 467.370, 459.720], ["M9", 526.770, 95.720], ["M9", 526.770, 102.720], ["M9", 526.770, 109.720], ["M9", 521.370, 95.720], ["M9", 521.370, 102.720], ["M9", 521.370, 109.720], ["M9", 515.970, 95.720], ["M9", 515.970, 102.720], ["M9", 515.970, 109.720], ["M9", 526.770, 195.720], ["M9", 526.770, 202.720], ["M9", 526.770, 209.720], ["M9", 521.370, 195.720], ["M9", 521.370, 202.720], ["M9", 521.370, 209.720], ["M9", 515.970, 195.720], ["M9", 515.970, 202.720], ["M9", 515.970, 209.720], ["M9", 526.770, 295.720], ["M9", 526.770, 302.720], ["M9", 526.770, 309.720], ["M9", 521.370, 295.720], ["M9", 521.370, 302.720], ["M9", 521.370, 309.720], ["M9", 515.970, 295.720], ["M9", 515.970, 302.720], ["M9", 515.970, 309.720], ["M9", 526.770, 395.720], ["M9", 526.770, 402.720], ["M9", 526.770, 409.720], ["M9", 521.370, 395.720], ["M9", 521.370, 402.720], ["M9", 521.370, 409.720], ["M9", 515.970, 395.720], ["M9", 515.970, 402.720], ["M9", 515.970, 409.720], ["M9", 575.370, 45.720], ["M9", 575.370, 52.720], ["M9", 575.370, 59.720], ["M9", 569.970, 45.720], ["M9", 569.970, 52.720], ["M9", 569.970, 59.720], ["M9", 564.570, 45.720], ["M9", 564.570, 52.720], ["M9", 564.570, 59.720], ["M9", 575.370, 145.720], ["M9", 575.370, 152.720], ["M9", 575.370, 159.720], ["M9", 569.970, 145.720], ["M9", 569.970, 152.720], ["M9", 569.970, 159.720], ["M9", 564.570, 145.720], ["M9", 564.570, 152.720], ["M9", 564.570, 159.720], ["M9", 575.370, 345.720], ["M9", 575.370, 352.720], ["M9", 575.370, 359.720], ["M9", 569.970, 345.720], ["M9", 569.970, 352.720], ["M9", 569.970, 359.720], ["M9", 564.570, 345.720], ["M9", 564.570, 352.720], ["M9", 564.570, 359.720], ["M9", 575.370, 445.720], ["M9", 575.370, 452.720], ["M9", 575.370, 459.720], ["M9", 569.970, 445.720], ["M9", 569.970, 452.720], ["M9", 569.970, 459.720], ["M9", 564.570, 445.720], ["M9", 564.570, 452.720], ["M9", 564.570, 459.720], ["M9", 623.970, 95.720], ["M9", 623.970, 102.720], ["M9", 623.970, 109.720], ["M9", 618.570, 95.720], ["M9", 618.570, 102.720], ["M9", 618.570, 109.720], ["M9", 613.170, 95.720], ["M9", 613.170, 102.720], ["M9", 613.170, 109.720], ["M9", 623.970, 195.720], ["M9", 623.970, 202.720], ["M9", 623.970, 209.720], ["M9", 618.570, 195.720], ["M9", 618.570, 202.720], ["M9", 618.570, 209.720], ["M9", 613.170, 195.720], ["M9", 613.170, 202.720], ["M9", 613.170, 209.720], ["M9", 623.970, 295.720], ["M9", 623.970, 302.720], ["M9", 623.970, 309.720], ["M9", 618.570, 295.720], ["M9", 618.570, 302.720], ["M9", 618.570, 309.720], ["M9", 613.170, 295.720], ["M9", 613.170, 302.720], ["M9", 613.170, 309.720], ["M9", 623.970, 395.720], ["M9", 623.970, 402.720], ["M9", 623.970, 409.720], ["M9", 618.570, 395.720], ["M9", 618.570, 402.720], ["M9", 618.570, 409.720], ["M9", 613.170, 395.720], ["M9", 613.170, 402.720], ["M9", 613.170, 409.720]]
 
+# The longest load hit without a bank conflict over every bench run. The
+# locked goal reads the workload run's figure alone.
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max = 7
+
 # Functional mode, array powered
 [[mode]]
 name = "func"

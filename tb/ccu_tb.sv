@@ -459,7 +459,6 @@ module ccu_tb;
     longint not_before;
     int tag;
     int label;
-    bit measure;
   } cache_item_t;
 
   typedef struct {
@@ -469,10 +468,10 @@ module ccu_tb;
     bit [63:0] expected;
     int minimum;
     longint accept_cycle;
-    bit conflict_free;
-    bit measure;
     int label;
     bit shared;
+    int user;
+    bit fill_near;
     longint acquired_before;
     longint flushed_before;
   } load_record_t;
@@ -527,6 +526,33 @@ module ccu_tb;
     bit [7:0] mask;
     longint due;
   } noc_write_t;
+
+  // A request of a cache port, from its acceptance to its last lookup
+  typedef struct {
+    int k;
+    int p;
+    int bank;
+    bit [36:0] word;
+    bit load;
+    bit partial;
+    bit holds_bank;
+    bit answered;
+    int previous;
+    longint accept;
+    longint first_lookup;
+    longint last_lookup;
+    longint write_bound;
+  } bank_user_t;
+
+  typedef struct {
+    int k;
+    int p;
+    int bank;
+    bit [36:0] word;
+    longint accept;
+    longint lookup;
+    int user;
+  } late_hit_t;
 
   ccu_model model;
 
@@ -614,10 +640,27 @@ module ccu_tb;
   int window_lookups [6][2];
   int window_fills [6];
   int window_misses [6];
-  longint last_bank_accept [6][2][8];
-  longint last_store_accept [6];
   longint last_accept [6];
-  longint last_fill_beat [6];
+
+  // Hit latency. Requests are kept by bank (8k + bank) and port (2k + p)
+  // until the traffic drains, so that each load hit answered late can be
+  // judged against every access that could have held its bank.
+  bank_user_t bank_users [$];
+  int bank_user_list [int][$];
+  int port_open_users [int][$];
+  int port_last_user [int];
+  int word_open_stores [bit [39:0]][$];
+  int line_open_loads [bit [36:0]][$];
+  bit [1:0] hit_slots [int][longint];
+  longint fill_words [int][$];
+  late_hit_t late_hits [$];
+  int line_reads_open [bit [36:0]];
+  longint line_fill_end [bit [36:0]];
+  int hit_latency_max;
+  int hits_measured;
+  int hits_late;
+  int hits_excused;
+  string hit_latency_where;
 
   // ready drops seen by a waiting request, counted while a test watches
   bit ready_watch;
@@ -688,7 +731,7 @@ module ccu_tb;
 
   // helpers for the cluster side
 
-  function automatic int push_load(int k, int p, int core, bit [39:0] addr, bit shared, int gap = 0, longint not_before = 0, bit measure = 0);
+  function automatic int push_load(int k, int p, int core, bit [39:0] addr, bit shared, int gap = 0, longint not_before = 0);
     cache_item_t item;
     item.op = 1'b0;
     item.addr = addr;
@@ -700,7 +743,6 @@ module ccu_tb;
     item.not_before = not_before;
     item.tag = -1;
     item.label = next_label++;
-    item.measure = measure;
     cache_queue[2 * k + p].push_back(item);
     return item.label;
   endfunction
@@ -717,7 +759,6 @@ module ccu_tb;
     item.not_before = not_before;
     item.tag = -1;
     item.label = next_label++;
-    item.measure = 0;
     cache_queue[2 * k + p].push_back(item);
     return item.label;
   endfunction
@@ -815,15 +856,15 @@ module ccu_tb;
   function automatic void accept_cache(int k, int p);
     cache_item_t item;
     load_record_t record;
+    bank_user_t user;
+    bit [36:0] line_key;
     int bank;
-    int other;
     if (cache_queue[2 * k + p].size() == 0 || cache_queue[2 * k + p][0].tag < 0) begin
       model.fail($sformatf("cluster %0d port %0d accepted a request that was not offered", k, p));
       return;
     end
     item = cache_queue[2 * k + p].pop_front();
     bank = bank_of(item.addr);
-    other = 1 - p;
     last_activity = cycle;
     last_accept[k] = cycle;
     if (cycle >= window_start && cycle < window_end) begin
@@ -832,27 +873,51 @@ module ccu_tb;
       if (item.op) window_bank_accesses[k][bank]++;
     end
     if (cache_result.exists(item.label)) cache_result[item.label].accept_cycle = cycle;
+
+    // every load and every store that writes wants its bank at lookup
+    user.k = k;
+    user.p = p;
+    user.bank = bank;
+    user.word = word_of(item.addr);
+    user.load = !item.op;
+    user.partial = item.op && item.mask != 8'hFF && item.mask != 8'h00;
+    user.holds_bank = !item.op || item.mask != 8'h00;
+    user.previous = port_last_user.exists(2 * k + p) ? port_last_user[2 * k + p] : -1;
+    user.accept = cycle;
+    user.answered = 0;
+    user.first_lookup = cycle;
+    user.last_lookup = -1;
+    user.write_bound = -1;
+    bank_users.push_back(user);
+    port_last_user[2 * k + p] = bank_users.size() - 1;
+    port_open_users[2 * k + p].push_back(bank_users.size() - 1);
+    if (user.holds_bank) bank_user_list[8 * k + bank].push_back(bank_users.size() - 1);
+    if (item.op && user.holds_bank) word_open_stores[{3'(k), user.word}].push_back(bank_users.size() - 1);
+    if (!item.op) line_open_loads[{3'(k), line_of(item.addr)}].push_back(bank_users.size() - 1);
+
     if (item.op) begin
       model.cache_store(k, item.addr, item.data, item.mask);
-      last_store_accept[k] = cycle;
     end else begin
       record.valid = 1;
       record.addr = item.addr;
       model.cache_load(k, item.addr, record.kind, record.expected, record.minimum);
       record.accept_cycle = cycle;
-      record.measure = item.measure;
       record.label = item.label;
       record.shared = item.shared;
       record.acquired_before = acquire_seen[k];
       record.flushed_before = flush_seen[k];
       if (item.shared) line_loaded_shared[{3'(k), line_of(item.addr)}] = 1;
       else line_loaded_private[{3'(k), line_of(item.addr)}] = 1;
-      record.conflict_free = last_bank_accept[k][other][bank] < cycle - 1 && last_store_accept[k] < cycle - 2 &&
-                             last_fill_beat[k] < cycle - 24;
+      record.user = bank_users.size() - 1;
+
+      // A load of a line with a fill open, or one that ended in the last
+      // 24 cycles, can still be replayed as a miss.
+      line_key = {3'(k), line_of(item.addr)};
+      record.fill_near = (line_reads_open.exists(line_key) && line_reads_open[line_key] > 0) ||
+                         (line_fill_end.exists(line_key) && cycle - line_fill_end[line_key] <= 24);
       load_open[k][p][item.core][item.tag] = record;
       loads_open++;
     end
-    last_bank_accept[k][p][bank] = cycle;
   endfunction
 
   function automatic void accept_sync(int k);
@@ -892,8 +957,7 @@ module ccu_tb;
     latency = int'(cycle - record.accept_cycle);
     if (latency > latency_max_all) latency_max_all = latency;
     if (cycle >= window_start && cycle < window_end) window_cache_responses[k]++;
-    if (record.measure && record.conflict_free && record.accept_cycle >= window_start && record.accept_cycle < window_end &&
-        latency > window_latency_max) window_latency_max = latency;
+    load_answered(k, p, record, latency);
     cache_result[record.label] = '{1, cache_rsp_data[k][p], 2'd0, record.accept_cycle, cycle};
     load_open[k][p][core][tag].valid = 0;
     load_tags_busy[k][core][tag] = 0;
@@ -913,6 +977,155 @@ module ccu_tb;
       model.fail($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d hit a line invalidated at cycle %0d, with no NoC read since",
                            k, p, record.addr, record.accept_cycle, since));
     end
+  endfunction
+
+  // hit latency figure
+
+  function automatic void note_hit_latency(int k, int p, bit [36:0] word, longint accept, int latency);
+    if (accept >= window_start && accept < window_end && latency > window_latency_max) window_latency_max = latency;
+    if (latency <= hit_latency_max) return;
+    hit_latency_max = latency;
+    hit_latency_where = $sformatf("cluster %0d port %0d, load of %h accepted at cycle %0d", k, p, {word, 3'b000}, accept);
+  endfunction
+
+  function automatic void bound_last_lookup(int index, longint bound);
+    if (bank_users[index].last_lookup < 0 || bound < bank_users[index].last_lookup) bank_users[index].last_lookup = bound;
+  endfunction
+
+  // Take an answered load. A hit is looked up seven cycles before its
+  // response, a miss earlier, and every older request of a hit's port before it.
+  function automatic void load_answered(int k, int p, load_record_t record, int latency);
+    bit [36:0] line_key;
+    late_hit_t late;
+    int key;
+    int index;
+    if (record.user < 0 || record.user >= bank_users.size()) return;
+    line_key = {3'(k), line_of(record.addr)};
+    bound_last_lookup(record.user, cycle - 7);
+    foreach (line_open_loads[line_key][i]) begin
+      if (line_open_loads[line_key][i] == record.user) begin
+        line_open_loads[line_key].delete(i);
+        break;
+      end
+    end
+    if (record.fill_near || (line_read_cycle.exists(line_key) && line_read_cycle[line_key] >= record.accept_cycle)) return;
+    late.k = k;
+    late.p = p;
+    late.bank = bank_of(record.addr);
+    late.word = word_of(record.addr);
+    late.accept = record.accept_cycle;
+    late.lookup = cycle - 7;
+    late.user = record.user;
+    key = 8 * k + late.bank;
+    if (hit_slots.exists(key) && hit_slots[key].exists(late.lookup)) hit_slots[key][late.lookup] |= 2'(1 << p);
+    else hit_slots[key][late.lookup] = 2'(1 << p);
+    while (port_open_users[2 * k + p].size() != 0) begin
+      index = port_open_users[2 * k + p].pop_front();
+      if (index == record.user) break;
+      bound_last_lookup(index, late.lookup - 1);
+    end
+    bank_users[record.user].answered = 1;
+    hits_measured++;
+    if (latency <= 7) note_hit_latency(k, p, late.word, late.accept, latency);
+    else late_hits.push_back(late);
+  endfunction
+
+  // Last cycle in which a request could still have wanted its bank
+  function automatic longint last_lookup_of(int index);
+    longint last;
+    last = bank_users[index].last_lookup;
+    if (bank_users[index].write_bound >= 0 && (last < 0 || bank_users[index].write_bound < last)) last = bank_users[index].write_bound;
+    if (last < bank_users[index].accept) last = bank_users[index].accept;
+    return last;
+  endfunction
+
+  // Replay one bank's fill queue against the hits that used the bank, and
+  // tell whether a word that waited 16 cycles claimed it between first and
+  // last. Stores are left out of the bank's use, so a claim can be missed
+  // but is never invented.
+  function automatic bit fill_claim(int key, longint first, longint last);
+    longint previous_pop;
+    longint head;
+    longint slot;
+    if (!fill_words.exists(key)) return 0;
+    previous_pop = -1000;
+    foreach (fill_words[key][i]) begin
+      head = fill_words[key][i] + 1;
+      if (previous_pop + 1 > head) head = previous_pop + 1;
+      slot = head;
+      while (slot < head + 16 && hit_slots.exists(key) && hit_slots[key].exists(slot - 3)) slot++;
+      if (slot < head + 16) begin
+        previous_pop = slot;
+      end else begin
+        // The claim blocks the lookup at head + 16, and the saturated wait claims
+        // again three cycles later, so one cycle either side is allowed.
+        if (head + 15 <= last && head + 20 >= first) return 1;
+        previous_pop = head + 19;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A late hit met a bank conflict when, in a cycle in which it was next to
+  // be looked up on its port, its bank was wanted by an older request of the
+  // other port, held for a partial store's merge or claimed by a fill word
+  // that had waited. It is next once the request ahead of it has been looked
+  // up for the last time.
+  function automatic bit bank_conflict(late_hit_t late);
+    int key;
+    longint first;
+    longint last;
+    bank_user_t user;
+    key = 8 * late.k + late.bank;
+    first = bank_users[late.user].first_lookup;
+    last = late.lookup - 1;
+    if (first > last) return 0;
+    foreach (bank_user_list[key][i]) begin
+      int index;
+      longint start_lookup;
+      longint end_lookup;
+      index = bank_user_list[key][i];
+      if (index == late.user) continue;
+      user = bank_users[index];
+      start_lookup = user.first_lookup;
+      end_lookup = last_lookup_of(index);
+      if (user.p != late.p && (user.accept < late.accept || (user.accept == late.accept && user.p == 0)) &&
+          start_lookup <= last && end_lookup >= first) return 1;
+      if (user.partial && start_lookup + 1 <= last && end_lookup + 2 >= first) return 1;
+    end
+    return fill_claim(key, first, last);
+  endfunction
+
+  // Judge the late hits once traffic has drained, then forget the requests.
+  // A request is next to be looked up once the one ahead of it has been, for
+  // the last time if that was a hit, else at least once.
+  function automatic void settle_hit_latency();
+    int previous;
+    longint ready;
+    foreach (bank_users[i]) begin
+      previous = bank_users[i].previous;
+      if (previous < 0) continue;
+      ready = bank_users[previous].answered ? bank_users[previous].last_lookup + 1 : bank_users[previous].first_lookup + 1;
+      if (ready > bank_users[i].first_lookup) bank_users[i].first_lookup = ready;
+    end
+    foreach (late_hits[i]) begin
+      if (bank_conflict(late_hits[i])) begin
+        hits_excused++;
+      end else begin
+        hits_late++;
+        note_hit_latency(late_hits[i].k, late_hits[i].p, late_hits[i].word, late_hits[i].accept,
+                         int'(late_hits[i].lookup + 7 - late_hits[i].accept));
+      end
+    end
+    late_hits.delete();
+    bank_users.delete();
+    bank_user_list.delete();
+    port_open_users.delete();
+    port_last_user.delete();
+    word_open_stores.delete();
+    line_open_loads.delete();
+    hit_slots.delete();
+    fill_words.delete();
   endfunction
 
   function automatic void sync_response(int k);
@@ -977,6 +1190,11 @@ module ccu_tb;
       end
     end
     line_read_cycle[{3'(k), read.line}] = cycle;
+    if (line_reads_open.exists({3'(k), read.line})) line_reads_open[{3'(k), read.line}]++;
+    else line_reads_open[{3'(k), read.line}] = 1;
+    if (line_open_loads.exists({3'(k), read.line}) && line_open_loads[{3'(k), read.line}].size() != 0) begin
+      bound_last_lookup(line_open_loads[{3'(k), read.line}].pop_front(), cycle - 4);
+    end
     read.id = noc_rd_req_id[k];
     for (int w = 0; w < 8; w++) read.words[64*w +: 64] = model.memory_read({read.line, 3'(w)});
     read.due0 = cycle + random_range(noc_read_latency_min, noc_read_latency_max);
@@ -997,6 +1215,9 @@ module ccu_tb;
     if (due <= noc_last_write_due[k]) due = noc_last_write_due[k] + 1;
     noc_last_write_due[k] = due;
     write.word = noc_wr_req_word[k];
+    if (word_open_stores.exists({3'(k), write.word}) && word_open_stores[{3'(k), write.word}].size() != 0) begin
+      bank_users[word_open_stores[{3'(k), write.word}].pop_front()].write_bound = cycle - 1;
+    end
     if (private_owner(write.word) != k && shared_owner(write.word) != k) begin
       model.fail($sformatf("NoC %0d writes word %h, which cluster %0d never stored", k, write.word, k));
     end
@@ -1172,13 +1393,15 @@ module ccu_tb;
       noc_rd_rsp_id[k] = read.id;
       noc_rd_rsp_beat[k] = 1'(beat);
       noc_rd_rsp_data[k] = read.words[256*beat +: 256];
-      last_fill_beat[k] = next;
+      for (int lane = 0; lane < 4; lane++) fill_words[8 * k + 4 * beat + lane].push_back(next);
       if (beat == 0) begin
         noc_reads[k][pick].sent0 = 1;
         if (noc_reads[k][pick].due1 <= next) noc_reads[k][pick].due1 = next + 1;
       end else begin
         noc_id_free_at[k][read.id] = next + 1;
         noc_last_beat1[k] = next;
+        line_reads_open[{3'(k), read.line}]--;
+        line_fill_end[{3'(k), read.line}] = next;
         if (next >= window_start && next < window_end) window_fills[k]++;
         noc_reads[k].delete(pick);
       end
@@ -1358,7 +1581,10 @@ module ccu_tb;
         bit idle;
         idle = 1;
         for (int k = 0; k < slices; k++) if (noc_reads[k].size() != 0 || noc_writes[k].size() != 0) idle = 0;
-        if (idle) break;
+        if (idle) begin
+          settle_hit_latency();
+          break;
+        end
       end
       if (waited > limit) begin
         model.fail($sformatf("traffic did not drain in %0d cycles (%0d loads and %0d sync requests open)", limit, loads_open, syncs_open));
@@ -1398,6 +1624,8 @@ module ccu_tb;
   // Forget everything that the array held. The NoC completes the writes it
   // accepted and drops acknowledges and fill beats, as it is reset with the array.
   function automatic void array_reset_effects();
+    settle_hit_latency();
+    line_reads_open.delete();
     for (int k = 0; k < slices; k++) begin
       flush_seen[k] = cycle;
       foreach (noc_writes[k][i]) model.memory_write(noc_writes[k][i].word, noc_writes[k][i].data, noc_writes[k][i].mask);
@@ -1740,11 +1968,11 @@ module ccu_tb;
           if (miss_every != 0 && i % miss_every == miss_every - 1) begin
             int stream;
             stream = stream_base + 2 * i + p;
-            void'(push_load(k, p, i % 8, private_addr(k, 8 + stream % 56 + 64 * (1 + stream / 56), bank), 0, 0, 0, 1));
+            void'(push_load(k, p, i % 8, private_addr(k, 8 + stream % 56 + 64 * (1 + stream / 56), bank), 0));
           end else if (store_every != 0 && p == 1 && i % store_every == store_every - 1) begin
             void'(push_store(k, p, i % 8, private_addr(k, line, bank), random64(), 8'hFF, 0));
           end else begin
-            void'(push_load(k, p, i % 8, private_addr(k, line, bank), 0, 0, 0, 1));
+            void'(push_load(k, p, i % 8, private_addr(k, line, bank), 0));
           end
         end
         void'(push_sync(k, i % 8, OP_ADD, sync_addr(hot_word((k + i) % 6, (i / 6) % 2)), 1));
@@ -1781,8 +2009,8 @@ module ccu_tb;
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE atomics_per_cycle %0.3f", lowest);
-    $display("FIGURE hit_latency_cycles %0d", window_latency_max);
     drain();
+    $display("  longest load hit without a bank conflict in the window: %0d cycles", window_latency_max);
 
     // peak window
     $display("%0.1f ns: peak window", $realtime);
@@ -1827,6 +2055,7 @@ module ccu_tb;
     $display("%0.1f ns: peak window had %0d fills and %0d fronthaul beats so far", $realtime, sum, fronthaul_beats);
     fronthaul_percent = 50;
     drain();
+    $display("  longest load hit without a bank conflict in the window: %0d cycles", window_latency_max);
   endtask
 
   // sync rates
@@ -2164,6 +2393,160 @@ module ccu_tb;
 
   // directed cache cases
 
+  // Fail the case when a listed load hit took more than seven cycles, and
+  // name the first few that did and the longest.
+  function automatic void expect_hits_on_time(string what, int k, int p, int labels [$], string context_text);
+    int late;
+    int latency;
+    int longest;
+    longint longest_accept;
+    string examples;
+    late = 0;
+    longest = 0;
+    longest_accept = 0;
+    examples = "";
+    foreach (labels[i]) begin
+      if (!cache_result.exists(labels[i]) || !cache_result[labels[i]].done) begin
+        model.fail($sformatf("%s: cluster %0d port %0d load %0d got no response", what, k, p, i));
+        continue;
+      end
+      latency = int'(cache_result[labels[i]].response_cycle - cache_result[labels[i]].accept_cycle);
+      if (latency <= 7) continue;
+      late++;
+      if (latency > longest) begin
+        longest = latency;
+        longest_accept = cache_result[labels[i]].accept_cycle;
+      end
+      if (late <= 3) examples = {examples, late == 1 ? "" : ";", $sformatf(" accepted at cycle %0d, answered at %0d (%0d cycles)",
+                                                     cache_result[labels[i]].accept_cycle, cache_result[labels[i]].response_cycle, latency)};
+    end
+    if (late != 0) model.fail($sformatf("%s: cluster %0d port %0d answered %0d of %0d load hits after more than seven cycles, the longest %0d cycles from cycle %0d, %s:%s",
+                                        what, k, p, late, labels.size(), longest, longest_accept, context_text, examples));
+  endfunction
+
+  // One port misses once, in a set of its own, while the other port loads a
+  // warm line in every cycle on other banks. The tag write of the miss must
+  // not delay hits that the ports have already accepted. The miss takes a
+  // different slot of the stream in each cluster, and the ports swap roles.
+  task automatic hits_beside_tag_writes();
+    int hit_labels [int][$];
+    int miss_labels [6];
+    int miss_port;
+    int hit_port;
+    longint start;
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    for (int k = 0; k < slices; k++) for (int line = 0; line < 8; line++) void'(push_load(k, line % 2, 0, private_addr(k, 56 + line, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      miss_port = round;
+      hit_port = 1 - round;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        hit_labels[k].delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+          hit_labels[k].push_back(push_load(k, hit_port, i % 7, private_addr(k, 56 + i % 8, 4 * hit_port + i % 4), 0, 0, i == 0 ? start : 0));
+        end
+        miss_labels[k] = push_load(k, miss_port, 7, private_addr(k, 48 + k + 64 * (1 + round), 4 * miss_port), 0, 0, start + 6 + 3 * k);
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        expect_hits_on_time("load hits beside a tag write", k, hit_port, hit_labels[k],
+                            $sformatf("the miss on port %0d was accepted at cycle %0d", miss_port, cache_result[miss_labels[k]].accept_cycle));
+      end
+    end
+    noc_fast();
+  endtask
+
+  // Port 0 stores a whole word to a warm line every eight cycles while port 1
+  // loads other words of the same lines in every cycle, so that no bank is
+  // shared. Each store meets a load of its line from three cycles before to
+  // three after it. Every load hit must return in seven cycles, first with
+  // the NoC writes taken at once, then with them held for 400 cycles, which
+  // makes a store wait for buffer room.
+  task automatic loads_beside_store_hits();
+    int hit_labels [int][$];
+    int count;
+    int line;
+    longint start;
+    string context_text;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      count = round == 0 ? 120 : 480;
+      noc_write_latency_min = 1;
+      noc_write_latency_max = 1;
+      noc_write_ready_percent = 100;
+      start = cycle + 4;
+      context_text = "NoC writes taken at once";
+      if (round == 1) context_text = $sformatf("NoC writes held from cycle %0d to %0d", start, start + 400);
+      for (int k = 0; k < slices; k++) begin
+        if (round == 1) noc_write_stall_until[k] = start + 400;
+        hit_labels[k].delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < count; i++) begin
+          hit_labels[k].push_back(push_load(k, 1, i % 8, private_addr(k, 56 + i % 8, 4 + (i / 8) % 4), 0, 0, i == 0 ? start : 0));
+        end
+        /* verilator unroll_disable */
+        for (int j = 0; j < count / 8; j++) begin
+          line = 56 + (k + j % 7 - 3 + 8) % 8;
+          void'(push_store(k, 0, j % 8, private_addr(k, line, j % 4), random64(), 8'hFF, 0, 0, start + 8 * j + k));
+        end
+      end
+      drain();
+      for (int k = 0; k < slices; k++) expect_hits_on_time("load hits beside store hits", k, 1, hit_labels[k], context_text);
+    end
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // A port loads a warm line in every cycle with one miss among the loads,
+  // whose line returns long after the miss's tag write. The port's ready
+  // drops for one cycle so that the fill response has a slot, and no hit
+  // that the port accepted before the drop may lose its own slot to it.
+  task automatic hits_beside_fill_responses();
+    int near_labels [int][$];
+    int hit_labels [int][$];
+    int miss_labels [6];
+    int last_hit [6];
+    int port;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      port = 1 - round;
+      noc_read_latency_min = round == 0 ? 70 : 45;
+      noc_read_latency_max = noc_read_latency_min;
+      // The hits near the miss meet its tag write and are judged apart.
+      for (int k = 0; k < slices; k++) begin
+        near_labels[k].delete();
+        hit_labels[k].delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 110; i++) begin
+          if (i == 4 + k) begin
+            miss_labels[k] = push_load(k, port, 7, private_addr(k, 48 + k + 64 * (3 + round), 4 * port + 1), 0);
+          end else begin
+            last_hit[k] = push_load(k, port, i % 7, private_addr(k, 56 + i % 8, 4 * port + i % 4), 0);
+            if (i < 20 + k) near_labels[k].push_back(last_hit[k]);
+            else hit_labels[k].push_back(last_hit[k]);
+          end
+        end
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        expect_hits_on_time("load hits beside a miss on their port", k, port, near_labels[k],
+                            $sformatf("the miss was accepted at cycle %0d", cache_result[miss_labels[k]].accept_cycle));
+        expect_hits_on_time("load hits beside a fill response", k, port, hit_labels[k],
+                            $sformatf("the miss was accepted at cycle %0d and answered at %0d", cache_result[miss_labels[k]].accept_cycle,
+                                      cache_result[miss_labels[k]].response_cycle));
+        if (cache_result[miss_labels[k]].response_cycle > cache_result[last_hit[k]].accept_cycle) begin
+          model.fail($sformatf("cluster %0d port %0d: fill response at cycle %0d waited for the hit stream to end at cycle %0d", k, port,
+                               cache_result[miss_labels[k]].response_cycle, cache_result[last_hit[k]].accept_cycle));
+        end
+      end
+    end
+    noc_fast();
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -2374,6 +2757,16 @@ module ccu_tb;
     partial_store_runs();
     $display("%0.1f ns: merges while the NoC writes stall", $realtime);
     merges_while_stalled();
+
+    // hits that the ports have accepted keep their seven cycles
+    noc_defaults();
+    noc_fast();
+    $display("%0.1f ns: load hits beside a tag write", $realtime);
+    hits_beside_tag_writes();
+    $display("%0.1f ns: load hits beside store hits on the other port", $realtime);
+    loads_beside_store_hits();
+    $display("%0.1f ns: load hits beside a fill response", $realtime);
+    hits_beside_fill_responses();
     noc_defaults();
   endtask
 
@@ -3432,6 +3825,108 @@ module ccu_tb;
     check_traffic_after_reset();
   endtask
 
+  // Each home holds twenty stored words in sets of their own. A cluster of
+  // another slice sends an add to each word, one per cycle from the moment
+  // the register port raises the start of the home's memory test, so that
+  // the home takes adds in the cycles before the test and holds back the
+  // rest. The home takes them in bursts, so each home delays its adds by a
+  // different number of cycles, from 0 to 7, to move the bursts across the
+  // start. Every add must run wholly before the test, on the stored value,
+  // or wholly after it on the emptied table, and a load after the test must
+  // find the line that this choice leaves. The homes of one group are tested
+  // together, with their sources in the other group.
+  task automatic syncs_at_memory_test_start();
+    int add_labels [6][20];
+    int load_labels [6][20];
+    bit [63:0] stored [6][20];
+    bit [63:0] operand [6][20];
+    longint closed [6];
+    int source;
+    int ran_before;
+    int ran_after;
+    bit [31:0] rdata;
+    bit error;
+    bit [36:0] word;
+    result_t add;
+    result_t load;
+    /* verilator unroll_disable */
+    for (int group = 0; group < 2; group++) begin
+      for (int h = group; h < slices; h += 2) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+          stored[h][i] = 64'h4cb8_6b65_b18a_a083 ^ (64'(16 * h + i) << 44);
+          operand[h][i] = 64'h100 + 64'(16 * h + i);
+          void'(push_sync(h, i % 8, OP_STORE, sync_addr(home_word(h, 90 + i, 0)), stored[h][i]));
+          expect_last(h, 0, ST_OK);
+        end
+      end
+      drain();
+
+      // start each test with adds arriving at its home
+      for (int h = group; h < slices; h += 2) begin
+        source = (h + 1) % 6;
+        fork
+          reg_write_expect(reg_address(h, REG_MBIST_CTRL), 1, 0);
+          begin
+            wait (reg_req);
+            /* verilator unroll_disable */
+            for (int i = 0; i < 20; i++) begin
+              add_labels[h][i] = push_sync(source, i % 8, OP_ADD, sync_addr(home_word(h, 90 + i, 0)), operand[h][i], 0, 0, 0, 0,
+                                           i == 0 ? cycle + 1 + (3 * h) % 8 : 0);
+            end
+            /* verilator unroll_disable */
+            for (int waited = 0; waited < 400 && cache_req_ready[h][0]; waited++) step();
+            if (cache_req_ready[h][0]) model.fail($sformatf("slice %0d kept its ports open after the start of its memory test", h));
+            closed[h] = cycle;
+            flush_seen[h] = cycle;
+          end
+        join
+      end
+
+      // wait for the tests to end
+      for (int h = group; h < slices; h += 2) begin
+        /* verilator unroll_disable */
+        for (int poll = 0; poll < 40; poll++) begin
+          reg_read(reg_address(h, REG_MBIST_CTRL), rdata, error);
+          if (!rdata[0]) break;
+          step(100);
+        end
+        if (rdata[0]) model.fail($sformatf("memory test of slice %0d did not end", h));
+      end
+      drain();
+      for (int h = group; h < slices; h += 2) model.home_cleared(h);
+
+      // read each line as the test left it
+      for (int h = group; h < slices; h += 2) begin
+        for (int i = 0; i < 20; i++) load_labels[h][i] = push_sync(h, i % 8, OP_LOAD, sync_addr(home_word(h, 90 + i, 0)), 0);
+      end
+      drain();
+      for (int h = group; h < slices; h += 2) begin
+        ran_before = 0;
+        ran_after = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+          word = home_word(h, 90 + i, 0);
+          add = sync_result[add_labels[h][i]];
+          load = sync_result[load_labels[h][i]];
+          if (add.status == ST_OK && add.data == stored[h][i] && load.data == 0) begin
+            ran_before++;
+          end else if (add.status == ST_OK && add.data == 0 && load.data == operand[h][i]) begin
+            ran_after++;
+          end else begin
+            model.fail($sformatf("home %0d: add to word %h, accepted by cluster %0d %0d cycles before the memory test closed the ports, returned %h status %0d and left the line at %h, but must return %h and leave the line absent, or return 0 and leave %h",
+                                 h, word, (h + 1) % 6, closed[h] - add.accept_cycle, add.data, add.status, load.data, stored[h][i], operand[h][i]));
+          end
+          void'(push_sync(h, i % 8, OP_FREE, sync_addr(word), 0));
+        end
+        $display("  home %0d: %0d adds ran before the memory test and %0d after it, accepted from %0d to %0d cycles before the ports closed", h,
+                 ran_before, ran_after, closed[h] - sync_result[add_labels[h][0]].accept_cycle, closed[h] - sync_result[add_labels[h][19]].accept_cycle);
+      end
+      drain();
+      model.sync_settle();
+    end
+  endtask
+
   // registers, isolation and memory test
 
   task automatic test_registers();
@@ -3619,6 +4114,10 @@ module ccu_tb;
     run_random(100);
     drain();
     model.sync_settle();
+
+    // sync operations in the home as the memory test starts
+    $display("%0.1f ns: adds at the start of the memory test", $realtime);
+    syncs_at_memory_test_start();
   endtask
 
   // random mixed traffic
@@ -3994,6 +4493,12 @@ module ccu_tb;
              model.woken_total, model.pulses_seen, fronthaul_beats);
     $display("checked: ports idle in %0d clock edges of array reset, longest load %0d cycles", reset_edges, latency_max_all);
     $display("checked: %0d loads of invalidated lines refetched", refetch_checked);
+    $display("checked: %0d load hits, %0d of them answered after seven cycles without a bank conflict and %0d with one", hits_measured,
+             hits_late, hits_excused);
+    if (hits_measured > hits_excused) begin
+      $display("longest load hit without a bank conflict: %0d cycles, %s", hit_latency_max, hit_latency_where);
+      $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -4039,13 +4544,16 @@ module ccu_tb;
     window_start = -1;
     window_end = -1;
     latency_max_all = 0;
+    hit_latency_max = 0;
+    hits_measured = 0;
+    hits_late = 0;
+    hits_excused = 0;
+    hit_latency_where = "";
     for (int k = 0; k < slices; k++) begin
       noc_ids_open[k] = 0;
       noc_last_write_due[k] = 0;
       noc_last_beat1[k] = 0;
-      last_store_accept[k] = -100;
       last_accept[k] = -100;
-      last_fill_beat[k] = -100;
       acquire_seen[k] = 0;
       flush_seen[k] = 0;
       for (int id = 0; id < trackers; id++) noc_id_free_at[k][id] = 0;
@@ -4055,7 +4563,6 @@ module ccu_tb;
         for (int t = 0; t < sync_tags; t++) sync_open[k][c][t].valid = 0;
         for (int p = 0; p < ports; p++) for (int t = 0; t < load_tags; t++) load_open[k][p][c][t].valid = 0;
       end
-      for (int p = 0; p < ports; p++) for (int b = 0; b < cores; b++) last_bank_accept[k][p][b] = -100;
     end
     refetch_checked = 0;
     noc_defaults();
