@@ -15,73 +15,79 @@ SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
 ## Status
 
-The design is **not signed off**. The last routed and signed top is still
-top-route-8 (top-signoff-2). The slice's best routed database is
-slice-route-7 after its routed ECO, read by slice-signoff-5: 23 groups pass,
-and it misses by -9.7 ps of setup, -4.4 ps of hold, its clock slew and port
-skew, and 14 router violations. The build folder of slice-route-8 and
-top-route-14 was lost with its machine, so slice-route-8 was rebuilt as
-slice-route-9 and gave the same figures at every stage that both reached
-(global route: setup -11.3 ps, hold -41.6 ps; detailed route clean after
-21 passes; extracted: setup -19.5 ps, hold -38.2 ps); this machine routes
-about half as fast (3.9 hours for the slice's detailed route). Its routed ECO now repairs hold with each delay cell alone
-after the full set (commit d6fd6fc). On that slice's early views the
-committed top flow (top-route-16) reached global route with setup -14.4 ps
-and hold met at both corners, but its clock tree puts the spine's registers
-95 ps apart and well above the planned insertion. Figures name their run;
-each run's commit is in its record in `runs/`. The figures below are from
-commit 806208b and earlier.
+The design is **not signed off**. Commit 642cf97 changed the slice's RTL
+(hit latency beside tag writes, store hits and fill responses, and the
+memory test's start), so every layout before it is of the earlier design,
+and both levels are being laid out again: slice-route-10 and top-route-18
+are the first runs of the repaired design. The last routed and signed top
+of the earlier design is top-route-8 (top-signoff-2), and its best routed
+slice is slice-route-7 after its ECO (slice-signoff-5). Figures name their
+run, and each run's record in `runs/` names its commit.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -9.7 ps (13 endpoints), hold -4.4 ps (FF, 1 endpoint) | slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | setup -122.7 ps, hold -114.7 ps (SS), -86.8 ps (FF) signed; at global route -14.4 ps on the slices' early views, hold +24.4 ps (SS) and +10.2 ps (FF) | top-signoff-2, top-route-16 |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | repaired design at global route: setup -26.1 ps, hold -57.5 ps (FF) before the routed ECO; earlier design signed at -9.7 ps and -4.4 ps | slice-route-10, slice-signoff-5 |
+| Clock, top | 983.04 MHz, no negative slack | at global route on the repaired slice's early views: setup +10.3 ps, hold +28.8 ps (SS) and -12.8 ps (FF); earlier design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-18, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
-| Hit latency | at most 7 cycles | 7 | bench, workload run |
+| Hit latency without bank conflict | at most 7 cycles | **missed**: 23 in the workload run, 68 over all runs | bench (commit ce150bb) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
-| Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% | slice-signoff-5 |
-| Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% | ir-2 |
-| SLVT share | at most 25% | slice 11.5%, top 0.4% | slice-route-7, top-route-13 |
-| Slice utilization | 53 +- 3% | 56.8% (final); 56.7% at global route | slice-route-7, slice-route-8 |
-| DRC and LVS, slice | clean | DRC passes; 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
-| DRC and LVS, top | clean | 4 router shorts, LVS fails on them | top-signoff-2 |
+| Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
+| Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
+| SLVT share | at most 25% | slice 13.1%, top 0.6% | slice-route-10, top-route-18 (global route) |
+| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-10 |
+| DRC and LVS, slice | clean | earlier design: 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
+| DRC and LVS, top | clean | earlier design: 4 router shorts, LVS fails on them | top-signoff-2 |
 
 Closed in this session:
 
-- The routed ECO's hold repair no longer stops where its one delay cell
-  (HB4) does not fit in the setup slack beside a short branch, or after a
-  pass in which it took an insertion back: each cell then runs alone,
-  largest first, in rounds while the hold TNS improves (commit d6fd6fc). On
-  slice-route-9's routed and extracted wires, the ECO's repair now leaves
-  hold at -25.1 ps (TNS -52.7 ps, three endpoints) with setup met on its
-  estimate, where the full set alone left -39.4 ps (TNS -287.8 ps);
-  u_fill.beat_lane[0] and [1] are left.
-- The committed top flow on the new slice budgets reaches global route at
-  -14.4 ps of setup with hold met (top-route-16), against -60.7 ps in
-  top-route-13.
+- A load hit accepted beside a miss's tag write, beside a store hit of the
+  other port to another word of its line, or just before a fill response's
+  ready drop answered in 8 to 10 cycles, and for as long as the write buffer
+  stayed full in the store case. The tag write now takes the lookup slot
+  that a one-cycle ready drop frees, a hit waits only for an older store of
+  its own word, and the fill response's skipped issue falls where only a
+  request already waiting can lose it (commit 642cf97). Three new
+  `cache_cases` checks fail before and pass after (commit ce150bb).
+- A sync operation that the home had taken just before the memory test
+  started returned 0 and was lost, because the home cleared its table from
+  the start while its pipeline still ran. The table now clears when the
+  sequencer takes the macros (commit 642cf97), and a `registers` check
+  sweeps adds across the start in all six homes.
+- The UPF gives the cluster and NoC ports VDD_ARR as driver and receiver
+  supply, with the `-no_isolation` strategy on the ports themselves; the own
+  UPF check reads them from the UPF and fails on a copy without them
+  (commit c37aa85).
+- Sign-off measures what the targets state: power and IR over the bench's
+  peak window at both levels, the slice's netlist allowances bit by bit
+  (commit 0585125), `make signoff` runs the UPF check and the netlist
+  rail-off simulation (commit c37aa85), and hit latency counts every load
+  hit without a bank conflict in every run (commit ce150bb).
+- The documents close fifteen gaps and correct three false statements
+  (commit 16b86cf).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-9's routed ECO (its full reroute, about four hours on
-  this machine, could not end within the session and was stopped after
-  the repair), fill, views and
-  sign-off; the hold left on u_fill.beat_lane[0] and [1] (-25.1 and -22.8
-  ps on the ECO's estimate); clock slew and port skew on its new tree;
-  utilization 56.7% against 53 +- 3%.
-- Top: a route on slice-route-9's final views, then DRC, LVS and every
-  `signoff` group; in top-route-16 the spine's registers span 94 ps at SS
-  on global-route wires (midway arrivals 772.5 to 866.3 ps), because the
-  tree under each of the 58 clock gates is built alone and only tap groups
-  are refitted (moving late gates up their trees helped on the tree's
-  estimate but left -50.5 ps at global route, top-route-17, and was taken
-  back); the slice branches cannot meet the spine at both corners
-  with one kind of stage; insertion is about 805 ps at SS against 630
-  planned, and its derate leads the port misses; a probe of the detailed
-  route on that database found 69,862 violations after three passes
-  (top-route-13: 25,489), packed in the crossbar at the spine's centre;
-  IR with the SRAM rule on a routed top; the netlist rail-off run and the own scripts on closing
-  databases.
+- Hit latency: hits behind a miss of their own port that is replayed while
+  the fill queues are full (23 cycles, workload run), or behind a store that
+  waits for an older store of the other port to its line (68 cycles, random
+  run), since each port looks up its requests in order. The goal on the
+  largest figure over the runs fails.
+- Slice: slice-route-10's detailed route, routed ECO, fill, views and
+  sign-off with `--record`; hold on input paths into gated registers
+  (`u_fill.read_line` -57.5 ps at FF at global route) and setup on
+  `u_fill.beat_data` (-26.1 ps) are left to the routed ECO; utilization
+  57.0% at global route against 53 +- 3%; clock slew and port skew.
+- Top: a route on the repaired slice's final views, then DRC, LVS and
+  every `signoff` group; one free site beside each cell (commit 53236c1)
+  takes the crossbar's centre window from 38.0% to 33.5% cell area at global
+  route, and whether the detailed route now converges is not yet known;
+  the spine's clock spread and insertion (runs/top-route-16.rst).
+- Power and IR over the peak window have not run on any layout, so the
+  static drop and the IR margin stand at their whole-run figures from the
+  earlier design.
+- The own scripts (targets, flat timing, early power, IR margin, UPF check,
+  netlist rail-off) on final databases of the repaired design.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
 - Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
@@ -91,11 +97,9 @@ Open, each with its figure in `signoff/pending`:
   (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
-and each run's record in [runs/](runs/README.rst). CI (`.ci/run`) passed on a
-clean checkout of 26aec2c in 13 minutes, again on 8d13660, and on 806208b and ed1e7b5 (bench 16 of 16, coverage, mutants
-with survivors 6, 10, 12 and 93, the slice's placement checks and its
-failing case, and `signoff --early` on both levels); later commits change
-documents and run records only.
+and each run's record in [runs/](runs/README.rst). The bench, coverage and
+mutants of `make ci` passed on commit ce150bb (`signoff --only
+lock,design,bench,coverage,mutants`, survivors 6, 10, 12 and 93, as before).
 
 ## Using the repository
 
