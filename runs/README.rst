@@ -631,5 +631,45 @@ stage reached.
      - not routed
      - 7,912.4
      - `top-route-17 <top-route-17.rst>`_
+   * - bench-2
+     - ``ccu``
+     - RTL: bench on the repaired slice, hit latency over every run
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - hit latency 23 (workload), 68 (all runs)
+     - `bench-2 <bench-2.rst>`_
+   * - slice-route-10
+     - ``ccu_slice``
+     - the repaired slice: detailed route, extracted, routed ECO
+     - -40.0 (extracted, before the ECO)
+     - -1,730
+     - -59.2 (FF)
+     - 0
+     - 0 after 31 passes
+     - 57.0% utilization at global route
+     - `slice-route-10 <slice-route-10.rst>`_
+   * - top-route-18
+     - ``ccu``
+     - global route on slice-route-10's early views, one site of padding
+     - 10.3
+     - 0
+     - 28.8 SS, -12.8 FF
+     - 0
+     - probe, see record
+     - 7,161.3
+     - `top-route-18 <top-route-18.rst>`_
+   * - top-route-19
+     - ``ccu``
+     - global route, two sites of padding (rejected)
+     - -121.4
+     - -544
+     - 20.1 SS, -16.9 FF
+     - 0
+     - not routed
+     - 8,067.7
+     - `top-route-18 <top-route-18.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

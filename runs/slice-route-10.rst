@@ -1,0 +1,48 @@
+slice-route-10: the repaired slice laid out
+===========================================
+
+The first layout of the slice with the RTL repairs of commit 642cf97 (hit
+latency beside tag writes, store hits and fill responses, the home table
+cleared when the memory test takes the macros). It was built with make from
+synthesis in ``build/ccu_slice`` (commit 53236c1, the slice flow of
+slice-route-9 unchanged), at 6 threads to global route and 12 for the
+detailed route and the routed ECO.
+
+.. list-table:: Setup at SS and hold at SS and FF, in ps
+   :header-rows: 1
+
+   * - Stage
+     - slice-route-10
+     - slice-route-9 (earlier RTL)
+   * - placement
+     - setup -0.2, 54.2% utilization, 69,831 cells
+     - not recorded
+   * - after the tree and its repair
+     - setup -2.0 (TNS -9.6), hold -63.0 (TNS -527.5); 4,054 HB4, 269
+       BUFx2
+     - setup -1.4 (TNS -2.2), hold -16.7 (TNS -187.8); 3,910 HB4, 371
+       split buffers
+   * - global route, after repair
+     - setup -26.1 (TNS -353.0), hold -57.5 (TNS -1,163.1); 57.0%
+       utilization, 78,228 cells, SLVT 13.1%, no overflow
+     - setup -11.3 (TNS -130.2), hold -41.6 (TNS -2,538.5); 56.7%
+   * - detailed route
+     - clean after 31 passes (53,401, 14,092, 11,794, 1,335, 583 ... 2, 0),
+       5,835 s at 12 threads
+     - clean after 21 passes, 14,137 s at 10 threads
+   * - extracted, before the ECO
+     - setup -40.0 (TNS -1,730.0), hold -59.2 (TNS -1,113.4)
+     - setup -19.5 (TNS -213.1), hold -38.2 (TNS -1,923.0)
+   * - routed ECO, on its estimate
+     - setup met, hold -25.8 (TNS -64.7); 493 cells added, 240 resized
+     - setup met, hold -25.1 (TNS -52.7)
+
+The worst setup endpoints are ``u_fill.beat_data`` (NoC read data into the
+beat register) and ``u_wtb.g_entry[1].data``; the worst hold endpoints are
+input paths into gated registers: ``u_fill.read_line[0]`` to ``[3]`` from
+``noc_rd_req_ready`` (-59.2 ps at FF before the ECO, whose repair then
+clears them), and ``u_fill.beat_lane[0]`` and ``[1]`` and
+``u_front.g_entry[4]`` and ``[7].null_store``, which the ECO's repair leaves
+at -25.8 to -8.8 ps, as in slice-route-9. Stage times: synthesis 108 s,
+placement stages 503 s, tree 170 s, repair after the tree 383 s, global
+route 1,075 s.
