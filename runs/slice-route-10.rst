@@ -46,3 +46,11 @@ clears them), and ``u_fill.beat_lane[0]`` and ``[1]`` and
 at -25.8 to -8.8 ps, as in slice-route-9. Stage times: synthesis 108 s,
 placement stages 503 s, tree 170 s, repair after the tree 383 s, global
 route 1,075 s.
+
+The routed ECO (``5_3_eco``, 8,402 s at 12 threads) added 493 cells and
+resized or moved 240; its hold repair with each delay cell alone went from
+TNS -463.9 ps after the full set to -64.7 ps (HB3 to -322.6, HB2 to -78.6,
+HB1 to -64.7). The full reroute from the guides left one violation after 32
+passes (54,107, 14,505, 11,732, 1,088 ... 3, 3, 1), an M4 spacing at
+(91.83, 147.19) um between ``_003384_`` and the gated clock
+``u_fill.g_tracker[3].info_clk``, which ``5_4_route_repair`` routes again.

@@ -80,3 +80,39 @@ threads:
   ``arr_iso`` paths, and after the global route's repair -121.4 ps (TNS
   -544.3 ps) on ``u_slice3`` into ``g_rsp_src[3].head``. Rejected; one site
   stays.
+
+A probe of the detailed route
+-----------------------------
+
+The router ran on a copy of this run's global route database
+(``flow/ccu/detail_route.tcl``, 3 threads, beside the slice's routed ECO)
+to see whether the padding lets the top converge, before the top is routed
+on the slice's final views:
+
+.. list-table:: Violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - top-route-18
+     - top-route-16
+     - top-route-13
+   * - 1
+     - 40,256
+     - 88,728
+     - 48,796
+   * - 2
+     - 15,118
+     - 66,634
+     - 26,170
+   * - 3
+     - 13,043
+     - 69,862
+     - 25,489
+   * - 4
+     - 2,542
+     - stopped
+     - not run
+   * - 5
+     - 1,277
+     - stopped
+     - not run

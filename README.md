@@ -79,10 +79,15 @@ Open, each with its figure in `signoff/pending`:
   `u_fill.beat_data` (-26.1 ps) are left to the routed ECO; utilization
   57.0% at global route against 53 +- 3%; clock slew and port skew.
 - Top: a route on the repaired slice's final views, then DRC, LVS and
-  every `signoff` group; one free site beside each cell (commit 53236c1)
+  every `signoff` group. One free site beside each cell (commit 53236c1)
   takes the crossbar's centre window from 38.0% to 33.5% cell area at global
-  route, and whether the detailed route now converges is not yet known;
-  the spine's clock spread and insertion (runs/top-route-16.rst).
+  route, and a probe of the detailed route on top-route-18 went 40,256,
+  15,118, 13,043, 2,542 and 1,277 violations in its first five passes, against
+  88,728, 66,634 and 69,862 in the three of top-route-16; whether it ends
+  clean is not yet known.
+  Two sites spread the crossbar further but cost 121 ps of setup
+  (top-route-19, rejected). The spine's clock spread and insertion
+  (runs/top-route-16.rst) are open.
 - Power and IR over the peak window have not run on any layout, so the
   static drop and the IR margin stand at their whole-run figures from the
   earlier design.
