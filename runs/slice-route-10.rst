@@ -54,3 +54,34 @@ HB1 to -64.7). The full reroute from the guides left one violation after 32
 passes (54,107, 14,505, 11,732, 1,088 ... 3, 3, 1), an M4 spacing at
 (91.83, 147.19) um between ``_003384_`` and the gated clock
 ``u_fill.g_tracker[3].info_clk``, which ``5_4_route_repair`` routes again.
+
+On a copy of the ECO's database, extracted in a session of its own as
+``flow/common/route_spef.tcl`` does and timed with the stage's constraints
+(a probe outside the flow), the rerouted slice reads:
+
+.. list-table:: After the routed ECO, extracted, in ps
+   :header-rows: 1
+
+   * - Check
+     - slice-route-10
+     - slice-route-7 after its ECO (slice-signoff-5)
+   * - setup at SS
+     - -53.2 (TNS -91.4): ``u_fill.beat_data[75]`` alone below -13.0, then
+       ``u_front.g_entry[7].shared`` -13.0 and ``g_entry[4].tag[1]`` -9.7
+     - -9.7 (TNS -56.3)
+   * - hold at FF
+     - -22.1 (TNS -54.6): ``u_fill.beat_lane[1]`` -22.1, ``[0]`` -14.3,
+       ``u_front.g_entry[4].null_store`` -11.6, ``[7]`` -6.5
+     - -4.4
+
+The ECO repaired setup on the global-route estimate of its new nets, and the
+full reroute then gave ``u_fill.beat_data[75]``'s path wires that the
+estimate did not foresee, so a second, setup-only round on the rerouted
+wires is the next step. The hold left on ``u_fill.beat_lane`` is the same
+as slice-route-9's: the register's D pin has too little setup slack for a
+delay cell in front of it, and the short path shares its driver with
+setup-critical logic.
+
+The route repair of the one violation (``5_4_route_repair``), fill,
+extraction, GDS, views and the slice's sign-off did not end within the
+session.

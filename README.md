@@ -26,7 +26,7 @@ run, and each run's record in `runs/` names its commit.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | repaired design at global route: setup -26.1 ps, hold -57.5 ps (FF) before the routed ECO; earlier design signed at -9.7 ps and -4.4 ps | slice-route-10, slice-signoff-5 |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | repaired design after its routed ECO, extracted (probe, not signed): setup -53.2 ps (one endpoint below -13.0 ps), hold -22.1 ps (FF); earlier design signed at -9.7 ps and -4.4 ps | slice-route-10, slice-signoff-5 |
 | Clock, top | 983.04 MHz, no negative slack | at global route on the repaired slice's early views: setup +10.3 ps, hold +28.8 ps (SS) and -12.8 ps (FF); earlier design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-18, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
@@ -73,11 +73,14 @@ Open, each with its figure in `signoff/pending`:
   waits for an older store of the other port to its line (68 cycles, random
   run), since each port looks up its requests in order. The goal on the
   largest figure over the runs fails.
-- Slice: slice-route-10's detailed route, routed ECO, fill, views and
-  sign-off with `--record`; hold on input paths into gated registers
-  (`u_fill.read_line` -57.5 ps at FF at global route) and setup on
-  `u_fill.beat_data` (-26.1 ps) are left to the routed ECO; utilization
-  57.0% at global route against 53 +- 3%; clock slew and port skew.
+- Slice: slice-route-10 is routed clean and through its routed ECO, whose
+  full reroute left one M4 spacing violation after 32 passes; the route
+  repair of it, fill, views and sign-off with `--record` did not end within
+  the session. After the ECO, extracted, `u_fill.beat_data[75]` reads -53.2
+  ps of setup (the rerouted wires of a path that the ECO repaired on its
+  estimate), and hold is left at -22.1 ps on `u_fill.beat_lane[1]` and three
+  more registers, as in slice-route-9; utilization 57.0% at global route
+  against 53 +- 3%; clock slew and port skew.
 - Top: a route on the repaired slice's final views, then DRC, LVS and
   every `signoff` group. One free site beside each cell (commit 53236c1)
   takes the crossbar's centre window from 38.0% to 33.5% cell area at global
