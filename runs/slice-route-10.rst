@@ -85,3 +85,6 @@ setup-critical logic.
 The route repair of the one violation (``5_4_route_repair``), fill,
 extraction, GDS, views and the slice's sign-off did not end within the
 session.
+
+``runs/pictures/ccu_slice_route_10.png`` shows the slice after the ECO's
+reroute (``scripts/layout_picture.py`` from a DEF of that database).

@@ -11,7 +11,7 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_clock_13.png" width="360" alt="Top at global route: six slice outlines, the spine's cells, the clock trunk and taps">
+<img src="runs/pictures/ccu_grt_18.png" width="360" alt="Top at global route (top-route-18): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_10.png" width="300" alt="Slice after its routed ECO (slice-route-10)">
 
 ## Status
 
