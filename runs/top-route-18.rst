@@ -112,7 +112,13 @@ on the slice's final views:
      - 2,542
      - stopped
      - not run
-   * - 5
-     - 1,277
+   * - 5 to 10
+     - 1,720, 1,277, 1,191, 1,123, 973, 702
      - stopped
      - not run
+
+The probe was stopped after its tenth pass, at the end of the session. The
+count falls at every pass, but slowly past the fourth (1,720 to 702 in six
+passes), so the route on the final views may need more than the 30 passes
+that the stage allows (``detailed_route_iterations``); where the last
+violations sit was not read.

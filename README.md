@@ -22,7 +22,8 @@ and both levels are being laid out again: slice-route-10 and top-route-18
 are the first runs of the repaired design. The last routed and signed top
 of the earlier design is top-route-8 (top-signoff-2), and its best routed
 slice is slice-route-7 after its ECO (slice-signoff-5). Figures name their
-run, and each run's record in `runs/` names its commit.
+run, and each run's record in `runs/` names its commit. The figures of
+this section come from commits 642cf97 to 3c03d9b and the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
@@ -85,9 +86,9 @@ Open, each with its figure in `signoff/pending`:
   every `signoff` group. One free site beside each cell (commit 53236c1)
   takes the crossbar's centre window from 38.0% to 33.5% cell area at global
   route, and a probe of the detailed route on top-route-18 went 40,256,
-  15,118, 13,043, 2,542 and 1,277 violations in its first five passes, against
-  88,728, 66,634 and 69,862 in the three of top-route-16; whether it ends
-  clean is not yet known.
+  15,118, 13,043 and 2,542 violations in its first four passes and 702
+  after its tenth, against 88,728, 66,634 and 69,862 in the three of
+  top-route-16; whether it ends clean is not yet known.
   Two sites spread the crossbar further but cost 121 ps of setup
   (top-route-19, rejected). The spine's clock spread and insertion
   (runs/top-route-16.rst) are open.
