@@ -115,8 +115,9 @@ then starts again with ``reg_req`` low for at least one ``reg_clk`` cycle after
 the slices and every message in the crossbar. The clusters and the array NoC
 sit on VDD_ARR and must be reset with the array, so no fill beat or write
 acknowledge of an earlier request arrives after the array reset ends. A port
-without a ``ready`` ignores what arrives during the reset and at the first
-three ``clk`` edges after the pin rises. A register access to a slice that is
+without a ``ready`` ignores what arrives during the reset and at the first two
+``clk`` edges after the pin rises. What arrives at the third edge may be taken
+or ignored, so its sender sends nothing before the fourth. A register access to a slice that is
 open when the array reset starts ends with ``reg_error``.
 
 Cache ports

@@ -401,7 +401,9 @@ No port accepts a transfer while the logic behind it is in reset. A port with a
 ready holds it at 0 during the reset and for the synchronizer delay after the
 pin is released. A port without a ready (fill beats, write acknowledges, sync
 responses into a slice and the fronthaul input) ignores what arrives during
-the reset and at the first three ``clk`` edges after the pin rises.
+the reset and at the first two ``clk`` edges after the pin rises. What arrives
+at the third edge may be taken or ignored, so its sender sends nothing before
+the fourth.
 
 Park and restore
 ~~~~~~~~~~~~~~~~
