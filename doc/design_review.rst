@@ -406,3 +406,66 @@ flow.
      - low
      - The figures are corrected in the specification's clock budget.
      - insertion and hold at the slice inputs, measured on each routed top
+
+Review of the out-of-order lookup
+---------------------------------
+
+A port used to look up its window in order, so a request that had to wait
+held every hit accepted behind it. The window now lets newer requests go past
+a waiting one (specification, Hits). These cases came from working through
+the new issue and decision logic and from the bench on its first versions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A load hit goes past an older store of its own port to the same word,
+       which waits for buffer room, and returns the old value.
+     - high
+     - The decision stage compares each request with the older entries of
+       its own port by the rules that already held between the ports: a hit
+       waits for older stores of its word, a miss for older stores of its
+       line, and a store for older requests of its line and every older
+       store.
+     - ``random`` (both seeds, the reference model checks every load),
+       ``cache_cases`` (stores with fewer ones, loads beside store hits)
+   * - E2
+     - A store goes past an older store of its port and enters the
+       write-through buffer first. The buffer head no longer holds the oldest
+       store, so a release leaves before an older store is done.
+     - high
+     - A store waits for every older store of both ports, so buffer entries
+       are still made in store order.
+     - ``release_cases``, ``random``
+   * - E3
+     - Port 0 offers new requests that lose their bank to older retries of
+       port 1, which wait for port 0's oldest requests, which are never
+       offered again. Both ports stop (seen in ``cache_cases``, misses in
+       one set, on the first version of the change).
+     - high
+     - After losing a bank, a port offers its oldest waiting request until
+       it issues again. The oldest request of the slice is never refused a
+       bank, so it always makes progress.
+     - ``cache_cases``, ``random`` (both seeds drain)
+   * - E4
+     - A waiting partial store retried every three cycles reserves its bank
+       for the merge each time, so an older partial store of the other port
+       on that bank never finds it free (seen in ``random``, seed 2).
+     - high
+     - As E3: the port that lost keeps offering its oldest request, which
+       meets the younger retry in the cycle of its issue and wins the bank.
+     - ``random`` (seed 2 drains)
+   * - E5
+     - A retried request takes the lookup slot of a hit accepted in the
+       cycle before, which then returns in eight cycles.
+     - medium
+     - A request that has been looked up once is offered only when no new
+       request of its port is waiting.
+     - ``cache_cases`` (hits behind a second miss, a buffer wait and an
+       unacknowledged write)

@@ -727,9 +727,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Two cache ports want one bank in one cycle
-     - Port 0 goes first. Port 1 retries in the next cycle, ahead of any
-       newer request on port 0, so neither port starves and no younger
-       access to a word overtakes an older one.
+     - The older request goes first, port 0 for requests accepted in one
+       cycle. The other port then offers its oldest waiting request until it
+       issues, ahead of any newer request on the first port, so neither port
+       starves.
+   * - A request that has to wait, with load hits accepted behind it on its
+       port
+     - The request waits in the port's window of four, and the hits go past
+       it and return within seven cycles. A hit waits only for older stores
+       of its word. Once the window is full, the port's ``_ready`` stays at 0
+       until the waiting request goes.
    * - Loads and stores of one cluster to one word, on either port
      - A load returns the value of the last store of its cluster to that word
        accepted before it, with port 0 ahead of port 1 in one cycle. Data

@@ -91,9 +91,26 @@ register. It returns within seven cycles of acceptance when it meets no bank
 conflict, and two hits on different banks complete in each cycle.
 
 When both ports want one bank, the older request takes it. Of two requests
-accepted in one cycle, port 0 counts as the older. The request that lost
-retries in the next cycle, ahead of anything newer on the other port, so a
-store that loses the bank cannot be overtaken by a later load of its word.
+accepted in one cycle, port 0 counts as the older. After losing, a port offers
+its oldest waiting request until it issues again, ahead of anything newer on
+the other port, so neither port starves.
+
+Each port holds up to four accepted requests in a window until they are
+decided. It looks up one request per cycle, the oldest that has not been looked
+up yet. A request whose decision is to wait (a miss whose line has an open
+tracker, a miss while the fill queues are full, a store that waits for buffer
+room, and the other cases below) stays in the window and is looked up again in
+a cycle in which no newer request needs the lookup. Requests accepted after it
+go past it, within these rules:
+
+* A load that hits waits for older stores of its word, and a load that misses
+  for older stores of its line, on either port.
+* A store waits for older requests of its line and for every older store, on
+  either port, so stores enter the write-through buffer in acceptance order.
+
+An entry is freed only when every older entry of its port has been freed, so
+a port whose oldest request waits accepts three more and then holds its ready
+at 0 until that request goes.
 
 A store that hits writes its word into the bank. A store with a partial byte
 mask reads the word, merges it and writes it back, and holds the bank for two

@@ -2547,6 +2547,191 @@ module ccu_tb;
     noc_fast();
   endtask
 
+  // Hits behind a waiting request use one warm line in each of sets 0 to 7,
+  // and port p takes banks 4p to 4p + 2 of them, so no hit meets a bank
+  // conflict. Bank 4p + 3 is left to the waiting request.
+  function automatic bit [39:0] behind_hit_addr(int k, int p, int index);
+    return private_addr(k, 64 * 9 + (k + index) % 8, 4 * p + index);
+  endfunction
+
+  task automatic warm_behind_hit_lines();
+    for (int k = 0; k < slices; k++) begin
+      for (int set = 0; set < 8; set++) void'(push_load(k, set % 2, 0, private_addr(k, 64 * 9 + set, 4 * (set % 2)), 0));
+    end
+    drain();
+  endtask
+
+  // Print when the hits behind an older request were accepted and answered.
+  // A hit accepted once the older request had been let go tests nothing, so
+  // that fails the case as well.
+  function automatic void report_hits_behind(string what, int k, int p, int labels [$], string older_text, longint released);
+    string accepts;
+    string answers;
+    int after;
+    accepts = "";
+    answers = "";
+    after = 0;
+    foreach (labels[i]) begin
+      if (!cache_result.exists(labels[i]) || !cache_result[labels[i]].done) continue;
+      accepts = {accepts, $sformatf(" %0d", cache_result[labels[i]].accept_cycle)};
+      answers = {answers, $sformatf(" %0d", cache_result[labels[i]].response_cycle)};
+      if (cache_result[labels[i]].accept_cycle >= released) after++;
+    end
+    $display("  cluster %0d port %0d: %s, hits accepted at%s and answered at%s", k, p, older_text, accepts, answers);
+    if (after != 0) model.fail($sformatf("%s: cluster %0d port %0d accepted %0d of %0d load hits at or after cycle %0d, when the older request was no longer held",
+                                         what, k, p, after, labels.size(), released));
+  endfunction
+
+  // Port p misses on line X and a few cycles later loads another word of X.
+  // That load does not join the open tracker and is replayed until the fill
+  // of X ends, 70 cycles after its read. The three load hits accepted right
+  // behind it must still return in seven cycles. The ports swap roles.
+  task automatic hits_behind_second_miss();
+    int hit_labels [int][$];
+    int wait_labels [6];
+    int line [6];
+    int port;
+    longint start;
+    longint fill_end;
+    string older_text;
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      port = round;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        line[k] = 64 * 10 + 40 + k + 8 * round;
+        void'(push_load(k, port, 7, private_addr(k, line[k], 4 * port + 2), 0, 0, start));
+        wait_labels[k] = push_load(k, port, 6, private_addr(k, line[k], 4 * port + 3), 0, 0, start + 6 + k);
+        hit_labels[k].delete();
+        for (int i = 0; i < 3; i++) hit_labels[k].push_back(push_load(k, port, i, behind_hit_addr(k, port, i), 0));
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        if (!cache_result.exists(wait_labels[k]) || !line_fill_end.exists({3'(k), line_of(private_addr(k, line[k], 0))})) begin
+          model.fail($sformatf("cluster %0d port %0d: the second load of line %0d or its fill never happened", k, port, line[k]));
+          continue;
+        end
+        fill_end = line_fill_end[{3'(k), line_of(private_addr(k, line[k], 0))}];
+        older_text = $sformatf("second load of line %0d accepted at cycle %0d and answered at %0d, fill ended at %0d", line[k],
+                               cache_result[wait_labels[k]].accept_cycle, cache_result[wait_labels[k]].response_cycle, fill_end);
+        report_hits_behind("load hits behind a second miss", k, port, hit_labels[k], older_text, fill_end);
+        expect_hits_on_time("load hits behind a second miss", k, port, hit_labels[k], $sformatf("behind the %s", older_text));
+      end
+    end
+    noc_fast();
+  endtask
+
+  // With the NoC writes held, full stores from one port fill the write
+  // buffer, and a full store from the other port waits for room. The three
+  // load hits accepted right behind the waiting store must still return in
+  // seven cycles. The writes resume about 60 cycles after the waiting store,
+  // and the ports swap roles.
+  task automatic hits_behind_buffer_wait();
+    int hit_labels [int][$];
+    int store_labels [6];
+    int last_fill_labels [6];
+    int depth [6];
+    int fill_port;
+    int port;
+    longint start;
+    longint stall_end;
+    string older_text;
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    warm_behind_hit_lines();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      fill_port = round;
+      port = 1 - round;
+      start = cycle + 4;
+      stall_end = 0;
+      for (int k = 0; k < slices; k++) begin
+        noc_write_stall_until[k] = start + depth[k] + 66;
+        if (noc_write_stall_until[k] > stall_end) stall_end = noc_write_stall_until[k];
+        for (int e = 0; e < depth[k]; e++) begin
+          last_fill_labels[k] = push_store(k, fill_port, e % 8, private_addr(k, 64 * (11 + e) + 40 + k + 8 * round, 4 * fill_port + e % 4),
+                                           random64(), 8'hFF, 0, 0, e == 0 ? start : 0);
+        end
+        cache_result[last_fill_labels[k]] = '{default: 0};
+        store_labels[k] = push_store(k, port, 6, private_addr(k, 64 * 23 + 40 + k + 8 * round, 4 * port + 3), random64(), 8'hFF, 0, 0,
+                                     start + depth[k] + 4 + k);
+        cache_result[store_labels[k]] = '{default: 0};
+        hit_labels[k].delete();
+        for (int i = 0; i < 3; i++) hit_labels[k].push_back(push_load(k, port, i, behind_hit_addr(k, port, i), 0));
+      end
+      drain();
+
+      // Wait for the stall to end, because the drain does not see stores
+      // that are held in the windows and the buffer.
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        older_text = $sformatf("store accepted at cycle %0d behind %0d buffered stores (the last accepted at %0d), NoC writes held to cycle %0d",
+                               cache_result[store_labels[k]].accept_cycle, depth[k], cache_result[last_fill_labels[k]].accept_cycle,
+                               noc_write_stall_until[k]);
+        if (cache_result[last_fill_labels[k]].accept_cycle >= cache_result[store_labels[k]].accept_cycle) begin
+          model.fail($sformatf("cluster %0d port %0d: the %s, so it did not wait for room", k, port, older_text));
+        end
+        report_hits_behind("load hits behind a store waiting for buffer room", k, port, hit_labels[k], older_text, noc_write_stall_until[k] + 1);
+        expect_hits_on_time("load hits behind a store waiting for buffer room", k, port, hit_labels[k], $sformatf("behind the %s", older_text));
+        noc_write_stall_until[k] = 0;
+      end
+    end
+  endtask
+
+  // Port p stores to line Y, and ten cycles later loads another word of Y.
+  // The NoC acknowledges the write 90 cycles after taking it, and the load is
+  // replayed until then. The three load hits accepted right behind the load
+  // must still return in seven cycles. The ports swap roles.
+  task automatic hits_behind_unacknowledged_write();
+    int hit_labels [int][$];
+    int store_labels [6];
+    int wait_labels [6];
+    int line [6];
+    int port;
+    longint start;
+    string older_text;
+    warm_behind_hit_lines();
+    noc_write_latency_min = 4;
+    noc_write_latency_max = 4;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      port = round;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        line[k] = 64 * 24 + 40 + k + 8 * round;
+
+        // Slow only the write of Y, so that its acknowledge cycle is recorded.
+        noc_slow_ack_enable[k] = 1;
+        noc_slow_ack_word[k] = word_of(private_addr(k, line[k], 4 * port + 2));
+        noc_slow_ack_delay[k] = 86;
+        noc_slow_ack_cycle[k] = 0;
+        store_labels[k] = push_store(k, port, 7, private_addr(k, line[k], 4 * port + 2), random64(), 8'hFF, 0, 0, start + k);
+        cache_result[store_labels[k]] = '{default: 0};
+        wait_labels[k] = push_load(k, port, 6, private_addr(k, line[k], 4 * port + 3), 0, 0, start + k + 10);
+        hit_labels[k].delete();
+        for (int i = 0; i < 3; i++) hit_labels[k].push_back(push_load(k, port, i, behind_hit_addr(k, port, i), 0));
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        noc_slow_ack_enable[k] = 0;
+        if (!cache_result.exists(wait_labels[k]) || noc_slow_ack_cycle[k] == 0) begin
+          model.fail($sformatf("cluster %0d port %0d: the load of line %0d or the write before it was never answered", k, port, line[k]));
+          continue;
+        end
+        older_text = $sformatf("store accepted at cycle %0d and acknowledged at %0d, load of line %0d accepted at %0d and answered at %0d",
+                               cache_result[store_labels[k]].accept_cycle, noc_slow_ack_cycle[k], line[k],
+                               cache_result[wait_labels[k]].accept_cycle, cache_result[wait_labels[k]].response_cycle);
+        report_hits_behind("load hits behind a miss to a line being written", k, port, hit_labels[k], older_text, noc_slow_ack_cycle[k]);
+        expect_hits_on_time("load hits behind a miss to a line being written", k, port, hit_labels[k], $sformatf("behind the %s", older_text));
+      end
+    end
+    noc_defaults();
+    noc_fast();
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -2767,6 +2952,14 @@ module ccu_tb;
     loads_beside_store_hits();
     $display("%0.1f ns: load hits beside a fill response", $realtime);
     hits_beside_fill_responses();
+
+    // hits behind an older request of their port that has to wait
+    $display("%0.1f ns: load hits behind a second miss to a line being filled", $realtime);
+    hits_behind_second_miss();
+    $display("%0.1f ns: load hits behind a store waiting for buffer room", $realtime);
+    hits_behind_buffer_wait();
+    $display("%0.1f ns: load hits behind a miss to a line being written", $realtime);
+    hits_behind_unacknowledged_write();
     noc_defaults();
   endtask
 

@@ -224,13 +224,16 @@ module slice_front #(
     wire [7:0] window_full;
     wire [7:0] window_null;
     wire [7:0] window_valid;
+    wire [7:0] window_tried;
 
     // per-port state seen by the other port
     wire [1:0] ready;
     wire [1:0] accept;
     wire [1:0] head_pointer [0:1];
-    wire [3:0] head_onehot [0:1];
     wire [3:0] tail_onehot [0:1];
+    wire [1:0] stage3_entry [0:1];
+    wire [3:0] stage3_onehot [0:1];
+    wire [1:0] issue_port;
     wire [1:0] retire_port;
     wire [1:0] stage3_valid;
     wire [1:0] stage2_entry [0:1];
@@ -404,6 +407,7 @@ module slice_front #(
             reg full;
             reg null_store;
             reg live;
+            reg tried;
             wire load;
             wire entry_clk;
 
@@ -435,12 +439,24 @@ module slice_front #(
                     live <= 1'b0;
                 end else if (load) begin
                     live <= 1'b1;
-                end else if (retire_port[PORT] & head_onehot[PORT][SLOT]) begin
+                end else if (retire_port[PORT] & stage3_onehot[PORT][SLOT]) begin
                     live <= 1'b0;
                 end
             end
 
+            // mark the entry once looked up
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    tried <= 1'b0;
+                end else if (load) begin
+                    tried <= 1'b0;
+                end else if (issue_port[PORT] & (issue_entry_of[PORT] == SLOT)) begin
+                    tried <= 1'b1;
+                end
+            end
+
             assign window_valid[k] = live;
+            assign window_tried[k] = tried;
 
             assign window_word[k] = word;
             assign window_data[k] = data;
@@ -524,11 +540,20 @@ module slice_front #(
             reg [2:0] count;
             reg stage2;
             reg stage3;
+            reg lost;
+            reg [1:0] entry2;
+            reg [1:0] entry3;
             reg partial2;
             reg partial3;
 
             // issue stage signals
-            wire [1:0] in_flight;
+            wire [3:0] in_flight;
+            wire [3:0] slot_free;
+            wire [3:0] free_run;
+            wire [2:0] advance;
+            wire [3:0] waiting;
+            wire [3:0] fresh;
+            wire [3:0] pick;
             wire [1:0] issue_entry;
             wire [2:0] issue_index;
             wire candidate;
@@ -536,11 +561,9 @@ module slice_front #(
             wire bank_free;
             wire other_conflict;
             wire issue;
-            wire replay;
             wire retire;
 
             // second stage signals
-            wire [1:0] entry2;
             wire [2:0] index2;
             wire [36:0] word2;
             wire store2;
@@ -550,9 +573,13 @@ module slice_front #(
             wire [3:0] cross_line;
             wire [3:0] cross_word;
             wire [3:0] cross_store;
-            wire [36:0] own_head_word;
+            wire [36:0] own_stage3_word;
             wire own_line;
             wire own_word;
+            wire [3:0] own_older;
+            wire [3:0] own_cross_line;
+            wire [3:0] own_cross_word;
+            wire [3:0] own_cross_store;
             wire [3:0] evict_here;
             wire [3:0] fill_here;
             wire c2_clk;
@@ -571,6 +598,9 @@ module slice_front #(
             reg [3:0] cross_line3;
             reg [3:0] cross_word3;
             reg [3:0] cross_store3;
+            reg [3:0] own_cross_line3;
+            reg [3:0] own_cross_word3;
+            reg [3:0] own_cross_store3;
             reg own_line3;
             reg own_word3;
             reg other_line3;
@@ -586,7 +616,7 @@ module slice_front #(
             reg bist3;
 
             // third stage signals
-            wire [2:0] head_index;
+            wire [2:0] index3;
             wire [3:0] way_match;
             wire [3:0] hit_way;
             wire [3:0] live_valid;
@@ -605,6 +635,7 @@ module slice_front #(
             wire [N-1:0] merge_pick;
             wire set_pending;
             wire [3:0] other_live;
+            wire [3:0] own_live;
             wire line_block;
             wire word_block;
             wire load_block;
@@ -671,35 +702,66 @@ module slice_front #(
                     count <= 3'd0;
                     stage2 <= 1'b0;
                     stage3 <= 1'b0;
+                    entry2 <= 2'd0;
+                    entry3 <= 2'd0;
+                    lost <= 1'b0;
                     partial2 <= 1'b0;
                     partial3 <= 1'b0;
                 end else begin
                     if (accept[p]) begin
                         tail <= tail + 2'd1;
                     end
-                    if (retire) begin
-                        head <= head + 2'd1;
-                    end
-                    count <= count + {2'b0, accept[p]} - {2'b0, retire};
+                    head <= head + advance[1:0];
+                    count <= count + {2'b0, accept[p]} - advance;
                     stage2 <= issue;
-                    stage3 <= stage2 & ~replay;
+                    stage3 <= stage2;
+                    lost <= candidate & ~issue & (lost | (want_issue[p] & other_conflict));
+                    if (issue) begin
+                        entry2 <= issue_entry;
+                    end
+                    if (stage2) begin
+                        entry3 <= entry2;
+                    end
                     partial2 <= try_issue[p] & issue_partial[p];
                     partial3 <= partial2;
                 end
             end
 
             assign head_pointer[p] = head;
-            assign head_onehot[p] = 4'd1 << head;
             assign tail_onehot[p] = 4'd1 << tail;
             assign retire_port[p] = retire;
             assign stage3_valid[p] = stage3;
+            assign stage3_entry[p] = entry3;
+            assign stage3_onehot[p] = stage3 ? (4'd1 << entry3) : 4'h0;
+            assign issue_port[p] = issue;
 
-            // pick the next entry to look up
-            assign in_flight = {1'b0, stage2} + {1'b0, stage3};
-            assign issue_entry = head + in_flight;
+            // Entries retire out of order, so the head steps over every
+            // retired entry in front of it.
+            for (o = 0; o < 4; o = o + 1) begin : g_slot
+                wire [1:0] slot;
+                assign slot = head + o;
+                assign slot_free[o] = ~window_valid[{P, slot}] | (retire & (entry3 == slot));
+                assign in_flight[o] = (stage2 & (entry2 == o)) | (stage3 & (entry3 == o));
+                assign waiting[o] = window_valid[{P, slot}] & ~in_flight[slot];
+                assign fresh[o] = waiting[o] & ~window_tried[{P, slot}];
+            end
+            assign free_run[0] = (count != 3'd0) & slot_free[0];
+            assign free_run[1] = free_run[0] & (count > 3'd1) & slot_free[1];
+            assign free_run[2] = free_run[1] & (count > 3'd2) & slot_free[2];
+            assign free_run[3] = free_run[2] & (count > 3'd3) & slot_free[3];
+            assign advance = {2'b0, free_run[0]} + {2'b0, free_run[1]} + {2'b0, free_run[2]} + {2'b0, free_run[3]};
+
+            // Look up the oldest entry not yet looked up, else the oldest
+            // waiting one. A request that waits is tried again only in a slot
+            // that no new request needs, so hits behind it keep their cycle.
+            // After losing a bank to the other port, the oldest entry goes
+            // first until the port issues again, as it may be what the other
+            // port waits for.
+            assign pick = (|fresh & ~lost) ? lowest4(fresh) : lowest4(waiting);
+            assign issue_entry = head + encode4(pick);
             assign issue_entry_of[p] = issue_entry;
             assign issue_index = {P, issue_entry};
-            assign candidate = count > {1'b0, in_flight};
+            assign candidate = |waiting;
             assign issue_null[p] = window_null[issue_index];
             assign issue_partial[p] = window_store[issue_index] & ~window_full[issue_index] & ~window_null[issue_index];
             assign issue_bank[p] = window_word[issue_index][2:0];
@@ -723,17 +785,34 @@ module slice_front #(
             assign want_issue[p] = running & candidate & ~bist_busy & ~tag_write_now & ~response_skip
                                  & (issue_null[p] | bank_free);
             assign try_issue[p] = want_issue[p] & ~other_conflict;
-            assign issue = try_issue[p] & ~replay;
+            assign issue = try_issue[p];
 
             // compare with the other port's window
-            assign entry2 = head + {1'b0, stage3};
             assign stage2_entry[p] = entry2;
             assign index2 = {P, entry2};
             assign word2 = window_word[index2];
             assign store2 = window_store[index2];
-            assign own_head_word = window_word[{P, head}];
-            assign own_line = stage3 & (own_head_word[36:3] == word2[36:3]);
-            assign own_word = own_line & (own_head_word[2:0] == word2[2:0]);
+            assign own_stage3_word = window_word[{P, entry3}];
+            assign own_line = stage3 & (own_stage3_word[36:3] == word2[36:3]);
+            assign own_word = own_line & (own_stage3_word[2:0] == word2[2:0]);
+
+            // find older requests of this port that must go first
+            for (o = 0; o < 4; o = o + 1) begin : g_own
+                localparam integer OI = 4*p + o;
+                localparam [1:0] OWN_SLOT = o;
+                wire [1:0] own_rank;
+                wire [1:0] rank2;
+                wire same_line;
+
+                assign own_rank = OWN_SLOT - head;
+                assign rank2 = entry2 - head;
+                assign own_older[o] = own_rank < rank2;
+                assign same_line = window_word[OI][36:3] == word2[36:3];
+                assign own_cross_line[o] = window_valid[OI] & own_older[o] & same_line & (store2 | window_store[OI]);
+                assign own_cross_word[o] = window_valid[OI] & own_older[o] & same_line
+                                         & (window_word[OI][2:0] == word2[2:0]) & window_store[OI];
+                assign own_cross_store[o] = window_valid[OI] & own_older[o] & store2 & window_store[OI];
+            end
 
             for (o = 0; o < 4; o = o + 1) begin : g_other
                 localparam integer OI = 4*Q + o;
@@ -783,10 +862,13 @@ module slice_front #(
                 cross_line3 <= cross_line;
                 cross_word3 <= cross_word;
                 cross_store3 <= cross_store;
+                own_cross_line3 <= own_cross_line;
+                own_cross_word3 <= own_cross_word;
+                own_cross_store3 <= own_cross_store;
                 own_line3 <= own_line;
                 own_word3 <= own_word;
-                other_line3 <= stage3_valid[Q] & other_line[head_pointer[Q]];
-                other_word3 <= stage3_valid[Q] & other_word[head_pointer[Q]];
+                other_line3 <= stage3_valid[Q] & other_line[stage3_entry[Q]];
+                other_word3 <= stage3_valid[Q] & other_word[stage3_entry[Q]];
                 pair_line3 <= other_line[stage2_entry[Q]];
                 pair_word3 <= other_word[stage2_entry[Q]];
                 pair_older3 <= older[stage2_entry[Q]];
@@ -809,7 +891,7 @@ module slice_front #(
             assign c3_bank[p] = bank3;
 
             // check the tags
-            assign head_index = {P, head};
+            assign index3 = {P, entry3};
             for (w = 0; w < 4; w = w + 1) begin : g_way
                 assign way_match[w] = tag_rdata[p][64*w +: 28] == tag3;
             end
@@ -849,11 +931,12 @@ module slice_front #(
             assign set_pending = (alloc1_valid & (alloc1_set == set3)) | (alloc2_valid & (alloc2_set == set3))
                                | (alloc3_valid & (alloc3_set == set3));
 
-            // block on older requests of the other port
-            assign other_live = window_valid[4*Q +: 4] & ~(stage3_valid[Q] ? head_onehot[Q] : 4'h0);
-            assign line_block = |(cross_line3 & other_live);
-            assign word_block = |(cross_word3 & other_live);
-            assign store_block = |(cross_store3 & other_live);
+            // block on older requests of both ports
+            assign other_live = window_valid[4*Q +: 4] & ~stage3_onehot[Q];
+            assign own_live = window_valid[4*p +: 4];
+            assign line_block = |(cross_line3 & other_live) | |(own_cross_line3 & own_live);
+            assign word_block = |(cross_word3 & other_live) | |(own_cross_word3 & own_live);
+            assign store_block = |(cross_store3 & other_live) | |(own_cross_store3 & own_live);
 
             // A hit waits only for older stores of its word, a miss for
             // older stores of its line.
@@ -877,7 +960,6 @@ module slice_front #(
             assign store_go = base_go[p] & ~store_kill;
             assign load_go = stage3 & ~store3 & ~bist_busy & ~load_block & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
             assign go[p] = store_go | load_go;
-            assign replay = stage3 & ~go[p];
             assign retire = go[p];
             assign alloc[p] = load_go & ~hit;
             assign store_enters[p] = store_go & ~null3;
@@ -887,18 +969,18 @@ module slice_front #(
             if (p == 0) begin : g_store0
                 assign store0_new = new_entry[0];
                 assign store0_merge = (store_enters[0] & can_merge) ? merge_pick : {N{1'b0}};
-                assign store0_word = window_word[head_index];
-                assign store0_data = window_data[head_index];
-                assign store0_mask = window_mask[head_index];
-                assign store0_seq = window_seq[head_index];
+                assign store0_word = window_word[index3];
+                assign store0_data = window_data[index3];
+                assign store0_mask = window_mask[index3];
+                assign store0_seq = window_seq[index3];
                 assign store0_block = live_trackers & (tracker_read_busy | pending_tracker);
             end else begin : g_store1
                 assign store1_new = new_entry[1];
                 assign store1_merge = (store_enters[1] & can_merge) ? merge_pick : {N{1'b0}};
-                assign store1_word = window_word[head_index];
-                assign store1_data = window_data[head_index];
-                assign store1_mask = window_mask[head_index];
-                assign store1_seq = window_seq[head_index];
+                assign store1_word = window_word[index3];
+                assign store1_data = window_data[index3];
+                assign store1_mask = window_mask[index3];
+                assign store1_seq = window_seq[index3];
                 assign store1_block = live_trackers & (tracker_read_busy | pending_tracker);
             end
 
@@ -930,8 +1012,8 @@ module slice_front #(
             always @(posedge clk) begin
                 access_write <= store3 & full3;
                 access_row <= {set3, encode4(alloc[p] ? victim[p] : hit_way)};
-                core4 <= window_core[head_index];
-                tag4 <= window_tag[head_index];
+                core4 <= window_core[index3];
+                tag4 <= window_tag[index3];
                 bank5 <= access_bank;
                 row5 <= access_row;
                 core5 <= core4;
@@ -951,7 +1033,7 @@ module slice_front #(
             );
 
             always @(posedge write_clk) begin
-                access_wdata <= window_data[head_index];
+                access_wdata <= window_data[index3];
             end
 
             ccu_clock_gate u_merge_gate (
@@ -962,8 +1044,8 @@ module slice_front #(
             );
 
             always @(posedge merge_clk) begin
-                merge_data <= window_data[head_index];
-                merge_mask <= window_mask[head_index];
+                merge_data <= window_data[index3];
+                merge_mask <= window_mask[index3];
             end
 
             assign touch_valid[p] = touch;
@@ -1100,13 +1182,13 @@ module slice_front #(
         command_line <= alloc_by1 ? {c3_tag[1], c3_set[1]} : {c3_tag[0], c3_set[0]};
         command_way <= alloc_way_index;
         command_port <= alloc_by1;
-        command_core <= window_core[{alloc_by1, head_pointer[alloc_by1]}];
-        command_tag <= window_tag[{alloc_by1, head_pointer[alloc_by1]}];
+        command_core <= window_core[{alloc_by1, stage3_entry[alloc_by1]}];
+        command_tag <= window_tag[{alloc_by1, stage3_entry[alloc_by1]}];
         command_word <= alloc_by1 ? c3_bank[1] : c3_bank[0];
-        command_shared <= window_shared[{alloc_by1, head_pointer[alloc_by1]}];
+        command_shared <= window_shared[{alloc_by1, stage3_entry[alloc_by1]}];
         command_stale <= (alloc_by1 ? (stage3_valid[0] & c3_store[0] & ~c3_null[0] & c3_pair_line[0])
                                     : (stage3_valid[1] & c3_store[1] & ~c3_null[1] & c3_pair_line[1]))
-                       | (acquire & window_shared[{alloc_by1, head_pointer[alloc_by1]}]);
+                       | (acquire & window_shared[{alloc_by1, stage3_entry[alloc_by1]}]);
     end
 
     assign alloc_valid = command_valid;
