@@ -60,11 +60,14 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
 # Copy 0 (port 0) and copy 1 (port 1) sit in the northern half under their
 # ports' pins, with their pin edges facing each other across the front-end
 # channel. Each edge carries about 520 pins in 46.8 um, so the channel is
-# 32.4 um wide. At 13 um global routing did not clear its overflow.
+# 32.4 um wide. At 13 um global routing did not clear its overflow. The
+# copies stand 13 um below the core's top, because the NoC read data enters
+# above copy 1's inner corner, and with 6.5 um there the detailed router
+# needed over 40 passes to clear the shorts at that corner.
 set centre [expr {($core_low + $core_high) / 2}]
 set channel [expr {6 * $grid}]
 set tag_channel [expr {15 * $grid}]
-set tag_y [snap [expr {$core_high - $tag_height - 3 * $grid}]]
+set tag_y [snap [expr {$core_high - $tag_height - 6 * $grid}]]
 place_macro -macro_name [lindex $tags 0] -orientation MY \
   -location [list [snap [expr {$centre - $tag_channel / 2 - $tag_width}]] $tag_y]
 place_macro -macro_name [lindex $tags 1] -orientation R0 \
