@@ -691,5 +691,15 @@ stage reached.
      - 0 after 9 passes
      - 7,644.6
      - `top-route-20 <top-route-20.rst>`_
+   * - bench-3
+     - ``ccu``
+     - RTL: hits go past a waiting request of their port
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - hit latency 10 (workload), 91 (all runs)
+     - `bench-3 <bench-3.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

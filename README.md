@@ -32,7 +32,7 @@ commits 642cf97 to 61e4e10 and the runs they name.
 | Clock, top | 983.04 MHz, no negative slack | routed and extracted on the repaired slice's early views (the final stage's own timing, not `signoff`): setup -142.4 ps, hold +19.1 ps (SS) and -3.7 ps (FF); earlier design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-20, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench, workload run |
-| Hit latency without bank conflict | at most 7 cycles | **missed**: 23 in the workload run, 68 over all runs | bench (commit ce150bb) |
+| Hit latency without bank conflict | at most 7 cycles | **missed**: 10 in the workload run, 91 over all runs | bench-3 (commit ea5a9c6) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
@@ -59,11 +59,13 @@ Closed in this session:
 
 Open, each with its figure in `signoff/pending`:
 
-- Hit latency: hits behind a miss of their own port that is replayed while
-  the fill queues are full (23 cycles, workload run), or behind a store that
-  waits for an older store of the other port to its line (68 cycles, random
-  run), since each port looks up its requests in order. The goal on the
-  largest figure over the runs fails.
+- Hit latency: hits no longer wait for an older request of their port that
+  has to wait (commit ea5a9c6, run bench-3), but the goal still fails. In
+  the workload run (10 cycles) the late hits are looked up one or two cycles
+  late behind a hit of their port that lost its bank to the other port,
+  sometimes followed by a tag write or a fill response's skip. In `random`,
+  seed 2 (91 cycles), a load reads a word whose older store on its port waits
+  behind the other port's stores, and it must see that store.
 - Slice: slice-route-11's detailed route was still running at the end of
   the session (1 violation after the 41st of 64 passes; the last ones
   all within 1 um of (155, 195) um, beside the north-east corner of
