@@ -668,6 +668,10 @@ module ccu_tb;
   int ready_drop_runs [6][2];
   bit ready_dropped [6][2];
 
+  // cycles in which a cluster held both cache ports at 0, bit k for cluster k
+  bit hold_watch;
+  bit [5:0] ports_held [longint];
+
   // longest run of port 0 ready at 0, for the length of a memory test
   bit busy_watch;
   longint ready_low_since [6];
@@ -1293,6 +1297,14 @@ module ccu_tb;
           ready_dropped[k][p] = 0;
         end
       end
+    end
+
+    // note clusters that hold both ports
+    if (hold_watch) begin
+      bit [5:0] held;
+      held = 0;
+      for (int k = 0; k < slices; k++) held[k] = !cache_req_ready[k][0] && !cache_req_ready[k][1];
+      if (held != 0) ports_held[cycle] = held;
     end
 
     // time ready at 0 on port 0
@@ -2732,6 +2744,108 @@ module ccu_tb;
     noc_fast();
   endtask
 
+  // With the NoC writes held, full stores from both ports fill the write
+  // buffer. Each port then stores a whole word of a warm line, which waits
+  // in the window for room, and loads that word right behind it. The load
+  // must wait for the store and return its data. A round accepts five
+  // requests on each port, so the waiting store takes the next window entry
+  // in each of the four rounds.
+  task automatic loads_behind_store_of_their_word();
+    int load_labels [6][2];
+    int depth [6];
+    int fills;
+    int pads;
+    int word;
+    int line;
+    longint start;
+    longint stall_end;
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 25 + 50 + p, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      start = cycle + 4;
+      stall_end = start + 50;
+      for (int k = 0; k < slices; k++) begin
+        noc_write_stall_until[k] = stall_end;
+        for (int p = 0; p < ports; p++) begin
+          fills = (depth[k] + 1 - p) / 2;
+          pads = (7 - fills % 4) % 4;
+          word = 4 * p + round;
+          line = 64 * 25 + 50 + p;
+          for (int e = 0; e < fills; e++) begin
+            void'(push_store(k, p, e, private_addr(k, 64 * (26 + e) + 50 + p, word), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
+          end
+          void'(push_store(k, p, 4, private_addr(k, line, word), random64(), 8'hFF, 0, 0, fills == 0 ? start : 0));
+          load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0);
+          for (int i = 0; i < pads; i++) void'(push_load(k, p, 6, private_addr(k, line, (word + 1 + i) % 8), 0));
+        end
+      end
+      drain();
+
+      // check that each load waited for its store
+      for (int k = 0; k < slices; k++) begin
+        noc_write_stall_until[k] = 0;
+        for (int p = 0; p < ports; p++) begin
+          if (!cache_result.exists(load_labels[k][p]) || !cache_result[load_labels[k][p]].done) begin
+            model.fail($sformatf("cluster %0d port %0d: load behind a waiting store of its word got no response", k, p));
+          end else if (cache_result[load_labels[k][p]].response_cycle <= stall_end) begin
+            model.fail($sformatf("cluster %0d port %0d: load of word %0d accepted at cycle %0d answered at %0d, before the NoC writes resumed after cycle %0d, so the store before it did not wait",
+                                 k, p, 4 * p + round, cache_result[load_labels[k][p]].accept_cycle, cache_result[load_labels[k][p]].response_cycle, stall_end));
+          end
+        end
+      end
+      if (cache_result.exists(load_labels[0][0]) && cache_result.exists(load_labels[0][1])) begin
+        $display("  round %0d: NoC writes held to cycle %0d, cluster 0 answered the loads behind the stores at cycle %0d and %0d", round,
+                 stall_end, cache_result[load_labels[0][0]].response_cycle, cache_result[load_labels[0][1]].response_cycle);
+      end
+    end
+  endtask
+
+  // A partial store on one port holds its bank for the next two lookup
+  // slots. The other port loads that bank in one of them and another bank
+  // in the cycle after. The held load has not been looked up yet, so the
+  // load behind it must not go first, and the two return in order.
+  task automatic hits_in_order_behind_merge();
+    int held_labels [6];
+    int next_labels [6];
+    int port;
+    int delay;
+    longint start;
+    longint held_accept;
+    longint held_answer;
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 27 + 52 + p, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      port = round % 2;
+      delay = 1 + round / 2;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        void'(push_store(k, 1 - port, 0, private_addr(k, 64 * 27 + 53 - port, 2), random64(), 8'h0F, 0, 0, start));
+        held_labels[k] = push_load(k, port, 1, private_addr(k, 64 * 27 + 52 + port, 2), 0, 0, start + delay);
+        next_labels[k] = push_load(k, port, 2, private_addr(k, 64 * 27 + 52 + port, 6), 0);
+      end
+      drain();
+      for (int k = 0; k < slices; k++) begin
+        if (!cache_result.exists(held_labels[k]) || !cache_result.exists(next_labels[k])) begin
+          model.fail($sformatf("cluster %0d port %0d: a load beside a partial store got no response", k, port));
+          continue;
+        end
+        held_accept = cache_result[held_labels[k]].accept_cycle;
+        held_answer = cache_result[held_labels[k]].response_cycle;
+        if (held_answer - held_accept <= 7) begin
+          model.fail($sformatf("cluster %0d port %0d: load of a bank held for a merge answered in %0d cycles, so it never waited for the bank",
+                               k, port, held_answer - held_accept));
+        end
+        if (cache_result[next_labels[k]].response_cycle <= held_answer) begin
+          model.fail($sformatf("cluster %0d port %0d: load accepted at cycle %0d answered at %0d, ahead of the older load of a held bank accepted at %0d and answered at %0d",
+                               k, port, cache_result[next_labels[k]].accept_cycle, cache_result[next_labels[k]].response_cycle, held_accept, held_answer));
+        end
+      end
+    end
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -2960,6 +3074,12 @@ module ccu_tb;
     hits_behind_buffer_wait();
     $display("%0.1f ns: load hits behind a miss to a line being written", $realtime);
     hits_behind_unacknowledged_write();
+
+    // loads that must wait for an older request of their port, or keep their order
+    $display("%0.1f ns: loads behind a waiting store of their word", $realtime);
+    loads_behind_store_of_their_word();
+    $display("%0.1f ns: load hits in order behind a bank held for a merge", $realtime);
+    hits_in_order_behind_merge();
     noc_defaults();
   endtask
 
@@ -3362,6 +3482,67 @@ module ccu_tb;
     end
   endtask
 
+  // A private load misses in the cycle in which an acquire takes effect in
+  // its slice, right behind four shared loads of its port. An acquire drops
+  // only shared lines, so the fill must leave the private line valid and the
+  // next load of it hits. The acquire latency is measured first, and the
+  // miss moves by one cycle around the acquire in each round.
+  task automatic private_miss_at_acquire();
+    int acquire_labels [6];
+    int latency [6];
+    int check_labels [6];
+    int line;
+    longint start;
+    longint after;
+    bit [5:0] reached;
+    for (int k = 0; k < slices; k++) acquire_labels[k] = push_acquire(k, 1, (k + 1) % 6);
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (!sync_result.exists(acquire_labels[k]) || !sync_result[acquire_labels[k]].done) begin
+        model.fail($sformatf("cluster %0d: acquire got no response", k));
+        return;
+      end
+      latency[k] = int'(sync_result[acquire_labels[k]].response_cycle - sync_result[acquire_labels[k]].accept_cycle);
+    end
+    $display("  acquire answered after %0d cycles in cluster 0", latency[0]);
+
+    // The lookup decides a miss three cycles after its acceptance. Both
+    // ports hold ready at 0 in the cycle after a miss allocates, which shows
+    // the round whose miss allocated in the cycle of the acquire.
+    for (int p = 0; p < ports; p++) begin
+      reached = 0;
+      ports_held.delete();
+      hold_watch = 1;
+      /* verilator unroll_disable */
+      for (int offset = -2; offset <= 2; offset++) begin
+        start = cycle + 4;
+        line = 64 * (30 + offset) + 54 + p;
+        for (int k = 0; k < slices; k++) begin
+          for (int i = 0; i < 4; i++) void'(push_load(k, p, i, shared_addr(k, 54 + p, i), 1, 0, i == 0 ? start : 0));
+          acquire_labels[k] = push_acquire(k, 1, (k + 1) % 6, 0, start + 40);
+          void'(push_load(k, p, 4, private_addr(k, line, 0), 0, 0, start + 40 + latency[k] - 3 + offset));
+        end
+        drain();
+        for (int k = 0; k < slices; k++) begin
+          if (!sync_result.exists(acquire_labels[k])) continue;
+          after = sync_result[acquire_labels[k]].response_cycle + 1;
+          if (ports_held.exists(after) && ports_held[after][k]) reached[k] = 1;
+        end
+        for (int k = 0; k < slices; k++) check_labels[k] = push_load(k, p, 5, private_addr(k, line, 5), 0);
+        drain();
+        for (int k = 0; k < slices; k++) begin
+          expect_fast_hit(check_labels[k], $sformatf("cluster %0d port %0d, private line whose miss was decided %0d cycles from an acquire", k, p, offset));
+        end
+      end
+      hold_watch = 0;
+      ports_held.delete();
+      for (int k = 0; k < slices; k++) begin
+        if (!reached[k]) model.fail($sformatf("cluster %0d port %0d: no miss allocated in the cycle of an acquire, so the case was not tested", k, p));
+      end
+      $display("  port %0d: a miss allocated in the cycle of an acquire in %0d of %0d clusters", p, $countones(reached), slices);
+    end
+  endtask
+
   task automatic test_release_cases();
     int label;
     int release_labels [6];
@@ -3521,6 +3702,8 @@ module ccu_tb;
     noc_fast();
     $display("%0.1f ns: hits across an acquire", $realtime);
     hits_across_acquire();
+    $display("%0.1f ns: private miss in the cycle of an acquire", $realtime);
+    private_miss_at_acquire();
     $display("%0.1f ns: release beside a store in the window", $realtime);
     release_beside_window_store();
     $display("%0.1f ns: release before an open fill", $realtime);
@@ -4721,6 +4904,7 @@ module ccu_tb;
     reg_reset_seen = 0;
     random_traffic = 0;
     ready_watch = 0;
+    hold_watch = 0;
     busy_watch = 0;
     random_store_percent = 40;
     random_sync_percent = 50;
