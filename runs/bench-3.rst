@@ -55,6 +55,9 @@ Results
    * - bench
      - 15 of 16 items (the three new cases fail)
      - 16 of 16 items, hits 2 and atomics 1 per cycle
+   * - mutants (commit 525577b)
+     - not run for this record
+     - 27 of 30 caught (90%), survivors 6, 10, 12 and 93 as before
    * - ``make xcheck-sim rail-off-sim``
      - not run for this record
      - both pass
@@ -70,3 +73,25 @@ itself, so the bench counts it. In ``random`` seed 2, 91 cycles, the load
 reads a word whose older store on its port waits behind stores of the other
 port, which wait in turn behind loads that miss on a line being filled. A load
 must see that store, so it waits with it.
+
+Three new bench tasks catch the mutants of the new logic that the bench
+missed at first (commit 525577b): ``loads_behind_store_of_their_word``
+(a load must wait for a store of its own port to its word that waits for
+buffer room, in each window entry), ``hits_in_order_behind_merge`` (two
+loads not yet looked up go in acceptance order) and
+``private_miss_at_acquire`` (a private miss that allocates in the cycle of
+an acquire leaves its line valid).
+
+Weaknesses seen while writing them, none changed:
+
+- When the oldest request not yet looked up wants a bank that is held (a
+  partial store's merge or a fill word that waited), the port looks up
+  nothing, and newer hits to free banks wait too.
+- The bench excuses a late hit when its bank met any conflict while it was
+  next in line, so a fault in the lookup order cannot fail on latency alone.
+  ``hits_in_order_behind_merge`` checks the order itself.
+- The bench counts a load that waits for an older store of its word as a
+  late hit, which puts ``cache_cases`` at 63 cycles.
+- A shared line's tracker opened in the cycle of an acquire is made stale,
+  although its NoC read leaves after the acquire. This costs a refetch and
+  no data.
