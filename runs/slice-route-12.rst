@@ -1,0 +1,64 @@
+slice-route-12: the slice with the out-of-order lookup, tag copies lowered
+=========================================================================
+
+The slice was rebuilt with make in ``build/ccu_slice`` from synthesis
+(commit a3f22bb: the RTL of commit ea5a9c6, whose front end lets hits go
+past a waiting request of their port, and the tag copies 13 um below the
+core's top instead of 6.5 um). It ran at 8 threads to the tree, 6 for
+global route and 9 for the detailed route, beside the top's flow at 4 and
+the bench's mutant runs at 4.
+
+Why the tag copies moved
+------------------------
+
+slice-route-11's detailed route needed 41 passes to clear its last shorts,
+all within 1 um of ``u_tag1``'s inner north-east corner, where 153
+``noc_rd_rsp_data`` pins enter from the north edge 6.5 um above the macro and
+961 cells crowd the top of the channel between the copies. Three more grid
+steps (6.48 um) of room there let the pins' wires turn before they meet the
+macro's obstruction.
+
+To global route
+---------------
+
+.. list-table:: Setup and hold in ps
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS
+     - Hold SS / FF
+     - slice-route-11
+   * - after the tree and its repair
+     - -68.2 / -2,207.7
+     - +4.2
+     - -19.8 / -197.7, -4.8
+   * - global route, before repair
+     - -77.1 / -17,362.7
+     - -25.4
+     -
+   * - global route, after repair
+     - -74.3 / -2,430.3
+     - -30.8 (``u_fill.beat_lane[1]``)
+     - -48.0 / -1,520.7, -34.2
+
+Global route: no overflow, 1,742 s; 78,432 cells, 57.0% utilization, SLVT
+10.3% of cells. Hold repair after the tree took 3,848 HB4 (R), 27 HB4 (L),
+30 HB3, 11 HB1 and 2 HB2 cells and 240 split buffers.
+
+The worst setup paths are again the NoC read data into ``u_fill.beat_data``:
+530 ps of input budget, three HB4 cells (409 ps at SS) for the 60 ps input
+hold allowance, and a capture clock 69.7 ps before the reference register
+that the input budget counts from (352.8 against 422.5 ps). The tree stage's
+early-gate fix had left the latest early group 24.1 ps before the free
+registers; by global route the beat branch sits 70 ps early. Fitting the gates again
+after the repair, on global-route wires, is open. ``noc_rd_req_ready`` into
+``u_fill.g_tracker[*].read_sent`` (HB1 and HB4 driving two loads, -68.2 ps
+after the tree) improved with repair.
+
+The detailed route started on this database although setup was not nearly
+met, to learn whether the lowered tag copies end the route's long tail and to
+give the top and the power checks a routed slice of this RTL.
+
+``runs/pictures/ccu_slice_grt_12.png`` shows the placed slice at global route
+(``scripts/layout_picture.py`` from a DEF of ``5_1_grt.odb``), with the tag
+copies clear of the north edge.
