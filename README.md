@@ -15,92 +15,89 @@ SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
 ## Status
 
-The design is **not signed off**. Commit 642cf97 changed the slice's RTL
-(hit latency beside tag writes, store hits and fill responses, and the
-memory test's start), so every layout before it is of the earlier design.
-The repaired design has been laid out as slice-route-10 and slice-route-11
-(slice) and top-route-18 and top-route-20 (top); none of them has reached a
-`signoff` run yet. The last routed and signed top of the earlier design is
-top-route-8 (top-signoff-2), and its best routed slice is slice-route-7
-after its ECO (slice-signoff-5). Figures name their run, and each run's
-record in `runs/` names its commit. The figures of this section come from
-commits 642cf97 to 61e4e10 and the runs they name.
+The design is **not signed off**. Commit ea5a9c6 changed the slice's RTL
+again (load hits go past a waiting request of their own port), so every
+layout before it is of an earlier design. This RTL has been laid out as
+slice-route-12, which reached global route and was in its detailed route at
+the end of the session, and top-route-21 on slice-route-12's early views.
+No layout of it has reached a `signoff` run. The last routed and signed top
+is top-route-8 (top-signoff-2), and the best routed slice slice-route-7
+after its ECO (slice-signoff-5), both of the first design. Figures name
+their run, and each run's record in `runs/` names its commit. The figures
+of this section come from commits 642cf97 to 32bf23b and the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | repaired design at global route: setup -48.0 ps, hold -34.2 ps (FF); after slice-route-10's routed ECO, extracted (probe): -53.2 ps and -22.1 ps; earlier design signed at -9.7 ps and -4.4 ps | slice-route-11, slice-route-10, slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | routed and extracted on the repaired slice's early views (the final stage's own timing, not `signoff`): setup -142.4 ps, hold +19.1 ps (SS) and -3.7 ps (FF); earlier design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-20, top-signoff-2 |
-| Hits per cycle per slice | at least 2 | 2 | bench, workload run |
-| Atomics per cycle per home | at least 1 | 1 | bench, workload run |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | this RTL at global route: setup -74.3 ps, hold -30.8 ps (FF); the RTL of commit 642cf97 at global route -48.0 ps and -34.2 ps; first design signed at -9.7 ps and -4.4 ps | slice-route-12, slice-route-11, slice-signoff-5 |
+| Clock, top | 983.04 MHz, no negative slack | RTL of commit 642cf97, routed and extracted on its slice's early views (the final stage's own timing, not `signoff`): setup -142.4 ps, hold +19.1 ps (SS) and -3.7 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-20, top-signoff-2 |
+| Hits per cycle per slice | at least 2 | 2 | bench-3, workload run |
+| Atomics per cycle per home | at least 1 | 1 | bench-3, workload run |
 | Hit latency without bank conflict | at most 7 cycles | **missed**: 10 in the workload run, 91 over all runs | bench-3 (commit ea5a9c6) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
-| SLVT share | at most 25% | slice 13.0% at global route, top 1.1% routed | slice-route-11, top-route-20 |
-| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-11 |
-| DRC and LVS, slice | clean | earlier design: 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
-| DRC and LVS, top | clean | repaired design: the router left 0 violations (top-route-20), not yet read by `signoff`; earlier design: 4 router shorts, LVS fails on them | top-route-20, top-signoff-2 |
+| SLVT share | at most 25% | slice 10.3% at global route, top 1.1% routed | slice-route-12, top-route-20 |
+| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-12 |
+| DRC and LVS, slice | clean | first design: 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
+| DRC and LVS, top | clean | RTL of commit 642cf97: the router left 0 violations (top-route-20), not read by `signoff`; first design: 4 router shorts, LVS fails on them | top-route-20, top-signoff-2 |
 
 Closed in this session:
 
-- The top of the repaired design routes clean: nine passes of the detailed
-  router, 45,739 violations to 0 (top-route-20, 7,978 s at 5 threads), with
-  one free site beside each cell (commit 53236c1). The own UPF check passes
-  on its final netlist (2,058 clamps, 6,378 port bits).
-- Hold after the slice's tree is repaired once more with each delay cell
-  alone (commit 2f28e8d): -63.0 ps to -4.8 ps after the tree, -34.2 ps at
-  global route against slice-route-10's -57.5 ps.
-- The slice's routed ECO swaps cells between their L, R and SL flavours,
-  which share every pin shape, and keeps every wire (commits 2f28e8d and
-  b99f352); a check stops the stage on any other change, and
-  `tests/cases/swap_check_moved_cell.sh`, run by CI, shows it failing on a
-  moved and on a resized cell. It replaces an ECO whose full reroute took
-  2.3 hours (slice-route-10). It has not yet run on a routed database.
+- Load hits no longer wait behind an older request of their port that has
+  to wait (commit ea5a9c6). Each port's window retires its entries out of
+  order, looks up new requests first and checks the older entries of its
+  own port by the ordering rules that held between the ports. The bench's
+  three new cases (a second miss to an open tracker, a store waiting for
+  buffer room, a miss to a line with an unacknowledged write) answer all
+  108 hits within 7 cycles, against 67 to 91 before (run bench-3). Three
+  more cases catch the new logic's mutants (commit 525577b); the mutant check
+  reads 27 of 30. The specification (Hits), the interface (Where requests
+  meet) and the design review (out-of-order lookup) describe it.
+- The documents say that a port without a ready ignores the first two `clk`
+  edges after its reset pin rises, and may take what arrives at the third.
+- The slice's tag copies stand 13 um below the core's top, clear of the NoC
+  read-data pins that entered 6.5 um above `u_tag1` (commit a3f22bb).
 
 Open, each with its figure in `signoff/pending`:
 
-- Hit latency: hits no longer wait for an older request of their port that
-  has to wait (commit ea5a9c6, run bench-3), but the goal still fails. In
-  the workload run (10 cycles) the late hits are looked up one or two cycles
-  late behind a hit of their port that lost its bank to the other port,
-  sometimes followed by a tag write or a fill response's skip. In `random`,
-  seed 2 (91 cycles), a load reads a word whose older store on its port waits
-  behind the other port's stores, and it must see that store.
-- Slice: slice-route-11's detailed route was still running at the end of
-  the session (1 violation after the 41st of 64 passes; the last ones
-  all within 1 um of (155, 195) um, beside the north-east corner of
-  `u_tag1` where 153 NoC read-data pins enter); its swap ECO, fill,
-  views and sign-off with `--record` are to run. At global route setup
-  reads -48.0 ps on `u_fill.beat_data` (the NoC read data behind three HB4
-  hold cells for the 60 ps input hold allowance) and hold -34.2 ps on
-  `u_front.g_entry[7].seq`; utilization 57.0% against 53 +- 3%; clock slew
-  and port skew as in slice-signoff-5.
-- Top: the routed top (top-route-20) loses 142.4 ps of setup across the
-  crossbar after extraction, 129 ps of it the spine tree's spread between
-  source heads and destination payload registers on routed wires, which the
-  refit at global route had balanced on its estimates; `signoff` on the top
-  needs the slice's final views and GDS. The spine's clock spread and
-  insertion (runs/top-route-16.rst) stay open.
+- Hit latency: the goal still fails. In the workload run (10 cycles) the
+  late hits are looked up one or two cycles late behind a hit of their port
+  that lost its bank to the other port, sometimes followed by a tag write or
+  a fill response's skip. In `random`, seed 2 (91 cycles), a load reads a
+  word whose older store on its port waits behind the other port's stores,
+  and it must see that store.
+- Slice: slice-route-12 reads setup -74.3 ps at global route on the NoC
+  read data into `u_fill.beat_data` (three HB4 cells for the 60 ps input
+  hold allowance, and a beat clock branch 70 ps before the reference that
+  the input budget counts from) and hold -30.8 ps; utilization 57.0%
+  against 53 +- 3%. Its detailed route, swap ECO, fill, views and sign-off
+  with `--record` did not end within the session.
+- Top: top-route-21 (on slice-route-12's early views) read setup -102.3 ps
+  after its tree and repair (crossbar `g_req_dst[0].payload_q`); its global
+  and detailed route did not end within the session. The routed top of
+  top-route-20 lost 142.4 ps of setup across the crossbar after extraction,
+  129 ps of it the spine tree's spread between source heads and destination
+  payload registers on routed wires, which the refit at global route had
+  balanced on its estimates. A clock fix on the routed database is open.
 - Power and IR over the peak window have not run on any layout, so the
   static drop and the IR margin stand at their whole-run figures from the
-  earlier design.
+  first design.
 - The own scripts (targets, flat timing, early power, IR margin, netlist
-  rail-off) on final databases of the repaired design; the UPF check has
-  passed on the top's final netlist only.
+  rail-off) on final databases of this RTL; the UPF check has passed on
+  top-route-20's final netlist only.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
-- Mutants: besides the earlier survivors (the MBIST reset, an SRAM enable
-  and one clamp's enable), the crossbar's response ready without its
-  isolation gate survives the sign-off bench, which cannot force the
-  synchronizers; only the probe test of `make restore-window` kills it
-  (runs/restore-d2.rst).
+- Mutants: the MBIST reset, an SRAM enable and one clamp's enable survive,
+  and the crossbar's response ready without its isolation gate survives the
+  sign-off bench, which cannot force the synchronizers; only the probe test
+  of `make restore-window` kills it (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
-and each run's record in [runs/](runs/README.rst). The bench, coverage and
-mutants of `make ci` passed on commit b99f352 (`signoff --only
-lock,design,bench,coverage,mutants`, bench 16 of 16, survivors 6, 10, 12
-and 93, as before), with the slice's placement checks and the swap check's
-failing case.
+and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
+commit 0ccb36f on a clean clone: `signoff --only
+lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30 with
+survivors 6, 10, 12 and 93), the slice's placement checks and the swap
+check with their failing cases, and `signoff --early` on both levels.
 
 ## Using the repository
 
