@@ -128,7 +128,8 @@ $(SB)/4_cts.odb: $(SB)/stamps/4_2_post_cts
 
 # Global route
 $(SB)/stamps/5_1_grt: $(SB)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/global_route.tcl $(COMMON)/hold_repair.tcl
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/global_route.tcl $(COMMON)/hold_repair.tcl \
+	  $(COMMON)/swap_eco.tcl $(SLICE_FLOW)/eco_settings.tcl
 
 $(SB)/5_1_grt.odb: $(SB)/stamps/5_1_grt
 	$(STAGE) 5_1_grt $(COMMON)/global_route.tcl

@@ -62,3 +62,32 @@ give the top and the power checks a routed slice of this RTL.
 ``runs/pictures/ccu_slice_grt_12.png`` shows the placed slice at global route
 (``scripts/layout_picture.py`` from a DEF of ``5_1_grt.odb``), with the tag
 copies clear of the north edge.
+
+A swap probe at global route
+----------------------------
+
+On a copy of ``5_1_grt.odb`` the NoC read-data paths had 68.7 ps of hold
+slack at FF (``u_fill.beat_data[130]``: the reference register's clock at
+217.3 ps and the capture clock at 244.7 ps at FF, against 422.5 and 352.8 ps
+at SS), so the three HB4 cells were more than hold needs once the tree's
+branches settled. The routed ECO's setup swap (``swap_path_cells setup``,
+5 ps margin, 10 ps of hold kept through each cell) swapped 354 cells in one
+round. Read again in a new session on the same global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the swaps
+     - after
+   * - setup WNS / TNS at SS
+     - -74.3 / -2,430.3 ps
+     - -13.6 / -13.6 ps (``xbar_req_in_ready``, an output)
+   * - hold worst at SS and FF
+     - -30.8 ps
+     - -30.8 ps
+
+The global-route stage now runs the same setup swap after its repair
+(commit after 32bf23b), so the detailed route starts from a database that
+the routed ECO only has to finish. slice-route-12's own detailed route
+started before this change.

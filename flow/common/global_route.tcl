@@ -43,6 +43,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
 protect_hold_cells 0
 
+# Swap thresholds on the failing paths
+# The delay cells that hold repair puts after the tree are sized for the
+# fast corner. In slice-route-12 the NoC read data into u_fill.beat_data
+# read -74.3 ps of setup here with 68.7 ps of hold slack at FF, and swapping
+# the cells of the failing paths one flavour faster, as the routed ECO does,
+# took a copy of that database to -13.6 ps with hold unchanged.
+source $::env(FLOW_DIR)/eco_settings.tcl
+source $::env(PROJECT)/flow/common/swap_eco.tcl
+estimate_parasitics -global_routing
+set swap_states [cell_states]
+set setup_swaps [swap_path_cells setup $eco_swap_setup_margin $hold_margin $eco_swap_rounds]
+check_swaps_only $swap_states
+puts "Threshold swaps for setup: $setup_swaps"
+
 # Repair antennas with diodes
 repair_antennas -iterations $antenna_iterations
 check_placement -verbose
