@@ -88,6 +88,6 @@ round. Read again in a new session on the same global-route parasitics:
      - -30.8 ps
 
 The global-route stage now runs the same setup swap after its repair
-(commit after 32bf23b), so the detailed route starts from a database that
+(commit 65f460e), so the detailed route starts from a database that
 the routed ECO only has to finish. slice-route-12's own detailed route
 started before this change.
