@@ -701,5 +701,25 @@ stage reached.
      - not routed
      - hit latency 10 (workload), 91 (all runs)
      - `bench-3 <bench-3.rst>`_
+   * - slice-route-12
+     - ``ccu_slice``
+     - out-of-order lookup, tag copies lowered: global route, detailed route begun
+     - -74.3 (global route)
+     - -2,430
+     - -30.8 (FF)
+     - 0
+     - 195 after 9 passes (route not ended)
+     - 57.0% utilization at global route
+     - `slice-route-12 <slice-route-12.rst>`_
+   * - top-route-21
+     - ``ccu``
+     - global route on slice-route-12's early views, before its repair
+     - -246.1 (after the refit)
+     - -434,178
+     - -68.9 SS, -108.0 FF
+     - 0
+     - not routed
+     - 8,234.8 after the tree
+     - `top-route-21 <top-route-21.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -1,0 +1,53 @@
+top-route-21: the top on slice-route-12's early views
+=====================================================
+
+The top was rebuilt with make in ``build/ccu`` from synthesis at 4 threads
+(commit a3f22bb, the top flow of top-route-20) on the early views of
+slice-route-12 (``views_4_cts``, the slice with the out-of-order lookup),
+beside the slice's global and detailed route at 6 and 9 threads. It reached
+global route with no overflow within the session; the stage's repair and the detailed route
+did not run to their end.
+
+.. list-table:: Setup and hold in ps
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS
+     - Hold SS / FF
+     - top-route-20
+   * - after the tree, before repair
+     - -191.5 / -101,843.9
+     - -175.9 / -146.7
+     -
+   * - after the tree and repair
+     - -102.3 / -22,037.3
+     - +3.7 / -45.3
+     - -61.6 / -3,947.5, +27.6 / -0.6
+   * - global route, routed, before the refit
+     - -288.7 / -435,826.1
+     - -91.2 / -121.8
+     -
+   * - global route, after the refit
+     - -246.1 / -434,178.4
+     - -68.9 / -108.0
+     - -3.7 / -11.6 after its repair
+
+The repair after the tree took 5,095 s (top-route-20: 901 s), and left
+the crossbar's destination payload registers (``g_req_dst[0].payload_q``)
+at -102.3 ps. The slices' clock pins fit the spine within 17.5 ps at SS and
+29.5 ps at FF after the tree, and within -19.6 to +0.1 ps at SS and +11.7 to
++22.2 ps at FF after the refit.
+
+On global-route wires the worst path starts at ``g_req_src[5].head[175]``,
+whose clock arrives at 1,180.8 ps at SS with a slew of 604.4 ps, against
+769.4 ps at the capturing ``g_req_dst[0].payload_q[121]``. The tree under
+that clock gate (``g_req_src[5].head_clk``, 185 sinks) has an average sink
+wire of 146.8 um against 35.1 um under the same source's skid gate, so its
+registers are spread along the spine (top-route-16 found them over 151 by
+33 um). This is the spread that top-route-20 lost 129 ps to after its
+detailed route, here already at global route and larger. The crossbar's
+head registers need to be placed near their gate, or their gate's tree
+buffered to its sinks, before the top is routed again.
+
+The arr_iso paths into the crossbar (through the isolation inverter trees)
+read -167.2 ps against their 1000 ps bound on the global-route wires.
