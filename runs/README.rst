@@ -713,13 +713,13 @@ stage reached.
      - `slice-route-12 <slice-route-12.rst>`_
    * - top-route-21
      - ``ccu``
-     - global route on slice-route-12's early views, before its repair
-     - -246.1 (after the refit)
-     - -434,178
-     - -68.9 SS, -108.0 FF
+     - global route on slice-route-12's early views
+     - -272.0
+     - -364,836
+     - 24.2 SS, -40.5 FF
      - 0
      - not routed
-     - 8,234.8 after the tree
+     - 8,553.7
      - `top-route-21 <top-route-21.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -5,8 +5,8 @@ The top was rebuilt with make in ``build/ccu`` from synthesis at 4 threads
 (commit a3f22bb, the top flow of top-route-20) on the early views of
 slice-route-12 (``views_4_cts``, the slice with the out-of-order lookup),
 beside the slice's global and detailed route at 6 and 9 threads. It reached
-global route with no overflow within the session; the stage's repair and the detailed route
-did not run to their end.
+global route with no overflow (4,220 s). Its detailed route was stopped at
+its start, because setup was far from met.
 
 .. list-table:: Setup and hold in ps
    :header-rows: 1
@@ -30,7 +30,11 @@ did not run to their end.
    * - global route, after the refit
      - -246.1 / -434,178.4
      - -68.9 / -108.0
-     - -3.7 / -11.6 after its repair
+     -
+   * - global route, after the refit and repair
+     - -272.0 / -364,835.8
+     - +24.2 / -40.5
+     - -3.7 / -11.6, +17.3 / +10.0
 
 The repair after the tree took 5,095 s (top-route-20: 901 s), and left
 the crossbar's destination payload registers (``g_req_dst[0].payload_q``)
@@ -51,3 +55,14 @@ buffered to its sinks, before the top is routed again.
 
 The arr_iso paths into the crossbar (through the isolation inverter trees)
 read -167.2 ps against their 1000 ps bound on the global-route wires.
+
+After the stage's repair the worst path runs from ``g_req_src[2].head[174]``
+(clock at 911.9 ps, slew 27.5 ps) to ``g_req_dst[0].payload_q[121]``
+(769.4 ps), 142.5 ps of clock spread on top of a data path that repair
+could not shorten. At global route the top holds 56,158 cells
+(8,553.7 um2, 30,075 buffers, SLVT 7.2%) against 52,490 (7,644.6 um2,
+SLVT 1.8%) in top-route-20, and its repair after the tree took 5.7 times as
+long. What made this top so much worse than top-route-20 on the same flow
+was not found within the session; the slice views (a new insertion of
+347.0 ps at SS and the lowered tag copies in the LEF) are the inputs that
+changed.

@@ -19,7 +19,8 @@ The design is **not signed off**. Commit ea5a9c6 changed the slice's RTL
 again (load hits go past a waiting request of their own port), so every
 layout before it is of an earlier design. This RTL has been laid out as
 slice-route-12, which reached global route and was in its detailed route at
-the end of the session, and top-route-21 on slice-route-12's early views.
+the end of the session, and top-route-21 on slice-route-12's early views,
+which reached global route.
 No layout of it has reached a `signoff` run. The last routed and signed top
 is top-route-8 (top-signoff-2), and the best routed slice slice-route-7
 after its ECO (slice-signoff-5), both of the first design. Figures name
@@ -73,8 +74,10 @@ Open, each with its figure in `signoff/pending`:
   against 53 +- 3%. Its detailed route, swap ECO, fill, views and sign-off
   with `--record` did not end within the session.
 - Top: top-route-21 (on slice-route-12's early views) read setup -102.3 ps
-  after its tree and repair (crossbar `g_req_dst[0].payload_q`); its global
-  and detailed route did not end within the session. The routed top of
+  after its tree and repair and -272.0 ps at global route (crossbar source
+  heads into destination payload registers, with 142.5 ps of clock spread),
+  against -3.7 ps in top-route-20 on the same flow; the cause was not found
+  within the session, and its detailed route was stopped at its start. The routed top of
   top-route-20 lost 142.4 ps of setup across the crossbar after extraction,
   129 ps of it the spine tree's spread between source heads and destination
   payload registers on routed wires, which the refit at global route had
