@@ -91,3 +91,20 @@ The global-route stage now runs the same setup swap after its repair
 (commit 65f460e), so the detailed route starts from a database that
 the routed ECO only has to finish. slice-route-12's own detailed route
 started before this change.
+
+Detailed route
+--------------
+
+The detailed route (``5_2_route``, 64 passes allowed, 9 threads) went
+46,480, 14,331, 11,895, 1,700, 648, 455, 208, 195, 195, 195 and 100
+violations in its first eleven passes (slice-route-11: 54,384 to 496), the
+first three at 30 to 40 minutes each beside the top's flow, and was still
+running when the records of this session were written. The old hot spot at
+``u_tag1``'s north-east corner is gone, but a new one formed at its
+south-east corner: after the tenth pass 96 of the 100 violations (spacing,
+end-of-line keep-outs and shorts) lay within x 155 to 170 um and y 135 to
+145 um, where the channel between ``u_tag1`` (x 116.64 to 149.89 um, now from
+y 140.40 um) and the east bank column opens into the cell area. The NoC read
+data that enters the north edge at x 140 to 162 um runs down that channel to
+``u_fill``. Pins over the channel's centre, or a wider channel, are the next
+floorplan step.
