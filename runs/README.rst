@@ -708,7 +708,7 @@ stage reached.
      - -2,430
      - -30.8 (FF)
      - 0
-     - 100 after 11 passes (route not ended)
+     - 6 after 18 passes (route not ended)
      - 57.0% utilization at global route
      - `slice-route-12 <slice-route-12.rst>`_
    * - top-route-21

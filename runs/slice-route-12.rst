@@ -96,10 +96,11 @@ Detailed route
 --------------
 
 The detailed route (``5_2_route``, 64 passes allowed, 9 threads) went
-46,480, 14,331, 11,895, 1,700, 648, 455, 208, 195, 195, 195 and 100
-violations in its first eleven passes (slice-route-11: 54,384 to 496), the
-first three at 30 to 40 minutes each beside the top's flow, and was still
-running when the records of this session were written. The old hot spot at
+46,480, 14,331, 11,895, 1,700, 648, 455, 208, 195, 195, 195, 100, 71, 38,
+20, 10, 7, 6 and 6 violations in its first eighteen passes (slice-route-11:
+54,384 to 92 in as many), the first three at 30 to 40 minutes each beside
+the top's flow, and was still running when the records of this session were
+written. The old hot spot at
 ``u_tag1``'s north-east corner is gone, but a new one formed at its
 south-east corner: after the tenth pass 96 of the 100 violations (spacing,
 end-of-line keep-outs and shorts) lay within x 155 to 170 um and y 135 to

@@ -71,9 +71,9 @@ Open, each with its figure in `signoff/pending`:
   read data into `u_fill.beat_data` (three HB4 cells for the 60 ps input
   hold allowance, and a beat clock branch 70 ps before the reference that
   the input budget counts from) and hold -30.8 ps; utilization 57.0%
-  against 53 +- 3%. Its detailed route (100 violations after 11 passes, now
-  at `u_tag1`'s south-east corner where the NoC read data runs down to the
-  cell area), swap ECO, fill, views and sign-off with `--record` did not end
+  against 53 +- 3%. Its detailed route (6 violations after 18 passes, against 92 in
+  slice-route-11; the hot spot moved to `u_tag1`'s south-east corner where
+  the NoC read data runs down to the cell area), swap ECO, fill, views and sign-off with `--record` did not end
   within the session.
 - Top: top-route-21 (on slice-route-12's early views) read setup -102.3 ps
   after its tree and repair and -272.0 ps at global route (crossbar source
