@@ -136,7 +136,7 @@ $(SB)/5_1_grt.odb: $(SB)/stamps/5_1_grt
 
 # Detailed route
 $(SB)/stamps/5_2_route: $(SB)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/detail_route.tcl
+	@$(STAMP) $@ $< $(SLICE_LATE_TCL) $(COMMON)/detail_route.tcl $(SLICE_FLOW)/eco_settings.tcl
 
 $(SB)/5_2_route.odb: $(SB)/stamps/5_2_route
 	$(STAGE) 5_2_route $(COMMON)/detail_route.tcl

@@ -56,3 +56,12 @@ set eco_limit_big_buffer BUFx12f_ASAP7_75t_L
 # passes to go from 5 to 0, so the ECO now has 32.
 set eco_route_iterations 32
 set eco_route_attempts 4
+
+# Passes of the detailed route before the ECO
+# In slice-route-12 the detailed route reached 6 violations at its 16th pass
+# and 5 at its 18th, and passes 18 to 21 left the same 5 at u_tag1's
+# south-east corner, about 2 minutes each. The route before the ECO stops
+# after 24 passes, and the route repair after the ECO
+# (flow/common/route_repair.tcl) routes the nets of what is left again with
+# the other wires in place.
+set route_passes_before_eco 24
