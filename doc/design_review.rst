@@ -338,6 +338,25 @@ same treatment.
        routed top (top-route-8) predates this change.
      - ``restore_window`` (run restore-d2), which checks every outcome
        against the window
+   * - L8
+     - Each crossbar arbiter decoded the destination fields of the six
+       source heads, and its grant came back across the spine to select
+       between holding and loading at every one of the granted source's 177
+       head flops, which the placer spreads along the spine toward the six
+       homes. The placed top (top-route-21, ideal clocks) missed setup by
+       73.6 ps from ``g_req_src[2].head`` to ``g_req_src[5].head`` through
+       three long wires, and by 272.0 ps at global route into
+       ``g_req_dst[0].payload_q``.
+     - high
+     - Fixed in ``ccu_sync_xbar``. Each source holds two entries, and a
+       head pointer says which one is the head. A new request is written
+       into the entry that is not the head, clocked by a gate enabled from
+       the push alone, so the grant moves only the pointer and six request
+       flops. Each request flop holds the decoded destination of the head
+       and feeds one arbiter alone. Behaviour at the ports is unchanged.
+     - a lockstep simulation against the previous crossbar (60,000 random
+       cycles, no output difference); bench 16 of 16; the top's timing in
+       its next run
 
 Review after the first full pass
 --------------------------------

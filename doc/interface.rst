@@ -619,7 +619,7 @@ These ports join each slice to the top and have no top-level port.
      - out, in
      - 1, 1
      - Sync request toward its home. The crossbar drives ``_ready`` from a
-       register, with a skid register for the request that arrives as it
+       register, with a second entry for the request that arrives as it
        falls.
    * - ``xbar_req_out_dest``
      - out
@@ -646,7 +646,7 @@ These ports join each slice to the top and have no top-level port.
      - out, in
      - 1, 1
      - Response from this home. The crossbar drives ``_ready`` from a
-       register, with a skid register for the response that arrives as it
+       register, with a second entry for the response that arrives as it
        falls.
    * - ``xbar_rsp_out_dest``
      - out

@@ -53,8 +53,8 @@ requests meet are specified in Leuser-CCU interface and are not repeated here.
      - Contents
    * - ``ccu_sync_xbar``
      - 6x6 request and 6x6 response switches, round robin per destination,
-       registered at both ends, each source with a head and a skid register
-       and a registered ready
+       registered at both ends, each source with two entries (a head and a
+       skid behind it) and a registered ready
    * - ``ccu_wake_fanout``
      - OR of the six 48-bit waiter bitmaps, eight bits to each slice
    * - ``ccu_regs``
@@ -315,8 +315,8 @@ Rates
      - One per source per cycle
 
 The distinct-line rate is half, because each operation then needs a value read
-and a value write on the single port. Each crossbar source has a head register,
-which alone takes part in arbitration, and a skid register behind it. A request
+and a value write on the single port. Each crossbar source holds two entries,
+the head, which alone takes part in arbitration, and a skid behind it. A request
 blocked at its home therefore holds back the requests behind it, which sets
 the rate with uniformly spread homes. The ready to each source comes from a
 flop, and each home has an output register and a skid register,

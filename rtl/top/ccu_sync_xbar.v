@@ -69,9 +69,16 @@ module ccu_sync_xbar (
         end
     endfunction
 
+    // one-hot destination, none for 6 and 7
+    function [5:0] destination;
+        input [2:0] dest;
+        begin
+            destination = (dest < 3'd6) ? (6'd1 << dest) : 6'd0;
+        end
+    endfunction
+
     // request switch
-    wire [SLICES-1:0] req_src_valid;
-    wire [3*SLICES-1:0] req_src_dest;
+    wire [SLICES*SLICES-1:0] req_src_request;
     wire [REQ_WIDTH*SLICES-1:0] req_src_payload;
     wire [SLICES*SLICES-1:0] req_grant;
 
@@ -85,16 +92,23 @@ module ccu_sync_xbar (
             wire granted;
             wire push;
             wire head_free;
-            wire head_load;
             wire head_valid_next;
             wire skid_valid_next;
-            wire head_clk;
-            wire skid_clk;
+            wire load0;
+            wire load1;
+            wire entry0_clk;
+            wire entry1_clk;
+            wire [REQ_WIDTH+2:0] head;
+            wire [REQ_WIDTH+2:0] skid;
+            wire [2:0] next_dest;
+            wire [SLICES-1:0] next_request;
             reg  head_valid;
             reg  skid_valid;
             reg  ready_q;
-            reg  [REQ_WIDTH+2:0] head;
-            reg  [REQ_WIDTH+2:0] skid;
+            reg  head_ptr;
+            reg  [SLICES-1:0] request_q;
+            reg  [REQ_WIDTH+2:0] entry0;
+            reg  [REQ_WIDTH+2:0] entry1;
             genvar row;
 
             assign incoming = {
@@ -115,22 +129,13 @@ module ccu_sync_xbar (
 
             // The ready to the source comes from a flop, so the home's ready
             // and the arbiter end at top registers and no path crosses the
-            // spine twice. The skid register takes the request that arrives
+            // spine twice. The second entry takes the request that arrives
             // while the head waits for its grant.
             assign xbar_req_out_ready[src] = ready_q & ~isolated[src];
             assign push = xbar_req_out_valid[src] & xbar_req_out_ready[src];
 
             // move requests between input, skid and head
-            // The skid register copies every request, also one that goes
-            // straight to the head, so it never keeps its power-on unknown
-            // into a park of the array.
-            // The head's clock gate opens for any request that may move and
-            // the grant, late behind the home's ready, only selects between
-            // loading and holding at the head's data input. A gate is
-            // clocked ahead of its flops, so an enable from the grant missed
-            // setup by 324 ps at SS after the tree (run top-route-1).
             assign head_free = ~head_valid | granted;
-            assign head_load = skid_valid | push;
             assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
             assign skid_valid_next = head_free ? (skid_valid & push) : (skid_valid | push);
 
@@ -139,39 +144,66 @@ module ccu_sync_xbar (
                     head_valid <= 1'b0;
                     skid_valid <= 1'b0;
                     ready_q <= 1'b0;
+                    head_ptr <= 1'b0;
                 end else begin
                     head_valid <= head_valid_next;
                     skid_valid <= skid_valid_next;
                     ready_q <= ~isolated[src] & ~(head_valid_next & skid_valid_next);
+                    head_ptr <= head_ptr ^ (head_valid & granted);
                 end
             end
 
-            ccu_clock_gate u_head_gate (
+            // write the entry that is not the head
+            // The grant, late behind the arbiters, moves only the head
+            // pointer and the request flops, and no wide register waits for
+            // it. A gate is clocked ahead of its flops, so an enable from the
+            // grant missed setup by 324 ps at SS after the tree (run
+            // top-route-1). An empty source writes both entries, so neither
+            // keeps its power-on unknown into a park of the array.
+            assign load0 = push & (~head_valid | head_ptr);
+            assign load1 = push & (~head_valid | ~head_ptr);
+
+            ccu_clock_gate u_entry0_gate (
                 .clk         (clk),
-                .enable      (head_load),
+                .enable      (load0),
                 .test_enable (scan_en),
-                .gated_clk   (head_clk)
+                .gated_clk   (entry0_clk)
             );
 
-            always @(posedge head_clk) begin
-                if (head_free) begin
-                    head <= skid_valid ? skid : incoming;
+            always @(posedge entry0_clk) begin
+                entry0 <= incoming;
+            end
+
+            ccu_clock_gate u_entry1_gate (
+                .clk         (clk),
+                .enable      (load1),
+                .test_enable (scan_en),
+                .gated_clk   (entry1_clk)
+            );
+
+            always @(posedge entry1_clk) begin
+                entry1 <= incoming;
+            end
+
+            assign head = head_ptr ? entry1 : entry0;
+            assign skid = head_ptr ? entry0 : entry1;
+
+            // decode the next head's destination
+            // Each request flop feeds one arbiter alone and can sit beside
+            // it, so the arbiters start from flops and not from the heads'
+            // destination fields across the spine.
+            assign next_dest = skid_valid ? skid[REQ_WIDTH+2:REQ_WIDTH] : incoming[REQ_WIDTH+2:REQ_WIDTH];
+            assign next_request = destination(next_dest) & {SLICES{skid_valid | push}};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    request_q <= {SLICES{1'b0}};
+                end else if (head_free) begin
+                    request_q <= next_request;
                 end
             end
 
-            ccu_clock_gate u_skid_gate (
-                .clk         (clk),
-                .enable      (push),
-                .test_enable (scan_en),
-                .gated_clk   (skid_clk)
-            );
-
-            always @(posedge skid_clk) begin
-                skid <= incoming;
-            end
-
-            assign req_src_valid[src] = head_valid;
-            assign req_src_dest[3*src+2:3*src] = head[REQ_WIDTH+2:REQ_WIDTH];
+            assign req_src_request[SLICES*src+SLICES-1:SLICES*src] = request_q;
             assign req_src_payload[REQ_WIDTH*src+REQ_WIDTH-1:REQ_WIDTH*src] = head[REQ_WIDTH-1:0];
         end
 
@@ -196,7 +228,7 @@ module ccu_sync_xbar (
 
             // ask for this home
             for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_request
-                assign request[leg] = req_src_valid[leg] & (req_src_dest[3*leg+2:3*leg] == dst);
+                assign request[leg] = req_src_request[SLICES*leg+dst];
             end
 
             // arbitrate while the skid register is free
@@ -291,8 +323,7 @@ module ccu_sync_xbar (
     endgenerate
 
     // response switch
-    wire [SLICES-1:0] rsp_src_valid;
-    wire [3*SLICES-1:0] rsp_src_dest;
+    wire [SLICES*SLICES-1:0] rsp_src_request;
     wire [RSP_WIDTH*SLICES-1:0] rsp_src_payload;
     wire [SLICES*SLICES-1:0] rsp_grant;
 
@@ -303,16 +334,23 @@ module ccu_sync_xbar (
             wire granted;
             wire push;
             wire head_free;
-            wire head_load;
             wire head_valid_next;
             wire skid_valid_next;
-            wire head_clk;
-            wire skid_clk;
+            wire load0;
+            wire load1;
+            wire entry0_clk;
+            wire entry1_clk;
+            wire [RSP_WIDTH+2:0] head;
+            wire [RSP_WIDTH+2:0] skid;
+            wire [2:0] next_dest;
+            wire [SLICES-1:0] next_request;
             reg  head_valid;
             reg  skid_valid;
             reg  ready_q;
-            reg  [RSP_WIDTH+2:0] head;
-            reg  [RSP_WIDTH+2:0] skid;
+            reg  head_ptr;
+            reg  [SLICES-1:0] request_q;
+            reg  [RSP_WIDTH+2:0] entry0;
+            reg  [RSP_WIDTH+2:0] entry1;
             genvar row;
 
             assign incoming = {
@@ -332,19 +370,13 @@ module ccu_sync_xbar (
             // side. Taken from the grant, it crossed the spine twice, from
             // the head's destination through the arbiters to the outer
             // slices, and missed the slices' input budget by 95.2 ps at SS
-            // (run top-route-11, global route). The skid register takes the
+            // (run top-route-11, global route). The second entry takes the
             // response that arrives while the head waits for its grant.
             assign xbar_rsp_out_ready[src] = ready_q & ~isolated[src];
             assign push = xbar_rsp_out_valid[src] & xbar_rsp_out_ready[src];
 
             // move responses between input, skid and head
-            // The skid register copies every response, also one that goes
-            // straight to the head, so it never keeps its power-on unknown
-            // into a park of the array. The head's clock gate opens for any
-            // response that may move; the grant only selects between loading
-            // and holding at the head's data input.
             assign head_free = ~head_valid | granted;
-            assign head_load = skid_valid | push;
             assign head_valid_next = head_free ? (skid_valid | push) : 1'b1;
             assign skid_valid_next = head_free ? (skid_valid & push) : (skid_valid | push);
 
@@ -353,39 +385,66 @@ module ccu_sync_xbar (
                     head_valid <= 1'b0;
                     skid_valid <= 1'b0;
                     ready_q <= 1'b0;
+                    head_ptr <= 1'b0;
                 end else begin
                     head_valid <= head_valid_next;
                     skid_valid <= skid_valid_next;
                     ready_q <= ~isolated[src] & ~(head_valid_next & skid_valid_next);
+                    head_ptr <= head_ptr ^ (head_valid & granted);
                 end
             end
 
-            ccu_clock_gate u_head_gate (
+            // write the entry that is not the head
+            // The grant, late behind the arbiters, moves only the head
+            // pointer and the request flops, and no wide register waits for
+            // it. A gate is clocked ahead of its flops, so an enable from the
+            // grant missed setup by 324 ps at SS after the tree (run
+            // top-route-1). An empty source writes both entries, so neither
+            // keeps its power-on unknown into a park of the array.
+            assign load0 = push & (~head_valid | head_ptr);
+            assign load1 = push & (~head_valid | ~head_ptr);
+
+            ccu_clock_gate u_entry0_gate (
                 .clk         (clk),
-                .enable      (head_load),
+                .enable      (load0),
                 .test_enable (scan_en),
-                .gated_clk   (head_clk)
+                .gated_clk   (entry0_clk)
             );
 
-            always @(posedge head_clk) begin
-                if (head_free) begin
-                    head <= skid_valid ? skid : incoming;
+            always @(posedge entry0_clk) begin
+                entry0 <= incoming;
+            end
+
+            ccu_clock_gate u_entry1_gate (
+                .clk         (clk),
+                .enable      (load1),
+                .test_enable (scan_en),
+                .gated_clk   (entry1_clk)
+            );
+
+            always @(posedge entry1_clk) begin
+                entry1 <= incoming;
+            end
+
+            assign head = head_ptr ? entry1 : entry0;
+            assign skid = head_ptr ? entry0 : entry1;
+
+            // decode the next head's destination
+            // Each request flop feeds one arbiter alone and can sit beside
+            // it, so the arbiters start from flops and not from the heads'
+            // destination fields across the spine.
+            assign next_dest = skid_valid ? skid[RSP_WIDTH+2:RSP_WIDTH] : incoming[RSP_WIDTH+2:RSP_WIDTH];
+            assign next_request = destination(next_dest) & {SLICES{skid_valid | push}};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    request_q <= {SLICES{1'b0}};
+                end else if (head_free) begin
+                    request_q <= next_request;
                 end
             end
 
-            ccu_clock_gate u_skid_gate (
-                .clk         (clk),
-                .enable      (push),
-                .test_enable (scan_en),
-                .gated_clk   (skid_clk)
-            );
-
-            always @(posedge skid_clk) begin
-                skid <= incoming;
-            end
-
-            assign rsp_src_valid[src] = head_valid;
-            assign rsp_src_dest[3*src+2:3*src] = head[RSP_WIDTH+2:RSP_WIDTH];
+            assign rsp_src_request[SLICES*src+SLICES-1:SLICES*src] = request_q;
             assign rsp_src_payload[RSP_WIDTH*src+RSP_WIDTH-1:RSP_WIDTH*src] = head[RSP_WIDTH-1:0];
         end
 
@@ -401,7 +460,7 @@ module ccu_sync_xbar (
             genvar leg;
 
             for (leg = 0; leg < SLICES; leg = leg + 1) begin : g_request
-                assign request[leg] = rsp_src_valid[leg] & (rsp_src_dest[3*leg+2:3*leg] == dst);
+                assign request[leg] = rsp_src_request[SLICES*leg+dst];
             end
 
             // The requesting slice always accepts, so one response leaves
