@@ -147,7 +147,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/3_4_detail_place
 # Clock trees and the slice clock branch
 $(TOP_STAMPS)/4_1_cts: $(TOP_BUILD)/3_place.odb FORCE
 	$(TOP_STAMP) $@ $< $(TOP_STAGE_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_offset.tcl $(TOP_FLOW)/func.sdc \
-	  $(PROJECT)/flow/common/gate_balance.tcl
+	  $(PROJECT)/flow/common/gate_balance.tcl $(PROJECT)/flow/common/clock_fixes.tcl
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_STAMPS)/4_1_cts
 	$(TOP_STAGE) 4_1_cts $(TOP_FLOW)/cts.tcl

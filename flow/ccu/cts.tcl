@@ -5,6 +5,7 @@ source $::env(PROJECT)/flow/ccu/stage_settings.tcl
 source $::env(PROJECT)/flow/ccu/reports.tcl
 source $::env(PROJECT)/flow/ccu/checks.tcl
 source $::env(PROJECT)/flow/common/gate_balance.tcl
+source $::env(PROJECT)/flow/common/clock_fixes.tcl
 open_stage 3_place
 read_constraints $main_sdc
 source $::env(PROJECT)/flow/common/flow_exceptions.tcl
@@ -314,6 +315,30 @@ detailed_placement
 foreach blockage $spine_blockages {
   odb::dbBlockage_destroy $blockage
 }
+estimate_parasitics -placement
+
+# Split long leaves
+# The builder clusters sinks by count, and the crossbar's source entries,
+# spread along the spine toward the six homes, got leaves of up to 227 um
+# from one BUFx12 (top-route-21), whose registers saw 604 ps of slew at SS
+# on global-route wires. The spine's own nets are marked as signal nets
+# meanwhile, so that the split leaves them as designed.
+set spine_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [regexp {^(clock_|slice_clock_|register_clock_offset)} [$inst getName]]} {
+    set net [$output getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+      lappend spine_nets $net
+    }
+  }
+}
+split_long_leaves $clock_leaf_span
+foreach net $spine_nets {
+  $net setSigType CLOCK
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Offset the register tree

@@ -49,6 +49,9 @@ set slvt_keep_slack 60
 set clock_wire_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# A leaf whose sinks span more than this many um (half perimeter) gets a
+# sibling buffer, as in the slice.
+set clock_leaf_span 60
 
 # Spine taps
 # Eight bins put each of the spine's sinks within about 40 um of its tap
