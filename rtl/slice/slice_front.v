@@ -243,6 +243,9 @@ module slice_front #(
     wire [1:0] touch_valid;
     wire [7:0] touch_row [0:1];
     wire issue1_older;
+    wire port1_first;
+    wire [1:0] issue_fresh;
+    wire [1:0] bank_lost;
     wire [1:0] issue_null;
     wire [1:0] issue_partial;
     wire [2:0] issue_bank [0:1];
@@ -540,7 +543,7 @@ module slice_front #(
             reg [2:0] count;
             reg stage2;
             reg stage3;
-            reg lost;
+            reg yield_slot;
             reg [1:0] entry2;
             reg [1:0] entry3;
             reg partial2;
@@ -690,8 +693,16 @@ module slice_front #(
 
             // Admit while the window has room. Ready drops for one cycle
             // after an allocation, so the tag write two cycles after it meets
-            // no request that could issue at once.
-            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid;
+            // no request that could issue at once, and for one cycle after a
+            // new request took a bank from the other port's retry, so that
+            // the retry cannot starve.
+            //
+            // Ready also drops in any cycle in which a new request cannot be
+            // looked up, so the request behind it arrives one cycle later
+            // instead of waiting in the window. This is the only ready term
+            // that is not a flop, and it reaches the port from the bank check.
+            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid
+                            & ~yield_slot & ~(issue_fresh[p] & ~issue);
             assign accept[p] = request_valid[p] & ready[p];
 
             // advance the window pointers
@@ -704,7 +715,7 @@ module slice_front #(
                     stage3 <= 1'b0;
                     entry2 <= 2'd0;
                     entry3 <= 2'd0;
-                    lost <= 1'b0;
+                    yield_slot <= 1'b0;
                     partial2 <= 1'b0;
                     partial3 <= 1'b0;
                 end else begin
@@ -715,7 +726,7 @@ module slice_front #(
                     count <= count + {2'b0, accept[p]} - advance;
                     stage2 <= issue;
                     stage3 <= stage2;
-                    lost <= candidate & ~issue & (lost | (want_issue[p] & other_conflict));
+                    yield_slot <= issue_fresh[p] & bank_lost[Q] & ~issue_fresh[Q];
                     if (issue) begin
                         entry2 <= issue_entry;
                     end
@@ -754,10 +765,8 @@ module slice_front #(
             // Look up the oldest entry not yet looked up, else the oldest
             // waiting one. A request that waits is tried again only in a slot
             // that no new request needs, so hits behind it keep their cycle.
-            // After losing a bank to the other port, the oldest entry goes
-            // first until the port issues again, as it may be what the other
-            // port waits for.
-            assign pick = (|fresh & ~lost) ? lowest4(fresh) : lowest4(waiting);
+            assign pick = |fresh ? lowest4(fresh) : lowest4(waiting);
+            assign issue_fresh[p] = |fresh;
             assign issue_entry = head + encode4(pick);
             assign issue_entry_of[p] = issue_entry;
             assign issue_index = {P, issue_entry};
@@ -767,15 +776,15 @@ module slice_front #(
             assign issue_bank[p] = window_word[issue_index][2:0];
             assign issue_onehot = 8'd1 << issue_bank[p];
 
-            // Give a contested bank to the older candidate, port 0 for requests
-            // accepted together. Each side sees the other's attempt before this
-            // check, so the logic has no loop.
+            // Give a contested bank to a new request over a retry, else to the
+            // older one, port 0 for requests accepted together. Each side sees
+            // the other's attempt before this check, so the logic has no loop.
             if (p == 0) begin : g_first
                 assign other_conflict = want_issue[1] & ~issue_null[1] & ~issue_null[0]
-                                      & (issue_bank[0] == issue_bank[1]) & issue1_older;
+                                      & (issue_bank[0] == issue_bank[1]) & port1_first;
             end else begin : g_second
                 assign other_conflict = want_issue[0] & ~issue_null[0] & ~issue_null[1]
-                                      & (issue_bank[0] == issue_bank[1]) & ~issue1_older;
+                                      & (issue_bank[0] == issue_bank[1]) & ~port1_first;
             end
 
             // allow one partial-store merge in flight per port
@@ -786,6 +795,7 @@ module slice_front #(
                                  & (issue_null[p] | bank_free);
             assign try_issue[p] = want_issue[p] & ~other_conflict;
             assign issue = try_issue[p];
+            assign bank_lost[p] = want_issue[p] & other_conflict;
 
             // compare with the other port's window
             assign stage2_entry[p] = entry2;
@@ -1144,6 +1154,7 @@ module slice_front #(
 
     // compare the ages of the two candidates
     assign issue1_older = ~age[{issue_entry_of[0], issue_entry_of[1]}];
+    assign port1_first = (issue_fresh[0] ^ issue_fresh[1]) ? issue_fresh[1] : issue1_older;
 
     // reserve merge slots for partial stores
     assign partial_issue = ((try_issue[0] & issue_partial[0]) ? (8'd1 << issue_bank[0]) : 8'h00)
