@@ -276,6 +276,8 @@ module slice_front #(
     reg [15:0] age;
     reg [7:0] reserve3;
     reg [7:0] reserve4;
+    reg merge_hold;
+    wire merge_retry;
     reg [7:0] claim1;
     reg [7:0] claim2;
     reg alloc1_valid;
@@ -501,17 +503,25 @@ module slice_front #(
     assign bank_blocked = reserve3 | claim_now;
     assign tag_write_now = alloc2_valid;
 
+    // A partial store looked up again can hold a bank that a new request
+    // of either port then needs, long after hits behind the store have
+    // returned. Both ports hold ready at 0 in the cycle of such a retry and
+    // the next, so no request accepted meanwhile meets its merge.
+    assign merge_retry = |(try_issue & issue_partial & ~issue_fresh);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             reserve3 <= 8'h00;
             reserve4 <= 8'h00;
             claim1 <= 8'h00;
             claim2 <= 8'h00;
+            merge_hold <= 1'b0;
         end else begin
             reserve3 <= reserve4 | partial_issue;
             reserve4 <= partial_issue;
             claim1 <= claim_now;
             claim2 <= claim1;
+            merge_hold <= merge_retry;
         end
     end
 
@@ -641,6 +651,9 @@ module slice_front #(
             wire [3:0] own_live;
             wire line_block;
             wire word_block;
+            wire [3:0] own_word_live;
+            wire other_word_live;
+            wire forward;
             wire load_block;
             wire store_block;
             wire base_store;
@@ -676,8 +689,17 @@ module slice_front #(
             reg [3:0] tag6;
             reg [63:0] merge_data;
             reg [7:0] merge_mask;
+            reg forward4;
+            reg forward5;
+            reg forward6;
+            reg [1:0] source4;
+            reg [1:0] source5;
+            reg [63:0] forward_data;
+            reg [7:0] forward_mask;
+            wire [63:0] load_data;
             wire write_clk;
             wire merge_clk;
+            wire forward_clk;
 
             // response
             reg response_valid;
@@ -702,7 +724,7 @@ module slice_front #(
             // instead of waiting in the window. This is the only ready term
             // that is not a flop, and it reaches the port from the bank check.
             assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid
-                            & ~yield_slot & ~(issue_fresh[p] & ~issue);
+                            & ~yield_slot & ~merge_retry & ~merge_hold & ~(issue_fresh[p] & ~issue);
             assign accept[p] = request_valid[p] & ready[p];
 
             // advance the window pointers
@@ -945,12 +967,18 @@ module slice_front #(
             assign other_live = window_valid[4*Q +: 4] & ~stage3_onehot[Q];
             assign own_live = window_valid[4*p +: 4];
             assign line_block = |(cross_line3 & other_live) | |(own_cross_line3 & own_live);
-            assign word_block = |(cross_word3 & other_live) | |(own_cross_word3 & own_live);
+            assign own_word_live = own_cross_word3 & own_live;
+            assign other_word_live = |(cross_word3 & other_live);
+            assign word_block = other_word_live | |own_word_live;
             assign store_block = |(cross_store3 & other_live) | |(own_cross_store3 & own_live);
+
+            // A hit behind exactly one waiting store of its word, on its own
+            // port, takes that store's bytes over the word it reads.
+            assign forward = hit & ~other_word_live & (|own_word_live) & ~|(own_word_live & (own_word_live - 4'd1));
 
             // A hit waits only for older stores of its word, a miss for
             // older stores of its line.
-            assign load_block = hit ? word_block : line_block;
+            assign load_block = hit ? (word_block & ~forward) : line_block;
 
             // decide each port alone
             assign base_alloc[p] = stage3 & ~bist_busy & ~store3 & ~hit & ~line_block & ~open_line & ~wtb_line_hit
@@ -1007,6 +1035,9 @@ module slice_front #(
                     part4 <= 1'b0;
                     part5 <= 1'b0;
                     part6 <= 1'b0;
+                    forward4 <= 1'b0;
+                    forward5 <= 1'b0;
+                    forward6 <= 1'b0;
                 end else begin
                     access_bank <= bank_access ? (8'd1 << bank3) : 8'h00;
                     touch <= bank_access | alloc[p];
@@ -1016,6 +1047,9 @@ module slice_front #(
                     part4 <= bank_access & store3 & ~full3;
                     part5 <= part4;
                     part6 <= part5;
+                    forward4 <= load_go & forward;
+                    forward5 <= forward4;
+                    forward6 <= forward5;
                 end
             end
 
@@ -1032,6 +1066,8 @@ module slice_front #(
                 row6 <= row5;
                 core6 <= core5;
                 tag6 <= tag5;
+                source4 <= encode4(own_word_live);
+                source5 <= source4;
             end
 
             // keep store data for the write or merge
@@ -1056,6 +1092,25 @@ module slice_front #(
             always @(posedge merge_clk) begin
                 merge_data <= window_data[index3];
                 merge_mask <= window_mask[index3];
+            end
+
+            // Copy the store two cycles after the decision. Its entry can
+            // retire one cycle after the load's decision at the earliest, and
+            // is written again one cycle later still.
+            ccu_clock_gate u_forward_gate (
+                .clk         (clk),
+                .enable      (forward5),
+                .test_enable (scan_en),
+                .gated_clk   (forward_clk)
+            );
+
+            always @(posedge forward_clk) begin
+                forward_data <= window_data[{P, source5}];
+                forward_mask <= window_mask[{P, source5}];
+            end
+
+            for (w = 0; w < 8; w = w + 1) begin : g_forward_byte
+                assign load_data[8*w +: 8] = (forward6 & forward_mask[w]) ? forward_data[8*w +: 8] : read_data[p][8*w +: 8];
             end
 
             assign touch_valid[p] = touch;
@@ -1115,7 +1170,7 @@ module slice_front #(
             );
 
             always @(posedge response_clk) begin
-                response_data <= load6 ? read_data[p] : fill_rsp_data[p];
+                response_data <= load6 ? load_data : fill_rsp_data[p];
                 response_core <= load6 ? core6 : fill_rsp_core[p];
                 response_tag <= load6 ? tag6 : fill_rsp_tag[p];
             end
