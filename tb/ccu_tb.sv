@@ -2747,7 +2747,8 @@ module ccu_tb;
   // With the NoC writes held, full stores from both ports fill the write
   // buffer. Each port then stores a word of a warm line, whole in the first
   // two rounds and in part in the last two, which waits in the window for
-  // room, and loads that word right behind it. The load must return the
+  // room, and loads that word right behind it, two cycles later behind a
+  // partial store, whose first lookup holds the bank. The load must return the
   // stored bytes over the old word, which the reference model checks, within
   // seven cycles and while the store still waits. A round accepts five
   // requests on each port, so the waiting store takes the next window entry
@@ -2779,10 +2780,15 @@ module ccu_tb;
             void'(push_store(k, p, e, private_addr(k, 64 * (26 + e) + 50 + p, word), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
           end
           void'(push_store(k, p, 4, private_addr(k, line, word), random64(), round < 2 ? 8'hFF : 8'hC3, 0, 0, fills == 0 ? start : 0));
-          load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0);
+          load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0, round < 2 ? 0 : 2);
           for (int i = 0; i < pads; i++) void'(push_load(k, p, 6, private_addr(k, line, (word + 1 + i) % 8), 0));
         end
       end
+      drain();
+
+      // Wait for the stall to end, because the loads return before their
+      // stores go and the drain does not see stores held in the windows.
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
       drain();
 
       // check that each load was answered while its store waited
@@ -2886,7 +2892,8 @@ module ccu_tb;
   // which is replayed until the fill of X ends, 70 cycles after its read.
   // A store of port p to X waits for that load. The other port stores part
   // of word W of a warm line, which waits for the older store of port p,
-  // and then loads W. The load must return within seven cycles, with the
+  // and loads W three cycles later, once the bank is no longer held for the
+  // store's first lookup. The load must return within seven cycles, with the
   // stored bytes over the old word, which the reference model checks. The
   // ports swap roles.
   task automatic hits_behind_waiting_partial_store();
@@ -2911,7 +2918,7 @@ module ccu_tb;
         void'(push_load(k, port, 6, private_addr(k, line[k], 3), 0, 0, start + 2));
         void'(push_store(k, port, 5, private_addr(k, line[k], 4), random64(), 8'hFF, 0, 0, start + 4));
         void'(push_store(k, other, 4, private_addr(k, 64 * 29 + 54 + other, 4 * other + 1), random64(), 8'h3C, 0, 0, start + 6));
-        load_labels[k] = push_load(k, other, 3, private_addr(k, 64 * 29 + 54 + other, 4 * other + 1), 0, 0, start + 8);
+        load_labels[k] = push_load(k, other, 3, private_addr(k, 64 * 29 + 54 + other, 4 * other + 1), 0, 0, start + 9);
       end
       drain();
       for (int k = 0; k < slices; k++) begin
