@@ -503,10 +503,10 @@ module slice_front #(
     assign bank_blocked = reserve3 | claim_now;
     assign tag_write_now = alloc2_valid;
 
-    // A partial store looked up again can hold a bank that a new request
-    // of either port then needs, long after hits behind the store have
-    // returned. Both ports hold ready at 0 in the cycle of such a retry and
-    // the next, so no request accepted meanwhile meets its merge.
+    // A partial store looked up again holds its bank for a merge that a new
+    // request of either port may then meet. Both ports hold ready at 0 in
+    // the cycle of such a retry and the next, so a hit accepted meanwhile
+    // keeps its seven cycles.
     assign merge_retry = |(try_issue & issue_partial & ~issue_fresh);
 
     always @(posedge clk) begin
@@ -720,9 +720,10 @@ module slice_front #(
             // the retry cannot starve.
             //
             // Ready also drops in any cycle in which a new request cannot be
-            // looked up, so the request behind it arrives one cycle later
-            // instead of waiting in the window. This is the only ready term
-            // that is not a flop, and it reaches the port from the bank check.
+            // looked up or a partial store is looked up again, so the request
+            // behind arrives one cycle later instead of waiting in the window.
+            // These two terms come from the bank check of the same cycle, not
+            // from flops.
             assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid
                             & ~yield_slot & ~merge_retry & ~merge_hold & ~(issue_fresh[p] & ~issue);
             assign accept[p] = request_valid[p] & ready[p];
@@ -972,8 +973,8 @@ module slice_front #(
             assign word_block = other_word_live | |own_word_live;
             assign store_block = |(cross_store3 & other_live) | |(own_cross_store3 & own_live);
 
-            // A hit behind exactly one waiting store of its word, on its own
-            // port, takes that store's bytes over the word it reads.
+            // A hit whose only older store of its word waits on its own port
+            // takes that store's bytes over the word it reads.
             assign forward = hit & ~other_word_live & (|own_word_live) & ~|(own_word_live & (own_word_live - 4'd1));
 
             // A hit waits only for older stores of its word, a miss for
