@@ -721,5 +721,15 @@ stage reached.
      - not routed
      - 8,553.7
      - `top-route-21 <top-route-21.rst>`_
+   * - bench-4
+     - ``ccu``
+     - RTL: ready drops for a lost bank, store bytes to a hit behind one store
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - hit latency 7 (workload), 7 (all runs)
+     - `bench-4 <bench-4.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

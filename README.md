@@ -21,11 +21,16 @@ layout before it is of an earlier design. This RTL has been laid out as
 slice-route-12, which reached global route and was in its detailed route at
 the end of the session, and top-route-21 on slice-route-12's early views,
 which reached global route.
-No layout of it has reached a `signoff` run. The last routed and signed top
-is top-route-8 (top-signoff-2), and the best routed slice slice-route-7
-after its ECO (slice-signoff-5), both of the first design. Figures name
-their run, and each run's record in `runs/` names its commit. The figures
-of this section come from commits 642cf97 to 32bf23b and the runs they name.
+Commits bf932b0 and aef6ef5 change the front end once more (a port's ready
+drops while its new request cannot be looked up, and a hit takes the bytes of
+one waiting store of its word), so both of those layouts are of the RTL
+before them. The cluster ports' `_ready` now comes from the bank check in the
+same cycle, and no synthesis has timed that path yet. No layout has reached
+a `signoff` run since ea5a9c6. The last routed and signed top is top-route-8
+(top-signoff-2), and the best routed slice slice-route-7 after its ECO
+(slice-signoff-5), both of the first design. Figures name their run, and each run's record in `runs/` names its
+commit. The figures of this section come from commits 642cf97 to 32bf23b
+and aef6ef5 and the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
@@ -33,7 +38,7 @@ of this section come from commits 642cf97 to 32bf23b and the runs they name.
 | Clock, top | 983.04 MHz, no negative slack | RTL of commit 642cf97, routed and extracted on its slice's early views (the final stage's own timing, not `signoff`): setup -142.4 ps, hold +19.1 ps (SS) and -3.7 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-20, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench-3, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench-3, workload run |
-| Hit latency without bank conflict | at most 7 cycles | **missed**: 10 in the workload run, 91 over all runs | bench-3 (commit ea5a9c6) |
+| Hit latency without bank conflict | at most 7 cycles | 7 in the workload run, 7 over all runs | bench-4 (commit aef6ef5) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
@@ -61,12 +66,6 @@ Closed in this session:
 
 Open, each with its figure in `signoff/pending`:
 
-- Hit latency: the goal still fails. In the workload run (10 cycles) the
-  late hits are looked up one or two cycles late behind a hit of their port
-  that lost its bank to the other port, sometimes followed by a tag write or
-  a fill response's skip. In `random`, seed 2 (91 cycles), a load reads a
-  word whose older store on its port waits behind the other port's stores,
-  and it must see that store.
 - Slice: slice-route-12 reads setup -74.3 ps at global route on the NoC
   read data into `u_fill.beat_data` (three HB4 cells for the 60 ps input
   hold allowance, and a beat clock branch 70 ps before the reference that
