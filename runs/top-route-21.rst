@@ -66,3 +66,26 @@ long. What made this top so much worse than top-route-20 on the same flow
 was not found within the session; the slice views (a new insertion of
 347.0 ps at SS and the lowered tag copies in the LEF) are the inputs that
 changed.
+
+Cause, read from the saved databases
+------------------------------------
+
+A later reading of this run's databases (``3_place.odb``, ``4_1_cts.odb``
+and ``5_1_grt.odb``, probes in OpenROAD, not part of the flow) found the
+loss already in the placement, before any clock tree. With ideal clocks the
+placed top read -73.6 ps at SS (top-route-20: +11.1 ps), on the crossbar's
+arbitration loop: ``g_req_src[2].head[174]``, a destination bit, runs to a
+destination arbiter, whose grant returns to select between holding and
+loading at ``g_req_src[5].head[175]``, through three long wires of 112.8,
+about 150 and about 150 ps. The granted source's 177 head flops all take
+that select, and the placer spreads them toward the six homes: source 5's
+heads lie over x 236 to 547 um (source 2's over 426 to 543 um). The same
+spread gave the tree under ``g_req_src[5].head_clk`` five leaves of 120 to
+227 um (half perimeter), where the 604 ps slew came from. The loop passed
+by 11 ps in top-route-20 and failed by 74 ps here on the same netlist, so
+the structure, not the changed slice views, is the cause.
+
+The crossbar now writes each new request into the source entry that is not
+the head and moves only a head pointer and six request flops on a grant
+(commit a9a9954, design review L8), and the top's tree splits leaves over
+60 um (commit e465987). top-route-22 is the run of both.

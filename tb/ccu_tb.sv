@@ -3226,6 +3226,29 @@ module ccu_tb;
     end
     model.sync_settle();
 
+    // compare every bit of a compare-and-swap
+    // Back-to-back requests of one source alternate between the crossbar's
+    // two source entries, so each compare bit passes through both.
+    $display("%0.1f ns: compare-and-swap on every compare bit", $realtime);
+    for (int k = 0; k < slices; k++) begin
+      bit [36:0] target;
+      bit [63:0] value;
+      target = home_word((k + 2) % 6, 32, 0);
+      value = random64();
+      void'(push_sync(k, 0, OP_STORE, sync_addr(target), value));
+      /* verilator unroll_disable */
+      for (int b = 0; b < 64; b++) begin
+        void'(push_sync(k, b % 8, OP_CAS, sync_addr(target), ~value, value ^ (64'd1 << b)));
+        expect_last(k, value, ST_OK);
+        data = random64();
+        void'(push_sync(k, (b + 1) % 8, OP_CAS, sync_addr(target), data, value));
+        expect_last(k, value, ST_OK);
+        value = data;
+      end
+    end
+    drain();
+    model.sync_settle();
+
     // two allocations in one set with one free way
     $display("%0.1f ns: allocations in a set with one free way", $realtime);
     model.no_room_allowed = 1;
