@@ -721,5 +721,15 @@ stage reached.
      - not routed
      - 8,553.7
      - `top-route-21 <top-route-21.rst>`_
+   * - top-route-22
+     - ``ccu``
+     - two-entry crossbar sources and split leaves, on slice-route-12's early views: global route
+     - -79.1
+     - -16,070
+     - 28.8 SS, 10.1 FF
+     - 0
+     - not routed at the time of writing
+     - 7,037.4
+     - `top-route-22 <top-route-22.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
