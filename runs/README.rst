@@ -711,6 +711,16 @@ stage reached.
      - 6 after 18 passes (route not ended)
      - 57.0% utilization at global route
      - `slice-route-12 <slice-route-12.rst>`_
+   * - slice-route-13
+     - ``ccu_slice``
+     - slice-route-12's tree routed: global route with the swap, detailed route, routed swap ECO; route repair stopped
+     - -33.9 (routed, after the ECO)
+     - -33.9
+     - -19.0 (FF)
+     - 0
+     - 2 after 24 passes; the route repair's first pass read 1,788 and was stopped
+     - 57.0% utilization at global route
+     - `slice-route-13 <slice-route-13.rst>`_
    * - top-route-21
      - ``ccu``
      - global route on slice-route-12's early views
@@ -728,7 +738,7 @@ stage reached.
      - -16,070
      - 28.8 SS, 10.1 FF
      - 0
-     - not routed at the time of writing
+     - 858 after 11 detailed-route passes, route not ended
      - 7,037.4
      - `top-route-22 <top-route-22.rst>`_
    * - bench-4

@@ -52,5 +52,14 @@ At global route the top holds 48,112 cells (7,037.4 um2, 24,666 buffers,
 SLVT 0.4%) against 56,158 (8,553.7 um2, SLVT 7.2%) in top-route-21, with
 no overflow.
 
-Not done at the time of writing: the detailed route, fill and final stage,
-started at 3 threads beside the slice's detailed route.
+Detailed route
+--------------
+
+The detailed route (``5_2_detail_route``, 30 passes allowed) ran at 3
+threads beside the slice's detailed route at 14. Its first eleven passes
+left 40,789, 16,038, 14,870, 3,982, 2,506, 1,997, 1,799, 1,363, 1,245,
+1,008 and 858 violations, about 25 minutes a pass (top-route-20 at 5
+threads: 45,739 to 0 in nine passes). It was still running when this
+record was written, and its fill, final stage, GDS and sign-off did not run
+within the session. The slice's views under it are of the RTL before
+commit aef6ef5, so the top runs again on the next slice.

@@ -11,78 +11,83 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_route_20.png" width="360" alt="Top after its clean detailed route (top-route-20): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_10.png" width="300" alt="Slice after its routed ECO (slice-route-10)">
+<img src="runs/pictures/ccu_route_20.png" width="360" alt="Top after its clean detailed route (top-route-20): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_13.png" width="300" alt="Slice after its routed ECO (slice-route-13)">
 
 ## Status
 
-The design is **not signed off**. Commit ea5a9c6 changed the slice's RTL
-again (load hits go past a waiting request of their own port), so every
-layout before it is of an earlier design. This RTL has been laid out as
-slice-route-12, which reached global route and was in its detailed route at
-the end of the session, and top-route-21 on slice-route-12's early views,
-which reached global route.
-Commits bf932b0 and aef6ef5 change the front end once more (a port's ready
-drops while its new request cannot be looked up, and a hit takes the bytes of
-one waiting store of its word), so both of those layouts are of the RTL
-before them. The cluster ports' `_ready` now comes from the bank check in the
-same cycle, and no synthesis has timed that path yet. No layout has reached
-a `signoff` run since ea5a9c6. The last routed and signed top is top-route-8
-(top-signoff-2), and the best routed slice slice-route-7 after its ECO
-(slice-signoff-5), both of the first design. Figures name their run, and each run's record in `runs/` names its
-commit. The figures of this section come from commits 642cf97 to 32bf23b
-and aef6ef5 and the runs they name.
+The design is **not signed off**. The RTL at the head of main (commit
+aef6ef5 for the slice's front end, commit a9a9954 for the top's crossbar)
+has not been laid out. The last layouts are of the RTL just before it:
+slice-route-13 (the front end of commit ea5a9c6) reached a routed and
+extracted database after its routed ECO, and top-route-22 (the new
+crossbar, on slice-route-12's early views) was in its detailed route at the
+end of the session. Neither reached a final database or a `signoff` run.
+The last routed and signed top is top-route-8 (top-signoff-2), and the best
+routed slice slice-route-7 after its ECO (slice-signoff-5), both of the
+first design. Figures name their run, and each run's record in `runs/`
+names its commit. The figures of this section come from commits 642cf97 to
+2a32291 and the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | this RTL at global route: setup -74.3 ps, hold -30.8 ps (FF); the RTL of commit 642cf97 at global route -48.0 ps and -34.2 ps; first design signed at -9.7 ps and -4.4 ps | slice-route-12, slice-route-11, slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | RTL of commit 642cf97, routed and extracted on its slice's early views (the final stage's own timing, not `signoff`): setup -142.4 ps, hold +19.1 ps (SS) and -3.7 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-20, top-signoff-2 |
-| Hits per cycle per slice | at least 2 | 2 | bench-3, workload run |
-| Atomics per cycle per home | at least 1 | 1 | bench-3, workload run |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | RTL of commit ea5a9c6, routed and extracted after the swap ECO (the flow's own timing, not `signoff`): setup -33.9 ps, hold -19.0 ps (FF); first design signed at -9.7 ps and -4.4 ps | slice-route-13, slice-signoff-5 |
+| Clock, top | 983.04 MHz, no negative slack | new crossbar at global route on early slice views: setup -79.1 ps (NoC read-request ready into the slices), hold +28.8 ps (SS) and +10.1 ps (FF); RTL of commit 642cf97 routed and extracted (the final stage's own timing): setup -142.4 ps; first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-22, top-route-20, top-signoff-2 |
+| Hits per cycle per slice | at least 2 | 2 | bench-4, workload run |
+| Atomics per cycle per home | at least 1 | 1 | bench-4, workload run |
 | Hit latency without bank conflict | at most 7 cycles | 7 in the workload run, 7 over all runs | bench-4 (commit aef6ef5) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
-| SLVT share | at most 25% | slice 10.3% at global route, top 1.1% routed | slice-route-12, top-route-20 |
-| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-12 |
-| DRC and LVS, slice | clean | first design: 14 router violations, one of them a short that LVS reads | slice-signoff-5 |
+| SLVT share | at most 25% | slice 10.3% at global route, top 0.4% at global route | slice-route-13, top-route-22 |
+| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-13 |
+| DRC and LVS, slice | clean | RTL of commit ea5a9c6: the detailed route left 2 M3 spacing violations, not read by `signoff`; first design: 14 router violations, one of them a short that LVS reads | slice-route-13, slice-signoff-5 |
 | DRC and LVS, top | clean | RTL of commit 642cf97: the router left 0 violations (top-route-20), not read by `signoff`; first design: 4 router shorts, LVS fails on them | top-route-20, top-signoff-2 |
 
 Closed in this session:
 
-- Load hits no longer wait behind an older request of their port that has
-  to wait (commit ea5a9c6). Each port's window retires its entries out of
-  order, looks up new requests first and checks the older entries of its
-  own port by the ordering rules that held between the ports. The bench's
-  three new cases (a second miss to an open tracker, a store waiting for
-  buffer room, a miss to a line with an unacknowledged write) answer all
-  108 hits within 7 cycles, against 67 to 91 before (run bench-3). Three
-  more cases catch the new logic's mutants (commit 525577b); the mutant check
-  reads 27 of 30. The specification (Hits), the interface (Where requests
-  meet) and the design review (out-of-order lookup) describe it.
-- The documents say that a port without a ready ignores the first two `clk`
-  edges after its reset pin rises, and may take what arrives at the third.
-- The slice's tag copies stand 13 um below the core's top, clear of the NoC
-  read-data pins that entered 6.5 um above `u_tag1` (commit a3f22bb).
+- Hit latency: both bench figures now read 7 (workload run and all runs;
+  10 and 91 before), with 16 of 16 bench items (run bench-4, and a run on
+  commit 2a32291). A port's `_ready` drops in a cycle in which its new
+  request cannot be looked up, so the request behind it arrives a cycle
+  later and keeps its seven cycles; a contested bank goes to a new request
+  ahead of a retry, and a port whose new request beat a retry drops `_ready`
+  for a cycle so that the retry cannot starve; a load hit whose word has one
+  older store waiting on its own port, and none on the other, takes that
+  store's bytes (commits bf932b0 and aef6ef5). The specification (Hits), the
+  interface (Cache ports, Where requests meet) and the design review (E6 to
+  E8) describe it. This term of `_ready` comes from the bank check of the
+  same cycle, and no layout has timed it yet.
+- The crossbar's sources hold two entries and a head pointer, and six
+  request flops carry the decoded destination to the arbiters (commit
+  a9a9954, design review L8). The grant no longer selects at 177 spread
+  head flops: the placed top met setup (+16.2 ps, against -73.6 ps in
+  top-route-21), and at global route every crossbar path met (top-route-22).
+  A lockstep simulation against the previous crossbar (60,000 random
+  cycles) found no output difference.
+- The top's tree splits leaves whose sinks span more than 60 um, as the
+  slice's does (commit e465987).
+- The bench sends compare-and-swaps that differ from the line in one bit,
+  back to back, so every compare bit passes through both crossbar source
+  entries (commit ebac766).
+- The slice's detailed route stops after 24 passes before its ECO (commit
+  73e85ab).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice: slice-route-12 reads setup -74.3 ps at global route on the NoC
-  read data into `u_fill.beat_data` (three HB4 cells for the 60 ps input
-  hold allowance, and a beat clock branch 70 ps before the reference that
-  the input budget counts from) and hold -30.8 ps; utilization 57.0%
-  against 53 +- 3%. Its detailed route (6 violations after 18 passes, against 92 in
-  slice-route-11; the hot spot moved to `u_tag1`'s south-east corner where
-  the NoC read data runs down to the cell area), swap ECO, fill, views and sign-off with `--record` did not end
-  within the session.
-- Top: top-route-21 (on slice-route-12's early views) read setup -102.3 ps
-  after its tree and repair and -272.0 ps at global route (crossbar source
-  heads into destination payload registers, with 142.5 ps of clock spread),
-  against -3.7 ps in top-route-20 on the same flow; the cause was not found
-  within the session, and its detailed route was stopped at its start. The routed top of
-  top-route-20 lost 142.4 ps of setup across the crossbar after extraction,
-  129 ps of it the spine tree's spread between source heads and destination
-  payload registers on routed wires, which the refit at global route had
-  balanced on its estimates. A clock fix on the routed database is open.
+- Layout of the head RTL at both levels, and with it every `signoff` check
+  on a final database: no level has one since the first design.
+- Slice (slice-route-13, RTL of commit ea5a9c6): setup -33.9 ps on
+  `xbar_req_in_ready` and hold -19.0 ps on `u_fill.beat_lane[1]`, whose
+  clock arrives 31 ps before the reference at SS and 61 ps after it at FF,
+  so a delay cell that mends hold breaks setup. The detailed route left two
+  M3 spacing violations, and the route repair of those two nets read 1,788
+  violations in its first pass and was stopped; the cause was not found.
+  Utilization 57.0% against 53 +- 3%.
+- Top (top-route-22): -79.1 ps at global route on the NoC read-request
+  ready inputs into the slices, counted from a reference register that the
+  stage reads at 771.9 ps late against slice clock pins at 308.0 ps early.
+  Its detailed route had 858 violations after eleven passes when the session
+  ended.
 - Power and IR over the peak window have not run on any layout, so the
   static drop and the IR margin stand at their whole-run figures from the
   first design.
@@ -91,17 +96,19 @@ Open, each with its figure in `signoff/pending`:
   top-route-20's final netlist only.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
-- Mutants: the MBIST reset, an SRAM enable and one clamp's enable survive,
-  and the crossbar's response ready without its isolation gate survives the
-  sign-off bench, which cannot force the synchronizers; only the probe test
+- Mutants (run on commit 2a32291): 27 of 30 caught. The MBIST reset and one
+  clamp's enable survive, and so does a fault in the front end's `pick`
+  that, by reasoning and not by any test, changes only the order in which
+  waiting entries are looked up again, which the documents do not state. The crossbar's response ready
+  without its isolation gate survives the control set; only the probe test
   of `make restore-window` kills it (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
-commit 0ccb36f on a clean clone: `signoff --only
-lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30 with
-survivors 6, 10, 12 and 93), the slice's placement checks and the swap
-check with their failing cases, and `signoff --early` on both levels.
+commit 2a32291 on a clean clone: `signoff --only
+lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30), the
+slice's placement checks and the swap check with their failing cases, and
+`signoff --early` on both levels.
 
 ## Using the repository
 
