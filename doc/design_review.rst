@@ -488,47 +488,3 @@ the new issue and decision logic and from the bench on its first versions.
        request of its port is waiting.
      - ``cache_cases`` (hits behind a second miss, a buffer wait and an
        unacknowledged write)
-   * - E6
-     - A new request that loses its bank to the other port, or finds it held
-       for a merge or a waiting fill word, is looked up a cycle late, and so
-       is every hit accepted behind it until the port has a free cycle. A tag
-       write or a fill response's skip then adds more (workload run, 8 to 10
-       cycles, 288 hits). Letting the next hit go past the loser does not
-       help when both ports then meet on the next bank as well, because the
-       loser still needs a lookup slot of its own.
-     - high
-     - The port's ``_ready`` drops in any cycle in which its new request
-       cannot be looked up, so the next request is accepted one cycle later.
-       A contested bank goes to a new request ahead of a retry, and a port
-       whose new request beat a retry holds ``_ready`` for one cycle, so a
-       stream of new requests cannot keep the retry from its bank. This
-       replaces the fix of E3 and E4, in which a port offered its oldest
-       request after a loss. The new requests of E3 now win against the
-       older retries, so their port reaches its oldest request as soon as
-       it has no new one.
-     - ``hits_behind_lost_bank``, ``hits_in_order_behind_merge`` (the load
-       behind the held one), workload run, ``random`` (both seeds drain)
-   * - E7
-     - A load hit waits for an older store of its word on its own port, and
-       that store can wait a long time behind stores of the other port, which
-       wait behind a second miss to a line being filled (``random``, seed 2,
-       91 cycles).
-     - medium
-     - A hit whose word has exactly one older store waiting, on its own port,
-       and none on the other port, takes that store's bytes over the word it
-       reads. Every older store of the word has then written the bank. Two or
-       more waiting stores of the word, or one on the other port, still make
-       the hit wait.
-     - ``hits_behind_waiting_partial_store``,
-       ``loads_behind_store_of_their_word`` (whole and partial stores in each
-       window entry), ``random``
-   * - E8
-     - Once hits pass a waiting partial store (E7), the store's retries hold
-       its bank for the merge against new requests of both ports, after the
-       hits behind it have returned (``cache_cases``, back-to-back partial
-       stores, 8 to 9 cycles).
-     - medium
-     - Both ports hold ``_ready`` at 0 in the cycle in which a partial store
-       is looked up again and in the next, so no request accepted then finds
-       the bank held.
-     - ``cache_cases`` (back-to-back partial stores, partial store runs)

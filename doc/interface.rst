@@ -211,14 +211,6 @@ acceptance frees. A request that is still waiting in the port (after a bank
 conflict or a replay) lets them go first, and every other request accepted
 before the drop keeps its latency.
 
-``_ready`` also drops in a cycle in which the port's newest request cannot be
-looked up because its bank is taken, and then the request that you offer is
-accepted a cycle later. This term comes from the slice's bank check in the same
-cycle, so ``_ready`` is not a flop output, but it never depends on ``_valid``.
-Both ports drop ``_ready`` in the cycle in which a partial store is looked up
-again and in the next, and a port drops it for one cycle after its new request
-took a bank from the other port's retry.
-
 The cache has 64 sets of four ways of 64-byte lines. Address bits [39:12] are
 the tag, [11:6] the set and [5:3] the word, which is also the bank. Bank w holds
 word w of every line.
@@ -735,10 +727,10 @@ Where requests meet
    * - Case
      - Outcome
    * - Two cache ports want one bank in one cycle
-     - A new request goes ahead of a request that is looked up again, and
-       otherwise the older one goes first, port 0 for requests accepted in one
-       cycle. The hits behind the loser keep their seven cycles, and neither
-       port starves (see the ``_ready`` drops under Cache ports).
+     - The older request goes first, port 0 for requests accepted in one
+       cycle. The other port then offers its oldest waiting request until it
+       issues, ahead of any newer request on the first port, so neither port
+       starves.
    * - A request that has to wait, with load hits accepted behind it on its
        port
      - The request waits in the port's window of four, and the hits go past
@@ -750,10 +742,6 @@ Where requests meet
        accepted before it, with port 0 ahead of port 1 in one cycle. Data
        that other clusters wrote is seen after an acquire that follows their
        release.
-   * - A load hit behind one waiting store of its word on its own port, with
-       none on the other port
-     - The load does not wait. It returns the store's bytes over the word in
-       the bank within seven cycles.
    * - Load and store to one line on the two ports in one cycle
      - Port 0 is ordered first. Hit or miss is decided for both from the line
        state as it stands in that cycle.

@@ -90,21 +90,21 @@ compare and way select, the bank read, the read crossbar and the output
 register. It returns within seven cycles of acceptance when it meets no bank
 conflict, and two hits on different banks complete in each cycle.
 
+When both ports want one bank, the older request takes it. Of two requests
+accepted in one cycle, port 0 counts as the older. After losing, a port offers
+its oldest waiting request until it issues again, ahead of anything newer on
+the other port, so neither port starves.
+
 Each port holds up to four accepted requests in a window until they are
-decided. It looks up a new request in the cycle after its acceptance. A
-request whose decision is to wait (a miss whose line has an open tracker, a
-miss while the fill queues are full, a store that waits for buffer room, and
-the other cases below) stays in the window and is looked up again in a cycle
-in which no new request needs the lookup. Requests accepted after it go past
-it, within these rules:
+decided. It looks up one request per cycle, the oldest that has not been looked
+up yet. A request whose decision is to wait (a miss whose line has an open
+tracker, a miss while the fill queues are full, a store that waits for buffer
+room, and the other cases below) stays in the window and is looked up again in
+a cycle in which no newer request needs the lookup. Requests accepted after it
+go past it, within these rules:
 
 * A load that hits waits for older stores of its word, and a load that misses
-  for older stores of its line, on either port. The one exception is a hit
-  whose word has exactly one older store waiting, on its own port, and none on
-  the other port. It takes the bytes of that store's mask from the store and
-  the other bytes from the bank, and does not wait. Every older store of the
-  word has then already written the bank, so this is the value that the load
-  would read after the store.
+  for older stores of its line, on either port.
 * A store waits for older requests of its line and for every older store, on
   either port, so stores enter the write-through buffer in acceptance order.
 
@@ -112,23 +112,10 @@ An entry is freed only when every older entry of its port has been freed, so
 a port whose oldest request waits accepts three more and then holds its ready
 at 0 until that request goes.
 
-When both ports want one bank, a new request takes it ahead of a request that
-is looked up again, and otherwise the older request takes it. Of two requests
-accepted in one cycle, port 0 counts as the older. A new request that cannot be
-looked up in its cycle, because it lost its bank or the bank is held for a
-merge or a waiting fill word, holds the ready of its port at 0 in that cycle.
-The request behind it is then accepted one cycle later and keeps its seven
-cycles, and the one that could not go takes the lookup slot that the missing
-acceptance frees. When a port's new request takes a bank from the other port's
-retry, the port holds its ready at 0 in the next cycle, so a stream of new
-requests cannot keep the retry from its bank, and neither port starves.
-
 A store that hits writes its word into the bank. A store with a partial byte
 mask reads the word, merges it and writes it back, and holds the bank for two
-cycles. When a partial store is looked up again, both ports hold their ready at
-0 in that cycle and the next, so no request accepted in that time finds its
-bank held for the merge. All stores with a nonzero mask, hits and misses alike,
-also enter the write-through buffer.
+cycles. All stores with a nonzero mask, hits and misses alike, also enter the
+write-through buffer.
 
 Misses and fills
 ~~~~~~~~~~~~~~~~

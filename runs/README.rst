@@ -743,9 +743,9 @@ stage reached.
      - `top-route-22 <top-route-22.rst>`_
    * - bench-4
      - ``ccu``
-     - RTL: ready drops for a lost bank, store bytes to a hit behind one store
-     - not timed
-     - not timed
+     - RTL on branch hit-latency, taken back: ready drops for a lost bank, store bytes to a hit behind one store
+     - -163.1 (placed, ideal clocks, cluster_req1_ready)
+     - -303.6
      - not timed
      - not routed
      - not routed

@@ -128,3 +128,20 @@ What is left
   it on its port has been looked up, so a hit that goes past an older one
   and then meets a conflict is never excused. The design now keeps new
   requests in acceptance order, so this did not arise in these runs.
+
+Taken back
+----------
+
+The slice of this RTL was synthesized and placed at 10 threads in a
+separate build folder (``make SLICE_BUILD=build/ccu_slice_next slice-cts``
+on commit 2a32291, stopped at the tree). With ideal clocks the placed slice
+read -163.1 ps at SS on ``cluster_req1_ready`` and -140.5 ps on
+``cluster_req0_ready``, whose 430 ps output budget leaves 557.2 ps inside
+the slice: the path runs from ``u_front.g_port[0].stage3`` through the
+retirement of the window, the pick, the bank compare with the other port
+and the merge-retry term, 23 cells and 720.3 ps. Synthesis had added 2,281
+cells (utilization 55.0% against 54.3% after placement). Such a miss is
+out of reach of repair, so the RTL, the bench cases and the documents of
+this run were taken back from main, and the branch ``hit-latency`` keeps
+them at commit 5239830. A repair that meets the goal has to take its ready
+drops from registers.

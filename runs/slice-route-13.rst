@@ -73,8 +73,10 @@ after 16 minutes. The repair of slice-route-7 had stalled the same way
 two per cell that the ECO swapped in place (820), so the swapped cells are
 a suspect, although the L, R and SL pins of the one master compared
 (``BUFx2``) are the same shapes; the other suspect is the incremental
-global route, which can give many untouched nets new guides. Which one it
-is was not found within the session.
+global route, which can give many untouched nets new guides. A run of the
+router's own checker (``drt::check_drc``) on ``5_3_eco.odb``, which would
+tell the two apart, grew past 39 GB beside the top's route and was ended by
+the kernel. Which one it is was not found within the session.
 
 What is left
 ------------

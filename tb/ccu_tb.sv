@@ -2745,12 +2745,9 @@ module ccu_tb;
   endtask
 
   // With the NoC writes held, full stores from both ports fill the write
-  // buffer. Each port then stores a word of a warm line, whole in the first
-  // two rounds and in part in the last two, which waits in the window for
-  // room, and loads that word right behind it, two cycles later behind a
-  // partial store, whose first lookup holds the bank. The load must return the
-  // stored bytes over the old word, which the reference model checks, within
-  // seven cycles and while the store still waits. A round accepts five
+  // buffer. Each port then stores a whole word of a warm line, which waits
+  // in the window for room, and loads that word right behind it. The load
+  // must wait for the store and return its data. A round accepts five
   // requests on each port, so the waiting store takes the next window entry
   // in each of the four rounds.
   task automatic loads_behind_store_of_their_word();
@@ -2779,26 +2776,22 @@ module ccu_tb;
           for (int e = 0; e < fills; e++) begin
             void'(push_store(k, p, e, private_addr(k, 64 * (26 + e) + 50 + p, word), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
           end
-          void'(push_store(k, p, 4, private_addr(k, line, word), random64(), round < 2 ? 8'hFF : 8'hC3, 0, 0, fills == 0 ? start : 0));
-          load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0, round < 2 ? 0 : 2);
+          void'(push_store(k, p, 4, private_addr(k, line, word), random64(), 8'hFF, 0, 0, fills == 0 ? start : 0));
+          load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0);
           for (int i = 0; i < pads; i++) void'(push_load(k, p, 6, private_addr(k, line, (word + 1 + i) % 8), 0));
         end
       end
       drain();
 
-      // Wait for the stall to end, because the loads return before their
-      // stores go and the drain does not see stores held in the windows.
-      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
-      drain();
-
-      // check that each load was answered while its store waited
+      // check that each load waited for its store
       for (int k = 0; k < slices; k++) begin
         noc_write_stall_until[k] = 0;
         for (int p = 0; p < ports; p++) begin
-          expect_fast_hit(load_labels[k][p], $sformatf("cluster %0d port %0d, load of word %0d behind a waiting store of that word", k, p, 4 * p + round));
-          if (cache_result.exists(load_labels[k][p]) && cache_result[load_labels[k][p]].done && cache_result[load_labels[k][p]].response_cycle > stall_end) begin
-            model.fail($sformatf("cluster %0d port %0d: load of word %0d answered at cycle %0d, after the NoC writes resumed at %0d, so the store before it never waited",
-                                 k, p, 4 * p + round, cache_result[load_labels[k][p]].response_cycle, stall_end));
+          if (!cache_result.exists(load_labels[k][p]) || !cache_result[load_labels[k][p]].done) begin
+            model.fail($sformatf("cluster %0d port %0d: load behind a waiting store of its word got no response", k, p));
+          end else if (cache_result[load_labels[k][p]].response_cycle <= stall_end) begin
+            model.fail($sformatf("cluster %0d port %0d: load of word %0d accepted at cycle %0d answered at %0d, before the NoC writes resumed after cycle %0d, so the store before it did not wait",
+                                 k, p, 4 * p + round, cache_result[load_labels[k][p]].accept_cycle, cache_result[load_labels[k][p]].response_cycle, stall_end));
           end
         end
       end
@@ -2812,8 +2805,7 @@ module ccu_tb;
   // A partial store on one port holds its bank for the next two lookup
   // slots. The other port loads that bank in one of them and another bank
   // in the cycle after. The held load has not been looked up yet, so the
-  // load behind it must not go first, and the two return in order. The
-  // load behind still meets no conflict and must return in seven cycles.
+  // load behind it must not go first, and the two return in order.
   task automatic hits_in_order_behind_merge();
     int held_labels [6];
     int next_labels [6];
@@ -2850,95 +2842,8 @@ module ccu_tb;
           model.fail($sformatf("cluster %0d port %0d: load accepted at cycle %0d answered at %0d, ahead of the older load of a held bank accepted at %0d and answered at %0d",
                                k, port, cache_result[next_labels[k]].accept_cycle, cache_result[next_labels[k]].response_cycle, held_accept, held_answer));
         end
-        expect_fast_hit(next_labels[k], $sformatf("cluster %0d port %0d, load behind a load of a bank held for a merge", k, port));
       end
     end
-  endtask
-
-  // Both ports load bank b of a warm line in one cycle, so port 1 loses the
-  // bank to port 0, which counts as older. Port 1 offers three more load
-  // hits on free banks right behind, and they must return in seven cycles.
-  // Each cluster takes another bank.
-  task automatic hits_behind_lost_bank();
-    int hit_labels [int][$];
-    int lost_labels [6];
-    int bank;
-    longint start;
-    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 28 + 54 + p, 0), 0));
-    drain();
-    start = cycle + 4;
-    for (int k = 0; k < slices; k++) begin
-      bank = k % 8;
-      void'(push_load(k, 0, 1, private_addr(k, 64 * 28 + 54, bank), 0, 0, start));
-      lost_labels[k] = push_load(k, 1, 1, private_addr(k, 64 * 28 + 55, bank), 0, 0, start);
-      hit_labels[k].delete();
-      for (int i = 1; i < 4; i++) hit_labels[k].push_back(push_load(k, 1, 1 + i, private_addr(k, 64 * 28 + 55, (bank + i) % 8), 0));
-    end
-    drain();
-    for (int k = 0; k < slices; k++) begin
-      if (!cache_result.exists(lost_labels[k]) || !cache_result[lost_labels[k]].done) begin
-        model.fail($sformatf("cluster %0d port 1: the load that lost its bank got no response", k));
-        continue;
-      end
-      report_hits_behind("load hits behind a load that lost its bank", k, 1, hit_labels[k],
-                         $sformatf("load of bank %0d accepted at cycle %0d with port 0's and answered at %0d", k % 8,
-                                   cache_result[lost_labels[k]].accept_cycle, cache_result[lost_labels[k]].response_cycle),
-                         cache_result[lost_labels[k]].response_cycle);
-      expect_hits_on_time("load hits behind a load that lost its bank", k, 1, hit_labels[k], "behind a load that lost its bank to port 0");
-    end
-  endtask
-
-  // Port p misses on line X and loads another word of X two cycles later,
-  // which is replayed until the fill of X ends, 70 cycles after its read.
-  // A store of port p to X waits for that load. The other port stores part
-  // of word W of a warm line, which waits for the older store of port p,
-  // and loads W three cycles later, once the bank is no longer held for the
-  // store's first lookup. The load must return within seven cycles, with the
-  // stored bytes over the old word, which the reference model checks. The
-  // ports swap roles.
-  task automatic hits_behind_waiting_partial_store();
-    int load_labels [6];
-    int line [6];
-    int port;
-    int other;
-    longint start;
-    longint fill_end;
-    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 29 + 54 + p, 0), 0));
-    drain();
-    noc_read_latency_min = 70;
-    noc_read_latency_max = 70;
-    /* verilator unroll_disable */
-    for (int round = 0; round < 2; round++) begin
-      port = round;
-      other = 1 - round;
-      start = cycle + 4;
-      for (int k = 0; k < slices; k++) begin
-        line[k] = 64 * 30 + 40 + k + 8 * round;
-        void'(push_load(k, port, 7, private_addr(k, line[k], 2), 0, 0, start));
-        void'(push_load(k, port, 6, private_addr(k, line[k], 3), 0, 0, start + 2));
-        void'(push_store(k, port, 5, private_addr(k, line[k], 4), random64(), 8'hFF, 0, 0, start + 4));
-        void'(push_store(k, other, 4, private_addr(k, 64 * 29 + 54 + other, 4 * other + 1), random64(), 8'h3C, 0, 0, start + 6));
-        load_labels[k] = push_load(k, other, 3, private_addr(k, 64 * 29 + 54 + other, 4 * other + 1), 0, 0, start + 9);
-      end
-      drain();
-      for (int k = 0; k < slices; k++) begin
-        if (!line_fill_end.exists({3'(k), line_of(private_addr(k, line[k], 0))})) begin
-          model.fail($sformatf("cluster %0d port %0d: the fill of line %0d never happened", k, port, line[k]));
-          continue;
-        end
-        fill_end = line_fill_end[{3'(k), line_of(private_addr(k, line[k], 0))}];
-        expect_fast_hit(load_labels[k], $sformatf("cluster %0d port %0d, load behind a partial store of its word that waits for port %0d", k, other, port));
-        if (cache_result.exists(load_labels[k]) && cache_result[load_labels[k]].done) begin
-          $display("  cluster %0d port %0d: load accepted at cycle %0d and answered at %0d, fill of line %0d ended at %0d", k, other,
-                   cache_result[load_labels[k]].accept_cycle, cache_result[load_labels[k]].response_cycle, line[k], fill_end);
-          if (fill_end <= cache_result[load_labels[k]].accept_cycle) begin
-            model.fail($sformatf("cluster %0d port %0d: the fill of line %0d ended at cycle %0d, before the load was accepted, so its store did not wait",
-                                 k, other, line[k], fill_end));
-          end
-        end
-      end
-    end
-    noc_fast();
   endtask
 
   task automatic test_cache_cases();
@@ -3170,15 +3075,11 @@ module ccu_tb;
     $display("%0.1f ns: load hits behind a miss to a line being written", $realtime);
     hits_behind_unacknowledged_write();
 
-    // loads behind an older store of their word, or behind a held bank
+    // loads that must wait for an older request of their port, or keep their order
     $display("%0.1f ns: loads behind a waiting store of their word", $realtime);
     loads_behind_store_of_their_word();
     $display("%0.1f ns: load hits in order behind a bank held for a merge", $realtime);
     hits_in_order_behind_merge();
-    $display("%0.1f ns: load hits behind a load that lost its bank", $realtime);
-    hits_behind_lost_bank();
-    $display("%0.1f ns: load hits behind a partial store of their word waiting for the other port", $realtime);
-    hits_behind_waiting_partial_store();
     noc_defaults();
   endtask
 

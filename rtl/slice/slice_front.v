@@ -243,9 +243,6 @@ module slice_front #(
     wire [1:0] touch_valid;
     wire [7:0] touch_row [0:1];
     wire issue1_older;
-    wire port1_first;
-    wire [1:0] issue_fresh;
-    wire [1:0] bank_lost;
     wire [1:0] issue_null;
     wire [1:0] issue_partial;
     wire [2:0] issue_bank [0:1];
@@ -276,8 +273,6 @@ module slice_front #(
     reg [15:0] age;
     reg [7:0] reserve3;
     reg [7:0] reserve4;
-    reg merge_hold;
-    wire merge_retry;
     reg [7:0] claim1;
     reg [7:0] claim2;
     reg alloc1_valid;
@@ -503,25 +498,17 @@ module slice_front #(
     assign bank_blocked = reserve3 | claim_now;
     assign tag_write_now = alloc2_valid;
 
-    // A partial store looked up again holds its bank for a merge that a new
-    // request of either port may then meet. Both ports hold ready at 0 in
-    // the cycle of such a retry and the next, so a hit accepted meanwhile
-    // keeps its seven cycles.
-    assign merge_retry = |(try_issue & issue_partial & ~issue_fresh);
-
     always @(posedge clk) begin
         if (!rst_n) begin
             reserve3 <= 8'h00;
             reserve4 <= 8'h00;
             claim1 <= 8'h00;
             claim2 <= 8'h00;
-            merge_hold <= 1'b0;
         end else begin
             reserve3 <= reserve4 | partial_issue;
             reserve4 <= partial_issue;
             claim1 <= claim_now;
             claim2 <= claim1;
-            merge_hold <= merge_retry;
         end
     end
 
@@ -553,7 +540,7 @@ module slice_front #(
             reg [2:0] count;
             reg stage2;
             reg stage3;
-            reg yield_slot;
+            reg lost;
             reg [1:0] entry2;
             reg [1:0] entry3;
             reg partial2;
@@ -651,9 +638,6 @@ module slice_front #(
             wire [3:0] own_live;
             wire line_block;
             wire word_block;
-            wire [3:0] own_word_live;
-            wire other_word_live;
-            wire forward;
             wire load_block;
             wire store_block;
             wire base_store;
@@ -689,17 +673,8 @@ module slice_front #(
             reg [3:0] tag6;
             reg [63:0] merge_data;
             reg [7:0] merge_mask;
-            reg forward4;
-            reg forward5;
-            reg forward6;
-            reg [1:0] source4;
-            reg [1:0] source5;
-            reg [63:0] forward_data;
-            reg [7:0] forward_mask;
-            wire [63:0] load_data;
             wire write_clk;
             wire merge_clk;
-            wire forward_clk;
 
             // response
             reg response_valid;
@@ -715,17 +690,8 @@ module slice_front #(
 
             // Admit while the window has room. Ready drops for one cycle
             // after an allocation, so the tag write two cycles after it meets
-            // no request that could issue at once, and for one cycle after a
-            // new request took a bank from the other port's retry, so that
-            // the retry cannot starve.
-            //
-            // Ready also drops in any cycle in which a new request cannot be
-            // looked up or a partial store is looked up again, so the request
-            // behind arrives one cycle later instead of waiting in the window.
-            // These two terms come from the bank check of the same cycle, not
-            // from flops.
-            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid
-                            & ~yield_slot & ~merge_retry & ~merge_hold & ~(issue_fresh[p] & ~issue);
+            // no request that could issue at once.
+            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid;
             assign accept[p] = request_valid[p] & ready[p];
 
             // advance the window pointers
@@ -738,7 +704,7 @@ module slice_front #(
                     stage3 <= 1'b0;
                     entry2 <= 2'd0;
                     entry3 <= 2'd0;
-                    yield_slot <= 1'b0;
+                    lost <= 1'b0;
                     partial2 <= 1'b0;
                     partial3 <= 1'b0;
                 end else begin
@@ -749,7 +715,7 @@ module slice_front #(
                     count <= count + {2'b0, accept[p]} - advance;
                     stage2 <= issue;
                     stage3 <= stage2;
-                    yield_slot <= issue_fresh[p] & bank_lost[Q] & ~issue_fresh[Q];
+                    lost <= candidate & ~issue & (lost | (want_issue[p] & other_conflict));
                     if (issue) begin
                         entry2 <= issue_entry;
                     end
@@ -788,8 +754,10 @@ module slice_front #(
             // Look up the oldest entry not yet looked up, else the oldest
             // waiting one. A request that waits is tried again only in a slot
             // that no new request needs, so hits behind it keep their cycle.
-            assign pick = |fresh ? lowest4(fresh) : lowest4(waiting);
-            assign issue_fresh[p] = |fresh;
+            // After losing a bank to the other port, the oldest entry goes
+            // first until the port issues again, as it may be what the other
+            // port waits for.
+            assign pick = (|fresh & ~lost) ? lowest4(fresh) : lowest4(waiting);
             assign issue_entry = head + encode4(pick);
             assign issue_entry_of[p] = issue_entry;
             assign issue_index = {P, issue_entry};
@@ -799,15 +767,15 @@ module slice_front #(
             assign issue_bank[p] = window_word[issue_index][2:0];
             assign issue_onehot = 8'd1 << issue_bank[p];
 
-            // Give a contested bank to a new request over a retry, else to the
-            // older one, port 0 for requests accepted together. Each side sees
-            // the other's attempt before this check, so the logic has no loop.
+            // Give a contested bank to the older candidate, port 0 for requests
+            // accepted together. Each side sees the other's attempt before this
+            // check, so the logic has no loop.
             if (p == 0) begin : g_first
                 assign other_conflict = want_issue[1] & ~issue_null[1] & ~issue_null[0]
-                                      & (issue_bank[0] == issue_bank[1]) & port1_first;
+                                      & (issue_bank[0] == issue_bank[1]) & issue1_older;
             end else begin : g_second
                 assign other_conflict = want_issue[0] & ~issue_null[0] & ~issue_null[1]
-                                      & (issue_bank[0] == issue_bank[1]) & ~port1_first;
+                                      & (issue_bank[0] == issue_bank[1]) & ~issue1_older;
             end
 
             // allow one partial-store merge in flight per port
@@ -818,7 +786,6 @@ module slice_front #(
                                  & (issue_null[p] | bank_free);
             assign try_issue[p] = want_issue[p] & ~other_conflict;
             assign issue = try_issue[p];
-            assign bank_lost[p] = want_issue[p] & other_conflict;
 
             // compare with the other port's window
             assign stage2_entry[p] = entry2;
@@ -968,18 +935,12 @@ module slice_front #(
             assign other_live = window_valid[4*Q +: 4] & ~stage3_onehot[Q];
             assign own_live = window_valid[4*p +: 4];
             assign line_block = |(cross_line3 & other_live) | |(own_cross_line3 & own_live);
-            assign own_word_live = own_cross_word3 & own_live;
-            assign other_word_live = |(cross_word3 & other_live);
-            assign word_block = other_word_live | |own_word_live;
+            assign word_block = |(cross_word3 & other_live) | |(own_cross_word3 & own_live);
             assign store_block = |(cross_store3 & other_live) | |(own_cross_store3 & own_live);
-
-            // A hit whose only older store of its word waits on its own port
-            // takes that store's bytes over the word it reads.
-            assign forward = hit & ~other_word_live & (|own_word_live) & ~|(own_word_live & (own_word_live - 4'd1));
 
             // A hit waits only for older stores of its word, a miss for
             // older stores of its line.
-            assign load_block = hit ? (word_block & ~forward) : line_block;
+            assign load_block = hit ? word_block : line_block;
 
             // decide each port alone
             assign base_alloc[p] = stage3 & ~bist_busy & ~store3 & ~hit & ~line_block & ~open_line & ~wtb_line_hit
@@ -1036,9 +997,6 @@ module slice_front #(
                     part4 <= 1'b0;
                     part5 <= 1'b0;
                     part6 <= 1'b0;
-                    forward4 <= 1'b0;
-                    forward5 <= 1'b0;
-                    forward6 <= 1'b0;
                 end else begin
                     access_bank <= bank_access ? (8'd1 << bank3) : 8'h00;
                     touch <= bank_access | alloc[p];
@@ -1048,9 +1006,6 @@ module slice_front #(
                     part4 <= bank_access & store3 & ~full3;
                     part5 <= part4;
                     part6 <= part5;
-                    forward4 <= load_go & forward;
-                    forward5 <= forward4;
-                    forward6 <= forward5;
                 end
             end
 
@@ -1067,8 +1022,6 @@ module slice_front #(
                 row6 <= row5;
                 core6 <= core5;
                 tag6 <= tag5;
-                source4 <= encode4(own_word_live);
-                source5 <= source4;
             end
 
             // keep store data for the write or merge
@@ -1093,25 +1046,6 @@ module slice_front #(
             always @(posedge merge_clk) begin
                 merge_data <= window_data[index3];
                 merge_mask <= window_mask[index3];
-            end
-
-            // Copy the store two cycles after the decision. Its entry can
-            // retire one cycle after the load's decision at the earliest, and
-            // is written again one cycle later still.
-            ccu_clock_gate u_forward_gate (
-                .clk         (clk),
-                .enable      (forward5),
-                .test_enable (scan_en),
-                .gated_clk   (forward_clk)
-            );
-
-            always @(posedge forward_clk) begin
-                forward_data <= window_data[{P, source5}];
-                forward_mask <= window_mask[{P, source5}];
-            end
-
-            for (w = 0; w < 8; w = w + 1) begin : g_forward_byte
-                assign load_data[8*w +: 8] = (forward6 & forward_mask[w]) ? forward_data[8*w +: 8] : read_data[p][8*w +: 8];
             end
 
             assign touch_valid[p] = touch;
@@ -1171,7 +1105,7 @@ module slice_front #(
             );
 
             always @(posedge response_clk) begin
-                response_data <= load6 ? load_data : fill_rsp_data[p];
+                response_data <= load6 ? read_data[p] : fill_rsp_data[p];
                 response_core <= load6 ? core6 : fill_rsp_core[p];
                 response_tag <= load6 ? tag6 : fill_rsp_tag[p];
             end
@@ -1210,7 +1144,6 @@ module slice_front #(
 
     // compare the ages of the two candidates
     assign issue1_older = ~age[{issue_entry_of[0], issue_entry_of[1]}];
-    assign port1_first = (issue_fresh[0] ^ issue_fresh[1]) ? issue_fresh[1] : issue1_older;
 
     // reserve merge slots for partial stores
     assign partial_issue = ((try_issue[0] & issue_partial[0]) ? (8'd1 << issue_bank[0]) : 8'h00)

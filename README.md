@@ -15,26 +15,25 @@ SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
 ## Status
 
-The design is **not signed off**. The RTL at the head of main (commit
-aef6ef5 for the slice's front end, commit a9a9954 for the top's crossbar)
-has not been laid out. The last layouts are of the RTL just before it:
-slice-route-13 (the front end of commit ea5a9c6) reached a routed and
-extracted database after its routed ECO, and top-route-22 (the new
-crossbar, on slice-route-12's early views) was in its detailed route at the
-end of the session. Neither reached a final database or a `signoff` run.
+The design is **not signed off**. The slice's RTL is that of commit
+ea5a9c6 and the top's crossbar that of commit a9a9954. slice-route-13 (the
+slice) reached a routed and extracted database after its routed ECO, and
+top-route-22 (the new crossbar, on slice-route-12's early views) was in its
+detailed route at the end of the session. Neither reached a final database
+or a `signoff` run.
 The last routed and signed top is top-route-8 (top-signoff-2), and the best
 routed slice slice-route-7 after its ECO (slice-signoff-5), both of the
 first design. Figures name their run, and each run's record in `runs/`
 names its commit. The figures of this section come from commits 642cf97 to
-2a32291 and the runs they name.
+25fdab9 and the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
 | Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | RTL of commit ea5a9c6, routed and extracted after the swap ECO (the flow's own timing, not `signoff`): setup -33.9 ps, hold -19.0 ps (FF); first design signed at -9.7 ps and -4.4 ps | slice-route-13, slice-signoff-5 |
 | Clock, top | 983.04 MHz, no negative slack | new crossbar at global route on early slice views: setup -79.1 ps (NoC read-request ready into the slices), hold +28.8 ps (SS) and +10.1 ps (FF); RTL of commit 642cf97 routed and extracted (the final stage's own timing): setup -142.4 ps; first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-22, top-route-20, top-signoff-2 |
-| Hits per cycle per slice | at least 2 | 2 | bench-4, workload run |
-| Atomics per cycle per home | at least 1 | 1 | bench-4, workload run |
-| Hit latency without bank conflict | at most 7 cycles | 7 in the workload run, 7 over all runs | bench-4 (commit aef6ef5) |
+| Hits per cycle per slice | at least 2 | 2 | bench-3, workload run |
+| Atomics per cycle per home | at least 1 | 1 | bench-3, workload run |
+| Hit latency without bank conflict | at most 7 cycles | **missed**: 10 in the workload run, 91 over all runs; a repair that read 7 and 7 missed the cluster ready's output budget by 163.1 ps and was taken back | bench-3 (commit ea5a9c6), bench-4 |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
 | Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
@@ -45,18 +44,6 @@ names its commit. The figures of this section come from commits 642cf97 to
 
 Closed in this session:
 
-- Hit latency: both bench figures now read 7 (workload run and all runs;
-  10 and 91 before), with 16 of 16 bench items (run bench-4, and a run on
-  commit 2a32291). A port's `_ready` drops in a cycle in which its new
-  request cannot be looked up, so the request behind it arrives a cycle
-  later and keeps its seven cycles; a contested bank goes to a new request
-  ahead of a retry, and a port whose new request beat a retry drops `_ready`
-  for a cycle so that the retry cannot starve; a load hit whose word has one
-  older store waiting on its own port, and none on the other, takes that
-  store's bytes (commits bf932b0 and aef6ef5). The specification (Hits), the
-  interface (Cache ports, Where requests meet) and the design review (E6 to
-  E8) describe it. This term of `_ready` comes from the bank check of the
-  same cycle, and no layout has timed it yet.
 - The crossbar's sources hold two entries and a head pointer, and six
   request flops carry the decoded destination to the arbiters (commit
   a9a9954, design review L8). The grant no longer selects at 177 spread
@@ -74,9 +61,20 @@ Closed in this session:
 
 Open, each with its figure in `signoff/pending`:
 
-- Layout of the head RTL at both levels, and with it every `signoff` check
-  on a final database: no level has one since the first design.
-- Slice (slice-route-13, RTL of commit ea5a9c6): setup -33.9 ps on
+- Hit latency: the goal still fails, 10 cycles in the workload run and 91
+  over all runs (bench-3). In the workload the late hits are looked up one
+  or two cycles late behind a hit of their port that lost its bank to the
+  other port; in `random`, seed 2, a load reads a word whose older store on
+  its port waits behind the other port's stores. A repair (branch
+  `hit-latency`, run bench-4) read 7 and 7 by dropping a port's `_ready` in
+  a cycle in which its new request cannot be looked up and by giving a hit
+  the bytes of one waiting store of its word, but that `_ready` came from
+  the bank check of the same cycle and missed the cluster port's output
+  budget by 163.1 ps on the placed slice, so it was taken back. A repair
+  has to take its ready drops from registers.
+- A final database of both levels, and with it every `signoff` check on
+  this RTL: no level has one since the first design.
+- Slice (slice-route-13): setup -33.9 ps on
   `xbar_req_in_ready` and hold -19.0 ps on `u_fill.beat_lane[1]`, whose
   clock arrives 31 ps before the reference at SS and 61 ps after it at FF,
   so a delay cell that mends hold breaks setup. The detailed route left two
@@ -96,12 +94,13 @@ Open, each with its figure in `signoff/pending`:
   top-route-20's final netlist only.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
-- Mutants (run on commit 2a32291): 27 of 30 caught. The MBIST reset and one
-  clamp's enable survive, and so does a fault in the front end's `pick`
-  that, by reasoning and not by any test, changes only the order in which
-  waiting entries are looked up again, which the documents do not state. The crossbar's response ready
-  without its isolation gate survives the control set; only the probe test
-  of `make restore-window` kills it (runs/restore-d2.rst).
+- Mutants (run xbar2 on commit a9a9954, before the bench's compare-bit
+  case): 26 of 30 caught, survivors 0 (a crossbar entry's compare bit, on
+  which the compare-bit case of commit ebac766 now fails in `sync_cases`),
+  6 (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable). The
+  crossbar's response ready without its isolation gate survives the control
+  set, and only the probe test of `make restore-window` kills it
+  (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
