@@ -738,7 +738,7 @@ stage reached.
      - -16,070
      - 28.8 SS, 10.1 FF
      - 0
-     - 858 after 11 detailed-route passes, route not ended
+     - 858 after 11 detailed-route passes, route stopped
      - 7,037.4
      - `top-route-22 <top-route-22.rst>`_
    * - bench-4

@@ -59,7 +59,8 @@ The detailed route (``5_2_detail_route``, 30 passes allowed) ran at 3
 threads beside the slice's detailed route at 14. Its first eleven passes
 left 40,789, 16,038, 14,870, 3,982, 2,506, 1,997, 1,799, 1,363, 1,245,
 1,008 and 858 violations, about 25 minutes a pass (top-route-20 at 5
-threads: 45,739 to 0 in nine passes). It was still running when this
-record was written, and its fill, final stage, GDS and sign-off did not run
-within the session. The slice's views under it are of the RTL before
-commit aef6ef5, so the top runs again on the next slice.
+threads: 45,739 to 0 in nine passes), and it was stopped during its twelfth
+pass, after 11,529 s, to free memory for a probe of the slice's route
+repair. Its fill, final stage, GDS and sign-off did not run. The global
+route database (``5_1_grt.odb``) stands for the next detailed route, which
+needs more threads or fewer violations at its start.

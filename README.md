@@ -18,8 +18,8 @@ SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 The design is **not signed off**. The slice's RTL is that of commit
 ea5a9c6 and the top's crossbar that of commit a9a9954. slice-route-13 (the
 slice) reached a routed and extracted database after its routed ECO, and
-top-route-22 (the new crossbar, on slice-route-12's early views) was in its
-detailed route at the end of the session. Neither reached a final database
+top-route-22 (the new crossbar, on slice-route-12's early views) was
+stopped in its detailed route. Neither reached a final database
 or a `signoff` run.
 The last routed and signed top is top-route-8 (top-signoff-2), and the best
 routed slice slice-route-7 after its ECO (slice-signoff-5), both of the
@@ -84,8 +84,8 @@ Open, each with its figure in `signoff/pending`:
 - Top (top-route-22): -79.1 ps at global route on the NoC read-request
   ready inputs into the slices, counted from a reference register that the
   stage reads at 771.9 ps late against slice clock pins at 308.0 ps early.
-  Its detailed route had 858 violations after eleven passes when the session
-  ended.
+  Its detailed route had 858 violations after eleven passes, at about 25
+  minutes a pass at 3 threads, and was stopped.
 - Power and IR over the peak window have not run on any layout, so the
   static drop and the IR margin stand at their whole-run figures from the
   first design.
