@@ -65,30 +65,34 @@ Route repair
 
 The route repair (``5_4_route_repair``) unrouted the two nets named by the
 violations, routed them again globally with the other wires in place and
-started the detailed router. Its first pass reported 1,788 violations
-(M2 spacing 1,114, M1 spacing 531, shorts 45) and its second was at 1,712
-after 80% of the die, at about 8 minutes a pass, so the stage was stopped
-after 16 minutes. The repair of slice-route-7 had stalled the same way
-(8,580 violations for 1,217 nets). The M1 and M2 spacing counts are about
-two per cell that the ECO swapped in place (820), so the swapped cells are
-a suspect, although the L, R and SL pins of the one master compared
-(``BUFx2``) are the same shapes; the other suspect is the incremental
-global route, which can give many untouched nets new guides. A run of the
-router's own checker (``drt::check_drc``) on ``5_3_eco.odb``, which would
-tell the two apart, grew past 39 GB beside the top's route and was ended by
-the kernel. Which one it is was not found within the session.
+started the detailed router. Its first attempt reached 694 violations at
+70% of its first pass and stopped on DRT-1231: the scan enable pin of
+``u_front.g_port[1].merge_data[5]`` had no access point left. As the stage
+does for that error, it unrouted the whole net of that pin (``net3134``)
+and started again; the second attempt's first pass read 1,788 violations
+(M2 spacing 1,114, M1 spacing 531, shorts 45) and its second pass was at
+1,712 after 80% of the die, at about 8 minutes a pass, so the stage was
+stopped. The repair of slice-route-7 had stalled the same way on scan
+enable pins.
+
+A probe ran the same repair, one pass, on ``5_2_route.odb``, before the ECO
+swapped any cell. It stopped on the same pin and unrouted the same net, so
+the swaps are not the cause. The repair has to keep the router's pin
+access (or free only the wires that block the pin), not route a scan enable
+net again from nothing. A run of the router's own checker
+(``drt::check_drc``) on ``5_3_eco.odb`` beside the top's route grew past
+39 GB and was ended by the kernel.
 
 What is left
 ------------
 
-- The route repair: find why the router reports about 1,800 violations
-  after two nets are unrouted, or clear the last two violations in the
-  detailed route before the ECO.
+- The route repair: keep the scan enable pin's access when two nets are
+  routed again, or clear the last two violations in the detailed route
+  before the ECO.
 - Hold on ``u_fill.beat_lane[1]`` (-19.0 ps) and setup on
   ``xbar_req_in_ready`` (-33.9 ps).
-- This RTL is superseded by commits bf932b0 and aef6ef5 (the front end's
-  ready drops and store bytes to a hit), so the next slice run starts from
-  synthesis.
+- The databases up to ``5_3_eco.odb`` stand for the slice's RTL at the
+  head of main (commit ea5a9c6's front end).
 
 ``runs/pictures/ccu_slice_route_13.png`` shows the routed slice after its
 ECO (``scripts/layout_picture.py`` from a DEF of ``5_3_eco.odb``).

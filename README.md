@@ -78,8 +78,9 @@ Open, each with its figure in `signoff/pending`:
   `xbar_req_in_ready` and hold -19.0 ps on `u_fill.beat_lane[1]`, whose
   clock arrives 31 ps before the reference at SS and 61 ps after it at FF,
   so a delay cell that mends hold breaks setup. The detailed route left two
-  M3 spacing violations, and the route repair of those two nets read 1,788
-  violations in its first pass and was stopped; the cause was not found.
+  M3 spacing violations. The route repair of those two nets stopped on a
+  scan enable pin that had lost its access points, routed that whole net
+  again and read 1,788 violations, and was stopped.
   Utilization 57.0% against 53 +- 3%.
 - Top (top-route-22): -79.1 ps at global route on the NoC read-request
   ready inputs into the slices, counted from a reference register that the
@@ -94,20 +95,20 @@ Open, each with its figure in `signoff/pending`:
   top-route-20's final netlist only.
 - `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
   until a sign-off run writes them with `--record`.
-- Mutants (run xbar2 on commit a9a9954, before the bench's compare-bit
-  case): 26 of 30 caught, survivors 0 (a crossbar entry's compare bit, on
-  which the compare-bit case of commit ebac766 now fails in `sync_cases`),
-  6 (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable). The
-  crossbar's response ready without its isolation gate survives the control
-  set, and only the probe test of `make restore-window` kills it
-  (runs/restore-d2.rst).
+- Mutants (the CI run on commit c471607): 27 of 30 caught, survivors 6
+  (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable). On the
+  new crossbar a fault in a source entry's compare bit survived (run xbar2)
+  until the compare-bit case of commit ebac766. The crossbar's response
+  ready without its isolation gate survives the control set, and only the
+  probe test of `make restore-window` kills it (runs/restore-d2.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
-commit 2a32291 on a clean clone: `signoff --only
-lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30), the
-slice's placement checks and the swap check with their failing cases, and
-`signoff --early` on both levels.
+commit c471607 on a clean clone: `signoff --only
+lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30), the slice's placement
+checks and the swap check with their failing cases, and `signoff --early`
+on both levels. The commits after it change only `runs/`, `README.md` and
+`signoff/pending`.
 
 ## Using the repository
 
