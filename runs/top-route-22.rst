@@ -61,6 +61,9 @@ left 40,789, 16,038, 14,870, 3,982, 2,506, 1,997, 1,799, 1,363, 1,245,
 1,008 and 858 violations, about 25 minutes a pass (top-route-20 at 5
 threads: 45,739 to 0 in nine passes), and it was stopped during its twelfth
 pass, after 11,529 s, to free memory for a probe of the slice's route
-repair. Its fill, final stage, GDS and sign-off did not run. The global
-route database (``5_1_grt.odb``) stands for the next detailed route, which
-needs more threads or fewer violations at its start.
+repair. Its fill, final stage, GDS and sign-off did not run. After the tenth
+pass 853 of the 858 violations lay within x 320 to 400 um and y 240 to
+280 um, the middle of the spine east of the die's centre (408 end-of-line
+keep-outs, 218 shorts), where the crossbar's arbiters and select logic
+gather. The global route reported no overflow there, so the next run needs
+the spine's middle less dense before its detailed route.
