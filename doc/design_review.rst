@@ -431,8 +431,10 @@ Review of the out-of-order lookup
 
 A port used to look up its window in order, so a request that had to wait
 held every hit accepted behind it. The window now lets newer requests go past
-a waiting one (specification, Hits). These cases came from working through
-the new issue and decision logic and from the bench on its first versions.
+a waiting one, each port looks up the request of the last edge first, and a
+hit takes the bytes of older stores of its word that still wait
+(specification, Hits). These cases came from working through the issue and
+decision logic and from the bench on its first versions.
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +450,11 @@ the new issue and decision logic and from the bench on its first versions.
        which waits for buffer room, and returns the old value.
      - high
      - The decision stage compares each request with the older entries of
-       its own port by the rules that already held between the ports: a hit
-       waits for older stores of its word, a miss for older stores of its
-       line, and a store for older requests of its line and every older
-       store.
+       both ports. A hit takes the bytes of the older stores of its word that
+       still wait, the newest over the oldest, and carries them to the output
+       register, where they replace the bank's bytes. A miss waits for older
+       stores of its line, and a store for older requests of its line and
+       every older store.
      - ``random`` (both seeds, the reference model checks every load),
        ``cache_cases`` (stores with fewer ones, loads beside store hits)
    * - E2
@@ -468,23 +471,47 @@ the new issue and decision logic and from the bench on its first versions.
        offered again. Both ports stop (seen in ``cache_cases``, misses in
        one set, on the first version of the change).
      - high
-     - After losing a bank, a port offers its oldest waiting request until
-       it issues again. The oldest request of the slice is never refused a
-       bank, so it always makes progress.
+     - Waiting requests are offered oldest first in the slots that a port
+       frees by dropping its ready. The oldest request of the slice wins
+       every contest for a bank, so it always makes progress.
      - ``cache_cases``, ``random`` (both seeds drain)
    * - E4
      - A waiting partial store retried every three cycles reserves its bank
        for the merge each time, so an older partial store of the other port
        on that bank never finds it free (seen in ``random``, seed 2).
      - high
-     - As E3: the port that lost keeps offering its oldest request, which
-       meets the younger retry in the cycle of its issue and wins the bank.
+     - A waiting request refused its bank in a free slot is offered again
+       two cycles later, and a replayed request only every four cycles. The
+       older store therefore meets the younger retry's reservation in a free
+       cycle or in the retry's own cycle, where it wins the bank.
      - ``random`` (seed 2 drains)
    * - E5
      - A retried request takes the lookup slot of a hit accepted in the
        cycle before, which then returns in eight cycles.
      - medium
-     - A request that has been looked up once is offered only when no new
-       request of its port is waiting.
+     - The request accepted at the last edge is always offered first, and a
+       waiting request is offered only in a cycle without one.
      - ``cache_cases`` (hits behind a second miss, a buffer wait and an
        unacknowledged write)
+   * - E6
+     - A hit loses its bank to an older request of the other port. Its port
+       offered the loser again ahead of the next hit, which met no conflict
+       and returned in eight to ten cycles (the workload run, bench-3).
+     - high
+     - The loser waits, and the port drops its ready for one cycle in the
+       next cycle, so the loser takes the slot that the missing acceptance
+       frees. The drop comes from a register. Dropping it in the cycle of
+       the loss (run bench-4) missed the cluster ready's output budget by
+       163.1 ps on the placed slice.
+     - ``cache_cases`` (a hit behind a hit that lost its bank), the
+       workload's figure
+   * - E7
+     - A load hit of the word of an older store that waits, for buffer room
+       or behind older stores, on either port, waited as long as the store,
+       73 to 87 cycles.
+     - high
+     - The hit takes the waiting stores' bytes, as in E1, and never waits
+       for them. A younger store of the line still waits for the load, and a
+       store that went before the decision has already written the bank.
+     - ``cache_cases`` (loads behind waiting stores of their word, one to
+       three stores, both ports, full and partial masks)

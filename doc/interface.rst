@@ -209,7 +209,9 @@ allocates, and for one cycle on one port while a fill response waits for it.
 The tag write of the miss and the fill response take the slot that the missing
 acceptance frees. A request that is still waiting in the port (after a bank
 conflict or a replay) lets them go first, and every other request accepted
-before the drop keeps its latency.
+before the drop keeps its latency. A port's ``_ready`` also drops for one
+cycle to give a waiting request a lookup slot, in the cycle after the request
+lost its bank and one cycle in four while a replayed request waits.
 
 The cache has 64 sets of four ways of 64-byte lines. Address bits [39:12] are
 the tag, [11:6] the set and [5:3] the word, which is also the bank. Bank w holds
@@ -728,15 +730,16 @@ Where requests meet
      - Outcome
    * - Two cache ports want one bank in one cycle
      - The older request goes first, port 0 for requests accepted in one
-       cycle. The other port then offers its oldest waiting request until it
-       issues, ahead of any newer request on the first port, so neither port
-       starves.
+       cycle. The other waits in its port's window and is looked up in a
+       cycle in which its port holds ``_ready`` at 0, two cycles later at the
+       earliest. Requests that its port accepts meanwhile keep their latency.
    * - A request that has to wait, with load hits accepted behind it on its
        port
      - The request waits in the port's window of four, and the hits go past
-       it and return within seven cycles. A hit waits only for older stores
-       of its word. Once the window is full, the port's ``_ready`` stays at 0
-       until the waiting request goes.
+       it and return within seven cycles. A hit takes the bytes of older
+       stores of its word that still wait, on either port. Once the window
+       is full, the port's ``_ready`` stays at 0 until the waiting request
+       goes.
    * - Loads and stores of one cluster to one word, on either port
      - A load returns the value of the last store of its cluster to that word
        accepted before it, with port 0 ahead of port 1 in one cycle. Data

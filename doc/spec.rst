@@ -91,22 +91,35 @@ register. It returns within seven cycles of acceptance when it meets no bank
 conflict, and two hits on different banks complete in each cycle.
 
 When both ports want one bank, the older request takes it. Of two requests
-accepted in one cycle, port 0 counts as the older. After losing, a port offers
-its oldest waiting request until it issues again, ahead of anything newer on
-the other port, so neither port starves.
+accepted in one cycle, port 0 counts as the older. The request that loses
+waits in its window for a later lookup slot.
 
 Each port holds up to four accepted requests in a window until they are
-decided. It looks up one request per cycle, the oldest that has not been looked
-up yet. A request whose decision is to wait (a miss whose line has an open
-tracker, a miss while the fill queues are full, a store that waits for buffer
-room, and the other cases below) stays in the window and is looked up again in
-a cycle in which no newer request needs the lookup. Requests accepted after it
-go past it, within these rules:
+decided. It looks up one request per cycle, and the request accepted at the
+last edge goes first, so every request is looked up in the cycle after its
+acceptance unless its bank is taken. A request waits in the window when its
+bank was taken (by an older request of the other port, a partial store's
+merge or a fill word that has waited), or when its decision is to wait (a
+miss whose line has an open tracker, a miss while the fill queues are full, a
+store that waits for buffer room, and the other cases below). Waiting
+requests are looked up, oldest first, in a cycle without a new request. The
+port makes such a cycle by holding its ready at 0 for one cycle, in the cycle
+after a request lost its bank and once in every four cycles while a replayed
+request waits. The drop comes from a register, because the bank check is too
+late in the cycle for the ready output. Requests accepted after a waiting
+request go past it, within these rules:
 
-* A load that hits waits for older stores of its word, and a load that misses
-  for older stores of its line, on either port.
+* A load that hits takes the bytes of every older store of its word that
+  still waits in either window, the newest store's bytes over older ones,
+  and so never waits for them. A load that misses waits for older stores of
+  its line, on either port.
 * A store waits for older requests of its line and for every older store, on
   either port, so stores enter the write-through buffer in acceptance order.
+
+The forwarded bytes are selected in the decision stage and travel with the
+load to the output register, where they replace the bytes read from the
+bank. A store that went before the decision has already written the bank,
+and a younger store of the line waits for the load.
 
 An entry is freed only when every older entry of its port has been freed, so
 a port whose oldest request waits accepts three more and then holds its ready

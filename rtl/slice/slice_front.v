@@ -225,6 +225,7 @@ module slice_front #(
     wire [7:0] window_null;
     wire [7:0] window_valid;
     wire [7:0] window_tried;
+    wire [63:0] window_after;
 
     // per-port state seen by the other port
     wire [1:0] ready;
@@ -491,6 +492,27 @@ module slice_front #(
         end
     endgenerate
 
+    // Order every pair of window entries. Bit 8b + a of window_after is set
+    // when entry a was accepted after entry b.
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : g_after_row
+            for (j = 0; j < 8; j = j + 1) begin : g_after_column
+                localparam integer SLOT_A = i % 4;
+                localparam integer SLOT_B = j % 4;
+                localparam [1:0] A = SLOT_A[1:0];
+                localparam [1:0] B = SLOT_B[1:0];
+
+                if (i / 4 == j / 4) begin : g_same
+                    assign window_after[8*j + i] = (A - head_pointer[i / 4]) > (B - head_pointer[j / 4]);
+                end else if (i < 4) begin : g_first
+                    assign window_after[8*j + i] = ~age[4*i + (j - 4)];
+                end else begin : g_second
+                    assign window_after[8*j + i] = age[4*j + (i - 4)];
+                end
+            end
+        end
+    endgenerate
+
     // Reserve bank slots at issue, three cycles ahead. A partial store also
     // holds the next two slots for its merge, and an urgent fill queue takes
     // a slot ahead of the ports.
@@ -540,7 +562,10 @@ module slice_front #(
             reg [2:0] count;
             reg stage2;
             reg stage3;
-            reg lost;
+            reg arrival;
+            reg [1:0] arrival_entry;
+            reg retry_slot;
+            reg [1:0] retry_count;
             reg [1:0] entry2;
             reg [1:0] entry3;
             reg partial2;
@@ -552,8 +577,12 @@ module slice_front #(
             wire [3:0] free_run;
             wire [2:0] advance;
             wire [3:0] waiting;
-            wire [3:0] fresh;
             wire [3:0] pick;
+            wire [3:0] waiting_slot;
+            wire [3:0] left_slot;
+            wire [3:0] untried_left;
+            wire [3:0] tried_left;
+            wire retry_next;
             wire [1:0] issue_entry;
             wire [2:0] issue_index;
             wire candidate;
@@ -606,7 +635,6 @@ module slice_front #(
             reg other_line3;
             reg other_word3;
             reg pair_line3;
-            reg pair_word3;
             reg pair_older3;
             reg [3:0] valid3;
             reg [3:0] shared3;
@@ -637,9 +665,10 @@ module slice_front #(
             wire [3:0] other_live;
             wire [3:0] own_live;
             wire line_block;
-            wire word_block;
-            wire load_block;
             wire store_block;
+            wire [7:0] forward_from;
+            wire [63:0] forward_data;
+            wire [7:0] forward_mask;
             wire base_store;
             wire q_older;
             wire store_kill;
@@ -675,6 +704,16 @@ module slice_front #(
             reg [7:0] merge_mask;
             wire write_clk;
             wire merge_clk;
+            reg [7:0] forward_mask4;
+            reg [7:0] forward_mask5;
+            reg [7:0] forward_mask6;
+            reg [63:0] forward_data4;
+            reg [63:0] forward_data5;
+            reg [63:0] forward_data6;
+            wire [63:0] forward_bytes;
+            wire forward4_clk;
+            wire forward5_clk;
+            wire forward6_clk;
 
             // response
             reg response_valid;
@@ -690,8 +729,10 @@ module slice_front #(
 
             // Admit while the window has room. Ready drops for one cycle
             // after an allocation, so the tag write two cycles after it meets
-            // no request that could issue at once.
-            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid;
+            // no request that could issue at once, and for one cycle to give
+            // a waiting request a lookup slot.
+            assign ready[p] = running & ~bist_busy & (count != 3'd4) & ~response_hold & ~seq_hold & ~alloc1_valid
+                            & ~retry_slot;
             assign accept[p] = request_valid[p] & ready[p];
 
             // advance the window pointers
@@ -704,7 +745,9 @@ module slice_front #(
                     stage3 <= 1'b0;
                     entry2 <= 2'd0;
                     entry3 <= 2'd0;
-                    lost <= 1'b0;
+                    arrival <= 1'b0;
+                    retry_slot <= 1'b0;
+                    retry_count <= 2'd0;
                     partial2 <= 1'b0;
                     partial3 <= 1'b0;
                 end else begin
@@ -715,12 +758,17 @@ module slice_front #(
                     count <= count + {2'b0, accept[p]} - advance;
                     stage2 <= issue;
                     stage3 <= stage2;
-                    lost <= candidate & ~issue & (lost | (want_issue[p] & other_conflict));
+                    arrival <= accept[p];
+                    retry_slot <= retry_next;
+                    retry_count <= (|tried_left) ? retry_count + 2'd1 : 2'd0;
                     if (issue) begin
                         entry2 <= issue_entry;
                     end
                     if (stage2) begin
                         entry3 <= entry2;
+                    end
+                    if (accept[p]) begin
+                        arrival_entry <= tail;
                     end
                     partial2 <= try_issue[p] & issue_partial[p];
                     partial3 <= partial2;
@@ -743,7 +791,7 @@ module slice_front #(
                 assign slot_free[o] = ~window_valid[{P, slot}] | (retire & (entry3 == slot));
                 assign in_flight[o] = (stage2 & (entry2 == o)) | (stage3 & (entry3 == o));
                 assign waiting[o] = window_valid[{P, slot}] & ~in_flight[slot];
-                assign fresh[o] = waiting[o] & ~window_tried[{P, slot}];
+                assign waiting_slot[o] = window_valid[4*p + o] & ~in_flight[o];
             end
             assign free_run[0] = (count != 3'd0) & slot_free[0];
             assign free_run[1] = free_run[0] & (count > 3'd1) & slot_free[1];
@@ -751,14 +799,12 @@ module slice_front #(
             assign free_run[3] = free_run[2] & (count > 3'd3) & slot_free[3];
             assign advance = {2'b0, free_run[0]} + {2'b0, free_run[1]} + {2'b0, free_run[2]} + {2'b0, free_run[3]};
 
-            // Look up the oldest entry not yet looked up, else the oldest
-            // waiting one. A request that waits is tried again only in a slot
-            // that no new request needs, so hits behind it keep their cycle.
-            // After losing a bank to the other port, the oldest entry goes
-            // first until the port issues again, as it may be what the other
-            // port waits for.
-            assign pick = (|fresh & ~lost) ? lowest4(fresh) : lowest4(waiting);
-            assign issue_entry = head + encode4(pick);
+            // Look up the request accepted at the last edge, else the oldest
+            // waiting one. Waiting requests are tried only in a slot without
+            // a new request, so every request accepted after them keeps its
+            // cycle.
+            assign pick = lowest4(waiting);
+            assign issue_entry = arrival ? arrival_entry : head + encode4(pick);
             assign issue_entry_of[p] = issue_entry;
             assign issue_index = {P, issue_entry};
             assign candidate = |waiting;
@@ -786,6 +832,20 @@ module slice_front #(
                                  & (issue_null[p] | bank_free);
             assign try_issue[p] = want_issue[p] & ~other_conflict;
             assign issue = try_issue[p];
+
+            // Drop ready for a cycle to free a lookup slot. A request that has
+            // not been looked up (it lost its bank) gets the next free slot,
+            // and one that was replayed gets one in every four cycles, so a
+            // long wait costs the port a quarter of its acceptances. A waiting
+            // request refused in its slot is offered again two cycles later,
+            // so that it meets a younger retry's merge reservation on its
+            // bank in a free cycle or in the retry's own cycle, where age wins.
+            assign left_slot = waiting_slot & ~(issue ? (4'd1 << issue_entry) : 4'h0);
+            assign untried_left = left_slot & ~window_tried[4*p +: 4];
+            assign tried_left = (left_slot & window_tried[4*p +: 4]) | ((stage3 & ~go[p]) ? (4'd1 << entry3) : 4'h0);
+            assign retry_next = (|untried_left & (~retry_slot | |(untried_left & (untried_left - 4'd1))))
+                              | (|tried_left & (retry_count == 2'd3))
+                              | (candidate & ~arrival & ~issue);
 
             // compare with the other port's window
             assign stage2_entry[p] = entry2;
@@ -870,7 +930,6 @@ module slice_front #(
                 other_line3 <= stage3_valid[Q] & other_line[stage3_entry[Q]];
                 other_word3 <= stage3_valid[Q] & other_word[stage3_entry[Q]];
                 pair_line3 <= other_line[stage2_entry[Q]];
-                pair_word3 <= other_word[stage2_entry[Q]];
                 pair_older3 <= older[stage2_entry[Q]];
                 valid3 <= lookup_valid[p];
                 shared3 <= lookup_shared[p];
@@ -935,12 +994,29 @@ module slice_front #(
             assign other_live = window_valid[4*Q +: 4] & ~stage3_onehot[Q];
             assign own_live = window_valid[4*p +: 4];
             assign line_block = |(cross_line3 & other_live) | |(own_cross_line3 & own_live);
-            assign word_block = |(cross_word3 & other_live) | |(own_cross_word3 & own_live);
             assign store_block = |(cross_store3 & other_live) | |(own_cross_store3 & own_live);
 
-            // A hit waits only for older stores of its word, a miss for
-            // older stores of its line.
-            assign load_block = hit ? word_block : line_block;
+            // Take the bytes of older stores of the word that still wait, on
+            // either port, newest over oldest. A hit therefore never waits
+            // for them, and a miss waits for older stores of its line.
+            assign forward_from[4*p +: 4] = own_cross_word3 & window_valid[4*p +: 4];
+            assign forward_from[4*Q +: 4] = cross_word3 & window_valid[4*Q +: 4];
+            for (w = 0; w < 8; w = w + 1) begin : g_forward_byte
+                wire [7:0] has;
+                wire [7:0] newest;
+                wire [7:0] value [0:8];
+
+                assign value[0] = 8'h00;
+                for (o = 0; o < 8; o = o + 1) begin : g_source
+                    assign has[o] = forward_from[o] & window_mask[o][w];
+                end
+                for (o = 0; o < 8; o = o + 1) begin : g_newest
+                    assign newest[o] = has[o] & ~|(has & window_after[8*o +: 8]);
+                    assign value[o + 1] = value[o] | ({8{newest[o]}} & window_data[o][8*w +: 8]);
+                end
+                assign forward_data[8*w +: 8] = value[8];
+                assign forward_mask[w] = |has;
+            end
 
             // decide each port alone
             assign base_alloc[p] = stage3 & ~bist_busy & ~store3 & ~hit & ~line_block & ~open_line & ~wtb_line_hit
@@ -954,11 +1030,11 @@ module slice_front #(
             // tag compare out of every store decision.
             assign q_older = stage3 & stage3_valid[Q] & pair_older3;
             assign store_kill = q_older & (pair_line3 | (c3_store[Q] & (null3 | base_new[p])));
-            assign load_kill = q_older & pair_line3 & c3_store[Q] & (pair_word3 | ~hit);
+            assign load_kill = q_older & pair_line3 & c3_store[Q] & ~hit;
             assign miss_kill = q_older & ~c3_store[Q];
 
             assign store_go = base_go[p] & ~store_kill;
-            assign load_go = stage3 & ~store3 & ~bist_busy & ~load_block & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
+            assign load_go = stage3 & ~store3 & ~bist_busy & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
             assign go[p] = store_go | load_go;
             assign retire = go[p];
             assign alloc[p] = load_go & ~hit;
@@ -1048,6 +1124,49 @@ module slice_front #(
                 merge_mask <= window_mask[index3];
             end
 
+            // carry forwarded bytes to the response
+            always @(posedge clk) begin
+                forward_mask4 <= forward_mask & {8{stage3 & ~store3}};
+                forward_mask5 <= forward_mask4;
+                forward_mask6 <= forward_mask5;
+            end
+
+            ccu_clock_gate u_forward4_gate (
+                .clk         (clk),
+                .enable      (stage3 & ~store3 & (|forward_mask)),
+                .test_enable (scan_en),
+                .gated_clk   (forward4_clk)
+            );
+
+            ccu_clock_gate u_forward5_gate (
+                .clk         (clk),
+                .enable      (|forward_mask4),
+                .test_enable (scan_en),
+                .gated_clk   (forward5_clk)
+            );
+
+            ccu_clock_gate u_forward6_gate (
+                .clk         (clk),
+                .enable      (|forward_mask5),
+                .test_enable (scan_en),
+                .gated_clk   (forward6_clk)
+            );
+
+            always @(posedge forward4_clk) begin
+                forward_data4 <= forward_data;
+            end
+
+            always @(posedge forward5_clk) begin
+                forward_data5 <= forward_data4;
+            end
+
+            always @(posedge forward6_clk) begin
+                forward_data6 <= forward_data5;
+            end
+
+            assign forward_bytes = {{8{forward_mask6[7]}}, {8{forward_mask6[6]}}, {8{forward_mask6[5]}}, {8{forward_mask6[4]}},
+                                    {8{forward_mask6[3]}}, {8{forward_mask6[2]}}, {8{forward_mask6[1]}}, {8{forward_mask6[0]}}};
+
             assign touch_valid[p] = touch;
             assign touch_row[p] = access_row;
 
@@ -1105,7 +1224,7 @@ module slice_front #(
             );
 
             always @(posedge response_clk) begin
-                response_data <= load6 ? read_data[p] : fill_rsp_data[p];
+                response_data <= load6 ? ((read_data[p] & ~forward_bytes) | (forward_data6 & forward_bytes)) : fill_rsp_data[p];
                 response_core <= load6 ? core6 : fill_rsp_core[p];
                 response_tag <= load6 ? tag6 : fill_rsp_tag[p];
             end
