@@ -536,10 +536,7 @@ module ccu_tb;
     bit load;
     bit partial;
     bit holds_bank;
-    bit answered;
-    int previous;
     longint accept;
-    longint first_lookup;
     longint last_lookup;
     longint write_bound;
   } bank_user_t;
@@ -642,13 +639,13 @@ module ccu_tb;
   int window_misses [6];
   longint last_accept [6];
 
-  // Hit latency. Requests are kept by bank (8k + bank) and port (2k + p)
-  // until the traffic drains, so that each load hit answered late can be
-  // judged against every access that could have held its bank.
+  // Hit latency. Requests are kept by bank (8k + bank), and the cycles in
+  // which each port (2k + p) accepted a request, until the traffic drains,
+  // so that each load hit answered late can be judged against every access
+  // that could have held its bank.
   bank_user_t bank_users [$];
   int bank_user_list [int][$];
-  int port_open_users [int][$];
-  int port_last_user [int];
+  bit port_accepts [int][longint];
   int word_open_stores [bit [39:0]][$];
   int line_open_loads [bit [36:0]][$];
   bit [1:0] hit_slots [int][longint];
@@ -886,15 +883,11 @@ module ccu_tb;
     user.load = !item.op;
     user.partial = item.op && item.mask != 8'hFF && item.mask != 8'h00;
     user.holds_bank = !item.op || item.mask != 8'h00;
-    user.previous = port_last_user.exists(2 * k + p) ? port_last_user[2 * k + p] : -1;
     user.accept = cycle;
-    user.answered = 0;
-    user.first_lookup = cycle;
     user.last_lookup = -1;
     user.write_bound = -1;
     bank_users.push_back(user);
-    port_last_user[2 * k + p] = bank_users.size() - 1;
-    port_open_users[2 * k + p].push_back(bank_users.size() - 1);
+    port_accepts[2 * k + p][cycle] = 1;
     if (user.holds_bank) bank_user_list[8 * k + bank].push_back(bank_users.size() - 1);
     if (item.op && user.holds_bank) word_open_stores[{3'(k), user.word}].push_back(bank_users.size() - 1);
     if (!item.op) line_open_loads[{3'(k), line_of(item.addr)}].push_back(bank_users.size() - 1);
@@ -997,12 +990,11 @@ module ccu_tb;
   endfunction
 
   // Take an answered load. A hit is looked up seven cycles before its
-  // response, a miss earlier, and every older request of a hit's port before it.
+  // response, a miss earlier.
   function automatic void load_answered(int k, int p, load_record_t record, int latency);
     bit [36:0] line_key;
     late_hit_t late;
     int key;
-    int index;
     if (record.user < 0 || record.user >= bank_users.size()) return;
     line_key = {3'(k), line_of(record.addr)};
     bound_last_lookup(record.user, cycle - 7);
@@ -1023,12 +1015,6 @@ module ccu_tb;
     key = 8 * k + late.bank;
     if (hit_slots.exists(key) && hit_slots[key].exists(late.lookup)) hit_slots[key][late.lookup] |= 2'(1 << p);
     else hit_slots[key][late.lookup] = 2'(1 << p);
-    while (port_open_users[2 * k + p].size() != 0) begin
-      index = port_open_users[2 * k + p].pop_front();
-      if (index == record.user) break;
-      bound_last_lookup(index, late.lookup - 1);
-    end
-    bank_users[record.user].answered = 1;
     hits_measured++;
     if (latency <= 7) note_hit_latency(k, p, late.word, late.accept, latency);
     else late_hits.push_back(late);
@@ -1070,48 +1056,50 @@ module ccu_tb;
     return 0;
   endfunction
 
-  // A late hit met a bank conflict when, in a cycle in which it was next to
-  // be looked up on its port, its bank was wanted by an older request of the
-  // other port, held for a partial store's merge or claimed by a fill word
-  // that had waited. It is next once the request ahead of it has been looked
-  // up for the last time.
+  // Tell whether a request could have been looked up in a cycle from first
+  // to last. A port looks up the request that it accepted at the last edge,
+  // and a waiting one only in a cycle without a new request.
+  function automatic bit lookup_between(int index, longint first, longint last);
+    int port_key;
+    longint from;
+    longint to;
+    port_key = 2 * bank_users[index].k + bank_users[index].p;
+    from = first < bank_users[index].accept ? bank_users[index].accept : first;
+    to = last_lookup_of(index);
+    if (to > last) to = last;
+    for (longint c = from; c <= to; c++) begin
+      if (c == bank_users[index].accept || !port_accepts[port_key].exists(c)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A late hit met a bank conflict when, in a cycle from its acceptance to
+  // its lookup, its bank was taken by an older request of the other port,
+  // held for a partial store's merge or claimed by a fill word that had
+  // waited. A partial store holds its bank in the two cycles after its lookup.
   function automatic bit bank_conflict(late_hit_t late);
     int key;
     longint first;
     longint last;
     bank_user_t user;
     key = 8 * late.k + late.bank;
-    first = bank_users[late.user].first_lookup;
+    first = late.accept;
     last = late.lookup - 1;
     if (first > last) return 0;
     foreach (bank_user_list[key][i]) begin
       int index;
-      longint start_lookup;
-      longint end_lookup;
       index = bank_user_list[key][i];
       if (index == late.user) continue;
       user = bank_users[index];
-      start_lookup = user.first_lookup;
-      end_lookup = last_lookup_of(index);
       if (user.p != late.p && (user.accept < late.accept || (user.accept == late.accept && user.p == 0)) &&
-          start_lookup <= last && end_lookup >= first) return 1;
-      if (user.partial && start_lookup + 1 <= last && end_lookup + 2 >= first) return 1;
+          lookup_between(index, first, last)) return 1;
+      if (user.partial && lookup_between(index, first - 2, last - 1)) return 1;
     end
     return fill_claim(key, first, last);
   endfunction
 
   // Judge the late hits once traffic has drained, then forget the requests.
-  // A request is next to be looked up once the one ahead of it has been, for
-  // the last time if that was a hit, else at least once.
   function automatic void settle_hit_latency();
-    int previous;
-    longint ready;
-    foreach (bank_users[i]) begin
-      previous = bank_users[i].previous;
-      if (previous < 0) continue;
-      ready = bank_users[previous].answered ? bank_users[previous].last_lookup + 1 : bank_users[previous].first_lookup + 1;
-      if (ready > bank_users[i].first_lookup) bank_users[i].first_lookup = ready;
-    end
     foreach (late_hits[i]) begin
       if (bank_conflict(late_hits[i])) begin
         hits_excused++;
@@ -1124,8 +1112,7 @@ module ccu_tb;
     late_hits.delete();
     bank_users.delete();
     bank_user_list.delete();
-    port_open_users.delete();
-    port_last_user.delete();
+    port_accepts.delete();
     word_open_stores.delete();
     line_open_loads.delete();
     hit_slots.delete();
