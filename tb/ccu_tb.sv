@@ -2731,14 +2731,114 @@ module ccu_tb;
     noc_fast();
   endtask
 
+  // loads behind stores of their word
+
+  typedef struct {
+    int label;
+    int p;
+    bit [63:0] data;
+    bit [7:0] mask;
+  } word_store_t;
+
+  // Queue a store whose acceptance cycle is recorded.
+  function automatic word_store_t push_word_store(int k, int p, int core, bit [39:0] addr, bit [7:0] mask, longint not_before);
+    word_store_t store;
+    store.p = p;
+    store.data = random64();
+    store.mask = mask;
+    store.label = push_store(k, p, core, addr, store.data, mask, 0, 0, not_before);
+    cache_result[store.label] = '{default: 0};
+    return store;
+  endfunction
+
+  // The word as it stood, with the bytes of every store accepted ahead of
+  // the load over it, oldest first and port 0 first within a cycle.
+  function automatic bit [63:0] value_after_stores(bit [63:0] old, word_store_t stores [$], int p, longint accept);
+    bit [63:0] value;
+    bit [15:0] applied;
+    longint at;
+    longint best;
+    int pick;
+    value = old;
+    applied = 0;
+    for (int n = 0; n < stores.size(); n++) begin
+      pick = -1;
+      best = 0;
+      foreach (stores[i]) begin
+        at = cache_result[stores[i].label].accept_cycle;
+        if (applied[i] || at == 0 || at > accept || (at == accept && !(stores[i].p == 0 && p == 1))) continue;
+        if (pick < 0 || at < best || (at == best && stores[i].p < stores[pick].p)) begin
+          pick = i;
+          best = at;
+        end
+      end
+      if (pick < 0) break;
+      applied[pick] = 1;
+      value = merge_bytes(value, stores[pick].data, stores[pick].mask);
+    end
+    return value;
+  endfunction
+
+  function automatic string stores_text(word_store_t stores [$]);
+    string text;
+    text = "";
+    foreach (stores[i]) begin
+      text = {text, i == 0 ? "" : ", ", $sformatf("mask %h on port %0d at cycle %0d", stores[i].mask, stores[i].p,
+                                                  cache_result[stores[i].label].accept_cycle)};
+    end
+    return text;
+  endfunction
+
+  // Fail a round of a case once, with its first failure in full.
+  function automatic void fail_round(string what, string failures [$], int loads);
+    if (failures.size() == 0) return;
+    model.fail($sformatf("%s: %0d of %0d loads failed, the first: %s", what, failures.size(), loads, failures[0]));
+  endfunction
+
+  // Note a load behind stores of its word that took more than seven cycles
+  // or did not return the stored bytes over the word.
+  function automatic void expect_stored_bytes(ref string failures [$], input int k, input int p, input int label, input bit [39:0] addr,
+                                              input bit [63:0] old, input word_store_t stores [$], input string context_text);
+    longint accept;
+    longint answer;
+    bit [63:0] expected;
+    if (!cache_result.exists(label) || !cache_result[label].done) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h got no response, %s", k, p, addr, context_text));
+      return;
+    end
+    accept = cache_result[label].accept_cycle;
+    answer = cache_result[label].response_cycle;
+    expected = value_after_stores(old, stores, p, accept);
+    $display("  cluster %0d port %0d: load of %h accepted at cycle %0d, answered at %0d with %h, behind stores with %s", k, p, addr,
+             accept, answer, cache_result[label].data, stores_text(stores));
+    if (answer - accept > 7) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, with %h where %h was expected, %s",
+                                   k, p, addr, accept, answer, answer - accept, cache_result[label].data, expected, context_text));
+    end else if (cache_result[label].data !== expected) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d returned %h at cycle %0d, expected %h, %s",
+                                   k, p, addr, accept, cache_result[label].data, answer, expected, context_text));
+    end
+  endfunction
+
+  // Fail a case whose load came after the NoC writes resumed, since its
+  // stores no longer had to wait then.
+  function automatic void expect_load_while_held(string what, int k, int label, longint stall_end);
+    if (cache_result.exists(label) && cache_result[label].accept_cycle > stall_end) begin
+      model.fail($sformatf("%s: cluster %0d load accepted at cycle %0d, after the NoC writes resumed at cycle %0d, so its stores never waited",
+                           what, k, cache_result[label].accept_cycle, stall_end));
+    end
+  endfunction
+
   // With the NoC writes held, full stores from both ports fill the write
   // buffer. Each port then stores a whole word of a warm line, which waits
   // in the window for room, and loads that word right behind it. The load
-  // must wait for the store and return its data. A round accepts five
-  // requests on each port, so the waiting store takes the next window entry
-  // in each of the four rounds.
+  // must return the store's data within seven cycles, while the store still
+  // waits. A round accepts five requests on each port, so the waiting store
+  // takes the next window entry in each of the four rounds.
   task automatic loads_behind_store_of_their_word();
     int load_labels [6][2];
+    word_store_t stores [int][$];
+    string failures [$];
     int depth [6];
     int fills;
     int pads;
@@ -2763,25 +2863,30 @@ module ccu_tb;
           for (int e = 0; e < fills; e++) begin
             void'(push_store(k, p, e, private_addr(k, 64 * (26 + e) + 50 + p, word), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
           end
-          void'(push_store(k, p, 4, private_addr(k, line, word), random64(), 8'hFF, 0, 0, fills == 0 ? start : 0));
+          stores[2 * k + p].delete();
+          stores[2 * k + p].push_back(push_word_store(k, p, 4, private_addr(k, line, word), 8'hFF, fills == 0 ? start : 0));
           load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0);
           for (int i = 0; i < pads; i++) void'(push_load(k, p, 6, private_addr(k, line, (word + 1 + i) % 8), 0));
         end
       end
       drain();
 
-      // check that each load waited for its store
+      // Wait for the stall to end, because the loads return before their
+      // stores go and the drain does not see stores held in the windows.
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+      drain();
+
+      // check that each load took its store's data in seven cycles
+      failures.delete();
       for (int k = 0; k < slices; k++) begin
         noc_write_stall_until[k] = 0;
         for (int p = 0; p < ports; p++) begin
-          if (!cache_result.exists(load_labels[k][p]) || !cache_result[load_labels[k][p]].done) begin
-            model.fail($sformatf("cluster %0d port %0d: load behind a waiting store of its word got no response", k, p));
-          end else if (cache_result[load_labels[k][p]].response_cycle <= stall_end) begin
-            model.fail($sformatf("cluster %0d port %0d: load of word %0d accepted at cycle %0d answered at %0d, before the NoC writes resumed after cycle %0d, so the store before it did not wait",
-                                 k, p, 4 * p + round, cache_result[load_labels[k][p]].accept_cycle, cache_result[load_labels[k][p]].response_cycle, stall_end));
-          end
+          expect_load_while_held("load behind a waiting store of its word", k, load_labels[k][p], stall_end);
+          expect_stored_bytes(failures, k, p, load_labels[k][p], private_addr(k, 64 * 25 + 50 + p, 4 * p + round), 0, stores[2 * k + p],
+                              $sformatf("NoC writes held to cycle %0d", stall_end));
         end
       end
+      fail_round($sformatf("loads behind a waiting store of their word, round %0d", round), failures, 2 * slices);
       if (cache_result.exists(load_labels[0][0]) && cache_result.exists(load_labels[0][1])) begin
         $display("  round %0d: NoC writes held to cycle %0d, cluster 0 answered the loads behind the stores at cycle %0d and %0d", round,
                  stall_end, cache_result[load_labels[0][0]].response_cycle, cache_result[load_labels[0][1]].response_cycle);
@@ -2791,8 +2896,8 @@ module ccu_tb;
 
   // A partial store on one port holds its bank for the next two lookup
   // slots. The other port loads that bank in one of them and another bank
-  // in the cycle after. The held load has not been looked up yet, so the
-  // load behind it must not go first, and the two return in order.
+  // in the cycle after. The held load waits for the merge, and the load
+  // behind it meets no conflict and must return within seven cycles.
   task automatic hits_in_order_behind_merge();
     int held_labels [6];
     int next_labels [6];
@@ -2801,6 +2906,9 @@ module ccu_tb;
     longint start;
     longint held_accept;
     longint held_answer;
+    longint next_accept;
+    longint next_answer;
+    string failures [$];
     for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 27 + 52 + p, 0), 0));
     drain();
     /* verilator unroll_disable */
@@ -2814,6 +2922,7 @@ module ccu_tb;
         next_labels[k] = push_load(k, port, 2, private_addr(k, 64 * 27 + 52 + port, 6), 0);
       end
       drain();
+      failures.delete();
       for (int k = 0; k < slices; k++) begin
         if (!cache_result.exists(held_labels[k]) || !cache_result.exists(next_labels[k])) begin
           model.fail($sformatf("cluster %0d port %0d: a load beside a partial store got no response", k, port));
@@ -2821,15 +2930,20 @@ module ccu_tb;
         end
         held_accept = cache_result[held_labels[k]].accept_cycle;
         held_answer = cache_result[held_labels[k]].response_cycle;
+        next_accept = cache_result[next_labels[k]].accept_cycle;
+        next_answer = cache_result[next_labels[k]].response_cycle;
+        if (k == 0) $display("  round %0d: cluster 0 port %0d, held load accepted at cycle %0d and answered at %0d, next load accepted at %0d and answered at %0d",
+                             round, port, held_accept, held_answer, next_accept, next_answer);
         if (held_answer - held_accept <= 7) begin
           model.fail($sformatf("cluster %0d port %0d: load of a bank held for a merge answered in %0d cycles, so it never waited for the bank",
                                k, port, held_answer - held_accept));
         end
-        if (cache_result[next_labels[k]].response_cycle <= held_answer) begin
-          model.fail($sformatf("cluster %0d port %0d: load accepted at cycle %0d answered at %0d, ahead of the older load of a held bank accepted at %0d and answered at %0d",
-                               k, port, cache_result[next_labels[k]].accept_cycle, cache_result[next_labels[k]].response_cycle, held_accept, held_answer));
+        if (next_answer - next_accept > 7) begin
+          failures.push_back($sformatf("cluster %0d port %0d load of another bank accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, behind the load of a held bank accepted at %0d and answered at %0d",
+                                       k, port, next_accept, next_answer, next_answer - next_accept, held_accept, held_answer));
         end
       end
+      fail_round($sformatf("load behind a load of a bank held for a merge, round %0d", round), failures, slices);
     end
   endtask
 
