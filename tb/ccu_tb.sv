@@ -2740,6 +2740,30 @@ module ccu_tb;
     bit [7:0] mask;
   } word_store_t;
 
+  localparam int WORD_FILL = 0;
+  localparam int WORD_STORE = 1;
+  localparam int WORD_LOAD = 2;
+
+  typedef struct {
+    int p;
+    int offset;
+    int kind;
+    bit [7:0] mask;
+  } word_step_t;
+
+  function automatic word_step_t word_step(int p, int offset, int kind, bit [7:0] mask = 8'h00);
+    word_step_t step_item;
+    step_item.p = p;
+    step_item.offset = offset;
+    step_item.kind = kind;
+    step_item.mask = mask;
+    return step_item;
+  endfunction
+
+  function automatic bit [63:0] word_value(int k, bit [39:0] addr);
+    return model.view[k].exists(word_of(addr)) ? model.view[k][word_of(addr)] : model.memory_read(word_of(addr));
+  endfunction
+
   // Queue a store whose acceptance cycle is recorded.
   function automatic word_store_t push_word_store(int k, int p, int core, bit [39:0] addr, bit [7:0] mask, longint not_before);
     word_store_t store;
@@ -2945,6 +2969,244 @@ module ccu_tb;
       end
       fail_round($sformatf("load behind a load of a bank held for a merge, round %0d", round), failures, slices);
     end
+  endtask
+
+  // With the NoC writes held, full stores of port 0 to lines that are not
+  // cached fill the write buffer. Port 1 then stores part of word W of a
+  // warm line, which waits for room, and a port loads W a few cycles later.
+  // The load must return within seven cycles with the stored bytes over W.
+  // The writes resume 60 cycles after the store.
+  task automatic hit_behind_store_waiting_for_room(int load_port, int delay, bit [7:0] mask);
+    word_store_t stores [int][$];
+    int load_labels [6];
+    int last_fill_labels [6];
+    int depth [6];
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    longint start;
+    longint store_time;
+    longint stall_end;
+    string what;
+    string failures [$];
+    what = $sformatf("load on port %0d behind a store waiting for buffer room", load_port);
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    start = cycle + 4;
+    stall_end = 0;
+    for (int k = 0; k < slices; k++) begin
+      store_time = start + depth[k] + 4;
+      noc_write_stall_until[k] = store_time + 60;
+      if (noc_write_stall_until[k] > stall_end) stall_end = noc_write_stall_until[k];
+      for (int e = 0; e < depth[k]; e++) begin
+        last_fill_labels[k] = push_store(k, 0, e % 8, private_addr(k, 64 * (40 + e) + 8 * load_port, e % 8), random64(), 8'hFF, 0, 0,
+                                         e == 0 ? start : 0);
+      end
+      cache_result[last_fill_labels[k]] = '{default: 0};
+      addr[k] = private_addr(k, 64 * 9 + (k + 3) % 8, (k + 5) % 8);
+      old_values[k] = word_value(k, addr[k]);
+      stores[k].delete();
+      stores[k].push_back(push_word_store(k, 1, 6, addr[k], mask, store_time));
+      load_labels[k] = push_load(k, load_port, 5, addr[k], 0, 0, store_time + delay);
+    end
+    drain();
+
+    // Wait for the stall to end, because the drain does not see stores
+    // that are held in the windows and the buffer.
+    if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (cache_result[last_fill_labels[k]].accept_cycle >= cache_result[stores[k][0].label].accept_cycle) begin
+        model.fail($sformatf("%s: cluster %0d store accepted at cycle %0d, not after the %0d stores that fill the buffer (the last at %0d)",
+                             what, k, cache_result[stores[k][0].label].accept_cycle, depth[k], cache_result[last_fill_labels[k]].accept_cycle));
+      end
+      expect_load_while_held(what, k, load_labels[k], noc_write_stall_until[k]);
+      expect_stored_bytes(failures, k, load_port, load_labels[k], addr[k], old_values[k], stores[k],
+                          $sformatf("NoC writes held to cycle %0d", noc_write_stall_until[k]));
+      noc_write_stall_until[k] = 0;
+    end
+    fail_round(what, failures, slices);
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // Port 0 misses on line X, loads another word of X a cycle later, which is
+  // replayed until the fill of X ends 70 cycles after its read, and stores a
+  // third word of X, which waits for that load. Port 1 then stores part of
+  // word W of a warm line, which waits for the older store, and loads W two
+  // cycles later. The load must return within seven cycles with the stored
+  // bytes over W.
+  task automatic hit_behind_store_waiting_for_older_store();
+    word_store_t stores [int][$];
+    int load_labels [6];
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    bit [36:0] line_key [6];
+    longint start;
+    string what;
+    string failures [$];
+    what = "load behind a store waiting for an older store";
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    start = cycle + 4;
+    for (int k = 0; k < slices; k++) begin
+      line_key[k] = {3'(k), line_of(private_addr(k, 64 * 44 + 8 + k, 0))};
+      void'(push_load(k, 0, 7, private_addr(k, 64 * 44 + 8 + k, 2), 0, 0, start));
+      void'(push_load(k, 0, 6, private_addr(k, 64 * 44 + 8 + k, 3), 0, 0, start + 1));
+      void'(push_store(k, 0, 5, private_addr(k, 64 * 44 + 8 + k, 4), random64(), 8'hFF, 0, 0, start + 2));
+      addr[k] = private_addr(k, 64 * 9 + (k + 6) % 8, (k + 1) % 8);
+      old_values[k] = word_value(k, addr[k]);
+      stores[k].delete();
+      stores[k].push_back(push_word_store(k, 1, 6, addr[k], 8'h12, start + 3));
+      load_labels[k] = push_load(k, 1, 4, addr[k], 0, 0, start + 5);
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (!line_fill_end.exists(line_key[k])) begin
+        model.fail($sformatf("%s: cluster %0d the fill of line %h never happened", what, k, line_key[k][33:0]));
+        continue;
+      end
+      if (cache_result.exists(load_labels[k]) && line_fill_end[line_key[k]] <= cache_result[load_labels[k]].accept_cycle) begin
+        model.fail($sformatf("%s: cluster %0d the fill of line %h ended at cycle %0d, before the load was accepted at %0d, so the store did not wait",
+                             what, k, line_key[k][33:0], line_fill_end[line_key[k]], cache_result[load_labels[k]].accept_cycle));
+      end
+      expect_stored_bytes(failures, k, 1, load_labels[k], addr[k], old_values[k], stores[k],
+                          $sformatf("the store waited for port 0's store behind a miss whose fill ended at cycle %0d", line_fill_end[line_key[k]]));
+    end
+    fail_round(what, failures, slices);
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // With the NoC writes held and the write buffer full, two or three stores
+  // of word W of a warm line wait on both ports, with full and partial
+  // masks, and the ports then load W back to back, one load a cycle. Each
+  // load must return within seven cycles with the bytes of all the stores,
+  // newest over oldest. Loads of other banks keep both ports busy from the
+  // cycle in which a waiting store could otherwise be looked up again, so
+  // no store holds W's bank while a load of W wants it.
+  task automatic hits_behind_stores_of_their_word();
+    word_step_t plan [$];
+    word_store_t stores [int][$];
+    int load_labels [int][$];
+    int load_ports [int][$];
+    int depth [6];
+    int fills;
+    int fill_count [2];
+    int bank;
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    longint start;
+    longint word_start;
+    longint stall_end;
+    string what;
+    string failures [$];
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      plan.delete();
+      case (round)
+        0: begin
+          what = "loads behind two partial stores of their word";
+          plan.push_back(word_step(0, 0, WORD_STORE, 8'h3C));
+          plan.push_back(word_step(1, 1, WORD_STORE, 8'h0F));
+          plan.push_back(word_step(1, 2, WORD_FILL));
+          plan.push_back(word_step(0, 3, WORD_LOAD));
+          plan.push_back(word_step(1, 3, WORD_FILL));
+          plan.push_back(word_step(0, 4, WORD_FILL));
+          plan.push_back(word_step(1, 4, WORD_LOAD));
+        end
+        1: begin
+          what = "loads behind a full and a partial store of their word";
+          plan.push_back(word_step(1, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(0, 1, WORD_STORE, 8'hA5));
+          plan.push_back(word_step(0, 4, WORD_FILL));
+          plan.push_back(word_step(1, 4, WORD_LOAD));
+          plan.push_back(word_step(0, 5, WORD_LOAD));
+          plan.push_back(word_step(1, 5, WORD_FILL));
+        end
+        2: begin
+          what = "loads behind three stores of their word, the newest full";
+          plan.push_back(word_step(0, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 1, WORD_STORE, 8'h5A));
+          plan.push_back(word_step(0, 4, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 4, WORD_FILL));
+          plan.push_back(word_step(0, 5, WORD_LOAD));
+          plan.push_back(word_step(1, 5, WORD_FILL));
+          plan.push_back(word_step(0, 6, WORD_FILL));
+          plan.push_back(word_step(1, 6, WORD_LOAD));
+        end
+        default: begin
+          what = "loads behind three stores of their word, the newest partial";
+          plan.push_back(word_step(1, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(0, 1, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 2, WORD_STORE, 8'hC3));
+          plan.push_back(word_step(1, 5, WORD_LOAD));
+          plan.push_back(word_step(0, 5, WORD_FILL));
+          plan.push_back(word_step(0, 6, WORD_LOAD));
+          plan.push_back(word_step(1, 6, WORD_FILL));
+        end
+      endcase
+      start = cycle + 4;
+      stall_end = 0;
+      for (int k = 0; k < slices; k++) begin
+        word_start = start + depth[k] / 2 + 8;
+        noc_write_stall_until[k] = word_start + 60;
+        if (noc_write_stall_until[k] > stall_end) stall_end = noc_write_stall_until[k];
+        for (int p = 0; p < ports; p++) begin
+          fills = (depth[k] + 1 - p) / 2;
+          for (int e = 0; e < fills; e++) begin
+            void'(push_store(k, p, e, private_addr(k, 64 * (48 + 2 * e + p) + 8 * round, e), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
+          end
+        end
+        bank = (k + 3 * round) % 8;
+        addr[k] = private_addr(k, 64 * 9 + (k + round) % 8, bank);
+        old_values[k] = word_value(k, addr[k]);
+        stores[k].delete();
+        load_labels[k].delete();
+        load_ports[k].delete();
+        fill_count = '{0, 0};
+        foreach (plan[i]) begin
+          if (plan[i].kind == WORD_STORE) begin
+            stores[k].push_back(push_word_store(k, plan[i].p, 6, addr[k], plan[i].mask, word_start + plan[i].offset));
+          end else if (plan[i].kind == WORD_LOAD) begin
+            load_labels[k].push_back(push_load(k, plan[i].p, 4, addr[k], 0, 0, word_start + plan[i].offset));
+            load_ports[k].push_back(plan[i].p);
+          end else begin
+            void'(push_load(k, plan[i].p, 3, private_addr(k, 64 * 9 + (k + 4) % 8, (bank + 1 + 4 * plan[i].p + fill_count[plan[i].p]) % 8), 0, 0,
+                            word_start + plan[i].offset));
+            fill_count[plan[i].p] = (fill_count[plan[i].p] + 1) % 2;
+          end
+        end
+      end
+      drain();
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+      drain();
+      $display("  round %0d: %s", round, what);
+      failures.delete();
+      for (int k = 0; k < slices; k++) begin
+        foreach (load_labels[k][i]) begin
+          expect_load_while_held(what, k, load_labels[k][i], noc_write_stall_until[k]);
+          expect_stored_bytes(failures, k, load_ports[k][i], load_labels[k][i], addr[k], old_values[k], stores[k],
+                              $sformatf("NoC writes held to cycle %0d", noc_write_stall_until[k]));
+        end
+        noc_write_stall_until[k] = 0;
+      end
+      fail_round(what, failures, slices * load_labels[0].size());
+    end
+    noc_defaults();
+    noc_fast();
   endtask
 
   task automatic test_cache_cases();
@@ -3181,6 +3443,16 @@ module ccu_tb;
     loads_behind_store_of_their_word();
     $display("%0.1f ns: load hits in order behind a bank held for a merge", $realtime);
     hits_in_order_behind_merge();
+
+    // loads of a word whose older stores wait, on either port
+    $display("%0.1f ns: load behind a store of its port waiting for buffer room", $realtime);
+    hit_behind_store_waiting_for_room(1, 4, 8'hFA);
+    $display("%0.1f ns: load behind a store of the other port waiting for buffer room", $realtime);
+    hit_behind_store_waiting_for_room(0, 3, 8'hB7);
+    $display("%0.1f ns: load behind a store waiting for an older store", $realtime);
+    hit_behind_store_waiting_for_older_store();
+    $display("%0.1f ns: loads behind two and three waiting stores of their word", $realtime);
+    hits_behind_stores_of_their_word();
     noc_defaults();
   endtask
 
