@@ -3209,6 +3209,70 @@ module ccu_tb;
     noc_fast();
   endtask
 
+  // Both ports load warm lines in every cycle, each port on banks of its
+  // own. Port 0's load X and port 1's load R of bank b are accepted in one
+  // cycle, so R loses the bank to X. Port 0's next load A of bank b then
+  // meets R, which is older, and loses in turn. The load B of another bank
+  // right behind A must still return within seven cycles, while A may be
+  // late. In the second round port 1 offers nothing in A's cycle.
+  task automatic hits_behind_lost_bank();
+    int first_labels [6];
+    int other_labels [6];
+    int lost_labels [6];
+    int next_labels [6];
+    int bank;
+    longint start;
+    longint next_accept;
+    longint next_answer;
+    string what;
+    string failures [$];
+    warm_behind_hit_lines();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      what = round == 0 ? "load hit behind a hit that lost its bank, port 1 busy" : "load hit behind a hit that lost its bank, port 1 idle for a cycle";
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        bank = (k + 3 * round) % 8;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 10; i++) begin
+          if (i == 2) first_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, bank), 0, 0, start + i);
+          else if (i == 3) lost_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, bank), 0, 0, start + i);
+          else if (i == 4) next_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, (bank + 1) % 8), 0, 0, start + i);
+          else void'(push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, (bank + 2 + i % 2) % 8), 0, 0, start + i));
+          if (i == 2) other_labels[k] = push_load(k, 1, i % 8, private_addr(k, 64 * 9 + (k + 4) % 8, bank), 0, 0, start + i);
+          else if (i != 3 || round == 0) void'(push_load(k, 1, i % 8, private_addr(k, 64 * 9 + (k + 4) % 8, (bank + 4 + i % 4) % 8), 0, 0, start + i));
+        end
+      end
+      drain();
+      failures.delete();
+      for (int k = 0; k < slices; k++) begin
+        bank = (k + 3 * round) % 8;
+        if (!cache_result.exists(first_labels[k]) || !cache_result.exists(other_labels[k]) || !cache_result.exists(lost_labels[k]) ||
+            !cache_result.exists(next_labels[k])) begin
+          model.fail($sformatf("%s: cluster %0d a load got no response", what, k));
+          continue;
+        end
+        next_accept = cache_result[next_labels[k]].accept_cycle;
+        next_answer = cache_result[next_labels[k]].response_cycle;
+        $display("  cluster %0d: loads of bank %0d accepted at cycle %0d on port 0 and %0d on port 1, port 0's next load of it at %0d and answered at %0d, the load of bank %0d behind it at %0d and answered at %0d",
+                 k, bank, cache_result[first_labels[k]].accept_cycle, cache_result[other_labels[k]].accept_cycle,
+                 cache_result[lost_labels[k]].accept_cycle, cache_result[lost_labels[k]].response_cycle, (bank + 1) % 8, next_accept, next_answer);
+        if (cache_result[first_labels[k]].accept_cycle != cache_result[other_labels[k]].accept_cycle ||
+            cache_result[lost_labels[k]].accept_cycle != cache_result[first_labels[k]].accept_cycle + 1) begin
+          model.fail($sformatf("%s: cluster %0d loads of bank %0d accepted at cycle %0d on port 0 and %0d on port 1 and at %0d on port 0, expected in one cycle and the next",
+                               what, k, bank, cache_result[first_labels[k]].accept_cycle, cache_result[other_labels[k]].accept_cycle,
+                               cache_result[lost_labels[k]].accept_cycle));
+        end
+        if (next_answer - next_accept > 7) begin
+          failures.push_back($sformatf("cluster %0d port 0 load of bank %0d accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, behind the load of bank %0d accepted at %0d and answered at %0d",
+                                       k, (bank + 1) % 8, next_accept, next_answer, next_answer - next_accept, bank,
+                                       cache_result[lost_labels[k]].accept_cycle, cache_result[lost_labels[k]].response_cycle));
+        end
+      end
+      fail_round(what, failures, slices);
+    end
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -3453,6 +3517,10 @@ module ccu_tb;
     hit_behind_store_waiting_for_older_store();
     $display("%0.1f ns: loads behind two and three waiting stores of their word", $realtime);
     hits_behind_stores_of_their_word();
+
+    // a hit behind a hit of its port that lost its bank to the other port
+    $display("%0.1f ns: load hits behind a hit that lost its bank", $realtime);
+    hits_behind_lost_bank();
     noc_defaults();
   endtask
 
