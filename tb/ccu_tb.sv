@@ -536,10 +536,7 @@ module ccu_tb;
     bit load;
     bit partial;
     bit holds_bank;
-    bit answered;
-    int previous;
     longint accept;
-    longint first_lookup;
     longint last_lookup;
     longint write_bound;
   } bank_user_t;
@@ -642,13 +639,13 @@ module ccu_tb;
   int window_misses [6];
   longint last_accept [6];
 
-  // Hit latency. Requests are kept by bank (8k + bank) and port (2k + p)
-  // until the traffic drains, so that each load hit answered late can be
-  // judged against every access that could have held its bank.
+  // Hit latency. Requests are kept by bank (8k + bank), and the cycles in
+  // which each port (2k + p) accepted a request, until the traffic drains,
+  // so that each load hit answered late can be judged against every access
+  // that could have held its bank.
   bank_user_t bank_users [$];
   int bank_user_list [int][$];
-  int port_open_users [int][$];
-  int port_last_user [int];
+  bit port_accepts [int][longint];
   int word_open_stores [bit [39:0]][$];
   int line_open_loads [bit [36:0]][$];
   bit [1:0] hit_slots [int][longint];
@@ -886,15 +883,11 @@ module ccu_tb;
     user.load = !item.op;
     user.partial = item.op && item.mask != 8'hFF && item.mask != 8'h00;
     user.holds_bank = !item.op || item.mask != 8'h00;
-    user.previous = port_last_user.exists(2 * k + p) ? port_last_user[2 * k + p] : -1;
     user.accept = cycle;
-    user.answered = 0;
-    user.first_lookup = cycle;
     user.last_lookup = -1;
     user.write_bound = -1;
     bank_users.push_back(user);
-    port_last_user[2 * k + p] = bank_users.size() - 1;
-    port_open_users[2 * k + p].push_back(bank_users.size() - 1);
+    port_accepts[2 * k + p][cycle] = 1;
     if (user.holds_bank) bank_user_list[8 * k + bank].push_back(bank_users.size() - 1);
     if (item.op && user.holds_bank) word_open_stores[{3'(k), user.word}].push_back(bank_users.size() - 1);
     if (!item.op) line_open_loads[{3'(k), line_of(item.addr)}].push_back(bank_users.size() - 1);
@@ -997,12 +990,11 @@ module ccu_tb;
   endfunction
 
   // Take an answered load. A hit is looked up seven cycles before its
-  // response, a miss earlier, and every older request of a hit's port before it.
+  // response, a miss earlier.
   function automatic void load_answered(int k, int p, load_record_t record, int latency);
     bit [36:0] line_key;
     late_hit_t late;
     int key;
-    int index;
     if (record.user < 0 || record.user >= bank_users.size()) return;
     line_key = {3'(k), line_of(record.addr)};
     bound_last_lookup(record.user, cycle - 7);
@@ -1023,12 +1015,6 @@ module ccu_tb;
     key = 8 * k + late.bank;
     if (hit_slots.exists(key) && hit_slots[key].exists(late.lookup)) hit_slots[key][late.lookup] |= 2'(1 << p);
     else hit_slots[key][late.lookup] = 2'(1 << p);
-    while (port_open_users[2 * k + p].size() != 0) begin
-      index = port_open_users[2 * k + p].pop_front();
-      if (index == record.user) break;
-      bound_last_lookup(index, late.lookup - 1);
-    end
-    bank_users[record.user].answered = 1;
     hits_measured++;
     if (latency <= 7) note_hit_latency(k, p, late.word, late.accept, latency);
     else late_hits.push_back(late);
@@ -1070,48 +1056,50 @@ module ccu_tb;
     return 0;
   endfunction
 
-  // A late hit met a bank conflict when, in a cycle in which it was next to
-  // be looked up on its port, its bank was wanted by an older request of the
-  // other port, held for a partial store's merge or claimed by a fill word
-  // that had waited. It is next once the request ahead of it has been looked
-  // up for the last time.
+  // Tell whether a request could have been looked up in a cycle from first
+  // to last. A port looks up the request that it accepted at the last edge,
+  // and a waiting one only in a cycle without a new request.
+  function automatic bit lookup_between(int index, longint first, longint last);
+    int port_key;
+    longint from;
+    longint to;
+    port_key = 2 * bank_users[index].k + bank_users[index].p;
+    from = first < bank_users[index].accept ? bank_users[index].accept : first;
+    to = last_lookup_of(index);
+    if (to > last) to = last;
+    for (longint c = from; c <= to; c++) begin
+      if (c == bank_users[index].accept || !port_accepts[port_key].exists(c)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A late hit met a bank conflict when, in a cycle from its acceptance to
+  // its lookup, its bank was taken by an older request of the other port,
+  // held for a partial store's merge or claimed by a fill word that had
+  // waited. A partial store holds its bank in the two cycles after its lookup.
   function automatic bit bank_conflict(late_hit_t late);
     int key;
     longint first;
     longint last;
     bank_user_t user;
     key = 8 * late.k + late.bank;
-    first = bank_users[late.user].first_lookup;
+    first = late.accept;
     last = late.lookup - 1;
     if (first > last) return 0;
     foreach (bank_user_list[key][i]) begin
       int index;
-      longint start_lookup;
-      longint end_lookup;
       index = bank_user_list[key][i];
       if (index == late.user) continue;
       user = bank_users[index];
-      start_lookup = user.first_lookup;
-      end_lookup = last_lookup_of(index);
       if (user.p != late.p && (user.accept < late.accept || (user.accept == late.accept && user.p == 0)) &&
-          start_lookup <= last && end_lookup >= first) return 1;
-      if (user.partial && start_lookup + 1 <= last && end_lookup + 2 >= first) return 1;
+          lookup_between(index, first, last)) return 1;
+      if (user.partial && lookup_between(index, first - 2, last - 1)) return 1;
     end
     return fill_claim(key, first, last);
   endfunction
 
   // Judge the late hits once traffic has drained, then forget the requests.
-  // A request is next to be looked up once the one ahead of it has been, for
-  // the last time if that was a hit, else at least once.
   function automatic void settle_hit_latency();
-    int previous;
-    longint ready;
-    foreach (bank_users[i]) begin
-      previous = bank_users[i].previous;
-      if (previous < 0) continue;
-      ready = bank_users[previous].answered ? bank_users[previous].last_lookup + 1 : bank_users[previous].first_lookup + 1;
-      if (ready > bank_users[i].first_lookup) bank_users[i].first_lookup = ready;
-    end
     foreach (late_hits[i]) begin
       if (bank_conflict(late_hits[i])) begin
         hits_excused++;
@@ -1124,8 +1112,7 @@ module ccu_tb;
     late_hits.delete();
     bank_users.delete();
     bank_user_list.delete();
-    port_open_users.delete();
-    port_last_user.delete();
+    port_accepts.delete();
     word_open_stores.delete();
     line_open_loads.delete();
     hit_slots.delete();
@@ -2744,14 +2731,138 @@ module ccu_tb;
     noc_fast();
   endtask
 
+  // loads behind stores of their word
+
+  typedef struct {
+    int label;
+    int p;
+    bit [63:0] data;
+    bit [7:0] mask;
+  } word_store_t;
+
+  localparam int WORD_FILL = 0;
+  localparam int WORD_STORE = 1;
+  localparam int WORD_LOAD = 2;
+
+  typedef struct {
+    int p;
+    int offset;
+    int kind;
+    bit [7:0] mask;
+  } word_step_t;
+
+  function automatic word_step_t word_step(int p, int offset, int kind, bit [7:0] mask = 8'h00);
+    word_step_t step_item;
+    step_item.p = p;
+    step_item.offset = offset;
+    step_item.kind = kind;
+    step_item.mask = mask;
+    return step_item;
+  endfunction
+
+  function automatic bit [63:0] word_value(int k, bit [39:0] addr);
+    return model.view[k].exists(word_of(addr)) ? model.view[k][word_of(addr)] : model.memory_read(word_of(addr));
+  endfunction
+
+  // Queue a store whose acceptance cycle is recorded.
+  function automatic word_store_t push_word_store(int k, int p, int core, bit [39:0] addr, bit [7:0] mask, longint not_before);
+    word_store_t store;
+    store.p = p;
+    store.data = random64();
+    store.mask = mask;
+    store.label = push_store(k, p, core, addr, store.data, mask, 0, 0, not_before);
+    cache_result[store.label] = '{default: 0};
+    return store;
+  endfunction
+
+  // The word as it stood, with the bytes of every store accepted ahead of
+  // the load over it, oldest first and port 0 first within a cycle.
+  function automatic bit [63:0] value_after_stores(bit [63:0] old, word_store_t stores [$], int p, longint accept);
+    bit [63:0] value;
+    bit [15:0] applied;
+    longint at;
+    longint best;
+    int pick;
+    value = old;
+    applied = 0;
+    for (int n = 0; n < stores.size(); n++) begin
+      pick = -1;
+      best = 0;
+      foreach (stores[i]) begin
+        at = cache_result[stores[i].label].accept_cycle;
+        if (applied[i] || at == 0 || at > accept || (at == accept && !(stores[i].p == 0 && p == 1))) continue;
+        if (pick < 0 || at < best || (at == best && stores[i].p < stores[pick].p)) begin
+          pick = i;
+          best = at;
+        end
+      end
+      if (pick < 0) break;
+      applied[pick] = 1;
+      value = merge_bytes(value, stores[pick].data, stores[pick].mask);
+    end
+    return value;
+  endfunction
+
+  function automatic string stores_text(word_store_t stores [$]);
+    string text;
+    text = "";
+    foreach (stores[i]) begin
+      text = {text, i == 0 ? "" : ", ", $sformatf("mask %h on port %0d at cycle %0d", stores[i].mask, stores[i].p,
+                                                  cache_result[stores[i].label].accept_cycle)};
+    end
+    return text;
+  endfunction
+
+  // Fail a round of a case once, with its first failure in full.
+  function automatic void fail_round(string what, string failures [$], int loads);
+    if (failures.size() == 0) return;
+    model.fail($sformatf("%s: %0d of %0d loads failed, the first: %s", what, failures.size(), loads, failures[0]));
+  endfunction
+
+  // Note a load behind stores of its word that took more than seven cycles
+  // or did not return the stored bytes over the word.
+  function automatic void expect_stored_bytes(ref string failures [$], input int k, input int p, input int label, input bit [39:0] addr,
+                                              input bit [63:0] old, input word_store_t stores [$], input string context_text);
+    longint accept;
+    longint answer;
+    bit [63:0] expected;
+    if (!cache_result.exists(label) || !cache_result[label].done) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h got no response, %s", k, p, addr, context_text));
+      return;
+    end
+    accept = cache_result[label].accept_cycle;
+    answer = cache_result[label].response_cycle;
+    expected = value_after_stores(old, stores, p, accept);
+    $display("  cluster %0d port %0d: load of %h accepted at cycle %0d, answered at %0d with %h, behind stores with %s", k, p, addr,
+             accept, answer, cache_result[label].data, stores_text(stores));
+    if (answer - accept > 7) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, with %h where %h was expected, %s",
+                                   k, p, addr, accept, answer, answer - accept, cache_result[label].data, expected, context_text));
+    end else if (cache_result[label].data !== expected) begin
+      failures.push_back($sformatf("cluster %0d port %0d load of %h accepted at cycle %0d returned %h at cycle %0d, expected %h, %s",
+                                   k, p, addr, accept, cache_result[label].data, answer, expected, context_text));
+    end
+  endfunction
+
+  // Fail a case whose load came after the NoC writes resumed, since its
+  // stores no longer had to wait then.
+  function automatic void expect_load_while_held(string what, int k, int label, longint stall_end);
+    if (cache_result.exists(label) && cache_result[label].accept_cycle > stall_end) begin
+      model.fail($sformatf("%s: cluster %0d load accepted at cycle %0d, after the NoC writes resumed at cycle %0d, so its stores never waited",
+                           what, k, cache_result[label].accept_cycle, stall_end));
+    end
+  endfunction
+
   // With the NoC writes held, full stores from both ports fill the write
   // buffer. Each port then stores a whole word of a warm line, which waits
   // in the window for room, and loads that word right behind it. The load
-  // must wait for the store and return its data. A round accepts five
-  // requests on each port, so the waiting store takes the next window entry
-  // in each of the four rounds.
+  // must return the store's data within seven cycles, while the store still
+  // waits. A round accepts five requests on each port, so the waiting store
+  // takes the next window entry in each of the four rounds.
   task automatic loads_behind_store_of_their_word();
     int load_labels [6][2];
+    word_store_t stores [int][$];
+    string failures [$];
     int depth [6];
     int fills;
     int pads;
@@ -2776,25 +2887,30 @@ module ccu_tb;
           for (int e = 0; e < fills; e++) begin
             void'(push_store(k, p, e, private_addr(k, 64 * (26 + e) + 50 + p, word), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
           end
-          void'(push_store(k, p, 4, private_addr(k, line, word), random64(), 8'hFF, 0, 0, fills == 0 ? start : 0));
+          stores[2 * k + p].delete();
+          stores[2 * k + p].push_back(push_word_store(k, p, 4, private_addr(k, line, word), 8'hFF, fills == 0 ? start : 0));
           load_labels[k][p] = push_load(k, p, 5, private_addr(k, line, word), 0);
           for (int i = 0; i < pads; i++) void'(push_load(k, p, 6, private_addr(k, line, (word + 1 + i) % 8), 0));
         end
       end
       drain();
 
-      // check that each load waited for its store
+      // Wait for the stall to end, because the loads return before their
+      // stores go and the drain does not see stores held in the windows.
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+      drain();
+
+      // check that each load took its store's data in seven cycles
+      failures.delete();
       for (int k = 0; k < slices; k++) begin
         noc_write_stall_until[k] = 0;
         for (int p = 0; p < ports; p++) begin
-          if (!cache_result.exists(load_labels[k][p]) || !cache_result[load_labels[k][p]].done) begin
-            model.fail($sformatf("cluster %0d port %0d: load behind a waiting store of its word got no response", k, p));
-          end else if (cache_result[load_labels[k][p]].response_cycle <= stall_end) begin
-            model.fail($sformatf("cluster %0d port %0d: load of word %0d accepted at cycle %0d answered at %0d, before the NoC writes resumed after cycle %0d, so the store before it did not wait",
-                                 k, p, 4 * p + round, cache_result[load_labels[k][p]].accept_cycle, cache_result[load_labels[k][p]].response_cycle, stall_end));
-          end
+          expect_load_while_held("load behind a waiting store of its word", k, load_labels[k][p], stall_end);
+          expect_stored_bytes(failures, k, p, load_labels[k][p], private_addr(k, 64 * 25 + 50 + p, 4 * p + round), 0, stores[2 * k + p],
+                              $sformatf("NoC writes held to cycle %0d", stall_end));
         end
       end
+      fail_round($sformatf("loads behind a waiting store of their word, round %0d", round), failures, 2 * slices);
       if (cache_result.exists(load_labels[0][0]) && cache_result.exists(load_labels[0][1])) begin
         $display("  round %0d: NoC writes held to cycle %0d, cluster 0 answered the loads behind the stores at cycle %0d and %0d", round,
                  stall_end, cache_result[load_labels[0][0]].response_cycle, cache_result[load_labels[0][1]].response_cycle);
@@ -2804,8 +2920,8 @@ module ccu_tb;
 
   // A partial store on one port holds its bank for the next two lookup
   // slots. The other port loads that bank in one of them and another bank
-  // in the cycle after. The held load has not been looked up yet, so the
-  // load behind it must not go first, and the two return in order.
+  // in the cycle after. The held load waits for the merge, and the load
+  // behind it meets no conflict and must return within seven cycles.
   task automatic hits_in_order_behind_merge();
     int held_labels [6];
     int next_labels [6];
@@ -2814,6 +2930,9 @@ module ccu_tb;
     longint start;
     longint held_accept;
     longint held_answer;
+    longint next_accept;
+    longint next_answer;
+    string failures [$];
     for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 27 + 52 + p, 0), 0));
     drain();
     /* verilator unroll_disable */
@@ -2827,6 +2946,7 @@ module ccu_tb;
         next_labels[k] = push_load(k, port, 2, private_addr(k, 64 * 27 + 52 + port, 6), 0);
       end
       drain();
+      failures.delete();
       for (int k = 0; k < slices; k++) begin
         if (!cache_result.exists(held_labels[k]) || !cache_result.exists(next_labels[k])) begin
           model.fail($sformatf("cluster %0d port %0d: a load beside a partial store got no response", k, port));
@@ -2834,15 +2954,322 @@ module ccu_tb;
         end
         held_accept = cache_result[held_labels[k]].accept_cycle;
         held_answer = cache_result[held_labels[k]].response_cycle;
+        next_accept = cache_result[next_labels[k]].accept_cycle;
+        next_answer = cache_result[next_labels[k]].response_cycle;
+        if (k == 0) $display("  round %0d: cluster 0 port %0d, held load accepted at cycle %0d and answered at %0d, next load accepted at %0d and answered at %0d",
+                             round, port, held_accept, held_answer, next_accept, next_answer);
         if (held_answer - held_accept <= 7) begin
           model.fail($sformatf("cluster %0d port %0d: load of a bank held for a merge answered in %0d cycles, so it never waited for the bank",
                                k, port, held_answer - held_accept));
         end
-        if (cache_result[next_labels[k]].response_cycle <= held_answer) begin
-          model.fail($sformatf("cluster %0d port %0d: load accepted at cycle %0d answered at %0d, ahead of the older load of a held bank accepted at %0d and answered at %0d",
-                               k, port, cache_result[next_labels[k]].accept_cycle, cache_result[next_labels[k]].response_cycle, held_accept, held_answer));
+        if (next_answer - next_accept > 7) begin
+          failures.push_back($sformatf("cluster %0d port %0d load of another bank accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, behind the load of a held bank accepted at %0d and answered at %0d",
+                                       k, port, next_accept, next_answer, next_answer - next_accept, held_accept, held_answer));
         end
       end
+      fail_round($sformatf("load behind a load of a bank held for a merge, round %0d", round), failures, slices);
+    end
+  endtask
+
+  // With the NoC writes held, full stores of port 0 to lines that are not
+  // cached fill the write buffer. Port 1 then stores part of word W of a
+  // warm line, which waits for room, and a port loads W a few cycles later.
+  // The load must return within seven cycles with the stored bytes over W.
+  // The writes resume 60 cycles after the store.
+  task automatic hit_behind_store_waiting_for_room(int load_port, int delay, bit [7:0] mask);
+    word_store_t stores [int][$];
+    int load_labels [6];
+    int last_fill_labels [6];
+    int depth [6];
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    longint start;
+    longint store_time;
+    longint stall_end;
+    string what;
+    string failures [$];
+    what = $sformatf("load on port %0d behind a store waiting for buffer room", load_port);
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    start = cycle + 4;
+    stall_end = 0;
+    for (int k = 0; k < slices; k++) begin
+      store_time = start + depth[k] + 4;
+      noc_write_stall_until[k] = store_time + 60;
+      if (noc_write_stall_until[k] > stall_end) stall_end = noc_write_stall_until[k];
+      for (int e = 0; e < depth[k]; e++) begin
+        last_fill_labels[k] = push_store(k, 0, e % 8, private_addr(k, 64 * (40 + e) + 8 * load_port, e % 8), random64(), 8'hFF, 0, 0,
+                                         e == 0 ? start : 0);
+      end
+      cache_result[last_fill_labels[k]] = '{default: 0};
+      addr[k] = private_addr(k, 64 * 9 + (k + 3) % 8, (k + 5) % 8);
+      old_values[k] = word_value(k, addr[k]);
+      stores[k].delete();
+      stores[k].push_back(push_word_store(k, 1, 6, addr[k], mask, store_time));
+      load_labels[k] = push_load(k, load_port, 5, addr[k], 0, 0, store_time + delay);
+    end
+    drain();
+
+    // Wait for the stall to end, because the drain does not see stores
+    // that are held in the windows and the buffer.
+    if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (cache_result[last_fill_labels[k]].accept_cycle >= cache_result[stores[k][0].label].accept_cycle) begin
+        model.fail($sformatf("%s: cluster %0d store accepted at cycle %0d, not after the %0d stores that fill the buffer (the last at %0d)",
+                             what, k, cache_result[stores[k][0].label].accept_cycle, depth[k], cache_result[last_fill_labels[k]].accept_cycle));
+      end
+      expect_load_while_held(what, k, load_labels[k], noc_write_stall_until[k]);
+      expect_stored_bytes(failures, k, load_port, load_labels[k], addr[k], old_values[k], stores[k],
+                          $sformatf("NoC writes held to cycle %0d", noc_write_stall_until[k]));
+      noc_write_stall_until[k] = 0;
+    end
+    fail_round(what, failures, slices);
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // Port 0 misses on line X, loads another word of X a cycle later, which is
+  // replayed until the fill of X ends 70 cycles after its read, and stores a
+  // third word of X, which waits for that load. Port 1 then stores part of
+  // word W of a warm line, which waits for the older store, and loads W two
+  // cycles later. The load must return within seven cycles with the stored
+  // bytes over W.
+  task automatic hit_behind_store_waiting_for_older_store();
+    word_store_t stores [int][$];
+    int load_labels [6];
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    bit [36:0] line_key [6];
+    longint start;
+    string what;
+    string failures [$];
+    what = "load behind a store waiting for an older store";
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    start = cycle + 4;
+    for (int k = 0; k < slices; k++) begin
+      line_key[k] = {3'(k), line_of(private_addr(k, 64 * 44 + 8 + k, 0))};
+      void'(push_load(k, 0, 7, private_addr(k, 64 * 44 + 8 + k, 2), 0, 0, start));
+      void'(push_load(k, 0, 6, private_addr(k, 64 * 44 + 8 + k, 3), 0, 0, start + 1));
+      void'(push_store(k, 0, 5, private_addr(k, 64 * 44 + 8 + k, 4), random64(), 8'hFF, 0, 0, start + 2));
+      addr[k] = private_addr(k, 64 * 9 + (k + 6) % 8, (k + 1) % 8);
+      old_values[k] = word_value(k, addr[k]);
+      stores[k].delete();
+      stores[k].push_back(push_word_store(k, 1, 6, addr[k], 8'h12, start + 3));
+      load_labels[k] = push_load(k, 1, 4, addr[k], 0, 0, start + 5);
+    end
+    drain();
+    for (int k = 0; k < slices; k++) begin
+      if (!line_fill_end.exists(line_key[k])) begin
+        model.fail($sformatf("%s: cluster %0d the fill of line %h never happened", what, k, line_key[k][33:0]));
+        continue;
+      end
+      if (cache_result.exists(load_labels[k]) && line_fill_end[line_key[k]] <= cache_result[load_labels[k]].accept_cycle) begin
+        model.fail($sformatf("%s: cluster %0d the fill of line %h ended at cycle %0d, before the load was accepted at %0d, so the store did not wait",
+                             what, k, line_key[k][33:0], line_fill_end[line_key[k]], cache_result[load_labels[k]].accept_cycle));
+      end
+      expect_stored_bytes(failures, k, 1, load_labels[k], addr[k], old_values[k], stores[k],
+                          $sformatf("the store waited for port 0's store behind a miss whose fill ended at cycle %0d", line_fill_end[line_key[k]]));
+    end
+    fail_round(what, failures, slices);
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // With the NoC writes held and the write buffer full, two or three stores
+  // of word W of a warm line wait on both ports, with full and partial
+  // masks, and the ports then load W back to back, one load a cycle. Each
+  // load must return within seven cycles with the bytes of all the stores,
+  // newest over oldest. Loads of other banks keep both ports busy from the
+  // cycle in which a waiting store could otherwise be looked up again, so
+  // no store holds W's bank while a load of W wants it.
+  task automatic hits_behind_stores_of_their_word();
+    word_step_t plan [$];
+    word_store_t stores [int][$];
+    int load_labels [int][$];
+    int load_ports [int][$];
+    int depth [6];
+    int fills;
+    int fill_count [2];
+    int bank;
+    bit [63:0] old_values [6];
+    bit [39:0] addr [6];
+    longint start;
+    longint word_start;
+    longint stall_end;
+    string what;
+    string failures [$];
+    for (int k = 0; k < slices; k++) check_slice_id(k, depth[k]);
+    warm_behind_hit_lines();
+    noc_read_latency_min = 70;
+    noc_read_latency_max = 70;
+    noc_write_latency_min = 1;
+    noc_write_latency_max = 1;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      plan.delete();
+      case (round)
+        0: begin
+          what = "loads behind two partial stores of their word";
+          plan.push_back(word_step(0, 0, WORD_STORE, 8'h3C));
+          plan.push_back(word_step(1, 1, WORD_STORE, 8'h0F));
+          plan.push_back(word_step(1, 2, WORD_FILL));
+          plan.push_back(word_step(0, 3, WORD_LOAD));
+          plan.push_back(word_step(1, 3, WORD_FILL));
+          plan.push_back(word_step(0, 4, WORD_FILL));
+          plan.push_back(word_step(1, 4, WORD_LOAD));
+        end
+        1: begin
+          what = "loads behind a full and a partial store of their word";
+          plan.push_back(word_step(1, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(0, 1, WORD_STORE, 8'hA5));
+          plan.push_back(word_step(0, 4, WORD_FILL));
+          plan.push_back(word_step(1, 4, WORD_LOAD));
+          plan.push_back(word_step(0, 5, WORD_LOAD));
+          plan.push_back(word_step(1, 5, WORD_FILL));
+        end
+        2: begin
+          what = "loads behind three stores of their word, the newest full";
+          plan.push_back(word_step(0, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 1, WORD_STORE, 8'h5A));
+          plan.push_back(word_step(0, 4, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 4, WORD_FILL));
+          plan.push_back(word_step(0, 5, WORD_LOAD));
+          plan.push_back(word_step(1, 5, WORD_FILL));
+          plan.push_back(word_step(0, 6, WORD_FILL));
+          plan.push_back(word_step(1, 6, WORD_LOAD));
+        end
+        default: begin
+          what = "loads behind three stores of their word, the newest partial";
+          plan.push_back(word_step(1, 0, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(0, 1, WORD_STORE, 8'hFF));
+          plan.push_back(word_step(1, 2, WORD_STORE, 8'hC3));
+          plan.push_back(word_step(1, 5, WORD_LOAD));
+          plan.push_back(word_step(0, 5, WORD_FILL));
+          plan.push_back(word_step(0, 6, WORD_LOAD));
+          plan.push_back(word_step(1, 6, WORD_FILL));
+        end
+      endcase
+      start = cycle + 4;
+      stall_end = 0;
+      for (int k = 0; k < slices; k++) begin
+        word_start = start + depth[k] / 2 + 8;
+        noc_write_stall_until[k] = word_start + 60;
+        if (noc_write_stall_until[k] > stall_end) stall_end = noc_write_stall_until[k];
+        for (int p = 0; p < ports; p++) begin
+          fills = (depth[k] + 1 - p) / 2;
+          for (int e = 0; e < fills; e++) begin
+            void'(push_store(k, p, e, private_addr(k, 64 * (48 + 2 * e + p) + 8 * round, e), random64(), 8'hFF, 0, 0, e == 0 ? start : 0));
+          end
+        end
+        bank = (k + 3 * round) % 8;
+        addr[k] = private_addr(k, 64 * 9 + (k + round) % 8, bank);
+        old_values[k] = word_value(k, addr[k]);
+        stores[k].delete();
+        load_labels[k].delete();
+        load_ports[k].delete();
+        fill_count = '{0, 0};
+        foreach (plan[i]) begin
+          if (plan[i].kind == WORD_STORE) begin
+            stores[k].push_back(push_word_store(k, plan[i].p, 6, addr[k], plan[i].mask, word_start + plan[i].offset));
+          end else if (plan[i].kind == WORD_LOAD) begin
+            load_labels[k].push_back(push_load(k, plan[i].p, 4, addr[k], 0, 0, word_start + plan[i].offset));
+            load_ports[k].push_back(plan[i].p);
+          end else begin
+            void'(push_load(k, plan[i].p, 3, private_addr(k, 64 * 9 + (k + 4) % 8, (bank + 1 + 4 * plan[i].p + fill_count[plan[i].p]) % 8), 0, 0,
+                            word_start + plan[i].offset));
+            fill_count[plan[i].p] = (fill_count[plan[i].p] + 1) % 2;
+          end
+        end
+      end
+      drain();
+      if (cycle <= stall_end) step(int'(stall_end - cycle) + 1);
+      drain();
+      $display("  round %0d: %s", round, what);
+      failures.delete();
+      for (int k = 0; k < slices; k++) begin
+        foreach (load_labels[k][i]) begin
+          expect_load_while_held(what, k, load_labels[k][i], noc_write_stall_until[k]);
+          expect_stored_bytes(failures, k, load_ports[k][i], load_labels[k][i], addr[k], old_values[k], stores[k],
+                              $sformatf("NoC writes held to cycle %0d", noc_write_stall_until[k]));
+        end
+        noc_write_stall_until[k] = 0;
+      end
+      fail_round(what, failures, slices * load_labels[0].size());
+    end
+    noc_defaults();
+    noc_fast();
+  endtask
+
+  // Both ports load warm lines in every cycle, each port on banks of its
+  // own. Port 0's load X and port 1's load R of bank b are accepted in one
+  // cycle, so R loses the bank to X. Port 0's next load A of bank b then
+  // meets R, which is older, and loses in turn. The load B of another bank
+  // right behind A must still return within seven cycles, while A may be
+  // late. In the second round port 1 offers nothing in A's cycle.
+  task automatic hits_behind_lost_bank();
+    int first_labels [6];
+    int other_labels [6];
+    int lost_labels [6];
+    int next_labels [6];
+    int bank;
+    longint start;
+    longint next_accept;
+    longint next_answer;
+    string what;
+    string failures [$];
+    warm_behind_hit_lines();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      what = round == 0 ? "load hit behind a hit that lost its bank, port 1 busy" : "load hit behind a hit that lost its bank, port 1 idle for a cycle";
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        bank = (k + 3 * round) % 8;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 10; i++) begin
+          if (i == 2) first_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, bank), 0, 0, start + i);
+          else if (i == 3) lost_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, bank), 0, 0, start + i);
+          else if (i == 4) next_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, (bank + 1) % 8), 0, 0, start + i);
+          else void'(push_load(k, 0, i % 8, private_addr(k, 64 * 9 + k, (bank + 2 + i % 2) % 8), 0, 0, start + i));
+          if (i == 2) other_labels[k] = push_load(k, 1, i % 8, private_addr(k, 64 * 9 + (k + 4) % 8, bank), 0, 0, start + i);
+          else if (i != 3 || round == 0) void'(push_load(k, 1, i % 8, private_addr(k, 64 * 9 + (k + 4) % 8, (bank + 4 + i % 4) % 8), 0, 0, start + i));
+        end
+      end
+      drain();
+      failures.delete();
+      for (int k = 0; k < slices; k++) begin
+        bank = (k + 3 * round) % 8;
+        if (!cache_result.exists(first_labels[k]) || !cache_result.exists(other_labels[k]) || !cache_result.exists(lost_labels[k]) ||
+            !cache_result.exists(next_labels[k])) begin
+          model.fail($sformatf("%s: cluster %0d a load got no response", what, k));
+          continue;
+        end
+        next_accept = cache_result[next_labels[k]].accept_cycle;
+        next_answer = cache_result[next_labels[k]].response_cycle;
+        $display("  cluster %0d: loads of bank %0d accepted at cycle %0d on port 0 and %0d on port 1, port 0's next load of it at %0d and answered at %0d, the load of bank %0d behind it at %0d and answered at %0d",
+                 k, bank, cache_result[first_labels[k]].accept_cycle, cache_result[other_labels[k]].accept_cycle,
+                 cache_result[lost_labels[k]].accept_cycle, cache_result[lost_labels[k]].response_cycle, (bank + 1) % 8, next_accept, next_answer);
+        if (cache_result[first_labels[k]].accept_cycle != cache_result[other_labels[k]].accept_cycle ||
+            cache_result[lost_labels[k]].accept_cycle != cache_result[first_labels[k]].accept_cycle + 1) begin
+          model.fail($sformatf("%s: cluster %0d loads of bank %0d accepted at cycle %0d on port 0 and %0d on port 1 and at %0d on port 0, expected in one cycle and the next",
+                               what, k, bank, cache_result[first_labels[k]].accept_cycle, cache_result[other_labels[k]].accept_cycle,
+                               cache_result[lost_labels[k]].accept_cycle));
+        end
+        if (next_answer - next_accept > 7) begin
+          failures.push_back($sformatf("cluster %0d port 0 load of bank %0d accepted at cycle %0d answered at %0d, %0d cycles where at most 7 were expected, behind the load of bank %0d accepted at %0d and answered at %0d",
+                                       k, (bank + 1) % 8, next_accept, next_answer, next_answer - next_accept, bank,
+                                       cache_result[lost_labels[k]].accept_cycle, cache_result[lost_labels[k]].response_cycle));
+        end
+      end
+      fail_round(what, failures, slices);
     end
   endtask
 
@@ -3080,6 +3507,20 @@ module ccu_tb;
     loads_behind_store_of_their_word();
     $display("%0.1f ns: load hits in order behind a bank held for a merge", $realtime);
     hits_in_order_behind_merge();
+
+    // loads of a word whose older stores wait, on either port
+    $display("%0.1f ns: load behind a store of its port waiting for buffer room", $realtime);
+    hit_behind_store_waiting_for_room(1, 4, 8'hFA);
+    $display("%0.1f ns: load behind a store of the other port waiting for buffer room", $realtime);
+    hit_behind_store_waiting_for_room(0, 3, 8'hB7);
+    $display("%0.1f ns: load behind a store waiting for an older store", $realtime);
+    hit_behind_store_waiting_for_older_store();
+    $display("%0.1f ns: loads behind two and three waiting stores of their word", $realtime);
+    hits_behind_stores_of_their_word();
+
+    // a hit behind a hit of its port that lost its bank to the other port
+    $display("%0.1f ns: load hits behind a hit that lost its bank", $realtime);
+    hits_behind_lost_bank();
     noc_defaults();
   endtask
 
