@@ -729,8 +729,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Two cache ports want one bank in one cycle
-     - The older request goes first, port 0 for requests accepted in one
-       cycle. The other waits in its port's window and is looked up in a
+     - A request accepted at the last edge goes ahead of a waiting one, and
+       otherwise the older request goes first, port 0 for requests accepted
+       in one cycle. The other waits in its port's window and is looked up in a
        cycle in which its port holds ``_ready`` at 0, two cycles later at the
        earliest. Requests that its port accepts meanwhile keep their latency.
    * - A request that has to wait, with load hits accepted behind it on its

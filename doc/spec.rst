@@ -90,24 +90,29 @@ compare and way select, the bank read, the read crossbar and the output
 register. It returns within seven cycles of acceptance when it meets no bank
 conflict, and two hits on different banks complete in each cycle.
 
-When both ports want one bank, the older request takes it. Of two requests
-accepted in one cycle, port 0 counts as the older. The request that loses
-waits in its window for a later lookup slot.
+When both ports want one bank, a request accepted at the last edge takes it
+ahead of a waiting one, and otherwise the older request takes it. Of two
+requests accepted in one cycle, port 0 counts as the older. A waiting request
+that the port offers in its oldest turn (below) counts as new, so the oldest
+request of the slice always gets its bank. The request that loses waits in
+its window for a later lookup slot.
 
 Each port holds up to four accepted requests in a window until they are
 decided. It looks up one request per cycle, and the request accepted at the
 last edge goes first, so every request is looked up in the cycle after its
 acceptance unless its bank is taken. A request waits in the window when its
-bank was taken (by an older request of the other port, a partial store's
-merge or a fill word that has waited), or when its decision is to wait (a
-miss whose line has an open tracker, a miss while the fill queues are full, a
-store that waits for buffer room, and the other cases below). Waiting
-requests are looked up, oldest first, in a cycle without a new request. The
+bank was taken (by a request of the other port that goes first, a partial
+store's merge or a fill word that has waited), or when its decision is to
+wait (a miss whose line has an open tracker, a miss while the fill queues
+are full, a store that waits for buffer room, and the other cases below).
+Waiting requests are looked up in a cycle without a new request. The
 port makes such a cycle by holding its ready at 0 for one cycle, in the cycle
 after a request lost its bank and once in every four cycles while a replayed
 request waits. The drop comes from a register, because the bank check is too
-late in the cycle for the ready output. Requests accepted after a waiting
-request go past it, within these rules:
+late in the cycle for the ready output. A free slot goes to the oldest
+request that has not been looked up, and every slot that the count of four
+makes (the oldest turn) goes to the oldest waiting request. Requests
+accepted after a waiting request go past it, within these rules:
 
 * A load that hits takes the bytes of every older store of its word that
   still waits in either window, the newest store's bytes over older ones,
@@ -126,8 +131,12 @@ a port whose oldest request waits accepts three more and then holds its ready
 at 0 until that request goes.
 
 A store that hits writes its word into the bank. A store with a partial byte
-mask reads the word, merges it and writes it back, and holds the bank for two
-cycles. All stores with a nonzero mask, hits and misses alike, also enter the
+mask reads the word in the cycle after its decision, merges it and writes it
+back two cycles later. A request of that bank decided in either of the two
+cycles after the merge's decision is replayed and offered again two cycles
+later, so that it neither reads the word before the merge writes it nor takes
+the merge's write slot. A partial store that only waits holds no bank. All
+stores with a nonzero mask, hits and misses alike, also enter the
 write-through buffer.
 
 Misses and fills

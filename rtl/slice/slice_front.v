@@ -236,6 +236,7 @@ module slice_front #(
     wire [3:0] stage3_onehot [0:1];
     wire [1:0] issue_port;
     wire [1:0] retire_port;
+    wire [1:0] merge_replay;
     wire [1:0] stage3_valid;
     wire [1:0] stage2_entry [0:1];
     wire [1:0] try_issue;
@@ -244,6 +245,8 @@ module slice_front #(
     wire [1:0] touch_valid;
     wire [7:0] touch_row [0:1];
     wire issue1_older;
+    wire issue1_first;
+    wire [1:0] issue_urgent;
     wire [1:0] issue_null;
     wire [1:0] issue_partial;
     wire [2:0] issue_bank [0:1];
@@ -272,8 +275,6 @@ module slice_front #(
     reg [15:0] seq_done;
     reg seq_hold;
     reg [15:0] age;
-    reg [7:0] reserve3;
-    reg [7:0] reserve4;
     reg [7:0] claim1;
     reg [7:0] claim2;
     reg alloc1_valid;
@@ -303,7 +304,8 @@ module slice_front #(
     wire tag_write_now;
     wire [7:0] claim_now;
     wire [7:0] bank_blocked;
-    wire [7:0] partial_issue;
+    wire [7:0] merge_busy;
+    wire [7:0] merge_bank [0:1];
     wire [7:0] idle_tracker;
     wire [7:0] free_tracker;
     wire [7:0] pending_tracker;
@@ -453,6 +455,8 @@ module slice_front #(
                     tried <= 1'b0;
                 end else if (issue_port[PORT] & (issue_entry_of[PORT] == SLOT)) begin
                     tried <= 1'b1;
+                end else if (merge_replay[PORT] & stage3_onehot[PORT][SLOT]) begin
+                    tried <= 1'b0;
                 end
             end
 
@@ -513,26 +517,28 @@ module slice_front #(
         end
     endgenerate
 
-    // Reserve bank slots at issue, three cycles ahead. A partial store also
-    // holds the next two slots for its merge, and an urgent fill queue takes
-    // a slot ahead of the ports.
-    assign claim_now = fill_urgent & ~claim1 & ~claim2 & ~reserve3;
-    assign bank_blocked = reserve3 | claim_now;
+    // Let an urgent fill queue take a bank slot at issue, three cycles ahead
+    // of the ports.
+    assign claim_now = fill_urgent & ~claim1 & ~claim2;
+    assign bank_blocked = claim_now;
     assign tag_write_now = alloc2_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            reserve3 <= 8'h00;
-            reserve4 <= 8'h00;
             claim1 <= 8'h00;
             claim2 <= 8'h00;
         end else begin
-            reserve3 <= reserve4 | partial_issue;
-            reserve4 <= partial_issue;
             claim1 <= claim_now;
             claim2 <= claim1;
         end
     end
+
+    // A partial store's merge reads its bank in the cycle after its decision
+    // and writes it two cycles later. Any request of that bank decided in
+    // either of the two cycles after the merge's decision is replayed, so
+    // that it neither reads the word before the merge writes it nor takes
+    // the merge's write slot. A store that only waits holds no bank.
+    assign merge_busy = merge_bank[0] | merge_bank[1];
 
     // Read the LRU order once, for the port that can allocate. A load whose
     // partner in stage 3 is an older load is never allocated, so the choice
@@ -565,6 +571,8 @@ module slice_front #(
             reg arrival;
             reg [1:0] arrival_entry;
             reg retry_slot;
+            reg retry_by_count;
+            reg oldest_turn;
             reg [1:0] retry_count;
             reg [1:0] entry2;
             reg [1:0] entry3;
@@ -577,12 +585,14 @@ module slice_front #(
             wire [3:0] free_run;
             wire [2:0] advance;
             wire [3:0] waiting;
+            wire [3:0] fresh;
             wire [3:0] pick;
             wire [3:0] waiting_slot;
             wire [3:0] left_slot;
             wire [3:0] untried_left;
             wire [3:0] tried_left;
             wire retry_next;
+            wire retry_counted;
             wire [1:0] issue_entry;
             wire [2:0] issue_index;
             wire candidate;
@@ -676,6 +686,7 @@ module slice_front #(
             wire miss_kill;
             wire store_go;
             wire load_go;
+            wire merge_hit;
             wire bank_access;
 
             // bank stages
@@ -747,6 +758,8 @@ module slice_front #(
                     entry3 <= 2'd0;
                     arrival <= 1'b0;
                     retry_slot <= 1'b0;
+                    retry_by_count <= 1'b0;
+                    oldest_turn <= 1'b0;
                     retry_count <= 2'd0;
                     partial2 <= 1'b0;
                     partial3 <= 1'b0;
@@ -760,6 +773,8 @@ module slice_front #(
                     stage3 <= stage2;
                     arrival <= accept[p];
                     retry_slot <= retry_next;
+                    retry_by_count <= retry_counted;
+                    oldest_turn <= retry_by_count;
                     retry_count <= (|tried_left) ? retry_count + 2'd1 : 2'd0;
                     if (issue) begin
                         entry2 <= issue_entry;
@@ -791,6 +806,7 @@ module slice_front #(
                 assign slot_free[o] = ~window_valid[{P, slot}] | (retire & (entry3 == slot));
                 assign in_flight[o] = (stage2 & (entry2 == o)) | (stage3 & (entry3 == o));
                 assign waiting[o] = window_valid[{P, slot}] & ~in_flight[slot];
+                assign fresh[o] = waiting[o] & ~window_tried[{P, slot}];
                 assign waiting_slot[o] = window_valid[4*p + o] & ~in_flight[o];
             end
             assign free_run[0] = (count != 3'd0) & slot_free[0];
@@ -800,10 +816,12 @@ module slice_front #(
             assign advance = {2'b0, free_run[0]} + {2'b0, free_run[1]} + {2'b0, free_run[2]} + {2'b0, free_run[3]};
 
             // Look up the request accepted at the last edge, else the oldest
-            // waiting one. Waiting requests are tried only in a slot without
-            // a new request, so every request accepted after them keeps its
-            // cycle.
-            assign pick = lowest4(waiting);
+            // waiting one that has not been looked up. Waiting requests are
+            // tried only in a slot without a new request, so every request
+            // accepted after them keeps its cycle. Every fourth slot goes to
+            // the oldest waiting request, which may be what the other port
+            // waits for.
+            assign pick = (|fresh & ~oldest_turn) ? lowest4(fresh) : lowest4(waiting);
             assign issue_entry = arrival ? arrival_entry : head + encode4(pick);
             assign issue_entry_of[p] = issue_entry;
             assign issue_index = {P, issue_entry};
@@ -813,20 +831,23 @@ module slice_front #(
             assign issue_bank[p] = window_word[issue_index][2:0];
             assign issue_onehot = 8'd1 << issue_bank[p];
 
-            // Give a contested bank to the older candidate, port 0 for requests
-            // accepted together. Each side sees the other's attempt before this
-            // check, so the logic has no loop.
+            // Give a contested bank to a new request ahead of a retry, and
+            // otherwise to the older candidate, port 0 for requests accepted
+            // together. A retry in its port's oldest turn counts as new, so
+            // the oldest request of the slice always gets its bank. Each side
+            // sees the other's attempt before this check, so the logic has no
+            // loop.
+            assign issue_urgent[p] = arrival | oldest_turn;
             if (p == 0) begin : g_first
                 assign other_conflict = want_issue[1] & ~issue_null[1] & ~issue_null[0]
-                                      & (issue_bank[0] == issue_bank[1]) & issue1_older;
+                                      & (issue_bank[0] == issue_bank[1]) & issue1_first;
             end else begin : g_second
                 assign other_conflict = want_issue[0] & ~issue_null[0] & ~issue_null[1]
-                                      & (issue_bank[0] == issue_bank[1]) & ~issue1_older;
+                                      & (issue_bank[0] == issue_bank[1]) & ~issue1_first;
             end
 
             // allow one partial-store merge in flight per port
-            assign bank_free = ~|(issue_onehot & bank_blocked)
-                             & ~(issue_partial[p] & (|(issue_onehot & reserve4) | partial2 | partial3));
+            assign bank_free = ~|(issue_onehot & bank_blocked) & ~(issue_partial[p] & (partial2 | partial3));
 
             assign want_issue[p] = running & candidate & ~bist_busy & ~tag_write_now & ~response_skip
                                  & (issue_null[p] | bank_free);
@@ -843,9 +864,9 @@ module slice_front #(
             assign left_slot = waiting_slot & ~(issue ? (4'd1 << issue_entry) : 4'h0);
             assign untried_left = left_slot & ~window_tried[4*p +: 4];
             assign tried_left = (left_slot & window_tried[4*p +: 4]) | ((stage3 & ~go[p]) ? (4'd1 << entry3) : 4'h0);
+            assign retry_counted = |tried_left & (retry_count == 2'd3);
             assign retry_next = (|untried_left & (~retry_slot | |(untried_left & (untried_left - 4'd1))))
-                              | (|tried_left & (retry_count == 2'd3))
-                              | (candidate & ~arrival & ~issue);
+                              | retry_counted | (candidate & ~arrival & ~issue) | merge_replay[p];
 
             // compare with the other port's window
             assign stage2_entry[p] = entry2;
@@ -1033,8 +1054,10 @@ module slice_front #(
             assign load_kill = q_older & pair_line3 & c3_store[Q] & ~hit;
             assign miss_kill = q_older & ~c3_store[Q];
 
-            assign store_go = base_go[p] & ~store_kill;
-            assign load_go = stage3 & ~store3 & ~bist_busy & ~load_kill & (hit | (base_alloc[p] & ~miss_kill));
+            assign merge_hit = |(merge_busy & (8'd1 << bank3)) & ~null3;
+            assign merge_replay[p] = stage3 & ~go[p] & merge_hit;
+            assign store_go = base_go[p] & ~store_kill & ~merge_hit;
+            assign load_go = stage3 & ~store3 & ~bist_busy & ~load_kill & ~merge_hit & (hit | (base_alloc[p] & ~miss_kill));
             assign go[p] = store_go | load_go;
             assign retire = go[p];
             assign alloc[p] = load_go & ~hit;
@@ -1167,6 +1190,7 @@ module slice_front #(
             assign forward_bytes = {{8{forward_mask6[7]}}, {8{forward_mask6[6]}}, {8{forward_mask6[5]}}, {8{forward_mask6[4]}},
                                     {8{forward_mask6[3]}}, {8{forward_mask6[2]}}, {8{forward_mask6[1]}}, {8{forward_mask6[0]}}};
 
+            assign merge_bank[p] = ({8{part4}} & access_bank) | ({8{part5}} & bank5);
             assign touch_valid[p] = touch;
             assign touch_row[p] = access_row;
 
@@ -1263,10 +1287,8 @@ module slice_front #(
 
     // compare the ages of the two candidates
     assign issue1_older = ~age[{issue_entry_of[0], issue_entry_of[1]}];
+    assign issue1_first = (issue_urgent[1] & ~issue_urgent[0]) | ((issue_urgent[1] == issue_urgent[0]) & issue1_older);
 
-    // reserve merge slots for partial stores
-    assign partial_issue = ((try_issue[0] & issue_partial[0]) ? (8'd1 << issue_bank[0]) : 8'h00)
-                         | ((try_issue[1] & issue_partial[1]) ? (8'd1 << issue_bank[1]) : 8'h00);
 
     // Register the allocation and apply it to the trackers and line state a
     // cycle later, to keep the tag compare out of their next state. Lookups
