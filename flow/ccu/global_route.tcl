@@ -46,6 +46,13 @@ report_corners 5_1_grt_routed
 # Fit each slice's clock to the spine's registers on these wires
 source $::env(PROJECT)/flow/ccu/clock_offset.tcl
 source $::env(PROJECT)/flow/ccu/clock_refit.tcl
+
+# Read the constraints again after the fit. The port delays count from the
+# register nearest the mean arrival, and the one chosen on the tree's
+# estimate read 771.9 ps against a mean of 691.5 ps after the fit
+# (top-route-22), which put 80 ps of false slack loss on the slice inputs.
+read_constraints_built $main_sdc
+source $::env(PROJECT)/flow/common/flow_exceptions.tcl
 report_corners 5_1_grt_refit
 
 # Repair slew and capacitance on routed wires
