@@ -73,6 +73,21 @@ place_macro -macro_name [lindex $tags 0] -orientation MY \
 place_macro -macro_name [lindex $tags 1] -orientation R0 \
   -location [list [snap [expr {$centre + $tag_channel / 2}]] $tag_y]
 
+# Thin the cells at the mouth of copy 1's east channel
+# The NoC read data runs down the channel between copy 1 and the east banks
+# and turns into the cell area at the copy's south-east corner. There global
+# routing used 92% of the M3 tracks, and the detailed router's last
+# violations stayed (slice-route-13). Global placement fills at most 60% of
+# the sites in this box. The blockage is soft, because the legalizer takes a
+# partial blockage as a hard one, empties the rows and fails on the taps.
+set mouth_density 60
+set copy_box [[$block findInst [lindex $tags 1]] getBBox]
+set mouth_x [expr {double([$copy_box xMax]) / $dbu}]
+set mouth_y [expr {double([$copy_box yMin]) / $dbu}]
+set mouth [create_blockage -max_density $mouth_density -region [list $mouth_x \
+  [expr {$mouth_y - 3 * $grid}] [expr {$mouth_x + 10 * $grid}] [expr {$mouth_y + 4 * $grid}]]]
+$mouth setSoft
+
 # Home macros
 # Home tags, values and waiters stand in a row near the south edge, pins
 # west, with a channel beside each for the home pipeline.
