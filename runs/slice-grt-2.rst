@@ -107,6 +107,13 @@ Result
      - 54.3%, 57.0%
      - 54.3%, 57.0%
 
+Copies of both tree databases were also routed globally at a 30% adjustment
+with 10 congestion rounds, to see where the slice first runs short.
+slice-route-13's overflowed in 46 gcells by 64 tracks, most of them on the
+tag copies' south edges: 17 at ``u_tag0``'s south-east corner, 8 at
+``u_tag1``'s south-west corner, 5 at its south-east corner and 12 at
+``u_tag0``'s north-west corner. slice-grt-2's routed without overflow.
+
 The floorplan check (``make slice-check``) passes on the placement. The
 worst hold endpoint is now ``u_fill.g_tracker[7].read_sent`` behind
 ``noc_rd_req_ready`` (placed at x 114.64 um, outside the box), one of the
