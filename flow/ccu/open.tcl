@@ -17,8 +17,17 @@ proc set_routing {} {
 # The padding spreads it along the spine and leaves room for pin access.
 # Every stage that legalizes sets it, since it is not kept in the database.
 proc set_padding {} {
-  global cell_padding
+  global cell_padding select_masters select_padding
   set_placement_padding -global -left $cell_padding -right $cell_padding
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regsub {_ASAP7_75t_.*$} [$master getName] {}] in $select_masters} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left $select_padding -right $select_padding
 }
 
 # Read the slice views with the kit's

@@ -7,10 +7,22 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 # The spine holds about 2,700 um2 of cells in 38,000 um2 of rows, so the
 # density only keeps each group of cells near its pins. Timing-driven
 # placement pulls the registers that feed every slice toward the middle.
-set place_density 0.35
+# At 0.35 it packed the crossbar's selects there to the target. On
+# top-route-22's global route the 20 um windows at x 320 to 400 um, y 240 to
+# 280 um held 0.30 cell area and 7.7 pins per um2 (10.3 at most), against
+# 0.14 and 3.0 in the rest of the spine, and 853 of the 858 violations that
+# its detailed route left. The lower target spreads that group along the
+# spine, which has room for it.
+set place_density 0.22
 set place_timing_driven 1
 # Free sites on each side of every cell (set_padding in open.tcl)
 set cell_padding 1
+# The crossbar's AND-OR selects get two. On top-route-22, 83% to 99% of the
+# instances of each of these masters sat in x 240 to 400 um, y 240 to 280
+# um, so the padding acts on the crossbar alone. The global placer reads
+# only its own -pad arguments, so this padding takes effect at legalization.
+set select_masters {AO222x2 AO32x1 AO221x1 AO22x1 OAI22x1 OA222x2 OR3x2 AOI22x1}
+set select_padding 2
 # Largest overflow of a snapshot that a late divergence may return
 set place_divergence_overflow 0.235
 set setup_margin 10
