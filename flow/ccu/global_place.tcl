@@ -235,6 +235,46 @@ if {[regexp -line {^.*(GPL-0323|GPL-0998).*$} $placer_log diverged]} {
   puts "Global placement diverged late and returned its snapshot at overflow $snapshot_overflow"
 }
 
+# Pull far clamps toward their slice pins
+# The net from a slice output to its clamp is held, so repair cannot buffer
+# it. At the 0.22 target, with the last weight update at 0.29, the placer
+# left 221 clamps more than 150 um from their pins, those of slice 2's
+# configuration reply 397 um away next to u_regs, and that reply missed
+# setup by 216.9 ps at SS on the global route. A clamp beyond clamp_reach is
+# moved along the line to its pin until it is that far, and the rest of the
+# way is on its output net, which repair can buffer.
+set reach [ord::microns_to_dbu $clamp_reach]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_iso\d\.g_bit\[\d+\]\.u_and$} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal] || ![[[$other getInst] getMaster] isBlock]} {
+        continue
+      }
+      set pin [$other getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set box [$inst getBBox]
+      set dx [expr {[$box xMin] - $pin_x}]
+      set dy [expr {[$box yMin] - $pin_y}]
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance > $reach} {
+        set scale [expr {double($reach) / $distance}]
+        $inst setLocation [expr {$pin_x + int($dx * $scale)}] [expr {$pin_y + int($dy * $scale)}]
+        incr pulled
+      }
+    }
+  }
+}
+puts "Pulled $pulled clamps to within $clamp_reach um of their slice pins"
+
 # Find the clock port behind a register
 # A clock pin is followed back across clock gates and buffers to its port.
 proc clock_port_of {inst} {

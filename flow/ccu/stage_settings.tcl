@@ -23,6 +23,8 @@ set cell_padding 1
 # only its own -pad arguments, so this padding takes effect at legalization.
 set select_masters {AO222x2 AO32x1 AO221x1 AO22x1 OAI22x1 OA222x2 OR3x2 AOI22x1}
 set select_padding 2
+# Farthest a clamp may sit from its slice pin after global placement, in um
+set clamp_reach 150
 # Largest overflow of a snapshot that a late divergence may return
 set place_divergence_overflow 0.235
 set setup_margin 10
