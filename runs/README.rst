@@ -751,5 +751,15 @@ stage reached.
      - not routed
      - hit latency 7 (workload), 7 (all runs)
      - `bench-4 <bench-4.rst>`_
+   * - top-place-2
+     - ``ccu``
+     - placement density 0.22, select padding and clamp pull, on slice-route-12's early views: global route
+     - -64.3
+     - -5,171
+     - 13.9 SS, 10.0 FF
+     - 0
+     - not routed
+     - 6,746.5
+     - `top-place-2 <top-place-2.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
