@@ -146,9 +146,10 @@ What failed or was not checked
   was again on the NoC ready inputs (-61.5 ps), with hold met, on 53,496
   cells (8,267.3 um2, SLVT 3.5%). Its crossbar paths missed setup at
   placement (-59.4 ps) and at global route (-20.7 ps in the probe above), so
-  that change was not kept. The same update at a 0.26 target diverged at
-  0.232 with the strip at 11.1 pins per um2, and that run was stopped after
-  placement.
+  that change was not kept. With the clamp pull as well it placed the same
+  way (-59.4 ps) and was stopped after the tree. The same update at a 0.26
+  target diverged at 0.232 with the strip at 11.1 pins per um2, and that run
+  was stopped after placement.
 - No detailed route was run, so whether the remaining strip routes cleanly
   is not known. The FF hold after the tree (-2.1 ps) was repaired at global
   route.
