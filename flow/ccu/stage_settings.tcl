@@ -11,8 +11,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 # top-route-22's global route the 20 um windows at x 320 to 400 um, y 240 to
 # 280 um held 0.30 cell area and 7.7 pins per um2 (10.3 at most), against
 # 0.14 and 3.0 in the rest of the spine, and 853 of the 858 violations that
-# its detailed route left. The lower target spreads that group along the
-# spine, which has room for it.
+# its detailed route left. At 0.22 that block fell to 0.20 and 5.2
+# (top-place-2), though the selects still form one strip of about 7.5 pins
+# per um2 a little further west.
 set place_density 0.22
 set place_timing_driven 1
 # Free sites on each side of every cell (set_padding in open.tcl)
