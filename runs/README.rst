@@ -751,6 +751,16 @@ stage reached.
      - not routed
      - hit latency 7 (workload), 7 (all runs)
      - `bench-4 <bench-4.rst>`_
+   * - bench-5
+     - ``ccu``
+     - RTL of commit af1c795: bench 16 of 16, coverage, mutants (survivors 2, 6, 10, 12, control 94, 97)
+     - 0.0 (slice placed, ideal clocks, commit 93df81f)
+     - 0.0
+     - -62.1 (ideal clocks)
+     - not routed
+     - not routed
+     - hit latency 7 (workload), 7 (all runs); hits per cycle 2.000
+     - `bench-5 <bench-5.rst>`_
    * - top-place-2
      - ``ccu``
      - placement density 0.22, select padding and clamp pull, on slice-route-12's early views: global route
