@@ -212,10 +212,15 @@ foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2
 # improve, left the timing-driven pass a target density of 1.19, after which
 # the placer diverged and returned a snapshot at 0.24 overflow with the
 # crossbar packed mid-spine, and legalization then moved cells 18 um on average.
-# The timing-driven net weights are last updated at an overflow of 0.29.
+# The timing-driven net weights are last updated at an overflow of 0.35.
 # With the stock later updates, the one near 0.2 raised the wire length by
-# 16.5% in one step and the placer diverged (run top-route-2).
-set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 29}] : ""}]
+# 16.5% in one step and the placer diverged (run top-route-2). At the 0.22
+# target a last update at 0.29 was followed at once by a divergence, whose
+# snapshot kept the crossbar's selects in one 20 um strip at up to 9.3 pins
+# per um2 (top-place-2), and on the early views of slice-route-14 returned
+# a snapshot at 0.245, over the limit below. From 0.35 the placer converges
+# and spreads the spine to at most 5.7 pins per um2.
+set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 35}] : ""}]
 tee -quiet -variable placer_log [list global_placement -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding {*}$timing]
 puts $placer_log
