@@ -221,7 +221,7 @@ foreach {name patterns} [list fronthaul_stage1 $stage1_patterns fronthaul_stage2
 # a snapshot at 0.245, over the limit below. From 0.35 the placer converges
 # and spreads the spine to at most 5.7 pins per um2.
 set timing [expr {$place_timing_driven ? [list -timing_driven -timing_driven_net_reweight_overflow {79 64 49 35}] : ""}]
-tee -quiet -variable placer_log [list global_placement -density $place_density \
+tee -quiet -variable placer_log [list global_placement -density $place_density -overflow $place_overflow \
   -pad_left $cell_padding -pad_right $cell_padding {*}$timing]
 puts $placer_log
 # A divergence late in the run, once the overflow is under

@@ -28,6 +28,13 @@ set select_padding 2
 set clamp_reach 150
 # Largest overflow of a snapshot that a late divergence may return
 set place_divergence_overflow 0.235
+# Overflow at which global placement stops. On the early views of
+# slice-route-14 the placer diverged near iteration 350, after the regions
+# finished, at every target and weight schedule tried, and returned
+# snapshots at 0.239 to 0.246. Stopped at 0.18 it ends near iteration 316,
+# and the crossbar's selects reach at most 6.5 pins per um2 in a 20 um window
+# (9.9 in top-route-22).
+set place_overflow 0.18
 set setup_margin 10
 set hold_margin 10
 # Hold repair takes these cells alone (flow/common/hold_repair.tcl).
