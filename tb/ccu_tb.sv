@@ -674,6 +674,10 @@ module ccu_tb;
   longint ready_low_since [6];
   int ready_low_longest [6];
 
+  // cycles in which a cache port (2k + p) held ready at 0, while a test traces them
+  bit ready_trace;
+  longint ready_low_cycles [int][$];
+
   // Line refetch tracking, keyed by {cluster, line}. An acquire invalidates
   // the cluster's shared lines and a reset or memory test all of its lines,
   // so the next load of such a line must be served by a new NoC read.
@@ -1303,6 +1307,13 @@ module ccu_tb;
           if (cycle - ready_low_since[k] > ready_low_longest[k]) ready_low_longest[k] = int'(cycle - ready_low_since[k]);
           ready_low_since[k] = 0;
         end
+      end
+    end
+
+    // log ready at 0 on every cache port
+    if (ready_trace) begin
+      for (int k = 0; k < slices; k++) begin
+        for (int p = 0; p < ports; p++) if (!cache_req_ready[k][p]) ready_low_cycles[2 * k + p].push_back(cycle);
       end
     end
 
@@ -3273,6 +3284,79 @@ module ccu_tb;
     end
   endtask
 
+  // Collect the cycles from first to last in which a port held ready at 0.
+  function automatic void collect_ready_lows(int k, int p, longint first, longint last, ref longint lows [$]);
+    lows.delete();
+    if (!ready_low_cycles.exists(2 * k + p)) return;
+    foreach (ready_low_cycles[2 * k + p][i]) begin
+      if (ready_low_cycles[2 * k + p][i] >= first && ready_low_cycles[2 * k + p][i] <= last) lows.push_back(ready_low_cycles[2 * k + p][i]);
+    end
+  endfunction
+
+  function automatic string cycle_list(longint cycles [$]);
+    string text;
+    text = "";
+    foreach (cycles[i]) text = {text, i == 0 ? "" : ", ", $sformatf("%0d", cycles[i])};
+    return text;
+  endfunction
+
+  // One port offers back to back a partial store hit, a null store, a load
+  // hit, a second partial store hit and five more load hits, with the other
+  // port idle. The loads use banks that neither store uses. No request
+  // waits, so the port must hold ready at 1 from the first offer to the
+  // last acceptance. The ports swap roles in the second round.
+  // The second partial store comes three slots after the first, when a port
+  // takes a new merge again, so it waits only if the null store is taken
+  // for a merge.
+  task automatic ready_through_null_store();
+    int hit_labels [int][$];
+    int load_banks [6] = '{0, 1, 3, 4, 6, 7};
+    longint lows [$];
+    longint start;
+    longint last_accept;
+    int port;
+    string what;
+    what = "ready through a null store behind a partial store";
+    for (int k = 0; k < slices; k++) for (int line = 0; line < 3; line++) void'(push_load(k, line % 2, 0, private_addr(k, 64 * 56 + 20 + line, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        port = (k + round) % 2;
+        void'(push_store(k, port, 0, private_addr(k, 64 * 56 + 20, 2), random64(), 8'h0F, 0, 0, start));
+        void'(push_store(k, port, 1, private_addr(k, 64 * 56 + 21, 5), random64(), 8'h00, 0));
+        hit_labels[k].delete();
+        foreach (load_banks[i]) begin
+          hit_labels[k].push_back(push_load(k, port, 2 + i, private_addr(k, 64 * 56 + 22, load_banks[i]), 0));
+          if (i == 0) void'(push_store(k, port, 1, private_addr(k, 64 * 56 + 20, 5), random64(), 8'hF0, 0));
+        end
+      end
+      ready_low_cycles.delete();
+      ready_trace = 1;
+      drain();
+      ready_trace = 0;
+
+      // check ready from the first offer to the last acceptance
+      for (int k = 0; k < slices; k++) begin
+        port = (k + round) % 2;
+        if (!cache_result.exists(hit_labels[k][5])) begin
+          model.fail($sformatf("%s: cluster %0d port %0d last load got no response", what, k, port));
+          continue;
+        end
+        last_accept = cache_result[hit_labels[k][5]].accept_cycle;
+        collect_ready_lows(k, port, start, last_accept, lows);
+        $display("  cluster %0d port %0d: offered from cycle %0d, last load accepted at %0d and answered at %0d, ready at 0 in %0d cycles", k, port,
+                 start, last_accept, cache_result[hit_labels[k][5]].response_cycle, lows.size());
+        if (lows.size() != 0) begin
+          model.fail($sformatf("%s: cluster %0d port %0d ready fell at cycle %0d, between the first offer at cycle %0d and the last acceptance at %0d (ready at 0 in cycles %s)",
+                               what, k, port, lows[0], start, last_accept, cycle_list(lows)));
+        end
+        expect_hits_on_time(what, k, port, hit_labels[k], $sformatf("beside two partial stores and a null store offered from cycle %0d", start));
+      end
+    end
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -3521,6 +3605,10 @@ module ccu_tb;
     // a hit behind a hit of its port that lost its bank to the other port
     $display("%0.1f ns: load hits behind a hit that lost its bank", $realtime);
     hits_behind_lost_bank();
+
+    // ready of a port that has nothing to wait for
+    $display("%0.1f ns: ready through a null store behind a partial store", $realtime);
+    ready_through_null_store();
     noc_defaults();
   endtask
 
