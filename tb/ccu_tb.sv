@@ -3357,6 +3357,85 @@ module ccu_tb;
     end
   endtask
 
+  // Both ports load warm lines in every cycle, port 0 on banks 0 to 3 and
+  // port 1 on banks 4 to 7. Once, the ports accept loads of one bank in one
+  // cycle, and port 1's load loses the bank, as port 0 counts as the older.
+  // Port 1 must hold ready at 0 in the cycle after the loss and in no other,
+  // and port 0 never.
+  task automatic ready_after_lost_bank();
+    int hit_labels [int][$];
+    int winner_labels [6];
+    int lost_labels [6];
+    longint lows [$];
+    longint start;
+    longint lost_accept;
+    longint last_accept;
+    int bank;
+    string what;
+    what = "ready after one lost bank";
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 57 + 24 + p, 0), 0));
+    drain();
+    start = cycle + 4;
+    for (int k = 0; k < slices; k++) begin
+      bank = k % 4;
+      hit_labels[2 * k].delete();
+      hit_labels[2 * k + 1].delete();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        if (i == 3) begin
+          winner_labels[k] = push_load(k, 0, i % 8, private_addr(k, 64 * 57 + 24, bank), 0, 0, start + i);
+          lost_labels[k] = push_load(k, 1, i % 8, private_addr(k, 64 * 57 + 25, bank), 0, 0, start + i);
+          hit_labels[2 * k].push_back(winner_labels[k]);
+          continue;
+        end
+        hit_labels[2 * k].push_back(push_load(k, 0, i % 8, private_addr(k, 64 * 57 + 24, (bank + 1 + i % 3) % 4), 0, 0, start + i));
+
+        // The lost load keeps its window entry two cycles longer, so port 1
+        // skips one slot after the drop, or its window of four would fill.
+        if (i != 6 && i != 7) hit_labels[2 * k + 1].push_back(push_load(k, 1, i % 8, private_addr(k, 64 * 57 + 25, 4 + i % 4), 0, 0, start + i));
+      end
+    end
+    ready_low_cycles.delete();
+    ready_trace = 1;
+    drain();
+    ready_trace = 0;
+
+    // check each cluster's drop against the cycle of the loss
+    for (int k = 0; k < slices; k++) begin
+      bank = k % 4;
+      if (!cache_result.exists(lost_labels[k]) || !cache_result.exists(winner_labels[k])) begin
+        model.fail($sformatf("%s: cluster %0d a load of bank %0d got no response", what, k, bank));
+        continue;
+      end
+      lost_accept = cache_result[lost_labels[k]].accept_cycle;
+      if (lost_accept != cache_result[winner_labels[k]].accept_cycle) begin
+        model.fail($sformatf("%s: cluster %0d loads of bank %0d accepted at cycle %0d on port 0 and %0d on port 1, expected in one cycle", what, k, bank,
+                             cache_result[winner_labels[k]].accept_cycle, lost_accept));
+        continue;
+      end
+      if (cache_result[lost_labels[k]].response_cycle - lost_accept <= 7) begin
+        model.fail($sformatf("%s: cluster %0d port 1 load of bank %0d answered in %0d cycles, so it never lost its bank", what, k, bank,
+                             cache_result[lost_labels[k]].response_cycle - lost_accept));
+      end
+      for (int p = 0; p < ports; p++) begin
+        last_accept = cache_result.exists(hit_labels[2 * k + p][$]) ? cache_result[hit_labels[2 * k + p][$]].accept_cycle : cycle;
+        collect_ready_lows(k, p, start, last_accept, lows);
+        $display("  cluster %0d port %0d: bank %0d lost at cycle %0d, ready at 0 in cycles [%s] up to the last acceptance at %0d", k, p, bank,
+                 lost_accept + 1, cycle_list(lows), last_accept);
+        if (p == 0 && lows.size() != 0) begin
+          model.fail($sformatf("%s: cluster %0d port 0 won bank %0d but held ready at 0 in cycles %s", what, k, bank, cycle_list(lows)));
+        end
+        if (p == 1 && (lows.size() != 1 || lows[0] != lost_accept + 2)) begin
+          model.fail($sformatf("%s: cluster %0d port 1 held ready at 0 in cycles [%s], expected in cycle %0d only, after its load lost bank %0d at cycle %0d",
+                               what, k, cycle_list(lows), lost_accept + 2, bank, lost_accept + 1));
+        end
+        expect_hits_on_time(what, k, p, hit_labels[2 * k + p], $sformatf("beside a load that lost bank %0d at cycle %0d", bank, lost_accept + 1));
+      end
+      $display("  cluster %0d port 1: load that lost bank %0d accepted at cycle %0d and answered at %0d", k, bank, lost_accept,
+               cache_result[lost_labels[k]].response_cycle);
+    end
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -3606,9 +3685,11 @@ module ccu_tb;
     $display("%0.1f ns: load hits behind a hit that lost its bank", $realtime);
     hits_behind_lost_bank();
 
-    // ready of a port that has nothing to wait for
+    // ready of a port that has nothing to wait for, or one lost bank
     $display("%0.1f ns: ready through a null store behind a partial store", $realtime);
     ready_through_null_store();
+    $display("%0.1f ns: ready after one lost bank", $realtime);
+    ready_after_lost_bank();
     noc_defaults();
   endtask
 
