@@ -771,5 +771,15 @@ stage reached.
      - not routed
      - 6,746.5
      - `top-place-2 <top-place-2.rst>`_
+   * - top-route-23
+     - ``ccu``
+     - slice-route-14's early views, placement stopped at overflow 0.18: global route; detailed route stopped by the out-of-memory killer in its third pass
+     - -7.3
+     - -44.8
+     - 24.3 SS, 10.0 FF
+     - 0
+     - 33,293, 10,829 after two passes
+     - 7,196.3
+     - `top-route-23 <top-route-23.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
