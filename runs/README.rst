@@ -771,6 +771,26 @@ stage reached.
      - not routed
      - 6,746.5
      - `top-place-2 <top-place-2.rst>`_
+   * - slice-route-14
+     - ``ccu_slice``
+     - RTL of commit af1c795 with the corner blockage: routed clean, routed swap ECO, final database, GDS and views
+     - -35.5
+     - -444.2
+     - -11.2 FF
+     - 0
+     - 0 router violations after 22 passes
+     - 12,361.8 at global route (utilization 58.2%)
+     - `slice-route-14 <slice-route-14.rst>`_
+   * - slice-signoff-6
+     - ``ccu_slice``
+     - ``signoff`` on slice-route-14's final database: 23 passed; routing, LVS and record failed on stale pending rows only, electrical (5 slew pins), slack and clocks open
+     - -34.9 (output), -1.2 (internal)
+     - n/a
+     - -11.2 FF
+     - 0
+     - DRC and LVS pass
+     - 12,362 (61.47 mW, drop 0.270%)
+     - `slice-route-14 <slice-route-14.rst>`_
    * - top-route-23
      - ``ccu``
      - slice-route-14's early views, placement stopped at overflow 0.18: global route; detailed route stopped by the out-of-memory killer in its third pass
