@@ -11,101 +11,106 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_route_20.png" width="360" alt="Top after its clean detailed route (top-route-20): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_13.png" width="300" alt="Slice after its routed ECO (slice-route-13)">
+<img src="runs/pictures/ccu_route_23.png" width="360" alt="Top at global route (top-route-23): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_14.png" width="300" alt="Slice after its clean detailed route and routed ECO (slice-route-14)">
 
 ## Status
 
-The design is **not signed off**. The slice's RTL is that of commit
-ea5a9c6 and the top's crossbar that of commit a9a9954. slice-route-13 (the
-slice) reached a routed and extracted database after its routed ECO, and
-top-route-22 (the new crossbar, on slice-route-12's early views) was
-stopped in its detailed route. Neither reached a final database
-or a `signoff` run.
-The last routed and signed top is top-route-8 (top-signoff-2), and the best
-routed slice slice-route-7 after its ECO (slice-signoff-5), both of the
-first design. Figures name their run, and each run's record in `runs/`
-names its commit. The figures of this section come from commits 642cf97 to
-25fdab9 and the runs they name.
+The design is **not signed off**. The slice's RTL is that of commit af1c795,
+in which a load hit takes the bytes of waiting older stores of its word and
+each port looks up its newest request first, and the top's that of commit
+a9a9954. slice-route-14, the first layout of this slice RTL, routed clean (0
+router violations after 22 passes) and reached a final database, GDS and
+hand-off views. Its sign-off (slice-signoff-6) passes DRC, LVS, IR over the
+peak window and every RTL check, and leaves setup, hold and slew to close.
+top-route-23, the top on that slice's early views, reached global route at
+-7.3 ps with hold met, and its detailed route was stopped in its third pass.
+The last routed and signed top is top-route-8 (top-signoff-2), of the first
+design. Figures name their run, and each run's record in `runs/` names its
+commit. The figures of this section come from commits 93df81f to c2d8f9b and
+the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | RTL of commit ea5a9c6, routed and extracted after the swap ECO (the flow's own timing, not `signoff`): setup -33.9 ps, hold -19.0 ps (FF); first design signed at -9.7 ps and -4.4 ps | slice-route-13, slice-signoff-5 |
-| Clock, top | 983.04 MHz, no negative slack | new crossbar at global route on early slice views: setup -79.1 ps (NoC read-request ready into the slices), hold +28.8 ps (SS) and +10.1 ps (FF); RTL of commit 642cf97 routed and extracted (the final stage's own timing): setup -142.4 ps; first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-22, top-route-20, top-signoff-2 |
-| Hits per cycle per slice | at least 2 | 2 | bench-3, workload run |
-| Atomics per cycle per home | at least 1 | 1 | bench-3, workload run |
-| Hit latency without bank conflict | at most 7 cycles | **missed**: 10 in the workload run, 91 over all runs; a repair that read 7 and 7 missed the cluster ready's output budget by 163.1 ps and was taken back | bench-3 (commit ea5a9c6), bench-4 |
-| Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-5 (size) |
-| Static drop, slice | 0.3% | VDD 0.22%, VSS 0.19% (whole run, not the peak window) | slice-signoff-5 |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -34.9 ps (21 NoC write request outputs; -1.2 ps on one internal endpoint), hold -11.2 ps (FF) | slice-signoff-6 |
+| Clock, top | 983.04 MHz, no negative slack | repaired slice's early views at global route: setup -7.3 ps (NoC read data into the slices), hold +24.3 ps (SS) and +10.0 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-23, top-signoff-2 |
+| Hits per cycle per slice | at least 2 | 2 | bench-5, workload run |
+| Atomics per cycle per home | at least 1 | 1 | bench-5, workload run |
+| Hit latency without bank conflict | at most 7 cycles | 7 in every bench run, with the new cases of loads behind waiting stores of their word and behind a lost bank | bench-5 (commit af1c795) |
+| Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-6 (size) |
+| Static drop, slice | 0.3% | VDD 0.270%, VSS 0.264% over the peak window, 61.47 mW at TT | slice-signoff-6 |
 | Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
-| SLVT share | at most 25% | slice 10.3% at global route, top 0.4% at global route | slice-route-13, top-route-22 |
-| Slice utilization | 53 +- 3% | 57.0% at global route | slice-route-13 |
-| DRC and LVS, slice | clean | RTL of commit ea5a9c6: the detailed route left 2 M3 spacing violations, not read by `signoff`; first design: 14 router violations, one of them a short that LVS reads | slice-route-13, slice-signoff-5 |
+| SLVT share | at most 25% | slice 11.3% at global route, top 2.6% at global route | slice-route-14, top-route-23 |
+| Slice utilization | 53 +- 3% | **missed**: 58.2% at global route (54.2% at placement) | slice-route-14 |
+| DRC and LVS, slice | clean | clean: 0 router violations, `signoff` DRC and LVS pass | slice-route-14, slice-signoff-6 |
 | DRC and LVS, top | clean | RTL of commit 642cf97: the router left 0 violations (top-route-20), not read by `signoff`; first design: 4 router shorts, LVS fails on them | top-route-20, top-signoff-2 |
 
 Closed in this session:
 
-- The crossbar's sources hold two entries and a head pointer, and six
-  request flops carry the decoded destination to the arbiters (commit
-  a9a9954, design review L8). The grant no longer selects at 177 spread
-  head flops: the placed top met setup (+16.2 ps, against -73.6 ps in
-  top-route-21), and at global route every crossbar path met (top-route-22).
-  A lockstep simulation against the previous crossbar (60,000 random
-  cycles) found no output difference.
-- The top's tree splits leaves whose sinks span more than 60 um, as the
-  slice's does (commit e465987).
-- The bench sends compare-and-swaps that differ from the line in one bit,
-  back to back, so every compare bit passes through both crossbar source
-  entries (commit ebac766).
-- The slice's detailed route stops after 24 passes before its ECO (commit
-  73e85ab).
+- Load hits keep seven cycles (bench-5). A hit takes the bytes of every
+  older store of its word still waiting in either window, newest over
+  oldest, and no longer waits for them. Each port looks up the request of
+  the last edge first, and a request that lost its bank takes a slot that
+  the port frees by dropping `_ready` for a cycle from a register. A merge
+  replays the requests of its bank instead of reserving it at every lookup,
+  and a contested bank goes to a new request ahead of a retry (commits
+  93df81f and af1c795, design review E1 and E3 to E7). The cluster ports'
+  `_ready` still comes from registers only; the placed slice met setup
+  with ideal clocks (run bench-5).
+- The bench checks loads behind one to three waiting stores of their word
+  on either port, a hit behind a lost bank, a load behind a held one, the
+  ready drops through a null store behind a partial store and after one lost
+  bank, and counts a hit's latency from the cycle after its acceptance
+  (commits c306db2 to e618628).
+- The slice keeps global placement to 60% of the sites at the mouth of
+  u_tag1's east channel, where the last detailed-route violations stayed
+  (commit 0a259ff, runs/slice-grt-2.rst).
+- The top places at a target density of 0.22 with two free sites beside the
+  crossbar's select cells, stops global placement at overflow 0.18 before a
+  late divergence, pulls far clamps toward their slice pins, and reads its
+  constraints again after the slice clock fit (commits 721e218, 72c1f42,
+  ae47985, 71a5518; runs/top-place-2.rst, runs/top-route-23.rst).
 
 Open, each with its figure in `signoff/pending`:
 
-- Hit latency: the goal still fails, 10 cycles in the workload run and 91
-  over all runs (bench-3). In the workload the late hits are looked up one
-  or two cycles late behind a hit of their port that lost its bank to the
-  other port; in `random`, seed 2, a load reads a word whose older store on
-  its port waits behind the other port's stores. A repair (branch
-  `hit-latency`, run bench-4) read 7 and 7 by dropping a port's `_ready` in
-  a cycle in which its new request cannot be looked up and by giving a hit
-  the bytes of one waiting store of its word, but that `_ready` came from
-  the bank check of the same cycle and missed the cluster port's output
-  budget by 163.1 ps on the placed slice, so it was taken back. A repair
-  has to take its ready drops from registers.
-- A final database of both levels, and with it every `signoff` check on
-  this RTL: no level has one since the first design.
-- Slice (slice-route-13): setup -33.9 ps on
-  `xbar_req_in_ready` and hold -19.0 ps on `u_fill.beat_lane[1]`, whose
-  clock arrives 31 ps before the reference at SS and 61 ps after it at FF,
-  so a delay cell that mends hold breaks setup. The detailed route left two
-  M3 spacing violations. The route repair of those two nets stopped on a
-  scan enable pin that had lost its access points, routed that whole net
-  again and read 1,788 violations, and was stopped.
-  Utilization 57.0% against 53 +- 3%.
-- Top (top-route-22): -79.1 ps at global route on the NoC read-request
-  ready inputs into the slices, counted from a reference register that the
-  stage reads at 771.9 ps late against slice clock pins at 308.0 ps early.
-  Its detailed route had 858 violations after eleven passes, at about 25
-  minutes a pass at 3 threads, and was stopped.
-- Power and IR over the peak window have not run on any layout, so the
-  static drop and the IR margin stand at their whole-run figures from the
-  first design.
+- Slice (slice-signoff-6): setup -34.9 ps at SS on 21 NoC write request
+  outputs (`noc_wr_req_word` from `u_wtb.send_pointer`) and -1.2 ps on one
+  internal endpoint, hold -11.2 ps at FF on a scan input of the fill queue,
+  clock slew 67.9 ps at TT on 15 clock pins against 60 ps, and 5 pins at
+  334.3 ps against the 320 ps slew limit. The slice's own mutant set left
+  survivors 1, 16, 18 and 24 without a bench case.
+- The top has no final database on this RTL, so the top's sign-off, the
+  flat timing across the levels and the netlist rail-off simulation have not
+  read the repaired slice.
+- Top (top-route-23): -7.3 ps at global route on the NoC read data into the
+  slices, on the slice's early views. Its detailed route went 33,293 and
+  10,829 violations in two passes (top-route-22: 40,789 and 16,038) and was
+  stopped in the third by the kernel's out-of-memory killer, started with
+  the highest kill priority beside the slice's route.
+- Power and IR over the peak window have run on the slice only
+  (slice-signoff-6). The top's static drop and the IR margin stand at their
+  whole-run figures from the first design.
+- Slice utilization 58.2% at global route against 53 +- 3%. The
+  forwarding path added about 408 um2 of cells at synthesis.
 - The own scripts (targets, flat timing, early power, IR margin, netlist
   rail-off) on final databases of this RTL; the UPF check has passed on
   top-route-20's final netlist only.
-- `runs/signoff.csv` holds slice-signoff-3's figures, so `record` fails
-  until a sign-off run writes them with `--record`.
-- Mutants (the CI run on commit c471607): 27 of 30 caught, survivors 6
-  (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable). On the
-  new crossbar a fault in a source entry's compare bit survived (run xbar2)
-  until the compare-bit case of commit ebac766. The crossbar's response
-  ready without its isolation gate survives the control set, and only the
-  probe test of `make restore-window` kills it (runs/restore-d2.rst).
+- Mutants (the CI run on commit 3a3f31c): every item passes, with survivors
+  6 (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable), and 97
+  in the control set. The new cases of commit 67aba40 and e618628 kill the
+  two that the repair let survive (a null store counted as a partial store,
+  a second ready drop after a lost bank). The crossbar's response ready
+  without its isolation gate survives the control set, and only the probe
+  test of `make restore-window` kills it (runs/restore-d2.rst).
+- The bench's hit-latency figure excuses a late hit after any lookup of a
+  partial store of its bank and in any cycle in which the other port was
+  idle, which is looser than the rule. The directed cases check their loads
+  against seven cycles on their own (runs/bench-5.rst).
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
-commit c471607 on a clean clone: `signoff --only
-lock,design,bench,coverage,mutants` (bench 16 of 16, mutants 27 of 30), the slice's placement
+commit 3a3f31c on a clean clone: `signoff --only
+lock,design,bench,coverage,mutants` (bench 16 of 16, mutants with
+survivors 6, 10 and 12 and 97 in the control set), the slice's placement
 checks and the swap check with their failing cases, and `signoff --early`
 on both levels. The commits after it change only `runs/`, `README.md` and
 `signoff/pending`.
