@@ -801,5 +801,15 @@ stage reached.
      - 33,293, 10,829 after two passes
      - 7,196.3
      - `top-route-23 <top-route-23.rst>`_
+   * - top-route-24
+     - ``ccu``
+     - slice-route-14's final views, scratch build: global route
+     - +1.2
+     - 0
+     - 24.5 SS, 10.0 FF
+     - 0
+     - not routed
+     - 7,161.1
+     - `top-route-24 <top-route-24.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -24,15 +24,17 @@ hand-off views. Its sign-off (slice-signoff-6) passes DRC, LVS, IR over the
 peak window and every RTL check, and leaves setup, hold and slew to close.
 top-route-23, the top on that slice's early views, reached global route at
 -7.3 ps with hold met, and its detailed route was stopped in its third pass.
+On the slice's final views the top meets setup and hold at global route
+(top-route-24).
 The last routed and signed top is top-route-8 (top-signoff-2), of the first
 design. Figures name their run, and each run's record in `runs/` names its
-commit. The figures of this section come from commits 93df81f to c2d8f9b and
+commit. The figures of this section come from commits 93df81f to b913912 and
 the runs they name.
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
 | Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -34.9 ps (21 NoC write request outputs; -1.2 ps on one internal endpoint), hold -11.2 ps (FF) | slice-signoff-6 |
-| Clock, top | 983.04 MHz, no negative slack | repaired slice's early views at global route: setup -7.3 ps (NoC read data into the slices), hold +24.3 ps (SS) and +10.0 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-23, top-signoff-2 |
+| Clock, top | 983.04 MHz, no negative slack | on the repaired slice's final views at global route: setup +1.2 ps, hold +24.5 ps (SS) and +10.0 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-24, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench-5, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench-5, workload run |
 | Hit latency without bank conflict | at most 7 cycles | 7 in every bench run, with the new cases of loads behind waiting stores of their word and behind a lost bank | bench-5 (commit af1c795) |
