@@ -211,7 +211,7 @@ acceptance frees. A request that is still waiting in the port (after a bank
 conflict or a replay) lets them go first, and every other request accepted
 before the drop keeps its latency. A port's ``_ready`` also drops for one
 cycle to give a waiting request a lookup slot, in the cycle after the request
-lost its bank and one cycle in four while a replayed request waits.
+lost its bank and one cycle in four while any request waits in the port.
 
 The cache has 64 sets of four ways of 64-byte lines. Address bits [39:12] are
 the tag, [11:6] the set and [5:3] the word, which is also the bank. Bank w holds

@@ -107,8 +107,8 @@ wait (a miss whose line has an open tracker, a miss while the fill queues
 are full, a store that waits for buffer room, and the other cases below).
 Waiting requests are looked up in a cycle without a new request. The
 port makes such a cycle by holding its ready at 0 for one cycle, in the cycle
-after a request lost its bank and once in every four cycles while a replayed
-request waits. The drop comes from a register, because the bank check is too
+after a request lost its bank and once in every four cycles while any
+request waits, whether it was looked up or not. The drop comes from a register, because the bank check is too
 late in the cycle for the ready output. A free slot goes to the oldest
 request that has not been looked up, and every slot that the count of four
 makes (the oldest turn) goes to the oldest waiting request. Requests

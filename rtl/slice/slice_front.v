@@ -590,7 +590,7 @@ module slice_front #(
             wire [3:0] waiting_slot;
             wire [3:0] left_slot;
             wire [3:0] untried_left;
-            wire [3:0] tried_left;
+            wire [3:0] still_left;
             wire retry_next;
             wire retry_counted;
             wire [1:0] issue_entry;
@@ -775,7 +775,7 @@ module slice_front #(
                     retry_slot <= retry_next;
                     retry_by_count <= retry_counted;
                     oldest_turn <= retry_by_count;
-                    retry_count <= (|tried_left) ? retry_count + 2'd1 : 2'd0;
+                    retry_count <= (|still_left) ? retry_count + 2'd1 : 2'd0;
                     if (issue) begin
                         entry2 <= issue_entry;
                     end
@@ -856,15 +856,16 @@ module slice_front #(
 
             // Drop ready for a cycle to free a lookup slot. A request that has
             // not been looked up (it lost its bank) gets the next free slot,
-            // and one that was replayed gets one in every four cycles, so a
-            // long wait costs the port a quarter of its acceptances. A waiting
-            // request refused in its slot is offered again two cycles later,
-            // so that it meets a younger retry's merge reservation on its
-            // bank in a free cycle or in the retry's own cycle, where age wins.
+            // and every fourth cycle in which any request is left waiting
+            // makes an oldest turn, so a long wait costs the port a quarter of
+            // its acceptances. A waiting request refused in its slot is offered
+            // again two cycles later, so that it meets a younger retry's merge
+            // reservation on its bank in a free cycle or in the retry's own
+            // cycle, where age wins.
             assign left_slot = waiting_slot & ~(issue ? (4'd1 << issue_entry) : 4'h0);
             assign untried_left = left_slot & ~window_tried[4*p +: 4];
-            assign tried_left = (left_slot & window_tried[4*p +: 4]) | ((stage3 & ~go[p]) ? (4'd1 << entry3) : 4'h0);
-            assign retry_counted = |tried_left & (retry_count == 2'd3);
+            assign still_left = left_slot | ((stage3 & ~go[p]) ? (4'd1 << entry3) : 4'h0);
+            assign retry_counted = |still_left & (retry_count == 2'd3);
             assign retry_next = (|untried_left & (~retry_slot | |(untried_left & (untried_left - 4'd1))))
                               | retry_counted | (candidate & ~arrival & ~issue) | merge_replay[p];
 
