@@ -64,9 +64,12 @@ module slice_wtb #(
     wire [15:0] alloc_seq;
     wire [7:0] alloc_block;
     wire send_fire;
+    wire [N-1:0] send_step;
+    wire alloc_at_send;
+    reg [36:0] send_word;
 
     // pointer selects
-    wire [36:0] send_word_or [0:N];
+    wire [36:0] step_word_or [0:N];
     wire [63:0] send_data_or [0:N];
     wire [7:0] send_mask_or [0:N];
     wire [7:0] send_block_or [0:N];
@@ -178,7 +181,7 @@ module slice_wtb #(
 
 
             // select by pointer
-            assign send_word_or[i + 1] = send_word_or[i] | ({37{send_pointer[i]}} & word);
+            assign step_word_or[i + 1] = step_word_or[i] | ({37{send_step[i]}} & word);
             assign send_data_or[i + 1] = send_data_or[i] | ({64{send_pointer[i]}} & data);
             assign send_mask_or[i + 1] = send_mask_or[i] | ({8{send_pointer[i]}} & mask);
             assign send_block_or[i + 1] = send_block_or[i] | ({8{send_pointer[i]}} & block);
@@ -186,7 +189,7 @@ module slice_wtb #(
         end
     endgenerate
 
-    assign send_word_or[0] = 37'b0;
+    assign step_word_or[0] = 37'b0;
     assign send_data_or[0] = 64'b0;
     assign send_mask_or[0] = 8'b0;
     assign send_block_or[0] = 8'b0;
@@ -195,7 +198,7 @@ module slice_wtb #(
     // Send in allocation order. A write waits while a fill read of its line
     // is open, so that the read cannot return the newer data.
     assign noc_wr_req_valid = |(send_pointer & entry_valid & ~entry_sent) & ~|(send_block_or[N] & tracker_read_busy);
-    assign noc_wr_req_word = send_word_or[N];
+    assign noc_wr_req_word = send_word;
     assign noc_wr_req_data = send_data_or[N];
     assign noc_wr_req_mask = send_mask_or[N];
     assign send_fire = noc_wr_req_valid & noc_wr_req_ready;
@@ -213,6 +216,25 @@ module slice_wtb #(
     end
 
     assign wtb_mergeable = mergeable;
+
+    // Register the word at the send pointer
+    // Selected after the pointer register, the word missed the output budget
+    // by 35 ps once routed (slice-route-14), since the pointer fans out to
+    // every select gate and the gates sit by the entries, far from the pins.
+    // The register takes the word of the entry after the pointer when a write
+    // leaves, or the word allocated now when the pointer will stand on its
+    // entry. An entry's word changes only at its allocation, so otherwise the
+    // register keeps its value.
+    assign send_step = step(send_pointer);
+    assign alloc_at_send = alloc & |(tail_pointer & send_pointer_next);
+
+    always @(posedge clk) begin
+        if (alloc_at_send) begin
+            send_word <= alloc_word;
+        end else if (send_fire) begin
+            send_word <= step_word_or[N];
+        end
+    end
 
     // advance the pointers
     always @(posedge clk) begin
