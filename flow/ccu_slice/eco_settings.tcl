@@ -18,7 +18,11 @@
 # repaired one delay cell at a time after the tree (route_settings.tcl),
 # and the ECO swaps thresholds in place and keeps the route (eco_mode swap,
 # flow/common/route_eco.tcl). The full ECO stays for eco_mode full.
-set eco_mode swap
+# After the swaps of slice-route-14, 21 NoC write outputs kept -35.5 ps of
+# setup and a fill queue scan input -11.2 ps of hold at FF, which no swap
+# reaches, so the ECO now mends what the swaps leave with a few sized and
+# new cells and routes their nets alone (eco_mode swap_cells).
+set eco_mode swap_cells
 set eco_reroute_all 1
 
 # Threshold swap in place
@@ -28,6 +32,13 @@ set eco_reroute_all 1
 set eco_swap_setup_margin 5
 set eco_swap_hold_setup_margin 10
 set eco_swap_rounds 4
+
+# Sized and new cells after the swaps
+# Setup is sized to 5 ps above zero and hold repaired to 5 ps, which covers
+# the 4 to 6 ps by which flat timing reads hold inside a block worse, and
+# leaves the bulk of the paths between 5 and 10 ps as the swaps left them.
+set eco_cells_setup_margin 5
+set eco_cells_hold_margin 5
 
 # Setup and hold repair
 # Nets that the repair changes are estimated from the global route until

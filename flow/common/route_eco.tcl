@@ -62,13 +62,14 @@ report_timing_corners 5_3_eco_before
 # Repair the routed database
 # eco_mode in eco_settings.tcl: "full" repairs with new and resized cells
 # and routes again (below); "swap" only swaps cells between their L, R and
-# SL flavours, which share every pin shape, and keeps every wire; "off" only
-# renames.
-if {$eco_mode ni {full swap off}} {
-  error "eco_mode $eco_mode: full, swap or off"
+# SL flavours, which share every pin shape, and keeps every wire;
+# "swap_cells" swaps first and then mends what is left with a few new and
+# resized cells, whose nets alone are routed again; "off" only renames.
+if {$eco_mode ni {full swap swap_cells off}} {
+  error "eco_mode $eco_mode: full, swap, swap_cells or off"
 }
-set eco_repair [expr {$eco_mode eq "full"}]
-if {$eco_mode eq "swap"} {
+set eco_repair [expr {$eco_mode in {full swap_cells}}]
+if {$eco_mode in {swap swap_cells}} {
   set states [cell_states]
   # Setup by faster flavours where hold keeps its margin, then hold by
   # slower flavours where setup keeps its margin, path by path
@@ -184,23 +185,36 @@ if {$eco_repair} {
   # pass with the plain buffers barred may then shrink them, where global
   # route left setup misses behind them (u_fill.beat_data, -11.3 ps in
   # slice-route-8), and hold repair below puts back what hold needs.
-  protect_hold_cells 1
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
-  protect_hold_cells 0
-  set_dont_use [get_lib_cells */BUF*]
-  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
-  unset_dont_use [get_lib_cells */BUF*]
-  set_dont_use $dont_use
-  unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
-  repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
-    -max_buffer_percent $eco_buffer_percent -max_utilization $eco_max_utilization
-  report_timing_corners 5_3_eco_hold_full_set
-  repair_hold_by_cell $eco_hold_cells $eco_hold_rounds -hold_margin $hold_margin \
-    -setup_margin $eco_hold_setup_margin -max_buffer_percent $eco_buffer_percent \
-    -max_utilization $eco_max_utilization
+  if {$eco_mode eq "full"} {
+    protect_hold_cells 1
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
+    protect_hold_cells 0
+    set_dont_use [get_lib_cells */BUF*]
+    unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
+    unset_dont_use [get_lib_cells */BUF*]
+    set_dont_use $dont_use
+    unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
+    repair_hold_with_delay_cells -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
+      -max_buffer_percent $eco_buffer_percent -max_utilization $eco_max_utilization
+    report_timing_corners 5_3_eco_hold_full_set
+    repair_hold_by_cell $eco_hold_cells $eco_hold_rounds -hold_margin $hold_margin \
+      -setup_margin $eco_hold_setup_margin -max_buffer_percent $eco_buffer_percent \
+      -max_utilization $eco_max_utilization
+  } else {
+    # Size the cells of the setup paths that the swaps left, then put delay
+    # cells, one master at a time, on the hold paths that they left
+    protect_hold_cells 1
+    repair_timing -setup -setup_margin $eco_cells_setup_margin -repair_tns 100 -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -max_utilization $eco_max_utilization
+    protect_hold_cells 0
+    report_timing_corners 5_3_eco_cells_setup
+    repair_hold_by_cell $eco_hold_cells $eco_hold_rounds -hold_margin $eco_cells_hold_margin \
+      -setup_margin $eco_hold_setup_margin -max_buffer_percent $eco_buffer_percent \
+      -max_utilization $eco_max_utilization
+  }
   report_timing_corners 5_3_eco_estimate
 
   # Legalize the new and resized cells only
@@ -270,7 +284,7 @@ if {$eco_repair} {
   # middle of fixed wires: pins cut off from their access points (DRT-1231)
   # and 4,331 violations after two passes (run slice-eco-2). With
   # eco_reroute_all set, every signal net is routed again from its guides.
-  if {$eco_reroute_all} {
+  if {$eco_mode eq "full" && $eco_reroute_all} {
     set unrouted 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
