@@ -22,6 +22,9 @@ set gate_rounds 3
 # sit more than the tolerance before the free ones, in ps at SS, takes a
 # delay buffer at its clock input, for at most the given rounds.
 set clock_leaf_span 60
+# A leaf buffer farther than this many um from the centre of its sinks moves
+# there (flow/common/clock_fixes.tcl).
+set clock_leaf_reach 15
 set early_gate_tolerance 25
 set early_gate_rounds 8
 set early_gate_buffer BUFx4_ASAP7_75t_L

@@ -110,6 +110,62 @@ proc split_long_leaves {max_span} {
   return $split
 }
 
+# Move leaf buffers to their sinks
+# The tree builder can leave a leaf buffer well away from its registers: in
+# slice-route-14 the leaf of u_home.tag_wait_clk stood 31 to 50 um west of
+# its 20 registers, which span only 22 um, and their clock pins read 67.9 ps
+# of slew at TT against 60 ps. A leaf buffer farther than max_reach um
+# (Manhattan) from the centre of its sinks moves to that centre, and the
+# next legalization places it.
+proc pull_leaf_buffers {max_reach} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_reach]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks]} {
+      continue
+    }
+    # Only register leaves: an SRAM's own buffer stays beside its clock pin
+    set branch 0
+    foreach sink $sinks {
+      set master [[[lindex $sink 0] getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|CKINV)} [$master getName]]} {
+        set branch 1
+      }
+    }
+    if {$branch} {
+      continue
+    }
+    set sum_x [::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
+    set sum_y [::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]
+    set x [expr {round($sum_x / double([llength $sinks]))}]
+    set y [expr {round($sum_y / double([llength $sinks]))}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Leaf buffers moved to their sinks: $moved over $max_reach um away"
+  return $moved
+}
+
 # Delay clock gates that come early
 # balance_clock_gates moves late gates up the tree. A gate whose registers
 # sit more than the tolerance before the free ones (u_fill.u_beat_gate, 89 ps

@@ -138,8 +138,9 @@ set_propagated_clock [all_clocks]
 balance_clock_gates $gate_tolerance $gate_rounds
 estimate_parasitics -placement
 
-# Split long leaves and delay early gates
+# Split long leaves, pull far leaf buffers in and delay early gates
 split_long_leaves $clock_leaf_span
+pull_leaf_buffers $clock_leaf_reach
 estimate_parasitics -placement
 delay_early_gates $early_gate_tolerance $early_gate_rounds $early_gate_buffer
 detailed_placement
