@@ -3436,6 +3436,120 @@ module ccu_tb;
     end
   endtask
 
+  // A load that loses its bank while the other port offers a new load of
+  // that bank in every cycle must still take it in its port's oldest turn.
+  // The streaming port loads word b of eight warm lines in sets 0 to 7 for
+  // 300 cycles. In the first round port 1's load of bank b is accepted with
+  // stream load 40 of port 0 and loses to it. Port 0 wins a contest of
+  // requests accepted together, so in the second round its load of bank b
+  // follows a partial store of its own to bank b, whose merge replays it.
+  // Port 1 loads another bank at those edges and the next, so that none of
+  // its loads is replayed. The load that waits must be answered before the
+  // stream ends and within 16 cycles: seven for the hit, two when the wait
+  // starts with a replay at the decision, five from the loss to the oldest
+  // turn (the count of four and the registered ready drop), and two to spare.
+  // A stream load may be late only while the waiting load can take its bank.
+  function automatic bit [39:0] stream_addr(int k, int line, int bank);
+    return private_addr(k, 64 * 59 + line % 8, bank);
+  endfunction
+
+  task automatic lost_bank_beside_stream();
+    int stream_labels [int][$];
+    int lost_labels [6];
+    int partner_labels [6];
+    int banks [6] = '{7, 0, 2, 5, 6, 3};
+    int bound;
+    int stream_port;
+    int lost_port;
+    int bank;
+    int late;
+    int longest;
+    int latency;
+    longint start;
+    longint lost_accept;
+    longint lost_answer;
+    longint stream_end;
+    string what;
+    string failures [$];
+    bound = 16;
+    for (int k = 0; k < slices; k++) for (int set = 0; set < 8; set++) void'(push_load(k, set % 2, 0, stream_addr(k, set, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      stream_port = round;
+      lost_port = 1 - round;
+      what = round == 0 ? "port 1 load that lost its bank to a port 0 stream" : "port 0 load replayed by a merge beside a port 1 stream";
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        bank = banks[(k + 3 * round) % 6];
+        stream_labels[k].delete();
+
+        // stream on one bank, and a load that loses it
+        /* verilator unroll_disable */
+        for (int i = 0; i < 300; i++) begin
+          int stream_bank;
+          stream_bank = round == 1 && i >= 40 && i <= 42 ? (bank + 4) % 8 : bank;
+          stream_labels[k].push_back(push_load(k, stream_port, i % 8, stream_addr(k, i, stream_bank), 0, 0, start + i));
+        end
+        partner_labels[k] = stream_labels[k][40];
+        if (round == 0) begin
+          lost_labels[k] = push_load(k, lost_port, 0, stream_addr(k, 44, bank), 0, 0, start + 40);
+        end else begin
+          partner_labels[k] = push_store(k, lost_port, 0, stream_addr(k, 44, bank), random64(), 8'h0F, 0, 0, start + 40);
+          cache_result[partner_labels[k]] = '{default: 0};
+          lost_labels[k] = push_load(k, lost_port, 1, stream_addr(k, 45, bank), 0, 0, start + 41);
+        end
+      end
+      drain();
+
+      // judge the waiting load and the stream around it
+      failures.delete();
+      for (int k = 0; k < slices; k++) begin
+        bank = banks[(k + 3 * round) % 6];
+        if (!cache_result.exists(lost_labels[k]) || !cache_result[lost_labels[k]].done) begin
+          model.fail($sformatf("%s: cluster %0d port %0d load of bank %0d got no response", what, k, lost_port, bank));
+          continue;
+        end
+        lost_accept = cache_result[lost_labels[k]].accept_cycle;
+        lost_answer = cache_result[lost_labels[k]].response_cycle;
+        stream_end = cache_result[stream_labels[k][$]].accept_cycle;
+        if (cache_result[partner_labels[k]].accept_cycle != lost_accept - round) begin
+          model.fail($sformatf("%s: cluster %0d port %0d load of bank %0d accepted at cycle %0d, expected at %0d",
+                               what, k, lost_port, bank, lost_accept, cache_result[partner_labels[k]].accept_cycle + round));
+        end
+        if (lost_answer - lost_accept <= 7) begin
+          model.fail($sformatf("%s: cluster %0d port %0d load of bank %0d answered in %0d cycles, so it never waited for its bank",
+                               what, k, lost_port, bank, lost_answer - lost_accept));
+        end
+        if (lost_answer - lost_accept > bound || lost_answer >= stream_end) begin
+          failures.push_back($sformatf("cluster %0d port %0d load of bank %0d accepted at cycle %0d answered at %0d, %0d cycles where at most %0d were expected, with the port %0d stream running from cycle %0d to %0d",
+                                       k, lost_port, bank, lost_accept, lost_answer, lost_answer - lost_accept, bound, stream_port,
+                                       cache_result[stream_labels[k][0]].accept_cycle, stream_end));
+        end
+
+        // the stream keeps seven cycles unless the waiting load takes its bank
+        late = 0;
+        longest = 0;
+        foreach (stream_labels[k][i]) begin
+          longint accept;
+          accept = cache_result[stream_labels[k][i]].accept_cycle;
+          latency = int'(cache_result[stream_labels[k][i]].response_cycle - accept);
+          if (latency <= 7) continue;
+          late++;
+          if (latency > longest) longest = latency;
+          if (accept < lost_accept || accept > lost_answer || latency > bound) begin
+            model.fail($sformatf("%s: cluster %0d port %0d stream load of bank %0d accepted at cycle %0d answered after %0d cycles, beside the port %0d load waiting from cycle %0d to %0d",
+                                 what, k, stream_port, bank, accept, latency, lost_port, lost_accept, lost_answer));
+          end
+        end
+        $display("  cluster %0d: port %0d load of bank %0d accepted at cycle %0d and answered at %0d (%0d cycles), port %0d stream from %0d to %0d with %0d loads late, the longest %0d cycles",
+                 k, lost_port, bank, lost_accept, lost_answer, lost_answer - lost_accept, stream_port,
+                 cache_result[stream_labels[k][0]].accept_cycle, stream_end, late, longest);
+      end
+      fail_round(what, failures, slices);
+    end
+  endtask
+
   task automatic test_cache_cases();
     bit [39:0] addr;
     noc_defaults();
@@ -3690,6 +3804,10 @@ module ccu_tb;
     ready_through_null_store();
     $display("%0.1f ns: ready after one lost bank", $realtime);
     ready_after_lost_bank();
+
+    // a load that waits for its bank while the other port streams to it
+    $display("%0.1f ns: load that lost its bank beside a stream to that bank", $realtime);
+    lost_bank_beside_stream();
     noc_defaults();
   endtask
 
