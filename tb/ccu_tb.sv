@@ -2206,6 +2206,48 @@ module ccu_tb;
     if (latency > 7) model.fail($sformatf("%s: hit returned after %0d cycles", what, latency));
   endfunction
 
+  // Two misses in one set on different lines, the second accepted one to
+  // three cycles after the first, on either port. The second is looked up
+  // in the cycles around the first's tag write, so it reads the row before
+  // the write and must be replayed. Otherwise its own allocation writes the
+  // old tag back over the first line. Both lines must then hit.
+  // Each cluster takes another set, set 63 among them, so that every bit of
+  // the set is 1 in some cluster and 0 in another.
+  task automatic misses_around_tag_write();
+    int labels [6][2];
+    int sets [6] = '{63, 54, 45, 36, 27, 18};
+    int first_port;
+    int second_port;
+    int distance;
+    longint start;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 12; round++) begin
+      distance = 1 + round / 4;
+      second_port = round % 2;
+      first_port = (round / 2) % 2 == 0 ? 1 - second_port : second_port;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        void'(push_load(k, first_port, 0, private_addr(k, 64 * (40 + 2 * round) + sets[k], 0), 0, 0, start));
+        void'(push_load(k, second_port, 1, private_addr(k, 64 * (41 + 2 * round) + sets[k], 1), 0, 0, start + distance));
+      end
+      drain();
+
+      // load both lines again
+      for (int k = 0; k < slices; k++) begin
+        for (int j = 0; j < 2; j++) labels[k][j] = push_load(k, j, 2 + j, private_addr(k, 64 * (40 + 2 * round + j) + sets[k], 2 + j), 0);
+      end
+      drain();
+      $display("  misses %0d cycles apart on ports %0d and %0d, both lines loaded again from cycle %0d", distance, first_port, second_port,
+               cache_result[labels[0][0]].accept_cycle);
+      for (int k = 0; k < slices; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          expect_fast_hit(labels[k][j], $sformatf("cluster %0d set %0d, line %0d of two misses %0d cycles apart on ports %0d and %0d", k, sets[k],
+                                                  j + 1, distance, first_port, second_port));
+        end
+      end
+    end
+  endtask
+
   // Fill the four ways of one set through each port, the last way with a
   // shared line, and let an acquire drop that line. The next miss in the set
   // must take the empty way, although the LRU order names another, so the
@@ -3589,6 +3631,10 @@ module ccu_tb;
       for (int t = 0; t < 12; t++) for (int w = 0; w < 8; w += 7) void'(push_load(k, t % 2, 5, private_addr(k, 10 + 64 * t, w), 0));
     end
     drain();
+
+    // a second miss in a set looked up around the first one's tag write
+    $display("%0.1f ns: misses around a tag write of their set", $realtime);
+    misses_around_tag_write();
 
     // two loads to one missing line, from two cores
     $display("%0.1f ns: two loads to one missing line", $realtime);
