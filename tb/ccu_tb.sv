@@ -2395,6 +2395,53 @@ module ccu_tb;
     end
   endtask
 
+  // One port misses once, and the other port then loads one bank in every
+  // cycle for 200 cycles, from after the miss's ready drop and tag write.
+  // The fill word of that bank can only take the bank once it has waited
+  // 16 cycles, and the line's tracker stays open until it does. A second
+  // load of the line, 60 cycles after the miss and on another bank, must
+  // then hit within seven cycles. The ports swap roles in the second round.
+  task automatic fill_word_under_dense_stream();
+    int again_labels [6];
+    int last_labels [6];
+    int stream_port;
+    int miss_port;
+    int bank;
+    longint start;
+    bit [39:0] miss_addr;
+    for (int k = 0; k < slices; k++) for (int p = 0; p < ports; p++) void'(push_load(k, p, 0, private_addr(k, 64 * 62 + 50, 0), 0));
+    drain();
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      miss_port = 1 - round;
+      stream_port = round;
+      start = cycle + 4;
+      for (int k = 0; k < slices; k++) begin
+        bank = (4 + k + 3 * round) % 8;
+        miss_addr = private_addr(k, 64 * 61 + 48 + round, (bank + 1) % 8);
+        void'(push_load(k, miss_port, 0, miss_addr, 0, 0, start));
+        again_labels[k] = push_load(k, miss_port, 1, private_addr(k, 64 * 61 + 48 + round, (bank + 2) % 8), 0, 0, start + 60);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 200; i++) last_labels[k] = push_load(k, stream_port, i % 8, private_addr(k, 64 * 62 + 50, bank), 0, 0, start + 8 + i);
+      end
+      drain();
+
+      // the second load hits while the stream still runs
+      for (int k = 0; k < slices; k++) begin
+        bank = (4 + k + 3 * round) % 8;
+        if (!cache_result.exists(again_labels[k]) || !cache_result.exists(last_labels[k])) begin
+          model.fail($sformatf("cluster %0d: a load beside the bank %0d stream got no response", k, bank));
+          continue;
+        end
+        $display("  cluster %0d: port %0d stream of bank %0d from cycle %0d to %0d, second load of the filled line accepted at %0d and answered at %0d",
+                 k, stream_port, bank, start + 8, cache_result[last_labels[k]].accept_cycle, cache_result[again_labels[k]].accept_cycle,
+                 cache_result[again_labels[k]].response_cycle);
+        expect_fast_hit(again_labels[k], $sformatf("cluster %0d port %0d, line filled beside a port %0d stream of bank %0d", k, miss_port,
+                                                   stream_port, bank));
+      end
+    end
+  endtask
+
   // Partial stores to the eight words of a line, back to back on one port
   // with the other idle, so that each merge meets the next one in flight.
   task automatic partial_store_runs();
@@ -3802,6 +3849,8 @@ module ccu_tb;
     fills_in_long_streams();
     $display("%0.1f ns: urgent fills behind a bank 4 stream", $realtime);
     urgent_fills_behind_hits();
+    $display("%0.1f ns: fill word under a stream on its bank", $realtime);
+    fill_word_under_dense_stream();
     $display("%0.1f ns: partial store runs on one port", $realtime);
     partial_store_runs();
     $display("%0.1f ns: merges while the NoC writes stall", $realtime);
