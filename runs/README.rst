@@ -811,5 +811,15 @@ stage reached.
      - not routed
      - 7,161.1
      - `top-route-24 <top-route-24.rst>`_
+   * - bench-6
+     - ``ccu``
+     - RTL of commit b03ec07: bench 16 of 16; with ``slice_front.v`` of f550ba8, 15 of 16 (a load that lost its bank waits 267 cycles)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - hit latency 7 (all runs); hits per cycle 2.000
+     - `bench-6 <bench-6.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
