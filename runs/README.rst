@@ -821,5 +821,15 @@ stage reached.
      - not routed
      - hit latency 7 (all runs); hits per cycle 2.000
      - `bench-6 <bench-6.rst>`_
+   * - mutants-5
+     - ``ccu_slice``
+     - RTL of commit b03ec07: the slice's draw, 28 of 30 (survivors 1 and 24, both equivalent) and control 17 of 20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - `mutants-5 <mutants-5.rst>`_
 
 Pictures of each level are in ``runs/pictures``.
