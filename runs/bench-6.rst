@@ -112,3 +112,16 @@ partial stores in the stream, so those waits are taken to come from merges
 that replay the waiting load after its oldest turn, which the specification
 allows. No trace was made to confirm this, and the committed case keeps to
 streams of loads and a single merge.
+
+With the registered NoC write word
+----------------------------------
+
+Commit 8087bc3 takes ``noc_wr_req_word`` from a register loaded one cycle
+ahead, so that the output leaves a flop. The whole bench ran again on the
+merge of the case into main (commit 608a320, both RTL changes, ``signoff run
+signoff/ccu.toml --only bench -j 4``, ``build/signoff/bench-merged``): 16 of
+16 runs pass, hit latency 7, hits per cycle 2.000, and the two rounds of the
+case answer the waiting load in 12 and 14 cycles in every cluster, as above.
+The CI run on commit 473173f (before the merge) passed lock, design, bench,
+coverage and mutants with the same survivors as before it (6, 10 and 12, and
+97 in the control set).
