@@ -170,6 +170,7 @@ global_connect
 # buffer_ports skips inputs under case analysis (test_mode), and
 # insert_buffer crashes on a port net, so those get a buffer by hand.
 buffer_ports -inputs -outputs
+set port_buffer_reach 10
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -180,10 +181,22 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} {
     continue
   }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  # A port whose only load is a buffer from synthesis keeps that buffer, but
+  # global placement put it beside its loads: noc_wr_ack's stood 195.8 um
+  # from its pin in slice-route-16, so the top saw 34.5 fF on the pin. It is
+  # moved to the pin like the buffers of buffer_ports.
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$buffer getLocation] x y
+    set reach [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    if {$reach > $port_buffer_reach} {
+      $buffer setLocation [$box xMin] [$box yMin]
+      puts [format "Moved input buffer [$buffer getName] of %s to its pin, %.1f um" $name $reach]
+    }
     continue
   }
-  set name [$bterm getName]
   set buffer [odb::dbInst_create $block $buffer_master "input_buffer_$name"]
   set buffered [odb::dbNet_create $block "${name}_buffered"]
   foreach iterm $loads {
@@ -192,7 +205,6 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered
-  set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   puts "Buffered input $name"
