@@ -12,6 +12,45 @@ open_stage 5_3_fill
 # and signoff's Yosys read of that netlist stopped on test_mode_leaf_0_3.
 rename_clashing_instances
 
+# Give each port's net the port's name
+# The scan output gates of flow/ccu/global_place.tcl leave the chain's end
+# on the net that carried the port's name, and buffer_ports then gives the
+# port a new net (scan_out[10]34797). write_verilog writes both by name, so
+# the gate's input read the port itself: signoff's structure check found 48
+# loops and 48 fighting drivers in top-route-26's netlist, where the
+# database's wires are right. Renaming nets changes no wire.
+proc rename_port_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      if {[llength [$other getBTerms]]} {
+        error "net $name holds a port, and port $name is on net [$net getName]"
+      }
+      set inner "[string map {[ _ ] {}} $name]_inner"
+      if {[$block findNet $inner] ne "NULL" || [$block findInst $inner] ne "NULL"} {
+        error "cannot rename net $name: $inner is taken"
+      }
+      if {![$other rename $inner]} {
+        error "cannot rename net $name to $inner"
+      }
+    }
+    if {![$net rename $name]} {
+      error "cannot rename net [$net getName] to $name"
+    }
+    incr renamed
+  }
+  puts "Renamed $renamed port nets to their ports' names"
+}
+rename_port_nets
+rename_clashing_instances
+
 check_spine_placement
 
 # Give M8 and M9 a resistance
