@@ -993,7 +993,7 @@ levels add on VDD_ARR and VSS, so the budget is split:
      - Bumps, the M7 to M9 mesh and the vias down to the slice straps carry
        the current of the whole array.
 
-.. list-table:: Static drop at peak power, measured
+.. list-table:: Static drop of the first design over its whole workload run, measured
    :header-rows: 1
 
    * - Rail
@@ -1017,11 +1017,16 @@ levels add on VDD_ARR and VSS, so the budget is split:
      - 4.06%
      - 2.4%
 
-Both runs drew 85.9 mW a slice, which counted the SRAM power twice (see SRAM
-power below). Scaled to the 57.8 mW of the table below, the top's VDD_ARR drop
+These are whole-run figures of the first design, not peak: both runs read
+power over the whole workload run, not its peak window, and drew 85.9 mW a
+slice, which counted the SRAM power twice (see SRAM power below). Over the
+peak window the slice of the repaired design read 0.270% on its supply and
+0.264% on VSS at 61.47 mW (slice-signoff-6); the top's drop over the peak
+window has not been measured, so the sum and the IR margin at 1.25 times
+peak power are not known. Scaled to the 57.8 mW of the table below, the top's VDD_ARR drop
 would be about 1.8%. That is an estimate, not a run.
 
-.. list-table:: Peak power of one slice
+.. list-table:: Power of one slice over the whole workload run of the first design
    :header-rows: 1
 
    * - Part
@@ -1037,6 +1042,10 @@ would be about 1.8%. That is an estimate, not a run.
    * - Total
      - about 57.8 mW (estimate)
      - 1.46 W/mm² over the 198.72 um core
+
+Both rows are whole-run figures of the first design, not peak. Over the
+workload's peak window the repaired slice read 61.47 mW at TT in all
+(slice-signoff-6).
 
 Twelve or sixteen bump sites stand wholly over a slice, half of them VDD_ARR,
 so each VDD_ARR bump feeds 5,200 to 6,900 um² of slice and carries 7.2 to 9.6

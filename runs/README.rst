@@ -831,5 +831,25 @@ stage reached.
      - not routed
      - not placed
      - `mutants-5 <mutants-5.rst>`_
+   * - slice-route-16
+     - ``ccu_slice``
+     - RTL of commit 8087bc3 (starved-request repair, registered NoC write word), flow of commit 21a864a, new machine: routed clean; routed ECO running at the end of the session
+     - -31.0 (routed, before the ECO)
+     - -641.9
+     - -49.5 FF
+     - 0
+     - 0 router violations after 8 passes
+     - 12,403.2 at global route (utilization 58.3%)
+     - `slice-route-16 <slice-route-16.rst>`_
+   * - top-route-26
+     - ``ccu``
+     - slice-route-16's early views: routed clean, final database; no GDS or ``signoff`` (no slice final GDS); structure passes on the renamed netlist
+     - -107.2 (flow's extracted report)
+     - -31,686.8
+     - 13.3 SS, 6.6 FF
+     - 0
+     - 0 router violations after 14 passes
+     - 7,210.5 at global route
+     - `top-route-26 <top-route-26.rst>`_
 
 Pictures of each level are in ``runs/pictures``.

@@ -11,98 +11,88 @@ two stages of the 512-bit fronthaul pass-through bus. The block is built in
 ASAP7 at 983.04 MHz as six copies of the hardened slice and a top, with 78
 SRAMs. The slices sit on the switched supply VDD_ARR and the top on VDD.
 
-<img src="runs/pictures/ccu_route_23.png" width="360" alt="Top at global route (top-route-23): six slice outlines and the spine's cells"> <img src="runs/pictures/ccu_slice_route_14.png" width="300" alt="Slice after its clean detailed route and routed ECO (slice-route-14)">
+<img src="runs/pictures/ccu_route_26.png" width="360" alt="Top after its clean detailed route (top-route-26): six slice outlines and the routed spine"> <img src="runs/pictures/ccu_slice_route_16.png" width="300" alt="Slice after its clean detailed route, before the routed ECO (slice-route-16)">
 
 ## Status
 
-The design is **not signed off**. The slice's RTL is that of commit af1c795,
-in which a load hit takes the bytes of waiting older stores of its word and
-each port looks up its newest request first, and the top's that of commit
-a9a9954. slice-route-14, the first layout of this slice RTL, routed clean (0
-router violations after 22 passes) and reached a final database, GDS and
-hand-off views. Its sign-off (slice-signoff-6) passes DRC, LVS, IR over the
-peak window and every RTL check, and leaves setup, hold and slew to close.
-top-route-23, the top on that slice's early views, reached global route at
--7.3 ps with hold met, and its detailed route was stopped in its third pass.
-On the slice's final views the top meets setup and hold at global route
-(top-route-24).
-The last routed and signed top is top-route-8 (top-signoff-2), of the first
-design. Figures name their run, and each run's record in `runs/` names its
-commit. The figures of this section come from commits 93df81f to b913912 and
-the runs they name.
+The design is **not signed off**. The slice's RTL is that of commit
+8087bc3: a request that loses its bank counts towards its port's oldest
+turn like every other waiting request, so it takes its bank within a few
+cycles while the other port streams to that bank (commit b03ec07), and the
+NoC write request word leaves a register (commit 8087bc3). The top's RTL is
+that of commit a9a9954. The figures of this section come from commit
+21a864a and the runs they name, unless a row says otherwise.
+
+This RTL has been laid out once, on a new machine from an empty build:
+slice-route-16 routed clean (0 router violations after 8 passes) and its
+routed ECO was running at the end of the session, so no final database,
+views, GDS or sign-off of it exist yet. top-route-26, on that slice's early
+views, routed clean (0 violations after 14 passes) and reached a final
+database; the top's GDS and `signoff` need the slice's final GDS and views,
+so the top has not been signed either. The last signed slice is
+slice-route-14 (slice-signoff-6, RTL of commit af1c795, before the repair),
+and the last signed top is top-route-8 (top-signoff-2, first design).
 
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
-| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | setup -34.9 ps (21 NoC write request outputs; -1.2 ps on one internal endpoint), hold -11.2 ps (FF) | slice-signoff-6 |
-| Clock, top | 983.04 MHz, no negative slack | on the repaired slice's final views at global route: setup +1.2 ps, hold +24.5 ps (SS) and +10.0 ps (FF); first design signed at -122.7 ps, -114.7 ps and -86.8 ps | top-route-24, top-signoff-2 |
-| Hits per cycle per slice | at least 2 | 2 | bench-5, workload run |
-| Atomics per cycle per home | at least 1 | 1 | bench-5, workload run |
-| Hit latency without bank conflict | at most 7 cycles | 7 in every bench run, with the new cases of loads behind waiting stores of their word and behind a lost bank | bench-5 (commit af1c795) |
+| Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | this RTL, routed and extracted before the ECO: setup -31.0 ps, hold -49.5 ps (flow report, not signed); RTL of af1c795 signed at setup -34.9 ps (21 NoC write outputs), hold -11.2 ps | slice-route-16, slice-signoff-6 |
+| Clock, top | 983.04 MHz, no negative slack | routed and extracted on the slice's early views: setup -107.2 ps (crossbar request paths, spine clock skew), hold +13.3 ps (SS), +6.6 ps (FF) (flow report, not signed); first design signed at -122.7 ps | top-route-26, top-signoff-2 |
+| Hits per cycle per slice | at least 2 | 2 | bench-6, workload run |
+| Atomics per cycle per home | at least 1 | 1 | bench-6, workload run |
+| Hit latency without bank conflict | at most 7 cycles | 7 in every bench run | bench-6 (commit b03ec07) |
 | Slice die area | at most 41,226 um2 | 41,225 um2 | slice-signoff-6 (size) |
-| Static drop, slice | 0.3% | VDD 0.270%, VSS 0.264% over the peak window, 61.47 mW at TT | slice-signoff-6 |
-| Static drop, top | 2.1% | VDD_ARR 2.62%, VSS 2.65% (whole run, double-counted SRAM power) | ir-2 |
-| SLVT share | at most 25% | slice 11.3% at global route, top 2.6% at global route | slice-route-14, top-route-23 |
-| Slice utilization | 53 +- 3% | **missed**: 58.2% at global route (54.2% at placement) | slice-route-14 |
-| DRC and LVS, slice | clean | clean: 0 router violations, `signoff` DRC and LVS pass | slice-route-14, slice-signoff-6 |
-| DRC and LVS, top | clean | RTL of commit 642cf97: the router left 0 violations (top-route-20), not read by `signoff`; first design: 4 router shorts, LVS fails on them | top-route-20, top-signoff-2 |
+| Static drop, slice | 0.3% | VDD 0.270%, VSS 0.264% over the peak window, 61.47 mW at TT (RTL of af1c795) | slice-signoff-6 |
+| Static drop, top | 2.1% | **not measured over the peak window**; whole-run figures of the first design: VDD_ARR 2.62%, VSS 2.65% | ir-2 |
+| SLVT share | at most 25% | slice 11.3% at global route, top 2.0% at global route | slice-route-16, top-route-26 |
+| Slice utilization | 53 +- 3% | **missed**: 58.3% at global route (55.4% at placement) | slice-route-16 |
+| DRC and LVS, slice | clean | RTL of af1c795: `signoff` DRC and LVS pass; this RTL: 0 router violations, not signed | slice-signoff-6, slice-route-16 |
+| DRC and LVS, top | clean | 0 router violations (top-route-26), not read by `signoff`; first design: 4 router shorts, LVS fails on them | top-route-26, top-signoff-2 |
 
 Closed in this session:
 
-- Load hits keep seven cycles (bench-5). A hit takes the bytes of every
-  older store of its word still waiting in either window, newest over
-  oldest, and no longer waits for them. Each port looks up the request of
-  the last edge first, and a request that lost its bank takes a slot that
-  the port frees by dropping `_ready` for a cycle from a register. A merge
-  replays the requests of its bank instead of reserving it at every lookup,
-  and a contested bank goes to a new request ahead of a retry (commits
-  93df81f and af1c795, design review E1 and E3 to E7). The cluster ports'
-  `_ready` still comes from registers only; the placed slice met setup
-  with ideal clocks (run bench-5).
-- The bench checks loads behind one to three waiting stores of their word
-  on either port, a hit behind a lost bank, a load behind a held one, the
-  ready drops through a null store behind a partial store and after one lost
-  bank, and counts a hit's latency from the cycle after its acceptance
-  (commits c306db2 to e618628).
-- The slice keeps global placement to 60% of the sites at the mouth of
-  u_tag1's east channel, where the last detailed-route violations stayed
-  (commit 0a259ff, runs/slice-grt-2.rst).
-- The top places at a target density of 0.22 with two free sites beside the
-  crossbar's select cells, stops global placement at overflow 0.18 before a
-  late divergence, pulls far clamps toward their slice pins, and reads its
-  constraints again after the slice clock fit (commits 721e218, 72c1f42,
-  ae47985, 71a5518; runs/top-place-2.rst, runs/top-route-23.rst).
+- The starved request: a load that lost its bank to the other port waited
+  as long as that port streamed new requests to the bank (267 cycles in the
+  bench case `lost_bank_beside_stream` on the RTL of commit f550ba8). The
+  oldest-turn count now counts every request left waiting, so it is
+  answered in 12 to 14 cycles (bench-6; specification, Hits; interface,
+  Cache ports).
+- The NoC write request outputs, which missed by 34.9 ps in
+  slice-signoff-6, leave a register and are no longer among the failing
+  endpoints of slice-route-16.
+- A register leaf buffer that stands over 15 um from its sinks moves to
+  their centre after the tree (commit 473173f; clock slew of 66.1 ps on 20
+  pins in a trial, none over 50 ps after it).
+- The top's final netlist named 48 scan output nets like their ports, so
+  the netlist read as loops; the final stage renames them (commit 002f3e2)
+  and the structure check passes on top-route-26's netlist.
+- The bench cases for slice mutants 16 and 18 (mutants-5), and `make
+  upf-check` passes on top-route-26's final netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice (slice-signoff-6): setup -34.9 ps at SS on 21 NoC write request
-  outputs (`noc_wr_req_word` from `u_wtb.send_pointer`) and -1.2 ps on one
-  internal endpoint, hold -11.2 ps at FF on a scan input of the fill queue,
-  clock slew 67.9 ps at TT on 15 clock pins against 60 ps, and 5 pins at
-  334.3 ps against the 320 ps slew limit. The slice's own mutant set left
-  survivors 1, 16, 18 and 24 without a bench case.
-- The top has no final database on this RTL, so the top's sign-off, the
-  flat timing across the levels and the netlist rail-off simulation have not
-  read the repaired slice.
-- Top (top-route-23): -7.3 ps at global route on the NoC read data into the
-  slices, on the slice's early views. Its detailed route went 33,293 and
-  10,829 violations in two passes (top-route-22: 40,789 and 16,038) and was
-  stopped in the third by the kernel's out-of-memory killer, started with
-  the highest kill priority beside the slice's route.
-- Power and IR over the peak window have run on the slice only
-  (slice-signoff-6). The top's static drop and the IR margin stand at their
-  whole-run figures from the first design.
-- Slice utilization 58.2% at global route against 53 +- 3%. The
-  forwarding path added about 408 um2 of cells at synthesis.
+- Sign-off of this RTL at both levels: slice-route-16's routed ECO, final
+  database, views and GDS, and then the top's GDS and `signoff` run, were
+  not reached in the session.
+- Slice (slice-route-16, before the ECO): setup -31.0 ps on a bank's write
+  data and port 1's response data, hold -49.5 ps on `u_fill.beat_lane[0]`;
+  the ECO's hold repair read -90.2 ps on that endpoint on its estimate.
+  Clock slew and 5 slew pins stand at their slice-signoff-6 figures.
+- Top (top-route-26): -107.2 ps on the crossbar's request paths inside the
+  spine, whose clock spreads more on routed wires than on global-route ones
+  (they met after the refit at global route), and -51.1 ps at global route
+  on `noc<N>_wr_ack` into the slices, whose early view gives that pin 34.5
+  fF: the slice left the port's synthesis buffer 195.8 um from the pin.
+  Commit 84107a1 moves such a buffer to its pin; no layout has run with it.
+- The top's static drop and the IR margin over the peak window have not
+  been measured (`signoff/pending` ccu:ir and ir-margin); the
+  specification's two tables say that their figures are
+  whole-run figures of the first design.
+- Slice utilization 58.3% at global route against 53 +- 3%.
 - The own scripts (targets, flat timing, early power, IR margin, netlist
-  rail-off) on final databases of this RTL; the UPF check has passed on
-  top-route-20's final netlist only.
-- Mutants (the CI run on commit 3a3f31c): every item passes, with survivors
-  6 (the MBIST reset), 10 (an SRAM enable) and 12 (a clamp's enable), and 97
-  in the control set. The new cases of commit 67aba40 and e618628 kill the
-  two that the repair let survive (a null store counted as a partial store,
-  a second ready drop after a lost bank). The crossbar's response ready
-  without its isolation gate survives the control set, and only the probe
-  test of `make restore-window` kills it (runs/restore-d2.rst).
+  rail-off) have not run on final databases of this RTL.
+- Mutants (the CI run on commit 21a864a): every item passes, with survivors
+  6, 10 and 12 and 97 in the control set; slice survivors 1 and 24 are
+  argued equivalent by reasoning only (runs/mutants-5.rst).
 - The bench's hit-latency figure excuses a late hit after any lookup of a
   partial store of its bank and in any cycle in which the other port was
   idle, which is looser than the rule. The directed cases check their loads
@@ -110,12 +100,9 @@ Open, each with its figure in `signoff/pending`:
 
 The long history of the runs is in [runs/history.rst](runs/history.rst),
 and each run's record in [runs/](runs/README.rst). `.ci/run` passed on
-commit 3a3f31c on a clean clone: `signoff --only
-lock,design,bench,coverage,mutants` (bench 16 of 16, mutants with
-survivors 6, 10 and 12 and 97 in the control set), the slice's placement
-checks and the swap check with their failing cases, and `signoff --early`
-on both levels. The commits after it change only `runs/`, `README.md` and
-`signoff/pending`.
+commit 21a864a on a clean clone: `signoff --only
+lock,design,bench,coverage,mutants` (bench 16 of 16), the slice's placement
+checks with their failing cases, and `signoff --early` on both levels.
 
 ## Using the repository
 
