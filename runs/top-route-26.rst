@@ -67,9 +67,44 @@ Two causes are left:
 The picture ``runs/pictures/ccu_route_26.png`` is drawn from the final DEF
 (``scripts/layout_picture.py``, with the slice's early abstract).
 
-Sign-off
---------
+Sign-off on the early views
+---------------------------
 
 The slice's final views and GDS, which ``signoff run signoff/ccu.toml``
-reads, were not ready in this session, so no full sign-off of this top has
-run. See the section below for the checks that ran on the early views.
+reads, were not ready in this session, so no sign-off of this top has run.
+signoff read its checks that need no GDS on the early views, on the final
+database of commit 002f3e2 (the port nets renamed)::
+
+  signoff run signoff/ccu.toml -D slice_views=/var/cache/leuser-ccu/views-early-16 \
+    --only structure,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical \
+    --out build/signoff/ccu-early-views -j 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - structure
+     - PASS, 7 of 7 (on the first final netlist it failed: 48 loops and 48
+       fighting drivers, the scan output nets written as their ports)
+   * - grid
+     - PASS, 9 of 9
+   * - parasitics, corners
+     - PASS, 3 of 3 and 14 of 14
+   * - slack
+     - 49 of 51: setup -167.9 ps at SS in func (1,107 of 20,386 endpoints,
+       TNS -33.75 ns), worst ``arr_iso`` through a clamp of u_iso2 and six
+       wire buffers to ``scan_out_gate_22/A`` under the 1,000 ps maximum
+       delay from ``arr_iso``; -107.2 ps at SS in func_arr_off on the
+       crossbar path above; hold met in every mode (worst +6.6 ps at FF)
+   * - electrical
+     - 10 of 19: 27 pins over the 320 ps slew limit at SS (4 at TT and FF),
+       worst the clamp inputs ``u_iso3.g_bit[55].u_and/A`` at 419 ps and
+       ``u_iso5.g_bit[65].u_and/A`` at 412 ps
+   * - power, ir
+     - not run: both need the slice's final GDS
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+
+The slack figures are timed on the slice's early views, which the top's
+sign-off does not take.

@@ -36,7 +36,7 @@ and the last signed top is top-route-8 (top-signoff-2, first design).
 | Target | Limit | Best figure | Run |
 |---|---|---|---|
 | Clock, slice (setup, hold at SS and FF) | 983.04 MHz, no negative slack | this RTL, routed and extracted before the ECO: setup -31.0 ps, hold -49.5 ps (flow report, not signed); RTL of af1c795 signed at setup -34.9 ps (21 NoC write outputs), hold -11.2 ps | slice-route-16, slice-signoff-6 |
-| Clock, top | 983.04 MHz, no negative slack | routed and extracted on the slice's early views: setup -107.2 ps (crossbar request paths, spine clock skew), hold +13.3 ps (SS), +6.6 ps (FF) (flow report, not signed); first design signed at -122.7 ps | top-route-26, top-signoff-2 |
+| Clock, top | 983.04 MHz, no negative slack | `signoff` slack on the slice's early views (not a sign-off): setup -167.9 ps in func (`arr_iso` through a clamp to a scan output gate, under its 1,000 ps bound) and -107.2 ps in func_arr_off (crossbar request paths, spine clock skew), hold met (+6.6 ps at FF); first design signed at -122.7 ps | top-route-26, top-signoff-2 |
 | Hits per cycle per slice | at least 2 | 2 | bench-6, workload run |
 | Atomics per cycle per home | at least 1 | 1 | bench-6, workload run |
 | Hit latency without bank conflict | at most 7 cycles | 7 in every bench run | bench-6 (commit b03ec07) |
@@ -64,7 +64,8 @@ Closed in this session:
   pins in a trial, none over 50 ps after it).
 - The top's final netlist named 48 scan output nets like their ports, so
   the netlist read as loops; the final stage renames them (commit 002f3e2)
-  and the structure check passes on top-route-26's netlist.
+  and the structure check passes on top-route-26's netlist, as do grid,
+  parasitics and corners (signoff on the slice's early views).
 - The bench cases for slice mutants 16 and 18 (mutants-5), and `make
   upf-check` passes on top-route-26's final netlist.
 
@@ -77,8 +78,11 @@ Open, each with its figure in `signoff/pending`:
   data and port 1's response data, hold -49.5 ps on `u_fill.beat_lane[0]`;
   the ECO's hold repair read -90.2 ps on that endpoint on its estimate.
   Clock slew and 5 slew pins stand at their slice-signoff-6 figures.
-- Top (top-route-26): -107.2 ps on the crossbar's request paths inside the
-  spine, whose clock spreads more on routed wires than on global-route ones
+- Top (top-route-26, `signoff` slack on the slice's early views): -167.9
+  ps from `arr_iso` through a u_iso2 clamp and six wire buffers to a scan
+  output gate under the 1,000 ps bound from `arr_iso`; 27 pins over the
+  slew limit at SS, the worst at clamp inputs (419 ps); -107.2 ps on the
+  crossbar's request paths inside the spine, whose clock spreads more on routed wires than on global-route ones
   (they met after the refit at global route), and -51.1 ps at global route
   on `noc<N>_wr_ack` into the slices, whose early view gives that pin 34.5
   fF: the slice left the port's synthesis buffer 195.8 um from the pin.
