@@ -70,3 +70,18 @@ touched that endpoint (its fan-in also feeds setup-critical logic). The
 cause of the step has not been read. One net over its slew limit got a
 buffer at its driver. The stage added 45 cells, resized or moved one, and
 routed the 88 nets whose pins changed again.
+
+The reroute of those nets stopped three times on DRT-1231, each time on the
+scan-enable pin of a flop (``u_home.value_read_request[31]``,
+``u_fill.g_queue[5].g_entry[1].data[45]``, ``u_front.g_entry[4].data[41]``),
+and each time the stage unrouted the named nets (``net2999`` and
+``scan_en_leaf_8_12``, then ``scan_en_leaf_13_11``, then ``net3037``) and
+ran the router again,
+which starts with a full pass over the block (about 15 minutes at 8
+threads, 32 GB). The fourth and last allowed attempt left 2,619 violations
+after its first pass and was in its second when the session's work had to
+land, so the ECO, the route repair, the final database, GDS, views and the
+slice's sign-off of this run did not happen. The large scan-enable leaf nets
+that the retry unroutes are a likely reason for the thousands of violations
+after its first pass; that has not been checked.
+

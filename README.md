@@ -24,9 +24,10 @@ that of commit a9a9954. The figures of this section come from commit
 21a864a and the runs they name, unless a row says otherwise.
 
 This RTL has been laid out once, on a new machine from an empty build:
-slice-route-16 routed clean (0 router violations after 8 passes) and its
-routed ECO was running at the end of the session, so no final database,
-views, GDS or sign-off of it exist yet. top-route-26, on that slice's early
+slice-route-16 routed clean (0 router violations after 8 passes); the
+reroute of its routed ECO's 88 nets stopped three times on pins without
+access (DRT-1231) and was in its fourth attempt when the session's work
+landed, so no final database, views, GDS or sign-off of it exist yet. top-route-26, on that slice's early
 views, routed clean (0 violations after 14 passes) and reached a final
 database; the top's GDS and `signoff` need the slice's final GDS and views,
 so the top has not been signed either. The last signed slice is
